@@ -1,0 +1,122 @@
+.. ============================================================================
+.. design_review.rst  Findings of the plan review and their coverage
+.. ============================================================================
+
+=============================
+Pollack-CFR design review
+=============================
+
+The plan was reviewed once before design work, in three independent readings
+that had only the requirements and the plan: ordinary operation, limits and
+mode changes, and the budgets. Each finding below gives the failing case, its
+severity, the fix that is now part of the specification, and the test or run
+that covers it. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With W = 64, slots freed once the feedback side is done let peaks 32 to
+       38 take the slots of peaks 0 to 6 while sample 6 still needs all their
+       windows. An apply side that replays the feedback order never sees a
+       peak's own window. With a fixed 36-sample delay and slots held to the
+       last apply, W = 16 and peaks at 0, 10, 20, 30 and 40 leave peak 40
+       unclipped with only two windows overlapping.
+     - serious
+     - A slot is held from its weight settling to its last applied tap. Both
+       sides read all four slots every sample, taps outside the window read
+       as zero. The delay line has two parts, W/2 + 3 samples before the apply
+       and 33 - W/2 after (specification 4.7 to 4.9).
+     - ``peaks``: the three patterns, bit-exact against the model, with the
+       unclipped-peak count checked.
+   * - R2
+     - A formatter that assumes a different number of reset stages, or a core
+       reset alone in mid-traffic, moves the 16-cycle frame, and every later
+       symbol lands off its slot and is dropped.
+     - serious
+     - Reset reaches the core through the pin register and exactly two
+       stages, so the frame counter restarts at a stated cycle. ``sym_frame``
+       marks frame cycle 0 and is low in reset (specification 2.1, 3.1).
+     - ``reset_core``: core reset in mid-traffic, the formatter realigns on
+       ``sym_frame``, the first symbol after reset is accepted and bit-exact.
+   * - R3
+     - A core reset just after a read acknowledge clears the read data while
+       the acknowledge is still crossing, and the read returns cleared data.
+     - serious
+     - The core's acknowledge and read-data registers follow the handshake
+       alone, and no new access starts in reset (interface 9.1).
+     - ``reset_core``: a read acknowledged in the cycle before ``rst_n`` falls
+       returns its own data, and a request made during reset completes after
+       it.
+   * - R4
+     - ``reg_rst_n`` alone in mid-transfer leaves the old acknowledge in the
+       synchronizer, so the next request takes it and returns stale data.
+     - serious
+     - The front end takes a request only after the synchronized acknowledge
+       has been low for four cycles, after a reset too, and its holding
+       registers are not cleared by ``reg_rst_n`` (interface 9.2).
+     - ``reset_regport``: ``reg_rst_n`` pulse during a write, then a read in the
+       first cycle after it returns the right data.
+   * - R5
+     - A memory test in mid-traffic overwrites the tables of keyed carriers,
+       changes the latency and leaves reloads refused. A table write during
+       the test is acknowledged but lost.
+     - serious
+     - ``bist_start`` is accepted only while no carrier is keyed, clipping is
+       disabled and no window is in flight, else refused with a status bit.
+       The frame counters keep running, and table accesses are refused around
+       the macros' BIST enable (interface 6 and 8).
+     - ``bist``: the start in traffic is refused and traffic is unchanged; in
+       idle the test passes, the tables reload and traffic is bit-exact.
+       ``tables``: refused accesses.
+   * - R6
+     - b = 1 in signed Q1.15 is 1 - 2^-15, so with clipping off 32767 leaves as
+       32766 and half of all codes lose one LSB outside windows.
+     - minor
+     - b is unsigned with 15 fraction bits and 1.0 exact, into a 16 x 17
+       multiplier (specification 4.7).
+     - ``clip_off``: clipping disabled at the largest composite the chain
+       allows, output equal to the composite bit for bit.
+   * - R7
+     - W or the window base written while a window is applied truncates it or
+       reads an unrelated word.
+     - minor
+     - Both have the window table's guard (interface 6).
+     - ``tables``: such a write is refused with ``ACCESS_REFUSED``.
+   * - R8
+     - ``A_BIST_MEN`` active next to an ``A_BIST_EN`` change, which the SRAM
+       datasheet forbids, can flag a good macro.
+     - minor
+     - Both memory enables are low in the cycle before and after each change
+       (interface 8).
+     - Assertion in every SRAM wrapper, active in every bench run, ``bist``
+       exercising it.
+   * - R9
+     - ``scan_en`` registered at the pin would sit in a chain and drop scan
+       enable on the second shift cycle.
+     - minor
+     - Scan ports are not registered, and ``scan_en`` drives a buffer tree
+       (interface 1).
+     - Scan shift simulation through every chain of the routed netlist.
+   * - R10
+     - Latency rows off the schedule: the wait is 16 or 18 cycles, never 17,
+       and the apply takes 9 cycles, not 7.
+     - minor
+     - Latency stated from the built pipeline (specification 5).
+     - ``latency``: prints ``FIGURE latency_cycles``, held to 1,600 cycles and to
+       no spread by the limits.
+   * - R11
+     - SRAM input hold is worst at the slow corner (0.85 ns on address, 1.0 ns
+       on data). With balanced clocks a flop beside the macro misses it on
+       about 660 pins.
+     - minor
+     - Each macro is clocked about 0.7 ns before its flops, which also helps
+       the read path.
+     - Placed and routed timing at both corners, with the hold paths into the
+       SRAM pins reported in runs/.

@@ -1,0 +1,212 @@
+.. ============================================================================
+.. interface.rst  Ports, registers and request ordering
+.. ============================================================================
+
+=============================
+Pollack-CFR interface
+=============================
+
+1. Ports
+========
+
+Every functional input is registered at the pin and every functional output
+leaves from a register. The table below lists the ports by group.
+
+============== ===== ====== ========== =========================================
+Port           Dir   Width  Clock      Function
+============== ===== ====== ========== =========================================
+clk            in    1      -          core clock, 143 MHz
+rst_n          in    1      clk        core reset, active low
+sym_valid      in    1      clk        symbol strobe
+sym_data       in    16     clk        symbol (Section 3.1 of the specification)
+sym_frame      out   1      clk        high in shaper-frame cycle 0
+iq_valid       out   1      clk        composite sample strobe, one cycle in 4
+iq_data        out   32     clk        I in [31:16], Q in [15:0]
+reg_clk        in    1      -          register-port clock, 50 MHz
+reg_rst_n      in    1      reg_clk    register-port reset, active low
+reg_req        in    1      reg_clk    four-phase request
+reg_we         in    1      reg_clk    1 write, 0 read
+reg_addr       in    14     reg_clk    word address
+reg_wdata      in    32     reg_clk    write data
+reg_ack        out   1      reg_clk    four-phase acknowledge
+reg_rdata      out   32     reg_clk    read data, valid while reg_ack is high
+bist_start     in    1      clk        memory test request, rising edge
+bist_done      out   1      clk        memory test finished
+bist_fail      out   1      clk        memory test found a fault
+scan_en        in    1      -          scan enable (shift mode)
+scan_in        in    8      -          scan chain inputs
+scan_out       out   8      -          scan chain outputs
+============== ===== ====== ========== =========================================
+
+The scan ports are not registered. ``scan_out`` is tied low in the RTL and the
+chains are stitched in the layout.
+
+2. Symbol input and frame strobe
+================================
+
+``sym_frame`` is high in every cycle with ``f = 0`` once the core has left reset
+(Section 2.1 of the specification) and low while it is in reset. A symbol for
+carrier ``c`` must be presented, with ``sym_valid`` high, in the cycle
+``4 * (c mod 4)`` cycles after a cycle in which ``sym_frame`` is high. The bus
+has no back-pressure. Dropped symbols set status bits as listed in Section 3.2
+of the specification.
+
+3. Composite output
+===================
+
+``iq_valid`` is high for one cycle in every four. ``iq_data`` changes only in
+cycles in which ``iq_valid`` is high and holds ``y(n)`` in the cycle
+``4 * (n + 36) + D`` (Section 5 of the specification). Until the delay line has
+been filled after a reset, ``iq_data`` is zero.
+
+4. Register port protocol
+=========================
+
+The register port is a four-phase request and acknowledge on ``reg_clk``:
+
+1. The master drives ``reg_we``, ``reg_addr`` and ``reg_wdata`` and raises
+   ``reg_req``. They stay stable until ``reg_ack`` rises.
+2. The block performs the access and raises ``reg_ack``. For a read,
+   ``reg_rdata`` is valid from the cycle in which ``reg_ack`` is high until
+   ``reg_ack`` falls.
+3. The master lowers ``reg_req``.
+4. The block lowers ``reg_ack``. The master may raise ``reg_req`` again in the
+   cycle after it sees ``reg_ack`` low.
+
+The request passes to ``clk`` through a two-flop synchronizer, and the
+acknowledge comes back through another. An access takes about 10 ``reg_clk``
+cycles from ``reg_req`` to ``reg_ack``.
+
+5. Register map
+===============
+
+Addresses are word addresses. Registers are 32 bits. Unmapped addresses read as
+zero and ignore writes, and registers of carriers that are not present behave
+the same way. No register has a read side effect.
+
+======= ================= ====== ============ =============================================
+Address Name              Access Reset        Contents
+======= ================= ====== ============ =============================================
+0x0000  ID                RO     0x50430000+N N = CARRIERS in bits [3:0]
+0x0001  CONTROL           RW     0            bit 0 CLIP_ENABLE
+0x0002  STATUS            RW1C   0            sticky events, see below
+0x0003  STATE             RO     0            bits [7:0] carrier keyed, bit 8 window in flight,
+                                              bit 9 memory test running
+0x0004  CFR_THRESHOLD     RW     0xFFFFFFFF   T, 32 bits unsigned
+0x0005  CFR_SHIFT         RW     16           s in bits [4:0]
+0x0006  WINDOW_LENGTH     RW     16           W in bits [6:0], even, 2 to 64
+0x0007  WINDOW_BASE       RW     0            base row in bits [7:0]
+0x0008  UNCLIPPED_PEAKS   RO/W   0            count in bits [15:0]; any write clears it
+0x0010+ CARRIER_GAIN[c]   RW     0x7FFF       G in bits [15:0], c = 0 to 7
+0x0018+ CARRIER_FREQ[c]   RW     0            F in bits [23:0], c = 0 to 7
+======= ================= ====== ============ =============================================
+
+The ``STATUS`` bits are listed below. Writing 1 to a sticky bit clears it.
+
+===== ================= ====== ===============================================
+Bit   Name              Kind   Set by
+===== ================= ====== ===============================================
+0     SYMBOL_DROPPED    sticky symbol off its slot, absent carrier, or during memory test
+1     OVERRUN           sticky second symbol within 528 cycles
+2     ACCESS_REFUSED    sticky table, window length or window base access refused
+3     BIST_REFUSED      sticky bist_start while refused (Section 8)
+4     BIST_DONE         RO     copy of bist_done
+5     BIST_FAIL         RO     copy of bist_fail
+15:8  BIST_FAIL_RAM     RO     one fail bit per macro, in the order of Section 6
+                               of the specification (bit 8 u_pulse_ram)
+===== ================= ====== ===============================================
+
+6. Tables
+=========
+
+The tables are mapped as below. A table access is performed only while the
+table's readers are idle, and is otherwise refused.
+
+============= ============================ ================================ ===============================
+Address       Table                        Data                             Allowed while
+============= ============================ ================================ ===============================
+0x1000-0x11FF pulse, row r = (a-0x1000)/2  even a: bits 31:0, odd: 63:32    no carrier keyed
+0x1200-0x12FF phase-to-I/Q                 bits 31:0                        no carrier keyed
+0x1300-0x13FF NCO, written to both copies  bits 31:0, read from copy A      no carrier keyed
+0x1400-0x14FF excess gain                  bits 15:0                        clipping disabled, no window in flight
+0x1500-0x15FF window, written to both      bits 15:0, read from apply copy  clipping disabled, no window in flight
+============= ============================ ================================ ===============================
+
+``WINDOW_LENGTH`` and ``WINDOW_BASE`` have the window table's guard. A write of
+``WINDOW_LENGTH`` that is odd or outside 2 to 64 is refused too. Every table
+access is also refused while the memory test runs, from the cycle before the
+macros' BIST enable rises to the cycle after it falls. A refused access is
+acknowledged, changes nothing, reads as zero and sets ``ACCESS_REFUSED``.
+
+7. Ordering where requests meet
+===============================
+
+The outcome where two requests meet on one register, table or resource is
+given below.
+
+============================================== ===========================================================
+Case                                           Outcome
+============================================== ===========================================================
+table access while its readers run             refused (Section 6)
+symbol and register write in the same cycle    independent; the symbol is handled, the write performed
+gain or frequency write while carrier keyed    takes effect from the next sample the carrier computes
+                                               after the core performs the write; software avoids it
+                                               where exact samples matter
+CLIP_ENABLE write during traffic               takes effect at the next peak decision; windows in flight
+                                               finish
+write of 1 to a STATUS bit in the cycle it     the bit stays set (the new event wins)
+is set again
+write to UNCLIPPED_PEAKS in the cycle a peak   the count becomes 1 (the new event wins)
+is counted
+bist_start while a carrier is keyed, clipping  refused, BIST_REFUSED set, bist_done and bist_fail
+is enabled, a window is in flight or the test  unchanged, traffic unchanged
+runs
+symbol during the memory test                  dropped, SYMBOL_DROPPED set
+============================================== ===========================================================
+
+8. Memory test
+==============
+
+A rising edge of ``bist_start`` starts a March C- test of all eight macros
+through their BIST ports, if no carrier is keyed, clipping is disabled, no
+window is in flight and no test runs. It then clears ``bist_done``,
+``bist_fail`` and ``BIST_FAIL_RAM``. The frame counters keep running. Both the
+functional and the BIST memory enables are low in the cycle before and the
+cycle after each change of a macro's BIST enable. At the end ``bist_done`` rises
+and stays high until the next accepted start, and ``bist_fail`` is high if any
+read miscompared. The test leaves every macro all zero and takes 2,580 cycles.
+
+9. Resets
+=========
+
+9.1 Core reset alone
+--------------------
+
+While ``rst_n`` is low, or the core is still in reset (Section 2.1 of the
+specification), the core accepts no symbol, ``sym_frame``, ``iq_valid``,
+``bist_done`` and ``bist_fail`` are low, and no new register access starts. A
+request that is waiting is performed after the core leaves reset. A request
+that a core reset interrupts before its acknowledge is performed again after
+the reset, which does no harm because no register has a read side effect. The
+core's acknowledge and read data follow the handshake alone, so a read
+acknowledged just before a core reset still returns its own data. After the
+reset, all registers hold their reset values and software reprograms them. The
+tables keep their contents.
+
+9.2 Register-port reset alone
+-----------------------------
+
+While ``reg_rst_n`` is low, ``reg_ack`` is low and no request is taken. After it
+rises, the front end takes a new request only once the synchronized core
+acknowledge has been low for four ``reg_clk`` cycles, so an acknowledge still on
+its way from an interrupted access is never taken as the answer to a new
+request. An interrupted write is performed once or not at all. The core is not
+affected.
+
+9.3 First access after a reset
+------------------------------
+
+A request raised in the first ``reg_clk`` cycle after ``reg_rst_n`` rises is
+taken once the condition above holds and completes normally. A request raised
+in the first cycle after the core leaves reset completes normally. A symbol
+presented in its slot in the first frame after reset is accepted.

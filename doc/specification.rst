@@ -1,0 +1,365 @@
+.. ============================================================================
+.. specification.rst  Pollack-CFR block specification
+.. ============================================================================
+
+==========================================
+Pollack-CFR multicarrier transmit combiner
+==========================================
+
+1. Design
+=========
+
+Pollack-CFR combines up to eight GSM (GMSK) and EDGE (8-PSK) carriers into one
+composite I/Q stream and reduces its crest factor by windowed clipping with
+feedback. It is one transmit branch of a base-station digital front-end and sits
+between the burst formatter and the predistortion block. The block is one flat
+level, ``pollack_cfr``, on IHP SG13G2, clocked at 143 MHz (6.993 ns), which is
+528 times the GSM symbol rate.
+
+Each carrier takes one symbol every 528 cycles. The symbol is mapped, shaped at
+33 samples per symbol, scaled by a per-carrier gain, interpolated by four in a
+third-order CIC filter, mixed to its carrier frequency and added to the other
+carriers. One composite sample leaves every 4 cycles (35.75 MS/s). The crest
+factor reduction follows the windowing method with feedback of *Reducing the
+Peak to Average Ratio of Multicarrier GSM and EDGE Signals* (Section III and
+Fig. 1).
+
+The number of carriers is the parameter ``CARRIERS`` (4 to 8). It is set to 6.
+The register port reports it in the ``ID`` register.
+
+All arithmetic is two's complement unless a quantity is called unsigned. Every
+narrowing rounds half up and saturates. In the formulas below,
+``rnd(v, k) = floor((v + 2^(k-1)) / 2^k)`` and ``sat16`` limits a value to
+-32768 to 32767. The RTL is bit-exact against the reference model in
+``model/``, which also writes every table image.
+
+2. Clocks, resets and modes
+===========================
+
+The block has two clocks, two resets and two modes.
+
+========== ================================================ ===========================
+Name       Function                                         Value
+========== ================================================ ===========================
+clk        core clock                                       6.993 ns (143 MHz)
+reg_clk    register-port clock, asynchronous to clk         20 ns (50 MHz)
+rst_n      core reset, active low, synchronous to clk       registered, then 2 stages
+reg_rst_n  register-port reset, active low, on reg_clk      registered, then 1 stage
+func       functional mode, scan_en low                     both clocks at their periods
+shift      scan shift, scan_en high                         both clocks at 40 ns
+========== ================================================ ===========================
+
+2.1 Core reset timing
+---------------------
+
+``rst_n`` is registered at the pin and passes through exactly two more register
+stages before it reaches the core registers, which reset synchronously. Let
+edge E0 be the first rising edge of ``clk`` at which ``rst_n`` is sampled high.
+The core registers leave reset at edge E0+3. The shaper-frame counter ``f``
+(0 to 15) is 0 in the cycle that follows edge E0+3 and counts up by one every
+cycle from then on. The composite-frame cycle is ``q = f mod 4``.
+
+Composite sample ``n`` is the sample of the composite frame that starts in
+cycle ``4n`` counted from that first ``f = 0`` cycle (cycle 0). All sample
+indices below use this grid.
+
+2.2 What each reset clears
+--------------------------
+
+A core reset (``rst_n`` low) clears every core register: frame counters, burst
+state, symbol history, CIC and NCO state, the crest factor reduction slots and
+counters, the memory test, and all control and status registers, which return
+to the reset values of the register map in the interface specification. The
+SRAM contents are kept. The register-port handshake is not broken by a core
+reset (Section 9 of the interface specification).
+
+A register-port reset (``reg_rst_n`` low) clears only the control state of the
+``reg_clk`` front end. Its holding registers for address, direction, write data
+and read data are kept.
+
+3. Sample schedule
+==================
+
+3.1 Symbol slots
+----------------
+
+Carrier ``c`` accepts a symbol only in shaper-frame cycle ``4 * (c mod 4)``.
+Carriers ``c`` and ``c + 4`` share that cycle and the formatter places them in
+different shaper frames. ``sym_frame`` is high in every cycle with ``f = 0`` and
+low while the core is in reset, so the formatter can find the slots again after
+a reset of this block alone.
+
+A symbol arrives in the cycle in which ``sym_valid`` is high at the pins. The
+symbol fields are given below.
+
+=============== ========================================================
+Bits            Meaning
+=============== ========================================================
+sym_data[2:0]   carrier number ``c``
+sym_data[3]     modulation, 0 GMSK, 1 EDGE (taken from a burst's first symbol)
+sym_data[6:4]   data bits; GMSK uses bit 4; EDGE bits (d0, d1, d2) = ([6], [5], [4])
+sym_data[15:7]  reserved, ignored
+=============== ========================================================
+
+3.2 Bursts
+----------
+
+A symbol for a carrier that is not in a burst starts one. Within a burst, each
+symbol must arrive exactly 528 cycles after the previous accepted one. The
+following symbols are dropped and set a sticky status bit:
+
+* a symbol in a cycle other than its carrier's slot cycle, or for a carrier
+  number of ``CARRIERS`` or more (``SYMBOL_DROPPED``),
+* a symbol that arrives while the memory test runs (``SYMBOL_DROPPED``),
+* a second symbol of a burst that arrives less than 528 cycles after the
+  previous accepted one (``OVERRUN``).
+
+A carrier that misses its due cycle ends its burst. Its next symbol starts a new
+burst at its own phase. A symbol that starts a burst clears the carrier's symbol
+history, its GMSK phase and differential state, its 8-PSK rotation count and its
+NCO phase, so the tail of an earlier burst is cut short.
+
+A carrier is *keyed* from the arrival of its burst's first symbol until 3,168
+cycles (six symbol periods) after the arrival of its last accepted symbol. After
+that its output is zero and its logic is stopped.
+
+3.3 Shaper slots
+----------------
+
+The shaper frame of 16 cycles is split into four quarters. Quarter ``k`` serves
+carrier ``k`` in its first two cycles and carrier ``k + 4`` in its last two. A
+symbol that arrives in shaper frame ``F`` gives its first shaper sample in frame
+``F + 1``. Each carrier therefore gets one shaper sample per frame, 33 per
+symbol. Carrier ``k`` is padded by 2 cycles so that every carrier's samples keep
+the same latency.
+
+The two mixer lanes serve one carrier per cycle: lane A the even carriers and
+lane B the odd carriers, carrier ``c`` in composite-frame cycle ``floor(c / 2)``.
+
+4. Signal processing
+====================
+
+4.1 Symbol mapper
+-----------------
+
+GMSK uses differential encoding. For data bit ``d(i)`` of symbol ``i`` of a
+burst, ``e(i) = d(i) xor d(i-1)`` with ``d(-1) = 1``, and the symbol value is
+``a(i) = +1`` for ``e(i) = 0`` and ``-1`` for ``e(i) = 1``.
+
+EDGE uses Gray-mapped 8-PSK with a rotation of 3π/8 per symbol. The bits map to
+the constellation point ``l`` as follows.
+
+========== === === === === === === === ===
+(d0 d1 d2) 111 011 010 000 001 101 100 110
+l          0   1   2   3   4   5   6   7
+========== === === === === === === === ===
+
+The phase of symbol ``i`` of a burst, in units of π/8, is
+``u(i) = (2 * l + 3 * i) mod 16``. The symbol is ``(C(u), S(u))`` with
+``C(u) = round(32767 * cos(u * π/8))`` and ``S(u) = round(32767 * sin(u * π/8))``,
+using the magnitudes 0, 12539, 23170, 30273 and 32767.
+
+4.2 Pulse shaper
+----------------
+
+The pulse spans five symbols (165 samples) and is centred on sample 82. At shaper
+sample ``k`` (0 to 32) of the symbol period that starts with symbol ``i``, the
+history holds symbols ``i - j`` for ``j`` = 0 to 4, each in its sample
+``m(j) = 33 * j + k`` of the pulse. History entries from before the burst, and
+entries after a burst has ended, are empty and contribute nothing.
+
+The pulse table (256 x 64) holds the taps. Row ``128 * mod + 2 * k + w`` holds
+taps ``j = 4w`` to ``4w + 3`` of sample ``k`` for modulation ``mod``, tap ``j`` of
+the row in bits ``16 * (j - 4w) + 15`` down to ``16 * (j - 4w)``. Each tap is a
+16-bit two's complement value ``t(j)``.
+
+EDGE output, with ``(C(i-j), S(i-j))`` the symbol held at history position ``j``::
+
+    I = sat16(rnd(sum_j t(j) * C(i-j), 15))
+    Q = sat16(rnd(sum_j t(j) * S(i-j), 15))
+
+GMSK phase, in units of 2^-16 turn and modulo 2^16::
+
+    phase = base + sum_j a(i-j) * t(j)
+
+``base`` is zero at the start of a burst and grows by ``a * 16384`` each time a
+symbol leaves the history. The phase is rounded to a 10-bit index
+``x = rnd(phase, 6) mod 1024``. The phase table (256 x 32) holds, at row ``r``,
+``cos`` in bits 31:16 and ``sin`` in bits 15:0 of the angle ``2π * r / 1024``.
+With ``(C, S)`` read at row ``x mod 256``, the quadrant ``floor(x / 256)`` gives
+the output:
+
+======== ========= =========
+Quadrant I         Q
+======== ========= =========
+0        C         S
+1        sat16(-S) C
+2        sat16(-C) sat16(-S)
+3        S         sat16(-C)
+======== ========= =========
+
+A GMSK carrier outputs zero while its history is empty, so it switches on at
+its first symbol's pulse start and off at its last symbol's pulse end.
+
+4.3 Carrier gain
+----------------
+
+Each carrier has a 16-bit gain ``G`` (Q1.15). Both parts of the shaper output
+``v`` become ``g = sat16(rnd(v * G, 15))``.
+
+4.4 CIC interpolator
+--------------------
+
+Each carrier has a third-order CIC interpolator by four with a differential
+delay of one. Carrier ``c``'s gain output for sample ``k`` of the burst that
+started with a symbol at composite index ``n0`` enters at composite index
+``z = n0 + 4 * k``. All other composite indices carry zero. The CIC output is
+
+::
+
+    u(n) = sat16(rnd(sum_i h(i) * z(n - i), 4)),   h = 1 3 6 10 12 12 10 6 3 1
+
+which is the comb and integrator structure with its gain of 16 removed. The
+internal registers are 22 bits wide and wrap, which leaves the result exact.
+The response of one input spans 10 composite samples, and its group delay is
+4.5 samples.
+
+4.5 NCO and mixer
+-----------------
+
+Each carrier has a 24-bit phase accumulator ``θ`` and a 24-bit frequency word
+``F``. ``θ`` is zero at composite index ``n0`` of a burst's first symbol and
+grows by ``F`` (modulo 2^24) every composite sample. The phase is rounded to
+``x = rnd(θ, 14) mod 1024``, and ``(cos, sin)`` follow from the NCO table exactly
+as in the GMSK quadrant table above. Lane A reads NCO table A and lane B reads
+NCO table B. Both tables hold the same image.
+
+The mixer output for carrier ``c`` at composite index ``n`` is::
+
+    m_I(n) = sat16(rnd(u_I * cos - u_Q * sin, 15))
+    m_Q(n) = sat16(rnd(u_I * sin + u_Q * cos, 15))
+
+4.6 Carrier sum
+---------------
+
+The composite sample is ``x(n) = sat16(rnd(sum_c m(n), 3))`` for I and Q, for
+every value of ``CARRIERS``.
+
+4.7 Crest factor reduction
+--------------------------
+
+The squared envelope ``P(n) = x_I^2 + x_Q^2`` is a 32-bit unsigned value.
+Sample ``n`` is a peak when clipping is enabled and
+
+::
+
+    P(n) > T,   P(n) >= P(n-1),   P(n) > P(n+1)
+
+with ``P(-1) = 0``. ``T`` is the 32-bit register ``CFR_THRESHOLD`` and ``s`` the
+5-bit register ``CFR_SHIFT``. The excess gain ``e(n)`` is the 16-bit unsigned
+entry of the excess-gain table at ``min(255, (P(n) - T) >> s)``, with 15
+fraction bits (the intended content is ``1 - sqrt(T/P)``).
+
+The window ``w(t)`` has ``W`` taps (``t`` = 0 to ``W - 1``) that are 16-bit unsigned
+values with 15 fraction bits, so 32768 is 1.0. Tap ``t`` is read from window
+table row ``(WINDOW_BASE + t) mod 256``. Taps outside 0 to ``W - 1`` read as zero.
+Each window in flight ``j`` has a weight ``a(j)`` and a peak index ``n(j)``, and
+contributes to sample ``m``::
+
+    p(j, m) = rnd(a(j) * w(m - n(j) + W/2), 15)
+
+The weight of a peak at ``n`` is::
+
+    S(n) = sum of p(j, n) over the windows in flight for peak n
+    a(n) = max(0, e(n) - S(n))
+
+The windows in flight for peak ``n`` are those of earlier peaks whose slots are
+still held. A weight of zero takes no slot. Four slots hold the windows. A
+window of peak ``n(j)`` holds its slot for every peak ``n <= n(j) + W`` and frees
+it for peaks ``n >= n(j) + W + 1``, once its last tap has been applied. A peak
+with a non-zero weight that finds all four slots held is left unclipped and
+increments ``UNCLIPPED_PEAKS`` (16 bits, saturating).
+
+Every sample is scaled, I and Q alike::
+
+    b(m) = min(32768, max(0, 32768 - sum_j p(j, m)))
+    y(m) = sat16(rnd(x(m) * b(m), 15))
+
+over every window that was given a slot. ``b`` is unsigned with 15 fraction
+bits, so with no window ``y = x`` exactly. Disabling clipping only forces new
+weights to zero, and windows in flight finish.
+
+4.8 Clip-weight loop schedule
+-----------------------------
+
+The loop follows Section 7 of the plan. Counted from the cycle in which
+``P(n)`` enters the peak search (cycle 0):
+
+========== ======================================================
+Cycle      Step
+========== ======================================================
+-4 to -1   feedback-window reads for sample n, one slot a cycle, newest slot last
+-2 to 1    window values registered at the macro, products started
+0 to 3     products complete and are summed into S(n), registered in cycle 4
+1          excess-gain read, e(n) registered in cycle 3
+4          P(n+1) enters, peak decision
+5          r = e(n) - S(n) registered
+6          a(n) = max(0, r) registered, slot taken
+========== ======================================================
+
+The weight settles 6 cycles after its peak enters the search, within the 8
+cycles of the closest peak spacing (two samples). The reads of the apply side
+for sample ``m`` fall in cycles ``4m + 2W + 8`` to ``4m + 2W + 11`` on the same
+count. Its own window copy is read in the same slot order.
+
+4.9 Delay line
+--------------
+
+The composite delay line is one 256 x 32 macro in two parts. The first part
+delays ``x`` by ``W/2 + 3`` samples, so that the newest weight settles before its
+window's first tap is applied. The second part holds ``y`` for ``33 - W/2`` more
+samples, so the delay is 36 samples for every ``W``. A read of a delay-line word
+that has not been written since reset returns zero. The window length and base
+can change only while clipping is disabled and no window is in flight.
+
+5. Latency
+==========
+
+Latency runs from a symbol's arrival to its pulse centre at the output. For a
+symbol that arrives in composite frame ``n0`` the pulse centre lies at composite
+index ``n0 + 332.5`` (pulse sample 82 and the CIC's 4.5 samples), and ``y(n)``
+leaves on ``iq_data`` in the cycle ``4 * (n + 36) + D``, where ``D`` is the
+pipeline delay of the design. The latency is ``L = 1330 + 144 + D`` cycles for
+every carrier, modulation and window length.
+
+============================================ ========
+Stage                                        Cycles
+============================================ ========
+pulse centre and CIC group delay             1,330
+delay line, both parts                       144
+pipeline delay D                             see below
+============================================ ========
+
+6. Memories
+===========
+
+Eight single-port macros hold the tables and the delay line. Every one is an
+IHP ``RM_IHPSG13_1P_256x*_c2_bm_bist`` with ``A_DLY`` tied high, and each wrapper
+registers the read data at the macro.
+
+================== ======== ==============================================
+Instance           Size     Contents
+================== ======== ==============================================
+u_pulse_ram        256x64   pulse taps, both modulations
+u_phase_ram        256x32   GMSK phase-to-I/Q quarter wave
+u_nco_ram_a        256x32   NCO quarter wave, lane A
+u_nco_ram_b        256x32   NCO quarter wave, lane B
+u_delay_ram        256x32   composite delay line, two parts
+u_excess_ram       256x16   excess gain
+u_window_fb_ram    256x16   window, feedback side
+u_window_apply_ram 256x16   window, apply side
+================== ======== ==============================================
+
+Software loads the tables through the register port while their readers are
+idle. The memory test overwrites every macro and leaves it all zero, so
+software reloads the tables after it.

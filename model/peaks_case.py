@@ -1,0 +1,235 @@
+# ==============================================================================
+# peaks_case.py  Crafted peak patterns for the clip-weight loop
+# ==============================================================================
+
+import math
+import textwrap
+
+import chain
+import tables
+from case import Case, rst_table
+
+# One EDGE carrier with a lone symbol and a flat pulse gives a constant input to
+# the mixer for 250 samples. Its NCO steps one table row per sample, so the NCO
+# table is played out as the composite waveform, row d at sample n0 + d.
+START = 4
+FIRST_ROW = 8
+FLAT_SAMPLES = 64
+NCO_STEP = 1 << 14
+THRESHOLD = 1000 * 1000
+SHIFT = 16
+BACKGROUND = 700
+BACKGROUND_PERIOD = 23
+CLAMP_EXCESS = 49152
+MIXER_INPUT = 32765
+
+
+# ------------------------------------------------------------------------------
+# Waveform
+# ------------------------------------------------------------------------------
+
+def background(d):
+    angle = 2.0 * math.pi * d / BACKGROUND_PERIOD
+    return BACKGROUND * math.cos(angle), BACKGROUND * math.sin(angle)
+
+
+# spikes maps a row to a magnitude, or to an (I, Q) pair
+def waveform(spikes):
+    rows = [0] * 256
+    for d in range(FIRST_ROW, 256):
+        value_i, value_q = background(d)
+        if d in spikes:
+            spike = spikes[d]
+            if isinstance(spike, tuple):
+                value_i, value_q = spike
+            else:
+                angle = 2.0 * math.pi * d / BACKGROUND_PERIOD
+                value_i, value_q = spike * math.cos(angle), spike * math.sin(angle)
+        code_i = max(-32767, min(32767, round(8 * value_i * 32768 / MIXER_INPUT)))
+        code_q = max(-32767, min(32767, round(8 * value_q * 32768 / MIXER_INPUT)))
+        rows[d] = ((code_i & 0xFFFF) << 16) | (code_q & 0xFFFF)
+    return rows
+
+
+def flat_edge_pulse():
+    return [32767 if m < FLAT_SAMPLES else 0 for m in range(tables.PULSE_SAMPLES)]
+
+
+def crafted_case(case, spikes, window_length, window_base):
+    registers = case.registers
+    registers.gain[0] = 0x7FFF
+    registers.frequency[0] = NCO_STEP
+    registers.threshold = THRESHOLD
+    registers.shift = SHIFT
+    registers.window_length = window_length
+    registers.window_base = window_base
+    registers.clip_enable = 1
+
+    pulse = tables.pulse_rows([0] * tables.PULSE_SAMPLES, flat_edge_pulse())
+    excess = tables.excess_rows(THRESHOLD, SHIFT)
+    excess[255] = CLAMP_EXCESS
+    window = tables.window_rows(tables.blackman_taps(window_length), window_base)
+    case.images = [pulse, [0] * 256, waveform(spikes), excess, window]
+
+    # (d0 d1 d2) = 111 is point 0, the symbol (32767, 0)
+    case.add_symbol(START, 0, chain.EDGE, 0b111)
+    case.n_out = START + 4 * FLAT_SAMPLES + 10 + 40
+
+
+def expect(case, outcomes):
+    found = {peak.n - START: peak.outcome for peak in case.result.peaks}
+    if found != outcomes:
+        raise AssertionError("%s: peaks %s, designed %s" % (case.name, sorted(found.items()),
+                                                            sorted(outcomes.items())))
+
+
+# ------------------------------------------------------------------------------
+# W = 16
+# ------------------------------------------------------------------------------
+
+PEAKS_SPIKES = {
+    # lone peaks 10 apart
+    20: 1500, 30: 1800, 40: 1600, 50: 2000, 60: 1700,
+    # two apart, fifth window refused, then refused again at n(j) + W
+    80: 1700, 82: 2000, 84: 2400, 86: 2900, 88: 3500, 96: 2600,
+    # two apart, slot freed at n(j) + W + 1
+    120: 1700, 122: 2000, 124: 2400, 126: 2900, 137: 2200,
+    # zero weight, then two equal samples
+    160: 3000, 162: 1300, 170: 1900, 171: 1900,
+    # excess index saturated, b clamped to zero
+    200: (4095, 4095),
+    # rising shoulder with one peak
+    225: 1200, 226: 1400, 227: 1600, 228: 1100,
+}
+
+PEAKS_OUTCOMES = {
+    20: "slot", 30: "slot", 40: "slot", 50: "slot", 60: "slot",
+    80: "slot", 82: "slot", 84: "slot", 86: "slot", 88: "unclipped", 96: "unclipped",
+    120: "slot", 122: "slot", 124: "slot", 126: "slot", 137: "slot",
+    160: "slot", 162: "zero", 171: "slot",
+    200: "slot",
+    227: "slot",
+}
+
+PEAKS_GROUPS = (
+    ("20, 30, 40, 50, 60", "lone peaks 10 apart, each weight equal to its excess gain. Peak 60 "
+     "finds only the window of peak 50 held and takes a slot (the W = 16 pattern of the design "
+     "review, finding R1)"),
+    ("80, 82, 84, 86", "rising peaks two samples apart, each weight reduced by the windows "
+     "before it, taking all four slots"),
+    ("88", "a fifth window wanted while four are held, left unclipped and counted"),
+    ("96", "peak at n(j) + W of peak 80, whose slot is still held, unclipped and counted"),
+    ("120 to 126, 137", "four slots taken again, then peak 137 at n(j) + W + 1 of peak 120 "
+     "takes the freed slot"),
+    ("160, 162", "a weight of zero at 162 (feedback above the excess gain) takes no slot"),
+    ("170, 171", "two equal samples, of which only the second is a peak"),
+    ("200", "excess index saturated at 255, weight 1.5, b clamped to zero at the peak"),
+    ("225 to 228", "a rising shoulder above T with a single peak at 227"),
+)
+
+
+def case_peaks():
+    case = Case("peaks", "Crafted peaks with W = 16 (window base 250, wrapping): lone "
+                      "peaks 10 apart, peaks two apart, a fifth window refused, the slot "
+                      "boundaries at n(j) + W and n(j) + W + 1, a zero weight, equal samples, "
+                      "a saturated excess index with b clamped to zero.")
+    crafted_case(case, PEAKS_SPIKES, 16, 250)
+    case.check = lambda case: expect(case, PEAKS_OUTCOMES)
+    case.groups = PEAKS_GROUPS
+    case.readme = readme
+    return case
+
+
+# ------------------------------------------------------------------------------
+# W = 64
+# ------------------------------------------------------------------------------
+
+PEAKS_W64_SPIKES = {
+    60: 1400, 62: 1900, 64: 2600, 66: 3500,
+    92: 1300, 94: 1400, 96: 1500, 98: 1600,
+    124: 1500, 127: 1700,
+}
+
+PEAKS_W64_OUTCOMES = {
+    60: "slot", 62: "slot", 64: "slot", 66: "slot",
+    92: "unclipped", 94: "unclipped", 96: "unclipped", 98: "unclipped",
+    124: "unclipped", 127: "slot",
+}
+
+PEAKS_W64_GROUPS = (
+    ("60, 62, 64, 66", "rising peaks two samples apart take the four slots (peaks 0 to 6 of "
+     "the W = 64 pattern of the design review, finding R1)"),
+    ("92, 94, 96, 98", "peaks 32 to 38 after them find every slot held and stay unclipped"),
+    ("124", "peak at n(j) + W of peak 60, still held, unclipped"),
+    ("127", "peak at n(j) + W + 1 of peak 62 takes a freed slot, weight equal to its excess "
+     "gain"),
+)
+
+
+def case_peaks_w64():
+    case = Case("peaks_w64", "Crafted peaks with W = 64 (window base 100): peaks at "
+                      "0, 2, 4, 6 take the four slots, peaks at 32 to 38 and at 64 find them "
+                      "held and stay unclipped, a peak at 67 takes a freed slot.")
+    crafted_case(case, PEAKS_W64_SPIKES, 64, 100)
+    case.check = lambda case: expect(case, PEAKS_W64_OUTCOMES)
+    case.groups = PEAKS_W64_GROUPS
+    case.readme = readme
+    return case
+
+
+# ------------------------------------------------------------------------------
+# Peak list
+# ------------------------------------------------------------------------------
+
+def readme(case):
+    result = case.result
+    registers = case.registers
+    title = "Case %s" % case.name
+    lines = [
+        ".. generated by model/make_cases.py, do not edit",
+        "",
+        "=" * len(title),
+        title,
+        "=" * len(title),
+        "",
+    ]
+    lines += textwrap.wrap(case.description, 84)
+    lines += [
+        "",
+        "Carrier 0 (EDGE, gain 0x7FFF) receives one symbol at n = %d. Its pulse is 32767 for"
+        % START,
+        "the first %d pulse samples and zero after them, and its NCO word is 0x%06X, so"
+        % (FLAT_SAMPLES, NCO_STEP),
+        "the NCO table row d is played out at n = %d + d for d = 6 to 255. The NCO table"
+        % START,
+        "holds a background of magnitude %d with the spikes below. Threshold T = %d,"
+        % (BACKGROUND, THRESHOLD),
+        "shift s = %d, W = %d, window base %d. The excess-gain table holds 1 - sqrt(T/P)"
+        % (SHIFT, registers.window_length, registers.window_base),
+        "at the centre of each entry, except entry 255, which holds %d (1.5)." % CLAMP_EXCESS,
+        "",
+        "The patterns sit at these rows d:",
+        "",
+    ]
+    for rows, purpose in case.groups:
+        lines += textwrap.wrap("* %s: %s" % (rows, purpose), 84, subsequent_indent="  ")
+    lines += [
+        "",
+        "Every peak is listed below with its row d, its excess gain e, the feedback S, its",
+        "weight a and the outcome. Slots are numbered by the model (lowest free slot), and",
+        "the held column lists, by n, the peaks whose windows were in flight.",
+        "",
+    ]
+    header = ("n", "d", "P", "index", "e", "S", "a", "outcome", "slot", "held")
+    rows = []
+    for peak in result.peaks:
+        rows.append((peak.n, peak.n - START, peak.power, peak.index, peak.excess,
+                     peak.feedback, peak.weight, peak.outcome,
+                     "-" if peak.slot is None else peak.slot,
+                     " ".join(str(n) for n in peak.held) or "-"))
+    lines += rst_table(header, rows)
+    lines.append("")
+    lines.append("UNCLIPPED_PEAKS ends at %d, and %d peaks take a slot."
+                 % (result.unclipped, result.taken))
+    lines.append("")
+    return "\n".join(lines)

@@ -74,8 +74,10 @@ The register port is a four-phase request and acknowledge on ``reg_clk``:
    cycle after it sees ``reg_ack`` low.
 
 The request passes to ``clk`` through a two-flop synchronizer, and the
-acknowledge comes back through another. An access takes about 10 ``reg_clk``
-cycles from ``reg_req`` to ``reg_ack``.
+acknowledge comes back through another. ``reg_ack`` rises 9 to 11 ``reg_clk``
+cycles after the cycle in which ``reg_req`` rises. The front end takes a request
+only after the synchronized acknowledge has been low for four ``reg_clk``
+cycles, so back-to-back accesses may wait up to three cycles more.
 
 5. Register map
 ===============
@@ -132,11 +134,13 @@ Address       Table                        Data                             Allo
 0x1500-0x15FF window, written to both      bits 15:0, read from apply copy  clipping disabled, no window in flight
 ============= ============================ ================================ ===============================
 
-``WINDOW_LENGTH`` and ``WINDOW_BASE`` have the window table's guard. A write of
-``WINDOW_LENGTH`` that is odd or outside 2 to 64 is refused too. Every table
-access is also refused while the memory test runs, from the cycle before the
-macros' BIST enable rises to the cycle after it falls. A refused access is
-acknowledged, changes nothing, reads as zero and sets ``ACCESS_REFUSED``.
+``WINDOW_LENGTH`` and ``WINDOW_BASE`` have the window table's guard, for reads
+and writes. A write of ``WINDOW_LENGTH`` whose whole 32-bit value is odd or
+outside 2 to 64 is refused too. Every table access is also refused while the
+memory test runs, from two cycles before the macros' BIST enable rises to the
+cycle after it falls. The guard is judged in the cycle in which the access
+reaches the table. A refused access is acknowledged, changes nothing, reads as
+zero and sets ``ACCESS_REFUSED``. A write returns zero on ``reg_rdata``.
 
 7. Ordering where requests meet
 ===============================
@@ -152,7 +156,7 @@ symbol and register write in the same cycle    independent; the symbol is handle
 gain or frequency write while carrier keyed    takes effect from the next sample the carrier computes
                                                after the core performs the write; software avoids it
                                                where exact samples matter
-CLIP_ENABLE write during traffic               takes effect at the next peak decision; windows in flight
+CLIP_ENABLE write during traffic               takes effect within three samples; windows in flight
                                                finish
 write of 1 to a STATUS bit in the cycle it     the bit stays set (the new event wins)
 is set again
@@ -162,6 +166,9 @@ bist_start while a carrier is keyed, clipping  refused, BIST_REFUSED set, bist_d
 is enabled, a window is in flight or the test  unchanged, traffic unchanged
 runs
 symbol during the memory test                  dropped, SYMBOL_DROPPED set
+symbol in its slot and bist_start, with the    the symbol is accepted and the test refused with
+symbol at most one cycle after the first cycle BIST_REFUSED; a symbol two or more cycles later is dropped
+of bist_start high                             with SYMBOL_DROPPED and the test runs
 ============================================== ===========================================================
 
 8. Memory test
@@ -174,7 +181,12 @@ window is in flight and no test runs. It then clears ``bist_done``,
 functional and the BIST memory enables are low in the cycle before and the
 cycle after each change of a macro's BIST enable. At the end ``bist_done`` rises
 and stays high until the next accepted start, and ``bist_fail`` is high if any
-read miscompared. The test leaves every macro all zero and takes 2,580 cycles.
+read miscompared. The test leaves every macro all zero. With cycle ``a`` the
+first cycle in which ``bist_start`` is high at the pin, the macros' BIST enable
+is high from cycle ``a + 5`` to ``a + 2,566`` and ``bist_done`` is high at the
+pin from cycle ``a + 2,568``. ``bist_start`` held high through a core reset is
+not taken as a rising edge. A core reset during the test stops it and leaves
+the tables partly overwritten, so software reloads them.
 
 9. Resets
 =========
@@ -200,7 +212,7 @@ While ``reg_rst_n`` is low, ``reg_ack`` is low and no request is taken. After it
 rises, the front end takes a new request only once the synchronized core
 acknowledge has been low for four ``reg_clk`` cycles, so an acknowledge still on
 its way from an interrupted access is never taken as the answer to a new
-request. An interrupted write is performed once or not at all. The core is not
+request. The same wait applies before every request. An interrupted write is performed once or not at all. The core is not
 affected.
 
 9.3 First access after a reset

@@ -119,9 +119,11 @@ burst at its own phase. A symbol that starts a burst clears the carrier's symbol
 history, its GMSK phase and differential state, its 8-PSK rotation count and its
 NCO phase, so the tail of an earlier burst is cut short.
 
-A carrier is *keyed* from the arrival of its burst's first symbol until 3,168
-cycles (six symbol periods) after the arrival of its last accepted symbol. After
-that its output is zero and its logic is stopped.
+A carrier is *keyed* from cycle ``t0 + 3`` to cycle ``t1 + 3,170``, where ``t0`` is
+the arrival cycle of its burst's first symbol and ``t1`` that of its last accepted
+symbol (six symbol periods and the input pipeline). After that its output is
+zero and its logic is stopped. A symbol presented before the first cycle with
+``f = 0`` after a reset is dropped as off its slot.
 
 3.3 Shaper slots
 ----------------
@@ -220,7 +222,8 @@ started with a symbol at composite index ``n0`` enters at composite index
     u(n) = sat16(rnd(sum_i h(i) * z(n - i), 4)),   h = 1 3 6 10 12 12 10 6 3 1
 
 which is the comb and integrator structure with its gain of 16 removed. The
-internal registers are 22 bits wide and wrap, which leaves the result exact.
+internal registers wrap, and 20 bits leave the result exact. The saturation
+can never act with 16-bit inputs.
 The response of one input spans 10 composite samples, and its group delay is
 4.5 samples.
 
@@ -243,7 +246,8 @@ The mixer output for carrier ``c`` at composite index ``n`` is::
 ---------------
 
 The composite sample is ``x(n) = sat16(rnd(sum_c m(n), 3))`` for I and Q, for
-every value of ``CARRIERS``.
+every value of ``CARRIERS``. With at most eight carriers the saturation never
+acts.
 
 4.7 Crest factor reduction
 --------------------------
@@ -298,7 +302,7 @@ The loop follows Section 7 of the plan. Counted from the cycle in which
 ========== ======================================================
 Cycle      Step
 ========== ======================================================
--4 to -1   feedback-window reads for sample n, one slot a cycle, newest slot last
+-4 to -1   feedback-window reads for sample n, one slot a cycle, the slot that the next peak takes last
 -2 to 1    window values registered at the macro, products started
 0 to 3     products complete and are summed into S(n), registered in cycle 4
 1          excess-gain read, e(n) registered in cycle 3
@@ -310,7 +314,9 @@ Cycle      Step
 The weight settles 6 cycles after its peak enters the search, within the 8
 cycles of the closest peak spacing (two samples). The reads of the apply side
 for sample ``m`` fall in cycles ``4m + 2W + 8`` to ``4m + 2W + 11`` on the same
-count. Its own window copy is read in the same slot order.
+count. Its own window copy is read in the same slot order. The slot that the
+next peak will take is read last, so a weight that settles in cycle 6 is seen by
+the reads for sample ``n + 2``. The sum does not depend on the order.
 
 4.9 Delay line
 --------------
@@ -318,8 +324,10 @@ count. Its own window copy is read in the same slot order.
 The composite delay line is one 256 x 32 macro in two parts. The first part
 delays ``x`` by ``W/2 + 3`` samples, so that the newest weight settles before its
 window's first tap is applied. The second part holds ``y`` for ``33 - W/2`` more
-samples, so the delay is 36 samples for every ``W``. A read of a delay-line word
-that has not been written since reset returns zero. The window length and base
+samples, so the delay is 36 samples for every ``W``. A sample that no window
+touches is not scaled and is not written back, because ``b = 1.0`` passes it
+unchanged. Until 39 composite samples have been written after a reset or after
+a memory test, delay-line reads return zero. The window length and base
 can change only while clipping is disabled and no window is in flight.
 
 5. Latency
@@ -337,8 +345,15 @@ Stage                                        Cycles
 ============================================ ========
 pulse centre and CIC group delay             1,330
 delay line, both parts                       144
-pipeline delay D                             see below
+symbol input to composite (P1)               39
+squared envelope to output pin               14
+total latency L                              1,527
 ============================================ ========
+
+The pipeline delay is therefore ``D = 53``: ``y(n)`` leaves in cycle
+``4 * (n + 36) + 53``, and ``x(n)`` reaches the crest factor reduction in cycle
+``4n + 39``. ``iq_valid`` is high in every cycle ``4k + 1``, the first time in
+cycle 13.
 
 6. Memories
 ===========

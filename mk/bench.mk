@@ -1,0 +1,70 @@
+# ==============================================================================
+# bench.mk  Testbench build and runs
+# ==============================================================================
+
+BENCH_DIR    := build/bench
+BENCH_TOP    := pollack_cfr_tb
+BENCH_TESTS  := workload idle two_gmsk latency peaks clip_off tables bist reset_core reset_regport symbols
+BENCH_PERIOD := 6.993
+BENCH_JOBS   ?= 4
+
+# ------------------------------------------------------------------------------
+# Sources and kit models
+# ------------------------------------------------------------------------------
+
+SRAM_MODELS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CELL_MODELS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+BENCH_RTL    ?= $(wildcard rtl/*.v)
+BENCH_MODELS := $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+                $(SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+                $(SRAM_MODELS)/RM_IHPSG13_1P_256x16_c2_bm_bist.v \
+                $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                $(CELL_MODELS)/sg13g2_stdcell.v \
+                $(CELL_MODELS)/sg13g2_udp.v
+BENCH_SOURCES = tb/pollack_cfr_tb.sv $(BENCH_RTL) $(BENCH_MODELS)
+
+# The SRAM models need FUNCTIONAL, and only the bench and the RTL set a timescale.
+BENCH_DEFINES := -DFUNCTIONAL
+BENCH_TIMESCALE := 1ns/1ps
+
+# ------------------------------------------------------------------------------
+# Verilator
+# ------------------------------------------------------------------------------
+
+BENCH_BINARY := $(BENCH_DIR)/obj/V$(BENCH_TOP)
+
+.PHONY: bench bench-build bench-run
+
+bench-build: $(BENCH_BINARY)
+
+$(BENCH_BINARY): $(BENCH_SOURCES)
+	@mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+	    $(BENCH_DEFINES) --timescale $(BENCH_TIMESCALE) \
+	    --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj --build-jobs $(BENCH_JOBS) \
+	    $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 || (tail -40 $(BENCH_DIR)/build.log; exit 1)
+
+# One run: make bench-run TEST=idle
+bench-run: $(BENCH_BINARY)
+	$(BENCH_BINARY) +test=$(TEST) +period_ns=$(BENCH_PERIOD) | tee $(BENCH_DIR)/test=$(TEST).log
+
+# Every run, each judged by its own BENCH PASS line
+bench: $(BENCH_BINARY)
+	@failed=0; total_start=$$(date +%s.%N); \
+	for test in $(BENCH_TESTS); do \
+	    log=$(BENCH_DIR)/test=$$test.log; \
+	    start=$$(date +%s.%N); \
+	    $(BENCH_BINARY) +test=$$test +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	    seconds=$$(awk -v a=$$start -v b=$$(date +%s.%N) 'BEGIN { print b - a }'); \
+	    if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	        printf '%-16s PASS  %6.2f s\n' $$test $$seconds; \
+	    else \
+	        printf '%-16s FAIL  %6.2f s  %s\n' $$test $$seconds "$$(grep -m1 '^ERROR' $$log)"; \
+	        failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	printf 'total            %6.2f s, %d failed\n' $$(awk -v a=$$total_start -v b=$$(date +%s.%N) 'BEGIN { print b - a }') $$failed; \
+	test $$failed -eq 0
+
+-include tools/sim.mk

@@ -1,0 +1,1740 @@
+// =============================================================================
+// pollack_cfr_tb.sv  Self-checking top-level testbench
+// =============================================================================
+//
+// Design-review findings and where they are checked
+//   R1   test=peaks          three slot patterns bit-exact, UNCLIPPED_PEAKS
+//   R2   test=reset_core     sym_frame low in reset and back at a fixed count,
+//                            symbol in the first frame accepted, traffic after
+//        test=symbols        frame period, symbols around a reset
+//   R3   test=reset_core     read against core reset at every offset, request
+//                            during reset, access in the first cycle after it
+//   R4   test=reset_regport  reg_rst_n during writes, read in the first cycle
+//   R5   test=bist           refused in traffic and against a symbol, stopped
+//                            by a core reset, run in idle, reload bit-exact
+//        test=tables         table accesses refused in traffic
+//   R6   test=clip_off       y equals x with full-scale samples
+//   R7   test=tables         CFR tables, WINDOW_LENGTH and WINDOW_BASE refused
+//                            during traffic and while a window is in flight
+//   R8   test=bist           assertion in the SRAM wrappers, run by the memory test
+//   R9   none                scan shift simulation of the routed netlist
+//   R10  test=latency        FIGURE latency_cycles and latency_spread_cycles
+//   R11  none                routed hold timing into the SRAM pins
+
+`timescale 1ns/1ps
+
+module pollack_cfr_tb;
+
+    // =========================================================================
+    // Constants
+    // =========================================================================
+
+    localparam int PIPELINE_DELAY     = 53;
+    localparam int DELAY_LINE_SAMPLES = 36;
+    localparam int PULSE_CENTRE       = 1330;
+    localparam int LATENCY_LIMIT      = 1600;
+    localparam int SYMBOL_PERIOD      = 528;
+    localparam int BIST_LENGTH        = 2568;
+    localparam int ACK_MIN            = 9;
+    localparam int ACK_MAX            = 14;
+
+    // Keyed from 3 cycles after the first symbol to 3,170 after the last
+    localparam int KEYED_START        = 3;
+    localparam int KEYED_END          = 3170;
+    localparam int FRAME_LENGTH       = 16;
+    localparam int RESET_TO_FRAME     = 4;
+    localparam int REG_TIMEOUT        = 400;
+
+    // Samples after the last expected one that must stay zero
+    localparam int TAIL_SAMPLES       = 256;
+
+    localparam int SETUP_DEPTH        = 8192;
+    localparam int SYMBOL_DEPTH       = 8192;
+    localparam int SAMPLE_DEPTH       = 65536;
+
+    // Register map
+    localparam logic [13:0] ADDR_ID              = 14'h0000;
+    localparam logic [13:0] ADDR_CONTROL         = 14'h0001;
+    localparam logic [13:0] ADDR_STATUS          = 14'h0002;
+    localparam logic [13:0] ADDR_STATE           = 14'h0003;
+    localparam logic [13:0] ADDR_CFR_THRESHOLD   = 14'h0004;
+    localparam logic [13:0] ADDR_CFR_SHIFT       = 14'h0005;
+    localparam logic [13:0] ADDR_WINDOW_LENGTH   = 14'h0006;
+    localparam logic [13:0] ADDR_WINDOW_BASE     = 14'h0007;
+    localparam logic [13:0] ADDR_UNCLIPPED_PEAKS = 14'h0008;
+    localparam logic [13:0] ADDR_CARRIER_GAIN    = 14'h0010;
+    localparam logic [13:0] ADDR_CARRIER_FREQ    = 14'h0018;
+
+    // Tables
+    localparam logic [13:0] TABLE_PULSE          = 14'h1000;
+    localparam logic [13:0] TABLE_PHASE          = 14'h1200;
+    localparam logic [13:0] TABLE_NCO            = 14'h1300;
+    localparam logic [13:0] TABLE_EXCESS         = 14'h1400;
+    localparam logic [13:0] TABLE_WINDOW         = 14'h1500;
+
+    // STATUS bits
+    localparam logic [31:0] SYMBOL_DROPPED       = 32'h0000_0001;
+    localparam logic [31:0] OVERRUN              = 32'h0000_0002;
+    localparam logic [31:0] ACCESS_REFUSED       = 32'h0000_0004;
+    localparam logic [31:0] BIST_REFUSED         = 32'h0000_0008;
+    localparam logic [31:0] STATUS_BIST_DONE     = 32'h0000_0010;
+    localparam logic [31:0] STATE_BIST           = 32'h0000_0200;
+
+    // =========================================================================
+    // Ports and clocks
+    // =========================================================================
+
+    logic        clk        = 1'b0;
+    logic        reg_clk    = 1'b0;
+    logic        rst_n      = 1'b0;
+    logic        reg_rst_n  = 1'b0;
+    logic        sym_valid  = 1'b0;
+    logic [15:0] sym_data   = 16'h0000;
+    logic        reg_req    = 1'b0;
+    logic        reg_we     = 1'b0;
+    logic [13:0] reg_addr   = 14'h0000;
+    logic [31:0] reg_wdata  = 32'h0000_0000;
+    logic        bist_start = 1'b0;
+    logic        scan_en    = 1'b0;
+    logic [7:0]  scan_in    = 8'h00;
+
+    wire         sym_frame;
+    wire         iq_valid;
+    wire  [31:0] iq_data;
+    wire         reg_ack;
+    wire  [31:0] reg_rdata;
+    wire         bist_done;
+    wire         bist_fail;
+    wire  [7:0]  scan_out;
+
+    pollack_cfr dut (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .sym_valid  (sym_valid),
+        .sym_data   (sym_data),
+        .sym_frame  (sym_frame),
+        .iq_valid   (iq_valid),
+        .iq_data    (iq_data),
+        .reg_clk    (reg_clk),
+        .reg_rst_n  (reg_rst_n),
+        .reg_req    (reg_req),
+        .reg_we     (reg_we),
+        .reg_addr   (reg_addr),
+        .reg_wdata  (reg_wdata),
+        .reg_ack    (reg_ack),
+        .reg_rdata  (reg_rdata),
+        .bist_start (bist_start),
+        .bist_done  (bist_done),
+        .bist_fail  (bist_fail),
+        .scan_en    (scan_en),
+        .scan_in    (scan_in),
+        .scan_out   (scan_out)
+    );
+
+    real period_ns = 6.993;
+    real clk_high_ns;
+    real clk_low_ns;
+
+    initial begin
+        void'($value$plusargs("period_ns=%f", period_ns));
+        clk_high_ns = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
+        clk_low_ns  = period_ns - clk_high_ns;
+        forever begin
+            #(clk_low_ns) clk = 1'b1;
+            #(clk_high_ns) clk = 1'b0;
+        end
+    end
+
+    // The offset keeps the reg_clk edges off the clk grid.
+    initial begin
+        #7.3;
+        forever #10 reg_clk = ~reg_clk;
+    end
+
+    int cycle     = 0;
+    int reg_cycle = 0;
+
+    always @(posedge clk) cycle <= cycle + 1;
+    always @(posedge reg_clk) reg_cycle <= reg_cycle + 1;
+
+    // =========================================================================
+    // Results
+    // =========================================================================
+
+    // Kept in a class so that the many calls stay small when compiled
+    class BenchLog;
+        int    errors = 0;
+        string first[$];
+
+        function void add(input string line);
+            errors++;
+            if (first.size() < 6)
+                first.push_back(line);
+            if (errors <= 25)
+                $display("ERROR %s", line);
+        endfunction
+    endclass
+
+    string   test_name;
+    BenchLog bench_log = new;
+
+    function automatic void fail(input string message);
+        bench_log.add($sformatf("cycle %0d: %s", cycle, message));
+    endfunction
+
+    function automatic string iq_text(input logic [31:0] value);
+        return $sformatf("(%0d, %0d)", $signed(value[31:16]), $signed(value[15:0]));
+    endfunction
+
+    // =========================================================================
+    // Reset bookkeeping
+    // =========================================================================
+
+    // Cycles in which rst_n and reg_rst_n were last driven low and high. The
+    // core registers are in reset from 4 cycles after the fall until 4 cycles
+    // after the rise, because the pin register and two stages sit in between.
+    int core_reset_fall = 0;
+    int core_reset_rise = 0;
+    bit core_reset_low  = 1'b1;
+    int reg_reset_fall  = 0;
+    int reg_reset_rise  = 0;
+    bit reg_reset_low   = 1'b1;
+
+    function automatic bit core_in_reset(input int at);
+        return at >= core_reset_fall + RESET_TO_FRAME
+            && (core_reset_low || at < core_reset_rise + RESET_TO_FRAME);
+    endfunction
+
+    task automatic core_reset_pulse(input int low_cycles);
+        @(negedge clk);
+        rst_n = 1'b0;
+        core_reset_fall = cycle;
+        core_reset_low = 1'b1;
+        repeat (low_cycles) @(negedge clk);
+        rst_n = 1'b1;
+        core_reset_rise = cycle;
+        core_reset_low = 1'b0;
+    endtask
+
+    task automatic wait_core_out_of_reset();
+        while (core_reset_low || cycle < core_reset_rise + RESET_TO_FRAME)
+            @(negedge clk);
+    endtask
+
+    // =========================================================================
+    // Output monitors
+    // =========================================================================
+
+    int          next_frame      = -1;
+    int          last_valid      = -1;
+    int          valid_min       = 1 << 30;
+    int          valid_max       = 0;
+    int          valid_intervals = 0;
+    logic [31:0] last_iq_data    = 32'h0;
+    bit          was_in_reset    = 1'b1;
+    int          zero_from       = 0;
+    int          zero_to         = 0;
+
+    always @(negedge clk) begin : frame_monitor
+        bit in_reset;
+        in_reset = core_in_reset(cycle);
+        if (cycle >= RESET_TO_FRAME) begin
+
+            // Outputs held low in reset
+            if (in_reset) begin
+                if (sym_frame !== 1'b0 || iq_valid !== 1'b0 || bist_done !== 1'b0 || bist_fail !== 1'b0)
+                    fail($sformatf("outputs not low in core reset: sym_frame %b iq_valid %b bist_done %b bist_fail %b",
+                                   sym_frame, iq_valid, bist_done, bist_fail));
+            end
+
+            // Frame strobe restart and period
+            if (!in_reset) begin
+                if (!core_reset_low && cycle == core_reset_rise + RESET_TO_FRAME)
+                    next_frame = cycle;
+                if (next_frame >= 0) begin
+                    if (cycle == next_frame) begin
+
+                        // Between the fall of rst_n and the core reset the
+                        // specification allows the strobe either way.
+                        if (sym_frame !== 1'b1 && !(cycle > core_reset_fall && cycle < core_reset_fall + RESET_TO_FRAME))
+                            fail($sformatf("sym_frame low in frame cycle 0 (reset rose in cycle %0d)", core_reset_rise));
+                        next_frame += FRAME_LENGTH;
+                    end else if (sym_frame !== 1'b0) begin
+                        fail($sformatf("sym_frame high outside frame cycle 0, next expected in cycle %0d", next_frame));
+                    end
+                end
+            end
+
+            // Composite sample spacing
+            if (in_reset) begin
+                last_valid = -1;
+            end else if (iq_valid === 1'b1) begin
+                if (last_valid >= 0) begin
+                    if (cycle - last_valid < valid_min) valid_min = cycle - last_valid;
+                    if (cycle - last_valid > valid_max) valid_max = cycle - last_valid;
+                    valid_intervals++;
+                end
+                last_valid = cycle;
+            end else if (iq_valid !== 1'b0) begin
+                fail("iq_valid unknown out of reset");
+            end
+
+            // Data held between strobes
+            if (!in_reset && !was_in_reset && iq_valid !== 1'b1 && iq_data !== last_iq_data)
+                fail($sformatf("iq_data changed without iq_valid: %s to %s", iq_text(last_iq_data), iq_text(iq_data)));
+
+            // Zero output while the delay line refills
+            if (cycle >= zero_from && cycle < zero_to && iq_valid === 1'b1 && iq_data !== 32'h0)
+                fail($sformatf("iq_data %s before any symbol since the reset can reach the output", iq_text(iq_data)));
+        end
+        was_in_reset = in_reset;
+        last_iq_data = iq_data;
+    end
+
+    // =========================================================================
+    // Register port master
+    // =========================================================================
+
+    bit          reg_open        = 1'b0;
+    bit          reg_open_read   = 1'b0;
+    bit          reg_prev_ack    = 1'b0;
+    logic [31:0] reg_prev_rdata  = 32'h0;
+    int          reg_raise_cycle = 0;
+    bit          reg_quiet       = 1'b0;
+    int          reg_raise_reg_cycle = 0;
+    int          reg_ack_cycle   = 0;
+    int          reg_min_wait    = 1 << 30;
+    int          reg_max_wait    = 0;
+
+    always @(negedge reg_clk) begin : regport_monitor
+        bit in_reset;
+        in_reset = reg_cycle >= reg_reset_fall + 4 && (reg_reset_low || reg_cycle < reg_reset_rise + 3);
+        if (reg_cycle >= 4) begin
+            if (in_reset && reg_ack !== 1'b0)
+                fail("reg_ack not low in register-port reset");
+            // An acknowledge already under way may still rise until the
+            // register-port reset reaches the front end.
+            if (reg_ack === 1'b1 && reg_prev_ack !== 1'b1 && !reg_open
+                && !(reg_cycle >= reg_reset_fall && reg_cycle < reg_reset_fall + 3))
+                fail($sformatf("reg_ack rose in reg_clk cycle %0d with no request open (reg_rst_n last rose in %0d)",
+                               reg_cycle, reg_reset_rise));
+            if (reg_ack === 1'b1 && reg_prev_ack === 1'b1 && reg_open_read && reg_rdata !== reg_prev_rdata)
+                fail($sformatf("reg_rdata changed from %h to %h while reg_ack high", reg_prev_rdata, reg_rdata));
+        end
+        reg_prev_ack   = reg_ack;
+        reg_prev_rdata = reg_rdata;
+    end
+
+    // Raise a request in the next reg_clk cycle.
+    task automatic reg_raise(input bit write, input logic [13:0] address, input logic [31:0] data);
+        int waited;
+        @(negedge reg_clk);
+        waited = 0;
+        while (reg_ack !== 1'b0 && waited < REG_TIMEOUT) begin
+            @(negedge reg_clk);
+            waited++;
+        end
+        if (reg_ack !== 1'b0)
+            fail("reg_ack stuck high before a new request");
+        reg_we          = write;
+        reg_addr        = address;
+        reg_wdata       = data;
+        reg_req         = 1'b1;
+        reg_open        = 1'b1;
+        reg_open_read   = !write;
+        reg_raise_cycle = cycle;
+        reg_raise_reg_cycle = reg_cycle;
+        reg_quiet       = !core_reset_low && !reg_reset_low
+                          && cycle > core_reset_rise + 4 * REG_TIMEOUT && reg_cycle > reg_reset_rise + 8;
+    endtask
+
+    // Complete the open request through both handshake phases.
+    task automatic reg_finish(output logic [31:0] read_data);
+        int waited;
+        waited = 0;
+        read_data = 32'hx;
+        do begin
+            @(negedge reg_clk);
+            waited++;
+        end while (reg_ack !== 1'b1 && waited < REG_TIMEOUT);
+        if (reg_ack !== 1'b1) begin
+            fail($sformatf("no reg_ack for %s of address %h", reg_we ? "write" : "read", reg_addr));
+            reg_req  = 1'b0;
+            reg_open = 1'b0;
+            return;
+        end
+
+        // Away from resets the acknowledge comes within its stated window.
+        if (waited < 3 || (reg_quiet && (waited < ACK_MIN || waited > ACK_MAX)))
+            fail($sformatf("reg_ack %0d reg_clk cycles after the request", waited));
+        if (reg_we && reg_rdata !== 32'h0)
+            fail($sformatf("reg_rdata %h with the acknowledge of a write", reg_rdata));
+        if (waited < reg_min_wait) reg_min_wait = waited;
+        if (waited > reg_max_wait) reg_max_wait = waited;
+        read_data     = reg_rdata;
+        reg_ack_cycle = cycle;
+        reg_req       = 1'b0;
+
+        waited = 0;
+        do begin
+            @(negedge reg_clk);
+            waited++;
+        end while (reg_ack !== 1'b0 && waited < REG_TIMEOUT);
+        if (reg_ack !== 1'b0)
+            fail("reg_ack did not fall after the request fell");
+        reg_open = 1'b0;
+    endtask
+
+    // One process performs every access, so that each call stays small.
+    bit          master_request = 1'b0;
+    bit          master_write;
+    bit          master_check;
+    logic [13:0] master_address;
+    logic [31:0] master_data;
+    logic [31:0] master_mask;
+    logic [31:0] master_result;
+    string       master_what;
+
+    initial begin : master
+        forever begin
+            wait (master_request);
+            reg_raise(master_write, master_address, master_data);
+            reg_finish(master_result);
+            if (master_check && (master_result & master_mask) !== (master_data & master_mask))
+                fail($sformatf("%s: address %h read %h, expected %h (mask %h)", master_what, master_address,
+                               master_result, master_data, master_mask));
+            master_request = 1'b0;
+        end
+    end
+
+    task automatic reg_access(input bit write, input logic [13:0] address, input logic [31:0] data,
+                              output logic [31:0] result);
+        master_write   = write;
+        master_check   = 1'b0;
+        master_address = address;
+        master_data    = data;
+        master_request = 1'b1;
+        wait (!master_request);
+        result = master_result;
+    endtask
+
+    task automatic reg_write(input logic [13:0] address, input logic [31:0] data);
+        logic [31:0] unused;
+        reg_access(1'b1, address, data, unused);
+    endtask
+
+    task automatic reg_read(input logic [13:0] address, output logic [31:0] data);
+        reg_access(1'b0, address, 32'h0, data);
+    endtask
+
+    task automatic reg_expect(input logic [13:0] address, input logic [31:0] expected,
+                              input logic [31:0] mask, input string what);
+        master_write   = 1'b0;
+        master_check   = 1'b1;
+        master_address = address;
+        master_data    = expected;
+        master_mask    = mask;
+        master_what    = what;
+        master_request = 1'b1;
+        wait (!master_request);
+    endtask
+
+    task automatic status_clear();
+        reg_write(ADDR_STATUS, 32'h0000_000F);
+    endtask
+
+    task automatic status_expect(input logic [31:0] expected, input string what);
+        reg_expect(ADDR_STATUS, expected, 32'h0000_000F, {what, ", STATUS[3:0]"});
+    endtask
+
+    // =========================================================================
+    // Test vectors
+    // =========================================================================
+
+    logic [47:0] setup_words     [SETUP_DEPTH];
+    logic [39:0] symbol_words    [SYMBOL_DEPTH];
+    logic [31:0] expected_words  [SAMPLE_DEPTH + 1];
+    logic [31:0] composite_words [SAMPLE_DEPTH + 1];
+    logic [31:0] final_words     [4];
+    int          setup_count;
+    int          symbol_count;
+    int          sample_count;
+    string       case_name;
+    int          carriers = 0;
+
+    task automatic load_case(input string name);
+        string folder;
+        folder    = {"tests/cases/", name, "/"};
+        case_name = name;
+        foreach (setup_words[i])     setup_words[i]     = '0;
+        foreach (symbol_words[i])    symbol_words[i]    = '0;
+        foreach (expected_words[i])  expected_words[i]  = '0;
+        foreach (composite_words[i]) composite_words[i] = '0;
+        foreach (final_words[i])     final_words[i]     = 32'hDEAD_BEEF;
+        $readmemh({folder, "setup.hex"},     setup_words);
+        $readmemh({folder, "symbols.hex"},   symbol_words);
+        $readmemh({folder, "expected.hex"},  expected_words);
+        $readmemh({folder, "composite.hex"}, composite_words);
+        $readmemh({folder, "final.hex"},     final_words);
+
+        setup_count = -1;
+        foreach (setup_words[i])
+            if (setup_count < 0 && setup_words[i] === 48'hFFFF_FFFF_FFFF)
+                setup_count = i;
+        symbol_count = -1;
+        foreach (symbol_words[i])
+            if (symbol_count < 0 && symbol_words[i] === 40'hFF_FFFF_FFFF)
+                symbol_count = i;
+        sample_count = int'(expected_words[0]);
+
+        if (setup_count < 0)
+            fail({"no readable setup.hex with its end marker in ", folder});
+        if (symbol_count < 0)
+            fail({"no readable symbols.hex with its end marker in ", folder});
+        if (sample_count <= 0 || sample_count > SAMPLE_DEPTH)
+            fail($sformatf("expected.hex in %s gives %0d samples", folder, sample_count));
+        if (composite_words[0] !== expected_words[0])
+            fail($sformatf("composite.hex in %s gives %0d samples, expected.hex %0d", folder,
+                           composite_words[0], expected_words[0]));
+        if (final_words[2] === 32'hDEAD_BEEF)
+            fail({"no readable final.hex in ", folder});
+        if (setup_count < 0) setup_count = 0;
+        if (symbol_count < 0) symbol_count = 0;
+        if (sample_count < 0 || sample_count > SAMPLE_DEPTH) sample_count = 0;
+
+        // Every symbol on its carrier's slot, in order
+        for (int i = 0; i < symbol_count; i++) begin
+            if (symbol_words[i][17:16] !== symbol_words[i][1:0])
+                fail($sformatf("%s symbol %0d at n=%0d is off the slot of carrier %0d", name, i,
+                               symbol_words[i][39:16], symbol_words[i][2:0]));
+            if (i > 0 && symbol_words[i][39:16] <= symbol_words[i - 1][39:16])
+                fail($sformatf("%s symbols %0d and %0d out of order", name, i - 1, i));
+        end
+        $display("case %s: %0d setup writes, %0d symbols, %0d samples", name, setup_count, symbol_count, sample_count);
+    endtask
+
+    function automatic bit setup_value(input logic [13:0] address, output logic [31:0] value);
+        bit found;
+        found = 1'b0;
+        value = 32'h0;
+        for (int i = 0; i < setup_count; i++) begin
+            if (setup_words[i][45:32] == address && setup_words[i][47:46] == 2'b00) begin
+                value = setup_words[i][31:0];
+                found = 1'b1;
+            end
+        end
+        return found;
+    endfunction
+
+    // Setup value of a register, or its reset value
+    function automatic logic [31:0] register_setting(input logic [13:0] address, input logic [31:0] reset_value);
+        logic [31:0] value;
+        if (setup_value(address, value))
+            return value;
+        return reset_value;
+    endfunction
+
+    task automatic play_setup(input bit registers_only);
+        logic [15:0] address;
+        for (int i = 0; i < setup_count; i++) begin
+            address = setup_words[i][47:32];
+            if (address[15:14] != 2'b00)
+                fail($sformatf("setup write %0d to address %h outside the port", i, address));
+            if (!(registers_only && address >= 16'h1000))
+                reg_write(address[13:0], setup_words[i][31:0]);
+        end
+        status_expect(32'h0, {case_name, " setup while idle"});
+    endtask
+
+    task automatic wait_idle();
+        logic [31:0] state;
+        int tries;
+        tries = 0;
+        do begin
+            reg_read(ADDR_STATE, state);
+            tries++;
+        end while (state[9:0] != 10'h0 && tries < 600);
+        if (state[9:0] != 10'h0)
+            fail($sformatf("block not idle, STATE %h", state));
+    endtask
+
+    // =========================================================================
+    // Traffic
+    // =========================================================================
+
+    int  traffic_start      = 0;
+    bit  traffic_abort      = 1'b0;
+    bit  compare_composite  = 1'b0;
+    int  checked_samples    = 0;
+    int  mismatches         = 0;
+    int  first_nonzero      = -1;
+
+    task automatic find_time_zero();
+        do @(negedge clk); while (sym_frame !== 1'b1);
+        traffic_start = cycle;
+    endtask
+
+    task automatic drive_symbols(input int start);
+        int arrival;
+        for (int i = 0; i < symbol_count; i++) begin
+            arrival = start + 4 * int'(symbol_words[i][39:16]);
+            while (cycle < arrival && !traffic_abort) @(negedge clk);
+            if (traffic_abort) break;
+            if (cycle != arrival)
+                fail($sformatf("symbol %0d driven late", i));
+            sym_valid = 1'b1;
+            sym_data  = symbol_words[i][15:0];
+            @(negedge clk);
+            sym_valid = 1'b0;
+            sym_data  = 16'h0;
+        end
+    endtask
+
+    task automatic check_outputs(input int start);
+        logic [31:0] expected;
+        logic [31:0] composite;
+        int          due;
+        int          first_expected;
+        mismatches     = 0;
+        first_nonzero  = -1;
+        first_expected = -1;
+        for (int n = -DELAY_LINE_SAMPLES; n < sample_count + TAIL_SAMPLES; n++) begin
+            due = start + 4 * (n + DELAY_LINE_SAMPLES) + PIPELINE_DELAY;
+            while (cycle < due && !traffic_abort) begin
+                @(negedge clk);
+                if (first_nonzero < 0 && iq_valid === 1'b1 && iq_data !== 32'h0)
+                    first_nonzero = cycle - start;
+            end
+            if (traffic_abort) break;
+            if (n < 0 || n >= sample_count) begin
+                expected  = 32'h0;
+                composite = 32'h0;
+            end else begin
+                expected  = compare_composite ? composite_words[n + 1] : expected_words[n + 1];
+                composite = composite_words[n + 1];
+            end
+            if (first_expected < 0 && expected != 32'h0)
+                first_expected = n;
+            checked_samples++;
+            if (iq_valid !== 1'b1 || iq_data !== expected) begin
+                mismatches++;
+                fail($sformatf("%s sample %0d in cycle T0+%0d: iq_valid %b, iq_data %s, expected %s, composite %s",
+                               case_name, n, due - start, iq_valid, iq_text(iq_data), iq_text(expected),
+                               iq_text(composite)));
+            end
+        end
+
+        // Alignment hint for a first mismatch
+        if (mismatches > 0 && first_nonzero >= 0 && first_expected >= 0)
+            $display("note: first non-zero output in cycle T0+%0d, first non-zero expected sample %0d, so the output delay is %0d",
+                     first_nonzero, first_expected, first_nonzero - 4 * (first_expected + DELAY_LINE_SAMPLES));
+    endtask
+
+    // Symbol driver and output checker, started together at time zero
+    event traffic_event;
+    bit   traffic_check = 1'b0;
+    bit   driver_done   = 1'b1;
+    bit   checker_done  = 1'b1;
+
+    initial begin : symbol_driver
+        forever begin
+            @(traffic_event);
+            drive_symbols(traffic_start);
+            driver_done = 1'b1;
+        end
+    end
+
+    initial begin : output_checker
+        forever begin
+            @(traffic_event);
+            if (traffic_check)
+                check_outputs(traffic_start);
+            checker_done = 1'b1;
+        end
+    end
+
+    task automatic start_traffic(input bit check);
+        find_time_zero();
+        traffic_abort = 1'b0;
+        traffic_check = check;
+        driver_done   = 1'b0;
+        checker_done  = 1'b0;
+        -> traffic_event;
+    endtask
+
+    task automatic wait_traffic();
+        wait (driver_done && checker_done);
+    endtask
+
+    task automatic check_final(input string what);
+        reg_expect(ADDR_UNCLIPPED_PEAKS, final_words[0], 32'h0000_FFFF, {what, ", UNCLIPPED_PEAKS"});
+        status_expect(final_words[2], what);
+    endtask
+
+    int traffic_start_ns = 0;
+    int traffic_end_ns   = 0;
+
+    task automatic run_case(input string name, input bit against_composite);
+        load_case(name);
+        play_setup(1'b0);
+        wait_idle();
+        compare_composite = against_composite;
+        start_traffic(1'b1);
+        traffic_start_ns = int'($realtime);
+        wait_traffic();
+        traffic_end_ns = int'($realtime);
+        check_final({name, " after the traffic"});
+        $display("%s: %0d samples compared, %0d mismatches", name,
+                 DELAY_LINE_SAMPLES + sample_count + TAIL_SAMPLES, mismatches);
+    endtask
+
+    // Drive one symbol in a slot of the next frame and return its cycle.
+    task automatic drive_in_slot(input int offset, input logic [15:0] data, output int arrival);
+        do @(negedge clk); while (sym_frame !== 1'b1);
+        arrival = cycle + offset;
+        while (cycle < arrival) @(negedge clk);
+        sym_valid = 1'b1;
+        sym_data  = data;
+        @(negedge clk);
+        sym_valid = 1'b0;
+        sym_data  = 16'h0;
+    endtask
+
+    task automatic drive_at(input int arrival, input logic [15:0] data);
+        if (cycle >= arrival) begin
+            fail($sformatf("symbol for cycle %0d cannot be driven any more", arrival));
+            return;
+        end
+        while (cycle < arrival) @(negedge clk);
+        sym_valid = 1'b1;
+        sym_data  = data;
+        @(negedge clk);
+        sym_valid = 1'b0;
+        sym_data  = 16'h0;
+    endtask
+
+    // bist_start rising a given number of cycles before a carrier 0 symbol
+    task automatic bist_with_symbol(input int lead, output int arrival);
+        do @(negedge clk); while (sym_frame !== 1'b1);
+        arrival = cycle + FRAME_LENGTH;
+        while (cycle < arrival - lead) @(negedge clk);
+        bist_start = 1'b1;
+        while (cycle < arrival) @(negedge clk);
+        sym_valid = 1'b1;
+        sym_data  = 16'h0010;
+        @(negedge clk);
+        sym_valid = 1'b0;
+        sym_data  = 16'h0;
+        repeat (3) @(negedge clk);
+        bist_start = 1'b0;
+        repeat (8) @(negedge clk);
+    endtask
+
+    task automatic pulse_bist_start(output int rise);
+        @(negedge clk);
+        bist_start = 1'b1;
+        rise = cycle;
+        repeat (3) @(negedge clk);
+        bist_start = 1'b0;
+    endtask
+
+    // =========================================================================
+    // Table access helpers
+    // =========================================================================
+
+    // One written row of each table, taken from the setup of the loaded case
+    logic [13:0] table_base [5] = '{TABLE_PULSE, TABLE_PHASE, TABLE_NCO, TABLE_EXCESS, TABLE_WINDOW};
+    logic [13:0] table_end  [5] = '{14'h11FF, 14'h12FF, 14'h13FF, 14'h14FF, 14'h15FF};
+    logic [31:0] table_mask [5] = '{32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0000_FFFF, 32'h0000_FFFF};
+    string       table_name [5] = '{"pulse", "phase", "NCO", "excess gain", "window"};
+
+    function automatic bit table_sample(input int index, output logic [13:0] address, output logic [31:0] value);
+        bit found;
+        found = 1'b0;
+        for (int i = 0; i < setup_count && !found; i++) begin
+            if (setup_words[i][45:32] >= table_base[index] && setup_words[i][45:32] <= table_end[index]
+                && (setup_words[i][31:0] & table_mask[index]) != 32'h0) begin
+                address = setup_words[i][45:32];
+                value   = setup_words[i][31:0];
+                found   = 1'b1;
+            end
+        end
+        return found;
+    endfunction
+
+    task automatic tables_read_back(input string what);
+        logic [13:0] address;
+        logic [31:0] value;
+        for (int t = 0; t < 5; t++) begin
+            if (!table_sample(t, address, value))
+                fail($sformatf("%s: setup writes no non-zero %s row", what, table_name[t]));
+            else
+                reg_expect(address, value, table_mask[t], {what, ", ", table_name[t], " table"});
+        end
+    endtask
+
+    // Mask of the bits that read back as written, zero where a read does not
+    function automatic logic [31:0] readback_mask(input logic [13:0] address);
+        if (address >= TABLE_PULSE && address <= 14'h13FF) return 32'hFFFF_FFFF;
+        if (address >= TABLE_EXCESS && address <= 14'h15FF) return 32'h0000_FFFF;
+        if (address >= ADDR_CARRIER_GAIN && address < ADDR_CARRIER_GAIN + carriers) return 32'h0000_FFFF;
+        if (address >= ADDR_CARRIER_FREQ && address < ADDR_CARRIER_FREQ + carriers) return 32'h00FF_FFFF;
+        case (address)
+            ADDR_CFR_THRESHOLD: return 32'hFFFF_FFFF;
+            ADDR_CFR_SHIFT:     return 32'h0000_001F;
+            ADDR_WINDOW_LENGTH: return 32'h0000_007F;
+            ADDR_WINDOW_BASE:   return 32'h0000_00FF;
+            default:            return 32'h0;
+        endcase
+    endfunction
+
+    // Every table row and register that the setup wrote, with its last value,
+    // or zero for the table rows after the memory test
+    task automatic setup_read_back(input string what, input bit tables_cleared = 1'b0);
+        logic [13:0] address;
+        bit          later;
+        int          reads;
+        reads = 0;
+        for (int i = 0; i < setup_count; i++) begin
+            address = setup_words[i][45:32];
+            later = 1'b0;
+            for (int j = i + 1; j < setup_count && !later; j++)
+                if (setup_words[j][45:32] == address)
+                    later = 1'b1;
+            if (!later && readback_mask(address) != 32'h0) begin
+                if (address >= TABLE_PULSE && tables_cleared)
+                    reg_expect(address, 32'h0, 32'hFFFF_FFFF, what);
+                else
+                    reg_expect(address, setup_words[i][31:0], readback_mask(address), what);
+                reads++;
+            end
+        end
+        $display("%s: %0d addresses read back", what, reads);
+    endtask
+
+    // Write the complement of a used row and expect a refusal that changes nothing.
+    task automatic table_write_refused(input int index, input string what);
+        logic [13:0] address;
+        logic [31:0] value;
+        if (!table_sample(index, address, value)) begin
+            fail($sformatf("%s: no %s row to write", what, table_name[index]));
+            return;
+        end
+        status_clear();
+        reg_write(address, ~value);
+        status_expect(ACCESS_REFUSED, {what, ", ", table_name[index], " table write"});
+        status_clear();
+        reg_expect(address, 32'h0, 32'hFFFF_FFFF, {what, ", refused ", table_name[index], " table read"});
+        status_expect(ACCESS_REFUSED, {what, ", ", table_name[index], " table read"});
+        status_clear();
+    endtask
+
+    // The guard covers reads too, so a kept value is read back once allowed.
+    task automatic register_write_refused(input logic [13:0] address, input logic [31:0] data, input string what);
+        status_clear();
+        reg_write(address, data);
+        status_expect(ACCESS_REFUSED, what);
+        status_clear();
+        reg_expect(address, 32'h0, 32'hFFFF_FFFF, {what, ", refused read"});
+        status_expect(ACCESS_REFUSED, {what, ", read"});
+        status_clear();
+    endtask
+
+    task automatic register_write_refused_idle(input logic [13:0] address, input logic [31:0] data,
+                                               input logic [31:0] kept, input logic [31:0] mask, input string what);
+        status_clear();
+        reg_write(address, data);
+        status_expect(ACCESS_REFUSED, what);
+        status_clear();
+        reg_expect(address, kept, mask, {what, ", value kept"});
+        status_expect(32'h0, {what, ", read"});
+    endtask
+
+    task automatic window_registers_expect(input logic [31:0] window, input logic [31:0] base, input string what);
+        reg_expect(ADDR_WINDOW_LENGTH, window, 32'h7F, {what, ", WINDOW_LENGTH"});
+        reg_expect(ADDR_WINDOW_BASE, base, 32'hFF, {what, ", WINDOW_BASE"});
+        status_expect(32'h0, {what, ", window register reads"});
+    endtask
+
+    task automatic register_write_allowed(input logic [13:0] address, input logic [31:0] data,
+                                          input logic [31:0] mask, input string what);
+        reg_write(address, data);
+        status_expect(32'h0, what);
+        reg_expect(address, data, mask, {what, ", read back"});
+    endtask
+
+    // =========================================================================
+    // Register map after reset
+    // =========================================================================
+
+    task automatic read_carriers();
+        logic [31:0] value;
+        reg_read(ADDR_ID, value);
+        carriers = value[3:0];
+    endtask
+
+    task automatic check_reset_values(input string what, input logic [31:0] state);
+        logic [31:0] value;
+        reg_read(ADDR_ID, value);
+        if (value[31:4] !== 28'h5043000 || value[3:0] < 4 || value[3:0] > 8)
+            fail($sformatf("%s: ID reads %h", what, value));
+        if (value[3:0] !== 4'd6)
+            fail($sformatf("%s: ID gives %0d carriers, the specification sets 6", what, value[3:0]));
+        carriers = value[3:0];
+        reg_expect(ADDR_CONTROL,         32'h0,         32'h0000_0001, what);
+        reg_expect(ADDR_STATUS,          32'h0,         32'h0000_FF3F, what);
+        reg_expect(ADDR_STATE,           state,         32'h0000_03FF, what);
+        reg_expect(ADDR_CFR_THRESHOLD,   32'hFFFF_FFFF, 32'hFFFF_FFFF, what);
+        reg_expect(ADDR_CFR_SHIFT,       32'd16,        32'h0000_001F, what);
+        reg_expect(ADDR_WINDOW_LENGTH,   32'd16,        32'h0000_007F, what);
+        reg_expect(ADDR_WINDOW_BASE,     32'h0,         32'h0000_00FF, what);
+        reg_expect(ADDR_UNCLIPPED_PEAKS, 32'h0,         32'h0000_FFFF, what);
+        for (int c = 0; c < 8; c++) begin
+            reg_expect(ADDR_CARRIER_GAIN + c, c < carriers ? 32'h7FFF : 32'h0, 32'h0000_FFFF, {what, ", gain"});
+            reg_expect(ADDR_CARRIER_FREQ + c, 32'h0, 32'h00FF_FFFF, {what, ", frequency"});
+        end
+    endtask
+
+    // =========================================================================
+    // Runs
+    // =========================================================================
+
+    // Power runs and full-load traffic
+    // The power check can take its activity between these two figures.
+    task automatic test_vectors(input string name);
+        run_case(name, 1'b0);
+        $display("FIGURE traffic_start_ns %0d", traffic_start_ns);
+        $display("FIGURE traffic_end_ns %0d", traffic_end_ns);
+    endtask
+
+    // R6: clipping off, so every sample leaves unchanged
+    task automatic test_clip_off();
+        int largest;
+        int magnitude;
+        run_case("clip_off", 1'b1);
+        largest = 0;
+        for (int n = 1; n <= sample_count; n++) begin
+            if (expected_words[n] !== composite_words[n])
+                fail($sformatf("clip_off vectors: y(%0d) %s differs from x %s", n - 1,
+                               iq_text(expected_words[n]), iq_text(composite_words[n])));
+            magnitude = $signed(composite_words[n][31:16]);
+            if (magnitude < 0) magnitude = -magnitude;
+            if (magnitude > largest) largest = magnitude;
+            magnitude = $signed(composite_words[n][15:0]);
+            if (magnitude < 0) magnitude = -magnitude;
+            if (magnitude > largest) largest = magnitude;
+        end
+        $display("clip_off: largest composite component %0d", largest);
+
+        // b = 1 - 2^-15 would change every code of magnitude 16384 or more
+        if (largest < 16384)
+            fail($sformatf("clip_off reaches only %0d, too small to show a scale of less than 1", largest));
+    endtask
+
+    // R1: slot patterns, overflow and peaks two samples apart
+    task automatic test_peaks();
+        run_case("peaks", 1'b0);
+        $display("peaks: %0d unclipped, %0d took a slot (model)", final_words[0], final_words[1]);
+        if (final_words[0] == 32'h0)
+            fail("peaks: the case leaves no peak unclipped, so the counter is not shown");
+        reg_write(ADDR_UNCLIPPED_PEAKS, 32'h0000_1234);
+        reg_expect(ADDR_UNCLIPPED_PEAKS, 32'h0, 32'h0000_FFFF, "peaks, UNCLIPPED_PEAKS cleared by a write");
+        wait_idle();
+        run_case("peaks_w64", 1'b0);
+        $display("peaks_w64: %0d unclipped, %0d took a slot (model)", final_words[0], final_words[1]);
+    endtask
+
+    // R10: lone symbols, each carrier and modulation, W = 2 and W = 64
+    int latency_first [SYMBOL_DEPTH];
+    int latency_last  [SYMBOL_DEPTH];
+    bit latency_on = 1'b0;
+    int latency_min = 1 << 30;
+    int latency_max = 0;
+
+    always @(negedge clk) begin : latency_monitor
+        int relative;
+        if (latency_on && iq_valid === 1'b1 && iq_data !== 32'h0) begin
+            relative = cycle - traffic_start;
+            for (int j = symbol_count - 1; j >= 0; j--) begin
+                if (4 * int'(symbol_words[j][39:16]) + 4 * DELAY_LINE_SAMPLES <= relative) begin
+                    if (latency_first[j] < 0) latency_first[j] = relative;
+                    latency_last[j] = relative;
+                    break;
+                end
+            end
+        end
+    end
+
+    task automatic test_latency();
+        string       names [2] = '{"latency", "latency_w64"};
+        logic [31:0] window;
+        int          latency;
+        int          arrival;
+        for (int k = 0; k < 2; k++) begin
+            load_case(names[k]);
+            window = register_setting(ADDR_WINDOW_LENGTH, 32'd16);
+            play_setup(1'b0);
+            wait_idle();
+            foreach (latency_first[j]) latency_first[j] = -1;
+            foreach (latency_last[j])  latency_last[j]  = -1;
+            compare_composite = 1'b0;
+            start_traffic(1'b1);
+            latency_on = 1'b1;
+            wait_traffic();
+            latency_on = 1'b0;
+            check_final({names[k], " after the traffic"});
+            for (int j = 0; j < symbol_count; j++) begin
+                arrival = 4 * int'(symbol_words[j][39:16]);
+                if (latency_first[j] < 0) begin
+                    fail($sformatf("%s symbol %0d gave no output", names[k], j));
+                    continue;
+                end
+                if ((latency_first[j] + latency_last[j]) % 2 != 0)
+                    fail($sformatf("%s symbol %0d: output span %0d to %0d has no whole centre", names[k], j,
+                                   latency_first[j], latency_last[j]));
+                latency = (latency_first[j] + latency_last[j]) / 2 - arrival;
+                $display("latency W=%0d carrier %0d %s: %0d cycles (output T0+%0d to T0+%0d, arrival T0+%0d)",
+                         window, symbol_words[j][2:0], symbol_words[j][3] ? "EDGE" : "GMSK", latency,
+                         latency_first[j], latency_last[j], arrival);
+                if (latency < latency_min) latency_min = latency;
+                if (latency > latency_max) latency_max = latency;
+                if (latency != PULSE_CENTRE + 4 * DELAY_LINE_SAMPLES + PIPELINE_DELAY)
+                    fail($sformatf("%s symbol %0d latency %0d, specified %0d", names[k], j, latency,
+                                   PULSE_CENTRE + 4 * DELAY_LINE_SAMPLES + PIPELINE_DELAY));
+                if (latency > LATENCY_LIMIT)
+                    fail($sformatf("%s symbol %0d latency %0d over %0d", names[k], j, latency, LATENCY_LIMIT));
+            end
+            wait_idle();
+        end
+        if (latency_max == 0)
+            fail("no latency measured");
+        else begin
+            $display("FIGURE latency_cycles %0d", latency_max);
+            $display("FIGURE latency_spread_cycles %0d", latency_max - latency_min);
+        end
+    endtask
+
+    // R5 refusal and R7: table and window accesses against their guards
+    task automatic test_tables();
+        logic [31:0] window;
+        logic [31:0] base;
+        logic [31:0] control;
+        logic [31:0] state;
+        logic [13:0] address;
+        logic [31:0] value;
+        int          tries;
+
+        check_reset_values("tables, registers after reset", 32'h0);
+        load_case("workload");
+        window  = register_setting(ADDR_WINDOW_LENGTH, 32'd16);
+        base    = register_setting(ADDR_WINDOW_BASE, 32'd0);
+        control = register_setting(ADDR_CONTROL, 32'd0);
+        if (control[0] !== 1'b1)
+            fail("tables: the workload does not enable clipping");
+        play_setup(1'b0);
+
+        // Idle with clipping enabled
+        register_write_refused(ADDR_WINDOW_LENGTH, window + 2, "tables idle, clipping on, WINDOW_LENGTH");
+        register_write_refused(ADDR_WINDOW_BASE, base + 1, "tables idle, clipping on, WINDOW_BASE");
+        table_write_refused(3, "tables idle, clipping on");
+        table_write_refused(4, "tables idle, clipping on");
+
+        // Idle with clipping disabled
+        reg_write(ADDR_CONTROL, 32'h0);
+        window_registers_expect(window, base, "tables idle, kept after refused writes");
+        tables_read_back("tables idle");
+        setup_read_back("tables idle, setup read back");
+        status_expect(32'h0, "tables idle reads");
+        register_write_refused_idle(ADDR_WINDOW_LENGTH, window + 1, window, 32'h7F, "tables idle, odd WINDOW_LENGTH");
+        register_write_refused_idle(ADDR_WINDOW_LENGTH, 32'd0, window, 32'h7F, "tables idle, WINDOW_LENGTH 0");
+        register_write_refused_idle(ADDR_WINDOW_LENGTH, 32'd66, window, 32'h7F, "tables idle, WINDOW_LENGTH 66");
+        register_write_refused_idle(ADDR_WINDOW_LENGTH, 32'h8000_0010, window, 32'hFFFF_FFFF,
+                                    "tables idle, WINDOW_LENGTH with bit 31 set");
+        register_write_allowed(ADDR_WINDOW_LENGTH, 32'd64, 32'h7F, "tables idle, WINDOW_LENGTH 64");
+        register_write_allowed(ADDR_WINDOW_LENGTH, 32'd2, 32'h7F, "tables idle, WINDOW_LENGTH 2");
+        register_write_allowed(ADDR_WINDOW_LENGTH, window, 32'h7F, "tables idle, WINDOW_LENGTH restored");
+        register_write_allowed(ADDR_WINDOW_BASE, base ^ 32'h55, 32'hFF, "tables idle, WINDOW_BASE");
+        register_write_allowed(ADDR_WINDOW_BASE, base, 32'hFF, "tables idle, WINDOW_BASE restored");
+        for (int t = 0; t < 5; t++) begin
+            if (table_sample(t, address, value)) begin
+                register_write_allowed(address, ~value, table_mask[t], {"tables idle, ", table_name[t], " table"});
+                register_write_allowed(address, value, table_mask[t], {"tables idle, ", table_name[t], " table restored"});
+            end
+        end
+        reg_write(ADDR_CONTROL, control);
+
+        // Every table and window register in traffic
+        wait_idle();
+        compare_composite = 1'b0;
+        start_traffic(1'b1);
+        while (cycle < traffic_start + 4 * int'(symbol_words[0][39:16]) + 400) @(negedge clk);
+        reg_read(ADDR_STATE, state);
+        if (state[7:0] == 8'h0)
+            fail($sformatf("tables: no carrier keyed in traffic, STATE %h", state));
+        for (int t = 0; t < 5; t++)
+            table_write_refused(t, "tables in traffic");
+        register_write_refused(ADDR_WINDOW_LENGTH, window + 2, "tables in traffic, WINDOW_LENGTH");
+        register_write_refused(ADDR_WINDOW_BASE, base + 1, "tables in traffic, WINDOW_BASE");
+        reg_read(ADDR_STATE, state);
+        if (state[7:0] == 8'h0)
+            fail("tables: traffic ended before the refusals were checked");
+        wait_traffic();
+        check_final("tables after the traffic");
+
+        // Own window settings so that windows stay in flight for 64 samples
+        reg_write(ADDR_CONTROL, 32'h0);
+        tries = 0;
+        do begin
+            reg_read(ADDR_STATE, state);
+            tries++;
+        end while (state[8] && tries < 200);
+        if (state[8])
+            fail("tables: windows still in flight long after clipping was disabled");
+        window_registers_expect(window, base, "tables, kept after writes in traffic");
+        register_write_allowed(ADDR_WINDOW_LENGTH, 32'd64, 32'h7F, "tables, WINDOW_LENGTH 64");
+        for (int t = 0; t < 64; t++)
+            reg_write(TABLE_WINDOW + ((base + t) & 8'hFF), 32'd16384);
+        reg_write(TABLE_EXCESS + 0, 32'd8192);
+        reg_write(TABLE_EXCESS + 1, 32'd8192);
+        reg_write(ADDR_CFR_THRESHOLD, 32'd0);
+        reg_write(ADDR_CFR_SHIFT, 32'd31);
+        status_expect(32'h0, "tables, own window settings");
+        reg_write(ADDR_CONTROL, 32'h1);
+        start_traffic(1'b0);
+        tries = 0;
+        do begin
+            reg_read(ADDR_STATE, state);
+            tries++;
+        end while (!state[8] && tries < 400);
+        if (!state[8]) begin
+            fail("tables: no window in flight with threshold 0");
+        end else begin
+
+            // Clipping off while windows are in flight
+            reg_write(ADDR_CONTROL, 32'h0);
+            reg_write(ADDR_WINDOW_LENGTH, 32'd32);
+            reg_write(ADDR_WINDOW_BASE, base + 8);
+            reg_write(TABLE_WINDOW + ((base + 3) & 8'hFF), 32'd1);
+            reg_write(TABLE_EXCESS + 0, 32'd1);
+            reg_read(ADDR_STATE, state);
+            if (!state[8]) begin
+                fail("tables: windows left the slots before the writes could be shown to meet them");
+            end else begin
+                status_expect(ACCESS_REFUSED, "tables, writes with a window in flight");
+            end
+
+            // Windows drained while carriers stay keyed
+            tries = 0;
+            do begin
+                reg_read(ADDR_STATE, state);
+                tries++;
+            end while (state[8] && tries < 200);
+            if (state[8] || state[7:0] == 8'h0)
+                fail($sformatf("tables: expected keyed carriers and no window, STATE %h", state));
+            status_clear();
+            window_registers_expect(32'd64, base, "tables, kept after writes with a window in flight");
+            reg_expect(TABLE_WINDOW + ((base + 3) & 8'hFF), 32'd16384, 32'hFFFF, "tables, window row kept");
+            reg_expect(TABLE_EXCESS + 0, 32'd8192, 32'hFFFF, "tables, excess row kept");
+            register_write_allowed(ADDR_WINDOW_LENGTH, window, 32'h7F, "tables, WINDOW_LENGTH once drained");
+            table_write_refused(0, "tables, carriers still keyed");
+        end
+        traffic_abort = 1'b1;
+        wait_traffic();
+    endtask
+
+    // R5: memory test refused in traffic, run in idle, reload afterwards
+    task automatic test_bist();
+        logic [31:0] state;
+        int          start;
+        int          done_cycle;
+        int          arrival;
+
+        load_case("reload");
+        play_setup(1'b0);
+
+        // Refused with clipping enabled
+        reg_write(ADDR_CONTROL, 32'h1);
+        status_clear();
+        pulse_bist_start(start);
+        repeat (20) @(negedge clk);
+        reg_expect(ADDR_STATE, 32'h0, STATE_BIST, "bist with clipping on, STATE");
+        status_expect(BIST_REFUSED, "bist with clipping on");
+        if (bist_done !== 1'b0 || bist_fail !== 1'b0)
+            fail("bist: bist_done or bist_fail changed by a refused start");
+        reg_write(ADDR_CONTROL, register_setting(ADDR_CONTROL, 32'h0));
+        status_clear();
+
+        // Refused in traffic, traffic bit-exact
+        wait_idle();
+        compare_composite = 1'b0;
+        start_traffic(1'b1);
+        while (cycle < traffic_start + 4 * int'(symbol_words[0][39:16]) + 200) @(negedge clk);
+        reg_read(ADDR_STATE, state);
+        if (state[7:0] == 8'h0)
+            fail($sformatf("bist: no carrier keyed in traffic, STATE %h", state));
+        pulse_bist_start(start);
+        repeat (20) @(negedge clk);
+        reg_expect(ADDR_STATE, 32'h0, STATE_BIST, "bist in traffic, STATE");
+        status_expect(BIST_REFUSED, "bist in traffic");
+        if (bist_done !== 1'b0 || bist_fail !== 1'b0)
+            fail("bist: bist_done or bist_fail changed by a start in traffic");
+        status_clear();
+        wait_traffic();
+        check_final("bist, traffic before the memory test");
+
+        // Core reset in the middle of a test stops it
+        wait_idle();
+        pulse_bist_start(start);
+        repeat (600) @(negedge clk);
+        reg_expect(ADDR_STATE, STATE_BIST, STATE_BIST, "bist running before a core reset, STATE");
+        core_reset_pulse(5);
+        wait_core_out_of_reset();
+        reg_expect(ADDR_STATE, 32'h0, 32'h3FF, "bist, STATE after a core reset in the test");
+        reg_expect(ADDR_STATUS, 32'h0, 32'h0000_FF3F, "bist, STATUS after a core reset in the test");
+        repeat (BIST_LENGTH) @(negedge clk);
+        if (bist_done !== 1'b0 || bist_fail !== 1'b0)
+            fail("bist: a test stopped by a core reset still reported");
+        play_setup(1'b1);
+
+        // bist_start held high through a core reset is no rising edge
+        wait_idle();
+        @(negedge clk);
+        bist_start = 1'b1;
+        core_reset_pulse(5);
+        wait_core_out_of_reset();
+        repeat (20) @(negedge clk);
+        bist_start = 1'b0;
+        reg_expect(ADDR_STATE, 32'h0, STATE_BIST, "bist, start held through a core reset");
+        play_setup(1'b1);
+
+        // A symbol one cycle after bist_start wins, the test is refused
+        status_clear();
+        bist_with_symbol(1, arrival);
+        status_expect(BIST_REFUSED, "bist, symbol one cycle after bist_start");
+        reg_expect(ADDR_STATE, 32'h1, 32'h3FF, "bist, symbol one cycle after bist_start keyed, no test");
+
+        // Two cycles after, the symbol is dropped and the test runs
+        wait_idle();
+        status_clear();
+        bist_with_symbol(2, start);
+        start = start - 2;
+        reg_expect(ADDR_STATE, STATE_BIST, 32'h3FF, "bist running, symbol two cycles after bist_start not keyed");
+        status_expect(SYMBOL_DROPPED, "bist, symbol two cycles after bist_start");
+        status_clear();
+        table_write_refused(0, "bist running");
+        table_write_refused(4, "bist running");
+        pulse_bist_start(arrival);
+        repeat (8) @(negedge clk);
+        status_expect(BIST_REFUSED, "bist start while the test runs");
+        status_clear();
+        drive_in_slot(4, 16'h0011, arrival);
+        repeat (8) @(negedge clk);
+        status_expect(SYMBOL_DROPPED, "bist, symbol during the test");
+        reg_expect(ADDR_STATE, 32'h0, 32'hFF, "bist, symbol during the test not keyed");
+        status_clear();
+        if (bist_done !== 1'b0)
+            fail("bist: bist_done high while the test runs");
+        done_cycle = 0;
+        while (bist_done !== 1'b1 && cycle < start + 2 * BIST_LENGTH) @(negedge clk);
+        if (bist_done !== 1'b1) begin
+            fail("bist: bist_done never rose");
+        end else begin
+            done_cycle = cycle;
+            $display("bist: bist_done %0d cycles after bist_start rose", done_cycle - start);
+                if (done_cycle - start != BIST_LENGTH)
+                fail($sformatf("bist: test took %0d cycles, specified %0d", done_cycle - start, BIST_LENGTH));
+        end
+        if (bist_fail !== 1'b0)
+            fail("bist: bist_fail high on fault-free memories");
+        reg_expect(ADDR_STATUS, STATUS_BIST_DONE, 32'h0000_FF3F, "bist done, STATUS");
+        reg_expect(ADDR_STATE, 32'h0, STATE_BIST, "bist done, STATE");
+
+        // Tables all zero, registers kept, then tables reloaded
+        read_carriers();
+        setup_read_back("bist done, setup rows zero", 1'b1);
+        status_expect(32'h0, "bist done, table reads");
+        play_setup(1'b0);
+        wait_idle();
+        start_traffic(1'b1);
+        wait_traffic();
+        check_final("bist, traffic after the reload");
+        if (bist_done !== 1'b1 || bist_fail !== 1'b0)
+            fail("bist: bist_done or bist_fail changed after the test");
+    endtask
+
+    // R3 helper: a read and a core reset some clk cycles apart, the reset
+    // first for a negative offset
+    task automatic read_against_reset(input logic [13:0] address, input int offset, input int low_cycles,
+                                      output logic [31:0] value);
+        fork
+            begin
+                if (offset < 0)
+                    repeat (-offset) @(negedge clk);
+                reg_read(address, value);
+            end
+            begin
+                if (offset >= 0) begin
+                    wait (reg_req === 1'b1);
+                    repeat (offset) @(negedge clk);
+                end
+                core_reset_pulse(low_cycles);
+            end
+        join
+    endtask
+
+    // R2 and R3: core reset alone
+    task automatic test_reset_core();
+        logic [31:0] gain;
+        logic [31:0] value;
+        logic [31:0] state;
+        int          arrival;
+        bit          own_seen;
+        bit          reset_seen;
+        int          middle;
+        string       sweep;
+
+        load_case("reload");
+        play_setup(1'b0);
+        wait_idle();
+        gain = register_setting(ADDR_CARRIER_GAIN, 32'h7FFF);
+
+        // Mid-traffic reset meeting a read
+        compare_composite = 1'b0;
+        start_traffic(1'b1);
+        middle = traffic_start + 4 * int'(symbol_words[symbol_count / 2][39:16]) + 2;
+        while (cycle < middle) @(negedge clk);
+        fork
+            reg_read(ADDR_CARRIER_GAIN, value);
+            begin
+                wait (reg_req === 1'b1);
+                repeat (4) @(negedge clk);
+                traffic_abort = 1'b1;
+                core_reset_pulse(5);
+                zero_from = core_reset_rise + RESET_TO_FRAME;
+                zero_to   = 1 << 30;
+
+                // Formatter realigns on the first frame after the reset
+                drive_in_slot(4, 16'h0011, arrival);
+                zero_to = arrival + 4 * DELAY_LINE_SAMPLES;
+            end
+        join
+        if (value[15:0] !== gain[15:0] && value[15:0] !== 16'h7FFF)
+            fail($sformatf("reset_core: read met by a reset returned %h, own data %h or reset value 7fff", value, gain));
+        wait_traffic();
+        if (arrival != core_reset_rise + RESET_TO_FRAME + 4)
+            fail("reset_core: symbol not in the first frame after the reset");
+        reg_read(ADDR_STATE, state);
+        if (state[9:0] !== 10'h002)
+            fail($sformatf("reset_core: STATE %h after the first symbol since the reset, carrier 1 keyed expected", state));
+        status_expect(32'h0, "reset_core, first symbol after the reset");
+        check_reset_values("reset_core, registers after the reset", 32'h002);
+        while (cycle < zero_to) @(negedge clk);
+
+        // Read against a reset at every offset
+        own_seen   = 1'b0;
+        reset_seen = 1'b0;
+        sweep      = "";
+        for (int offset = -10; offset <= 24; offset++) begin
+            reg_write(ADDR_CARRIER_GAIN, 32'h5A5A);
+            read_against_reset(ADDR_CARRIER_GAIN, offset, 5, value);
+            if (value[15:0] === 16'h5A5A) begin
+                own_seen = 1'b1;
+                sweep = {sweep, "O"};
+            end else if (value[15:0] === 16'h7FFF) begin
+                reset_seen = 1'b1;
+                sweep = {sweep, "R"};
+            end
+            else
+                fail($sformatf("reset_core: read with a reset %0d cycles after its request returned %h", offset, value));
+            wait_core_out_of_reset();
+        end
+        $display("reset_core: reads met by a reset returned their own data and the reset value, from offset -10 to 24: %s",
+                 sweep);
+        if (!own_seen || !reset_seen)
+            fail("reset_core: the offsets did not span the core acknowledge");
+
+        // Write and read requested during a reset
+        fork
+            core_reset_pulse(40);
+            begin
+                repeat (10) @(negedge clk);
+                reg_write(ADDR_CARRIER_GAIN + 2, 32'h2222);
+                if (core_reset_low || reg_ack_cycle < core_reset_rise + RESET_TO_FRAME)
+                    fail("reset_core: write acknowledged while the core was in reset");
+            end
+        join
+        reg_expect(ADDR_CARRIER_GAIN + 2, 32'h2222, 32'hFFFF, "reset_core, write requested in reset");
+        reg_write(ADDR_CFR_THRESHOLD, 32'h1234_5678);
+        fork
+            core_reset_pulse(40);
+            begin
+                repeat (10) @(negedge clk);
+                reg_read(ADDR_CFR_THRESHOLD, value);
+                if (core_reset_low || reg_ack_cycle < core_reset_rise + RESET_TO_FRAME)
+                    fail("reset_core: read acknowledged while the core was in reset");
+                if (value !== 32'hFFFF_FFFF)
+                    fail($sformatf("reset_core: read requested in reset returned %h, reset value ffffffff", value));
+            end
+        join
+
+        // Access in the first cycle after the reset
+        core_reset_pulse(5);
+        wait_core_out_of_reset();
+        reg_write(ADDR_CARRIER_GAIN + 3, 32'h3333);
+        reg_expect(ADDR_CARRIER_GAIN + 3, 32'h3333, 32'hFFFF, "reset_core, write in the first cycle after reset");
+        core_reset_pulse(5);
+        wait_core_out_of_reset();
+        reg_expect(ADDR_CARRIER_GAIN + 3, 32'h7FFF, 32'hFFFF, "reset_core, read in the first cycle after reset");
+
+        // Reprogrammed registers, traffic bit-exact, then a second reset in
+        // mid-traffic followed at once by traffic that reads the delay line
+        // before every word of it is written again
+        zero_to = 0;
+        play_setup(1'b1);
+        wait_idle();
+        start_traffic(1'b1);
+        middle = traffic_start + 4 * int'(symbol_words[symbol_count / 2][39:16]) + 2;
+        while (cycle < middle) @(negedge clk);
+        traffic_abort = 1'b1;
+        core_reset_pulse(5);
+        zero_from = core_reset_rise + RESET_TO_FRAME;
+        zero_to   = 1 << 30;
+        wait_traffic();
+        play_setup(1'b1);
+        wait_idle();
+        start_traffic(1'b1);
+        zero_to = traffic_start;
+        wait_traffic();
+        check_final("reset_core, traffic right after a reset");
+    endtask
+
+    // R4: register-port reset alone, during writes
+    task automatic test_reset_regport();
+        logic [31:0] gain;
+        logic [31:0] threshold;
+        logic [31:0] value;
+        logic [31:0] written;
+        logic [31:0] id;
+
+        load_case("reload");
+        if (register_setting(ADDR_CONTROL, 32'h0) !== 32'h0)
+            fail("reset_regport: the reload case enables clipping");
+        play_setup(1'b0);
+        wait_idle();
+        gain      = register_setting(ADDR_CARRIER_GAIN, 32'h7FFF);
+        threshold = register_setting(ADDR_CFR_THRESHOLD, 32'hFFFF_FFFF);
+        reg_read(ADDR_ID, id);
+        if (gain == id)
+            fail("reset_regport: gain and ID read alike, so stale data would pass");
+
+        compare_composite = 1'b0;
+        start_traffic(1'b1);
+        for (int offset = 0; offset <= 14; offset++) begin
+            reg_expect(ADDR_ID, id, 32'hFFFF_FFFF, "reset_regport, ID");
+            written = 32'h1000_0000 + offset;
+            reg_raise(1'b1, ADDR_CFR_THRESHOLD, written);
+            repeat (offset) @(negedge reg_clk);
+
+            // The master sits in the same reset and drops its request.
+            reg_rst_n      = 1'b0;
+            reg_reset_fall = reg_cycle;
+            reg_reset_low  = 1'b1;
+            reg_req        = 1'b0;
+            reg_open       = 1'b0;
+            repeat (3) @(negedge reg_clk);
+            reg_rst_n      = 1'b1;
+            reg_reset_rise = reg_cycle;
+            reg_reset_low  = 1'b0;
+
+            reg_read(ADDR_CARRIER_GAIN, value);
+            $display("reset_regport: reset %0d reg_clk cycles into a write, reg_rst_n low in %0d to %0d, read raised in %0d",
+                     offset, reg_reset_fall, reg_reset_rise - 1, reg_raise_reg_cycle);
+            if (value[15:0] !== gain[15:0])
+                fail($sformatf("reset_regport: read in the first cycle after a reset %0d cycles into a write returned %h, expected %h",
+                               offset, value, gain));
+            reg_read(ADDR_CFR_THRESHOLD, value);
+            if (value !== threshold && value !== written)
+                fail($sformatf("reset_regport: interrupted write left CFR_THRESHOLD %h, expected %h or %h",
+                               value, threshold, written));
+            threshold = value;
+        end
+        reg_read(ADDR_STATE, value);
+        if (value[7:0] == 8'h0)
+            fail("reset_regport: traffic ended before the resets were done");
+        wait_traffic();
+        check_final("reset_regport after the traffic");
+    endtask
+
+    // Keyed bit bracket: the last read that saw the bit set and the first
+    // that saw it clear must enclose the last keyed cycle. Each read samples
+    // STATE somewhere between its request and its acknowledge.
+    task automatic keyed_fall(input int carrier, input int last_keyed, input string what);
+        logic [31:0] state;
+        int last_set_raise;
+        int tries;
+        while (cycle < last_keyed - 120) @(negedge clk);
+        last_set_raise = -1;
+        tries = 0;
+        do begin
+            reg_read(ADDR_STATE, state);
+            if (state[carrier]) last_set_raise = reg_raise_cycle;
+            tries++;
+        end while (state[carrier] && tries < 40);
+        if (state[carrier])
+            fail($sformatf("%s: carrier %0d still keyed in cycle %0d, specified to end in %0d", what, carrier,
+                           cycle, last_keyed));
+        else if (last_set_raise < 0 || last_set_raise > last_keyed + 2 || reg_ack_cycle < last_keyed - 1)
+            fail($sformatf("%s: carrier %0d keyed until between cycles %0d and %0d, specified %0d", what, carrier,
+                           last_set_raise, reg_ack_cycle, last_keyed));
+        else
+            $display("%s: carrier %0d last keyed between cycles %0d and %0d, specified %0d", what, carrier,
+                     last_set_raise, reg_ack_cycle, last_keyed);
+    endtask
+
+    // Symbol slots, bursts, status bits and keyed state
+    task automatic test_symbols();
+        int          arrival;
+        int          first;
+        int          restart;
+        int          fourth;
+
+        check_reset_values("symbols, registers after reset", 32'h0);
+        reg_expect(14'h0009, 32'h0, 32'hFFFF_FFFF, "symbols, unmapped address");
+        reg_expect(14'h0FFF, 32'h0, 32'hFFFF_FFFF, "symbols, unmapped address");
+        reg_expect(14'h3FFF, 32'h0, 32'hFFFF_FFFF, "symbols, unmapped address");
+        reg_write(14'h0009, 32'hFFFF_FFFF);
+        reg_expect(14'h0009, 32'h0, 32'hFFFF_FFFF, "symbols, write to an unmapped address");
+        reg_write(ADDR_CARRIER_GAIN + 7, 32'h1234);
+        reg_expect(ADDR_CARRIER_GAIN + 7, 32'h0, 32'hFFFF_FFFF, "symbols, gain of an absent carrier");
+        status_expect(32'h0, "symbols, after register checks");
+
+        // Wrong slot, absent carriers
+        drive_in_slot(4, 16'h0002, arrival);
+        repeat (12) @(negedge clk);
+        status_expect(SYMBOL_DROPPED, "symbols, carrier 2 in the slot of carrier 1");
+        reg_expect(ADDR_STATE, 32'h0, 32'h3FF, "symbols, carrier 2 off its slot not keyed");
+        reg_write(ADDR_STATUS, 32'h0000_000E);
+        status_expect(SYMBOL_DROPPED, "symbols, STATUS kept by a write of 0 to its bit");
+        status_clear();
+        status_expect(32'h0, "symbols, STATUS cleared by a write of 1");
+        for (int c = carriers; c < 8; c++) begin
+            drive_in_slot(4 * (c % 4), 16'h0008 | c, arrival);
+            repeat (12) @(negedge clk);
+            status_expect(SYMBOL_DROPPED, $sformatf("symbols, absent carrier %0d", c));
+            status_clear();
+        end
+        reg_expect(ADDR_STATE, 32'h0, 32'h3FF, "symbols, absent carriers not keyed");
+
+        // Burst of carrier 0 and an overrun
+        drive_in_slot(0, 16'h0010, first);
+        drive_at(first + FRAME_LENGTH, 16'h0000);
+        repeat (12) @(negedge clk);
+        reg_expect(ADDR_STATE, 32'h1, 32'h3FF, "symbols, carrier 0 keyed at its first symbol");
+        status_expect(OVERRUN, "symbols, second symbol 16 cycles after the first");
+        status_clear();
+        drive_at(first + SYMBOL_PERIOD, 16'h0000);
+        repeat (12) @(negedge clk);
+        status_expect(32'h0, "symbols, symbol on its due cycle");
+
+        // Missed due cycle, new burst at its own phase, carriers 4 and 5 in
+        // the slots of 0 and 1 one frame later
+        restart = first + 2 * SYMBOL_PERIOD + FRAME_LENGTH;
+        fourth  = restart + FRAME_LENGTH;
+        drive_at(restart, 16'h0010);
+        drive_at(fourth, 16'h0004);
+        drive_at(fourth + 4, 16'hFF8D);
+        repeat (12) @(negedge clk);
+        status_expect(32'h0, "symbols, new burst after a missed due cycle, carriers 4 and 5");
+        reg_expect(ADDR_STATE, 32'h31, 32'h3FF, "symbols, carriers 0, 4 and 5 keyed");
+        drive_at(restart + SYMBOL_PERIOD, 16'h0000);
+        repeat (12) @(negedge clk);
+        status_expect(32'h0, "symbols, due cycle of the new burst");
+        reg_expect(ADDR_STATE, 32'h31, 32'h3FF, "symbols, keyed before the end");
+
+        keyed_fall(4, fourth + KEYED_END, "symbols");
+        keyed_fall(0, restart + SYMBOL_PERIOD + KEYED_END, "symbols");
+        reg_expect(ADDR_STATE, 32'h0, 32'h3FF, "symbols, all carriers ended");
+
+        // Reset clears the burst state and status
+        drive_in_slot(0, 16'h0010, first);
+        drive_at(first + 4, 16'h0002);
+        status_expect(SYMBOL_DROPPED, "symbols, before the reset");
+        core_reset_pulse(5);
+        wait_core_out_of_reset();
+        reg_expect(ADDR_STATE, 32'h0, 32'h3FF, "symbols, STATE after the reset");
+        status_expect(32'h0, "symbols, after the reset");
+
+        // A symbol one cycle before the first frame after a reset is off its slot
+        core_reset_pulse(5);
+        drive_at(core_reset_rise + RESET_TO_FRAME - 1, 16'h0010);
+        repeat (12) @(negedge clk);
+        status_expect(SYMBOL_DROPPED, "symbols, symbol before the first frame after a reset");
+        reg_expect(ADDR_STATE, 32'h0, 32'h3FF, "symbols, symbol before the first frame not keyed");
+        drive_in_slot(0, 16'h0010, first);
+        repeat (12) @(negedge clk);
+        reg_expect(ADDR_STATE, 32'h1, 32'h3FF, "symbols, symbol in the next frame keyed");
+    endtask
+
+    // =========================================================================
+    // Main
+    // =========================================================================
+
+    int watchdog_cycles = 400000;
+    bit test_ready      = 1'b0;
+
+    initial begin : main
+        if (!$value$plusargs("test=%s", test_name))
+            test_name = "workload";
+        case (test_name)
+            "workload":  watchdog_cycles = 300000;
+            "idle":      watchdog_cycles = 250000;
+            "two_gmsk":  watchdog_cycles = 250000;
+            "latency":   watchdog_cycles = 500000;
+            "tables":    watchdog_cycles = 400000;
+            "bist":      watchdog_cycles = 400000;
+            "peaks", "clip_off", "reset_core", "reset_regport", "symbols":
+                         watchdog_cycles = 300000;
+            default: begin
+                fail({"unknown test ", test_name});
+                finish_run();
+            end
+        endcase
+
+        // Both resets from time zero
+        core_reset_fall = 0;
+        repeat (10) @(negedge clk);
+        fork
+            begin
+                @(negedge reg_clk);
+                reg_rst_n      = 1'b1;
+                reg_reset_rise = reg_cycle;
+                reg_reset_low  = 1'b0;
+            end
+            begin
+                @(negedge clk);
+                rst_n           = 1'b1;
+                core_reset_rise = cycle;
+                core_reset_low  = 1'b0;
+            end
+        join
+        wait_core_out_of_reset();
+
+        test_ready = 1'b1;
+    end
+
+    // Each run in a process of its own keeps the compiled bench small.
+    initial begin : run_workload
+        wait (test_ready);
+        if (test_name == "workload") begin
+            test_vectors("workload");
+            finish_run();
+        end
+    end
+
+    initial begin : run_idle
+        wait (test_ready);
+        if (test_name == "idle") begin
+            test_vectors("idle");
+            finish_run();
+        end
+    end
+
+    initial begin : run_two_gmsk
+        wait (test_ready);
+        if (test_name == "two_gmsk") begin
+            test_vectors("two_gmsk");
+            finish_run();
+        end
+    end
+
+    initial begin : run_latency
+        wait (test_ready);
+        if (test_name == "latency") begin
+            test_latency();
+            finish_run();
+        end
+    end
+
+    initial begin : run_peaks
+        wait (test_ready);
+        if (test_name == "peaks") begin
+            test_peaks();
+            finish_run();
+        end
+    end
+
+    initial begin : run_clip_off
+        wait (test_ready);
+        if (test_name == "clip_off") begin
+            test_clip_off();
+            finish_run();
+        end
+    end
+
+    initial begin : run_tables
+        wait (test_ready);
+        if (test_name == "tables") begin
+            test_tables();
+            finish_run();
+        end
+    end
+
+    initial begin : run_bist
+        wait (test_ready);
+        if (test_name == "bist") begin
+            test_bist();
+            finish_run();
+        end
+    end
+
+    initial begin : run_reset_core
+        wait (test_ready);
+        if (test_name == "reset_core") begin
+            test_reset_core();
+            finish_run();
+        end
+    end
+
+    initial begin : run_reset_regport
+        wait (test_ready);
+        if (test_name == "reset_regport") begin
+            test_reset_regport();
+            finish_run();
+        end
+    end
+
+    initial begin : run_symbols
+        wait (test_ready);
+        if (test_name == "symbols") begin
+            test_symbols();
+            finish_run();
+        end
+    end
+
+    initial begin : watchdog
+        #1;
+        #(real'(watchdog_cycles) * period_ns);
+        fail($sformatf("watchdog: %s still running after %0d cycles", test_name, watchdog_cycles));
+        finish_run();
+    end
+
+    task automatic finish_run();
+        if (valid_intervals == 0)
+            fail("iq_valid never repeated");
+        else if (valid_min != valid_max)
+            fail($sformatf("iq_valid intervals from %0d to %0d cycles", valid_min, valid_max));
+        $display("FIGURE cycles_per_sample %0d", valid_max);
+        $display("FIGURE cycles %0d", cycle);
+        $display("register accesses took %0d to %0d reg_clk cycles", reg_min_wait, reg_max_wait);
+        if (bench_log.errors == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("%s: %0d errors, the first:", test_name, bench_log.errors);
+            foreach (bench_log.first[i])
+                $display("  %s", bench_log.first[i]);
+            $display("BENCH FAIL");
+        end
+        $finish;
+    endtask
+
+endmodule

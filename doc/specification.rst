@@ -24,8 +24,9 @@ factor reduction follows the windowing method with feedback of *Reducing the
 Peak to Average Ratio of Multicarrier GSM and EDGE Signals* (Section III and
 Fig. 1).
 
-The number of carriers is the parameter ``CARRIERS`` (4 to 8). It is set to 6.
-The register port reports it in the ``ID`` register.
+The number of carriers is the parameter ``CARRIERS`` (4 to 8). It is set to 4,
+the value whose synthesized cell count comes nearest the planned 32,000 cells
+(Section 7). The register port reports it in the ``ID`` register.
 
 All arithmetic is two's complement unless a quantity is called unsigned. Every
 narrowing rounds half up and saturates. In the formulas below,
@@ -378,3 +379,27 @@ u_window_apply_ram 256x16   window, apply side
 Software loads the tables through the register port while their readers are
 idle. The memory test overwrites every macro and leaves it all zero, so
 software reloads the tables after it.
+
+7. Size
+=======
+
+``CARRIERS`` was set from the first synthesis of the full RTL (commit 90ca581)
+at every allowed value. The counts below are the synthesized cells at the slow
+corner, before scan, with the eight macros, and the logic cells without buffers,
+ties and macros.
+
+========= ======= ========== ========= ================ ================
+CARRIERS  Cells   Logic      Registers Cell area (um2)  Total area (um2)
+========= ======= ========== ========= ================ ================
+4         41,748  40,654     5,130     602,297          977,813
+5         43,702  42,512     5,515     635,195          1,010,711
+6         45,468  44,305     5,900     666,688          1,042,204
+7         47,515  46,265     6,285     700,556          1,076,072
+8         49,002  47,517     6,670     732,417          1,107,933
+========= ======= ========== ========= ================ ================
+
+Four carriers come nearest the planned 32,000 cells, and even they are 30% above
+it. The fourteen 16 x 16 multipliers of the shaper, gain and mixers and the six
+of the crest factor reduction are about 1,100 cells each and make up half of
+the logic, and the per-carrier CIC and NCO about 800 cells a carrier. The
+design is neither padded nor cut to reach the estimate.

@@ -82,9 +82,9 @@ def set_threshold_for_fraction(case, fraction):
 # Cases
 # ------------------------------------------------------------------------------
 
-WORKLOAD_FREQUENCIES = (-9.6e6, -5.8e6, -2.2e6, 1.8e6, 6.2e6, 9.8e6)
-WORKLOAD_GAINS = (29491, 29164, 29818, 29327, 29655, 29000)
-WORKLOAD_MODULATIONS = (chain.EDGE, chain.EDGE, chain.GMSK, chain.EDGE, chain.EDGE, chain.GMSK)
+WORKLOAD_FREQUENCIES = (-9.6e6, -3.4e6, 2.2e6, 9.8e6)
+WORKLOAD_GAINS = (29491, 29164, 29818, 29327)
+WORKLOAD_MODULATIONS = (chain.EDGE, chain.EDGE, chain.GMSK, chain.EDGE)
 
 
 # Traffic starts in frame 1, so the bench has a whole frame after time zero.
@@ -93,7 +93,7 @@ def first_slot(carrier, frame):
 
 
 def case_workload():
-    case = Case("workload", "Full load: six carriers keyed, four EDGE and two GMSK, clipping "
+    case = Case("workload", "Full load: four carriers keyed, three EDGE and one GMSK, clipping "
                 "enabled with W = 16, 60 random symbols each. EDGE carrier 3 misses its due "
                 "cycle after 37 symbols and restarts one frame later.")
     registers = case.registers
@@ -206,23 +206,44 @@ def case_latency_w64():
     return case
 
 
+# Every EDGE symbol of the clip_off burst lies in the second quadrant, u = 6 on
+# even and u = 5 on odd symbols, so that any two symbols under the flat pulse
+# saturate the shaper at (-32768, 32767).
+CLIP_OFF_SYMBOLS = 30
+CLIP_OFF_MIDDLE = 2180
+GRAY_BITS = {point: bits for bits, point in chain.GRAY_POINT.items()}
+
+
+def second_quadrant_bits(i):
+    u = 6 if i % 2 == 0 else 5
+    return GRAY_BITS[((u - 3 * i) % 16) // 2]
+
+
+# The mixer input is held at (-32767, 32766), so a carrier's m_I saturates
+# negative while its NCO index is 1 to 255 and m_Q while it is 257 to 511. Each
+# frequency word puts the carrier's index at 256 in sample CLIP_OFF_MIDDLE, so
+# all four carriers turn from the first into the second quadrant together.
 def case_clip_off():
-    case = Case("clip_off", "Clipping disabled with a threshold far below the signal: six GMSK "
-                "carriers in phase at full gain, the largest composite the chain allows, y = x.")
+    case = Case("clip_off", "Clipping disabled with a threshold far below the signal: four EDGE "
+                "carriers at full gain with a flat pulse and symbols in the second quadrant, "
+                "so that every mixer saturates. The NCOs turn together from 0 to 180 degrees "
+                "over the burst, and the composite reaches -16384 in I during the first half "
+                "and in Q during the second, y = x.")
     registers = case.registers
     for carrier in range(model.CARRIERS):
+        start = first_slot(carrier, 0)
         registers.gain[carrier] = 0x7FFF
-        registers.frequency[carrier] = 0
-    for carrier in range(model.CARRIERS):
-        start = first_slot(carrier, carrier // 4)
-        for i in range(30):
-            case.add_symbol(start + 132 * i, carrier, chain.GMSK, 1)
+        registers.frequency[carrier] = round((1 << 22) / (CLIP_OFF_MIDDLE - start))
+        for i in range(CLIP_OFF_SYMBOLS):
+            case.add_symbol(start + 132 * i, carrier, chain.EDGE, second_quadrant_bits(i))
     case.n_out = tail_length(case)
     registers.threshold = 1 << 20
     registers.shift = 20
     registers.window_length = 16
     registers.clip_enable = 0
     case.images = standard_images(registers.threshold, registers.shift, 16)
+    case.images[0] = tables.pulse_rows([0] * tables.PULSE_SAMPLES,
+                                       [32767] * tables.PULSE_SAMPLES)
     return case
 
 
@@ -254,9 +275,15 @@ def check_latency(case):
         raise AssertionError("%s: unexpected peaks" % case.name)
 
 
+# A scale of 1 - 2^-15 in place of 1.0 would change the samples at -16384.
 def check_clip_off(case):
     if case.result.y != case.result.x or case.result.peaks:
         raise AssertionError("clip_off: y differs from x")
+    lowest_i = sum(1 for i, q in case.result.x if i == -16384)
+    lowest_q = sum(1 for i, q in case.result.x if q == -16384)
+    if lowest_i < 1000 or lowest_q < 1000:
+        raise AssertionError("clip_off: composite at -16384 in %d I and %d Q samples"
+                             % (lowest_i, lowest_q))
 
 
 def check_case(case):

@@ -6,7 +6,7 @@ import chain
 import cfr
 from arith import Memory
 
-CARRIERS = 6
+CARRIERS = 4
 DELAY_SAMPLES = 36
 MAX_WINDOW = 64
 

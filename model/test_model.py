@@ -286,7 +286,7 @@ def latency_constant():
     for window_length in (2, 64):
         case = Case("test", "")
         case.registers.window_length = window_length
-        for index, carrier in enumerate(range(6)):
+        for index, carrier in enumerate(range(model.CARRIERS)):
             for modulation in (0, 1):
                 n = 1408 * index + 704 * modulation + carrier % 4
                 case.add_symbol(n, carrier, modulation, 0b111)

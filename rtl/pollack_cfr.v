@@ -3,7 +3,7 @@
 // ============================================================================
 
 module pollack_cfr #(
-    parameter CARRIERS = 6
+    parameter CARRIERS = 4
 ) (
     input  wire        clk,
     input  wire        rst_n,

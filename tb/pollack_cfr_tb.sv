@@ -878,8 +878,8 @@ module pollack_cfr_tb;
         reg_read(ADDR_ID, value);
         if (value[31:4] !== 28'h5043000 || value[3:0] < 4 || value[3:0] > 8)
             fail($sformatf("%s: ID reads %h", what, value));
-        if (value[3:0] !== 4'd6)
-            fail($sformatf("%s: ID gives %0d carriers, the specification sets 6", what, value[3:0]));
+        if (value[3:0] !== 4'd4)
+            fail($sformatf("%s: ID gives %0d carriers, the specification sets 4", what, value[3:0]));
         carriers = value[3:0];
         reg_expect(ADDR_CONTROL,         32'h0,         32'h0000_0001, what);
         reg_expect(ADDR_STATUS,          32'h0,         32'h0000_FF3F, what);
@@ -918,17 +918,15 @@ module pollack_cfr_tb;
                 fail($sformatf("clip_off vectors: y(%0d) %s differs from x %s", n - 1,
                                iq_text(expected_words[n]), iq_text(composite_words[n])));
             magnitude = $signed(composite_words[n][31:16]);
-            if (magnitude < 0) magnitude = -magnitude;
-            if (magnitude > largest) largest = magnitude;
+            if (magnitude <= -16384 || magnitude > 16384) largest = largest + 1;
             magnitude = $signed(composite_words[n][15:0]);
-            if (magnitude < 0) magnitude = -magnitude;
-            if (magnitude > largest) largest = magnitude;
+            if (magnitude <= -16384 || magnitude > 16384) largest = largest + 1;
         end
-        $display("clip_off: largest composite component %0d", largest);
+        $display("clip_off: %0d composite components that a scale of 1 - 2^-15 would change", largest);
 
-        // b = 1 - 2^-15 would change every code of magnitude 16384 or more
-        if (largest < 16384)
-            fail($sformatf("clip_off reaches only %0d, too small to show a scale of less than 1", largest));
+        // b = 1 - 2^-15 changes x exactly when x > 16384 or x <= -16384
+        if (largest == 0)
+            fail("clip_off has no sample that a scale of 1 - 2^-15 would change");
     endtask
 
     // R1: slot patterns, overflow and peaks two samples apart
@@ -1536,22 +1534,22 @@ module pollack_cfr_tb;
         repeat (12) @(negedge clk);
         status_expect(32'h0, "symbols, symbol on its due cycle");
 
-        // Missed due cycle, new burst at its own phase, carriers 4 and 5 in
-        // the slots of 0 and 1 one frame later
+        // Missed due cycle, new burst at its own phase, carriers 1 and 2 in
+        // their slots one frame later, the second with its reserved bits set
         restart = first + 2 * SYMBOL_PERIOD + FRAME_LENGTH;
         fourth  = restart + FRAME_LENGTH;
         drive_at(restart, 16'h0010);
-        drive_at(fourth, 16'h0004);
-        drive_at(fourth + 4, 16'hFF8D);
+        drive_at(fourth + 4, 16'h0001);
+        drive_at(fourth + 8, 16'hFF8A);
         repeat (12) @(negedge clk);
-        status_expect(32'h0, "symbols, new burst after a missed due cycle, carriers 4 and 5");
-        reg_expect(ADDR_STATE, 32'h31, 32'h3FF, "symbols, carriers 0, 4 and 5 keyed");
+        status_expect(32'h0, "symbols, new burst after a missed due cycle, carriers 1 and 2");
+        reg_expect(ADDR_STATE, 32'h7, 32'h3FF, "symbols, carriers 0, 1 and 2 keyed");
         drive_at(restart + SYMBOL_PERIOD, 16'h0000);
         repeat (12) @(negedge clk);
         status_expect(32'h0, "symbols, due cycle of the new burst");
-        reg_expect(ADDR_STATE, 32'h31, 32'h3FF, "symbols, keyed before the end");
+        reg_expect(ADDR_STATE, 32'h7, 32'h3FF, "symbols, keyed before the end");
 
-        keyed_fall(4, fourth + KEYED_END, "symbols");
+        keyed_fall(1, fourth + 4 + KEYED_END, "symbols");
         keyed_fall(0, restart + SYMBOL_PERIOD + KEYED_END, "symbols");
         reg_expect(ADDR_STATE, 32'h0, 32'h3FF, "symbols, all carriers ended");
 

@@ -210,7 +210,7 @@ def case_latency_w64():
 # even and u = 5 on odd symbols, so that any two symbols under the flat pulse
 # saturate the shaper at (-32768, 32767).
 CLIP_OFF_SYMBOLS = 30
-CLIP_OFF_MIDDLE = 2180
+CLIP_OFF_MIDDLE = 2188
 GRAY_BITS = {point: bits for bits, point in chain.GRAY_POINT.items()}
 
 

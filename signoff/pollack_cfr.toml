@@ -1,0 +1,68 @@
+# ==============================================================================
+# pollack_cfr.toml  Sign-off configuration of the flat block
+# ==============================================================================
+
+include = "signoff/pollack_cfr.limits.toml"
+design  = "design.json"
+
+# ------------------------------------------------------------------------------
+# Layout results
+# ------------------------------------------------------------------------------
+
+[files]
+synth = "build/synth/pollack_cfr.v"
+def   = "build/layout/6_final.def"
+gds   = "build/layout/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/pollack_cfr.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/pollack_cfr.sdc"]
+
+# ------------------------------------------------------------------------------
+# Scan, stitched in the layout
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after global placement; scan_en is held low in functional mode"
+
+# ------------------------------------------------------------------------------
+# Crossings between reg_clk and clk
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regport.*request_level*"]
+reason = "four-phase request level into the clk domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regport.*acknowledge_level*"]
+reason = "acknowledge level back into the reg_clk domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regport.*hold_*"]
+reason = "address, direction and write data held stable while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regport.*read_data*"]
+reason = "read data held stable while the synchronized acknowledge is high"
+
+# ------------------------------------------------------------------------------
+# Power workload
+# ------------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"

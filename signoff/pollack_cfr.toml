@@ -36,6 +36,19 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after global placement; scan_en is held low in functional mode"
 
+# Scan data ports carry no functional data with scan_en low. In the functional
+# mode they keep the budget of the other south-edge test ports, which is
+# tighter than their shift-mode budget, so that no port is left untimed.
+[[timing.port]]
+name     = ["scan_in*"]
+modes    = ["func"]
+input_ns = [0.0, 3.5]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 3.5]
+
 # ------------------------------------------------------------------------------
 # Crossings between reg_clk and clk
 # ------------------------------------------------------------------------------

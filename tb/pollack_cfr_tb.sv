@@ -738,6 +738,20 @@ module pollack_cfr_tb;
         bist_start = 1'b0;
     endtask
 
+    // bist_done of an accepted test rises exactly BIST_LENGTH cycles after the start
+    task automatic bist_expect_done(input int start, input string what);
+        while (bist_done !== 1'b1 && cycle < start + 2 * BIST_LENGTH) @(negedge clk);
+        if (bist_done !== 1'b1) begin
+            fail($sformatf("%s: bist_done never rose", what));
+        end else begin
+            $display("%s: bist_done %0d cycles after bist_start rose", what, cycle - start);
+            if (cycle - start != BIST_LENGTH)
+                fail($sformatf("%s: test took %0d cycles, specified %0d", what, cycle - start, BIST_LENGTH));
+        end
+        if (bist_fail !== 1'b0)
+            fail($sformatf("%s: bist_fail high on fault-free memories", what));
+    endtask
+
     // =========================================================================
     // Table access helpers
     // =========================================================================
@@ -1144,7 +1158,6 @@ module pollack_cfr_tb;
     task automatic test_bist();
         logic [31:0] state;
         int          start;
-        int          done_cycle;
         int          arrival;
 
         load_case("reload");
@@ -1232,18 +1245,7 @@ module pollack_cfr_tb;
         status_clear();
         if (bist_done !== 1'b0)
             fail("bist: bist_done high while the test runs");
-        done_cycle = 0;
-        while (bist_done !== 1'b1 && cycle < start + 2 * BIST_LENGTH) @(negedge clk);
-        if (bist_done !== 1'b1) begin
-            fail("bist: bist_done never rose");
-        end else begin
-            done_cycle = cycle;
-            $display("bist: bist_done %0d cycles after bist_start rose", done_cycle - start);
-                if (done_cycle - start != BIST_LENGTH)
-                fail($sformatf("bist: test took %0d cycles, specified %0d", done_cycle - start, BIST_LENGTH));
-        end
-        if (bist_fail !== 1'b0)
-            fail("bist: bist_fail high on fault-free memories");
+        bist_expect_done(start, "bist");
         reg_expect(ADDR_STATUS, STATUS_BIST_DONE, 32'h0000_FF3F, "bist done, STATUS");
         reg_expect(ADDR_STATE, 32'h0, STATE_BIST, "bist done, STATE");
 
@@ -1258,6 +1260,16 @@ module pollack_cfr_tb;
         check_final("bist, traffic after the reload");
         if (bist_done !== 1'b1 || bist_fail !== 1'b0)
             fail("bist: bist_done or bist_fail changed after the test");
+
+        // A second test runs the whole March again and clears bist_done first
+        wait_idle();
+        pulse_bist_start(start);
+        repeat (20) @(negedge clk);
+        if (bist_done !== 1'b0)
+            fail("bist: bist_done not cleared by a second accepted start");
+        reg_expect(ADDR_STATE, STATE_BIST, 32'h3FF, "bist, second test running");
+        bist_expect_done(start, "bist, second test");
+        reg_expect(ADDR_STATUS, STATUS_BIST_DONE, 32'h0000_FF3F, "bist, second test done, STATUS");
     endtask
 
     // R3 helper: a read and a core reset some clk cycles apart, the reset
@@ -1391,7 +1403,11 @@ module pollack_cfr_tb;
         play_setup(1'b1);
         wait_idle();
         start_traffic(1'b1);
-        middle = traffic_start + 4 * int'(symbol_words[symbol_count / 2][39:16]) + 2;
+
+        // One cycle later in the composite frame than the first reset, this
+        // one stops the carrier sum part way through a frame, and the traffic
+        // after it shows that nothing of that sum is left.
+        middle = traffic_start + 4 * int'(symbol_words[symbol_count / 2][39:16]) + 3;
         while (cycle < middle) @(negedge clk);
         traffic_abort = 1'b1;
         core_reset_pulse(5);

@@ -1,0 +1,74 @@
+.. ============================================================================
+.. verification.rst  Testbench runs, coverage and mutants
+.. ============================================================================
+
+==========================
+Pollack-CFR verification
+==========================
+
+1. Testbench
+============
+
+The self-checking testbench ``tb/pollack_cfr_tb.sv`` was written from the
+specification and the interface document, not from the RTL. It plays the test
+cases that the reference model writes into ``tests/cases/`` and compares every
+output sample bit for bit. Every run has a watchdog, checks that ``iq_valid`` is
+high exactly one cycle in four, and ends with ``BENCH PASS`` only if every check
+passed. The runs are listed below.
+
+============== ============================================================ ==========
+Run            Checks                                                       Review
+============== ============================================================ ==========
+workload       four carriers keyed, three EDGE, clipping active, bit-exact  power
+idle           tables loaded, nothing keyed, 10,000 zero samples            power
+two_gmsk       two GMSK carriers, no clipping, dropped symbols in STATUS    power
+latency        24 lone symbols, every carrier and modulation, W = 2 and 64  R10
+peaks          slot patterns, peaks two apart, overflow, UNCLIPPED_PEAKS    R1
+clip_off       clipping disabled, composite values a scale below 1 changes  R6
+tables         reset values, read-back, every refused table access          R5, R7
+bist           refused and accepted memory tests, reload, a second test     R5, R8
+reset_core     core reset in traffic, reads against it at every offset      R2, R3
+reset_regport  reg_rst_n into writes, read in the first cycle after it      R4
+symbols        slot, overrun and burst rules, keyed timing, frame strobe    R2
+============== ============================================================ ==========
+
+R8 is also an assertion in every SRAM wrapper that fails any run in which a
+memory enable is high next to a change of the BIST enable. R9 is covered by the
+scan shift simulation of the routed netlist and R11 by routed timing, neither
+of which has run yet.
+
+2. Mutants
+==========
+
+The sign-off mutant check draws 30 mutants over all modules and 20 in control
+logic. At commit ea9da0c the bench catches 27 of 30 and 18 of 20. The
+survivors below were each applied by hand to a copy of the RTL, and every
+port of every run was logged and compared with the unchanged RTL, from a zero
+start and from a random start. No port differed.
+
+==================================== ==================================================
+Mutant                               Why no port can show it
+==================================== ==================================================
+window_products.v, tail bit 3        lengthens the run-on of the product clock after
+inverted                             the last window by a cycle, when the sums are zero
+delay_line_control.v, tail - 1 bit 4 halves the delay line's run-on after traffic, when
+stuck at 0                           all its words already hold zero
+u_nco_ram_a address bit 0 inverted   the same swap applies to every write and read of
+                                     the macro, and the memory test has its own pins
+u_phase_ram memory enable stuck at 1 extra reads of the address that the shaper holds
+excess-gain read enable stuck at 1   an extra read in reset that no later step uses
+in reset
+==================================== ==================================================
+
+The last two would also drive a memory enable next to a change of the BIST
+enable, which the wrapper assertion reports in the bist run. The mutant check
+reads the RTL without assertions, so it cannot see that.
+
+3. Known limits of the bench
+============================
+
+With four carriers the composite reaches a value that an inexact scale of 1.0
+would change only at -16384, through mixer saturation. The clip_off case is
+built to reach it in 4,209 components. The keyed interval is checked through
+the register port, so its end is located only to within one access of about
+30 cycles.

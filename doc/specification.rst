@@ -403,3 +403,93 @@ it. The fourteen 16 x 16 multipliers of the shaper, gain and mixers and the six
 of the crest factor reduction are about 1,100 cells each and make up half of
 the logic, and the per-carrier CIC and NCO about 800 cells a carrier. The
 design is neither padded nor cut to reach the estimate.
+
+8. Floorplan
+============
+
+The die is 1,942.92 x 971.46 um, twice as wide as tall, with the core inset by
+11.52 um on the sides and 11.34 um at the top and bottom. It was sized for 53%
+starting utilization from the synthesized cell area without buffers plus the
+macro area, and measured 53.15% at the floorplan of run r02.
+
+The SRAM strips block Metal1 to Metal4, so they lie in two rows along the north
+and south core edges with their pins facing the central band, which carries the
+west-to-east flow on every layer. The placement is given below, with the lower
+left corner of each macro in um.
+
+================== ===== ============= ======================================
+Instance           Row   Orientation   Lower left
+================== ===== ============= ======================================
+u_pulse_ram        north R0            11.52, 841.34
+u_phase_ram        north R0            815.20, 841.34
+u_excess_ram       north R0            1,449.44, 841.34
+u_window_fb_ram    north R0            1,693.92, 841.34
+u_nco_ram_a        south MX            400.80, 11.34
+u_nco_ram_b        south MX            837.60, 11.34
+u_delay_ram        south MX            1,265.76, 11.34
+u_window_apply_ram south MX            1,693.92, 11.34
+================== ===== ============= ======================================
+
+In front of each macro's pin edge a keep-out holds one Metal3 track for every
+eight pins, so that the wires of the read data reach the flops that register
+them: 18.9 um for the 256x64 macro, 11.3 um for 256x32 and 7.6 um for 256x16.
+Neighbours in a row are as far apart as the deeper of their keep-outs, and the
+NCO tables leave at least 20 um between them for ``clk``. The gap in the north
+row lies between the phase table and the excess-gain table, over the mixers
+and the carrier sum. Rows keep a halo of 2.5 um to the macros. The south row
+starts 400.8 um from the west edge of the die to leave room for the
+south-edge pins.
+
+The logic follows the data from west to east: input and mapper, shaper, gain
+and CICs, mixers above their NCO tables, carrier sum, then the crest factor
+reduction between its four macros, with the output register at the east edge.
+Global placement finds this order from the connections and the pins; no fence
+enforces it.
+
+Pins are placed by edge: the symbol port and ``sym_frame`` on the west edge and
+the composite output on the east edge, both on Metal3 over the middle half of
+the band, and the register port, reset, memory test, scan and ``reg_clk`` on
+Metal2 in the south-edge gap west of the first NCO macro. ``clk`` enters on
+Metal2 through the channel between the two NCO macros.
+
+Signals use Metal2 to Metal5, and Metal5 alone crosses the macros. The grid
+has Metal1 rails (0.44 um), TopMetal1 straps of 2.2 um at a pitch of 75.6 um,
+which are also the block's supply pins, and Metal5 stripes of 2.0 um at a
+pitch of 15 um over every macro, which join the macros' Metal4 supply pins
+(``VDD!``, ``VDDARRAY!``, ``VSS!``) to TopMetal1. TopMetal2 is left to the chip.
+
+9. Clocks and timing budgets
+============================
+
+``clk`` and ``reg_clk`` each have their own tree, built with sink clusters of
+at most eight to respect the library's fanout limit of 8. Every macro's
+``A_CLK`` is clocked 0.7 ns ahead of the flops that drive and capture it,
+which gives the SRAM inputs their hold margin at the slow corner and adds to
+the read path. The budgets that set the pipeline are the following.
+
+====================== =========================================================
+Path                   Budget at the slow corner
+====================== =========================================================
+SRAM read              5.2 ns clock to output and 5% derate leave about 1 ns to
+                       the flop beside the pins, plus the 0.7 ns clock lead
+SRAM inputs            hold about 0.85 ns on address and 1.0 ns on data, covered
+                       by the clock lead
+16 x 16 multiply       two cycles, the first holding two 16 x 8 partial products
+clock-gate enable      from a register, against the gate's earlier clock
+ports                  pin to flop and flop to pin only
+crossings              one core period (6.993 ns), latency ignored
+====================== =========================================================
+
+Placed timing at the slow corner, with scan flops, clock gates, 5% derates and
+the uncertainty, must come within 5% of the period before routing. Run r02 gave
++0.26 ns.
+
+10. Test
+========
+
+Scan is full, with eight chains stitched by location after global placement.
+Chains 0 to 6 hold the 5,039 ``clk`` flops (720 each, one of 719) and chain 7
+the 91 ``reg_clk`` flops. No chain ends on the first stage of a synchronizer.
+``scan_en`` drives every scan-enable pin and every clock gate's test enable
+through a buffer tree of fanout 8 at most. The memory test is described in
+Section 8 of the interface specification.

@@ -1,0 +1,6 @@
+# ==============================================================================
+# views_abstract.tcl  Abstract LEF of the routed block
+# ==============================================================================
+
+read_db $::env(ODB)
+write_abstract_lef -bloat_occupied_layers $::env(VIEWS_LEF)

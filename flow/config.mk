@@ -54,9 +54,12 @@ export DONT_USE_CELLS  = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrb
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# The outline follows from the synthesized area until the RTL is frozen.
+# The outline followed from the synthesized area (53% at 2:1) until the RTL was
+# frozen, and is now fixed at the figures of that sizing.
 export CORE_UTILIZATION_TARGET = 53
 export CORE_ASPECT_TARGET      = 2
+export DIE_AREA                = 0 0 1942.92 971.46
+export CORE_AREA               = 11.52 11.34 1931.04 960.12
 export PRE_FLOORPLAN_TCL       = $(FLOW_DIR)/outline.tcl
 export MAKE_TRACKS             = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL           = $(FLOW_DIR)/layers.tcl

@@ -2,17 +2,22 @@
 # pollack_cfr.toml  Sign-off configuration of the flat block
 # ==============================================================================
 
-include = "signoff/pollack_cfr.limits.toml"
+include = ["signoff/pollack_cfr.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 
 # ------------------------------------------------------------------------------
 # Layout results
 # ------------------------------------------------------------------------------
 
+# -D layout=FOLDER judges a copy of the results elsewhere
+[vars]
+layout = "build/layout"
+synth  = "build/synth"
+
 [files]
-synth = "build/synth/pollack_cfr.v"
-def   = "build/layout/6_final.def"
-gds   = "build/layout/6_final.gds"
+synth = "$synth/pollack_cfr.v"
+def   = "$layout/6_final.def"
+gds   = "$layout/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes

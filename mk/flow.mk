@@ -98,8 +98,15 @@ $(LAYOUT)/%.def: $(RESULTS)/%.odb
 # ------------------------------------------------------------------------------
 
 PICTURE = $(PROJECT_ROOT)/runs/$(DESIGN)_placed.png
+ROUTED_PICTURE = $(PROJECT_ROOT)/runs/$(DESIGN)_routed.png
 
-picture: $(PICTURE)
+picture: $(PICTURE) $(ROUTED_PICTURE)
+
+# A small picture of the routed block, about 970 pixels wide
+$(ROUTED_PICTURE): $(LAYOUT)/6_final.def
+	mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen DEF=$< PICTURE=$@ RESOLUTION=2.0 SRAM_MACROS="$(SRAM_MACROS)" \
+	    openroad -no_init -exit $(PROJECT_ROOT)/flow/picture.tcl > $(RESULTS)/picture_routed.log 2>&1
 
 $(PICTURE): $(LAYOUT)/3_place.def
 	mkdir -p $(dir $@)

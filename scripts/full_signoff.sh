@@ -1,0 +1,26 @@
+#!/bin/bash
+# ==============================================================================
+# full_signoff.sh  Every result from the checkout, then the whole sign-off
+# ==============================================================================
+
+set -u
+cd "$(dirname "$0")/.."
+
+status=0
+
+# Layout to GDS and the hand-off views
+make finish views picture || exit 1
+
+# The feed points of the committed configuration must be this layout's
+if ! python3 scripts/power_sources.py build/layout/6_final.def | diff -q - signoff/power_sources.toml; then
+    echo "FAIL  feed points in signoff/power_sources.toml differ from the routed layout"
+    status=1
+fi
+
+# The sign-off command, then the project's own gate-level scripts
+signoff run signoff/pollack_cfr.toml || status=1
+for target in scan-sim four-state power-ratios; do
+    make "$target" || status=1
+done
+
+exit $status

@@ -24,7 +24,7 @@ REPORTS       = $(ORFS_HOME)/reports/ihp-sg13g2/$(DESIGN)/base
 ORFS          = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk WORK_HOME=$(ORFS_HOME) BUILD_DIR=$(BUILD_DIR)
 
-.PHONY: synth floorplan place cts route finish picture eqcheck check-floorplan flow-ci clean-flow
+.PHONY: synth floorplan place cts route finish picture equivalence check-floorplan flow-ci clean-flow
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -122,7 +122,7 @@ $(PICTURE): $(LAYOUT)/3_place.def
 EQUIV_DIR     = $(shell mkdir -p $(BUILD_DIR) && cd $(BUILD_DIR) && pwd -P)/equiv
 EQUIV_LIBERTY = '$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib'$(foreach m,$(SRAM_MACROS),, '$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib')
 
-eqcheck: $(RESULTS)/3_place.odb $(SYNTH_NETLIST)
+equivalence: $(RESULTS)/3_place.odb $(SYNTH_NETLIST)
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	cd $(RESULTS) && ODB=$(RESULTS)/3_place.odb NETLIST=$(EQUIV_DIR)/placed.v \
 	    $(PNR_SCRIPT) $(PROJECT_ROOT)/flow/netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1
@@ -154,7 +154,7 @@ check-floorplan: $(LAYOUT)/2_1_floorplan.def $(LAYOUT)/3_place.def
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-flow-ci: check-floorplan eqcheck
+flow-ci: check-floorplan equivalence
 
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(ORFS_HOME) $(LAYOUT) $(BUILD_DIR)/equiv

@@ -52,7 +52,7 @@ check function_verdict check_verdict "$LOGS/function.log"
 
 check place       make -s place
 check floorplan   make -s check-floorplan
-check equivalence make -s eqcheck
+check equivalence make -s equivalence
 
 # ------------------------------------------------------------------------------
 # Constraints on the placed layout

@@ -1,0 +1,34 @@
+# ==============================================================================
+# power_ratios.tcl  Standard-cell power of each activity file
+# ==============================================================================
+
+set stdcell $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+set sram    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+
+# ------------------------------------------------------------------------------
+# Design at the typical corner
+# ------------------------------------------------------------------------------
+
+read_liberty $stdcell/sg13g2_stdcell_typ_1p20V_25C.lib
+foreach macro $::env(SRAM_MACROS) {
+    read_liberty $sram/${macro}_typ_1p20V_25C.lib
+}
+read_verilog $::env(NETLIST)
+link_design pollack_cfr
+read_spef $::env(SPEF)
+
+# The functional mode holds scan_en low.
+set ::env(SIGNOFF_MODE) func
+read_sdc $::env(SDC)
+
+# ------------------------------------------------------------------------------
+# One report for each run
+# ------------------------------------------------------------------------------
+
+foreach {run activity} $::env(ACTIVITY) {
+    read_saif -scope $::env(SCOPE) $activity
+    puts "RUN $run"
+    report_activity_annotation
+    report_power -digits 6
+    puts "END $run"
+}

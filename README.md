@@ -72,7 +72,7 @@ the simulator and the equivalence checker through `tools/tools.mk`.
 | `make vectors` | model self-test, then regenerates `tests/cases/` |
 | `make bench` | every testbench run in Verilator |
 | `make synth`, `make place` | synthesis, and the layout through placement |
-| `make check-floorplan`, `make eqcheck` | floorplan and scan check, equivalence |
+| `make check-floorplan`, `make equivalence` | floorplan and scan check, equivalence |
 
 `build/` holds every result and is never committed.
 

@@ -98,9 +98,8 @@ export POST_DETAIL_PLACE_TCL   = $(FLOW_DIR)/place_report.tcl
 
 # The fanout limit of 8 binds the tree as well, so no cluster of sinks is
 # larger. The SRAM clocks are built early on purpose.
-export PRE_CTS_TCL             = $(FLOW_DIR)/cts_macros.tcl
 export CTS_ARGS                = -sink_clustering_enable -repair_clock_nets \
-                                 -sink_clustering_size 8 $(PNR_CTS_SKEW)
+                                 -sink_clustering_size 8
 export SKIP_CTS_REPAIR_TIMING  = 1
 export POST_CTS_TCL            = $(FLOW_DIR)/cts.tcl
 

@@ -2,6 +2,9 @@
 # cts.tcl  Constraints again and timing repair behind the clock tree
 # ==============================================================================
 
+# SRAM clocks first, so that repair sees their early edge
+source [file join [file dirname [info script]] cts_sram_tap.tcl]
+
 # Port budgets count from the mean arrival of the built tree, so the
 # constraints are read once more before timing is repaired.
 set ::clock_tree_built 1

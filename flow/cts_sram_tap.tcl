@@ -1,0 +1,112 @@
+# ==============================================================================
+# cts_sram_tap.tcl  SRAM clocks taken early from the register tree
+# ==============================================================================
+
+# Each SRAM is clocked about 0.7 ns before the flops that drive and capture
+# it, for its input hold at the slow corner and for its read path. Delaying
+# the whole register tree by that much kept a deep chain of buffers running
+# even when every clock gate was shut, so the macros' clock pins are moved up
+# the balanced tree instead, each to the tree net whose arrival lies nearest
+# 0.7 ns ahead of the mean register arrival.
+set sram_lead 0.7
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+# ------------------------------------------------------------------------------
+# Mean arrival at the registers of clk
+# ------------------------------------------------------------------------------
+
+set sum   0.0
+set count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![regexp {^sg13g2_s?dfr} [$master getName]]} continue
+    set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    if {$arrival eq "" || $arrival > 1e10} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+}
+set mean   [expr {$sum / $count}]
+set target [expr {$mean - $sram_lead}]
+puts [format "sram_tap: mean register arrival %.3f ns over %d flops, target %.3f ns" $mean $count $target]
+
+# ------------------------------------------------------------------------------
+# Tree nets that can serve as taps
+# ------------------------------------------------------------------------------
+
+# A tap is the input net of a buffer that the clk port reaches through buffers
+# alone, so that no clock gate can stop a macro's clock, with the arrival and
+# place of that buffer.
+proc buffer_of {iterm} {
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_(buf|clkbuf)_} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+        return $inst
+    }
+    return ""
+}
+
+set taps {}
+set nets [list [[$block findBTerm clk] getNet]]
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+        set inst [buffer_of $iterm]
+        if {$inst eq ""} continue
+        set arrival [get_property [get_pins [$inst getName]/A] arrival_max_rise]
+        lassign [$inst getLocation] x y
+        lappend taps [list $net $arrival [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        set output [$inst findITerm X]
+        if {[$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+        }
+    }
+}
+puts "sram_tap: [llength $taps] buffers of the ungated tree"
+
+# The new wire and load add about 0.06 ns to the tap's arrival.
+set target [expr {$target - 0.06}]
+
+# ------------------------------------------------------------------------------
+# Move every macro's clock pins
+# ------------------------------------------------------------------------------
+
+# Cost is the arrival error plus 0.1 ns for every 500 um of wire, so that a
+# near tap wins over a far one that is only a little closer in time.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] mx my
+    set mx [expr {double($mx) / $dbu}]
+    set my [expr {double($my) / $dbu}]
+    set best ""
+    set best_cost 1e9
+    foreach tap $taps {
+        lassign $tap net arrival tx ty
+        set distance [expr {abs($tx - $mx) + abs($ty - $my)}]
+        set cost [expr {abs($arrival - $target) + 0.1 * $distance / 500.0}]
+        if {$cost < $best_cost} {
+            set best_cost $cost
+            set best $tap
+        }
+    }
+    lassign $best net arrival
+    foreach pin {A_CLK A_BIST_CLK} {
+        set iterm [$inst findITerm $pin]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    puts [format "sram_tap: %-28s on %-24s tap arrival %.3f ns" [$inst getName] [$net getName] $arrival]
+}
+
+estimate_parasitics -placement
+
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set arrival [get_property [get_pins [$inst getName]/A_CLK] arrival_max_rise]
+    puts [format "sram_tap: %-28s clocked %.3f ns ahead of the mean register" [$inst getName] [expr {$mean - $arrival}]]
+}

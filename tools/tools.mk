@@ -41,9 +41,6 @@ SYNTH_RUN      = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 SYNTH_THREADS=$(
 # A database of the place-and-route program opens only in that program.
 PNR_SCRIPT     = $(PNR_EXE) -no_init -threads $(TOOL_THREADS) -exit
 
-# The tree builder makes latencies set on clock pins into real skew.
-PNR_CTS_SKEW   = -latency_as_skew
-
 # ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------

@@ -77,7 +77,18 @@ set target [expr {$target - 0.06}]
 # ------------------------------------------------------------------------------
 
 # Cost is the arrival error plus 0.1 ns for every 500 um of wire, so that a
-# near tap wins over a far one that is only a little closer in time.
+# near tap wins over a far one that is only a little closer in time. A tap
+# takes the two clock pins of a macro only while its fanout stays within the
+# library's limit of 8.
+set max_fanout 8
+proc net_fanout {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+    }
+    return $loads
+}
+
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     lassign [$inst getLocation] mx my
@@ -87,6 +98,7 @@ foreach inst [$block getInsts] {
     set best_cost 1e9
     foreach tap $taps {
         lassign $tap net arrival tx ty
+        if {[net_fanout $net] + 2 > $max_fanout} continue
         set distance [expr {abs($tx - $mx) + abs($ty - $my)}]
         set cost [expr {abs($arrival - $target) + 0.1 * $distance / 500.0}]
         if {$cost < $best_cost} {

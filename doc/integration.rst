@@ -53,13 +53,13 @@ IR drop of the block is judged at exactly these crossings.
 
 ``clk`` enters on the south edge between the two NCO macros and ``reg_clk`` in
 the south-edge pin gap. Both are asynchronous to each other. Their insertion
-delays to the registers at the ports, from the sign-off run, are given below.
+delays to the registers at the ports, from the sign-off run r07, are given below.
 
 ========== =========== =========== ===========
 Clock      Slow (ns)   Typical     Fast
 ========== =========== =========== ===========
-clk        1.49        0.96        0.66
-reg_clk    0.55        0.35        0.23
+clk        1.56        0.99        0.66
+reg_clk    0.59        0.37        0.24
 ========== =========== =========== ===========
 
 Port budgets count from the mean clock arrival at the registers, so the top

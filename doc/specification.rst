@@ -462,10 +462,14 @@ pitch of 15 um over every macro, which join the macros' Metal4 supply pins
 ============================
 
 ``clk`` and ``reg_clk`` each have their own tree, built with sink clusters of
-at most eight to respect the library's fanout limit of 8. Every macro's
-``A_CLK`` is clocked 0.7 ns ahead of the flops that drive and capture it,
-which gives the SRAM inputs their hold margin at the slow corner and adds to
-the read path. The budgets that set the pipeline are the following.
+at most eight to respect the library's fanout limit of 8, and balanced over
+gated and free registers. Every macro's ``A_CLK`` and ``A_BIST_CLK`` is then
+moved to the net of the ungated tree whose arrival lies nearest 0.7 ns ahead of
+the mean register arrival, so the macros are clocked 0.6 to 0.8 ns ahead of the
+flops that drive and capture them. That gives the SRAM inputs their hold margin
+at the slow corner and adds to the read path, without a delayed register tree
+that would keep running while every clock gate is shut. The budgets that set
+the pipeline are the following.
 
 ====================== =========================================================
 Path                   Budget at the slow corner
@@ -493,3 +497,13 @@ the 91 ``reg_clk`` flops. No chain ends on the first stage of a synchronizer.
 ``scan_en`` drives every scan-enable pin and every clock gate's test enable
 through a buffer tree of fanout 8 at most. The memory test is described in
 Section 8 of the interface specification.
+
+11. RTL freeze
+==============
+
+The RTL is frozen at commit cacc68e, the last commit that changed ``rtl/``.
+The outline is fixed in the flow settings: die 1,942.92 x 971.46 um, core
+11.52 to 1,931.04 um by 11.34 to 960.12 um (1,919.52 x 948.78 um). It was sized
+for 53% starting utilization, and the floorplan check measured 53.15% at the
+floorplan (run r02, the same at r04). After the freeze an RTL change needs a
+reason from a report, a review or a failing test, written in its commit.

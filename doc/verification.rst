@@ -34,10 +34,46 @@ symbols        slot, overrun and burst rules, keyed timing, frame strobe    R2
 
 R8 is also an assertion in every SRAM wrapper that fails any run in which a
 memory enable is high next to a change of the BIST enable. R9 is covered by the
-scan shift simulation of the routed netlist and R11 by routed timing, neither
-of which has run yet.
+scan shift simulation of the routed netlist and R11 by routed timing with the
+hold into every SRAM pin reported in the run records.
 
-2. Mutants
+2. Gate-level scripts
+=====================
+
+Three scripts of the project run on the routed netlist (``make scan-sim``,
+``make four-state``, ``make power-ratios``), and two reports read the routed
+database (``make clock-report``, ``make sram-hold``). Each check prints a PASS
+or FAIL line, fails on a missing file or tool, and has a broken input of its
+own on which it is seen to fail.
+
+============== ==============================================================
+Script         What it checks
+============== ==============================================================
+scan-sim       a pseudo-random pattern shifted through all eight chains with
+               ``scan_en`` high appears bit for bit at every ``scan_out`` after
+               exactly the chain's length; fails on a chain length off by one
+               and on a netlist with two scan inputs swapped
+four-state     from an all-X start, after both resets, ``sym_frame``,
+               ``iq_valid``, ``iq_data`` (zero), ``reg_ack``, ``bist_done`` and
+               ``bist_fail`` are known for 600 cycles, and ``reg_rdata`` while
+               ``reg_ack`` is high; fails when checked from time zero and on a
+               netlist whose reset stage has an unknown input
+power-ratios   standard-cell power of the idle and two-GMSK runs against the
+               workload, on the routed netlist with its parasitics at the
+               typical corner; SRAM power is an estimate from the macros'
+               Liberty views and stays out of the ratios
+clock-report   share of flops behind clock gates (at least 90%) and insertion
+               delay and skew at the port registers at both corners; fails
+               when 100% is asked for
+sram-hold      worst hold slack into the inputs of every macro at both
+               corners (a report, no limit of its own)
+============== ==============================================================
+
+The activity for power comes from a two-state run from a random start, as
+silicon powers up, because in four states the registers and SRAM words that
+no reset or write reaches stay unknown and show no toggles.
+
+3. Mutants
 ==========
 
 The sign-off mutant check draws 30 mutants over all modules and 20 in control
@@ -64,7 +100,7 @@ The last two would also drive a memory enable next to a change of the BIST
 enable, which the wrapper assertion reports in the bist run. The mutant check
 reads the RTL without assertions, so it cannot see that.
 
-3. Known limits of the bench
+4. Known limits of the bench
 ============================
 
 With four carriers the composite reaches a value that an inexact scale of 1.0

@@ -6,16 +6,24 @@ Runs
 ====
 
 Each row is one run that decided something, and its record is the file named
-in the first column. Slack is setup at the slow corner. Area is standard-cell
-area without the macros. A dash marks a figure that the run did not reach.
+in the first column. Slack is setup at the slow corner and hold at the fast
+corner. Area is standard-cell area without the macros. A dash marks a figure
+that the run did not reach.
 
-=================== ======= ========== ========= ======== ====== ======== ===== ==========
-Run                 Commit  Stage      WNS (ns)  TNS (ns) Hold   Overflow DRC   Area (um2)
-=================== ======= ========== ========= ======== ====== ======== ===== ==========
-r01_first_synthesis 90ca581 synthesis  -1.12 est -161     -      -        -     602,297
-r02_placement       f037e48 placement  +0.26     0        -      -        -     697,118
-=================== ======= ========== ========= ======== ====== ======== ===== ==========
+=================== ======= ========== ========= ======== ======== ======== ===== ==========
+Run                 Commit  Stage      WNS (ns)  TNS (ns) Hold     Overflow DRC   Area (um2)
+=================== ======= ========== ========= ======== ======== ======== ===== ==========
+r01_first_synthesis 90ca581 synthesis  -1.12 est -161     -        -        -     602,297
+r02_placement       f037e48 placement  +0.26     0        -        -        -     697,118
+r03_first_signoff   affe530 sign-off   +0.428    0        +0.079   0        0     722,429
+r04_signoff_pass    8948dd8 sign-off   +0.428    0        +0.079   0        0     722,429
+r05_idle_power      8948dd8 power      -         -        -        -        -     -
+r06_sram_taps       8c43c7d sign-off   +0.387    0        +0.085   0        0     724,336
+r07_signoff_pass    df42df4 sign-off   +0.453    0        +0.085   0        0     722,594
+=================== ======= ========== ========= ======== ======== ======== ===== ==========
 
 The r01 figures are those of four carriers, from the synthesis report with
-ideal clocks and fan-out wires. The r02 area is the placed standard-cell area
-with scan flops and repair buffers (59% of the core with the macros).
+ideal clocks and fan-out wires. From r03 on, slack and area come from the
+sign-off command on the routed layout, where global routing reported no
+overflow and the router no violation. r05 compares power of the r04 layout with
+two trial layouts and chose the clock-tree change that r06 and r07 sign off.

@@ -5,17 +5,17 @@ pollack_cfr,bench_latency_cycles,1527
 pollack_cfr,bench_latency_spread_cycles,0
 pollack_cfr,bench_traffic_end_ns,474321
 pollack_cfr,bench_traffic_start_ns,227573
-pollack_cfr,cell_area_um2,722429
+pollack_cfr,cell_area_um2,722594
 pollack_cfr,core_area_um2,1.8212e+06
 pollack_cfr,die_area_um2,1.88747e+06
 pollack_cfr,excepted_endpoints,324
 pollack_cfr,exceptions,6
-pollack_cfr,hold_slack_ns,0.078786
+pollack_cfr,hold_slack_ns,0.085104
 pollack_cfr,latency_change_cycles,0
 pollack_cfr,max_delays_ns,6.993
 pollack_cfr,period_ns,6.993
-pollack_cfr,power_mw,27.4599
-pollack_cfr,setup_slack_ns,0.427674
+pollack_cfr,power_mw,26.9687
+pollack_cfr,setup_slack_ns,0.453081
 pollack_cfr,synth_cells,41740
 pollack_cfr,timed_endpoints,22516
-pollack_cfr,wire_length_um,2.00162e+06
+pollack_cfr,wire_length_um,1.98771e+06

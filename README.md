@@ -2,86 +2,101 @@
 
 Pollack-CFR is a multicarrier GSM/EDGE transmit combiner with crest factor
 reduction for a base-station digital front-end. It maps, shapes, interpolates
-and mixes up to four carriers (GMSK or 8-PSK EDGE) into one composite I/Q
-stream at 35.75 MS/s and reduces its crest factor by windowed clipping with
-feedback. It is one flat block on IHP SG13G2, clocked at 143 MHz, with eight
-single-port SRAMs and a four-phase register port on its own 50 MHz clock.
+and mixes four carriers (GMSK or 8-PSK EDGE) into one composite I/Q stream at
+35.75 MS/s and reduces its crest factor by windowed clipping with feedback. It
+is one flat block on IHP SG13G2, clocked at 143 MHz, with eight single-port
+SRAMs and a four-phase register port on its own 50 MHz clock.
 
-<img src="runs/pollack_cfr_placed.png" alt="Placed layout" width="600">
+<img src="runs/pollack_cfr_routed.png" alt="Routed layout" width="640">
 
-*Placed layout of commit f037e48: SRAM rows along the north and south edges,
-logic in the central band, symbols enter on the west edge and I/Q leaves on
-the east edge.*
+*Routed layout, 1,942.92 x 971.46 um: SRAM rows along the north and south
+edges, logic in the central band, symbols enter on the west edge and I/Q
+leaves on the east edge.*
 
-The design is **not signed off**. The function checks pass and the block is
-placed on its designed floorplan with positive slack. The routed layout and
-the full sign-off run are the open work.
+**Status.** The `signoff` command gives `SIGNOFF PASS` on the routed layout of
+commit df42df4 (run r07), and the project's own gate-level scripts pass
+on the same netlist. The RTL is frozen at commit cacc68e. Figures below come
+from that layout unless a row names another run.
 
 ## Targets and results
 
-Each figure names the commit and the run that gave it. Runs are described in
-`runs/`.
+Each figure names the run that gave it; the records are in `runs/`.
 
-| Target | Limit | Result | Commit, run |
+| Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, slow corner | 6.993 ns | +0.26 ns setup slack at placement | f037e48, r02 |
-| Cycles per composite sample | exactly 4 | 4 in every bench run | f037e48, CI function run |
-| Latency, symbol to pulse centre | at most 1,600 cycles | 1,527 cycles | f037e48, CI function run |
-| Latency spread (carrier, modulation, W) | 0 | 0 | f037e48, CI function run |
-| Clip weight settles after its peak | within 8 cycles | 6 cycles (by construction, specification 4.8) | 90ca581, RTL |
-| Flops behind clock gates | at least 90% | 95.6% of 5,900 at six carriers | 90ca581, synthesis |
-| Planned cells | 32,000 | 41,748 at four carriers (30% over) | 90ca581, r01 |
-| Starting utilization, outline | 53%, 2:1 | 53.15%, 1,942.92 x 971.46 um | f037e48, r02 |
-| Mutants caught | 85% and 70% | pass (26 of 30, control bar met) | f037e48, CI function run |
-| Coverage, lines and branches | 90% | pass | f037e48, CI function run |
-| Setup and hold, both modes and corners | no negative slack | not run on a routed layout in this repository | open |
-| Static IR drop | 2% per rail | not run | open |
-| Power at idle, two GMSK carriers | 15%, 50% of full load | not run | open |
-| DRC and LVS | no violation | not run | open |
+| Core clock, slow corner | 6.993 ns | setup slack +0.453 ns | r07, signoff |
+| Hold, fast corner | no negative slack | +0.085 ns | r07, signoff |
+| Scan shift mode, 25 MHz | no negative slack | setup +5.532 ns | r07, signoff |
+| Cycles per composite sample | exactly 4 | 4 in every bench run | r07, signoff |
+| Latency, symbol to pulse centre | at most 1,600 cycles | 1,527 cycles | r07, signoff |
+| Latency spread (carrier, modulation, W) | 0 | 0 | r07, signoff |
+| Clip weight settles after its peak | within 8 cycles | 6 cycles by the schedule; peaks two samples apart bit-exact | bench `peaks` |
+| Flops behind clock gates | at least 90% | 95.3% of 5,130 | r07, `make clock-report` |
+| Idle power against full load | at most 15% | 13.3% | r07, `make power-ratios` |
+| Two GMSK carriers, no clipping | at most 50% | 47.8% | r07, `make power-ratios` |
+| Static IR drop per rail | 2% | 0.12% at the chip's feed points | r07, signoff |
+| Starting utilization, outline | 53%, 2:1 | 53.15%, 1,942.92 x 971.46 um | r02, r04 |
+| Planned cells | 32,000 | 41,748 at four carriers (30% over) | r01 |
+| DRC and LVS | no violation | 0, clean | r07, signoff |
+| Coverage, lines and branches | 90% | 99.8%, 98.8% | r07, signoff |
+| Mutants caught | 85% and 70% | 90% and 90% | r07, signoff |
+
+The power figures are standard-cell power at the typical corner with the
+routed parasitics; SRAM power is an estimate from the macros' Liberty views
+and stays out of the ratios.
 
 ## What is closed and what is open
 
 Closed:
-- Specification, interface document and design review table (`doc/`).
+- Specification, interface document, design review table, verification and
+  integration notes (`doc/`).
 - Bit-exact reference model and its test vectors (`model/`, `tests/cases/`).
 - RTL of every unit at full size (`rtl/`), `CARRIERS` set to 4 from the first
-  synthesis.
-- Self-checking testbench with eleven runs (`tb/`), passing in Verilator and
-  in the four-state simulator.
-- Constraints for both modes, the layout flow through placement with scan
-  stitched, the floorplan check, equivalence of the placed netlist with the
-  RTL and the early sign-off of the placed layout, all in CI.
+  synthesis, frozen at commit cacc68e.
+- Self-checking testbench with eleven runs (`tb/`).
+- Constraints for both modes, the layout flow to GDS with scan stitched and
+  the SRAM clocks 0.6 to 0.8 ns early, the hand-off views (`make views`).
+- Full sign-off, scan shift, four-state after reset, power ratios, clock and
+  SRAM hold reports.
 
 Open:
-- Clock tree, routing, GDS and the full sign-off run in both modes.
-- Scan shift simulation, four-state reset simulation and power ratios on the
-  routed netlist.
-- RTL freeze (not declared).
-- Surviving mutants that still need better tests or a written reason.
+- Five surviving mutants that no port can show; the reason for each is in
+  `doc/verification.rst`.
+- The cell count is 30% above the planned 32,000 even at four carriers
+  (`doc/specification.rst`, Section 7).
+- There is one level, so no flat timing across a hierarchy is run.
+- The views leave out the crossing bounds and the 5% derate, which the top
+  applies (`doc/integration.rst`).
 
 ## Building and testing
 
-The project needs the `signoff` command, which is the sign-off of this
-design, and the toolchain listed in `tools/README.rst`, where every file that
-names a tool of it lies. The rest of the build refers to synthesis, the router,
-the simulator and the equivalence checker through `tools/tools.mk`.
+The project needs the `signoff` command, which is the sign-off of this design,
+and the toolchain listed in `tools/README.rst`, where every file that names a
+tool of it lies. The rest of the build refers to synthesis, the router, the
+simulator and the equivalence checker through `tools/tools.mk`.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command of continuous integration (`.ci/run` calls it) |
+| `make signoff` | layout to GDS, views, the whole sign-off and the gate-level scripts |
 | `make vectors` | model self-test, then regenerates `tests/cases/` |
 | `make bench` | every testbench run in Verilator |
-| `make synth`, `make place` | synthesis, and the layout through placement |
-| `make check-floorplan`, `make equivalence` | floorplan and scan check, equivalence |
+| `make synth`, `make place`, `make finish` | synthesis, placement, routing and GDS |
+| `make views` | hand-off views into `build/views/` |
+| `make check-floorplan`, `make equivalence` | floorplan and scan check, equivalence of the placed netlist |
+| `make scan-sim`, `make four-state`, `make power-ratios` | gate-level scripts on the routed netlist |
+| `make clock-report`, `make sram-hold` | clock gating, port-register clocks, SRAM input hold |
 
 `build/` holds every result and is never committed.
 
 ## Documents
 
 - `doc/specification.rst`: the design, sample schedule, arithmetic, latency,
-  memories and size.
+  memories, size, floorplan, clocks, test and RTL freeze.
 - `doc/interface.rst`: ports, register map, table guards, request ordering and
   resets.
 - `doc/design_review.rst`: review findings and the test or run that covers
   each.
+- `doc/verification.rst`: bench runs, gate-level scripts and mutants.
+- `doc/integration.rst`: views, supplies and feed points, clocks and test.
 - `runs/runs.rst`: the table of runs and their records.

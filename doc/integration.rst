@@ -31,8 +31,9 @@ Each timing model was written in a session with its corner alone and from the
 constraints without driving cells, so that the fast model keeps the fast
 clock-to-output and the top does not count the driver twice. The models leave
 out the 5% derate and the bounds on the clock crossings, which the top applies
-itself. The SDC sources the sign-off helper for port budgets against the mean
-clock arrival; a top that reads it needs that helper or its own port delays.
+itself. The SDC sources the sign-off command's procedures for port budgets
+against the mean clock arrival, so a top that reads it needs those procedures
+or port delays of its own.
 
 2. Supplies
 ===========

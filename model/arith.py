@@ -1,5 +1,5 @@
 # ==============================================================================
-# arith.py  Rounding, saturation and word helpers
+# arith.py  Rounding, saturation and word functions
 # ==============================================================================
 
 

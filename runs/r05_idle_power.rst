@@ -17,14 +17,14 @@ power in the 136 clock buffers between the ``clk`` port and the clock gates,
 the free registers and the macros, of them 43 ``buf_16`` and 78 ``buf_8``.
 These run whatever the gates do. The tree was 13 levels deep because the
 macros' early clock had been made by the tree builder's latency-to-skew
-option, which delays every register by the lead instead of clocking the
+option, which delays every register by that lead instead of clocking the
 macros early.
 
 Two layouts were tried from the same netlist, each judged by the same script
 with the same seed. Limiting the tree to buffers of strength 8 or less left
 the idle clock power as it was (3.24 mW). Building the tree balanced, without
-any lead, cut it to 2.47 mW, so the lead itself cost about 0.8 mW. The fix
-keeps the lead that the plan asks for without delaying the tree: after a
+any lead, cut it to 2.47 mW, so the delayed tree cost about 0.8 mW. The fix
+keeps the SRAM clock lead that the plan asks for without delaying the tree: after a
 balanced tree is built, ``flow/cts_sram_tap.tcl`` moves each macro's clock
 pins to the ungated tree net whose arrival lies nearest 0.7 ns ahead of the
 mean register arrival (commit 8c43c7d).
@@ -33,7 +33,7 @@ mean register arrival (commit 8c43c7d).
 Layout                          Idle clock Idle       Idle ratio Two GMSK
                                 (mW)       (mW)                  ratio
 =============================== ========== ========== ========== ==========
-r04, tree delayed for the lead  3.22       5.66       15.07%     48.75%
+r04, tree delayed by 0.7 ns    3.22       5.66       15.07%     48.75%
 buffers of strength 8 at most   3.24       5.69       14.92%     48.96%
 balanced tree, no lead          2.47       4.91       13.24%     47.79%
 balanced tree, macros tapped    2.49       4.93       13.29%     47.82%

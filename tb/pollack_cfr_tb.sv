@@ -753,7 +753,7 @@ module pollack_cfr_tb;
     endtask
 
     // =========================================================================
-    // Table access helpers
+    // Table access tasks
     // =========================================================================
 
     // One written row of each table, taken from the setup of the loaded case
@@ -1272,7 +1272,7 @@ module pollack_cfr_tb;
         reg_expect(ADDR_STATUS, STATUS_BIST_DONE, 32'h0000_FF3F, "bist, second test done, STATUS");
     endtask
 
-    // R3 helper: a read and a core reset some clk cycles apart, the reset
+    // R3 task: a read and a core reset some clk cycles apart, the reset
     // first for a negative offset
     task automatic read_against_reset(input logic [13:0] address, input int offset, input int low_cycles,
                                       output logic [31:0] value);

@@ -24,7 +24,7 @@ REPORTS       = $(ORFS_HOME)/reports/ihp-sg13g2/$(DESIGN)/base
 ORFS          = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk WORK_HOME=$(ORFS_HOME) BUILD_DIR=$(BUILD_DIR)
 
-.PHONY: synth floorplan place cts route finish picture equivalence check-floorplan flow-ci clean-flow
+.PHONY: synth floorplan place cts route finish picture equivalence equivalence-routed check-floorplan flow-ci clean-flow
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -119,19 +119,24 @@ $(PICTURE): $(LAYOUT)/3_place.def
 
 # The checker refuses paths through links, so it runs in the real folder, and
 # it compares in functional mode, so the scan outputs leave both designs.
-EQUIV_DIR     = $(shell mkdir -p $(BUILD_DIR) && cd $(BUILD_DIR) && pwd -P)/equiv
+# The placed netlist by default; equivalence-routed takes the final one.
+EQUIV_STAGE  ?= 3_place
+EQUIV_DIR     = $(shell mkdir -p $(BUILD_DIR) && cd $(BUILD_DIR) && pwd -P)/equiv_$(EQUIV_STAGE)
 EQUIV_LIBERTY = '$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib'$(foreach m,$(SRAM_MACROS),, '$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib')
 
-equivalence: $(RESULTS)/3_place.odb $(SYNTH_NETLIST)
+equivalence: $(RESULTS)/$(EQUIV_STAGE).odb $(SYNTH_NETLIST)
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	cd $(RESULTS) && ODB=$(RESULTS)/3_place.odb NETLIST=$(EQUIV_DIR)/placed.v \
+	cd $(RESULTS) && ODB=$(RESULTS)/$(EQUIV_STAGE).odb NETLIST=$(EQUIV_DIR)/layout.v \
 	    $(PNR_SCRIPT) $(PROJECT_ROOT)/flow/netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1
 	sed -e '/^    scan_out,$$/d' -e 's/^ output \[7:0\] scan_out;/ wire [7:0] scan_out;/' \
-	    $(EQUIV_DIR)/placed.v > $(EQUIV_DIR)/in/net.v
+	    $(EQUIV_DIR)/layout.v > $(EQUIV_DIR)/in/net.v
 	cp -r $(SYNTH_STAGES) $(EQUIV_DIR)/in/stages
 	$(EQUIV_REF) > $(EQUIV_DIR)/ref.log 2>&1 || (tail -5 $(EQUIV_DIR)/ref.log; exit 1)
 	sed "s|LIBERTY_FILES|$(EQUIV_LIBERTY)|" $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
 	$(EQUIV_RUN) > $(EQUIV_DIR)/run.log 2>&1; status=$$?; tail -5 $(EQUIV_DIR)/run.log; exit $$status
+
+equivalence-routed:
+	$(MAKE) --no-print-directory equivalence EQUIV_STAGE=6_final
 
 # ------------------------------------------------------------------------------
 # Floorplan and scan check
@@ -157,4 +162,4 @@ check-floorplan: $(LAYOUT)/2_1_floorplan.def $(LAYOUT)/3_place.def
 flow-ci: check-floorplan equivalence
 
 clean-flow:
-	rm -rf $(SYNTH_DIR) $(ORFS_HOME) $(LAYOUT) $(BUILD_DIR)/equiv
+	rm -rf $(SYNTH_DIR) $(ORFS_HOME) $(LAYOUT) $(BUILD_DIR)/equiv_*

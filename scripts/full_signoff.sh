@@ -19,7 +19,7 @@ fi
 
 # The sign-off command, then the project's own gate-level scripts
 signoff run signoff/pollack_cfr.toml || status=1
-for target in scan-sim four-state power-ratios; do
+for target in equivalence-routed scan-sim four-state power-ratios clock-report; do
     make "$target" || status=1
 done
 

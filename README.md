@@ -56,8 +56,8 @@ Closed:
 - Self-checking testbench with eleven runs (`tb/`).
 - Constraints for both modes, the layout flow to GDS with scan stitched and
   the SRAM clocks 0.6 to 0.8 ns early, the hand-off views (`make views`).
-- Full sign-off, scan shift, four-state after reset, power ratios, clock and
-  SRAM hold reports.
+- Full sign-off, equivalence of the routed netlist with the RTL, scan shift,
+  four-state after reset, power ratios, clock and SRAM hold reports.
 
 Open:
 - Five surviving mutants that no port can show; the reason for each is in
@@ -83,7 +83,7 @@ simulator and the equivalence checker through `tools/tools.mk`.
 | `make bench` | every testbench run in Verilator |
 | `make synth`, `make place`, `make finish` | synthesis, placement, routing and GDS |
 | `make views` | hand-off views into `build/views/` |
-| `make check-floorplan`, `make equivalence` | floorplan and scan check, equivalence of the placed netlist |
+| `make check-floorplan`, `make equivalence`, `make equivalence-routed` | floorplan and scan check, equivalence of the placed or routed netlist with the RTL |
 | `make scan-sim`, `make four-state`, `make power-ratios` | gate-level scripts on the routed netlist |
 | `make clock-report`, `make sram-hold` | clock gating, port-register clocks, SRAM input hold |
 

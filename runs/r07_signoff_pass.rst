@@ -42,3 +42,14 @@ The clock skew at the port registers rose because the tree is no longer
 padded for the SRAM lead; it stays within the sign-off's bound. The SRAM
 power in the power ratios is an estimate from the macros' Liberty views and is
 left out of the ratios. ``runs/signoff.csv`` now holds this run's figures.
+
+The same result came from a clean checkout of commit d0b6f43 with
+``make signoff`` (eight threads, 35 minutes 25 seconds, exit 0): layout to GDS,
+views, the whole sign-off, which now also compared its figures with
+``runs/signoff.csv``, then the gate-level scripts::
+
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS pollack_cfr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SCAN SHIFT PASS: 8 chains of 720, 720, 720, 720, 720, 720, 719, 91 flops shift bit for bit (5 s)
+    FOUR STATE PASS: sym_frame, iq_valid, iq_data, reg_ack, bist_done and bist_fail known after reset, reg_rdata known while reg_ack is high (2 s)
+    POWER RATIOS PASS: idle 13.29%, two_gmsk 47.83% of full load (653 s)

@@ -13,10 +13,12 @@ SRAMs and a four-phase register port on its own 50 MHz clock.
 edges, logic in the central band, symbols enter on the west edge and I/Q
 leaves on the east edge.*
 
-**Status.** The `signoff` command gives `SIGNOFF PASS` on the routed layout of
-commit df42df4 (run r07), and the project's own gate-level scripts pass
-on the same netlist. The RTL is frozen at commit cacc68e. Figures below come
-from that layout unless a row names another run.
+**Status: signed off.** The `signoff` command gives `SIGNOFF PASS` on the
+routed layout of commit df42df4 (run r07), and `make signoff` from a clean
+checkout of commit d0b6f43 gave `SIGNOFF PASS` again, with every figure within
+2% of `runs/signoff.csv`, and passed the project's own gate-level scripts. The
+RTL is frozen at commit cacc68e. Figures below come from that layout unless a
+row names another run.
 
 ## Targets and results
 

@@ -22,26 +22,27 @@ row names another run.
 
 ## Targets and results
 
-Each figure names the run that gave it; the records are in `runs/`.
+Each figure names the commit of the layout or RTL it was measured on and the
+run that gave it; the records are in `runs/`.
 
-| Target | Limit | Result | Run |
-|---|---|---|---|
-| Core clock, slow corner | 6.993 ns | setup slack +0.453 ns | r07, signoff |
-| Hold, fast corner | no negative slack | +0.085 ns | r07, signoff |
-| Scan shift mode, 25 MHz | no negative slack | setup +5.532 ns | r07, signoff |
-| Cycles per composite sample | exactly 4 | 4 in every bench run | r07, signoff |
-| Latency, symbol to pulse centre | at most 1,600 cycles | 1,527 cycles | r07, signoff |
-| Latency spread (carrier, modulation, W) | 0 | 0 | r07, signoff |
-| Clip weight settles after its peak | within 8 cycles | 6 cycles by the schedule; peaks two samples apart bit-exact | bench `peaks` |
-| Flops behind clock gates | at least 90% | 95.3% of 5,130 | r07, `make clock-report` |
-| Idle power against full load | at most 15% | 13.3% | r07, `make power-ratios` |
-| Two GMSK carriers, no clipping | at most 50% | 47.8% | r07, `make power-ratios` |
-| Static IR drop per rail | 2% | 0.12% at the chip's feed points | r07, signoff |
-| Starting utilization, outline | 53%, 2:1 | 53.15%, 1,942.92 x 971.46 um | r02, r04 |
-| Planned cells | 32,000 | 41,748 at four carriers (30% over) | r01 |
-| DRC and LVS | no violation | 0, clean | r07, signoff |
-| Coverage, lines and branches | 90% | 99.8%, 98.8% | r07, signoff |
-| Mutants caught | 85% and 70% | 90% and 90% | r07, signoff |
+| Target | Limit | Result | Commit | Run |
+|---|---|---|---|---|
+| Core clock, slow corner | 6.993 ns | setup slack +0.453 ns | df42df4 | r07, signoff |
+| Hold, fast corner | no negative slack | +0.085 ns | df42df4 | r07, signoff |
+| Scan shift mode, 25 MHz | no negative slack | setup +5.532 ns | df42df4 | r07, signoff |
+| Cycles per composite sample | exactly 4 | 4 in every bench run | df42df4 | r07, signoff |
+| Latency, symbol to pulse centre | at most 1,600 cycles | 1,527 cycles | df42df4 | r07, signoff |
+| Latency spread (carrier, modulation, W) | 0 | 0 | df42df4 | r07, signoff |
+| Clip weight settles after its peak | within 8 cycles | 6 cycles by the schedule; peaks two samples apart bit-exact | cacc68e | bench `peaks` |
+| Flops behind clock gates | at least 90% | 95.3% of 5,130 | df42df4 | r07, `make clock-report` |
+| Idle power against full load | at most 15% | 13.3% | df42df4 | r07, `make power-ratios` |
+| Two GMSK carriers, no clipping | at most 50% | 47.8% | df42df4 | r07, `make power-ratios` |
+| Static IR drop per rail | 2% | 0.12% at the chip's feed points | df42df4 | r07, signoff |
+| Starting utilization, outline | 53%, 2:1 | 53.15%, 1,942.92 x 971.46 um | f037e48, 8948dd8 | r02, r04 |
+| Planned cells | 32,000 | 41,748 at four carriers (30% over) | 90ca581 | r01 |
+| DRC and LVS | no violation | 0, clean | df42df4 | r07, signoff |
+| Coverage, lines and branches | 90% | 99.8%, 98.8% | df42df4 | r07, signoff |
+| Mutants caught | 85% and 70% | 90% and 90% | df42df4 | r07, signoff |
 
 The power figures are standard-cell power at the typical corner with the
 routed parasitics; SRAM power is an estimate from the macros' Liberty views

@@ -57,7 +57,8 @@ of the specification.
 ``iq_valid`` is high for one cycle in every four. ``iq_data`` changes only in
 cycles in which ``iq_valid`` is high and holds ``y(n)`` in the cycle
 ``4 * (n + 36) + D`` (Section 5 of the specification). Until the delay line has
-been filled after a reset, ``iq_data`` is zero.
+been filled again after a reset or a memory test, and while the memory test
+runs, ``iq_data`` is zero, whatever the delay line held before.
 
 4. Register port protocol
 =========================
@@ -93,7 +94,8 @@ Address Name              Access Reset        Contents
 0x0001  CONTROL           RW     0            bit 0 CLIP_ENABLE
 0x0002  STATUS            RW1C   0            sticky events, see below
 0x0003  STATE             RO     0            bits [7:0] carrier keyed, bit 8 window in flight,
-                                              bit 9 memory test running
+                                              bit 9 memory test running, bit 10 delay line
+                                              running
 0x0004  CFR_THRESHOLD     RW     0xFFFFFFFF   T, 32 bits unsigned
 0x0005  CFR_SHIFT         RW     16           s in bits [4:0]
 0x0006  WINDOW_LENGTH     RW     16           W in bits [6:0], even, 2 to 64
@@ -109,7 +111,8 @@ The ``STATUS`` bits are listed below. Writing 1 to a sticky bit clears it.
 Bit   Name              Kind   Set by
 ===== ================= ====== ===============================================
 0     SYMBOL_DROPPED    sticky symbol off its slot, absent carrier, or during memory test
-1     OVERRUN           sticky second symbol within 528 cycles
+1     OVERRUN           sticky second symbol within 528 cycles, or a new burst
+                               while the carrier is still keyed
 2     ACCESS_REFUSED    sticky table, window length or window base access refused
 3     BIST_REFUSED      sticky bist_start while refused (Section 8)
 4     BIST_DONE         RO     copy of bist_done
@@ -134,9 +137,11 @@ Address       Table                        Data                             Allo
 0x1500-0x15FF window, written to both      bits 15:0, read from apply copy  clipping disabled, no window in flight
 ============= ============================ ================================ ===============================
 
-``WINDOW_LENGTH`` and ``WINDOW_BASE`` have the window table's guard, for reads
-and writes. A write of ``WINDOW_LENGTH`` whose whole 32-bit value is odd or
-outside 2 to 64 is refused too. Every table access is also refused while the
+``WINDOW_BASE`` has the window table's guard, for reads and writes.
+``WINDOW_LENGTH`` has it too, and is also refused while a carrier is keyed or
+the delay line is running (``STATE`` bit 10), because the length sets the split
+of the delay line. A write of ``WINDOW_LENGTH`` whose whole 32-bit value is odd
+or outside 2 to 64 is refused too. Every table access is also refused while the
 memory test runs, from two cycles before the macros' BIST enable rises to the
 cycle after it falls. The guard is judged in the cycle in which the access
 reaches the table. A refused access is acknowledged, changes nothing, reads as
@@ -158,6 +163,8 @@ gain or frequency write while carrier keyed    takes effect from the next sample
                                                where exact samples matter
 CLIP_ENABLE write during traffic               takes effect within three samples; windows in flight
                                                finish
+WINDOW_LENGTH access while a carrier is keyed  refused, ACCESS_REFUSED set, the delay line unchanged
+or the delay line runs
 write of 1 to a STATUS bit in the cycle it     the bit stays set (the new event wins)
 is set again
 write to UNCLIPPED_PEAKS in the cycle a peak   the count becomes 1 (the new event wins)

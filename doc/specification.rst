@@ -113,18 +113,23 @@ following symbols are dropped and set a sticky status bit:
   number of ``CARRIERS`` or more (``SYMBOL_DROPPED``),
 * a symbol that arrives while the memory test runs (``SYMBOL_DROPPED``),
 * a second symbol of a burst that arrives less than 528 cycles after the
-  previous accepted one (``OVERRUN``).
-
-A carrier that misses its due cycle ends its burst. Its next symbol starts a new
-burst at its own phase. A symbol that starts a burst clears the carrier's symbol
-history, its GMSK phase and differential state, its 8-PSK rotation count and its
-NCO phase, so the tail of an earlier burst is cut short.
+  previous accepted one (``OVERRUN``),
+* a symbol that would start a new burst while the carrier is still keyed from
+  its previous burst (``OVERRUN``).
 
 A carrier is *keyed* from cycle ``t0 + 3`` to cycle ``t1 + 3,170``, where ``t0`` is
 the arrival cycle of its burst's first symbol and ``t1`` that of its last accepted
 symbol (six symbol periods and the input pipeline). After that its output is
 zero and its logic is stopped. A symbol presented before the first cycle with
 ``f = 0`` after a reset is dropped as off its slot.
+
+A carrier that misses its due cycle ends its burst. Its next symbol starts a new
+burst at its own phase, but only once the carrier is no longer keyed, which is
+at least 3,184 cycles (199 shaper frames) after the previous burst's last
+accepted symbol. Symbols before that are dropped, so the pulses, CIC response
+and NCO phase of the two bursts never overlap. A symbol that starts a burst
+clears the carrier's symbol history, its GMSK phase and differential state, its
+8-PSK rotation count and its NCO phase.
 
 3.3 Shaper slots
 ----------------
@@ -279,11 +284,18 @@ The weight of a peak at ``n`` is::
     a(n) = max(0, e(n) - S(n))
 
 The windows in flight for peak ``n`` are those of earlier peaks whose slots are
-still held. A weight of zero takes no slot. Four slots hold the windows. A
-window of peak ``n(j)`` holds its slot for every peak ``n <= n(j) + W`` and frees
-it for peaks ``n >= n(j) + W + 1``, once its last tap has been applied. A peak
-with a non-zero weight that finds all four slots held is left unclipped and
-increments ``UNCLIPPED_PEAKS`` (16 bits, saturating).
+still held. A weight of zero takes no slot. A window of peak ``n(j)`` holds its
+slot for every peak ``n <= n(j) + W`` and frees it for peaks
+``n >= n(j) + W + 1``, once its last tap has been applied. It overlaps the
+window of peak ``n`` when ``n - n(j) < W``. A peak with a non-zero weight that
+finds four overlapping windows held is left unclipped and increments
+``UNCLIPPED_PEAKS`` (16 bits, saturating). Otherwise it takes a slot, so no
+sample is ever covered by more than four windows.
+
+There are five slots. Peaks are at least two samples apart, so besides four
+overlapping windows at most one other slot is held, by the window with
+``n - n(j) = W`` whose last tap is still being applied, and a fifth slot is
+always free for a peak that is not refused.
 
 Every sample is scaled, I and Q alike::
 
@@ -315,9 +327,15 @@ Cycle      Step
 The weight settles 6 cycles after its peak enters the search, within the 8
 cycles of the closest peak spacing (two samples). The reads of the apply side
 for sample ``m`` fall in cycles ``4m + 2W + 8`` to ``4m + 2W + 11`` on the same
-count. Its own window copy is read in the same slot order. The slot that the
-next peak will take is read last, so a weight that settles in cycle 6 is seen by
-the reads for sample ``n + 2``. The sum does not depend on the order.
+count. Each side reads four of the five slots in each sample, one a cycle, and
+the two window copies let them read different slots in the same cycle. With
+``N`` the slot that the next peak takes at the start of the reads, the apply
+side reads the slots ``N + 1`` to ``N + 4`` (modulo 5), the four newest, in
+that order. The feedback side reads ``N + 2`` to ``N + 4`` and then, last, slot
+``N`` if a weight settled into it in cycle 6 of the earlier peak, otherwise
+slot ``N + 1``. A weight that settles in cycle 6 is therefore seen by the reads
+for sample ``n + 2``. A slot that a side skips holds no window that covers its
+sample, and the sum does not depend on the order.
 
 4.9 Delay line
 --------------
@@ -328,8 +346,14 @@ window's first tap is applied. The second part holds ``y`` for ``33 - W/2`` more
 samples, so the delay is 36 samples for every ``W``. A sample that no window
 touches is not scaled and is not written back, because ``b = 1.0`` passes it
 unchanged. Until 39 composite samples have been written after a reset or after
-a memory test, delay-line reads return zero. The window length and base
-can change only while clipping is disabled and no window is in flight.
+a memory test, delay-line reads return zero, so neither old contents nor
+power-up values reach ``iq_data``. The window base can change only while
+clipping is disabled and no window is in flight. The window length sets the
+split of the two parts, so it can change only while, in addition, no carrier is
+keyed and the delay line has drained, which is 63 composite samples after the
+last carrier stops being keyed and the last window is freed. A change in
+traffic would move samples between the parts and repeat or skip up to 31 of
+them.
 
 5. Latency
 ==========

@@ -4,7 +4,8 @@
 
 from arith import rnd, sat16
 
-SLOTS = 4
+SLOTS = 5
+OVERLAP = 4
 UNITY = 32768
 
 
@@ -49,7 +50,8 @@ def contribution(window, taps, m):
 # ------------------------------------------------------------------------------
 
 # Windowing with feedback after "Reducing the Peak to Average Ratio of
-# Multicarrier GSM and EDGE Signals", Section III and Fig. 1, with four slots.
+# Multicarrier GSM and EDGE Signals", Section III and Fig. 1, with at most four
+# overlapping windows.
 # Returns the windows given a slot and the log of every peak. Samples past the
 # end of x read as zero.
 def clip_weights(power, registers, excess_memory, taps):
@@ -71,18 +73,20 @@ def clip_weights(power, registers, excess_memory, taps):
         if not (power[n] >= previous and power[n] > following):
             continue
 
-        # slot j is held for peaks n <= n(j) + W
+        # slot j is held for peaks n <= n(j) + W, and its window overlaps
+        # the new one while n - n(j) < W
         for s in range(SLOTS):
             if slots[s] is not None and n >= slots[s].n + length + 1:
                 slots[s] = None
         held = [window for window in slots if window is not None]
+        overlapping = [window for window in held if n - window.n < length]
 
         feedback = sum(contribution(window, taps, n) for window in held)
         weight = max(0, excess - feedback)
         slot = None
         if weight == 0:
             outcome = "zero"
-        elif len(held) == SLOTS:
+        elif len(overlapping) == OVERLAP:
             outcome = "unclipped"
             unclipped = min(0xFFFF, unclipped + 1)
         else:
@@ -109,7 +113,7 @@ def scale_factors(windows, taps, length):
             if 0 <= m < length:
                 total[m] += contribution(window, taps, m)
                 overlap[m] += 1
-    if max(overlap, default=0) > SLOTS:
+    if max(overlap, default=0) > OVERLAP:
         raise AssertionError("more than four windows on one sample")
     return [min(UNITY, max(0, UNITY - value)) for value in total]
 

@@ -9,6 +9,7 @@ FRAME_CYCLES = 16
 SAMPLES_PER_SYMBOL = 33
 HISTORY = 5
 KEYED_SAMPLES = 3168 // 4
+KEYED_CYCLES = 3170
 CIC_TAPS = (1, 3, 6, 10, 12, 12, 10, 6, 3, 1)
 CIC_WIDTH = 22
 
@@ -74,11 +75,16 @@ def accept_symbols(symbols, carriers):
             current.arrivals.append(cycle)
             current.data.append((word >> 4) & 7)
             continue
+        # a new burst waits until the carrier is no longer keyed
+        if current is not None and cycle <= current.arrivals[-1] + KEYED_CYCLES:
+            status |= OVERRUN
+            dropped.append((cycle, word, "keyed"))
+            continue
         burst = Burst(carrier, (word >> 3) & 1, cycle)
         burst.data.append((word >> 4) & 7)
         bursts[carrier].append(burst)
 
-    # a new burst cuts the tail of the one before
+    # a burst's end, which a later burst never reaches before it
     for carrier_bursts in bursts:
         for earlier, later in zip(carrier_bursts, carrier_bursts[1:]):
             earlier.end = later.start

@@ -41,8 +41,9 @@ def standard_images(threshold=0xFFFFFFFF, shift=16, window_length=16, window_bas
     return [pulse, wave, wave, excess, window]
 
 
-# A carrier listed in restarts sends symbol i one frame late, which ends its
-# burst at the missed due cycle and starts a new one.
+# A carrier listed in restarts sends symbol i and every later one a frame late,
+# which ends its burst at the missed due cycle. The late symbols are dropped
+# until the carrier is no longer keyed, and the next one starts a new burst.
 def random_bursts(case, plan, count, seed, restarts=None):
     generator = random.Random(seed)
     restarts = restarts or {}
@@ -95,7 +96,9 @@ def first_slot(carrier, frame):
 def case_workload():
     case = Case("workload", "Full load: four carriers keyed, three EDGE and one GMSK, clipping "
                 "enabled with W = 16, 60 random symbols each. EDGE carrier 3 misses its due "
-                "cycle after 37 symbols and restarts one frame later.")
+                "cycle after 37 symbols and sends one frame later from then on. Its next "
+                "five symbols are dropped (overrun) while it is still keyed, and the sixth "
+                "starts a new burst.")
     registers = case.registers
     for carrier in range(model.CARRIERS):
         registers.gain[carrier] = WORKLOAD_GAINS[carrier]
@@ -133,11 +136,12 @@ def two_gmsk(case, count, seed):
 
 def case_two_gmsk():
     case = Case("two_gmsk", "Partial load: carriers 0 and 1 GMSK, clipping disabled. Carrier 1 "
-                "misses one due cycle and restarts, and three symbols are dropped (overrun, "
-                "carriers 6 and 7).")
+                "misses one due cycle and sends one frame later from then on, so its next five "
+                "symbols are dropped (overrun) while it is still keyed and the sixth starts a "
+                "new burst. Three more symbols are dropped (overrun, carriers 6 and 7).")
     two_gmsk(case, 30, seed=2)
 
-    # carrier 1 misses its due cycle and restarts one frame later
+    # carrier 1 misses its due cycle and sends one frame later from then on
     restart = last_arrival(case) + 132 + 4
     generator = random.Random(3)
     for i in range(30):

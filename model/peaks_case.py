@@ -90,7 +90,7 @@ def expect(case, outcomes):
 PEAKS_SPIKES = {
     # lone peaks 10 apart
     20: 1500, 30: 1800, 40: 1600, 50: 2000, 60: 1700,
-    # two apart, fifth window refused, then refused again at n(j) + W
+    # two apart, fifth window refused, then a slot at n(j) + W
     80: 1700, 82: 2000, 84: 2400, 86: 2900, 88: 3500, 96: 2600,
     # two apart, slot freed at n(j) + W + 1
     120: 1700, 122: 2000, 124: 2400, 126: 2900, 137: 2200,
@@ -104,7 +104,7 @@ PEAKS_SPIKES = {
 
 PEAKS_OUTCOMES = {
     20: "slot", 30: "slot", 40: "slot", 50: "slot", 60: "slot",
-    80: "slot", 82: "slot", 84: "slot", 86: "slot", 88: "unclipped", 96: "unclipped",
+    80: "slot", 82: "slot", 84: "slot", 86: "slot", 88: "unclipped", 96: "slot",
     120: "slot", 122: "slot", 124: "slot", 126: "slot", 137: "slot",
     160: "slot", 162: "zero", 171: "slot",
     200: "slot",
@@ -118,7 +118,8 @@ PEAKS_GROUPS = (
     ("80, 82, 84, 86", "rising peaks two samples apart, each weight reduced by the windows "
      "before it, taking all four slots"),
     ("88", "a fifth window wanted while four are held, left unclipped and counted"),
-    ("96", "peak at n(j) + W of peak 80, whose slot is still held, unclipped and counted"),
+    ("96", "peak at n(j) + W of peak 80, whose slot is still held for its last tap. Only "
+     "three windows overlap it, so it takes the fifth slot"),
     ("120 to 126, 137", "four slots taken again, then peak 137 at n(j) + W + 1 of peak 120 "
      "takes the freed slot"),
     ("160, 162", "a weight of zero at 162 (feedback above the excess gain) takes no slot"),
@@ -145,31 +146,44 @@ def case_peaks():
 # ------------------------------------------------------------------------------
 
 PEAKS_W64_SPIKES = {
-    60: 1400, 62: 1900, 64: 2600, 66: 3500,
-    92: 1300, 94: 1400, 96: 1500, 98: 1600,
-    124: 1500, 127: 1700,
+    # rising, two apart, then refused while all four overlap
+    10: 1400, 12: 1900, 14: 2600, 16: 3500,
+    42: 1300, 44: 1400, 46: 1500, 48: 1600,
+    # 16 apart, so that no sample has more than four windows
+    100: 1500, 116: 1500, 132: 1500, 148: 1500, 164: 1500,
+    # four overlapping while the fifth slot is free
+    166: 3500,
+    # slot freed at n(j) + W + 1
+    181: 1500,
 }
 
 PEAKS_W64_OUTCOMES = {
-    60: "slot", 62: "slot", 64: "slot", 66: "slot",
-    92: "unclipped", 94: "unclipped", 96: "unclipped", 98: "unclipped",
-    124: "unclipped", 127: "slot",
+    10: "slot", 12: "slot", 14: "slot", 16: "slot",
+    42: "unclipped", 44: "unclipped", 46: "unclipped", 48: "unclipped",
+    100: "slot", 116: "slot", 132: "slot", 148: "slot", 164: "slot",
+    166: "unclipped",
+    181: "slot",
 }
 
 PEAKS_W64_GROUPS = (
-    ("60, 62, 64, 66", "rising peaks two samples apart take the four slots (peaks 0 to 6 of "
+    ("10, 12, 14, 16", "rising peaks two samples apart take four slots (peaks 0 to 6 of "
      "the W = 64 pattern of the design review, finding R1)"),
-    ("92, 94, 96, 98", "peaks 32 to 38 after them find every slot held and stay unclipped"),
-    ("124", "peak at n(j) + W of peak 60, still held, unclipped"),
-    ("127", "peak at n(j) + W + 1 of peak 62 takes a freed slot, weight equal to its excess "
-     "gain"),
+    ("42, 44, 46, 48", "peaks 32 to 38 after them find four overlapping windows and stay "
+     "unclipped"),
+    ("100, 116, 132, 148, 164", "peaks 16 apart. Peak 164 is at n(j) + W of peak 100, whose "
+     "window does not overlap it but whose slot is still held for its last tap, so peak 164 "
+     "takes the fifth slot"),
+    ("166", "four overlapping windows held while the fifth slot is free, unclipped"),
+    ("181", "peak at n(j) + W + 1 of peak 116 takes the slot that it freed"),
 )
 
 
 def case_peaks_w64():
     case = Case("peaks_w64", "Crafted peaks with W = 64 (window base 100): peaks at "
-                      "0, 2, 4, 6 take the four slots, peaks at 32 to 38 and at 64 find them "
-                      "held and stay unclipped, a peak at 67 takes a freed slot.")
+                      "0, 2, 4, 6 take four slots and peaks at 32 to 38 stay unclipped, "
+                      "then peaks 16 apart of which the fifth, at n(j) + W of the first, "
+                      "takes the fifth slot, a peak refused with a slot free, and a slot "
+                      "freed at n(j) + W + 1.")
     crafted_case(case, PEAKS_W64_SPIKES, 64, 100)
     case.check = lambda case: expect(case, PEAKS_W64_OUTCOMES)
     case.groups = PEAKS_W64_GROUPS

@@ -188,39 +188,42 @@ def edge_gray_and_rotation():
 def slot_and_overrun_rules():
     symbols = [
         (0, 0x10), (528, 0x10), (544, 0x10),
-        (20, 0x01), (20 + 528 + 16, 0x01),
+        (20, 0x01), (20 + 528 + 16, 0x01), (20 + 3168, 0x01), (20 + 3184, 0x01),
         (8 + 16, 0x06), (12, 0x07), (7, 0x02),
     ]
     bursts, status, dropped = chain.accept_symbols(symbols, 6)
     expect(status == chain.SYMBOL_DROPPED | chain.OVERRUN, "status %d" % status)
     expect(len(bursts[0]) == 1 and bursts[0][0].arrivals == [0, 528], "carrier 0 burst")
-    expect(len(bursts[1]) == 2 and bursts[1][0].end == bursts[1][1].start, "missed due cycle")
-    expect(len(dropped) == 4, "dropped %d" % len(dropped))
+    expect(len(bursts[1]) == 2 and bursts[1][1].arrivals == [20 + 3184], "new burst once unkeyed")
+    expect(bursts[1][0].keyed_end() <= bursts[1][1].start, "bursts overlap")
+    expect(len(dropped) == 6, "dropped %d" % len(dropped))
 
 
 @test
-def burst_restart_clears_state():
+def burst_restart_after_keyed():
     images = model.Tables(tables.pulse_rows(tables.gmsk_pulse(), tables.edge_pulse()),
                           tables.quarter_wave_rows(), tables.quarter_wave_rows(),
                           [0] * 256, [0] * 256)
     for modulation in (chain.GMSK, chain.EDGE):
         word = 3 | (modulation << 3)
         first = [(4 * (3 + 132 * i), word | (((5 * i) % 8) << 4)) for i in range(7)]
-        restart = 3 + 132 * 7 + 4
+        restart = 3 + 132 * 6 + 796
+        early = [(4 * (restart - 4 - 132 * i), word | 0x10) for i in range(5)]
         second = [(4 * (restart + 132 * i), word | (((3 * i + 1) % 8) << 4)) for i in range(4)]
-        both, _, _ = chain.accept_symbols(first + second, 6)
+        both, status, dropped = chain.accept_symbols(first + early + second, 6)
         alone, _, _ = chain.accept_symbols(second, 6)
         earlier, _, _ = chain.accept_symbols(first, 6)
         expect(len(both[3]) == 2 and both[3][1].start == restart, "restart burst")
+        expect(status == chain.OVERRUN and len(dropped) == 5, "early symbols dropped")
         z_both = chain.carrier_input(both[3], images, 0x7FFF, 2000)
         z_alone = chain.carrier_input(alone[3], images, 0x7FFF, 2000)
         z_earlier = chain.carrier_input(earlier[3], images, 0x7FFF, 2000)
         for lane in range(2):
             expect(z_both[lane][restart:] == z_alone[lane][restart:], "new burst starts afresh")
-            expect(z_both[lane][:restart] == z_earlier[lane][:restart], "old burst cut at restart")
-        expect(any(z_earlier[0][restart:]), "old burst had a tail to cut")
+            expect(z_both[lane][:restart] == z_earlier[lane][:restart], "old burst changed")
+            expect(not any(z_earlier[lane][restart - 4:]), "old burst still running at restart")
         theta = chain.nco_phases(both[3], 0x123457, 2000)
-        expect(theta[restart] == 0 and theta[restart - 1] is not None, "NCO phase restarts")
+        expect(theta[restart] == 0, "NCO phase restarts")
 
 
 def reload_like(count, clip_enable=0, threshold=0xFFFFFFFF):
@@ -288,7 +291,7 @@ def latency_constant():
         case.registers.window_length = window_length
         for index, carrier in enumerate(range(model.CARRIERS)):
             for modulation in (0, 1):
-                n = 1408 * index + 704 * modulation + carrier % 4
+                n = 1600 * index + 800 * modulation + carrier % 4
                 case.add_symbol(n, carrier, modulation, 0b111)
         case.n_out = max(n for n, _ in case.symbols) + 700
         wave = tables.quarter_wave_rows()
@@ -373,10 +376,16 @@ def slot_overflow_counted():
 @test
 def slot_freed_after_window():
     settings = Settings(1000, shift=4)
-    for late, outcome in ((66, "unclipped"), (67, "slot")):
-        power = spikes({50: 2000, 52: 3000, 54: 4000, 56: 5000, late: 3000}, 100)
+    for late, height, outcome in ((66, 3000, "slot"), (67, 3000, "slot"), (58, 9000, "unclipped")):
+        power = spikes({50: 2000, 52: 3000, 54: 4000, 56: 5000, late: height}, 100)
         _, _, peaks, _ = weights(power, settings, ramp_excess())
         expect(peaks[late].outcome == outcome, "peak at %d: %s" % (late, peaks[late].outcome))
+
+    # four overlapping windows refuse a peak while the fifth slot is free
+    power = spikes({50: 2000, 56: 3000, 58: 4000, 60: 5000, 66: 3000, 68: 6000}, 100)
+    _, _, peaks, _ = weights(power, settings, ramp_excess())
+    expect(peaks[66].outcome == "slot" and peaks[68].outcome == "unclipped",
+           "peaks 66 and 68: %s %s" % (peaks[66].outcome, peaks[68].outcome))
 
 
 @test

@@ -136,13 +136,15 @@ module crest_reducer (
 
     wire        peak;
     wire [7:0]  sweep_sample;
-    wire [1:0]  next_slot;
-    wire [3:0]  slot_held;
-    wire [63:0] slot_weight;
-    wire [31:0] slot_start;
+    wire [2:0]  next_slot;
+    wire        slot_taken;
+    wire [4:0]  slot_held;
+    wire [79:0] slot_weight;
+    wire [39:0] slot_start;
     wire [18:0] feedback_sum;
     wire [18:0] apply_sum;
-    wire [1:0]  read_slot;
+    wire [2:0]  feedback_slot;
+    wire [2:0]  apply_slot;
     wire        apply_pending;
     wire        writeback_pending;
 
@@ -172,6 +174,7 @@ module crest_reducer (
         .window_length    (window_length),
         .sweep_sample     (sweep_sample),
         .next_slot        (next_slot),
+        .slot_taken       (slot_taken),
         .slot_held        (slot_held),
         .slot_weight      (slot_weight),
         .slot_start       (slot_start),
@@ -185,6 +188,7 @@ module crest_reducer (
         .frame_phase       (frame_phase),
         .sweep_sample      (sweep_sample),
         .next_slot         (next_slot),
+        .slot_taken        (slot_taken),
         .slot_held         (slot_held),
         .slot_start        (slot_start),
         .window_length     (window_length),
@@ -194,7 +198,8 @@ module crest_reducer (
         .window_fb_addr    (window_fb_addr),
         .window_apply_en   (window_apply_en),
         .window_apply_addr (window_apply_addr),
-        .read_slot         (read_slot)
+        .feedback_slot     (feedback_slot),
+        .apply_slot        (apply_slot)
     );
 
     // ------------------------------------------------------------------------
@@ -210,7 +215,8 @@ module crest_reducer (
         .frame_phase        (frame_phase),
         .window_fb_en       (window_fb_en),
         .window_apply_en    (window_apply_en),
-        .read_slot          (read_slot),
+        .feedback_slot      (feedback_slot),
+        .apply_slot         (apply_slot),
         .slot_weight        (slot_weight),
         .window_fb_rdata    (window_fb_rdata),
         .window_apply_rdata (window_apply_rdata),

@@ -12,10 +12,11 @@ module slot_table (
     input  wire [18:0] feedback_sum,
     input  wire [6:0]  window_length,
     output wire [7:0]  sweep_sample,
-    output wire [1:0]  next_slot,
-    output wire [3:0]  slot_held,
-    output wire [63:0] slot_weight,
-    output wire [31:0] slot_start,
+    output wire [2:0]  next_slot,
+    output wire        slot_taken,
+    output wire [4:0]  slot_held,
+    output wire [79:0] slot_weight,
+    output wire [39:0] slot_start,
     output wire        window_in_flight,
     output wire        unclipped_event
 );
@@ -42,6 +43,10 @@ module slot_table (
     wire [7:0] new_start     = sweep_sample_q - start_offset;
     wire [7:0] release_start = sweep_sample_q - release_delay;
 
+    // The window of a peak exactly W samples earlier is still held for its
+    // last tap but does not overlap the new one.
+    wire [7:0] finishing_start = release_start + 8'd1;
+
     // ------------------------------------------------------------------------
     // Weight r = e - S
     // ------------------------------------------------------------------------
@@ -61,13 +66,21 @@ module slot_table (
     // Slots in allocation order
     // ------------------------------------------------------------------------
 
-    reg [3:0]  held;
-    reg [1:0]  next_slot_q;
-    wire [63:0] weight;
-    wire [31:0] start;
+    // Five slots in a ring. The slot after next_slot holds the fourth newest
+    // window, and a peak is refused only when that window, and so the three
+    // newer ones too, overlaps it. The slot at next_slot is then always free.
+    reg [4:0]  held;
+    reg [2:0]  next_slot_q;
+    wire [79:0] weight;
+    wire [39:0] start;
+    wire [4:0]  finishing;
 
-    wire take = peak && positive && !held[next_slot_q];
-    wire lost = peak && positive && held[next_slot_q];
+    wire [2:0] fourth_slot = (next_slot_q == 3'd4) ? 3'd0 : next_slot_q + 3'd1;
+    wire       four_overlap = held[fourth_slot] && !finishing[fourth_slot];
+    wire       refused      = held[next_slot_q] || four_overlap;
+
+    wire take = peak && positive && !refused;
+    wire lost = peak && positive && refused;
 
     // Slot contents, clocked only in the cycle after a peak decision
     wire slot_clk;
@@ -80,12 +93,12 @@ module slot_table (
     );
 
     // Release for peaks n >= n(j) + W + 1, after the last tap was read
-    wire [3:0] held_next;
+    wire [4:0] held_next;
 
     genvar slot;
 
     generate
-        for (slot = 0; slot < 4; slot = slot + 1) begin : g_slot
+        for (slot = 0; slot < 5; slot = slot + 1) begin : g_slot
             reg [15:0] weight_q;
             reg [7:0]  start_q;
 
@@ -93,6 +106,7 @@ module slot_table (
             wire release_now = frame_phase[0] && held[slot] && (start_q == release_start);
 
             assign held_next[slot] = load || (held[slot] && !release_now);
+            assign finishing[slot] = (start_q == finishing_start);
 
             always @(posedge slot_clk) begin
                 if (load) begin
@@ -111,22 +125,23 @@ module slot_table (
 
     always @(posedge clk) begin
         if (core_rst) begin
-            held        <= 4'd0;
-            next_slot_q <= 2'd0;
+            held        <= 5'd0;
+            next_slot_q <= 3'd0;
             in_flight_q <= 1'b0;
             unclipped_q <= 1'b0;
         end else begin
             held        <= held_next;
-            in_flight_q <= (held_next != 4'd0);
+            in_flight_q <= (held_next != 5'd0);
             unclipped_q <= lost;
             if (take) begin
-                next_slot_q <= next_slot_q + 2'd1;
+                next_slot_q <= (next_slot_q == 3'd4) ? 3'd0 : next_slot_q + 3'd1;
             end
         end
     end
 
     assign sweep_sample     = sweep_sample_q;
     assign next_slot        = next_slot_q;
+    assign slot_taken       = take;
     assign slot_held        = held;
     assign slot_weight      = weight;
     assign slot_start       = start;

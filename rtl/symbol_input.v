@@ -57,7 +57,8 @@ module symbol_input #(
     wire present   = (carrier < CARRIERS);
     wire in_slot   = (frame_cycle == {carrier[1:0], 2'b01});
     wire dropped   = ~present | ~in_slot | bist_busy;
-    wire overrun   = ~dropped & (carrier_frames < DUE_FRAMES);
+    // A new burst waits until the carrier's earlier burst is no longer keyed
+    wire overrun   = ~dropped & (carrier_frames != DUE_FRAMES) & (carrier_frames < KEYED_FRAMES);
     wire accepted  = pin_valid_q & ~dropped & ~overrun;
     wire new_burst = (carrier_frames > DUE_FRAMES);
 

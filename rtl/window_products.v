@@ -8,8 +8,9 @@ module window_products (
     input  wire [3:0]  frame_phase,
     input  wire        window_fb_en,
     input  wire        window_apply_en,
-    input  wire [1:0]  read_slot,
-    input  wire [63:0] slot_weight,
+    input  wire [2:0]  feedback_slot,
+    input  wire [2:0]  apply_slot,
+    input  wire [79:0] slot_weight,
     input  wire [15:0] window_fb_rdata,
     input  wire [15:0] window_apply_rdata,
     input  wire        window_in_flight,
@@ -24,15 +25,16 @@ module window_products (
     // Weight operand
     // ------------------------------------------------------------------------
 
-    // Both tables are read for the same slot in the same cycle, so one
-    // operand register serves both multipliers.
-    reg [1:0]  operand_slot;
+    reg [2:0]  feedback_operand_slot;
+    reg [2:0]  apply_operand_slot;
     reg [3:0]  feedback_valid;
     reg [3:0]  apply_valid;
-    reg [15:0] weight_operand;
+    reg [15:0] feedback_weight;
+    reg [15:0] apply_weight;
 
     always @(posedge clk) begin
-        operand_slot <= read_slot;
+        feedback_operand_slot <= feedback_slot;
+        apply_operand_slot    <= apply_slot;
     end
 
     always @(posedge clk) begin
@@ -46,8 +48,11 @@ module window_products (
     end
 
     always @(posedge clk) begin
-        if (feedback_valid[0] || apply_valid[0]) begin
-            weight_operand <= slot_weight[16*operand_slot +: 16];
+        if (feedback_valid[0]) begin
+            feedback_weight <= slot_weight[16*feedback_operand_slot +: 16];
+        end
+        if (apply_valid[0]) begin
+            apply_weight <= slot_weight[16*apply_operand_slot +: 16];
         end
     end
 
@@ -63,7 +68,7 @@ module window_products (
         .B_WIDTH (17)
     ) u_feedback_product (
         .clk     (clk),
-        .a       ({1'b0, weight_operand}),
+        .a       ({1'b0, feedback_weight}),
         .b       ({1'b0, window_fb_rdata}),
         .product (feedback_product)
     );
@@ -73,7 +78,7 @@ module window_products (
         .B_WIDTH (17)
     ) u_apply_product (
         .clk     (clk),
-        .a       ({1'b0, weight_operand}),
+        .a       ({1'b0, apply_weight}),
         .b       ({1'b0, window_apply_rdata}),
         .product (apply_product)
     );

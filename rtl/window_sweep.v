@@ -7,9 +7,10 @@ module window_sweep (
     input  wire        core_rst,
     input  wire [3:0]  frame_phase,
     input  wire [7:0]  sweep_sample,
-    input  wire [1:0]  next_slot,
-    input  wire [3:0]  slot_held,
-    input  wire [31:0] slot_start,
+    input  wire [2:0]  next_slot,
+    input  wire        slot_taken,
+    input  wire [4:0]  slot_held,
+    input  wire [39:0] slot_start,
     input  wire [6:0]  window_length,
     input  wire [7:0]  window_base,
     input  wire        clip_enable,
@@ -17,7 +18,8 @@ module window_sweep (
     output wire [7:0]  window_fb_addr,
     output wire        window_apply_en,
     output wire [7:0]  window_apply_addr,
-    output wire [1:0]  read_slot
+    output wire [2:0]  feedback_slot,
+    output wire [2:0]  apply_slot
 );
 
     // ------------------------------------------------------------------------
@@ -43,37 +45,56 @@ module window_sweep (
     // Slot order
     // ------------------------------------------------------------------------
 
-    // The slot that the next peak will take is read last, from phase 2, so
-    // a weight that settles in that phase is already part of the sweep.
-    reg [1:0] sweep_slot;
+    // Each side reads four of the five slots. The apply side reads the four
+    // after next_slot, which leaves out a weight that settles during the
+    // sweep. The feedback side reads the three newest and then, from phase 2,
+    // the slot that a weight has just settled into, else the fourth newest.
+    wire [2:0] slot_plus_1 = (next_slot == 3'd4) ? 3'd0 : next_slot + 3'd1;
+    wire [2:0] slot_plus_2 = (next_slot >= 3'd3) ? next_slot - 3'd3 : next_slot + 3'd2;
+
+    reg [2:0] apply_sweep_slot;
+    reg [2:0] feedback_sweep_slot;
 
     always @(posedge clk) begin
         if (core_rst) begin
-            sweep_slot <= 2'd0;
-        end else if (frame_phase[2]) begin
-            sweep_slot <= next_slot + 2'd1;
+            apply_sweep_slot    <= 3'd0;
+            feedback_sweep_slot <= 3'd0;
         end else begin
-            sweep_slot <= sweep_slot + 2'd1;
+            if (frame_phase[2]) begin
+                apply_sweep_slot <= slot_plus_1;
+            end else begin
+                apply_sweep_slot <= (apply_sweep_slot == 3'd4) ? 3'd0 : apply_sweep_slot + 3'd1;
+            end
+            if (frame_phase[2]) begin
+                feedback_sweep_slot <= slot_plus_2;
+            end else if (frame_phase[1]) begin
+                feedback_sweep_slot <= slot_taken ? next_slot : slot_plus_1;
+            end else begin
+                feedback_sweep_slot <= (feedback_sweep_slot == 3'd4) ? 3'd0 : feedback_sweep_slot + 3'd1;
+            end
         end
     end
 
     // ------------------------------------------------------------------------
-    // Tap and address of the selected slot
+    // Taps and addresses of the selected slots
     // ------------------------------------------------------------------------
 
-    wire [7:0] start        = slot_start[8*sweep_slot +: 8];
-    wire       held         = slot_held[sweep_slot];
-    wire [7:0] feedback_tap = sweep_sample - start;
-    wire [7:0] apply_tap    = apply_sample - start;
+    wire [7:0] feedback_start = slot_start[8*feedback_sweep_slot +: 8];
+    wire [7:0] apply_start    = slot_start[8*apply_sweep_slot +: 8];
+    wire       feedback_held  = slot_held[feedback_sweep_slot];
+    wire       apply_held     = slot_held[apply_sweep_slot];
+    wire [7:0] feedback_tap   = sweep_sample - feedback_start;
+    wire [7:0] apply_tap      = apply_sample - apply_start;
 
-    wire feedback_read = clip_enable && held && (feedback_tap < {1'b0, window_length});
-    wire apply_read    = held && (apply_tap < {1'b0, window_length});
+    wire feedback_read = clip_enable && feedback_held && (feedback_tap < {1'b0, window_length});
+    wire apply_read    = apply_held && (apply_tap < {1'b0, window_length});
 
     reg       fb_en_q;
     reg [7:0] fb_addr_q;
     reg       apply_en_q;
     reg [7:0] apply_addr_q;
-    reg [1:0] read_slot_q;
+    reg [2:0] feedback_slot_q;
+    reg [2:0] apply_slot_q;
 
     always @(posedge clk) begin
         if (core_rst) begin
@@ -86,12 +107,13 @@ module window_sweep (
     end
 
     always @(posedge clk) begin
-        read_slot_q <= sweep_slot;
+        feedback_slot_q <= feedback_sweep_slot;
+        apply_slot_q    <= apply_sweep_slot;
         if (feedback_read) begin
-            fb_addr_q <= feedback_index - start;
+            fb_addr_q <= feedback_index - feedback_start;
         end
         if (apply_read) begin
-            apply_addr_q <= apply_index - start;
+            apply_addr_q <= apply_index - apply_start;
         end
     end
 
@@ -99,6 +121,7 @@ module window_sweep (
     assign window_fb_addr    = fb_addr_q;
     assign window_apply_en   = apply_en_q;
     assign window_apply_addr = apply_addr_q;
-    assign read_slot         = read_slot_q;
+    assign feedback_slot     = feedback_slot_q;
+    assign apply_slot        = apply_slot_q;
 
 endmodule

@@ -20,6 +20,15 @@
 //   R9   none                scan shift simulation of the routed netlist
 //   R10  test=latency        FIGURE latency_cycles and latency_spread_cycles
 //   R11  none                routed hold timing into the SRAM pins
+//   R12  test=reset_regport  one-edge reg_rst_n at every offset into a read,
+//                            a read or a write in the first cycle after it
+//   R13  every run           iq_data zero from reset to the first compared sample
+//        test=bist           iq_data zero while the memory test runs and until
+//                            the traffic after it is compared
+//   R14  test=tables         WINDOW_LENGTH written with carriers keyed, clipping
+//                            off and no window in flight, traffic bit-exact
+//   R15  test=peaks          every sample and UNCLIPPED_PEAKS of both patterns
+//   R16  test=symbols        restart refused while keyed, accepted at t1 + 3,184
 
 `timescale 1ns/1ps
 
@@ -41,6 +50,10 @@ module pollack_cfr_tb;
     // Keyed from 3 cycles after the first symbol to 3,170 after the last
     localparam int KEYED_START        = 3;
     localparam int KEYED_END          = 3170;
+
+    // First slot of a new burst after the last accepted symbol (199 frames)
+    localparam int RESTART_AFTER      = 3184;
+
     localparam int FRAME_LENGTH       = 16;
     localparam int RESET_TO_FRAME     = 4;
     localparam int REG_TIMEOUT        = 400;
@@ -235,6 +248,16 @@ module pollack_cfr_tb;
     int          zero_from       = 0;
     int          zero_to         = 0;
 
+    // Zero output from the power-up reset until the first compared sample or
+    // a symbol could reach the output, and from the start of a memory test
+    // until the traffic after it is compared
+    int          startup_zero_to  = 1 << 30;
+    int          startup_checked  = 0;
+    bit          memory_test_arm  = 1'b0;
+    int          memory_zero_from = 1 << 30;
+    int          memory_zero_to   = 1 << 30;
+    int          memory_checked   = 0;
+
     always @(negedge clk) begin : frame_monitor
         bit in_reset;
         in_reset = core_in_reset(cycle);
@@ -286,10 +309,29 @@ module pollack_cfr_tb;
             // Zero output while the delay line refills
             if (cycle >= zero_from && cycle < zero_to && iq_valid === 1'b1 && iq_data !== 32'h0)
                 fail($sformatf("iq_data %s before any symbol since the reset can reach the output", iq_text(iq_data)));
+
+            // Power-up and memory-test contents of the delay line held back
+            if (!in_reset && iq_valid === 1'b1 && cycle < startup_zero_to) begin
+                startup_checked++;
+                if (iq_data !== 32'h0)
+                    fail($sformatf("iq_data %s after the power-up reset, before any symbol or compared sample",
+                                   iq_text(iq_data)));
+            end
+            if (!in_reset && iq_valid === 1'b1 && cycle >= memory_zero_from && cycle < memory_zero_to) begin
+                memory_checked++;
+                if (iq_data !== 32'h0)
+                    fail($sformatf("iq_data %s during or after the memory test (started in cycle %0d), before the next compared sample",
+                                   iq_text(iq_data), memory_zero_from));
+            end
         end
         was_in_reset = in_reset;
         last_iq_data = iq_data;
     end
+
+    // No symbol reaches the output within the delay line's 36 samples.
+    always @(posedge clk)
+        if (sym_valid === 1'b1 && cycle + 4 * DELAY_LINE_SAMPLES < startup_zero_to)
+            startup_zero_to = cycle + 4 * DELAY_LINE_SAMPLES;
 
     // =========================================================================
     // Register port master
@@ -556,6 +598,8 @@ module pollack_cfr_tb;
         end while (state[9:0] != 10'h0 && tries < 600);
         if (state[9:0] != 10'h0)
             fail($sformatf("block not idle, STATE %h", state));
+        else if (state !== 32'h0)
+            fail($sformatf("STATE %h has bits set above bit 9", state));
     endtask
 
     // =========================================================================
@@ -598,6 +642,10 @@ module pollack_cfr_tb;
         mismatches     = 0;
         first_nonzero  = -1;
         first_expected = -1;
+        if (start + PIPELINE_DELAY < startup_zero_to)
+            startup_zero_to = start + PIPELINE_DELAY;
+        if (start + PIPELINE_DELAY < memory_zero_to)
+            memory_zero_to = start + PIPELINE_DELAY;
         for (int n = -DELAY_LINE_SAMPLES; n < sample_count + TAIL_SAMPLES; n++) begin
             due = start + 4 * (n + DELAY_LINE_SAMPLES) + PIPELINE_DELAY;
             while (cycle < due && !traffic_abort) begin
@@ -713,12 +761,22 @@ module pollack_cfr_tb;
         sym_data  = 16'h0;
     endtask
 
+    // An armed window opens with the bist_start of an accepted test.
+    function automatic void memory_zero_open();
+        if (memory_test_arm) begin
+            memory_zero_from = cycle;
+            memory_zero_to   = 1 << 30;
+            memory_test_arm  = 1'b0;
+        end
+    endfunction
+
     // bist_start rising a given number of cycles before a carrier 0 symbol
     task automatic bist_with_symbol(input int lead, output int arrival);
         do @(negedge clk); while (sym_frame !== 1'b1);
         arrival = cycle + FRAME_LENGTH;
         while (cycle < arrival - lead) @(negedge clk);
         bist_start = 1'b1;
+        memory_zero_open();
         while (cycle < arrival) @(negedge clk);
         sym_valid = 1'b1;
         sym_data  = 16'h0010;
@@ -733,6 +791,7 @@ module pollack_cfr_tb;
     task automatic pulse_bist_start(output int rise);
         @(negedge clk);
         bist_start = 1'b1;
+        memory_zero_open();
         rise = cycle;
         repeat (3) @(negedge clk);
         bist_start = 1'b0;
@@ -1093,6 +1152,9 @@ module pollack_cfr_tb;
         wait_traffic();
         check_final("tables after the traffic");
 
+        // The workload's late symbols leave OVERRUN set
+        status_clear();
+
         // Own window settings so that windows stay in flight for 64 samples
         reg_write(ADDR_CONTROL, 32'h0);
         tries = 0;
@@ -1102,6 +1164,7 @@ module pollack_cfr_tb;
         end while (state[8] && tries < 200);
         if (state[8])
             fail("tables: windows still in flight long after clipping was disabled");
+        wait_idle();
         window_registers_expect(window, base, "tables, kept after writes in traffic");
         register_write_allowed(ADDR_WINDOW_LENGTH, 32'd64, 32'h7F, "tables, WINDOW_LENGTH 64");
         for (int t = 0; t < 64; t++)
@@ -1152,6 +1215,71 @@ module pollack_cfr_tb;
         end
         traffic_abort = 1'b1;
         wait_traffic();
+        wait_idle();
+        window_registers_expect(window, base, "tables idle, kept after the traffic");
+
+        window_length_keyed();
+    endtask
+
+    // R14: WINDOW_LENGTH written in traffic with clipping off and no window
+    // in flight. Each write meets live samples in the delay line, and the
+    // output must stay bit-exact through it and after it.
+    task automatic window_length_keyed();
+        logic [31:0] state;
+        logic [31:0] window;
+        logic [31:0] lengths [3];
+        int          written;
+        int          newest;
+        int          live;
+
+        load_case("reload");
+        if (register_setting(ADDR_CONTROL, 32'h0) !== 32'h0)
+            fail("tables: the reload case enables clipping");
+        play_setup(1'b0);
+        wait_idle();
+        window  = register_setting(ADDR_WINDOW_LENGTH, 32'd16);
+        lengths = '{window == 32'd18 ? 32'd20 : 32'd18, 32'd64, 32'd2};
+        window_registers_expect(window, register_setting(ADDR_WINDOW_BASE, 32'd0), "tables, reload setup");
+
+        // One write in each of the first three quarters of the traffic
+        compare_composite = 1'b0;
+        start_traffic(1'b1);
+        for (int k = 0; k < 3; k++) begin
+            while (cycle < traffic_start + sample_count * (k + 1)) @(negedge clk);
+            reg_read(ADDR_STATE, state);
+            if (state[7:0] == 8'h0 || state[9:8] != 2'b00)
+                fail($sformatf("tables: expected keyed carriers and no window before WINDOW_LENGTH %0d, STATE %h",
+                               lengths[k], state));
+            status_clear();
+            reg_write(ADDR_WINDOW_LENGTH, lengths[k]);
+            written = reg_ack_cycle;
+            status_expect(32'h0, $sformatf("tables, WINDOW_LENGTH %0d in traffic with clipping off", lengths[k]));
+            reg_expect(ADDR_WINDOW_LENGTH, lengths[k], 32'h7F,
+                       $sformatf("tables, WINDOW_LENGTH %0d in traffic with clipping off, read back", lengths[k]));
+            reg_read(ADDR_STATE, state);
+            if (state[7:0] == 8'h0 || state[9:8] != 2'b00)
+                fail($sformatf("tables: expected keyed carriers and no window after WINDOW_LENGTH %0d, STATE %h",
+                               lengths[k], state));
+
+            // Composite samples held in the delay line when the write was acknowledged
+            newest = (written - traffic_start - PIPELINE_DELAY) / 4;
+            live   = 0;
+            for (int n = newest - DELAY_LINE_SAMPLES + 1; n <= newest; n++)
+                if (n >= 0 && n < sample_count && composite_words[n + 1] != 32'h0)
+                    live++;
+            $display("tables: WINDOW_LENGTH %0d written in cycle T0+%0d, STATE %h, %0d of %0d delay-line samples non-zero",
+                     lengths[k], written - traffic_start, state, live, DELAY_LINE_SAMPLES);
+            if (live == 0)
+                fail($sformatf("tables: WINDOW_LENGTH %0d met an empty delay line", lengths[k]));
+        end
+        wait_traffic();
+        check_final("tables, traffic with WINDOW_LENGTH writes");
+        $display("tables, reload: %0d samples compared, %0d mismatches", DELAY_LINE_SAMPLES + sample_count + TAIL_SAMPLES,
+                 mismatches);
+
+        // Old length back while idle
+        wait_idle();
+        register_write_allowed(ADDR_WINDOW_LENGTH, window, 32'h7F, "tables idle, WINDOW_LENGTH restored after the traffic");
     endtask
 
     // R5: memory test refused in traffic, run in idle, reload afterwards
@@ -1195,6 +1323,7 @@ module pollack_cfr_tb;
 
         // Core reset in the middle of a test stops it
         wait_idle();
+        memory_test_arm = 1'b1;
         pulse_bist_start(start);
         repeat (600) @(negedge clk);
         reg_expect(ADDR_STATE, STATE_BIST, STATE_BIST, "bist running before a core reset, STATE");
@@ -1218,7 +1347,10 @@ module pollack_cfr_tb;
         reg_expect(ADDR_STATE, 32'h0, STATE_BIST, "bist, start held through a core reset");
         play_setup(1'b1);
 
-        // A symbol one cycle after bist_start wins, the test is refused
+        // The tables are only partly loaded, so the zero window ends before
+        // the next symbol. A symbol one cycle after bist_start wins, the
+        // test is refused.
+        memory_zero_to = cycle;
         status_clear();
         bist_with_symbol(1, arrival);
         status_expect(BIST_REFUSED, "bist, symbol one cycle after bist_start");
@@ -1227,6 +1359,7 @@ module pollack_cfr_tb;
         // Two cycles after, the symbol is dropped and the test runs
         wait_idle();
         status_clear();
+        memory_test_arm = 1'b1;
         bist_with_symbol(2, start);
         start = start - 2;
         reg_expect(ADDR_STATE, STATE_BIST, 32'h3FF, "bist running, symbol two cycles after bist_start not keyed");
@@ -1263,6 +1396,11 @@ module pollack_cfr_tb;
 
         // A second test runs the whole March again and clears bist_done first
         wait_idle();
+        $display("bist: %0d samples checked zero during the first two tests and until the reload traffic",
+                 memory_checked);
+        if (memory_checked == 0)
+            fail("bist: no sample checked during a memory test");
+        memory_test_arm = 1'b1;
         pulse_bist_start(start);
         repeat (20) @(negedge clk);
         if (bist_done !== 1'b0)
@@ -1270,6 +1408,8 @@ module pollack_cfr_tb;
         reg_expect(ADDR_STATE, STATE_BIST, 32'h3FF, "bist, second test running");
         bist_expect_done(start, "bist, second test");
         reg_expect(ADDR_STATUS, STATUS_BIST_DONE, 32'h0000_FF3F, "bist, second test done, STATUS");
+        repeat (4 * DELAY_LINE_SAMPLES) @(negedge clk);
+        $display("bist: %0d samples checked zero during and after the memory tests", memory_checked);
     endtask
 
     // R3 task: a read and a core reset some clk cycles apart, the reset
@@ -1477,6 +1617,71 @@ module pollack_cfr_tb;
             fail("reset_regport: traffic ended before the resets were done");
         wait_traffic();
         check_final("reset_regport after the traffic");
+
+        short_reset_sweep();
+    endtask
+
+    // R12: reg_rst_n low for one reg_clk edge at each offset into a read,
+    // then at once a read of another register or a write of a third. The
+    // acknowledge of the interrupted read must never answer the new request.
+    task automatic short_reset_sweep();
+        localparam logic [13:0] INTERRUPTED = ADDR_CARRIER_FREQ + 1;
+        localparam logic [13:0] READ_NEXT   = ADDR_CARRIER_FREQ + 2;
+        localparam logic [13:0] WRITE_NEXT  = ADDR_CARRIER_FREQ + 3;
+        localparam logic [31:0] INTERRUPTED_VALUE = 32'h00A5_C3E1;
+        localparam logic [31:0] READ_NEXT_VALUE   = 32'h005A_3C1E;
+        logic [31:0] value;
+        logic [31:0] written;
+        bit          write_next;
+        string       sweep;
+
+        reg_write(INTERRUPTED, INTERRUPTED_VALUE);
+        reg_write(READ_NEXT, READ_NEXT_VALUE);
+        reg_expect(INTERRUPTED, INTERRUPTED_VALUE, 32'h00FF_FFFF, "reset_regport, interrupted register");
+        reg_expect(READ_NEXT, READ_NEXT_VALUE, 32'h00FF_FFFF, "reset_regport, register read next");
+
+        // Both kinds of request at every offset, alternating
+        for (int pass = 0; pass < 2; pass++) begin
+            sweep = "";
+            for (int offset = 0; offset <= 14; offset++) begin
+                write_next = (offset + pass) % 2 == 1;
+                written    = 32'h0030_0000 + (pass << 8) + offset;
+
+                // The front end must have been idle for its quiet time
+                repeat (8) @(negedge reg_clk);
+                reg_raise(1'b0, INTERRUPTED, 32'h0);
+                repeat (offset) @(negedge reg_clk);
+
+                reg_rst_n      = 1'b0;
+                reg_reset_fall = reg_cycle;
+                reg_reset_low  = 1'b1;
+                reg_req        = 1'b0;
+                reg_open       = 1'b0;
+                @(negedge reg_clk);
+                reg_rst_n      = 1'b1;
+                reg_reset_rise = reg_cycle;
+                reg_reset_low  = 1'b0;
+
+                if (write_next) begin
+                    reg_write(WRITE_NEXT, written);
+                    sweep = {sweep, $sformatf(" W%0d", reg_raise_reg_cycle - reg_reset_rise)};
+                    reg_expect(WRITE_NEXT, written, 32'h00FF_FFFF,
+                               $sformatf("reset_regport, write in the first cycle after a one-edge reset %0d cycles into a read",
+                                         offset));
+                end else begin
+                    reg_read(READ_NEXT, value);
+                    sweep = {sweep, $sformatf(" R%0d", reg_raise_reg_cycle - reg_reset_rise)};
+                    if ((value & 32'h00FF_FFFF) === INTERRUPTED_VALUE)
+                        fail($sformatf("reset_regport: read in the first cycle after a one-edge reset %0d cycles into a read returned the interrupted read's %h",
+                                       offset, value));
+                    else if ((value & 32'h00FF_FFFF) !== READ_NEXT_VALUE)
+                        fail($sformatf("reset_regport: read in the first cycle after a one-edge reset %0d cycles into a read returned %h, expected %h",
+                                       offset, value, READ_NEXT_VALUE));
+                end
+            end
+            $display("reset_regport: one-edge resets at offsets 0 to 14, request kind and raise after reg_rst_n rose:%s",
+                     sweep);
+        end
     endtask
 
     // Keyed bit bracket: the last read that saw the bit set and the first
@@ -1511,6 +1716,7 @@ module pollack_cfr_tb;
         int          first;
         int          restart;
         int          fourth;
+        int          last;
 
         check_reset_values("symbols, registers after reset", 32'h0);
         reg_expect(14'h0009, 32'h0, 32'hFFFF_FFFF, "symbols, unmapped address");
@@ -1550,26 +1756,53 @@ module pollack_cfr_tb;
         repeat (12) @(negedge clk);
         status_expect(32'h0, "symbols, symbol on its due cycle");
 
-        // Missed due cycle, new burst at its own phase, carriers 1 and 2 in
-        // their slots one frame later, the second with its reserved bits set
-        restart = first + 2 * SYMBOL_PERIOD + FRAME_LENGTH;
-        fourth  = restart + FRAME_LENGTH;
+        // Missed due cycle, then one frame late while still keyed
+        last = first + SYMBOL_PERIOD;
+        for (int k = 1; k <= 5; k++) begin
+            drive_at(last + k * SYMBOL_PERIOD + FRAME_LENGTH, 16'h0010);
+            repeat (12) @(negedge clk);
+            status_expect(OVERRUN, $sformatf("symbols, new burst %0d symbol periods and a frame after the last, carrier still keyed", k));
+            status_clear();
+            reg_expect(ADDR_STATE, 32'h1, 32'h1, $sformatf("symbols, carrier 0 keyed after the overrun %0d", k));
+        end
+
+        // New burst at its own phase once no longer keyed, then carriers 1
+        // and 2, the second with its reserved bits set
+        restart = last + RESTART_AFTER;
+        fourth  = restart + 17 * FRAME_LENGTH;
         drive_at(restart, 16'h0010);
+        repeat (12) @(negedge clk);
+        status_expect(32'h0, "symbols, new burst 3,184 cycles after the last symbol");
+        reg_expect(ADDR_STATE, 32'h1, 32'h3FF, "symbols, carrier 0 keyed by its new burst");
         drive_at(fourth + 4, 16'h0001);
         drive_at(fourth + 8, 16'hFF8A);
         repeat (12) @(negedge clk);
-        status_expect(32'h0, "symbols, new burst after a missed due cycle, carriers 1 and 2");
+        status_expect(32'h0, "symbols, carriers 1 and 2");
         reg_expect(ADDR_STATE, 32'h7, 32'h3FF, "symbols, carriers 0, 1 and 2 keyed");
-        drive_at(restart + SYMBOL_PERIOD, 16'h0000);
-        repeat (12) @(negedge clk);
-        status_expect(32'h0, "symbols, due cycle of the new burst");
-        reg_expect(ADDR_STATE, 32'h7, 32'h3FF, "symbols, keyed before the end");
 
+        keyed_fall(0, restart + KEYED_END, "symbols, new burst");
         keyed_fall(1, fourth + 4 + KEYED_END, "symbols");
-        keyed_fall(0, restart + SYMBOL_PERIOD + KEYED_END, "symbols");
         reg_expect(ADDR_STATE, 32'h0, 32'h3FF, "symbols, all carriers ended");
 
+        // The last slot before the key drops is still an overrun, and the
+        // next burst keeps the phase of its first symbol
+        drive_in_slot(12, 16'h003B, first);
+        last = first;
+        drive_at(last + KEYED_END - 2, 16'h003B);
+        repeat (12) @(negedge clk);
+        status_expect(OVERRUN, "symbols, new burst two cycles before the key drops");
+        status_clear();
+        reg_expect(ADDR_STATE, 32'h0, 32'h3FF, "symbols, carrier 3 not keyed after the overrun in its last keyed slot");
+        restart = last + KEYED_END - 2 + 24 * FRAME_LENGTH;
+        drive_at(restart, 16'h002B);
+        drive_at(restart + SYMBOL_PERIOD, 16'h004B);
+        repeat (12) @(negedge clk);
+        status_expect(32'h0, "symbols, due cycle of a new burst after an overrun");
+        reg_expect(ADDR_STATE, 32'h8, 32'h3FF, "symbols, carrier 3 keyed by its new burst");
+        keyed_fall(3, restart + SYMBOL_PERIOD + KEYED_END, "symbols, burst after an overrun");
+
         // Reset clears the burst state and status
+        status_clear();
         drive_in_slot(0, 16'h0010, first);
         drive_at(first + 4, 16'h0002);
         status_expect(SYMBOL_DROPPED, "symbols, before the reset");
@@ -1740,6 +1973,9 @@ module pollack_cfr_tb;
         $display("FIGURE cycles_per_sample %0d", valid_max);
         $display("FIGURE cycles %0d", cycle);
         $display("register accesses took %0d to %0d reg_clk cycles", reg_min_wait, reg_max_wait);
+        $display("%0d samples checked zero after the power-up reset", startup_checked);
+        if (startup_checked == 0)
+            fail("no sample checked between the power-up reset and the first compared sample");
         if (bench_log.errors == 0) begin
             $display("BENCH PASS");
         end else begin

@@ -8,7 +8,8 @@ Pollack-CFR design review
 
 The plan was reviewed once before design work, in three independent readings
 that had only the requirements and the plan: ordinary operation, limits and
-mode changes, and the budgets. Each finding below gives the failing case, its
+mode changes, and the budgets. A second reading of the plan after the first
+full sign-off found R12 to R16. Each finding below gives the failing case, its
 severity, the fix that is now part of the specification, and the test or run
 that covers it. Bench runs are named by their ``+test`` argument.
 
@@ -30,8 +31,8 @@ that covers it. Bench runs are named by their ``+test`` argument.
        unclipped with only two windows overlapping.
      - serious
      - A slot is held from its weight settling to its last applied tap. Both
-       sides read all four slots every sample, taps outside the window read
-       as zero. The delay line has two parts, W/2 + 3 samples before the apply
+       sides read every slot that can hold a window covering their sample,
+       taps outside the window read as zero (five slots since R15). The delay line has two parts, W/2 + 3 samples before the apply
        and 33 - W/2 after (specification 4.7 to 4.9).
      - ``peaks``: the three patterns, bit-exact against the model, with the
        unclipped-peak count checked.
@@ -120,3 +121,65 @@ that covers it. Bench runs are named by their ``+test`` argument.
        the read path.
      - Placed and routed timing at both corners, with the hold paths into the
        SRAM pins reported in runs/.
+   * - R12
+     - ``reg_rst_n`` low for one ``reg_clk`` edge withdraws read A just after
+       the core has started it. The synchronized acknowledge is still low, so
+       a front end that only waits for it takes write B, and A's acknowledge
+       then answers B, which is never written.
+     - serious
+     - The front end takes a request only after the synchronized acknowledge
+       has been low for four ``reg_clk`` cycles, longer than the core needs to
+       see the withdrawn request and drop its acknowledge. The core completes
+       no access whose request fell while it ran (interface 4 and 9.2). The
+       design already did this, so nothing changed.
+     - ``reset_regport``: one-edge ``reg_rst_n`` at every offset of a read,
+       then a read or a write in the first cycle after it, each with its own
+       data. A copy whose front end does not wait fails it.
+   * - R13
+     - A core reset or a memory test leaves old samples, or test patterns, in
+       the delay line, and with b = 1 they leave at full amplitude for 36
+       samples after the reset or the test.
+     - serious
+     - Delay-line reads return zero until 39 samples have been written after
+       a reset or a memory test, and ``iq_data`` is zero while the test runs
+       (specification 4.9, interface 3). The design already did this, so
+       nothing changed.
+     - Every run checks ``iq_data`` zero from reset to the first compared
+       sample, which the gate-level runs repeat with memories filled at
+       random and with ones. ``reset_core``: reset in mid-traffic. ``bist``:
+       zero during and after the test.
+   * - R14
+     - A ``WINDOW_LENGTH`` write with carriers keyed, clipping off and no window
+       in flight moves the split of a delay line built as two separate parts,
+       so live carriers get repeated and skipped samples and the latency
+       jumps.
+     - serious
+     - The delay line keeps each sample in one word for its whole stay, and
+       only the apply read and write-back addresses, used only while a window
+       is in flight, depend on W (specification 4.9). The design already did
+       this, so nothing changed.
+     - ``tables``: a write of another length in traffic with clipping off is
+       performed and the output stays bit-exact.
+   * - R15
+     - With W = 64 and peaks 16 apart, the window of peak 0 still holds its
+       slot for its last tap when peak 64 settles, so peak 64 is refused
+       although only three windows overlap it.
+     - minor
+     - A fifth slot holds the window whose last tap is still applied, and a
+       peak is refused only when four held windows overlap it. Each side
+       reads the four slots that can cover its sample (specification 4.7 and
+       4.8).
+     - ``peaks``: peak 164 of ``peaks_w64`` and peak 96 of ``peaks`` take the
+       fifth slot, peak 166 is refused with a slot free, bit-exact against
+       the model.
+   * - R16
+     - A carrier that misses one due cycle and sends again a frame later
+       starts a new burst while the old symbols' pulses are still in the
+       shaper, which cannot serve both phases.
+     - minor
+     - A symbol that would start a new burst is dropped with ``OVERRUN`` while
+       the carrier is still keyed (specification 3.2), so bursts never
+       overlap.
+     - ``symbols``: the late symbols are dropped and the first one after the
+       key drops starts a burst. ``workload`` and ``two_gmsk`` contain such a
+       restart, bit-exact.

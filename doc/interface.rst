@@ -94,8 +94,7 @@ Address Name              Access Reset        Contents
 0x0001  CONTROL           RW     0            bit 0 CLIP_ENABLE
 0x0002  STATUS            RW1C   0            sticky events, see below
 0x0003  STATE             RO     0            bits [7:0] carrier keyed, bit 8 window in flight,
-                                              bit 9 memory test running, bit 10 delay line
-                                              running
+                                              bit 9 memory test running
 0x0004  CFR_THRESHOLD     RW     0xFFFFFFFF   T, 32 bits unsigned
 0x0005  CFR_SHIFT         RW     16           s in bits [4:0]
 0x0006  WINDOW_LENGTH     RW     16           W in bits [6:0], even, 2 to 64
@@ -137,11 +136,11 @@ Address       Table                        Data                             Allo
 0x1500-0x15FF window, written to both      bits 15:0, read from apply copy  clipping disabled, no window in flight
 ============= ============================ ================================ ===============================
 
-``WINDOW_BASE`` has the window table's guard, for reads and writes.
-``WINDOW_LENGTH`` has it too, and is also refused while a carrier is keyed or
-the delay line is running (``STATE`` bit 10), because the length sets the split
-of the delay line. A write of ``WINDOW_LENGTH`` whose whole 32-bit value is odd
-or outside 2 to 64 is refused too. Every table access is also refused while the
+``WINDOW_LENGTH`` and ``WINDOW_BASE`` have the window table's guard, for reads
+and writes. A write of ``WINDOW_LENGTH`` whose whole 32-bit value is odd or
+outside 2 to 64 is refused too. A write of either with carriers keyed is
+performed when the guard allows it, and leaves the output unchanged
+(Section 4.9 of the specification). Every table access is also refused while the
 memory test runs, from two cycles before the macros' BIST enable rises to the
 cycle after it falls. The guard is judged in the cycle in which the access
 reaches the table. A refused access is acknowledged, changes nothing, reads as
@@ -163,8 +162,9 @@ gain or frequency write while carrier keyed    takes effect from the next sample
                                                where exact samples matter
 CLIP_ENABLE write during traffic               takes effect within three samples; windows in flight
                                                finish
-WINDOW_LENGTH access while a carrier is keyed  refused, ACCESS_REFUSED set, the delay line unchanged
-or the delay line runs
+WINDOW_LENGTH write while carriers are keyed,  performed; the output is unchanged, because the delay
+clipping is disabled and no window is in       line keeps every sample in one word
+flight
 write of 1 to a STATUS bit in the cycle it     the bit stays set (the new event wins)
 is set again
 write to UNCLIPPED_PEAKS in the cycle a peak   the count becomes 1 (the new event wins)

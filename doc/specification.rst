@@ -347,13 +347,15 @@ samples, so the delay is 36 samples for every ``W``. A sample that no window
 touches is not scaled and is not written back, because ``b = 1.0`` passes it
 unchanged. Until 39 composite samples have been written after a reset or after
 a memory test, delay-line reads return zero, so neither old contents nor
-power-up values reach ``iq_data``. The window base can change only while
-clipping is disabled and no window is in flight. The window length sets the
-split of the two parts, so it can change only while, in addition, no carrier is
-keyed and the delay line has drained, which is 63 composite samples after the
-last carrier stops being keyed and the last window is freed. A change in
-traffic would move samples between the parts and repeat or skip up to 31 of
-them.
+power-up values reach ``iq_data``.
+
+Sample ``m`` is written to word ``m mod 64`` and stays in that word for its
+whole stay. The apply side reads it there ``W/2 + 4`` samples later and, if a
+window touched it, writes ``y(m)`` back to the same word, where the output
+reads it 38 samples after it was written. Only the apply read and the write-back
+depend on ``W``, and both happen only while a window is in flight. The window
+length and base can change only while clipping is disabled and no window is in
+flight, so a change in traffic moves no sample and the output is unchanged.
 
 5. Latency
 ==========
@@ -531,3 +533,9 @@ The outline is fixed in the flow settings: die 1,942.92 x 971.46 um, core
 for 53% starting utilization, and the floorplan check measured 53.15% at the
 floorplan (run r02, the same at r04). After the freeze an RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
+
+One change followed the freeze, at commit f42ee8d, for two cases of the second
+design review (R15 and R16): the fifth window slot of Section 4.7 with the read
+order of Section 4.8, and the burst restart rule of Section 3.2. The bench
+failed on both before the change. The outline was kept, and the layout was
+rebuilt from synthesis and signed off again (run r08).

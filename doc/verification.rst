@@ -19,18 +19,31 @@ passed. The runs are listed below.
 ============== ============================================================ ==========
 Run            Checks                                                       Review
 ============== ============================================================ ==========
-workload       four carriers keyed, three EDGE, clipping active, bit-exact  power
+workload       four carriers keyed, three EDGE, clipping active, bit-exact, power, R16
+               a burst restart after its late symbols are dropped
 idle           tables loaded, nothing keyed, 10,000 zero samples            power
-two_gmsk       two GMSK carriers, no clipping, dropped symbols in STATUS    power
+two_gmsk       two GMSK carriers, no clipping, dropped symbols in STATUS,   power, R16
+               a burst restart after its late symbols are dropped
 latency        24 lone symbols, every carrier and modulation, W = 2 and 64  R10
-peaks          slot patterns, peaks two apart, overflow, UNCLIPPED_PEAKS    R1
+peaks          slot patterns, peaks two apart, overflow, the fifth slot,    R1, R15
+               UNCLIPPED_PEAKS
 clip_off       clipping disabled, composite values a scale below 1 changes  R6
-tables         reset values, read-back, every refused table access          R5, R7
-bist           refused and accepted memory tests, reload, a second test     R5, R8
-reset_core     core reset in traffic, reads against it at every offset      R2, R3
-reset_regport  reg_rst_n into writes, read in the first cycle after it      R4
-symbols        slot, overrun and burst rules, keyed timing, frame strobe    R2
+tables         reset values, read-back, every refused table access, a       R5, R7, R14
+               window-length write in traffic with the output bit-exact
+bist           refused and accepted memory tests, reload, a second test,    R5, R8, R13
+               ``iq_data`` zero while a test runs and until traffic resumes
+reset_core     core reset in traffic, reads against it at every offset      R2, R3, R13
+reset_regport  ``reg_rst_n`` into writes, read in the first cycle after it, R4, R12
+               one-edge ``reg_rst_n`` into reads at every offset followed
+               at once by a read or a write with its own data
+symbols        slot, overrun and burst rules, keyed timing, frame strobe,   R2, R16
+               late symbols of a new burst dropped until the key drops
 ============== ============================================================ ==========
+
+Every run also checks that ``iq_data`` is zero from the first ``iq_valid`` after
+reset to the first sample that it compares (R13). The sign-off's gate-level
+runs repeat the bench from memories and registers filled at random and with
+ones, so there this check covers power-up contents of the delay line.
 
 R8 is also an assertion in every SRAM wrapper that fails any run in which a
 memory enable is high next to a change of the BIST enable. R9 is covered by the
@@ -100,8 +113,22 @@ The last two would also drive a memory enable next to a change of the BIST
 enable, which the wrapper assertion reports in the bist run. The mutant check
 reads the RTL without assertions, so it cannot see that.
 
+The R12 test was run once on a copy of the RTL whose front end takes a request
+without waiting for the synchronized acknowledge, and failed (a read in the
+first cycle after a one-edge reset returned zero). A copy that waits one cycle
+instead of four passed it at every offset and at eight clock phases. The
+withdrawn request reaches the core through the reset stage and the request
+register, and the core drops a late acknowledge of the old request within a
+cycle, so one cycle of waiting is already enough with this core. The four
+cycles are margin.
+
 4. Known limits of the bench
 ============================
+
+The SRAM wrappers' memory-enable assertion (R8) holds from time zero. A
+simulation that starts the RTL with random register values can fire it before
+reset has acted. The sign-off's RTL runs start from zero, and its gate-level
+runs have no assertions, so neither is affected.
 
 With four carriers the composite reaches a value that an inexact scale of 1.0
 would change only at -16384, through mixer saturation. The clip_off case is

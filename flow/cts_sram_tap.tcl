@@ -39,35 +39,53 @@ puts [format "sram_tap: mean register arrival %.3f ns over %d flops, target %.3f
 # Tree nets that can serve as taps
 # ------------------------------------------------------------------------------
 
-# A tap is the input net of a buffer that the clk port reaches through buffers
-# alone, so that no clock gate can stop a macro's clock, with the arrival and
-# place of that buffer.
-proc buffer_of {iterm} {
+# A tap is the input net of a buffer or inverter that the clk port reaches
+# through buffers and inverters alone, so that no clock gate can stop a
+# macro's clock, with the arrival and place of that cell. The tree builder
+# may use inverters, so only nets behind an even number of them carry the
+# clock's own edge and serve as taps.
+proc tree_cell_of {iterm} {
     set inst [$iterm getInst]
-    if {[regexp {^sg13g2_(buf|clkbuf)_} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
-        return $inst
+    if {[[$iterm getMTerm] getName] ne "A"} {
+        return ""
+    }
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|clkbuf)_} $master]} {
+        return [list $inst 0]
+    }
+    if {[regexp {^sg13g2_(inv|clkinv)_} $master]} {
+        return [list $inst 1]
     }
     return ""
 }
 
 set taps {}
-set nets [list [[$block findBTerm clk] getNet]]
+set nets [list [list [[$block findBTerm clk] getNet] 0]]
 while {[llength $nets]} {
-    set net [lindex $nets 0]
+    lassign [lindex $nets 0] net inverted
     set nets [lrange $nets 1 end]
     foreach iterm [$net getITerms] {
-        set inst [buffer_of $iterm]
-        if {$inst eq ""} continue
-        set arrival [get_property [get_pins [$inst getName]/A] arrival_max_rise]
-        lassign [$inst getLocation] x y
-        lappend taps [list $net $arrival [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-        set output [$inst findITerm X]
+        set cell [tree_cell_of $iterm]
+        if {$cell eq ""} continue
+        lassign $cell inst inverting
+        if {!$inverted} {
+            set arrival [get_property [get_pins [$inst getName]/A] arrival_max_rise]
+            lassign [$inst getLocation] x y
+            lappend taps [list $net $arrival [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        }
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || $output eq ""} {
+            set output [$inst findITerm X]
+        }
         if {[$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
+            lappend nets [list [$output getNet] [expr {$inverted ^ $inverting}]]
         }
     }
 }
-puts "sram_tap: [llength $taps] buffers of the ungated tree"
+puts "sram_tap: [llength $taps] tree nets with the clock's own edge"
+if {[llength $taps] == 0} {
+    error "sram_tap: no tap found on the clock tree"
+}
 
 # The new wire and load add about 0.06 ns to the tap's arrival.
 set target [expr {$target - 0.06}]
@@ -105,6 +123,9 @@ foreach inst [$block getInsts] {
             set best_cost $cost
             set best $tap
         }
+    }
+    if {$best eq ""} {
+        error "sram_tap: no tap within the fanout limit for [$inst getName]"
     }
     lassign $best net arrival
     foreach pin {A_CLK A_BIST_CLK} {

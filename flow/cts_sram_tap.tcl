@@ -94,11 +94,17 @@ set target [expr {$target - 0.06}]
 # Move every macro's clock pins
 # ------------------------------------------------------------------------------
 
-# Cost is the arrival error plus 0.1 ns for every 500 um of wire, so that a
-# near tap wins over a far one that is only a little closer in time. A tap
-# takes the two clock pins of a macro only while its fanout stays within the
-# library's limit of 8.
+# The wire from a tap to a macro can add up to 0.4 ns, more than any estimate
+# from distance alone. Candidates are ranked by arrival error plus 0.1 ns for
+# every 500 um of wire, and the first few are tried in turn: each is
+# connected, timed, and the one whose measured lead lies nearest the target
+# is kept. A macro moved later onto the same or an upstream net can still slow
+# an earlier one by a few tens of picoseconds. A tap takes the two clock pins
+# of a macro only while its fanout stays within the library's limit of 8.
 set max_fanout 8
+set tries      6
+set tolerance  0.05
+
 proc net_fanout {net} {
     set loads 0
     foreach iterm [$net getITerms] {
@@ -107,33 +113,49 @@ proc net_fanout {net} {
     return $loads
 }
 
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    lassign [$inst getLocation] mx my
-    set mx [expr {double($mx) / $dbu}]
-    set my [expr {double($my) / $dbu}]
-    set best ""
-    set best_cost 1e9
-    foreach tap $taps {
-        lassign $tap net arrival tx ty
-        if {[net_fanout $net] + 2 > $max_fanout} continue
-        set distance [expr {abs($tx - $mx) + abs($ty - $my)}]
-        set cost [expr {abs($arrival - $target) + 0.1 * $distance / 500.0}]
-        if {$cost < $best_cost} {
-            set best_cost $cost
-            set best $tap
-        }
-    }
-    if {$best eq ""} {
-        error "sram_tap: no tap within the fanout limit for [$inst getName]"
-    }
-    lassign $best net arrival
+proc move_clock_pins {inst net} {
     foreach pin {A_CLK A_BIST_CLK} {
         set iterm [$inst findITerm $pin]
         $iterm disconnect
         $iterm connect $net
     }
-    puts [format "sram_tap: %-28s on %-24s tap arrival %.3f ns" [$inst getName] [$net getName] $arrival]
+}
+
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] mx my
+    set mx [expr {double($mx) / $dbu}]
+    set my [expr {double($my) / $dbu}]
+
+    set ranked {}
+    foreach tap $taps {
+        lassign $tap net arrival tx ty
+        if {[net_fanout $net] + 2 > $max_fanout} continue
+        set distance [expr {abs($tx - $mx) + abs($ty - $my)}]
+        lappend ranked [list [expr {abs($arrival - $target) + 0.1 * $distance / 500.0}] $net $arrival]
+    }
+    if {[llength $ranked] == 0} {
+        error "sram_tap: no tap within the fanout limit for [$inst getName]"
+    }
+    set ranked [lsort -real -index 0 $ranked]
+
+    set best       ""
+    set best_error 1e9
+    foreach candidate [lrange $ranked 0 [expr {$tries - 1}]] {
+        lassign $candidate cost net arrival
+        move_clock_pins $inst $net
+        estimate_parasitics -placement
+        set lead  [expr {$mean - [get_property [get_pins [$inst getName]/A_CLK] arrival_max_rise]}]
+        set error [expr {abs($lead - $sram_lead)}]
+        if {$error < $best_error} {
+            set best_error $error
+            set best       [list $net $arrival $lead]
+        }
+        if {$error <= $tolerance} break
+    }
+    lassign $best net arrival lead
+    move_clock_pins $inst $net
+    puts [format "sram_tap: %-28s on %-24s tap arrival %.3f ns, lead %.3f ns" [$inst getName] [$net getName] $arrival $lead]
 }
 
 estimate_parasitics -placement

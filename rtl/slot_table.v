@@ -75,9 +75,14 @@ module slot_table (
     wire [39:0] start;
     wire [4:0]  finishing;
 
-    wire [2:0] fourth_slot = (next_slot_q == 3'd4) ? 3'd0 : next_slot_q + 3'd1;
-    wire       four_overlap = held[fourth_slot] && !finishing[fourth_slot];
-    wire       refused      = held[next_slot_q] || four_overlap;
+    // Slot numbers 5 to 7 never occur. They read as free, so that no
+    // index leaves the table and the logic is defined for every code.
+    wire [7:0] held_table      = {3'b000, held};
+    wire [7:0] finishing_table = {3'b000, finishing};
+
+    wire [2:0] fourth_slot  = (next_slot_q == 3'd4) ? 3'd0 : next_slot_q + 3'd1;
+    wire       four_overlap = held_table[fourth_slot] && !finishing_table[fourth_slot];
+    wire       refused      = held_table[next_slot_q] || four_overlap;
 
     wire take = peak && positive && !refused;
     wire lost = peak && positive && refused;

@@ -47,12 +47,15 @@ module window_products (
         end
     end
 
+    // Slot numbers 5 to 7 never occur and read as zero
+    wire [127:0] weight_table = {48'd0, slot_weight};
+
     always @(posedge clk) begin
         if (feedback_valid[0]) begin
-            feedback_weight <= slot_weight[16*feedback_operand_slot +: 16];
+            feedback_weight <= weight_table[16*feedback_operand_slot +: 16];
         end
         if (apply_valid[0]) begin
-            apply_weight <= slot_weight[16*apply_operand_slot +: 16];
+            apply_weight <= weight_table[16*apply_operand_slot +: 16];
         end
     end
 

@@ -79,10 +79,14 @@ module window_sweep (
     // Taps and addresses of the selected slots
     // ------------------------------------------------------------------------
 
-    wire [7:0] feedback_start = slot_start[8*feedback_sweep_slot +: 8];
-    wire [7:0] apply_start    = slot_start[8*apply_sweep_slot +: 8];
-    wire       feedback_held  = slot_held[feedback_sweep_slot];
-    wire       apply_held     = slot_held[apply_sweep_slot];
+    // Slot numbers 5 to 7 never occur and read as free
+    wire [63:0] start_table = {24'd0, slot_start};
+    wire [7:0]  held_table  = {3'b000, slot_held};
+
+    wire [7:0] feedback_start = start_table[8*feedback_sweep_slot +: 8];
+    wire [7:0] apply_start    = start_table[8*apply_sweep_slot +: 8];
+    wire       feedback_held  = held_table[feedback_sweep_slot];
+    wire       apply_held     = held_table[apply_sweep_slot];
     wire [7:0] feedback_tap   = sweep_sample - feedback_start;
     wire [7:0] apply_tap      = apply_sample - apply_start;
 

@@ -138,8 +138,8 @@ Address       Table                        Data                             Allo
 
 ``WINDOW_LENGTH`` and ``WINDOW_BASE`` have the window table's guard, for reads
 and writes. A write of ``WINDOW_LENGTH`` whose whole 32-bit value is odd or
-outside 2 to 64 is refused too. A write of either with carriers keyed is
-performed when the guard allows it, and leaves the output unchanged
+outside 2 to 64 is refused too. A write of ``WINDOW_LENGTH`` with carriers
+keyed is performed when the guard allows it, and leaves the output unchanged
 (Section 4.9 of the specification). Every table access is also refused while the
 memory test runs, from two cycles before the macros' BIST enable rises to the
 cycle after it falls. The guard is judged in the cycle in which the access

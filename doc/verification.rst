@@ -90,10 +90,12 @@ no reset or write reaches stay unknown and show no toggles.
 ==========
 
 The sign-off mutant check draws 30 mutants over all modules and 20 in control
-logic. At commit ea9da0c the bench catches 27 of 30 and 18 of 20. The
-survivors below were each applied by hand to a copy of the RTL, and every
-port of every run was logged and compared with the unchanged RTL, from a zero
-start and from a random start. No port differed.
+logic. At commit ea9da0c the bench caught 27 of 30 and 18 of 20. On the RTL of
+commit f42ee8d (run r08) it catches 27 of 30 and 17 of 20. The survivors of
+the earlier draw were each applied by hand to a copy of the RTL, and every port
+of every run was logged and compared with the unchanged RTL, from a zero start
+and from a random start. No port differed. The one new survivor, in the window
+sweep, was judged by reading the RTL only, with the reason given below.
 
 ==================================== ==================================================
 Mutant                               Why no port can show it
@@ -107,6 +109,10 @@ u_nco_ram_a address bit 0 inverted   the same swap applies to every write and re
 u_phase_ram memory enable stuck at 1 extra reads of the address that the shaper holds
 excess-gain read enable stuck at 1   an extra read in reset that no later step uses
 in reset
+window_sweep.v, reset value of the   the register is reloaded in phase 2 of every frame,
+apply sweep slot bit 0 inverted      and its value before the first reload after a reset
+                                     or a restart of the search clock is read only while
+                                     no slot is held, so no read is enabled
 ==================================== ==================================================
 
 The last two would also drive a memory enable next to a change of the BIST

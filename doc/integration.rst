@@ -54,13 +54,13 @@ IR drop of the block is judged at exactly these crossings.
 
 ``clk`` enters on the south edge between the two NCO macros and ``reg_clk`` in
 the south-edge pin gap. Both are asynchronous to each other. Their insertion
-delays to the registers at the ports, from the sign-off run r07, are given below.
+delays to the registers at the ports, from the sign-off run r08, are given below.
 
 ========== =========== =========== ===========
 Clock      Slow (ns)   Typical     Fast
 ========== =========== =========== ===========
-clk        1.56        0.99        0.66
-reg_clk    0.59        0.37        0.24
+clk        1.59        1.00        0.66
+reg_clk    0.71        0.44        0.29
 ========== =========== =========== ===========
 
 Port budgets count from the mean clock arrival at the registers, so the top
@@ -74,6 +74,6 @@ those clocks with the stated input delays.
 ``scan_en`` high selects scan shift on every flop and opens every clock gate.
 The eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 are
 on ``clk`` and chain 7 on ``reg_clk``, so a tester pulses both clocks. The chain
-lengths are 720 flops for chains 0 to 5, 719 for chain 6 and 91 for chain 7,
-and shift runs at 25 MHz with 18 ns port budgets. The memory test runs from
+lengths are 728 flops for chains 0, 1, 3 and 5, 727 for chains 2, 4 and 6 and
+91 for chain 7, and shift runs at 25 MHz with 18 ns port budgets. The memory test runs from
 ``bist_start`` in functional mode.

@@ -428,7 +428,9 @@ Four carriers come nearest the planned 32,000 cells, and even they are 30% above
 it. The fourteen 16 x 16 multipliers of the shaper, gain and mixers and the six
 of the crest factor reduction are about 1,100 cells each and make up half of
 the logic, and the per-carrier CIC and NCO about 800 cells a carrier. The
-design is neither padded nor cut to reach the estimate.
+design is neither padded nor cut to reach the estimate. After the change of
+Section 11 the synthesis gives 42,508 cells, 41,389 of them logic, and 5,184
+registers (run r08).
 
 8. Floorplan
 ============
@@ -490,12 +492,14 @@ pitch of 15 um over every macro, which join the macros' Metal4 supply pins
 ``clk`` and ``reg_clk`` each have their own tree, built with sink clusters of
 at most eight to respect the library's fanout limit of 8, and balanced over
 gated and free registers. Every macro's ``A_CLK`` and ``A_BIST_CLK`` is then
-moved to the net of the ungated tree whose arrival lies nearest 0.7 ns ahead of
-the mean register arrival, so the macros are clocked 0.6 to 0.8 ns ahead of the
-flops that drive and capture them. That gives the SRAM inputs their hold margin
-at the slow corner and adds to the read path, without a delayed register tree
-that would keep running while every clock gate is shut. The budgets that set
-the pipeline are the following.
+moved to a net of the ungated tree, behind an even number of inverters, so that
+the macro is clocked about 0.7 ns ahead of the mean register arrival. The six
+nets ranked best by arrival and distance are tried for each macro, and the one
+whose timed lead lies nearest 0.7 ns is kept, because the wire from a distant
+net adds up to 0.4 ns. Run r08 gave leads of 0.55 to 0.76 ns at the clock-tree
+stage. That gives the SRAM inputs their hold margin at the slow corner and adds
+to the read path, without a delayed register tree that would keep running while
+every clock gate is shut. The budgets that set the pipeline are the following.
 
 ====================== =========================================================
 Path                   Budget at the slow corner
@@ -518,7 +522,7 @@ the uncertainty, must come within 5% of the period before routing. Run r02 gave
 ========
 
 Scan is full, with eight chains stitched by location after global placement.
-Chains 0 to 6 hold the 5,039 ``clk`` flops (720 each, one of 719) and chain 7
+Chains 0 to 6 hold the 5,093 ``clk`` flops (728 or 727 each) and chain 7
 the 91 ``reg_clk`` flops. No chain ends on the first stage of a synchronizer.
 ``scan_en`` drives every scan-enable pin and every clock gate's test enable
 through a buffer tree of fanout 8 at most. The memory test is described in
@@ -527,15 +531,18 @@ Section 8 of the interface specification.
 11. RTL freeze
 ==============
 
-The RTL is frozen at commit cacc68e, the last commit that changed ``rtl/``.
-The outline is fixed in the flow settings: die 1,942.92 x 971.46 um, core
-11.52 to 1,931.04 um by 11.34 to 960.12 um (1,919.52 x 948.78 um). It was sized
-for 53% starting utilization, and the floorplan check measured 53.15% at the
-floorplan (run r02, the same at r04). After the freeze an RTL change needs a
-reason from a report, a review or a failing test, written in its commit.
+The RTL was frozen at commit cacc68e. The outline is fixed in the flow
+settings: die 1,942.92 x 971.46 um, core 11.52 to 1,931.04 um by 11.34 to
+960.12 um (1,919.52 x 948.78 um). It was sized for 53% starting utilization,
+and the floorplan check measured 53.15% at the floorplan (run r02, the same at
+r04). After the freeze an RTL change needs a reason from a report, a review or
+a failing test, written in its commit.
 
-One change followed the freeze, at commit f42ee8d, for two cases of the second
-design review (R15 and R16): the fifth window slot of Section 4.7 with the read
-order of Section 4.8, and the burst restart rule of Section 3.2. The bench
-failed on both before the change. The outline was kept, and the layout was
-rebuilt from synthesis and signed off again (run r08).
+One change followed the freeze, at commits f42ee8d and 889f1da, for two cases
+of the second design review (R15 and R16): the fifth window slot of Section 4.7
+with the read order of Section 4.8, and the burst restart rule of Section 3.2.
+The bench failed on both before the change. The second commit pads the slot
+tables so that the unused slot numbers 5 to 7 read as free, which the
+equivalence check of the netlist needs. The outline was kept, the floorplan
+check measured 53.55%, and the layout was rebuilt from synthesis and signed
+off again (run r08).

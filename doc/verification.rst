@@ -91,7 +91,7 @@ no reset or write reaches stay unknown and show no toggles.
 
 The sign-off mutant check draws 30 mutants over all modules and 20 in control
 logic. At commit ea9da0c the bench caught 27 of 30 and 18 of 20. On the RTL of
-commit f42ee8d (run r08) it catches 27 of 30 and 17 of 20. The survivors of
+commit 889f1da (run r08) it catches 27 of 30 and 17 of 20. The survivors of
 the earlier draw were each applied by hand to a copy of the RTL, and every port
 of every run was logged and compared with the unchanged RTL, from a zero start
 and from a random start. No port differed. The one new survivor, in the window

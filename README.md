@@ -14,11 +14,11 @@ edges, logic in the central band, symbols enter on the west edge and I/Q
 leaves on the east edge.*
 
 **Status: signed off.** The `signoff` command gives `SIGNOFF PASS` on the
-routed layout of commit df42df4 (run r07), and `make signoff` from a clean
-checkout of commit d0b6f43 gave `SIGNOFF PASS` again, with every figure within
-2% of `runs/signoff.csv`, and passed the project's own gate-level scripts. The
-RTL is frozen at commit cacc68e. Figures below come from that layout unless a
-row names another run.
+layout of commit e3e07e6, rebuilt from a clean checkout (run r08), and the
+project's own gate-level scripts pass on it. The RTL was frozen at commit
+cacc68e and changed once after the freeze, at commits f42ee8d and 889f1da, for
+two cases of a second design review; the outline did not change. Figures
+below come from run r08 unless a row names another run.
 
 ## Targets and results
 
@@ -27,22 +27,22 @@ run that gave it; the records are in `runs/`.
 
 | Target | Limit | Result | Commit | Run |
 |---|---|---|---|---|
-| Core clock, slow corner | 6.993 ns | setup slack +0.453 ns | df42df4 | r07, signoff |
-| Hold, fast corner | no negative slack | +0.085 ns | df42df4 | r07, signoff |
-| Scan shift mode, 25 MHz | no negative slack | setup +5.532 ns | df42df4 | r07, signoff |
-| Cycles per composite sample | exactly 4 | 4 in every bench run | df42df4 | r07, signoff |
-| Latency, symbol to pulse centre | at most 1,600 cycles | 1,527 cycles | df42df4 | r07, signoff |
-| Latency spread (carrier, modulation, W) | 0 | 0 | df42df4 | r07, signoff |
-| Clip weight settles after its peak | within 8 cycles | 6 cycles by the schedule; peaks two samples apart bit-exact | cacc68e | bench `peaks` |
-| Flops behind clock gates | at least 90% | 95.3% of 5,130 | df42df4 | r07, `make clock-report` |
-| Idle power against full load | at most 15% | 13.3% | df42df4 | r07, `make power-ratios` |
-| Two GMSK carriers, no clipping | at most 50% | 47.8% | df42df4 | r07, `make power-ratios` |
-| Static IR drop per rail | 2% | 0.12% at the chip's feed points | df42df4 | r07, signoff |
-| Starting utilization, outline | 53%, 2:1 | 53.15%, 1,942.92 x 971.46 um | f037e48, 8948dd8 | r02, r04 |
-| Planned cells | 32,000 | 41,748 at four carriers (30% over) | 90ca581 | r01 |
-| DRC and LVS | no violation | 0, clean | df42df4 | r07, signoff |
-| Coverage, lines and branches | 90% | 99.8%, 98.8% | df42df4 | r07, signoff |
-| Mutants caught | 85% and 70% | 90% and 90% | df42df4 | r07, signoff |
+| Core clock, slow corner | 6.993 ns | setup slack +0.388 ns | e3e07e6 | r08, signoff |
+| Hold, fast corner | no negative slack | +0.065 ns | e3e07e6 | r08, signoff |
+| Scan shift mode, 25 MHz | no negative slack | setup +5.550 ns | e3e07e6 | r08, signoff |
+| Cycles per composite sample | exactly 4 | 4 in every bench run | e3e07e6 | r08, signoff |
+| Latency, symbol to pulse centre | at most 1,600 cycles | 1,527 cycles | e3e07e6 | r08, signoff |
+| Latency spread (carrier, modulation, W) | 0 | 0 | e3e07e6 | r08, signoff |
+| Clip weight settles after its peak | within 8 cycles | 6 cycles by the schedule; peaks two samples apart bit-exact | e3e07e6 | r08, bench `peaks` |
+| Flops behind clock gates | at least 90% | 95.4% of 5,184 | e3e07e6 | r08, `make clock-report` |
+| Idle power against full load | at most 15% | 12.9% | e3e07e6 | r08, `make power-ratios` |
+| Two GMSK carriers, no clipping | at most 50% | 47.8% | e3e07e6 | r08, `make power-ratios` |
+| Static IR drop per rail | 2% | 0.09% at the chip's feed points | e3e07e6 | r08, signoff |
+| Starting utilization, outline | 53%, 2:1 | 53.55%, 1,942.92 x 971.46 um | e3e07e6 | CI, `make check-floorplan` (r08 record) |
+| Planned cells | 32,000 | 42,508 at four carriers (33% over) | 889f1da | r08, signoff |
+| DRC and LVS | no violation | 0, clean | e3e07e6 | r08, signoff |
+| Coverage, lines and branches | 90% | 99.8%, 98.8% | e3e07e6 | r08, signoff |
+| Mutants caught | 85% and 70% | 90% and 85% | e3e07e6 | r08, signoff |
 
 The power figures are standard-cell power at the typical corner with the
 routed parasitics; SRAM power is an estimate from the macros' Liberty views
@@ -55,18 +55,24 @@ Closed:
   integration notes (`doc/`).
 - Bit-exact reference model and its test vectors (`model/`, `tests/cases/`).
 - RTL of every unit at full size (`rtl/`), `CARRIERS` set to 4 from the first
-  synthesis, frozen at commit cacc68e.
-- Self-checking testbench with eleven runs (`tb/`).
+  synthesis, frozen at commit cacc68e, changed after the freeze for the fifth
+  window slot and the burst restart rule of the second design review.
+- Self-checking testbench with eleven runs (`tb/`), with a test for each of
+  the sixteen design-review findings.
 - Constraints for both modes, the layout flow to GDS with scan stitched and
-  the SRAM clocks 0.6 to 0.8 ns early, the hand-off views (`make views`).
+  the SRAM clocks 0.55 to 0.76 ns early, the hand-off views (`make views`).
 - Full sign-off, equivalence of the routed netlist with the RTL, scan shift,
   four-state after reset, power ratios, clock and SRAM hold reports.
 
 Open:
-- Five surviving mutants that no port can show; the reason for each is in
-  `doc/verification.rst`.
-- The cell count is 30% above the planned 32,000 even at four carriers
+- Six surviving mutants that no port can show; the reason for each is in
+  `doc/verification.rst`. Five were compared port by port in simulation, the
+  sixth was judged from the RTL alone.
+- The cell count is 33% above the planned 32,000 even at four carriers
   (`doc/specification.rst`, Section 7).
+- The SRAM wrappers' memory-enable assertion can fire before reset in a
+  simulation that starts from random register values; the sign-off's runs
+  are not affected (`doc/verification.rst`, Section 4).
 - There is one level, so no flat timing across a hierarchy is run.
 - The views leave out the crossing bounds and the 5% derate, which the top
   applies (`doc/integration.rst`).

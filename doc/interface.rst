@@ -85,7 +85,8 @@ cycles, so back-to-back accesses may wait up to three cycles more.
 
 Addresses are word addresses. Registers are 32 bits. Unmapped addresses read as
 zero and ignore writes, and registers of carriers that are not present behave
-the same way. No register has a read side effect.
+the same way. Bits that a register does not list read as zero. No register
+has a read side effect.
 
 ======= ================= ====== ============ =============================================
 Address Name              Access Reset        Contents

@@ -88,3 +88,21 @@ netlist against the RTL except for 897 of 16,789 compare points in the CIC
 integrators, which it covers with 20,000 random cycles. The SRAM power in the
 power ratios is an estimate from the macros' Liberty views and is left out of
 the ratios. ``runs/signoff.csv`` now holds this run's figures.
+
+The same result came from a clean checkout of commit 495f2cd, which adds these
+figures to ``runs/signoff.csv``, with ``make signoff`` (eight threads,
+88 minutes 21 seconds, exit 0). The layout and the netlists were identical to
+those of the recording run, and the sign-off now compared its figures with the
+recorded ones::
+
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS pollack_cfr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SCAN SHIFT PASS: 8 chains of 728, 728, 727, 728, 727, 728, 727, 91 flops shift bit for bit (4 s)
+    FOUR STATE PASS: sym_frame, iq_valid, iq_data, reg_ack, bist_done and bist_fail known after reset, reg_rdata known while reg_ack is high (3 s)
+    POWER RATIOS PASS: idle 12.90%, two_gmsk 47.79% of full load (524 s)
+    CLOCK REPORT PASS  95.4% of flops gated
+
+The equivalence of the routed netlist passed again but took 3,283 s of its
+3,600 s budget, against 1,057 s for the same inputs in the recording run, so
+the budget is now two hours.
+

@@ -14,8 +14,10 @@ edges, logic in the central band, symbols enter on the west edge and I/Q
 leaves on the east edge.*
 
 **Status: signed off.** The `signoff` command gives `SIGNOFF PASS` on the
-layout of commit e3e07e6, rebuilt from a clean checkout (run r08), and the
-project's own gate-level scripts pass on it. The RTL was frozen at commit
+layout of commit e3e07e6, rebuilt from a clean checkout (run r08), and
+`make signoff` from a clean checkout of commit 495f2cd gave `SIGNOFF PASS`
+again, with every figure within 2% of `runs/signoff.csv`, and passed the
+project's own gate-level scripts. The RTL was frozen at commit
 cacc68e and changed once after the freeze, at commits f42ee8d and 889f1da, for
 two cases of a second design review; the outline did not change. Figures
 below come from run r08 unless a row names another run.

@@ -145,3 +145,23 @@ max    = 0
 figure = "latency_change_cycles"
 value  = "bench_max_latency_cycles - bench_min_latency_cycles"
 max    = 0
+
+# ------------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ------------------------------------------------------------------------------
+
+# 1,942.92 x 971.46 um, twice as wide as tall, sized for 53% utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 1887460
+max    = 1887480
+
+[[goal]]
+figure = "die_width_um"
+min    = 1942.91
+max    = 1942.93
+
+[[goal]]
+figure = "die_height_um"
+min    = 971.45
+max    = 971.47

@@ -252,7 +252,8 @@ def case_clip_off():
 
 
 CASES = (case_workload, case_idle, case_two_gmsk, case_latency, case_latency_w64,
-         peaks_case.case_peaks, peaks_case.case_peaks_w64, case_clip_off, case_reload)
+         peaks_case.case_peaks, peaks_case.case_peaks_w64, peaks_case.case_peaks_w20,
+         case_clip_off, case_reload)
 
 
 # ------------------------------------------------------------------------------
@@ -338,6 +339,10 @@ def write_case(case, root):
     write_lines(os.path.join(folder, "composite.hex"), sample_lines(result.x))
     write_lines(os.path.join(folder, "final.hex"),
                 ["%08X" % result.unclipped, "%08X" % result.taken, "%08X" % result.status])
+    if hasattr(case, "count_samples"):
+        write_lines(os.path.join(folder, "counts.hex"),
+                    ["%06X%04X" % reading for reading in peaks_case.counter_readings(case)]
+                    + ["FFFFFFFFFF"])
     if hasattr(case, "readme"):
         with open(os.path.join(folder, "README.rst"), "w") as handle:
             handle.write(case.readme(case))

@@ -5,6 +5,7 @@
 import math
 import textwrap
 
+import cfr
 import chain
 import tables
 from case import Case, rst_table
@@ -192,6 +193,81 @@ def case_peaks_w64():
 
 
 # ------------------------------------------------------------------------------
+# W = 20
+# ------------------------------------------------------------------------------
+
+# Peaks 21 to 27 have the excess index saturated, so that window 21 still adds
+# a clear amount to the feedback of peak 30 at its last tap (t = W - 1).
+OLDEST_PEAKS = {21: (3600, 3000), 23: (-3300, 3300), 25: (-3000, -3600), 27: (3300, -3300)}
+
+PEAKS_W20_SPIKES = dict(OLDEST_PEAKS)
+PEAKS_W20_SPIKES.update({d + 100: spike for d, spike in OLDEST_PEAKS.items()})
+PEAKS_W20_SPIKES.update({30: 2800, 130: 3100})
+
+PEAKS_W20_OUTCOMES = {
+    21: "slot", 23: "slot", 25: "slot", 27: "slot", 30: "zero",
+    121: "slot", 123: "slot", 125: "slot", 127: "slot", 130: "unclipped",
+}
+
+# Peak at the end of each group, whose feedback includes the oldest window
+OLDEST_READERS = (30, 130)
+
+# UNCLIPPED_PEAKS is read in traffic as x(n) reaches the CFR at this row.
+COUNT_ROWS = (75,)
+COUNT_MARGIN = 16
+
+PEAKS_W20_GROUPS = (
+    ("21, 23, 25, 27", "peaks two samples apart with the excess index saturated take four "
+     "slots"),
+    ("30", "four overlapping windows held and the fifth slot free. Window 21 covers sample 30 "
+     "with its last tap, and the excess gain lies between the feedback without it and with "
+     "it, so the weight is zero and the peak is not counted (the W = 20 pattern of the "
+     "design review, finding R18)"),
+    ("121 to 127, 130", "the same pattern with peak 130 above both sums, so the peak is "
+     "left unclipped and counted"),
+)
+
+
+def case_peaks_w20():
+    case = Case("peaks_w20", "Crafted peaks with W = 20 (window base 200): peaks at 21, "
+                      "23, 25 and 27 take four slots, and the feedback of the peak at 30 "
+                      "includes window 21 at its last tap, which gives it a zero weight. The "
+                      "same pattern 100 samples later leaves its last peak unclipped. "
+                      "UNCLIPPED_PEAKS is also read between the two patterns.")
+    crafted_case(case, PEAKS_W20_SPIKES, 20, 200)
+    case.check = lambda case: expect(case, PEAKS_W20_OUTCOMES)
+    case.groups = PEAKS_W20_GROUPS
+    case.readme = readme_oldest
+    case.count_samples = [START + d for d in COUNT_ROWS]
+    return case
+
+
+# Count of unclipped peaks before each sample at which the bench reads it
+def counter_readings(case):
+    readings = []
+    for n in getattr(case, "count_samples", ()):
+        near = [peak.n for peak in case.result.peaks if abs(peak.n - n) < COUNT_MARGIN]
+        if near:
+            raise AssertionError("%s: peaks %s too close to the counter reading at %d"
+                                 % (case.name, near, n))
+        count = sum(1 for peak in case.result.peaks
+                    if peak.outcome == "unclipped" and peak.n < n)
+        readings.append((n, min(0xFFFF, count)))
+    return readings
+
+
+# Feedback of a peak with and without the window of the oldest held slot
+def oldest_window_sums(case, d):
+    result = case.result
+    peak = next(peak for peak in result.peaks if peak.n == START + d)
+    oldest = min(peak.held)
+    window = next(window for window in result.windows if window.n == oldest)
+    taps = cfr.window_taps(case.tables.window, case.registers.window_length,
+                           case.registers.window_base)
+    return peak, oldest, peak.feedback - cfr.contribution(window, taps, peak.n)
+
+
+# ------------------------------------------------------------------------------
 # Peak list
 # ------------------------------------------------------------------------------
 
@@ -245,5 +321,41 @@ def readme(case):
     lines.append("")
     lines.append("UNCLIPPED_PEAKS ends at %d, and %d peaks take a slot."
                  % (result.unclipped, result.taken))
+    lines.append("")
+    return "\n".join(lines)
+
+
+def readme_oldest(case):
+    lines = [readme(case).rstrip("\n"), ""]
+    lines += [
+        "The last peak of each pattern finds four overlapping windows held. Its feedback",
+        "is given below without and with the window of the oldest held slot (by its peak",
+        "n), beside its excess gain e and the weight that each sum gives.",
+        "",
+    ]
+    header = ("n", "d", "oldest", "S without", "S with", "e", "a without", "a with", "outcome")
+    rows = []
+    refused = []
+    for d in OLDEST_READERS:
+        peak, oldest, without = oldest_window_sums(case, d)
+        rows.append((peak.n, d, oldest, without, peak.feedback, peak.excess,
+                     max(0, peak.excess - without), peak.weight, peak.outcome))
+        if peak.outcome == "zero" and peak.excess > without:
+            refused.append(str(peak.n))
+    lines += rst_table(header, rows)
+    lines += [
+        "",
+        "A feedback sum without the oldest window would also refuse the peak at n = %s,"
+        % ", ".join(refused),
+        "so UNCLIPPED_PEAKS would end at %d instead of %d."
+        % (case.result.unclipped + len(refused), case.result.unclipped),
+        "",
+        "The testbench reads UNCLIPPED_PEAKS while the case runs, as x(n) reaches the crest",
+        "factor reduction, and expects the count of unclipped peaks before n. No peak lies",
+        "within %d samples of such an n." % COUNT_MARGIN,
+        "",
+    ]
+    header = ("n", "d", "UNCLIPPED_PEAKS")
+    lines += rst_table(header, [(n, n - START, count) for n, count in counter_readings(case)])
     lines.append("")
     return "\n".join(lines)

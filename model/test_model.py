@@ -7,12 +7,14 @@ import os
 import random
 import sys
 import traceback
+from types import SimpleNamespace
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import cfr
 import chain
+import peaks_case
 import pollack_cfr_model as model
 import tables
 from arith import Memory, rnd, sat16, quadrant_lookup
@@ -417,6 +419,63 @@ def scale_clamped_at_zero():
     taps, windows, peaks, _ = weights(spikes({50: 5000}, 100), settings, flat_excess(49152))
     scale = cfr.scale_factors(windows, taps, 100)
     expect(scale[50] == 0 and min(scale) == 0 and max(scale) == 32768, "b limited to [0, 1]")
+
+
+# The case takes seconds to run, so both tests share one run.
+W20_CASE = []
+
+
+def peaks_w20_case():
+    if not W20_CASE:
+        case = peaks_case.case_peaks_w20()
+        case.run()
+        W20_CASE.append(case)
+    return W20_CASE[0]
+
+
+def designed_outcomes_failure(case, outcomes):
+    try:
+        peaks_case.expect(case, outcomes)
+    except AssertionError as error:
+        return str(error)
+    return None
+
+
+@test
+def review_r18_oldest_window_read():
+    case = peaks_w20_case()
+    failure = designed_outcomes_failure(case, peaks_case.PEAKS_W20_OUTCOMES)
+    expect(failure is None, failure)
+    for d, outcome in zip(peaks_case.OLDEST_READERS, ("zero", "unclipped")):
+        peak, oldest, without = peaks_case.oldest_window_sums(case, d)
+        expect(len(peak.held) == 4 and peak.n - oldest == 9,
+               "peak %d holds %s" % (peak.n, peak.held))
+        expect(without < peak.excess, "peak %d: e %d not above %d" % (peak.n, peak.excess, without))
+        if outcome == "zero":
+            expect(peak.excess < peak.feedback,
+                   "peak %d: e %d not below %d" % (peak.n, peak.excess, peak.feedback))
+        else:
+            expect(peak.excess > peak.feedback,
+                   "peak %d: e %d not above %d" % (peak.n, peak.excess, peak.feedback))
+    expect(case.result.unclipped == 1, "UNCLIPPED_PEAKS %d" % case.result.unclipped)
+    between = [(peaks_case.START + d, 0) for d in peaks_case.COUNT_ROWS]
+    expect(peaks_case.counter_readings(case) == between, "count between the patterns")
+
+
+# A feedback sum that leaves the oldest window out refuses peak 30 as well.
+@test
+def review_r18_check_fails_without_oldest_window():
+    case = peaks_w20_case()
+    outcomes = dict(peaks_case.PEAKS_W20_OUTCOMES)
+    for d in peaks_case.OLDEST_READERS:
+        peak, _, without = peaks_case.oldest_window_sums(case, d)
+        outcomes[d] = "unclipped" if peak.excess > without else "zero"
+    expect(outcomes[30] == "unclipped", "peak 30 %s without the oldest window" % outcomes[30])
+    peaks = [SimpleNamespace(n=peak.n, outcome=outcomes[peak.n - peaks_case.START])
+             for peak in case.result.peaks]
+    altered = SimpleNamespace(name=case.name, result=SimpleNamespace(peaks=peaks))
+    failure = designed_outcomes_failure(altered, peaks_case.PEAKS_W20_OUTCOMES)
+    expect(failure is not None, "check passed the outcomes of a sum without the oldest window")
 
 
 # ------------------------------------------------------------------------------

@@ -25,8 +25,10 @@ idle           tables loaded, nothing keyed, 10,000 zero samples            powe
 two_gmsk       two GMSK carriers, no clipping, dropped symbols in STATUS,   power, R16
                a burst restart after its late symbols are dropped
 latency        24 lone symbols, every carrier and modulation, W = 2 and 64  R10
-peaks          slot patterns, peaks two apart, overflow, the fifth slot,    R1, R15
-               UNCLIPPED_PEAKS
+peaks          slot patterns, peaks two apart, overflow, the fifth slot,    R1, R15,
+               UNCLIPPED_PEAKS, and W = 20 with the oldest window in the    R18
+               feedback of a peak that finds four windows held, the
+               counter also read in traffic between two patterns
 clip_off       clipping disabled, composite values a scale below 1 changes  R6
 tables         reset values, read-back, every refused table access, a       R5, R7, R14
                window-length write in traffic with the output bit-exact

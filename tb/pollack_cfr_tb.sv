@@ -29,6 +29,8 @@
 //                            off and no window in flight, traffic bit-exact
 //   R15  test=peaks          every sample and UNCLIPPED_PEAKS of both patterns
 //   R16  test=symbols        restart refused while keyed, accepted at t1 + 3,184
+//   R18  test=peaks          W = 20, the oldest window in the feedback of a peak
+//                            with four windows held, UNCLIPPED_PEAKS in traffic
 
 `timescale 1ns/1ps
 
@@ -39,6 +41,7 @@ module pollack_cfr_tb;
     // =========================================================================
 
     localparam int PIPELINE_DELAY     = 53;
+    localparam int COMPOSITE_DELAY    = 39;
     localparam int DELAY_LINE_SAMPLES = 36;
     localparam int PULSE_CENTRE       = 1330;
     localparam int LATENCY_LIMIT      = 1600;
@@ -714,6 +717,41 @@ module pollack_cfr_tb;
         wait (driver_done && checker_done);
     endtask
 
+    // Counter readings in traffic, in counts.hex of a case
+    logic [39:0] count_words [16];
+    int          count_readings;
+
+    task automatic load_counts(input string name);
+        foreach (count_words[i]) count_words[i] = '0;
+        $readmemh({"tests/cases/", name, "/counts.hex"}, count_words);
+        count_readings = -1;
+        foreach (count_words[i])
+            if (count_readings < 0 && count_words[i] === 40'hFF_FFFF_FFFF)
+                count_readings = i;
+        if (count_readings <= 0) begin
+            fail({"no readable counts.hex with a reading and its end marker in tests/cases/", name});
+            count_readings = 0;
+        end
+    endtask
+
+    // UNCLIPPED_PEAKS is read as x(n) reaches the crest factor reduction.
+    task automatic read_counts();
+        logic [31:0] count;
+        int          n;
+        for (int i = 0; i < count_readings; i++) begin
+            n = int'(count_words[i][39:16]);
+            while (cycle < traffic_start + 4 * n + COMPOSITE_DELAY && !traffic_abort)
+                @(negedge clk);
+            if (traffic_abort) break;
+            reg_read(ADDR_UNCLIPPED_PEAKS, count);
+            $display("%s: UNCLIPPED_PEAKS %0d at sample %0d, model %0d", case_name, count[15:0], n,
+                     count_words[i][15:0]);
+            if (count[15:0] !== count_words[i][15:0])
+                fail($sformatf("%s: UNCLIPPED_PEAKS %0d at sample %0d, model %0d", case_name, count[15:0], n,
+                               count_words[i][15:0]));
+        end
+    endtask
+
     task automatic check_final(input string what);
         reg_expect(ADDR_UNCLIPPED_PEAKS, final_words[0], 32'h0000_FFFF, {what, ", UNCLIPPED_PEAKS"});
         status_expect(final_words[2], what);
@@ -722,13 +760,17 @@ module pollack_cfr_tb;
     int traffic_start_ns = 0;
     int traffic_end_ns   = 0;
 
-    task automatic run_case(input string name, input bit against_composite);
+    task automatic run_case(input string name, input bit against_composite, input bit counted = 1'b0);
         load_case(name);
+        if (counted)
+            load_counts(name);
         play_setup(1'b0);
         wait_idle();
         compare_composite = against_composite;
         start_traffic(1'b1);
         traffic_start_ns = int'($realtime);
+        if (counted)
+            read_counts();
         wait_traffic();
         traffic_end_ns = int'($realtime);
         check_final({name, " after the traffic"});
@@ -1013,6 +1055,11 @@ module pollack_cfr_tb;
         wait_idle();
         run_case("peaks_w64", 1'b0);
         $display("peaks_w64: %0d unclipped, %0d took a slot (model)", final_words[0], final_words[1]);
+        wait_idle();
+
+        // R18: W = 20, counter read between the two patterns
+        run_case("peaks_w20", 1'b0, 1'b1);
+        $display("peaks_w20: %0d unclipped, %0d took a slot (model)", final_words[0], final_words[1]);
     endtask
 
     // R10: lone symbols, each carrier and modulation, W = 2 and W = 64

@@ -109,5 +109,6 @@ simulator and the equivalence checker through `tools/tools.mk`.
 - `doc/design_review.rst`: review findings and the test or run that covers
   each.
 - `doc/verification.rst`: bench runs, gate-level scripts and mutants.
-- `doc/integration.rst`: views, supplies and feed points, clocks and test.
+- `doc/integration.rst`: views, supplies and IR budget, clocks, start-up,
+  symbol timing and latency, power, memory test and scan.
 - `runs/runs.rst`: the table of runs and their records.

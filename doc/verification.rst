@@ -91,33 +91,53 @@ no reset or write reaches stay unknown and show no toggles.
 
 The sign-off mutant check draws 30 mutants over all modules and 20 in control
 logic. At commit ea9da0c the bench caught 27 of 30 and 18 of 20. On the RTL of
-commit 889f1da (run r08) it catches 27 of 30 and 17 of 20. The survivors of
-the earlier draw were each applied by hand to a copy of the RTL, and every port
-of every run was logged and compared with the unchanged RTL, from a zero start
-and from a random start. No port differed. The one new survivor, in the window
-sweep, was judged by reading the RTL only, with the reason given below.
+commit 889f1da (run r08) it catches 27 of 30 and 17 of 20. The survivors of the
+earlier draw were each applied by hand to a copy of the RTL, and every port of
+every run was logged and compared with the unchanged RTL, from a zero start and
+from a random start. No port differed. The NCO address and apply sweep slot
+survivors were compared again with ``scripts/compare_ports.sh`` and the patches
+in ``tests/cases/mutants/``, from a zero start and random starts with seeds 1
+to 3, which is 44 runs and 2,934,556 ``clk`` cycles for each patch. The script
+fails on a patch that swaps only the mixer's reads of ``u_nco_ram_a`` (36 of 44
+runs differ). The sign-off (version 1.6d) sets neither mutant aside. Its proof
+with the macros cut out finds the NCO mutant different at the macro pins in the
+first cycle, and its bounded proof of the sweep mutant ends undecided after
+eight cycles.
 
 ==================================== ==================================================
-Mutant                               Why no port can show it
+Mutant                               Why no specified output shows it
 ==================================== ==================================================
 window_products.v, tail bit 3        lengthens the run-on of the product clock after
 inverted                             the last window by a cycle, when the sums are zero
 delay_line_control.v, tail - 1 bit 4 halves the delay line's run-on after traffic, when
 stuck at 0                           all its words already hold zero
-u_nco_ram_a address bit 0 inverted   the same swap applies to every write and read of
-                                     the macro, and the memory test has its own pins
+u_nco_ram_a address bit 0 inverted   register-port writes and reads and the mixer's
+                                     reads all pass the one inverted multiplexer, so
+                                     each word moves to its partner address. The memory
+                                     test drives ``A_BIST_ADDR``, which the mutant does
+                                     not touch, and leaves every word zero. The port
+                                     comparison with ``nco_a_address_bit0`` finds no
+                                     difference. A read of a word that the interface
+                                     leaves undefined (before its first write, or after
+                                     a memory test stopped by a core reset) would show
+                                     the swap on ``reg_rdata``, which no bench test can
+                                     check while those contents are undefined. The
+                                     simulator's random start fills every word of a
+                                     macro with one value, so it cannot show the swap.
 u_phase_ram memory enable stuck at 1 extra reads of the address that the shaper holds
 excess-gain read enable stuck at 1   an extra read in reset that no later step uses
 in reset
 window_sweep.v, reset value of the   the register is reloaded in phase 2 of every frame,
-apply sweep slot bit 0 inverted      and its value before the first reload after a reset
-                                     or a restart of the search clock is read only while
-                                     no slot is held, so no read is enabled
+apply sweep slot bit 0 inverted      and no slot is held before the first reload after a
+                                     reset, so no read is enabled. The port comparison
+                                     with ``apply_sweep_slot_reset`` finds no
+                                     difference.
 ==================================== ==================================================
 
-The last two would also drive a memory enable next to a change of the BIST
-enable, which the wrapper assertion reports in the bist run. The mutant check
-reads the RTL without assertions, so it cannot see that.
+The ``u_phase_ram`` and excess-gain mutants would also drive a memory enable
+next to a change of the BIST enable, which the wrapper assertion reports in the
+bist run. The mutant check reads the RTL without assertions, so it cannot see
+that.
 
 The R12 test was run once on a copy of the RTL whose front end takes a request
 without waiting for the synchronized acknowledge, and failed (a read in the

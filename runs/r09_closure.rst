@@ -166,11 +166,31 @@ late derate) and the mixer A operand registers (``u_mixer_a.sample_q_operand``,
 to 1.801 ns. The ends are gated branches: the tree builder balances a branch
 behind a clock gate coarsely, since the gate (0.16 to 0.23 ns) and a subtree
 of two or three buffers of its own follow a tap that was chosen for the
-ungated registers. Between r07 and r08 the RTL changed (the fifth window
-slot), the tree builder rooted the tree in an inverter and the SRAM taps were
-chosen anew (r08 record). The r07 database was not kept, so which registers
-stood at the ends of its 0.188 ns was not read, and the rise to 0.250 ns can
-only be put down to the rebuilt tree in general, not to one branch.
+ungated registers.
+
+To see what moved, the r07 layout (df42df4) was rebuilt from committed files
+in a separate checkout, and both layouts were read in the same own session
+(the flow's extracted parasitics, slow corner, no derate):
+
+=============================== =============== ===============
+Clock arrival, ``clk``          r07 (df42df4)   r09 (48292c5)
+=============================== =============== ===============
+registers                       5,039           5,093
+spread                          0.171 ns        0.254 ns
+earliest                        window products window products
+                                1.363 ns        1.352 ns
+latest                          register-port   mixer A operands
+                                control 1.534   1.606 ns
+mixer A sample operands         1.400 ns        1.606 ns
+median                          1.426 ns        1.472 ns
+=============================== =============== ===============
+
+The early end stayed where it was. The late end moved because the tree below
+the gate of the mixer A operand registers (``u_mixer_a.u_cg_operand``) now has
+three buffer levels where r07's had two (13 buffers against 9), which puts its
+64 registers 0.15 to 0.21 ns later than in r07. The gain registers moved by 0.08 ns in the
+same way. The sign-off reads 0.188 and 0.250 ns for the two layouts, close to
+this session's figures.
 
 The skew does cost slack. On the second path above, the operand registers are
 clocked 0.27 ns after the multiplier's registers, which costs 0.216 ns after

@@ -193,8 +193,60 @@ read miscompared. The test leaves every macro all zero. With cycle ``a`` the
 first cycle in which ``bist_start`` is high at the pin, the macros' BIST enable
 is high from cycle ``a + 5`` to ``a + 2,566`` and ``bist_done`` is high at the
 pin from cycle ``a + 2,568``. ``bist_start`` held high through a core reset is
-not taken as a rising edge. A core reset during the test stops it and leaves
-the tables partly overwritten, so software reloads them.
+not taken as a rising edge.
+
+8.1 Test sequence
+-----------------
+
+The test runs the six March C- elements below on all eight macros together,
+with one access per cycle through the BIST port. A write sets every bit of the
+word to the same value, all ones or all zeros, and every macro receives the
+same write in the same cycle. In an element with two operations, each word is
+read in one cycle and written in the next before the element moves to the next
+word. A write is presented at the macro pins in the cycle given and stored at
+the clock edge that ends it. The table gives, for each element, the cycle of the
+write of word ``w`` (0 to 255) counted from cycle ``a``, and the cycles of its
+first and last write.
+
+======= ========= ========== ======= =================== ==================== ====================
+Element Direction Operations Written Write of word w     First write          Last write
+======= ========= ========== ======= =================== ==================== ====================
+0       up        w0         zeros   ``a + 6 + w``       a + 6 (word 0)       a + 261 (word 255)
+1       up        r0, w1     ones    ``a + 263 + 2w``    a + 263 (word 0)     a + 773 (word 255)
+2       up        r1, w0     zeros   ``a + 775 + 2w``    a + 775 (word 0)     a + 1,285 (word 255)
+3       down      r0, w1     ones    ``a + 1,797 - 2w``  a + 1,287 (word 255) a + 1,797 (word 0)
+4       down      r1, w0     zeros   ``a + 2,309 - 2w``  a + 1,799 (word 255) a + 2,309 (word 0)
+5       up        r0         -       -                   -                    -
+======= ========= ========== ======= =================== ==================== ====================
+
+Element 5 only reads, word ``w`` in cycle ``a + 2,310 + w``, so the last write
+of the test is that of word 0 in element 4.
+
+8.2 Core reset during the test
+------------------------------
+
+A core reset stops the test. Let cycle ``r`` be the first cycle in which
+``rst_n`` is low at the pin, so that the rising edge of ``clk`` that ends cycle
+``r`` is the first to sample it low (the convention of Section 2.1 of the
+specification). Every write of the test in cycle ``r + 2`` or earlier is
+performed, and none after it. The length of the reset does not matter. A reset
+first low in cycle ``a`` to ``a + 3`` leaves the tables as they were, and one
+first low in cycle ``a + 2,307`` or later finds every write done.
+
+Every word then keeps the value of its last write. Word ``w`` holds the data of
+the last element whose write of ``w`` falls in cycle ``r + 2`` or earlier, and
+its content from before the test if no element wrote it. For example, a reset
+first low in cycle ``a + 601`` leaves words 0 to 170 all ones (element 1) and
+words 171 to 255 all zeros (element 0). Software reloads the tables after such
+a reset.
+
+The register port reads the tables as Section 6 describes. The NCO table is read
+from copy A (``u_nco_ram_a``) and the window table from the apply copy
+(``u_window_apply_ram``). Both copies of each table receive the same test
+writes, so they hold the same contents if they did before. A word that the
+test wrote reads as 0xFFFFFFFF or 0x00000000 at both addresses of a pulse row
+and in the phase-to-I/Q and NCO tables, and as 0x0000FFFF or 0x00000000 in
+the excess-gain and window tables.
 
 9. Resets
 =========

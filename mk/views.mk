@@ -34,29 +34,36 @@ views_kind         = $(firstword $(subst _, ,$(1)))
 views_libraries    = $(VIEWS_CELL_LIB)/sg13g2_stdcell_$(1).lib \
                      $(foreach m,$(SRAM_MACROS),$(VIEWS_SRAM_LIB)/$(m)_$(VIEWS_SRAM_$(call views_kind,$(1))).lib)
 
+VIEWS_PLATFORM     = $(FLOW_HOME)/platforms/ihp-sg13g2
+VIEWS_TECH_LEF     = $(VIEWS_PLATFORM)/lef/sg13g2_tech.lef
+VIEWS_LEFS         = $(VIEWS_TECH_LEF) $(VIEWS_PLATFORM)/lef/sg13g2_stdcell.lef \
+                     $(foreach m,$(SRAM_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(m).lef)
+
+# Modes of the hand-off constraints, as the sign-off configuration names them
+VIEWS_MODES        = func shift
+
 # ------------------------------------------------------------------------------
 # Views
 # ------------------------------------------------------------------------------
 
 VIEWS_LIBERTY = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+VIEWS_SDCS    = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(mode)_$(corner).sdc))
 VIEWS_FILES   = $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_LIBERTY) \
-                $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef $(VIEWS_DIR)/$(DESIGN).sdc
+                $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef $(VIEWS_SDCS)
 
 $(VIEWS_DIR)/$(DESIGN).gds: $(LAYOUT)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/$(DESIGN).v: $(RESULTS)/6_final.v
-	mkdir -p $(@D)
-	cp $< $@
-
-$(VIEWS_DIR)/$(DESIGN).spef: $(RESULTS)/6_final.spef
-	mkdir -p $(@D)
-	cp $< $@
-
-$(VIEWS_DIR)/$(DESIGN).sdc: $(SDC)
-	mkdir -p $(@D)
-	cp $< $@
+# Netlist and nominal parasitics from one reading of the routed DEF with the
+# kit's LEFs. The flow's database holds lower cut resistances for its own
+# estimates, and the sign-off extraction takes the kit's, as this one does.
+$(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef &: $(LAYOUT)/6_final.def $(PROJECT_ROOT)/flow/views_extract.tcl
+	mkdir -p $(VIEWS_DIR)/logs
+	VIEWS_LEFS="$(VIEWS_LEFS)" LAYOUT_DEF=$< RCX_RULES=$(VIEWS_PLATFORM)/rcx_patterns.rules \
+	    VIEWS_NETLIST=$(VIEWS_DIR)/$(DESIGN).v VIEWS_SPEF=$(VIEWS_DIR)/$(DESIGN).spef \
+	    openroad -no_init -no_splash -threads $(TOOL_THREADS) -exit $(PROJECT_ROOT)/flow/views_extract.tcl \
+	    > $(VIEWS_DIR)/logs/extract.log 2>&1 || (tail -20 $(VIEWS_DIR)/logs/extract.log; exit 1)
 
 $(VIEWS_DIR)/$(DESIGN).lef: $(RESULTS)/6_final.odb $(PROJECT_ROOT)/flow/views_abstract.tcl
 	mkdir -p $(VIEWS_DIR)/logs
@@ -67,7 +74,7 @@ $(VIEWS_DIR)/$(DESIGN).lef: $(RESULTS)/6_final.odb $(PROJECT_ROOT)/flow/views_ab
 # Parasitics of each corner, kept for flat timing of the integrating design
 .SECONDARY: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/parasitics/$(corner).spef)
 
-$(VIEWS_DIR)/parasitics/%.spef: $(RESULTS)/6_final.spef
+$(VIEWS_DIR)/parasitics/%.spef: $(VIEWS_DIR)/$(DESIGN).spef
 	mkdir -p $(@D)
 	sed '1,40s/^\*C_UNIT 1 PF$$/*C_UNIT $(VIEWS_CAP_$(call views_kind,$*)) PF/' $< > $@
 	grep -q '^\*C_UNIT $(VIEWS_CAP_$(call views_kind,$*)) PF$$' $@
@@ -86,13 +93,26 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib: $(RESULTS)/6_final.odb $(VIEWS_DIR)/parasitics/%.s
 	    || (tail -20 $(VIEWS_DIR)/logs/timing_$*.log; exit 1)
 	grep -q 'cell ("$(DESIGN)")' $@
 
+# Hand-off constraints of each mode and corner, every value resolved
+define views_sdc_rule
+$(VIEWS_DIR)/$(DESIGN)_$(1)_%.sdc: $(LAYOUT)/6_final.def $(VIEWS_DIR)/parasitics/%.spef $(SDC) \
+                                   $(PROJECT_ROOT)/flow/views_sdc.tcl
+	mkdir -p $(VIEWS_DIR)/logs
+	cd $(PROJECT_ROOT) && VIEWS_MODE=$(1) VIEWS_CORNER=$$* VIEWS_SDC=$$@ SIGNOFF_SDC=$(SDC) \
+	    VIEWS_LIBS="$$(call views_libraries,$$*)" VIEWS_LEFS="$(VIEWS_LEFS)" \
+	    LAYOUT_DEF=$(LAYOUT)/6_final.def SPEF=$(VIEWS_DIR)/parasitics/$$*.spef \
+	    openroad -no_init -no_splash -threads 1 -exit $(PROJECT_ROOT)/flow/views_sdc.tcl \
+	    > $(VIEWS_DIR)/logs/sdc_$(1)_$$*.log 2>&1 || (tail -20 $(VIEWS_DIR)/logs/sdc_$(1)_$$*.log; exit 1)
+endef
+$(foreach mode,$(VIEWS_MODES),$(eval $(call views_sdc_rule,$(mode))))
+
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 
 VIEWS_CHECK    = $(VIEWS_DIR)/check
-VIEWS_TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
-VIEWS_CHECKS   = $(VIEWS_CHECK)/abstract.txt $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK)/timing_$(corner).txt)
+VIEWS_CHECKS   = $(VIEWS_CHECK)/abstract.txt $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK)/timing_$(corner).txt) \
+                 $(VIEWS_CHECK)/sdc.txt $(VIEWS_CHECK)/sdc_bad.txt
 
 # Runs a check script in openroad and keeps its PASS and FAIL lines.
 define views_check
@@ -132,7 +152,66 @@ $(VIEWS_CHECK)/timing_%.txt: $(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN)
 	    VIEWS_UNLOADED=$(VIEWS_CHECK)/unloaded_inputs.txt VIEWS_WORK=$(VIEWS_CHECK) \
 	    $(if $(filter-out slow,$(call views_kind,$*)),VIEWS_SLOWER=slow),$(PROJECT_ROOT)/flow/views_check_timing.tcl)
 
-$(filter-out $(VIEWS_CHECK)/timing_slow%,$(VIEWS_CHECKS)): $(VIEWS_CHECK)/timing_slow_1p08V_125C.txt
+$(VIEWS_CHECK)/timing_typ_1p20V_25C.txt $(VIEWS_CHECK)/timing_fast_1p32V_m40C.txt: $(VIEWS_CHECK)/timing_slow_1p08V_125C.txt
+
+PYTHON          ?= python3
+
+# ------------------------------------------------------------------------------
+# Hand-off constraints against the sign-off timing
+# ------------------------------------------------------------------------------
+
+# The sign-off run of the same layout; `make views VIEWS_SIGNOFF=FOLDER` names another.
+VIEWS_SIGNOFF   ?= $(BUILD_DIR)/signoff/$(DESIGN)
+VIEWS_SESSIONS   = $(VIEWS_CHECK)/sdc
+VIEWS_SDC_BAD    = $(PROJECT_ROOT)/tests/cases/handoff_sdc_bad
+VIEWS_SDC_LOGS   = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_SESSIONS)/sdc_$(mode)_$(corner).log))
+VIEWS_COMPARE    = $(PYTHON) $(PROJECT_ROOT)/scripts/handoff_sdc_compare.py --signoff $(VIEWS_SIGNOFF) \
+                   --layout $(LAYOUT)/6_final.def --gds $(VIEWS_DIR)/$(DESIGN).gds --constraints $(SDC)
+
+# One fresh timing session for each SDC, which never fails the build itself:
+# the comparison below reads its log and exit code.
+define views_sdc_session
+	mkdir -p $(dir $(1))
+	DESIGN=$(DESIGN) VIEWS_LIBS="$(call views_libraries,$(3))" VIEWS_NETLIST=$(VIEWS_DIR)/$(DESIGN).v \
+	    VIEWS_SPEF=$(VIEWS_DIR)/parasitics/$(3).spef HANDOFF_SDC=$(2) \
+	    HANDOFF_ENDPOINTS=$(dir $(1))endpoints_$(4)_$(3).tsv \
+	    sta -no_init -no_splash -exit $(PROJECT_ROOT)/scripts/handoff_sdc_check.tcl > $(1).part 2>&1; \
+	    echo "EXIT $$?" >> $(1).part
+	mv $(1).part $(1)
+endef
+
+define views_sdc_check_rule
+$(VIEWS_SESSIONS)/sdc_$(1)_%.log: $(VIEWS_DIR)/$(DESIGN)_$(1)_%.sdc $(VIEWS_DIR)/$(DESIGN).v \
+                                  $(VIEWS_DIR)/parasitics/%.spef $(PROJECT_ROOT)/scripts/handoff_sdc_check.tcl
+	$$(call views_sdc_session,$$@,$$<,$$*,$(1))
+endef
+$(foreach mode,$(VIEWS_MODES),$(eval $(call views_sdc_check_rule,$(mode))))
+
+$(VIEWS_CHECK)/sdc.txt: $(VIEWS_SDC_LOGS) $(VIEWS_DIR)/$(DESIGN).gds $(PROJECT_ROOT)/scripts/handoff_sdc_compare.py
+	$(VIEWS_COMPARE) --sessions $(VIEWS_SESSIONS) --modes $(VIEWS_MODES) --corners $(VIEWS_CORNERS) \
+	    --table $(VIEWS_CHECK)/sdc_comparison.rst > $(@:.txt=.log) 2>&1; status=$$?; \
+	    grep -E "^(PASS|FAIL) " $(@:.txt=.log) > $@.part; cat $@.part $(VIEWS_CHECK)/sdc_comparison.rst; \
+	    if [ $$status -ne 0 ] || ! grep -q "^PASS" $@.part || grep -q "^FAIL" $@.part; then \
+	        tail -3 $(@:.txt=.log); exit 1; fi
+	mv $@.part $@
+
+# A broken functional SDC at the slow corner, compared at the slow and fast
+# corners, must fail on a warning, unconstrained outputs, the hold slack and
+# the missing fast session.
+VIEWS_SDC_BROKEN = $(VIEWS_CHECK)/sdc_bad/$(DESIGN)_func_slow_1p08V_125C.sdc
+
+$(VIEWS_CHECK)/sdc_bad.txt: $(VIEWS_DIR)/$(DESIGN)_func_slow_1p08V_125C.sdc $(VIEWS_CHECK)/sdc.txt \
+                            $(VIEWS_SDC_BAD)/break.sed $(VIEWS_SDC_BAD)/expected.txt
+	rm -rf $(VIEWS_CHECK)/sdc_bad
+	mkdir -p $(VIEWS_CHECK)/sdc_bad
+	sed -f $(VIEWS_SDC_BAD)/break.sed $< > $(VIEWS_SDC_BROKEN)
+	$(call views_sdc_session,$(VIEWS_CHECK)/sdc_bad/sdc_func_slow_1p08V_125C.log,$(VIEWS_SDC_BROKEN),slow_1p08V_125C,func)
+	$(VIEWS_COMPARE) --sessions $(VIEWS_CHECK)/sdc_bad --modes func --corners slow_1p08V_125C fast_1p32V_m40C \
+	    > $(VIEWS_CHECK)/sdc_bad.log 2>&1; status=$$?; \
+	    grep "^FAIL" $(VIEWS_CHECK)/sdc_bad.log | sed 's/:.*//' | LC_ALL=C sort > $@.part; \
+	    if [ $$status -eq 0 ] || ! diff $(VIEWS_SDC_BAD)/expected.txt $@.part; then \
+	        echo "the hand-off SDC check did not fail as expected on the broken SDC"; exit 1; fi
+	sed 's/^/BAD CASE /' $@.part > $@.tmp && mv $@.tmp $@ && rm $@.part
 
 clean-views:
 	rm -rf $(VIEWS_DIR)

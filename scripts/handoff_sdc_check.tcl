@@ -1,0 +1,99 @@
+# ==============================================================================
+# handoff_sdc_check.tcl  One hand-off SDC read back and timed
+# ==============================================================================
+
+set design $::env(DESIGN)
+
+# ------------------------------------------------------------------------------
+# Views of one corner
+# ------------------------------------------------------------------------------
+
+puts "STEP libraries"
+foreach library $::env(VIEWS_LIBS) {
+    read_liberty $library
+}
+
+puts "STEP netlist"
+read_verilog $::env(VIEWS_NETLIST)
+link_design $design
+
+puts "STEP parasitics"
+read_spef $::env(VIEWS_SPEF)
+
+puts "STEP constraints"
+read_sdc $::env(HANDOFF_SDC)
+
+# The sign-off timing also checks recovery, removal and clock gating.
+puts "STEP timing"
+set ::sta_recovery_removal_checks_enabled 1
+set ::sta_gated_clock_checks_enabled 1
+
+# ------------------------------------------------------------------------------
+# Parasitics on every loaded net
+# ------------------------------------------------------------------------------
+
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set report [sta::redirect_string_end]
+if {[regexp -all {Found \d+} $report] != 2} {
+    puts "FAIL parasitics: cannot read the annotation report"
+} else {
+    set loaded {}
+    set unloaded 0
+    foreach line [lrange [split $report "\n"] 1 end] {
+        set name [string trim $line]
+        if {$name eq "" || [string match "Found *" $name]} continue
+        # a port's net carries its name
+        if {[llength [get_ports -quiet $name]]} {
+            set net [get_nets -quiet $name]
+        } elseif {[llength [get_pins -quiet $name]]} {
+            set net [get_nets -quiet -of_objects [get_pins $name]]
+        } else {
+            lappend loaded $name
+            continue
+        }
+        set loads {}
+        if {[llength $net]} {
+            set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+            lappend loads {*}[get_ports -quiet -of_objects $net -filter "direction == output"]
+        }
+        if {[llength $loads]} {
+            lappend loaded $name
+        } else {
+            incr unloaded
+        }
+    }
+    puts "[expr {[llength $loaded] ? "FAIL" : "PASS"}] parasitics: [llength $loaded] loaded nets\
+          without parasitics [join [lrange $loaded 0 9] { }], $unloaded drivers without load"
+}
+
+# ------------------------------------------------------------------------------
+# Constraints complete
+# ------------------------------------------------------------------------------
+
+sta::redirect_string_begin
+check_setup -verbose
+set report [string trim [sta::redirect_string_end]]
+puts "[expr {$report eq "" ? "PASS" : "FAIL"}] check_setup: [expr {$report eq "" ? "clean" : [string map {\n { | }} $report]}]"
+
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set report [sta::redirect_string_end]
+set unconstrained 0
+regexp {(\d+) unconstrained endpoint} $report -> unconstrained
+puts "[expr {$unconstrained ? "FAIL" : "PASS"}] unconstrained: $unconstrained unconstrained endpoints"
+
+# ------------------------------------------------------------------------------
+# Worst slack
+# ------------------------------------------------------------------------------
+
+puts [format "SLACK setup %.6f hold %.6f" [worst_slack -max] [worst_slack -min]]
+
+# every endpoint, for the comparison path by path
+set stream [open $::env(HANDOFF_ENDPOINTS) w]
+foreach side {max min} {
+    foreach end [find_timing_paths -path_delay $side -group_path_count 100000000] {
+        puts $stream "$side\t[get_full_name [get_property $end endpoint]]\t[get_property $end slack]"
+    }
+}
+close $stream

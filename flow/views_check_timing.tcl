@@ -17,6 +17,30 @@ read_lef $::env(VIEWS_LEF)
 read_liberty $::env(VIEWS_LIBERTY)
 
 # ------------------------------------------------------------------------------
+# Corner of the model
+# ------------------------------------------------------------------------------
+
+# The corner's name gives its supply and temperature (fast_1p32V_m40C).
+set corner_name $::env(VIEWS_CORNER_NAME)
+if {![regexp {^[a-z]+_(\d+)p(\d+)V_(m?)(\d+)C$} $corner_name -> volts decimals minus degrees]} {
+    error "cannot read the corner name $corner_name"
+}
+set voltage     [expr {double("$volts.$decimals")}]
+set temperature [expr {$minus eq "m" ? -$degrees : $degrees}]
+
+set stream [open $::env(VIEWS_LIBERTY)]
+set text [read $stream]
+close $stream
+set found [expr {[regexp {library\s*\(\s*"?([^")\s]+)"?\s*\)} $text -> library_name]
+                 + [regexp {nom_voltage\s*:\s*([-\d.]+)} $text -> nominal_voltage]
+                 + [regexp {nom_temperature\s*:\s*([-\d.]+)} $text -> nominal_temperature]}]
+report_check liberty_corner [expr {$found == 3 && $library_name eq "${design}_$corner_name"
+                                   && abs($nominal_voltage - $voltage) < 1e-6
+                                   && abs($nominal_temperature - $temperature) < 1e-6}] \
+    [expr {$found == 3 ? "library $library_name at $nominal_voltage V and $nominal_temperature C, corner $corner_name"
+                       : "no library name or nominal conditions in $::env(VIEWS_LIBERTY)"}]
+
+# ------------------------------------------------------------------------------
 # Ports of the model
 # ------------------------------------------------------------------------------
 
@@ -154,12 +178,12 @@ close $table
 puts [format "CLOCK_TO_OUTPUT %s late %.3f ns, early %.3f ns, %d outputs" \
     $corner $late_worst $early_worst [llength [all_outputs]]]
 
-# against the slower corner's table, output by output
-if {[info exists ::env(VIEWS_SLOWER)]} {
-    set stream [open $::env(VIEWS_WORK)/clock_to_output_$::env(VIEWS_SLOWER).txt]
-    set slower {}
+# against each slower corner's table, output by output
+foreach slower $::env(VIEWS_SLOWER) {
+    set stream [open $::env(VIEWS_WORK)/clock_to_output_$slower.txt]
+    set slower_late {}
     foreach {name late early} [read $stream] {
-        dict set slower $name $late
+        dict set slower_late $name $late
     }
     close $stream
 
@@ -168,12 +192,12 @@ if {[info exists ::env(VIEWS_SLOWER)]} {
     set compared 0
     foreach {name late early} [read $stream] {
         incr compared
-        if {![dict exists $slower $name] || $late >= [dict get $slower $name]} { lappend not_faster $name }
+        if {![dict exists $slower_late $name] || $late >= [dict get $slower_late $name]} { lappend not_faster $name }
     }
     close $stream
-    report_check clock_to_output_below_$::env(VIEWS_SLOWER) [expr {$compared == [dict size $slower] && ![llength $not_faster]}] \
-        "late clock-to-output at $compared outputs, [llength $not_faster] not below $::env(VIEWS_SLOWER)'s\
-         (worst [format %.3f $late_worst] ns against [format %.3f [tcl::mathfunc::max {*}[dict values $slower]]] ns)"
+    report_check clock_to_output_below_$slower [expr {$compared == [dict size $slower_late] && ![llength $not_faster]}] \
+        "late clock-to-output at $compared outputs, [llength $not_faster] not below $slower's\
+         (worst [format %.3f $late_worst] ns against [format %.3f [tcl::mathfunc::max {*}[dict values $slower_late]]] ns)"
 }
 
 if {$failures} { exit 1 }

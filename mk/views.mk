@@ -111,8 +111,9 @@ $(foreach mode,$(VIEWS_MODES),$(eval $(call views_sdc_rule,$(mode))))
 # ------------------------------------------------------------------------------
 
 VIEWS_CHECK    = $(VIEWS_DIR)/check
-VIEWS_CHECKS   = $(VIEWS_CHECK)/abstract.txt $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK)/timing_$(corner).txt) \
-                 $(VIEWS_CHECK)/sdc.txt $(VIEWS_CHECK)/sdc_bad.txt
+VIEWS_CHECKS   = $(VIEWS_CHECK)/abstract.txt $(VIEWS_CHECK)/gds.txt $(VIEWS_CHECK)/gds_bad.txt \
+                 $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK)/timing_$(corner).txt) \
+                 $(VIEWS_CHECK)/timing_bad.txt $(VIEWS_CHECK)/sdc.txt $(VIEWS_CHECK)/sdc_bad.txt
 
 # Runs a check script in openroad and keeps its PASS and FAIL lines.
 define views_check
@@ -143,18 +144,69 @@ $(VIEWS_CHECK)/abstract.txt: $(VIEWS_DIR)/$(DESIGN).lef $(LAYOUT)/6_final.def \
 	$(call views_check,DESIGN=$(DESIGN) TECH_LEF=$(VIEWS_TECH_LEF) VIEWS_LEF=$(VIEWS_DIR)/$(DESIGN).lef \
 	    LAYOUT_DEF=$(LAYOUT)/6_final.def VIEWS_PORTS=$(VIEWS_PORTS),$(PROJECT_ROOT)/flow/views_check_abstract.tcl)
 
-# Each model read back alone and timed through a wrapper. The fast and
-# typical clock-to-output must lie below the slow one at every output.
+# Each model read back alone and timed through a wrapper. Its name and
+# nominal conditions must be its corner's, and its clock-to-output must lie
+# below that of every slower corner at every output.
+VIEWS_SLOWER_slow =
+VIEWS_SLOWER_typ  = slow
+VIEWS_SLOWER_fast = typ slow
+
 $(VIEWS_CHECK)/timing_%.txt: $(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN).lef \
                              $(VIEWS_CHECK)/unloaded_inputs.txt $(PROJECT_ROOT)/flow/views_check_timing.tcl
 	$(call views_check,DESIGN=$(DESIGN) TECH_LEF=$(VIEWS_TECH_LEF) VIEWS_LEF=$(VIEWS_DIR)/$(DESIGN).lef \
-	    VIEWS_LIBERTY=$< VIEWS_CORNER=$(call views_kind,$*) VIEWS_PORTS=$(VIEWS_PORTS) \
+	    VIEWS_LIBERTY=$< VIEWS_CORNER=$(call views_kind,$*) VIEWS_CORNER_NAME=$* VIEWS_PORTS=$(VIEWS_PORTS) \
 	    VIEWS_UNLOADED=$(VIEWS_CHECK)/unloaded_inputs.txt VIEWS_WORK=$(VIEWS_CHECK) \
-	    $(if $(filter-out slow,$(call views_kind,$*)),VIEWS_SLOWER=slow),$(PROJECT_ROOT)/flow/views_check_timing.tcl)
+	    VIEWS_SLOWER="$(VIEWS_SLOWER_$(call views_kind,$*))",$(PROJECT_ROOT)/flow/views_check_timing.tcl)
 
-$(VIEWS_CHECK)/timing_typ_1p20V_25C.txt $(VIEWS_CHECK)/timing_fast_1p32V_m40C.txt: $(VIEWS_CHECK)/timing_slow_1p08V_125C.txt
+$(VIEWS_CHECK)/timing_typ_1p20V_25C.txt: $(VIEWS_CHECK)/timing_slow_1p08V_125C.txt
+$(VIEWS_CHECK)/timing_fast_1p32V_m40C.txt: $(VIEWS_CHECK)/timing_typ_1p20V_25C.txt
+
+# The typical model given under the fast model's name must fail.
+VIEWS_LIBERTY_BAD = $(PROJECT_ROOT)/tests/cases/views_liberty_bad
+
+$(VIEWS_CHECK)/timing_bad.txt: $(VIEWS_DIR)/$(DESIGN)_typ_1p20V_25C.lib $(VIEWS_CHECK)/timing_fast_1p32V_m40C.txt \
+                               $(VIEWS_LIBERTY_BAD)/break.sed $(VIEWS_LIBERTY_BAD)/expected.txt
+	mkdir -p $(VIEWS_CHECK)/timing_bad
+	cp $(VIEWS_CHECK)/clock_to_output_slow.txt $(VIEWS_CHECK)/clock_to_output_typ.txt $(VIEWS_CHECK)/timing_bad/
+	sed -f $(VIEWS_LIBERTY_BAD)/break.sed $< > $(VIEWS_CHECK)/timing_bad/$(DESIGN)_fast_1p32V_m40C.lib
+	DESIGN=$(DESIGN) TECH_LEF=$(VIEWS_TECH_LEF) VIEWS_LEF=$(VIEWS_DIR)/$(DESIGN).lef \
+	    VIEWS_LIBERTY=$(VIEWS_CHECK)/timing_bad/$(DESIGN)_fast_1p32V_m40C.lib VIEWS_CORNER=fast \
+	    VIEWS_CORNER_NAME=fast_1p32V_m40C VIEWS_PORTS=$(VIEWS_PORTS) VIEWS_UNLOADED=$(VIEWS_CHECK)/unloaded_inputs.txt \
+	    VIEWS_WORK=$(VIEWS_CHECK)/timing_bad VIEWS_SLOWER="typ slow" \
+	    openroad -no_init -exit $(PROJECT_ROOT)/flow/views_check_timing.tcl > $(VIEWS_CHECK)/timing_bad.log 2>&1; \
+	    status=$$?; grep "^FAIL" $(VIEWS_CHECK)/timing_bad.log | sed 's/:.*//' | LC_ALL=C sort > $@.part; \
+	    if [ $$status -eq 0 ] || ! diff $(VIEWS_LIBERTY_BAD)/expected.txt $@.part; then \
+	        echo "the Liberty check did not fail as expected on the mislabelled model"; exit 1; fi
+	sed 's/^/BAD CASE /' $@.part > $@.tmp && mv $@.tmp $@ && rm $@.part
+
+# ------------------------------------------------------------------------------
+# Abstract against the GDS
+# ------------------------------------------------------------------------------
 
 PYTHON          ?= python3
+PYTHON_EXE      ?= python3
+VIEWS_LAYER_MAP  = $(VIEWS_PLATFORM)/sg13g2.map
+VIEWS_LEF_BAD    = $(PROJECT_ROOT)/tests/cases/views_lef_bad
+VIEWS_CHECK_GDS  = $(PYTHON_EXE) $(PROJECT_ROOT)/flow/views_check_gds.py --design $(DESIGN) \
+                   --gds $(VIEWS_DIR)/$(DESIGN).gds --map $(VIEWS_LAYER_MAP)
+
+# Size, pin names, layers and places of the LEF, read back from the GDS
+$(VIEWS_CHECK)/gds.txt: $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef $(PROJECT_ROOT)/flow/views_check_gds.py
+	mkdir -p $(VIEWS_CHECK)
+	$(VIEWS_CHECK_GDS) --lef $(VIEWS_DIR)/$(DESIGN).lef > $(@:.txt=.log) 2>&1; status=$$?; \
+	    grep -E "^(PASS|FAIL) " $(@:.txt=.log) > $@.part; cat $@.part; \
+	    if [ $$status -ne 0 ] || ! grep -q "^PASS" $@.part || grep -q "^FAIL" $@.part; then \
+	        tail -5 $(@:.txt=.log); exit 1; fi
+	mv $@.part $@
+
+# A LEF with a wrong size, a renamed pin and a moved pin must fail.
+$(VIEWS_CHECK)/gds_bad.txt: $(VIEWS_CHECK)/gds.txt $(VIEWS_LEF_BAD)/break.sed $(VIEWS_LEF_BAD)/expected.txt
+	sed -f $(VIEWS_LEF_BAD)/break.sed $(VIEWS_DIR)/$(DESIGN).lef > $(VIEWS_CHECK)/gds_bad.lef
+	$(VIEWS_CHECK_GDS) --lef $(VIEWS_CHECK)/gds_bad.lef > $(VIEWS_CHECK)/gds_bad.log 2>&1; status=$$?; \
+	    grep "^FAIL" $(VIEWS_CHECK)/gds_bad.log | sed 's/:.*//' | LC_ALL=C sort > $@.part; \
+	    if [ $$status -eq 0 ] || ! diff $(VIEWS_LEF_BAD)/expected.txt $@.part; then \
+	        echo "the GDS check did not fail as expected on the broken LEF"; exit 1; fi
+	sed 's/^/BAD CASE /' $@.part > $@.tmp && mv $@.tmp $@ && rm $@.part
 
 # ------------------------------------------------------------------------------
 # Hand-off constraints against the sign-off timing

@@ -8,8 +8,8 @@ cd "$(dirname "$0")/.."
 
 status=0
 
-# Layout to GDS and the hand-off views
-make finish views picture || exit 1
+# Layout to GDS
+make finish picture || exit 1
 
 # The feed points of the committed configuration must be this layout's
 if ! python3 scripts/power_sources.py build/layout/6_final.def | diff -q - signoff/power_sources.toml; then
@@ -19,6 +19,10 @@ fi
 
 # The sign-off command, then the project's own gate-level scripts
 signoff run signoff/pollack_cfr.toml || status=1
+
+# The hand-off views, whose constraints are held to that sign-off run
+make views || status=1
+
 for target in equivalence-routed scan-sim four-state power-ratios clock-report; do
     make "$target" || status=1
 done

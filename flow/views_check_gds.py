@@ -82,9 +82,9 @@ def main():
     unit = layout.dbu
     tops = [cell.name for cell in layout.top_cells()]
     verdict("gds_top", tops == [arguments.design], f"top cells {', '.join(tops)}")
-    if tops != [arguments.design]:
+    if arguments.design not in tops:
         return 1
-    top = layout.top_cell()
+    top = layout.cell(arguments.design)
 
     # ------------------------------------------------------------------------------
     # Size

@@ -111,7 +111,7 @@ $(foreach mode,$(VIEWS_MODES),$(eval $(call views_sdc_rule,$(mode))))
 # ------------------------------------------------------------------------------
 
 VIEWS_CHECK    = $(VIEWS_DIR)/check
-VIEWS_CHECKS   = $(VIEWS_CHECK)/abstract.txt $(VIEWS_CHECK)/gds.txt $(VIEWS_CHECK)/gds_bad.txt \
+VIEWS_CHECKS   = $(VIEWS_CHECK)/abstract.txt $(VIEWS_CHECK)/gds.txt $(VIEWS_CHECK)/lef_bad.txt $(VIEWS_CHECK)/gds_bad.txt \
                  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK)/timing_$(corner).txt) \
                  $(VIEWS_CHECK)/timing_bad.txt $(VIEWS_CHECK)/sdc.txt $(VIEWS_CHECK)/sdc_bad.txt
 
@@ -200,13 +200,26 @@ $(VIEWS_CHECK)/gds.txt: $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef $(
 	mv $@.part $@
 
 # A LEF with a wrong size, a renamed pin and a moved pin must fail.
-$(VIEWS_CHECK)/gds_bad.txt: $(VIEWS_CHECK)/gds.txt $(VIEWS_LEF_BAD)/break.sed $(VIEWS_LEF_BAD)/expected.txt
-	sed -f $(VIEWS_LEF_BAD)/break.sed $(VIEWS_DIR)/$(DESIGN).lef > $(VIEWS_CHECK)/gds_bad.lef
-	$(VIEWS_CHECK_GDS) --lef $(VIEWS_CHECK)/gds_bad.lef > $(VIEWS_CHECK)/gds_bad.log 2>&1; status=$$?; \
-	    grep "^FAIL" $(VIEWS_CHECK)/gds_bad.log | sed 's/:.*//' | LC_ALL=C sort > $@.part; \
+$(VIEWS_CHECK)/lef_bad.txt: $(VIEWS_CHECK)/gds.txt $(VIEWS_LEF_BAD)/break.sed $(VIEWS_LEF_BAD)/expected.txt
+	sed -f $(VIEWS_LEF_BAD)/break.sed $(VIEWS_DIR)/$(DESIGN).lef > $(VIEWS_CHECK)/lef_bad.lef
+	$(VIEWS_CHECK_GDS) --lef $(VIEWS_CHECK)/lef_bad.lef > $(VIEWS_CHECK)/lef_bad.log 2>&1; status=$$?; \
+	    grep "^FAIL" $(VIEWS_CHECK)/lef_bad.log | sed 's/:.*//' | LC_ALL=C sort > $@.part; \
 	    if [ $$status -eq 0 ] || ! diff $(VIEWS_LEF_BAD)/expected.txt $@.part; then \
 	        echo "the GDS check did not fail as expected on the broken LEF"; exit 1; fi
 	sed 's/^/BAD CASE /' $@.part > $@.tmp && mv $@.tmp $@ && rm $@.part
+
+# A GDS with an SRAM left empty and a second top cell must fail.
+VIEWS_GDS_BAD = $(PROJECT_ROOT)/tests/cases/views_gds_bad
+
+$(VIEWS_CHECK)/gds_bad.txt: $(VIEWS_CHECK)/gds.txt $(VIEWS_GDS_BAD)/break.py $(VIEWS_GDS_BAD)/expected.txt
+	$(PYTHON_EXE) $(VIEWS_GDS_BAD)/break.py $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_CHECK)/gds_bad.gds
+	$(PYTHON_EXE) $(PROJECT_ROOT)/flow/views_check_gds.py --design $(DESIGN) --gds $(VIEWS_CHECK)/gds_bad.gds \
+	    --map $(VIEWS_LAYER_MAP) --lef $(VIEWS_DIR)/$(DESIGN).lef > $(VIEWS_CHECK)/gds_bad.log 2>&1; status=$$?; \
+	    grep "^FAIL" $(VIEWS_CHECK)/gds_bad.log | sed 's/:.*//' | LC_ALL=C sort > $@.part; \
+	    if [ $$status -eq 0 ] || ! diff $(VIEWS_GDS_BAD)/expected.txt $@.part; then \
+	        echo "the GDS check did not fail as expected on the broken GDS"; exit 1; fi
+	sed 's/^/BAD CASE /' $@.part > $@.tmp && mv $@.tmp $@ && rm $@.part
+	rm $(VIEWS_CHECK)/gds_bad.gds
 
 # ------------------------------------------------------------------------------
 # Hand-off constraints against the sign-off timing
@@ -225,7 +238,7 @@ VIEWS_COMPARE    = $(PYTHON) $(PROJECT_ROOT)/scripts/handoff_sdc_compare.py --si
 define views_sdc_session
 	mkdir -p $(dir $(1))
 	DESIGN=$(DESIGN) VIEWS_LIBS="$(call views_libraries,$(3))" VIEWS_NETLIST=$(VIEWS_DIR)/$(DESIGN).v \
-	    VIEWS_SPEF=$(VIEWS_DIR)/parasitics/$(3).spef HANDOFF_SDC=$(2) \
+	    VIEWS_SPEF=$(or $(5),$(VIEWS_DIR)/parasitics/$(3).spef) HANDOFF_SDC=$(2) \
 	    HANDOFF_ENDPOINTS=$(dir $(1))endpoints_$(4)_$(3).tsv \
 	    sta -no_init -no_splash -exit $(PROJECT_ROOT)/scripts/handoff_sdc_check.tcl > $(1).part 2>&1; \
 	    echo "EXIT $$?" >> $(1).part
@@ -247,19 +260,23 @@ $(VIEWS_CHECK)/sdc.txt: $(VIEWS_SDC_LOGS) $(VIEWS_DIR)/$(DESIGN).gds $(PROJECT_R
 	        tail -3 $(@:.txt=.log); exit 1; fi
 	mv $@.part $@
 
-# A broken functional SDC at the slow corner, compared at the slow and fast
-# corners, must fail on a warning, unconstrained outputs, the hold slack and
-# the missing fast session.
-VIEWS_SDC_BROKEN = $(VIEWS_CHECK)/sdc_bad/$(DESIGN)_func_slow_1p08V_125C.sdc
+# A broken functional SDC and parasitics at the slow corner, compared at the
+# slow and fast corners, must fail on warnings, an unannotated net,
+# unconstrained outputs, the hold slack and the missing fast session. Named as
+# the sign-off constraints, the broken SDC must fail as another file.
+VIEWS_SDC_BROKEN  = $(VIEWS_CHECK)/sdc_bad/$(DESIGN)_func_slow_1p08V_125C.sdc
+VIEWS_SPEF_BROKEN = $(VIEWS_CHECK)/sdc_bad/slow_1p08V_125C.spef
 
 $(VIEWS_CHECK)/sdc_bad.txt: $(VIEWS_DIR)/$(DESIGN)_func_slow_1p08V_125C.sdc $(VIEWS_CHECK)/sdc.txt \
-                            $(VIEWS_SDC_BAD)/break.sed $(VIEWS_SDC_BAD)/expected.txt
+                            $(VIEWS_SDC_BAD)/break.sed $(VIEWS_SDC_BAD)/break_spef.sed $(VIEWS_SDC_BAD)/expected.txt
 	rm -rf $(VIEWS_CHECK)/sdc_bad
 	mkdir -p $(VIEWS_CHECK)/sdc_bad
 	sed -f $(VIEWS_SDC_BAD)/break.sed $< > $(VIEWS_SDC_BROKEN)
-	$(call views_sdc_session,$(VIEWS_CHECK)/sdc_bad/sdc_func_slow_1p08V_125C.log,$(VIEWS_SDC_BROKEN),slow_1p08V_125C,func)
-	$(VIEWS_COMPARE) --sessions $(VIEWS_CHECK)/sdc_bad --modes func --corners slow_1p08V_125C fast_1p32V_m40C \
-	    > $(VIEWS_CHECK)/sdc_bad.log 2>&1; status=$$?; \
+	sed -f $(VIEWS_SDC_BAD)/break_spef.sed $(VIEWS_DIR)/parasitics/slow_1p08V_125C.spef > $(VIEWS_SPEF_BROKEN)
+	$(call views_sdc_session,$(VIEWS_CHECK)/sdc_bad/sdc_func_slow_1p08V_125C.log,$(VIEWS_SDC_BROKEN),slow_1p08V_125C,func,$(VIEWS_SPEF_BROKEN))
+	rm $(VIEWS_SPEF_BROKEN)
+	$(VIEWS_COMPARE) --constraints $(VIEWS_SDC_BROKEN) --sessions $(VIEWS_CHECK)/sdc_bad \
+	    --modes func --corners slow_1p08V_125C fast_1p32V_m40C > $(VIEWS_CHECK)/sdc_bad.log 2>&1; status=$$?; \
 	    grep "^FAIL" $(VIEWS_CHECK)/sdc_bad.log | sed 's/:.*//' | LC_ALL=C sort > $@.part; \
 	    if [ $$status -eq 0 ] || ! diff $(VIEWS_SDC_BAD)/expected.txt $@.part; then \
 	        echo "the hand-off SDC check did not fail as expected on the broken SDC"; exit 1; fi

@@ -9,31 +9,174 @@ Pollack-CFR integration notes
 1. Hand-off views
 =================
 
-``make views`` builds every view that chip integration takes, into
-``build/views/``, from the routed database. The views are listed below.
+``make views`` builds every view that chip integration takes into
+``build/views/`` from the routed layout, and reads each one back before it
+goes. The views are listed below.
 
-================================ ============================================
-File                             Contents
-================================ ============================================
-pollack_cfr.gds                  layout with the SRAM layouts merged
-pollack_cfr.lef                  abstract: 156 signal pins, VDD and VSS on
-                                 TopMetal1, obstructions Metal1 to TopMetal1
-pollack_cfr_slow_1p08V_125C.lib  timing model, slow corner
-pollack_cfr_typ_1p20V_25C.lib    timing model, typical corner
-pollack_cfr_fast_1p32V_m40C.lib  timing model, fast corner
-pollack_cfr.v                    scan netlist of the routed block
-pollack_cfr.spef                 parasitics, nominal extraction
-parasitics/CORNER.spef           parasitics scaled as for sign-off
-pollack_cfr.sdc                  the constraints the block was signed off with
-================================ ============================================
+=================================== =============================================
+File                                Contents
+=================================== =============================================
+pollack_cfr.gds                     layout with the SRAM layouts merged
+pollack_cfr.lef                     abstract: 156 signal pins on Metal2 and
+                                    Metal3, VDD and VSS on TopMetal1,
+                                    obstructions Metal1 to TopMetal1
+pollack_cfr_slow_1p08V_125C.lib     timing model, slow corner
+pollack_cfr_typ_1p20V_25C.lib       timing model, typical corner
+pollack_cfr_fast_1p32V_m40C.lib     timing model, fast corner
+pollack_cfr.v                       scan netlist of the routed block, with
+                                    its antenna diodes and without fill cells
+pollack_cfr.spef                    parasitics, nominal extraction
+parasitics/CORNER.spef              parasitics of one corner
+pollack_cfr_MODE_CORNER.sdc         constraints of one mode (``func`` or
+                                    ``shift``) at one corner
+=================================== =============================================
+
+The netlist and the parasitics are written from the routed DEF, read with the
+kit's LEFs, and the parasitics are extracted with the kit's rules and cut
+resistances, as the sign-off extraction does. The corner files scale every
+capacitance by 1.12 (slow), 1 (typical) or 0.88 (fast), the spread of the
+kit's other rule sets, as sign-off does.
 
 Each timing model was written in a session with its corner alone and from the
 constraints without driving cells, so that the fast model keeps the fast
 clock-to-output and the top does not count the driver twice. The models leave
 out the 5% derate and the bounds on the clock crossings, which the top applies
-itself. The SDC sources the sign-off command's procedures for port budgets
-against the mean clock arrival, so a top that reads it needs those procedures
-or port delays of its own.
+itself.
+
+1.1 Constraints
+---------------
+
+The SDC files restate the sign-off constraints, ``constraints/pollack_cfr.sdc``,
+with every value resolved to a number, one file for each mode and corner.
+``flow/views_sdc.tcl`` reads the sign-off constraints on the routed layout in a
+session with one corner's libraries and parasitics, as the sign-off timing
+does, and writes each constraint in the same order with its objects named.
+Every file holds the following:
+
+* clocks ``clk`` and ``reg_clk`` at 6.993 and 20 ns in ``func`` and at 40 ns in
+  ``shift``, propagated, with 0.21 ns setup and 0.05 ns hold uncertainty,
+* early and late derates of 5% on cell and net delays, with on-chip variation,
+* ``scan_en`` held at 0 in ``func`` and at 1 in ``shift``,
+* ``sg13g2_buf_4`` driving every input, 10 fF on every output and a fanout
+  limit of 8,
+* the input and output delay of every port against ``clk`` or ``reg_clk``,
+* a 6.993 ns bound on the paths between the clocks in both directions, with
+  their hold checks false.
+
+Each exception and the case analysis carry the reason given in the sign-off
+constraints as a comment.
+
+The port budgets count from the mean clock arrival at the block's registers,
+and the sign-off constraints take that arrival at the register nearest the
+mean. The hand-off files count from the edge at the clock port instead, so
+each port delay holds that register's clock arrival, the late one in a
+``-max`` delay and the early one in a ``-min`` delay, which is how the timer
+takes a reference register. The arrival depends on the corner, so the files
+are written per corner as well as per mode. The arrivals of the current
+layout are given below, and are the same in both modes.
+
+======== ======= ========================================================= ======= =======
+Corner   Clock   Reference register clock pin                              Early   Late
+                                                                           (ns)    (ns)
+======== ======= ========================================================= ======= =======
+slow     clk     ``u_carrier[3].u_channel.integral1_back[12]$_SDFF_PP0_``  1.5127  1.6719
+slow     reg_clk ``u_regport.u_front.hold_wdata_q[8]$_DFF_P_``             0.6738  0.7447
+typical  clk     ``u_cfr.u_search.u_square_q.product[28]$_DFF_P_``         0.9483  1.0481
+typical  reg_clk ``u_regport.u_front.hold_addr_q[4]$_DFF_P_``              0.4200  0.4642
+fast     clk     ``u_regport.u_access.addr_q[0]$_DFF_P_``                  0.6285  0.6947
+fast     reg_clk ``u_regport.u_front.hold_addr_q[6]$_DFF_P_``              0.2761  0.3051
+======== ======= ========================================================= ======= =======
+
+Sign-off also times recovery, removal and clock-gating checks, which are
+session settings and not part of an SDC. A timing session that reads these
+files must enable them to see the same slack (in OpenSTA,
+``sta_recovery_removal_checks_enabled`` and ``sta_gated_clock_checks_enabled``).
+
+1.2 Read-back checks
+--------------------
+
+``make views`` reads every view back as listed below, and fails on any failed
+item. Where the last column names a broken input from ``tests/cases/``, the
+check also runs on it, and ``make views`` fails unless that run fails on
+exactly the expected items.
+
+============== ================== ============================================== ======================
+View           Read back by       Checked                                        Broken input
+============== ================== ============================================== ======================
+GDS            KLayout            one top cell, size 1942.92 x 971.46 um from    views_gds_bad,
+                                  the origin, every placed cell (89) with        views_lef_bad
+                                  shapes
+GDS            SDC check          the file that the sign-off run judged          none
+LEF            openroad, against  size, 156 signal pins, VDD and VSS on          none
+               the routed DEF     TopMetal1, obstructions Metal1 to TopMetal1
+LEF            KLayout, against   name, layer, shapes and label place of every   views_lef_bad
+               the GDS            pin (158 pins, 213 shapes), no other pin
+                                  shape in the GDS
+Liberty, each  openroad, one      ports equal to the LEF pins, arcs from         views_liberty_bad
+corner         model a session    ``clk`` or ``reg_clk`` at 145 data ports,
+                                  library name and nominal supply and
+                                  temperature of its corner, clock-to-output
+                                  below every slower corner's at all 77 outputs
+Netlist        sta                read and linked with the kit's and SRAMs'      none
+                                  Liberty of each corner, with no warning
+SPEF, each     sta                read with the netlist with no warning, every   handoff_sdc_bad
+corner                            driver that has a load annotated
+SDC, each mode sta                read with no warning, ``check_setup`` clean,   handoff_sdc_bad
+and corner                        no unconstrained endpoint, worst setup and
+                                  hold and every endpoint slack within 10 ps
+                                  of the sign-off run of the same layout
+============== ================== ============================================== ======================
+
+The ports without arcs are ``sym_data[15:7]``, which drive nothing because the
+specification reserves them. Of the drivers without parasitics, nine are those
+inputs and nine are clock leaf buffers that drive no sink in the routed layout
+(``clkbuf_leaf_30_clk``, ``_31_``, ``_35_``, ``_42_``, ``_50_``, ``_51_``,
+``_64_``, ``_65_`` and ``_80_``). The latest clock-to-output of the models is
+3.316 ns slow, 2.027 ns typical and 1.301 ns fast.
+
+The SDC check compares with the sign-off output in
+``build/signoff/pollack_cfr``, and ``VIEWS_SIGNOFF`` names another. It fails
+unless that run's report names the same routed DEF, GDS and sign-off
+constraints, by their SHA-256. ``make signoff`` therefore builds the views after
+the sign-off run.
+
+The following are left unchecked. The nominal SPEF is read back only through
+its typical copy, which is identical to it. No view is checked for DRC or LVS
+here, but the sign-off run checked the same GDS. The antenna figures of the LEF
+are not read back. The timing models are checked for their arcs and for the
+order of clock-to-output across corners, not against the flat timing of the
+block. Three checks have not been seen to fail: the abstract against the
+routed DEF, the netlist's read-back (a warning there fails the same count that
+fails on the broken SDC) and the match of the layout and GDS with the sign-off
+report (the match of the constraints fails on the broken SDC).
+
+1.3 Constraints against sign-off
+--------------------------------
+
+The hand-off SDC files of the current layout were compared with sign-off run
+r09 (SIGNOFF PASS), whose report names the same DEF, GDS and constraints. Each
+session read one SDC with the netlist, one corner's parasitics and the kit's
+and SRAMs' Liberty of that corner. The table gives the worst setup slack (setup,
+recovery, gating and output checks) and worst hold slack (hold, removal and
+output checks) in ns, and the largest difference over the 22,651 endpoint
+slacks of the session.
+
+===== ======== ======== ======== ====== ======== ======== ====== =========
+Mode  Corner   Setup,   Setup,   Diff.  Hold,    Hold,    Diff.  Endpoints,
+               sign-off hand-off (ps)   sign-off hand-off (ps)   largest
+                                                                 diff. (ps)
+===== ======== ======== ======== ====== ======== ======== ====== =========
+func  slow     0.3885   0.3885   +0.00  0.2669   0.2669   +0.02  0.03
+func  typical  2.1750   2.1750   -0.04  0.1367   0.1367   -0.01  0.04
+func  fast     2.5961   2.5961   +0.00  0.0648   0.0647   -0.04  0.04
+shift slow     5.5496   5.5496   +0.00  0.2669   0.2669   +0.02  0.03
+shift typical  6.1421   6.1421   +0.00  0.1367   0.1367   -0.01  0.04
+shift fast     6.4771   6.4771   +0.00  0.0648   0.0647   -0.04  0.04
+===== ======== ======== ======== ====== ======== ======== ====== =========
+
+The differences come from the four decimals to which the port delays are
+written. ``make views`` took 2 minutes 44 seconds from a clean views folder
+with ``-j4 THREADS=1``.
 
 2. Supplies
 ===========

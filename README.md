@@ -76,8 +76,8 @@ Open:
   simulation that starts from random register values; the sign-off's runs
   are not affected (`doc/verification.rst`, Section 4).
 - There is one level, so no flat timing across a hierarchy is run.
-- The views leave out the crossing bounds and the 5% derate, which the top
-  applies (`doc/integration.rst`).
+- The timing models leave out the crossing bounds and the 5% derate, which the
+  top applies; the hand-off SDC files hold both (`doc/integration.rst`).
 
 ## Building and testing
 

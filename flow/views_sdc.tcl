@@ -36,15 +36,20 @@ set constraint_commands {
     set_clock_gating_check set_ideal_network set_min_pulse_width set_data_check
     group_path set_operating_conditions set_wire_load_model set_max_time_borrow
 }
-set calls {}
+set calls   {}
+set strays  {}
 
+# A call from any other file would be lost from the hand-off file, so it stops the run.
 proc record_call {command operation} {
-    global source calls
+    global source calls strays
     for {set level [info frame]} {$level > 0} {incr level -1} {
         set frame [info frame $level]
         if {[dict get $frame type] eq "source"} break
     }
-    if {[dict get $frame type] ne "source" || [file normalize [dict get $frame file]] ne $source} return
+    if {[dict get $frame type] ne "source" || [file normalize [dict get $frame file]] ne $source} {
+        lappend strays "[lindex $command 0] from [dict get $frame type] [expr {[dict exists $frame file] ? [dict get $frame file] : ""}]"
+        return
+    }
     lappend calls [list [dict get $frame line] $command]
 }
 
@@ -67,8 +72,8 @@ foreach command $constraint_commands {
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
 
-if {![llength $calls]} {
-    error "no constraint calls recorded from $source"
+if {![llength $calls] || [llength $strays]} {
+    error "[llength $calls] constraint calls recorded from $source, others from elsewhere: [join $strays {; }]"
 }
 
 # ------------------------------------------------------------------------------

@@ -309,13 +309,16 @@ weights to zero, and windows in flight finish.
 4.8 Clip-weight loop schedule
 -----------------------------
 
-The loop follows Section 7 of the plan. Counted from the cycle in which
-``P(n)`` enters the peak search (cycle 0):
+The schedule of the loop is given below, counted from the cycle in which
+``P(n)`` enters the peak search (cycle 0, which is cycle ``4n + 43`` on the
+count of Section 5).
 
 ========== ======================================================
 Cycle      Step
 ========== ======================================================
--4 to -1   feedback-window reads for sample n, one slot a cycle, the slot that the next peak takes last
+-4 to -1   feedback-window reads for sample n, one slot a cycle: the three
+           newest held slots, then the slot that a weight settled into in
+           cycle 6 of peak n - 2, or else the fourth newest
 -2 to 1    window values registered at the macro, products started
 0 to 3     products complete and are summed into S(n), registered in cycle 4
 1          excess-gain read, e(n) registered in cycle 3
@@ -325,37 +328,62 @@ Cycle      Step
 ========== ======================================================
 
 The weight settles 6 cycles after its peak enters the search, within the 8
-cycles of the closest peak spacing (two samples). The reads of the apply side
-for sample ``m`` fall in cycles ``4m + 2W + 8`` to ``4m + 2W + 11`` on the same
-count. Each side reads four of the five slots in each sample, one a cycle, and
-the two window copies let them read different slots in the same cycle. With
-``N`` the slot that the next peak takes at the start of the reads, the apply
-side reads the slots ``N + 1`` to ``N + 4`` (modulo 5), the four newest, in
-that order. The feedback side reads ``N + 2`` to ``N + 4`` and then, last, slot
-``N`` if a weight settled into it in cycle 6 of the earlier peak, otherwise
-slot ``N + 1``. A weight that settles in cycle 6 is therefore seen by the reads
-for sample ``n + 2``. A slot that a side skips holds no window that covers its
-sample, and the sum does not depend on the order.
+cycles of the closest peak spacing (two samples), and the reads for sample
+``n + 2`` see it. The apply side reads for sample ``m`` in cycles
+``4m + 2W + 51`` to ``4m + 2W + 54`` on the count of Section 5, ``W/2 + 3``
+samples after the feedback side. Each side reads four of the five slots in
+each sample, one a cycle, and the two window copies let them read different
+slots in the same cycle. With ``N`` the slot that the next peak takes at the
+start of the reads, the three newest held slots are ``N + 2`` to ``N + 4``
+(modulo 5), read in that order, and the fourth newest is ``N + 1``. The apply
+side reads ``N + 1`` to ``N + 4``, the four newest, in that order. A slot that
+a side skips holds no window that covers its sample, and the sum does not
+depend on the order.
 
 4.9 Delay line
 --------------
 
-The composite delay line is one 256 x 32 macro in two parts. The first part
-delays ``x`` by ``W/2 + 3`` samples, so that the newest weight settles before its
-window's first tap is applied. The second part holds ``y`` for ``33 - W/2`` more
-samples, so the delay is 36 samples for every ``W``. A sample that no window
-touches is not scaled and is not written back, because ``b = 1.0`` passes it
-unchanged. Until 39 composite samples have been written after a reset or after
-a memory test, delay-line reads return zero, so neither old contents nor
-power-up values reach ``iq_data``.
+The composite delay line is one 256 x 32 macro, of which words 0 to 63 are
+used, and each sample stays in one word from its write to its output read. The
+line is accessed at most once a cycle, and from cycle 8 after a reset each
+cycle of the composite frame has its own kind of access. The table below gives
+the accesses of sample ``m``
+on the count of Section 5, where ``x(m)`` reaches the crest factor reduction in
+cycle ``4m + 39``.
 
-Sample ``m`` is written to word ``m mod 64`` and stays in that word for its
-whole stay. The apply side reads it there ``W/2 + 4`` samples later and, if a
-window touched it, writes ``y(m)`` back to the same word, where the output
-reads it 38 samples after it was written. Only the apply read and the write-back
-depend on ``W``, and both happen only while a window is in flight. The window
-length and base can change only while clipping is disabled and no window is in
-flight, so a change in traffic moves no sample and the output is unchanged.
+==================== ================ === ==================================
+Access               Cycle            q   Done for
+==================== ================ === ==================================
+write of x(m)        4m + 40          0   every sample
+apply read           4m + 2W + 57     1   a sample that a window touches
+write-back of y(m)   4m + 2W + 63     3   a sample that a window touches
+output read          4m + 194         2   every sample
+==================== ================ === ==================================
+
+A window touches sample ``m`` when the apply side reads at least one of its
+taps for ``m``, in cycles ``4m + 2W + 51`` to ``4m + 2W + 54`` (Section 4.8). The
+apply side works ``W/2 + 3`` samples behind the feedback side, which is just
+enough for the newest weight to settle before its window's first tap is
+applied, and the write-back comes before the output read for every ``W`` up
+to 64. A sample that no window touches is not scaled and is not written back,
+because ``b = 1.0`` passes it unchanged. The output register takes the word
+read in cycle ``4m + 194``, so ``y(m)`` leaves on ``iq_data`` from cycle
+``4m + 197``, which is ``4(m + 36) + 53``.
+
+The word advances by one in every composite frame in which the line runs,
+from word 0 for the first write after a reset, so the output reads the word
+written 38 frames earlier. The line stops at idle (Section 6.1) and its word
+stands still then, so the table holds while the line runs, which it does from
+before a burst's first sample reaches it until 64 frames after the last carrier
+is unkeyed and the last window has been applied. Until 39 composite samples
+have been written after a reset or after a memory test, the output register
+takes zero instead of the line's reads, so neither old contents nor power-up
+values reach ``iq_data``.
+
+Only the apply read and the write-back depend on ``W``, and both happen only
+while a window is in flight. The window length and base can change only while
+clipping is disabled and no window is in flight, so a change in traffic moves
+no sample and the output is unchanged.
 
 5. Latency
 ==========
@@ -367,20 +395,23 @@ leaves on ``iq_data`` in the cycle ``4 * (n + 36) + D``, where ``D`` is the
 pipeline delay of the design. The latency is ``L = 1330 + 144 + D`` cycles for
 every carrier, modulation and window length.
 
-============================================ ========
-Stage                                        Cycles
-============================================ ========
-pulse centre and CIC group delay             1,330
-delay line, both parts                       144
-symbol input to composite (P1)               39
-squared envelope to output pin               14
-total latency L                              1,527
-============================================ ========
+====================================================== ========
+Stage                                                  Cycles
+====================================================== ========
+pulse centre and CIC group delay                       1,330
+symbol input to x(n) at the crest factor reduction     39
+x(n) to its delay-line write                           1
+write to output read, 38 samples and 2 cycles          154
+output read to ``iq_data``                             3
+total latency L                                        1,527
+====================================================== ========
 
-The pipeline delay is therefore ``D = 53``: ``y(n)`` leaves in cycle
-``4 * (n + 36) + 53``, and ``x(n)`` reaches the crest factor reduction in cycle
-``4n + 39``. ``iq_valid`` is high in every cycle ``4k + 1``, the first time in
-cycle 13.
+The last three rows come from the delay-line table of Section 4.9. ``x(n)``
+enters in cycle ``4n + 39`` and ``y(n)`` leaves 158 cycles later, which are the
+36 samples (144 cycles) of ``4(n + 36)`` and 14 cycles of pipeline. The
+pipeline delay is therefore ``D = 39 + 14 = 53``, and ``y(n)`` leaves in cycle
+``4(n + 36) + 53``. ``iq_valid`` is high in every cycle ``4k + 1``, the first
+time in cycle 13.
 
 6. Memories
 ===========
@@ -405,6 +436,257 @@ u_window_apply_ram 256x16   window, apply side
 Software loads the tables through the register port while their readers are
 idle. The memory test overwrites every macro and leaves it all zero, so
 software reloads the tables after it.
+
+6.1 Memory enables and clock gates
+----------------------------------
+
+The tables below give the cycles in which each macro's memory enable
+(``A_MEN``) and each clock gate's enable are high, as built with
+``CARRIERS = 4``. An enable that is high in cycle ``t`` gives the access, or the
+gated clock edge, at the end of cycle ``t``. Cycles are counted as in Section
+2.1 and restart with every reset. The frame cycle is ``f`` and the
+composite-frame cycle ``q = f mod 4``.
+A carrier ``c`` that is keyed in a cycle ``σ`` with ``f = (s - 6) mod 16``, where
+``s = 4(c mod 4) + 2 floor(c/4)`` is its shaper slot (Section 3.3), takes the
+shaper slot that follows, so ``σ + 6`` is cycle ``s``. A carrier that is keyed
+in a cycle ``μ`` with ``q = p = (2 + floor(c/2)) mod 4`` takes the mixer step
+that follows. For a burst, ``t0`` and ``t1`` are the arrival cycles of its first
+and last accepted symbols (Section 3.2), and a window touches sample ``m`` as
+defined in Section 4.9.
+
+The memory enables are listed below, with ``a`` the first cycle of a register
+access in the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Instance
+     - Access
+     - Cycles with ``A_MEN`` high
+   * - ``u_pulse_ram``
+     - read
+     - ``σ + 2`` and ``σ + 3`` of every shaper slot
+   * - ``u_phase_ram``
+     - read
+     - ``σ + 8`` of the shaper slot of a GMSK carrier whose history holds a symbol in ``σ + 5``, which is from 4 to 2,643 cycles after the symbol's arrival
+   * - ``u_nco_ram_a``
+     - read
+     - ``μ + 2`` of every even carrier, which has ``q = floor(c/2)``
+   * - ``u_nco_ram_b``
+     - read
+     - ``μ + 2`` of every odd carrier
+   * - ``u_delay_ram``
+     - write, read
+     - the accesses of Section 4.9 in every frame in which the line runs, and after a reset reads of word 26 in cycles 0 to 7, before the first write (of ``x(-8)``, in cycle 8)
+   * - ``u_excess_ram``
+     - read
+     - ``4n + 44`` for every sample ``n`` with ``P(n) > T``, ``P(n) >= P(n-1)`` and clipping enabled, judged only when the search clock has run for ``x(n-1)`` and ``x(n)``
+   * - ``u_window_fb_ram``
+     - read
+     - ``4k + 39`` to ``4k + 42`` for sample ``k``, one cycle for each held slot in the order of Section 4.8 whose window covers ``k``, while clipping is enabled
+   * - ``u_window_apply_ram``
+     - read
+     - the same cycles for sample ``k - W/2 - 3``, whether clipping is enabled or not
+   * - every macro but ``u_delay_ram``
+     - write, read
+     - ``a + 2`` of a register-port access to its table that the guard of Section 6 of the interface specification allows, both copies for the NCO and window tables
+
+A table access never meets a functional access, because the guard allows it
+only while the table's readers are idle. While the memory test runs, the
+wrappers hold every ``A_MEN`` low.
+
+The clock gates are listed below, with ``b`` the first cycle in which
+``bist_start`` is high at the pin. In the column for reset, *yes* means open in
+every cycle of a core reset, *late* open from its second cycle to the first
+cycle after it, and *no* closed from its third cycle on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 52 8
+
+   * - Unit
+     - Gate
+     - Open in cycles
+     - Reset
+   * - ``u_carrier[c]``
+     - ``u_cg_history``
+     - ``f = 4(c mod 4) + 3`` from ``t0 + 3`` to ``t1 + 3,171``, the cycle in which the key drops
+     - late
+   * - ``u_carrier[c]``
+     - ``u_cg_step``
+     - ``q = p`` and ``q = p + 1`` from ``t0 + 4`` to ``t1 + 3,171``
+     - late
+   * - ``u_carrier[c]``
+     - ``u_cg_nco``
+     - ``q = p`` from ``t0 + 4`` to ``t1 + 3,171``
+     - late
+   * - ``u_carrier[c]``
+     - ``u_cg_comb``
+     - ``σ + 14`` and ``σ + 15`` of every shaper slot of the carrier
+     - late
+   * - ``u_input``
+     - ``u_cg_burst`` of carrier ``c``
+     - ``f = 4(c mod 4) + 2`` from ``t0 + 2`` to ``t1 + 3,170``
+     - late
+   * - ``u_input``
+     - ``u_cg_symbol``
+     - the cycle after every cycle with ``sym_valid`` high
+     - no
+   * - ``u_mapper``
+     - ``u_cg_mapper``
+     - two cycles after the arrival of every accepted symbol
+     - no
+   * - ``u_shaper``
+     - ``u_cg_address``
+     - ``σ + 1``
+     - no
+   * - ``u_shaper``
+     - ``u_cg_tap_stage``
+     - ``σ + 4``
+     - no
+   * - ``u_shaper``
+     - ``u_cg_taps``
+     - ``σ + 5``
+     - no
+   * - ``u_shaper``
+     - ``u_cg_symbols``
+     - ``σ + 5`` and ``σ + 6`` of an EDGE carrier
+     - no
+   * - ``u_shaper``
+     - ``u_cg_products``
+     - ``σ + 6`` to ``σ + 8`` of an EDGE carrier
+     - no
+   * - ``u_shaper``
+     - ``u_cg_sums``
+     - ``σ + 8`` to ``σ + 10`` of an EDGE carrier
+     - no
+   * - ``u_shaper``
+     - ``u_cg_output``
+     - ``σ + 10`` and ``σ + 11``
+     - no
+   * - ``u_shaper``
+     - ``u_cg_gmsk_sum``
+     - ``σ + 6`` of a GMSK carrier
+     - no
+   * - ``u_shaper``
+     - ``u_cg_gmsk_index``
+     - ``σ + 7`` of a GMSK carrier
+     - no
+   * - ``u_shaper``
+     - ``u_cg_gmsk_quadrant``
+     - ``σ + 9`` of a GMSK carrier
+     - no
+   * - ``u_gain``
+     - ``u_cg_operand``
+     - ``σ + 10``
+     - no
+   * - ``u_gain``
+     - ``u_cg_multiply``
+     - ``σ + 11`` to ``σ + 13``
+     - no
+   * - ``u_gain``
+     - ``u_cg_output``
+     - ``σ + 13`` and ``σ + 14``
+     - no
+   * - ``u_mixer_a``, ``u_mixer_b``
+     - ``u_cg_front``
+     - ``μ + 1`` to ``μ + 3`` of every carrier of the lane (even carriers on A, odd on B)
+     - no
+   * - ``u_mixer_a``, ``u_mixer_b``
+     - ``u_cg_operand``
+     - ``μ + 4``
+     - no
+   * - ``u_mixer_a``, ``u_mixer_b``
+     - ``u_cg_multiply``
+     - ``μ + 5`` and ``μ + 6``
+     - no
+   * - ``u_mixer_a``, ``u_mixer_b``
+     - ``u_cg_result``
+     - ``μ + 7`` and ``μ + 8``
+     - no
+   * - ``u_sum``
+     - ``u_cg_sum``
+     - ``q = 3`` to ``q = 2`` after every cycle with ``q = 2`` in which a carrier is keyed, which ends 4 cycles after the last key drops, and up to cycle 2 after a reset
+     - late
+   * - ``u_sum``
+     - ``u_cg_composite``
+     - ``q = 2`` of every frame in which the sum gate is open
+     - late
+   * - ``u_cfr``
+     - ``u_cg_base``
+     - ``q = 3`` to ``q = 2`` after every cycle with ``q = 2``, from cycle 10 on, in which a carrier is keyed or a window is in flight or was so within the 63 frames before, and up to cycle 10 after a reset. The last open cycle is the 64th with ``q = 2`` from the first cycle in which neither holds, 253 to 256 cycles after it.
+     - yes
+   * - ``u_cfr``
+     - ``u_cg_search``
+     - as ``u_cg_base``, but only while clipping is enabled or a window is in flight in the same ``q = 2`` cycle
+     - yes
+   * - ``u_cfr``
+     - ``u_cg_window``
+     - from the cycle after the in-flight flag rises to the 15th cycle after the first cycle in which it is low, 16 cycles of run-on that a reset ends
+     - yes
+   * - ``u_cfr.u_slots``
+     - ``u_cg_slot``
+     - ``4n + 48`` for every peak ``n`` (Section 4.7)
+     - no
+   * - ``u_cfr.u_scaler``
+     - ``u_cg_scale``
+     - ``4m + 2W + 59`` to ``4m + 2W + 61`` for every sample ``m`` that a window touches
+     - no
+   * - ``u_output``
+     - ``u_cg_output``
+     - ``q = 0`` after every cycle with ``q = 2`` in which the base gate is open, the first in cycle 12
+     - yes
+   * - ``u_regport.u_access``
+     - ``u_cg_capture``
+     - ``a``
+     - no
+   * - ``u_regport.u_table``
+     - ``u_cg_table``
+     - ``a + 1``
+     - no
+   * - ``u_regport.u_control``
+     - ``u_cg_config``
+     - ``a + 2`` of every write to a register (address below 0x0020)
+     - yes
+   * - ``u_regport.u_front``
+     - ``u_cg_load``
+     - one ``reg_clk`` cycle after each request is taken
+     - no
+   * - ``u_regport.u_front``
+     - ``u_cg_capture``
+     - the ``reg_clk`` cycle before each rise of ``reg_ack``
+     - no
+   * - ``u_bist``
+     - ``u_cg_test``
+     - ``b + 2``, and every cycle in which the test runs (``STATE`` bit 9), which is ``b + 3`` to ``b + 2,567`` for an accepted start
+     - yes
+   * - every SRAM wrapper
+     - ``u_cg_read``
+     - the cycle after every read of the macro, functional, table or memory test
+     - no
+
+At idle, with no carrier keyed and no window in flight, the delay line runs on
+for 64 frames and the window clock for 16 cycles. After that no macro is
+accessed except by the register port, and no gate opens except the
+register-port gates of each access and the read gate of a macro that a table
+read accesses. This holds with clipping enabled too, because the search clock
+stops with the delay line. After a reset at idle the base and search gates are
+open up to cycle 10, the sum gate up to cycle 2, the composite gate in cycles
+-1 and 2 and the output gate in cycle 12, and the delay line is read in cycles
+0 to 7 and 10 and written in cycle 8.
+
+From the third cycle of a core reset on, no macro is accessed and exactly 28
+gates are open: the history, step, NCO, comb and burst gates of every carrier
+and the sum, composite, base, search, window, output, configuration and
+memory-test gates.
+
+While the memory test runs, the macros are accessed through their test ports
+alone. ``A_BIST_EN`` is high from ``b + 5`` to ``b + 2,566`` and ``A_BIST_MEN`` in
+every cycle from ``b + 6`` to ``b + 2,565``, which gives 2,560 accesses per
+macro, 1,280 writes and 1,280 reads of the March C- test. The memory-test gate
+is open throughout, each macro's read gate opens in the cycle after each of
+its test reads, and the other gates stay closed as at idle.
 
 7. Size
 =======

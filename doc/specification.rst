@@ -427,7 +427,7 @@ u_pulse_ram        256x64   pulse taps, both modulations
 u_phase_ram        256x32   GMSK phase-to-I/Q quarter wave
 u_nco_ram_a        256x32   NCO quarter wave, lane A
 u_nco_ram_b        256x32   NCO quarter wave, lane B
-u_delay_ram        256x32   composite delay line, two parts
+u_delay_ram        256x32   composite delay line, 64 words
 u_excess_ram       256x16   excess gain
 u_window_fb_ram    256x16   window, feedback side
 u_window_apply_ram 256x16   window, apply side

@@ -50,6 +50,37 @@ memory enable is high next to a change of the BIST enable. R9 is covered by the
 scan shift simulation of the routed netlist and R11 by routed timing with the
 hold into every SRAM pin reported in the run records.
 
+The activity monitor (``tb/activity_monitor.sv``, bound into the block by
+``tb/activity_bind.sv``) runs with the unchanged testbench and checks Sections
+4.9 and 6.1 of the specification. In every cycle it compares each macro's
+memory enable, write enable and address, and the enable of each of the 65
+clock gates, with what those sections give for that cycle. It checks the write,
+apply read, write-back and output read of every sample at the delay-line
+macro's pins, with the written data and the word, so it also holds the R17
+table. It takes the keyed states, the accepted symbols, the window flag, the
+slots taken and the start of each register access from the design, after
+checking them against the pins and the specification, and derives the rest
+itself: the frame count from ``rst_n``, the peaks from the composite and the
+window reads, in the order of Section 4.8 (R18), from the slots. Each run ends
+with an ``ACTIVITY PASS`` or ``ACTIVITY FAIL`` line and its figures, and a run
+without that line fails. The monitor runs on RTL only, because synthesis
+flattens the wrappers and renames the gate enables that it reads by name. It is
+wired for ``CARRIERS = 4`` and fails on another value. The two ``reg_clk``
+gates are checked against the handshake pins, not cycle by cycle, and a wrong
+weight or refused peak shows only in the bench's comparison of the output,
+because the monitor takes the slots from the design. The targets are listed
+below.
+
+======================= ========================================================
+Target                  What it runs
+======================= ========================================================
+make activity           every run above with the monitor, each passing only with
+                        ``ACTIVITY PASS`` and ``BENCH PASS``
+make activity-mutants   each patch of ``tests/cases/activity/`` on a copy of the
+                        RTL, passing only when the monitor fails at least one
+                        run of every copy
+======================= ========================================================
+
 2. Gate-level scripts
 =====================
 
@@ -115,9 +146,35 @@ apply sweep slot bit 0 inverted      and its value before the first reload after
                                      no slot is held, so no read is enabled
 ==================================== ==================================================
 
-The last two would also drive a memory enable next to a change of the BIST
-enable, which the wrapper assertion reports in the bist run. The mutant check
-reads the RTL without assertions, so it cannot see that.
+The phase-table enable and the excess-gain read enable would also drive a
+memory enable next to a change of the BIST enable, which the wrapper assertion
+reports in the bist run. The mutant check reads the RTL without assertions, so
+it cannot see that.
+
+The activity monitor of Section 1 catches four of these survivors: the two
+run-on counters, the phase-table enable and the excess-gain read enable. Each
+is a patch in ``tests/cases/activity/`` that ``make activity-mutants`` applies
+to a copy of the RTL of commit 889f1da, and the monitor fails on every copy.
+
+==================================== ==================================================
+Mutant                               Outcome of make activity-mutants
+==================================== ==================================================
+window_products.v, tail bit 3        caught in all eleven runs: the window gate stays
+inverted                             open for 9 cycles after every reset
+delay_line_control.v, tail - 1 bit 4 caught in the ten runs with traffic: the base gate
+stuck at 0                           closes 32 frames early
+u_phase_ram memory enable stuck at 1 caught in ten runs, from the first cycle of reset;
+                                     in the bist run the wrapper assertion stops the
+                                     run before the monitor's verdict
+excess-gain read enable stuck at 1   caught in ten runs, by the reads in reset; the
+in reset                             bist run stops at the wrapper assertion
+==================================== ==================================================
+
+The bench passes every run of these four copies but the two bist runs that the
+assertion stops. A fifth patch, an apply read of the delay line in every frame,
+is the bad input of the R17 table check: the bench passes it and the monitor
+fails all eleven runs. The address swap of ``u_nco_ram_a`` and the reset value
+of the apply sweep slot stay survivors, for the reasons in the table above.
 
 The R12 test was run once on a copy of the RTL whose front end takes a request
 without waiting for the synchronized acknowledge, and failed (a read in the

@@ -45,6 +45,8 @@ check_verdict() {
 check model       make -s model-test
 check function    signoff_partial "$CONFIG" --only lock,design,bench,coverage,mutants --out "$LOGS/signoff_function"
 check function_verdict check_verdict "$LOGS/function.log"
+check activity    make -s activity
+check patched_rtl make -s activity-mutants
 
 # ------------------------------------------------------------------------------
 # Synthesis, floorplan and placement with scan stitched

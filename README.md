@@ -92,6 +92,7 @@ simulator and the equivalence checker through `tools/tools.mk`.
 | `make signoff` | layout to GDS, views, the whole sign-off and the gate-level scripts |
 | `make vectors` | model self-test, then regenerates `tests/cases/` |
 | `make bench` | every testbench run in Verilator |
+| `make activity`, `make activity-mutants` | memory enables and clock gates against the specification in every testbench run, and the same check on patched copies of the RTL, where it must fail |
 | `make synth`, `make place`, `make finish` | synthesis, placement, routing and GDS |
 | `make views` | hand-off views into `build/views/` |
 | `make check-floorplan`, `make equivalence`, `make equivalence-routed` | floorplan and scan check, equivalence of the placed or routed netlist with the RTL |

@@ -1021,7 +1021,8 @@ module activity_monitor #(
                  busy_cycles < 16 ? 0.0 : 16.0 * busy_accesses[5] / busy_cycles,
                  busy_cycles < 16 ? 0.0 : 16.0 * busy_accesses[6] / busy_cycles,
                  busy_cycles < 16 ? 0.0 : 16.0 * busy_accesses[7] / busy_cycles);
-        $display("ACTIVITY FIGURE table_accesses %0d register_accesses %0d", table_accesses, reg_captures);
+        $display("ACTIVITY FIGURE table_accesses %0d requests_taken %0d acknowledges %0d", table_accesses, reg_loads,
+                 reg_acks);
         $display("ACTIVITY FIGURE delay_line writes %0d apply_reads %0d write_backs %0d output_reads %0d words_matched %0d",
                  r17_writes, r17_applies, r17_writebacks, r17_outputs, r17_output_words);
         $display("ACTIVITY FIGURE peaks candidates %0d decisions %0d slots_taken %0d", candidates_seen, peaks_seen,

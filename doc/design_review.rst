@@ -9,7 +9,10 @@ Pollack-CFR design review
 The plan was reviewed once before design work, in three independent readings
 that had only the requirements and the plan: ordinary operation, limits and
 mode changes, and the budgets. A second reading of the plan after the first
-full sign-off found R12 to R16. Each finding below gives the failing case, its
+full sign-off found R12 to R16. The specification as built was read once more
+for the parts that changed after that (the burst restart, the five window
+slots, the delay line and the latency), which found no serious fault and three
+contradictions in the text, R17 to R19. Each finding below gives the failing case, its
 severity, the fix that is now part of the specification, and the test or run
 that covers it. Bench runs are named by their ``+test`` argument.
 
@@ -32,8 +35,10 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - serious
      - A slot is held from its weight settling to its last applied tap. Both
        sides read every slot that can hold a window covering their sample,
-       taps outside the window read as zero (five slots since R15). The delay line has two parts, W/2 + 3 samples before the apply
-       and 33 - W/2 after (specification 4.7 to 4.9).
+       taps outside the window read as zero (five slots since R15). The apply
+       reads each sample W/2 + 3 samples after it enters the delay line, and
+       the output reads it 36 samples after that for every W (specification
+       4.7 to 4.9).
      - ``peaks``: the three patterns, bit-exact against the model, with the
        unclipped-peak count checked.
    * - R2
@@ -183,3 +188,41 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - ``symbols``: the late symbols are dropped and the first one after the
        key drops starts a burst. ``workload`` and ``two_gmsk`` contain such a
        restart, bit-exact.
+   * - R17
+     - Specification 4.9 gave the delay-line timing twice: a word held 36
+       samples (144 cycles) in one paragraph, and the apply read 36 samples
+       and the output read 38 samples after the write in the next. Taken
+       literally, a write and two reads fall in one cycle of a single-port
+       macro, and the latency table of Section 5 did not follow from either.
+     - minor
+     - One table gives the frame cycle of the write, the apply read, the
+       write-back and the output read of every sample, each in its own
+       cycle of the composite frame, and Section 5's stage table is derived
+       from it (specification 4.9 and 5).
+     - ``make activity``: the monitor checks all four accesses of every
+       sample at the delay macro's pins in every bench run, and fails on a
+       copy whose apply read runs in every frame.
+   * - R18
+     - Specification 4.8's table named the last feedback read as the slot
+       that the next peak takes, the text as the oldest held slot unless a
+       weight had just settled into that slot. With W = 20, peaks 21, 23, 25
+       and 27 in four slots and a peak at 30, the table's rule never reads
+       window 21, which covers sample 30, so with e(30) between the two sums
+       the peak is refused and counted where it should get a weight of zero.
+     - minor
+     - The table now states the text's rule once: the three newest held
+       slots, then the slot that a weight settled into in cycle 6 of peak
+       n - 2, or else the fourth newest (specification 4.8). The model and
+       the RTL already followed it, so nothing else changed.
+     - ``peaks``: case ``peaks_w20`` holds that pattern twice, with e(30)
+       between the sums (weight zero, not counted) and above both (refused
+       and counted), bit-exact, with ``UNCLIPPED_PEAKS`` read between the
+       groups and at the end. A copy of the RTL that reads by the table's
+       rule fails it (the count reads 1 where 0 is expected). The activity
+       monitor also checks the read order on every window read.
+   * - R19
+     - Specification 4.8 opened by citing a section of the plan, which the
+       specification replaces, and whose number there is the size section.
+     - minor
+     - The sentence is replaced by the cycle count the section uses.
+     - None needed.

@@ -18,7 +18,8 @@ if ! python3 scripts/power_sources.py build/layout/6_final.def | diff -q - signo
 fi
 
 # The sign-off command, then the project's own scripts
-signoff run signoff/pollack_cfr.toml || status=1
+# SIGNOFF_ARGS=--release adds the release bars
+signoff run signoff/pollack_cfr.toml ${SIGNOFF_ARGS:-} || status=1
 
 # The hand-off views, whose constraints are held to that sign-off run
 make views || status=1

@@ -5,6 +5,7 @@
 module sram_256x32 (
     input  wire          clk,
     input  wire          scan_en,
+    input  wire          core_rst_next,
 
     input  wire          func_en,
     input  wire          func_we,
@@ -82,9 +83,19 @@ module sram_256x32 (
 
     assign rdata = rdata_q;
 
-    // Both memory enables stay low next to every change of the test enable
+    // Both memory enables stay low next to every change of the test enable.
+    // Registers can start at random in simulation, so the rule holds from the
+    // second cycle after the first full core reset. The flag drives no logic,
+    // and synthesis removes it.
+    reg reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (core_rst_next)
+            reset_seen <= 1'b1;
+    end
+
     wire any_men = access_en | bist_men;
 
-    assert property (@(posedge clk) ((bist_en ^ $past(bist_en)) !== 1'b1) || (!any_men && !$past(any_men)));
+    assert property (@(posedge clk) !$past(reset_seen, 2) || ((bist_en ^ $past(bist_en)) !== 1'b1) || (!any_men && !$past(any_men)));
 
 endmodule

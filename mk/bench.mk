@@ -34,13 +34,16 @@ BENCH_TIMESCALE := 1ns/1ps
 
 BENCH_BINARY := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 
+# Registers start at zero, or at random from the run's seed with
+# +verilator+rand+reset+2, as in the sign-off build.
+
 .PHONY: bench bench-build bench-run
 
 bench-build: $(BENCH_BINARY)
 
 $(BENCH_BINARY): $(BENCH_SOURCES)
 	@mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
 	    $(BENCH_DEFINES) --timescale $(BENCH_TIMESCALE) \
 	    --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj --build-jobs $(BENCH_JOBS) \
 	    $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 || (tail -40 $(BENCH_DIR)/build.log; exit 1)
@@ -66,5 +69,16 @@ bench: $(BENCH_BINARY)
 	done; \
 	printf 'total            %6.2f s, %d failed\n' $$(awk -v a=$$total_start -v b=$$(date +%s.%N) 'BEGIN { print b - a }') $$failed; \
 	test $$failed -eq 0
+
+# ------------------------------------------------------------------------------
+# Runs from random register state
+# ------------------------------------------------------------------------------
+
+.PHONY: bench-random
+
+# Every run from three random starts, and the bist run on a wrapper copy that
+# breaks the memory-enable rule, which must fire its assertion
+bench-random:
+	BENCH_TESTS="$(BENCH_TESTS)" BENCH_PERIOD=$(BENCH_PERIOD) bash scripts/bench_random.sh
 
 -include tools/sim.mk

@@ -45,6 +45,7 @@ check_verdict() {
 check model       make -s model-test
 check function    signoff_partial "$CONFIG" --only lock,design,bench,coverage,mutants --out "$LOGS/signoff_function"
 check function_verdict check_verdict "$LOGS/function.log"
+check bench_random make -s bench-random
 
 # ------------------------------------------------------------------------------
 # Synthesis, floorplan and placement with scan stitched

@@ -13,7 +13,7 @@ SRAM_MACROS   = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist 
 
 # The stage hooks; scripts that only read a finished database are left out,
 # so that a change to them rebuilds nothing.
-FLOW_FILES    = $(filter-out %/views_%.tcl %/picture.tcl %/def.tcl %/netlist.tcl,$(wildcard $(PROJECT_ROOT)/flow/*.tcl)) \
+FLOW_FILES    = $(filter-out %/views_%.tcl %/picture.tcl %/def.tcl %/netlist.tcl %/hook_check.tcl,$(wildcard $(PROJECT_ROOT)/flow/*.tcl)) \
                 $(PROJECT_ROOT)/flow/config.mk
 SDC           = $(PROJECT_ROOT)/constraints/$(DESIGN).sdc
 

@@ -53,6 +53,7 @@ check bench_random make -s bench-random
 
 check place       make -s place
 check floorplan   make -s check-floorplan
+check bad_cases   make -s bad-cases-flow
 check equivalence make -s equivalence
 
 # ------------------------------------------------------------------------------

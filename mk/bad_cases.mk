@@ -2,18 +2,18 @@
 # bad_cases.mk  Own checks run on broken copies of their inputs
 # ==============================================================================
 
-# Reads RESULTS, SDC and SRAM_MACROS from flow.mk. Each target passes only
-# when its check fails on the case's broken input and prints the lines of the
-# case's expected.txt. A target run with --control first runs the check on the
-# unbroken input, which must pass.
+# Reads RESULTS, SDC and SRAM_MACROS from flow.mk and the GATE_ settings from
+# gatelevel.mk. Each target passes only when its check fails on the case's
+# broken input and prints the lines of the case's expected.txt. A target run
+# with --control first runs the check on the unbroken input, which must pass.
 
 BAD_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 BAD_WORK      = $(BAD_ROOT)/build/bad_cases
 BAD_RUN       = BAD_WORK=$(BAD_WORK) bash $(BAD_ROOT)/scripts/bad_case.sh
 
-.PHONY: bad-cases bad-cases-flow
+.PHONY: bad-cases bad-cases-flow bad-cases-routed
 
-bad-cases: bad-cases-flow
+bad-cases: bad-cases-flow bad-cases-routed
 
 # ------------------------------------------------------------------------------
 # Stage hooks, on the synthesized netlist and the floorplan
@@ -42,3 +42,43 @@ bad-constraints-unconstrained:
 bad-supply:
 	@$(BAD_RUN) --control supply_bad - -- env ODB=$(RESULTS)/2_floorplan.odb REPORTS_DIR=$(BAD_WORK)/supply_bad \
 	    HOOK=$(BAD_ROOT)/flow/supply_check.tcl $(PNR_SCRIPT) $(BAD_ROOT)/flow/hook_check.tcl
+
+# ------------------------------------------------------------------------------
+# Gate-level scripts, on the routed netlist
+# ------------------------------------------------------------------------------
+
+BAD_CASES_ROUTED = bad-scan-length bad-scan-swap bad-scan-enable bad-four-state bad-power-ratios
+
+.PHONY: $(BAD_CASES_ROUTED)
+
+bad-cases-routed: $(BAD_CASES_ROUTED)
+
+SCAN_SHIFT    = python3 $(BAD_ROOT)/scripts/scan_shift.py --models $(GATE_MODELS) --simulate '$(GATESIM_RUN)'
+
+# Chain 6 one flop short in the chain table
+bad-scan-length:
+	@$(BAD_RUN) --control scan_length_bad $(GATE_CHAINS) -- $(SCAN_SHIFT) --netlist $(GATE_NETLIST) \
+	    --chains @COPY@ --work $(BAD_WORK)/scan_length_bad/shift
+
+# scan_in[0] and scan_in[1] swapped in the netlist
+bad-scan-swap:
+	@$(BAD_RUN) --control scan_swap_bad $(GATE_NETLIST) -- $(SCAN_SHIFT) --netlist @COPY@ \
+	    --chains $(GATE_CHAINS) --work $(BAD_WORK)/scan_swap_bad/shift
+
+# One scan flop whose scan enable is tied low
+bad-scan-enable:
+	@$(BAD_RUN) --control scan_enable_bad $(GATE_NETLIST) -- $(SCAN_SHIFT) --netlist @COPY@ \
+	    --chains $(GATE_CHAINS) --work $(BAD_WORK)/scan_enable_bad/shift
+
+# The second core reset stage with an unknown input
+bad-four-state:
+	@$(BAD_RUN) --control four_state_bad $(GATE_NETLIST) -- python3 $(BAD_ROOT)/scripts/four_state.py \
+	    --netlist @COPY@ --models $(GATE_MODELS) --simulate '$(GATESIM_RUN)' --work $(BAD_WORK)/four_state_bad/sim
+
+# A power report of make power-ratios without its two-GMSK section
+bad-power-ratios:
+	@$(BAD_RUN) --control power_ratios_bad $(GATE_WORK)/power/power.log -- python3 $(BAD_ROOT)/scripts/power_ratios.py \
+	    --netlist $(GATE_NETLIST) --spef $(GATE_SPEF) --sdc $(BAD_ROOT)/constraints/pollack_cfr.sdc \
+	    --bench $(BAD_ROOT)/tb/pollack_cfr_tb.sv --models $(GATE_MODELS) --srams $(GATE_SRAMS) \
+	    --simulate '$(GATESIM_RUN)' --activity '$(GATESIM_ACTIVITY)' --power '$(GATE_POWER)' \
+	    --report @COPY@ --work $(BAD_WORK)/power_ratios_bad/judge

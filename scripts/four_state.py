@@ -14,10 +14,6 @@ from gate_sim import missing, simulate  # noqa: E402
 
 BENCH_TOP = "four_state_tb"
 
-# The second stage of the core reset pipeline. Its data input is tied to X in
-# the broken copy, so the core reset itself stays unknown.
-RESET_STAGE = r"u_reset.rst_stage_q$_DFF_P_"
-
 
 def fail(message):
     print(f"FOUR STATE FAIL: {message}")
@@ -28,17 +24,6 @@ def verdict(log):
     """PASS or FAIL from the bench, or None when it did not finish."""
     found = re.search(r"^FOUR STATE (PASS|FAIL)\b.*$", log, re.M)
     return found.group(1) if found else None
-
-
-def cut_reset_stage(source, target):
-    text = Path(source).read_text()
-    head = re.search(r"^\s*\S+\s+\\" + re.escape(RESET_STAGE) + r"\s*\(", text, re.M)
-    if not head:
-        return False
-    end = text.index(");", head.end())
-    body = re.sub(r"\.D\([^()]*\)", ".D(1'bx)", text[head.end():end], count=1)
-    Path(target).write_text(text[:head.end()] + body + text[end:])
-    return True
 
 
 def main():
@@ -67,29 +52,7 @@ def main():
     if status != 0 or result is None:
         fail(f"simulation ended with status {status} and no verdict, see {work / 'four_state.log'}")
 
-    # Self-test: checked from time zero, and with the reset pipeline cut
-    status_early, log_early, seconds_early = simulate(
-        arguments.simulate, [bench, arguments.netlist] + arguments.models, BENCH_TOP,
-        ["+check_from_start"], work / "four_state_from_start.log")
-    early_case = status_early == 0 and verdict(log_early) == "FAIL"
-    print(f"self-test, checked from time zero ({seconds_early:.0f} s): "
-          f"{'fails as it must' if early_case else 'NOT detected'}")
-
-    broken_netlist = work / "reset_stage_cut.v"
-    cut_case = False
-    if cut_reset_stage(arguments.netlist, broken_netlist):
-        status_cut, log_cut, seconds_cut = simulate(
-            arguments.simulate, [bench, broken_netlist] + arguments.models, BENCH_TOP, [],
-            work / "four_state_reset_cut.log")
-        cut_case = status_cut == 0 and verdict(log_cut) == "FAIL"
-        print(f"self-test, {RESET_STAGE} with its data input at X ({seconds_cut:.0f} s): "
-              f"{'fails as it must' if cut_case else 'NOT detected'}")
-    else:
-        print(f"self-test: {RESET_STAGE} not found in the netlist")
-
     elapsed = time.monotonic() - start
-    if not (early_case and cut_case):
-        fail(f"the check did not fail on a broken input ({elapsed:.0f} s)")
     if result != "PASS":
         fail(f"unknown or wrong outputs after reset, see {work / 'four_state.log'} ({elapsed:.0f} s)")
     print(f"FOUR STATE PASS: sym_frame, iq_valid, iq_data, reg_ack, bist_done and bist_fail known "

@@ -76,10 +76,8 @@ module four_state_tb;
     // Resets
     // ------------------------------------------------------------------------
 
-    // Both resets low from time zero for RESET_CYCLES of their own clock. With
-    // +check_from_start the check runs from time zero, before any reset acts.
+    // Both resets low from time zero for RESET_CYCLES of their own clock
     initial begin
-        checking = $test$plusargs("check_from_start");
         fork
             begin
                 repeat (RESET_CYCLES) @(negedge clk);

@@ -17,9 +17,10 @@ if ! python3 scripts/power_sources.py build/layout/6_final.def | diff -q - signo
     status=1
 fi
 
-# The sign-off command, then the project's own gate-level scripts
+# The sign-off command, then the project's own gate-level scripts and each
+# own check on its broken inputs
 signoff run signoff/pollack_cfr.toml || status=1
-for target in equivalence-routed scan-sim four-state power-ratios clock-report; do
+for target in equivalence-routed scan-sim four-state power-ratios clock-report bad-cases; do
     make "$target" || status=1
 done
 

@@ -17,6 +17,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from gate_netlist import Netlist, plain  # noqa: E402
 from gate_sim import missing, simulate  # noqa: E402
 
+HERE = Path(__file__).resolve().parent
+ROOT = HERE.parent
 DESIGN = "pollack_cfr"
 BENCH_TOP = "pollack_cfr_tb"
 WINDOW_TOP = "power_window"
@@ -102,44 +104,19 @@ def read_reports(text):
 
 
 # ------------------------------------------------------------------------------
-# Main
+# Activity of each run and the power analysis
 # ------------------------------------------------------------------------------
 
-def main():
-    parser = argparse.ArgumentParser(description="Standard-cell power ratios of the routed netlist")
-    parser.add_argument("--netlist", required=True)
-    parser.add_argument("--spef", required=True)
-    parser.add_argument("--sdc", required=True)
-    parser.add_argument("--bench", required=True, help="the self-checking testbench")
-    parser.add_argument("--models", nargs="+", required=True, help="cell and SRAM models")
-    parser.add_argument("--simulate", required=True, help="simulator command template")
-    parser.add_argument("--activity", required=True, help="simulator activity option template")
-    parser.add_argument("--power", required=True, help="timing tool command that runs a Tcl file")
-    parser.add_argument("--srams", nargs="+", required=True, help="SRAM macro names")
-    parser.add_argument("--work", required=True)
-    parser.add_argument("--seed", type=int, default=1, help="seed of the random start state")
-    arguments = parser.parse_args()
-
-    start = time.monotonic()
-    here = Path(__file__).resolve().parent
-    root = here.parent
-    window_top = here / "power_window.sv"
-    power_script = here / "power_ratios.tcl"
-    absent = missing([arguments.netlist, arguments.spef, arguments.sdc, arguments.bench,
-                      window_top, power_script] + arguments.models)
-    if absent:
-        fail("missing " + ", ".join(absent))
-    work = Path(arguments.work).resolve()
-    work.mkdir(parents=True, exist_ok=True)
+def record_activity(arguments, work, runs):
+    """Traffic window of every run and its activity on the pins of the netlist."""
     sources = [Path(arguments.bench).resolve(), Path(arguments.netlist).resolve()] + arguments.models
-    runs = [FULL] + list(TARGETS)
 
     # Each run on the netlist once for its verdict and its traffic window
     windows = {}
     for run in runs:
         status, log, seconds = simulate(arguments.simulate, sources, BENCH_TOP,
                                         [f"+test={run}", f"+period_ns={PERIOD_NS}"],
-                                        work / f"{run}.log", cwd=root)
+                                        work / f"{run}.log", cwd=ROOT)
         passed = status == 0 and re.search(r"^BENCH PASS\s*$", log, re.M) and "BENCH FAIL" not in log
         begin, end = figure(log, "traffic_start_ns"), figure(log, "traffic_end_ns")
         print(f"{run:<9} netlist run: {'BENCH PASS' if passed else 'BENCH FAIL'}, "
@@ -159,9 +136,9 @@ def main():
     def record(run):
         begin, end = windows[run]
         return simulate(
-            arguments.simulate, [window_top] + sources, WINDOW_TOP,
+            arguments.simulate, [HERE / "power_window.sv"] + sources, WINDOW_TOP,
             [f"+test={run}", f"+period_ns={PERIOD_NS}", f"+window_end_ns={end}"],
-            work / f"{run}_activity.log", cwd=root, threads=1, extra=arguments.activity,
+            work / f"{run}_activity.log", cwd=ROOT, threads=1, extra=arguments.activity,
             activity=work / f"{run}_nets.saif", scope=f"{WINDOW_TOP}.bench.dut",
             from_ps=begin * 1000, design=DESIGN, seed=arguments.seed)
 
@@ -187,7 +164,11 @@ def main():
         if unknown > UNKNOWN_SHARE:
             fail(f"the {run} activity is unknown for {100 * unknown:.1f}% of net time")
         activity_files += [run, str(pins)]
+    return windows, activity_files, scope
 
+
+def analyse_power(arguments, work, scope, activity_files):
+    """Exit status of the timing tool, its report and its seconds."""
     # Power at the typical corner, one session for all runs
     environment = {
         "NETLIST": str(Path(arguments.netlist).resolve()),
@@ -198,7 +179,7 @@ def main():
         "ACTIVITY": " ".join(activity_files),
     }
     report = work / "power.log"
-    command = shlex.split(arguments.power) + [str(power_script)]
+    command = shlex.split(arguments.power) + [str(HERE / "power_ratios.tcl")]
     power_start = time.monotonic()
     with open(report, "w") as output:
         try:
@@ -207,12 +188,56 @@ def main():
         except OSError as error:
             output.write(f"cannot start the timing tool: {error}\n")
             status = 127
+    return report, status, time.monotonic() - power_start
+
+
+# ------------------------------------------------------------------------------
+# Main
+# ------------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="Standard-cell power ratios of the routed netlist")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--spef", required=True)
+    parser.add_argument("--sdc", required=True)
+    parser.add_argument("--bench", required=True, help="the self-checking testbench")
+    parser.add_argument("--models", nargs="+", required=True, help="cell and SRAM models")
+    parser.add_argument("--simulate", required=True, help="simulator command template")
+    parser.add_argument("--activity", required=True, help="simulator activity option template")
+    parser.add_argument("--power", required=True, help="timing tool command that runs a Tcl file")
+    parser.add_argument("--srams", nargs="+", required=True, help="SRAM macro names")
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--seed", type=int, default=1, help="seed of the random start state")
+    parser.add_argument("--report", help="judge this report of an earlier run, and simulate nothing")
+    arguments = parser.parse_args()
+
+    start = time.monotonic()
+    absent = missing([arguments.netlist, arguments.spef, arguments.sdc, arguments.bench,
+                      HERE / "power_window.sv", HERE / "power_ratios.tcl"] + arguments.models
+                     + ([arguments.report] if arguments.report else []))
+    if absent:
+        fail("missing " + ", ".join(absent))
+    work = Path(arguments.work).resolve()
+    work.mkdir(parents=True, exist_ok=True)
+    runs = [FULL] + list(TARGETS)
+
+    if arguments.report:
+        windows = {}
+        report, status = Path(arguments.report), 0
+        print(f"power report of an earlier run: {report}")
+    else:
+        windows, activity_files, scope = record_activity(arguments, work, runs)
+        report, status, seconds = analyse_power(arguments, work, scope, activity_files)
+        print(f"power analysis ({seconds:.0f} s), see {report}")
+
     text = report.read_text()
     results = read_reports(text)
-    warnings = len(re.findall(r"^Warning", text, re.M))
-    print(f"power analysis ({time.monotonic() - power_start:.0f} s), {warnings} warnings in {report}")
-    if status != 0 or any(run not in results or "Total" not in results[run]["groups"] for run in runs):
+    print(f"{len(re.findall(r'^Warning', text, re.M))} warnings in the report")
+    if status != 0:
         fail(f"the power analysis ended with status {status}, see {report}")
+    lacking = [run for run in runs if run not in results or "Total" not in results[run]["groups"]]
+    if lacking:
+        fail(f"the report has no total power of {', '.join(lacking)}, see {report}")
 
     # Standard cells are everything but the SRAM macros and pads.
     cells = {}
@@ -225,8 +250,8 @@ def main():
         groups = results[run]["groups"]
         cells[run] = groups["Total"] - groups.get("Macro", 0.0) - groups.get("Pad", 0.0)
         shares[run] = results[run]["annotated"] / max(1, results[run]["pins"])
-        begin, end = windows[run]
-        print(f"  {run:<9} {end - begin:>9} {groups['Sequential'] * 1e3:>10.3f} "
+        window = windows[run][1] - windows[run][0] if run in windows else "-"
+        print(f"  {run:<9} {window:>9} {groups['Sequential'] * 1e3:>10.3f} "
               f"{groups['Combinational'] * 1e3:>13.3f} {groups['Clock'] * 1e3:>8.3f} "
               f"{cells[run] * 1e3:>9.3f} {groups.get('Macro', 0.0) * 1e3:>12.3f} "
               f"{100 * shares[run]:>8.1f}%")

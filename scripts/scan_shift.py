@@ -127,14 +127,6 @@ def print_results(title, lengths, results, traced=None):
               f"{str(measured):>8}  {'pass' if passed else 'fail'}")
 
 
-def swap_scan_inputs(source, target, first, second):
-    text = Path(source).read_text()
-    text = text.replace(f"(scan_in[{first}])", "(SCAN_SWAP_FIRST)")
-    text = text.replace(f"(scan_in[{second}])", f"(scan_in[{first}])")
-    text = text.replace("(SCAN_SWAP_FIRST)", f"(scan_in[{second}])")
-    Path(target).write_text(text)
-
-
 # ------------------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------------------
@@ -194,30 +186,7 @@ def main():
                   lengths, results, traced)
     passed = all(result[2] for result in results)
 
-    # The check itself must fail on a chain length off by one
-    off_by_one = list(lengths)
-    off_by_one[CHAINS - 2] += 1
-    broken = check_chains(pattern, outputs, off_by_one, inverted)
-    length_case = not broken[CHAINS - 2][2] and sum(not result[2] for result in broken) == 1
-    print(f"self-test, chain {CHAINS - 2} given {off_by_one[CHAINS - 2]} flops: "
-          f"{'fails as it must' if length_case else 'NOT detected'}")
-
-    # and on a netlist with the inputs of the longest and shortest chain swapped
-    longest = lengths.index(max(lengths))
-    shortest = lengths.index(min(lengths))
-    swapped_netlist = work / "swapped_scan_inputs.v"
-    swap_scan_inputs(arguments.netlist, swapped_netlist, longest, shortest)
-    status, log, seconds = simulate(arguments.simulate, [bench, swapped_netlist] + arguments.models,
-                                    BENCH_TOP, plusargs, work / "scan_shift_swapped.log")
-    swapped = check_chains(pattern, read_outputs(log), lengths, inverted)
-    failing = sorted(chain for chain, result in enumerate(swapped) if not result[2])
-    swap_case = status == 0 and failing == sorted({longest, shortest})
-    print(f"self-test, netlist with scan_in[{longest}] and scan_in[{shortest}] swapped ({seconds:.0f} s): "
-          f"{'chains ' + ' and '.join(map(str, failing)) + ' fail as they must' if swap_case else 'NOT detected'}")
-
     elapsed = time.monotonic() - start
-    if not (length_case and swap_case):
-        fail(f"the check did not fail on a broken input ({elapsed:.0f} s)")
     if not passed:
         fail(f"chains {[chain for chain, result in enumerate(results) if not result[2]]} "
              f"differ from the table ({elapsed:.0f} s)")

@@ -46,9 +46,23 @@ runs repeat the bench from memories and registers filled at random and with
 ones, so there this check covers power-up contents of the delay line.
 
 R8 is also an assertion in every SRAM wrapper that fails any run in which a
-memory enable is high next to a change of the BIST enable. R9 is covered by the
-scan shift simulation of the routed netlist and R11 by routed timing with the
-hold into every SRAM pin reported in the run records.
+memory enable is high next to a change of the BIST enable. It is checked from
+the second cycle after the first core reset has reached every register, because
+a simulation may start the registers at random and the rule has no meaning
+before reset. The wrapper marks that point with a flag that only the assertion
+reads. Synthesis removes the flag, and the netlist synthesized from commit
+60d349a is byte for byte the one of the commit before it. ``make bench-random``
+builds the bench in Verilator and plays every run from random register values
+with seeds 1 to 3. At commit b3ef61a all 33 runs ended in ``BENCH PASS`` with
+the assertion quiet. Run on the unqualified assertion, the same target failed,
+because the assertion fired before reset in all eleven runs of seed 2. It also
+plays the bist run on a copy of ``sram_256x32.v`` whose functional port is
+guarded by the test enable instead of the busy flag
+(``tests/cases/sram_enable_bad``), and the assertion was seen to fire there at
+``u_delay_ram``. CI runs the target.
+
+R9 is covered by the scan shift simulation of the routed netlist and R11 by
+routed timing with the hold into every SRAM pin reported in the run records.
 
 2. Gate-level scripts
 =====================
@@ -56,21 +70,20 @@ hold into every SRAM pin reported in the run records.
 Three scripts of the project run on the routed netlist (``make scan-sim``,
 ``make four-state``, ``make power-ratios``), and two reports read the routed
 database (``make clock-report``, ``make sram-hold``). Each check prints a PASS
-or FAIL line, fails on a missing file or tool, and has a broken input of its
-own on which it is seen to fail.
+or FAIL line and fails on a missing file or tool.
 
 ============== ==============================================================
 Script         What it checks
 ============== ==============================================================
-scan-sim       a pseudo-random pattern shifted through all eight chains with
-               ``scan_en`` high appears bit for bit at every ``scan_out`` after
-               exactly the chain's length; fails on a chain length off by one
-               and on a netlist with two scan inputs swapped
+scan-sim       the chains of the netlist, traced through buffers and
+               inverters, are those of the chain table, and a pseudo-random
+               pattern shifted through all eight chains with ``scan_en`` high
+               appears bit for bit at every ``scan_out`` after exactly the
+               chain's length
 four-state     from an all-X start, after both resets, ``sym_frame``,
                ``iq_valid``, ``iq_data`` (zero), ``reg_ack``, ``bist_done`` and
                ``bist_fail`` are known for 600 cycles, and ``reg_rdata`` while
-               ``reg_ack`` is high; fails when checked from time zero and on a
-               netlist whose reset stage has an unknown input
+               ``reg_ack`` is high
 power-ratios   standard-cell power of the idle and two-GMSK runs against the
                workload, on the routed netlist with its parasitics at the
                typical corner; SRAM power is an estimate from the macros'
@@ -85,6 +98,45 @@ sram-hold      worst hold slack into the inputs of every macro at both
 The activity for power comes from a two-state run from a random start, as
 silicon powers up, because in four states the registers and SRAM words that
 no reset or write reaches stay unknown and show no toggles.
+
+Each of these scripts, and the constraint and supply checks that run as hooks
+of the flow, has broken inputs of its own in ``tests/cases/``. A broken input
+is a short edit that make applies to a copy of the real input at run time. The
+target first runs the check on the real input, which must pass, and then on
+the copy, where it must fail with the message in the case's ``expected.txt``.
+``make bad-cases-flow`` runs the hooks in a short router session on the saved
+synthesized netlist and floorplan, and CI runs it after the floorplan check.
+``make bad-cases-routed`` runs the gate-level scripts, and ``make signoff``
+runs both after the scripts themselves (``make bad-cases``). The floorplan
+check has its broken input in ``make check-floorplan``.
+
+The broken inputs are listed in the following table. Target ``bad-NAME``
+takes its edit from ``tests/cases/NAME_bad`` (dashes as underscores). At
+commit e66fad1 each check was seen to fail on its broken input with the
+message shown, on the synthesized netlist, floorplan and routed netlist of the
+r08 layout. The eight targets took about 20 s together.
+
+============================= ========================================== =====================================
+Target                        Broken input                               Failure seen
+============================= ========================================== =====================================
+bad-constraints-unmatched     an input budget on the misspelt port       1 names in the constraints match
+                              ``bist_strat``, appended                   nothing
+bad-constraints-unconstrained the output budget of ``sym_frame`` deleted the constraints leave gaps, with
+                                                                         ``sym_frame`` an unconstrained
+                                                                         endpoint
+bad-supply                    ``VDDARRAY!`` of the delay-line macro      1 supply pins have no net
+                              disconnected in the floorplan
+bad-scan-length               chain 6 one flop short in the chain table  chain 6: the netlist has 727 flops
+                                                                         and the table 726
+bad-scan-swap                 ``scan_in[0]`` and ``scan_in[1]`` swapped  chain 0 ends at ``scan_out[1]``
+                              in the netlist
+bad-scan-enable               the scan enable of ``u_frame.sym_frame_q`` chains [1] differ from the table, in
+                              tied low in the netlist                    the shift simulation
+bad-four-state                the data input of the second core reset    unknown or wrong outputs after reset
+                              stage at X in the netlist
+bad-power-ratios              the two-GMSK section deleted from the      the report has no total power of
+                              report of ``make power-ratios``            two_gmsk
+============================= ========================================== =====================================
 
 3. Mutants
 ==========
@@ -130,11 +182,6 @@ cycles are margin.
 
 4. Known limits of the bench
 ============================
-
-The SRAM wrappers' memory-enable assertion (R8) holds from time zero. A
-simulation that starts the RTL with random register values can fire it before
-reset has acted. The sign-off's RTL runs start from zero, and its gate-level
-runs have no assertions, so neither is affected.
 
 With four carriers the composite reaches a value that an inexact scale of 1.0
 would change only at -16384, through mixer saturation. The clip_off case is

@@ -92,11 +92,13 @@ simulator and the equivalence checker through `tools/tools.mk`.
 | `make signoff` | layout to GDS, views, the whole sign-off and the gate-level scripts |
 | `make vectors` | model self-test, then regenerates `tests/cases/` |
 | `make bench` | every testbench run in Verilator |
+| `make bench-random` | every testbench run from random register values, and the memory-enable assertion on a broken wrapper copy |
 | `make synth`, `make place`, `make finish` | synthesis, placement, routing and GDS |
 | `make views` | hand-off views into `build/views/` |
 | `make check-floorplan`, `make equivalence`, `make equivalence-routed` | floorplan and scan check, equivalence of the placed or routed netlist with the RTL |
 | `make scan-sim`, `make four-state`, `make power-ratios` | gate-level scripts on the routed netlist |
 | `make clock-report`, `make sram-hold` | clock gating, port-register clocks, SRAM input hold |
+| `make bad-cases` | each own check on its broken inputs in `tests/cases/` |
 
 `build/` holds every result and is never committed.
 

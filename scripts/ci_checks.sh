@@ -47,6 +47,7 @@ check function    signoff_partial "$CONFIG" --only lock,design,bench,coverage,mu
 check function_verdict check_verdict "$LOGS/function.log"
 check activity    make -s activity
 check patched_rtl make -s activity-mutants
+check bench_random make -s bench-random
 
 # ------------------------------------------------------------------------------
 # Synthesis, floorplan and placement with scan stitched
@@ -54,6 +55,7 @@ check patched_rtl make -s activity-mutants
 
 check place       make -s place
 check floorplan   make -s check-floorplan
+check bad_cases   make -s bad-cases-flow
 check equivalence make -s equivalence
 
 # ------------------------------------------------------------------------------

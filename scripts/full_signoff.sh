@@ -17,14 +17,15 @@ if ! python3 scripts/power_sources.py build/layout/6_final.def | diff -q - signo
     status=1
 fi
 
-# The sign-off command, then the project's own scripts
+# The sign-off command, then the project's own scripts, and each own check
+# on its broken inputs
 # SIGNOFF_ARGS=--release adds the release bars
 signoff run signoff/pollack_cfr.toml ${SIGNOFF_ARGS:-} || status=1
 
 # The hand-off views, whose constraints are held to that sign-off run
 make views || status=1
 
-for target in equivalence-routed scan-sim four-state power-ratios clock-report activity activity-mutants; do
+for target in equivalence-routed scan-sim four-state power-ratios clock-report activity activity-mutants bad-cases; do
     make "$target" || status=1
 done
 

@@ -828,3 +828,11 @@ tables so that the unused slot numbers 5 to 7 read as free, which the
 equivalence check of the netlist needs. The outline was kept, the floorplan
 check measured 53.55%, and the layout was rebuilt from synthesis and signed
 off again (run r08).
+
+A second change, at commit 60d349a, touches only the memory-enable assertion
+of the three SRAM wrappers (design review R8), which fired in simulations that
+start from random register values, before reset had acted. Each wrapper takes
+``core_rst_next`` as a new input and keeps a flag, started at zero in
+simulation, that arms the assertion from the second cycle after the first core
+reset. The flag drives no logic, and the synthesized netlist is byte for byte
+that of the earlier RTL.

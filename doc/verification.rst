@@ -33,7 +33,9 @@ clip_off       clipping disabled, composite values a scale below 1 changes  R6
 tables         reset values, read-back, every refused table access, a       R5, R7, R14
                window-length write in traffic with the output bit-exact
 bist           refused and accepted memory tests, reload, a second test,    R5, R8, R13
-               ``iq_data`` zero while a test runs and until traffic resumes
+               ``iq_data`` zero while a test runs and until traffic resumes,
+               table words on both sides of the written boundary after a
+               core reset 638 and 2,306 cycles into a test
 reset_core     core reset in traffic, reads against it at every offset      R2, R3, R13
 reset_regport  ``reg_rst_n`` into writes, read in the first cycle after it, R4, R12
                one-edge ``reg_rst_n`` into reads at every offset followed

@@ -11,7 +11,8 @@
 //                            during reset, access in the first cycle after it
 //   R4   test=reset_regport  reg_rst_n during writes, read in the first cycle
 //   R5   test=bist           refused in traffic and against a symbol, stopped
-//                            by a core reset, run in idle, reload bit-exact
+//                            by a core reset with the table words read back,
+//                            run in idle, reload bit-exact
 //        test=tables         table accesses refused in traffic
 //   R6   test=clip_off       y equals x with full-scale samples
 //   R7   test=tables         CFR tables, WINDOW_LENGTH and WINDOW_BASE refused
@@ -1329,6 +1330,100 @@ module pollack_cfr_tb;
         register_write_allowed(ADDR_WINDOW_LENGTH, window, 32'h7F, "tables idle, WINDOW_LENGTH restored after the traffic");
     endtask
 
+    // March C- elements 0 to 4: write of word 0 after bist_start, cycles
+    // per word and the value written
+    localparam int MARCH_ELEMENTS = 5;
+    int march_first [MARCH_ELEMENTS] = '{6, 263, 775, 1797, 2309};
+    int march_step  [MARCH_ELEMENTS] = '{1, 2, 2, -2, -2};
+    int march_ones  [MARCH_ELEMENTS] = '{0, 1, 0, 1, 0};
+
+    // Word content after a test stopped by a core reset first low in cycle
+    // a + stop: 1 all ones, 0 all zeros, -1 not written by the test
+    function automatic int stopped_word(input int stop, input int word);
+        int content;
+        content = -1;
+        for (int e = 0; e < MARCH_ELEMENTS; e++)
+            if (march_first[e] + march_step[e] * word <= stop + 2)
+                content = march_ones[e];
+        return content;
+    endfunction
+
+    // Words either side of the boundary in every table. The boundary must
+    // split an even/odd pair, so that a swap of partner words shows.
+    task automatic stopped_tables_expect(input int stop, input int first_word, input int last_word,
+                                         input string what);
+        logic [31:0] expected;
+        logic [13:0] address;
+        int          content;
+        int          split;
+        int          last_ones;
+
+        split     = 0;
+        last_ones = -1;
+        for (int w = first_word; w <= last_word; w++) begin
+            if (w % 2 == 1 && w > first_word && stopped_word(stop, w) != stopped_word(stop, w - 1))
+                split++;
+            if (stopped_word(stop, w) == 1)
+                last_ones = w;
+        end
+        if (split == 0)
+            fail($sformatf("%s: words %0d to %0d split no even/odd pair after a reset in cycle a + %0d",
+                           what, first_word, last_word, stop));
+
+        for (int t = 0; t < 5; t++) begin
+            for (int w = first_word; w <= last_word; w++) begin
+                content = stopped_word(stop, w);
+                if (content < 0) begin
+                    fail($sformatf("%s: word %0d is not written before a reset in cycle a + %0d", what, w, stop));
+                end else begin
+                    expected = content == 1 ? table_mask[t] : 32'h0;
+                    if (t == 0) begin
+                        address = TABLE_PULSE + 14'(2 * w);
+                        reg_expect(address, expected, 32'hFFFF_FFFF,
+                                   $sformatf("%s, pulse row %0d bits 31:0", what, w));
+                        reg_expect(address + 14'd1, expected, 32'hFFFF_FFFF,
+                                   $sformatf("%s, pulse row %0d bits 63:32", what, w));
+                    end else begin
+                        address = table_base[t] + 14'(w);
+                        reg_expect(address, expected, 32'hFFFF_FFFF,
+                                   $sformatf("%s, %s word %0d", what, table_name[t], w));
+                    end
+                end
+            end
+        end
+        $display("%s: words %0d to %0d of every table read after a core reset in cycle a + %0d, ones up to word %0d",
+                 what, first_word, last_word, stop, last_ones);
+    endtask
+
+    // Memory test stopped by a core reset first low in cycle a + stop
+    task automatic bist_stopped(input int stop, input int first_word, input int last_word, input string what);
+        int start;
+
+        wait_idle();
+        memory_test_arm = 1'b1;
+        pulse_bist_start(start);
+        while (cycle < start + stop - 100) @(negedge clk);
+        reg_expect(ADDR_STATE, STATE_BIST, STATE_BIST, {what, ", STATE before the core reset"});
+        if (cycle >= start + stop - 1)
+            fail($sformatf("%s: STATE read ended in cycle a + %0d, too late for the reset", what, cycle - start));
+        while (cycle < start + stop - 1) @(negedge clk);
+        core_reset_pulse(5);
+        if (core_reset_fall != start + stop)
+            fail($sformatf("%s: rst_n first low in cycle a + %0d, intended a + %0d", what,
+                           core_reset_fall - start, stop));
+        wait_core_out_of_reset();
+        reg_expect(ADDR_STATE, 32'h0, 32'h3FF, {what, ", STATE after the core reset"});
+        reg_expect(ADDR_STATUS, 32'h0, 32'h0000_FF3F, {what, ", STATUS after the core reset"});
+
+        stopped_tables_expect(stop, first_word, last_word, what);
+        status_expect(32'h0, {what, ", table reads"});
+
+        repeat (BIST_LENGTH) @(negedge clk);
+        if (bist_done !== 1'b0 || bist_fail !== 1'b0)
+            fail($sformatf("%s: a test stopped by a core reset still reported", what));
+        play_setup(1'b1);
+    endtask
+
     // R5: memory test refused in traffic, run in idle, reload afterwards
     task automatic test_bist();
         logic [31:0] state;
@@ -1368,20 +1463,12 @@ module pollack_cfr_tb;
         wait_traffic();
         check_final("bist, traffic before the memory test");
 
-        // Core reset in the middle of a test stops it
-        wait_idle();
-        memory_test_arm = 1'b1;
-        pulse_bist_start(start);
-        repeat (600) @(negedge clk);
-        reg_expect(ADDR_STATE, STATE_BIST, STATE_BIST, "bist running before a core reset, STATE");
-        core_reset_pulse(5);
-        wait_core_out_of_reset();
-        reg_expect(ADDR_STATE, 32'h0, 32'h3FF, "bist, STATE after a core reset in the test");
-        reg_expect(ADDR_STATUS, 32'h0, 32'h0000_FF3F, "bist, STATUS after a core reset in the test");
-        repeat (BIST_LENGTH) @(negedge clk);
-        if (bist_done !== 1'b0 || bist_fail !== 1'b0)
-            fail("bist: a test stopped by a core reset still reported");
-        play_setup(1'b1);
+        // Core reset in the middle of a test stops it. A reset first low in
+        // cycle a + 638 leaves words 0 to 188 at the ones of element 1 and
+        // the rest at zero. One in a + 2,306 stops the test just before the
+        // last write and leaves only word 0 at the ones of element 3.
+        bist_stopped(638, 186, 191, "bist stopped in element 1");
+        bist_stopped(2306, 0, 3, "bist stopped in element 4");
 
         // bist_start held high through a core reset is no rising edge
         wait_idle();

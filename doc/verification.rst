@@ -33,9 +33,9 @@ clip_off       clipping disabled, composite values a scale below 1 changes  R6
 tables         reset values, read-back, every refused table access, a       R5, R7, R14
                window-length write in traffic with the output bit-exact
 bist           refused and accepted memory tests, reload, a second test,    R5, R8, R13
-               ``iq_data`` zero while a test runs and until traffic resumes,
-               table words on both sides of the written boundary after a
-               core reset 638 and 2,306 cycles into a test
+               ``iq_data`` zero while a test runs and until traffic
+               resumes, table words on both sides of the written boundary
+               after a core reset 638 and 2,306 cycles into a test
 reset_core     core reset in traffic, reads against it at every offset      R2, R3, R13
 reset_regport  ``reg_rst_n`` into writes, read in the first cycle after it, R4, R12
                one-edge ``reg_rst_n`` into reads at every offset followed
@@ -178,78 +178,68 @@ bad-power-ratios              the two-GMSK section deleted from the      the rep
 
 The sign-off mutant check draws 30 mutants over all modules and 20 in control
 logic. At commit ea9da0c the bench caught 27 of 30 and 18 of 20. On the RTL of
-commit 889f1da (run r08) it catches 27 of 30 and 17 of 20. The survivors of the
-earlier draw were each applied by hand to a copy of the RTL, and every port of
-every run was logged and compared with the unchanged RTL, from a zero start and
-from a random start. No port differed. The NCO address and apply sweep slot
-survivors were compared again with ``scripts/compare_ports.sh`` and the patches
-in ``tests/cases/mutants/``, from a zero start and random starts with seeds 1
-to 3, which is 44 runs and 2,934,556 ``clk`` cycles for each patch. The script
-fails on a patch that swaps only the mixer's reads of ``u_nco_ram_a`` (36 of 44
-runs differ). The sign-off (version 1.6d) sets neither mutant aside. Its proof
-with the macros cut out finds the NCO mutant different at the macro pins in the
-first cycle, and its bounded proof of the sweep mutant ends undecided after
-eight cycles.
+commit 889f1da (runs r08 and r09) it caught 27 of 30 and 17 of 20, and the six
+survivors were judged to change no output at the ports. Each now has a better
+test or a port comparison, and the table gives the outcome of each with the
+target or run that settled it.
 
-==================================== ==================================================
-Mutant                               Why no specified output shows it
-==================================== ==================================================
-window_products.v, tail bit 3        lengthens the run-on of the product clock after
-inverted                             the last window by a cycle, when the sums are zero
-delay_line_control.v, tail - 1 bit 4 halves the delay line's run-on after traffic, when
-stuck at 0                           all its words already hold zero
-u_nco_ram_a address bit 0 inverted   register-port writes and reads and the mixer's
-                                     reads all pass the one inverted multiplexer, so
-                                     each word moves to its partner address. The memory
-                                     test drives ``A_BIST_ADDR``, which the mutant does
-                                     not touch, and leaves every word zero. The port
-                                     comparison with ``nco_a_address_bit0`` finds no
-                                     difference. A read of a word that the interface
-                                     leaves undefined (before its first write, or after
-                                     a memory test stopped by a core reset) would show
-                                     the swap on ``reg_rdata``, which no bench test can
-                                     check while those contents are undefined. The
-                                     simulator's random start fills every word of a
-                                     macro with one value, so it cannot show the swap.
-u_phase_ram memory enable stuck at 1 extra reads of the address that the shaper holds
-excess-gain read enable stuck at 1   an extra read in reset that no later step uses
-in reset
-window_sweep.v, reset value of the   the register is reloaded in phase 2 of every frame,
-apply sweep slot bit 0 inverted      and no slot is held before the first reload after a
-                                     reset, so no read is enabled. The port comparison
-                                     with ``apply_sweep_slot_reset`` finds no
-                                     difference.
-==================================== ==================================================
+==================================== ======================================================
+Mutant                               Outcome
+==================================== ======================================================
+window_products.v, tail bit 3        Caught by the activity monitor (target
+inverted                             ``activity-mutants``, commit b571ed8): the window gate
+                                     stays open for 9 cycles after every reset, in all
+                                     eleven runs. The bench alone passes it, because only
+                                     the gate's open cycles change.
+delay_line_control.v, tail - 1 bit 4 Caught by the activity monitor (same target): the
+stuck at 0                           delay line stops 32 frames early, in the ten runs with
+                                     traffic. The bench alone passes it.
+u_phase_ram memory enable stuck at 1 Caught by the activity monitor (same target) in ten
+                                     runs, from the first cycle of reset. In the bist run
+                                     the wrapper assertion (R8) stops the run first.
+excess-gain read enable stuck at 1   Caught by the activity monitor (same target) in ten
+in reset                             runs, by the reads in reset, and by the wrapper
+                                     assertion in the bist run.
+u_nco_ram_a address bit 0 inverted   Caught by the bench's ``bist`` run (commit d7f21a1).
+                                     Every functional write and read passes the one
+                                     inverted multiplexer, so each word moves to its
+                                     partner address, while the memory test drives
+                                     ``A_BIST_ADDR``. The words that show the swap are
+                                     those that a memory test stopped by a core reset
+                                     leaves on either side of its boundary, which the
+                                     interface (Section 8.2, commit 59a9a97) now defines.
+                                     The run stops two tests at cycles that split a word
+                                     pair and reads those words in every table: the
+                                     mutant reads words 188 and 189, and 0 and 1, of the
+                                     NCO table swapped.
+window_sweep.v, reset value of the   Still a survivor. The register is reloaded in phase
+apply sweep slot bit 0 inverted      2 of every frame, and no slot is held before the
+                                     first reload after a reset, so no read is enabled
+                                     with the wrong slot. ``scripts/compare_ports.sh`` with
+                                     the patch ``apply_sweep_slot_reset`` found every
+                                     output port equal in every cycle of all eleven runs,
+                                     from a zero start and from random starts with seeds
+                                     1 to 3 (44 runs, 2,934,556 ``clk`` cycles). The
+                                     sign-off's bounded proof of it ends undecided after
+                                     eight cycles.
+==================================== ======================================================
 
-The phase-table enable and the excess-gain read enable would also drive a
-memory enable next to a change of the BIST enable, which the wrapper assertion
-reports in the bist run. The mutant check reads the RTL without assertions, so
-it cannot see that.
+The activity monitor is an own check and runs outside the sign-off, whose
+mutant check runs the bench alone and reads the RTL without assertions. The
+sign-off therefore still counts the four mutants that only the monitor or the
+assertion catches as survivors. The patches of the monitor's mutants are in
+``tests/cases/activity/``, and a fifth patch there, an apply read of the delay
+line in every frame, is the broken input of the R17 table check: the bench
+passes it and the monitor fails all eleven runs.
 
-The activity monitor of Section 1 catches four of these survivors: the two
-run-on counters, the phase-table enable and the excess-gain read enable. Each
-is a patch in ``tests/cases/activity/`` that ``make activity-mutants`` applies
-to a copy of the RTL of commit 889f1da, and the monitor fails on every copy.
-
-==================================== ==================================================
-Mutant                               Outcome of make activity-mutants
-==================================== ==================================================
-window_products.v, tail bit 3        caught in all eleven runs: the window gate stays
-inverted                             open for 9 cycles after every reset
-delay_line_control.v, tail - 1 bit 4 caught in the ten runs with traffic: the base gate
-stuck at 0                           closes 32 frames early
-u_phase_ram memory enable stuck at 1 caught in ten runs, from the first cycle of reset;
-                                     in the bist run the wrapper assertion stops the
-                                     run before the monitor's verdict
-excess-gain read enable stuck at 1   caught in ten runs, by the reads in reset; the
-in reset                             bist run stops at the wrapper assertion
-==================================== ==================================================
-
-The bench passes every run of these four copies but the two bist runs that the
-assertion stops. A fifth patch, an apply read of the delay line in every frame,
-is the bad input of the R17 table check: the bench passes it and the monitor
-fails all eleven runs. The address swap of ``u_nco_ram_a`` and the reset value
-of the apply sweep slot stay survivors, for the reasons in the table above.
+``scripts/compare_ports.sh PATCH`` builds the unchanged bench in Verilator on
+the RTL and on a patched copy, logs every output port on every falling clock
+edge in all eleven runs, and fails on any difference, on a patch that does not
+apply or changes nothing, and on a run that does not build or finish. Its
+patches are in ``tests/cases/mutants/``. It was seen to fail on a patch that
+swaps only the mixer's reads of ``u_nco_ram_a`` (36 of 44 runs differ). The
+NCO mutant's patch also ran through it with no difference, which is why that
+mutant needed the stopped memory test to show.
 
 The R12 test was run once on a copy of the RTL whose front end takes a request
 without waiting for the synchronized acknowledge, and failed (a read in the

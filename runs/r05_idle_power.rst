@@ -33,7 +33,7 @@ mean register arrival (commit 8c43c7d).
 Layout                          Idle clock Idle       Idle ratio Two GMSK
                                 (mW)       (mW)                  ratio
 =============================== ========== ========== ========== ==========
-r04, tree delayed by 0.7 ns    3.22       5.66       15.07%     48.75%
+r04, tree delayed by 0.7 ns     3.22       5.66       15.07%     48.75%
 buffers of strength 8 at most   3.24       5.69       14.92%     48.96%
 balanced tree, no lead          2.47       4.91       13.24%     47.79%
 balanced tree, macros tapped    2.49       4.93       13.29%     47.82%

@@ -158,6 +158,53 @@ foreach inst [$block getInsts] {
     puts [format "sram_tap: %-28s on %-24s tap arrival %.3f ns, lead %.3f ns" [$inst getName] [$net getName] $arrival $lead]
 }
 
+# ------------------------------------------------------------------------------
+# Tree buffers left without a load
+# ------------------------------------------------------------------------------
+
+# A leaf buffer that clocked only macros drives nothing once they have moved,
+# yet would still switch every cycle. It is removed, and so is a buffer above
+# it that has nothing else left to drive. The tree is walked again from the
+# port after each removal, since the removal destroys a net.
+proc unloaded_tree_cell {block} {
+    set nets [list [[$block findBTerm clk] getNet]]
+    while {[llength $nets]} {
+        set net  [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            set cell [tree_cell_of $iterm]
+            if {$cell eq ""} continue
+            set inst   [lindex $cell 0]
+            set output [$inst findITerm X]
+            if {$output eq "NULL" || $output eq ""} {
+                set output [$inst findITerm Y]
+            }
+            set driven [$output getNet]
+            if {$driven eq "NULL" || [net_fanout $driven] == 0} {
+                return $inst
+            }
+            lappend nets $driven
+        }
+    }
+    return ""
+}
+
+set removed 0
+while {[set inst [unloaded_tree_cell $block]] ne ""} {
+    puts "sram_tap: removed [$inst getName], which drives nothing"
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || $output eq ""} {
+        set output [$inst findITerm Y]
+    }
+    set driven [$output getNet]
+    odb::dbInst_destroy $inst
+    if {$driven ne "NULL"} {
+        odb::dbNet_destroy $driven
+    }
+    incr removed
+}
+puts "sram_tap: $removed tree cells without a load removed"
+
 estimate_parasitics -placement
 
 foreach inst [$block getInsts] {

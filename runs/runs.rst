@@ -21,6 +21,7 @@ r05_idle_power      8948dd8 power      -         -        -        -        -   
 r06_sram_taps       8c43c7d sign-off   +0.387    0        +0.085   0        0     724,336
 r07_signoff_pass    df42df4 sign-off   +0.453    0        +0.085   0        0     722,594
 r08_second_review   e3e07e6 sign-off   +0.388    0        +0.065   0        0     731,296
+r09_closure         48292c5 sign-off   +0.388    0        +0.065   0        0     731,296
 =================== ======= ========== ========= ======== ======== ======== ===== ==========
 
 The r01 figures are those of four carriers, from the synthesis report with
@@ -29,4 +30,5 @@ sign-off command on the routed layout, where global routing reported no
 overflow and the router no violation. r05 compares power of the r04 layout with
 two trial layouts and chose the clock-tree change that r06 and r07 sign off.
 r08 is the layout after the RTL change for the second design review, built
-from a clean checkout.
+from a clean checkout. r09 signs the same layout off again with the frozen
+outline among the limits, and reads its worst paths and clock skew.

@@ -781,9 +781,10 @@ whose timed lead lies nearest 0.7 ns is kept, because the wire from a distant
 net adds up to 0.4 ns. A tree buffer that clocked only macros drives nothing
 once they have moved, and is removed, as is a buffer above it left with no
 other load (18 cells on the current layout). The clock-tree stage of the
-current layout gives leads of 0.55 to 0.76 ns. That gives the SRAM inputs their hold margin at the slow corner and adds
-to the read path, without a delayed register tree that would keep running while
-every clock gate is shut. The budgets that set the pipeline are the following.
+current layout gives leads of 0.55 to 0.76 ns. That gives the SRAM inputs their
+hold margin at the slow corner and adds to the read path, without a delayed
+register tree that would keep running while every clock gate is shut. The
+budgets that set the pipeline are the following.
 
 ====================== =========================================================
 Path                   Budget at the slow corner

@@ -195,10 +195,10 @@ IR drop of the block is judged at exactly these crossings.
 The 128 VDD and 104 VSS crossings are listed in ``signoff/power_sources.toml``,
 which ``scripts/power_sources.py`` writes from the routed DEF. Sign-off placed
 ideal supplies at these points and held the static drop inside the block to
-the 2% per rail of the specification. Run r08 (commit e3e07e6) measured 0.090%
-at 26.75 mW, the typical-corner power averaged over the whole workload run.
-Scaled to the 46.7 mW of its traffic window (Section 6), the drop is about
-0.16%, an estimate that was not run. The chip's own drop up to the crossings
+the 2% per rail of the specification. Run r10 (release 1.0, commit 8ebe332)
+measured 0.091% on VSS and 0.055% on VDD at 26.63 mW, the typical-corner power
+averaged over the whole workload run. Scaled to the power of its traffic
+window (Section 6), the drop is about 0.16%, an estimate that was not run. The chip's own drop up to the crossings
 adds to the block's, so the chip must share its limit between the two levels.
 If it keeps 2% per rail for the sum, its grid may drop about 1.84% at the
 crossings under full load.
@@ -207,13 +207,13 @@ crossings under full load.
 ====================
 
 ``clk`` enters on the south edge between the two NCO macros and ``reg_clk`` in
-the south-edge pin gap. Both are asynchronous to each other. Their insertion
-delays to the registers at the ports, from the sign-off run r08, are given below.
+the south-edge pin gap. Both are asynchronous to each other. Their mean
+insertion delays to the registers, from the sign-off run r10, are given below.
 
 ========== =========== =========== ===========
 Clock      Slow (ns)   Typical     Fast
 ========== =========== =========== ===========
-clk        1.59        1.00        0.66
+clk        1.58        0.99        0.66
 reg_clk    0.71        0.44        0.29
 ========== =========== =========== ===========
 
@@ -302,7 +302,7 @@ last accepted symbol, after which a symbol starts a new burst at its own phase.
 
 The pulse centre of every symbol leaves on ``iq_data`` 1,527 cycles
 (10.68 us) after the symbol's arrival, for every carrier, modulation and
-window length. Run r08 measured 1,527 cycles with a spread of 0 in the
+window length. Run r10 measured 1,527 cycles with a spread of 0 in the
 testbench (``runs/signoff.csv``). The output timing after a reset or a memory
 test is given in the interface specification (Section 3).
 

@@ -181,7 +181,10 @@ logic. At commit ea9da0c the bench caught 27 of 30 and 18 of 20. On the RTL of
 commit 889f1da (runs r08 and r09) it caught 27 of 30 and 17 of 20, and the six
 survivors were judged to change no output at the ports. Each now has a better
 test or a port comparison, and the table gives the outcome of each with the
-target or run that settled it.
+target or run that settled it. At the release commit 8ebe332 (run r10) the
+sign-off catches 28 of 30 and 17 of 20, since the bench now catches the NCO
+address mutant. The control draw replaced one mutant proved equivalent and one
+set aside by the sign-off's rule.
 
 ==================================== ======================================================
 Mutant                               Outcome

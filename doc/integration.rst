@@ -128,11 +128,9 @@ and corner                        no unconstrained endpoint, worst setup and
 ============== ================== ============================================== ======================
 
 The ports without arcs are ``sym_data[15:7]``, which drive nothing because the
-specification reserves them. Of the drivers without parasitics, nine are those
-inputs and nine are clock leaf buffers that drive no sink in the routed layout
-(``clkbuf_leaf_30_clk``, ``_31_``, ``_35_``, ``_42_``, ``_50_``, ``_51_``,
-``_64_``, ``_65_`` and ``_80_``). The latest clock-to-output of the models is
-3.316 ns slow, 2.027 ns typical and 1.301 ns fast.
+specification reserves them, and they are also the nine drivers without
+parasitics. The latest clock-to-output of the models of release 1.0 is
+3.117 ns slow, 1.912 ns typical and 1.235 ns fast.
 
 The SDC check compares with the sign-off output in
 ``build/signoff/pollack_cfr``, and ``VIEWS_SIGNOFF`` names another. It fails
@@ -153,8 +151,8 @@ report (the match of the constraints fails on the broken SDC).
 1.3 Constraints against sign-off
 --------------------------------
 
-The hand-off SDC files of the current layout were compared with sign-off run
-r09 (SIGNOFF PASS), whose report names the same DEF, GDS and constraints. Each
+The hand-off SDC files of release 1.0 were compared with the release run r10
+(SIGNOFF PASS), whose report names the same DEF, GDS and constraints. Each
 session read one SDC with the netlist, one corner's parasitics and the kit's
 and SRAMs' Liberty of that corner. The table gives the worst setup slack (setup,
 recovery, gating and output checks) and worst hold slack (hold, removal and
@@ -166,17 +164,16 @@ Mode  Corner   Setup,   Setup,   Diff.  Hold,    Hold,    Diff.  Endpoints,
                sign-off hand-off (ps)   sign-off hand-off (ps)   largest
                                                                  diff. (ps)
 ===== ======== ======== ======== ====== ======== ======== ====== =========
-func  slow     0.3885   0.3885   +0.00  0.2669   0.2669   +0.02  0.03
-func  typical  2.1750   2.1750   -0.04  0.1367   0.1367   -0.01  0.04
-func  fast     2.5961   2.5961   +0.00  0.0648   0.0647   -0.04  0.04
-shift slow     5.5496   5.5496   +0.00  0.2669   0.2669   +0.02  0.03
-shift typical  6.1421   6.1421   +0.00  0.1367   0.1367   -0.01  0.04
-shift fast     6.4771   6.4771   +0.00  0.0648   0.0647   -0.04  0.04
+func  slow     0.4511   0.4511   +0.00  0.2639   0.2638   -0.04  0.04
+func  typical  2.2890   2.2890   -0.05  0.1319   0.1320   +0.04  0.05
+func  fast     2.6614   2.6614   -0.01  0.0597   0.0597   -0.01  0.01
+shift slow     5.5188   5.5188   +0.00  0.2639   0.2638   -0.04  0.04
+shift typical  6.1209   6.1209   +0.00  0.1319   0.1320   +0.04  0.05
+shift fast     6.4663   6.4663   +0.00  0.0597   0.0597   -0.01  0.01
 ===== ======== ======== ======== ====== ======== ======== ====== =========
 
 The differences come from the four decimals to which the port delays are
-written. ``make views`` took 2 minutes 44 seconds from a clean views folder
-with ``-j4 THREADS=1``.
+written.
 
 2. Supplies
 ===========

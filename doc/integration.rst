@@ -320,23 +320,20 @@ are given below.
 Run       Window (ns)           Std cells  Ratio    Limit    SRAMs, est.
                                 (mW)                         (mW)
 ========= ===================== ========== ======== ======== ==============
-workload  227,238 to 473,986    36.84      100%     -        9.90
-idle      106,398 to 353,146    4.75       12.90%   15%      0.35
-two_gmsk  172,972 to 419,440    17.61      47.79%   50%      6.02
+workload  227,238 to 473,986    36.71      100%     -        9.90
+idle      106,398 to 353,146    4.63       12.62%   15%      0.35
+two_gmsk  172,972 to 419,440    17.49      47.63%   50%      6.02
 ========= ===================== ========== ======== ======== ==============
 
-The ratios are those of run r08 (``make power-ratios`` on the layout of commit
-e3e07e6). The r08 record keeps no milliwatt figures, so these come from the
-same script run again on the routed netlist rebuilt at commit 48292c5, which
-has the same RTL, constraints and layout scripts and gave the same two ratios.
-The SRAM figures rest on the macros' Liberty views alone, so they are
-estimates and are kept out of the ratios. No power was computed at the slow
-or fast corner.
+The figures are those of ``make power-ratios`` in the release run r10 (release
+1.0, commit 8ebe332). The SRAM figures rest on the macros' Liberty views
+alone, so they are estimates and are kept out of the ratios. No power was
+computed at the slow or fast corner.
 
-The sign-off power check gave 26.75 mW for the whole block in run r08, SRAM
-estimate included. It averages the whole workload run, of whose 67,855 cycles
-only 35,285 fall in the traffic window, so it lies well below the window's
-46.7 mW.
+The sign-off power check gave 26.63 mW for the whole block in the same run,
+SRAM estimate included. It averages the whole workload run, of whose 67,855
+cycles only 35,285 fall in the traffic window, so it lies well below the
+window's 46.6 mW.
 
 7. Memory test
 ==============
@@ -372,7 +369,7 @@ it trusts ``bist_done``.
 ``scan_en`` high selects scan shift on every flop and opens every clock gate.
 The chains run from ``scan_in[i]`` to ``scan_out[i]`` without inversion. The
 chains of the routed netlist are given below, as the scan shift simulation of
-run r08 found them.
+run r10 found them.
 
 =========== ========= ===============
 Chains      Clock     Flops per chain

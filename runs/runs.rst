@@ -22,6 +22,7 @@ r06_sram_taps       8c43c7d sign-off   +0.387    0        +0.085   0        0   
 r07_signoff_pass    df42df4 sign-off   +0.453    0        +0.085   0        0     722,594
 r08_second_review   e3e07e6 sign-off   +0.388    0        +0.065   0        0     731,296
 r09_closure         48292c5 sign-off   +0.388    0        +0.065   0        0     731,296
+r10_release         8ebe332 release    +0.451    0        +0.060   0        0     731,533
 =================== ======= ========== ========= ======== ======== ======== ===== ==========
 
 The r01 figures are those of four carriers, from the synthesis report with
@@ -31,4 +32,6 @@ overflow and the router no violation. r05 compares power of the r04 layout with
 two trial layouts and chose the clock-tree change that r06 and r07 sign off.
 r08 is the layout after the RTL change for the second design review, built
 from a clean checkout. r09 signs the same layout off again with the frozen
-outline among the limits, and reads its worst paths and clock skew.
+outline among the limits, and reads its worst paths and clock skew. r10 is
+release 1.0, with the unloaded clock buffers removed, signed off from a clean
+checkout with the release bars.

@@ -13,71 +13,81 @@ SRAMs and a four-phase register port on its own 50 MHz clock.
 edges, logic in the central band, symbols enter on the west edge and I/Q
 leaves on the east edge.*
 
-**Status: signed off.** The `signoff` command gives `SIGNOFF PASS` on the
-layout of commit e3e07e6, rebuilt from a clean checkout (run r08), and
-`make signoff` from a clean checkout of commit 495f2cd gave `SIGNOFF PASS`
-again, with every figure within 2% of `runs/signoff.csv`, and passed the
-project's own gate-level scripts. The RTL was frozen at commit
-cacc68e and changed once after the freeze, at commits f42ee8d and 889f1da, for
-two cases of a second design review; the outline did not change. Figures
-below come from run r08 unless a row names another run.
+**Status: signed off, release 1.0.** Release 1.0 is commit 8ebe332. A clean
+checkout of it gave `SIGNOFF PASS` with the release bars
+(`make signoff SIGNOFF_ARGS=--release`, run r10), inside the outline that was
+frozen at RTL freeze and now stands among the locked limits, and the project's
+own scripts passed on the same build. Continuous integration passed on the
+same commit. The figures below come from run r10 unless a row says otherwise;
+this README and the run records were written after the release, in later
+commits.
 
 ## Targets and results
 
-Each figure names the commit of the layout or RTL it was measured on and the
-run that gave it; the records are in `runs/`.
+Each figure names the commit of the layout it was measured on and the run that
+gave it; the records are in `runs/`.
 
 | Target | Limit | Result | Commit | Run |
 |---|---|---|---|---|
-| Core clock, slow corner | 6.993 ns | setup slack +0.388 ns | e3e07e6 | r08, signoff |
-| Hold, fast corner | no negative slack | +0.065 ns | e3e07e6 | r08, signoff |
-| Scan shift mode, 25 MHz | no negative slack | setup +5.550 ns | e3e07e6 | r08, signoff |
-| Cycles per composite sample | exactly 4 | 4 in every bench run | e3e07e6 | r08, signoff |
-| Latency, symbol to pulse centre | at most 1,600 cycles | 1,527 cycles | e3e07e6 | r08, signoff |
-| Latency spread (carrier, modulation, W) | 0 | 0 | e3e07e6 | r08, signoff |
-| Clip weight settles after its peak | within 8 cycles | 6 cycles by the schedule; peaks two samples apart bit-exact | e3e07e6 | r08, bench `peaks` |
-| Flops behind clock gates | at least 90% | 95.4% of 5,184 | e3e07e6 | r08, `make clock-report` |
-| Idle power against full load | at most 15% | 12.9% | e3e07e6 | r08, `make power-ratios` |
-| Two GMSK carriers, no clipping | at most 50% | 47.8% | e3e07e6 | r08, `make power-ratios` |
-| Static IR drop per rail | 2% | 0.09% at the chip's feed points | e3e07e6 | r08, signoff |
-| Starting utilization, outline | 53%, 2:1 | 53.55%, 1,942.92 x 971.46 um | e3e07e6 | CI, `make check-floorplan` (r08 record) |
-| Planned cells | 32,000 | 42,508 at four carriers (33% over) | 889f1da | r08, signoff |
-| DRC and LVS | no violation | 0, clean | e3e07e6 | r08, signoff |
-| Coverage, lines and branches | 90% | 99.8%, 98.8% | e3e07e6 | r08, signoff |
-| Mutants caught | 85% and 70% | 90% and 85% | e3e07e6 | r08, signoff |
+| Core clock, slow corner | 6.993 ns | setup slack +0.451 ns | 8ebe332 | r10, signoff |
+| Hold, fast corner | no negative slack | +0.060 ns | 8ebe332 | r10, signoff |
+| Scan shift mode, 25 MHz | no negative slack | setup +5.519 ns | 8ebe332 | r10, signoff |
+| Outline | frozen at RTL freeze | 1,942.92 x 971.46 um, 1,887,469 um2 | 8ebe332 | r10, signoff goals |
+| Starting utilization, aspect | 53%, 2:1 | 53.55%, 2:1 | 8ebe332 | r10, `make check-floorplan` in CI |
+| Cycles per composite sample | exactly 4 | 4 in every bench run | 8ebe332 | r10, signoff |
+| Latency, symbol to pulse centre | at most 1,600 cycles | 1,527 cycles | 8ebe332 | r10, signoff |
+| Latency spread (carrier, modulation, W) | 0 | 0 | 8ebe332 | r10, signoff |
+| Clip weight settles after its peak | within 8 cycles | 6 cycles by the schedule; peaks two samples apart bit-exact | 8ebe332 | r10, bench `peaks` |
+| Flops behind clock gates | at least 90% | 95.4% of 5,184 | 8ebe332 | r10, `make clock-report` |
+| Idle power against full load | at most 15% | 12.6% | 8ebe332 | r10, `make power-ratios` |
+| Two GMSK carriers, no clipping | at most 50% | 47.6% | 8ebe332 | r10, `make power-ratios` |
+| Static IR drop per rail | 2% | 0.091% at the chip's feed points | 8ebe332 | r10, signoff |
+| Planned cells | 32,000 | 42,508 at four carriers (33% over) | 8ebe332 | r10, signoff |
+| DRC and LVS | no violation | 0, clean | 8ebe332 | r10, signoff |
+| Coverage, lines and branches | 90% | 99.8%, 98.8% | 8ebe332 | r10, signoff |
+| Mutants caught | 85% and 70% | 93% and 85% | 8ebe332 | r10, signoff |
 
 The power figures are standard-cell power at the typical corner with the
 routed parasitics; SRAM power is an estimate from the macros' Liberty views
-and stays out of the ratios.
+and stays out of the ratios. The utilization is that of the floorplan check in
+the continuous-integration run of 8ebe332.
 
 ## What is closed and what is open
 
 Closed:
-- Specification, interface document, design review table, verification and
-  integration notes (`doc/`).
+- Specification, interface document, design review table (R1 to R19, each
+  with its test), verification and integration notes (`doc/`).
 - Bit-exact reference model and its test vectors (`model/`, `tests/cases/`).
 - RTL of every unit at full size (`rtl/`), `CARRIERS` set to 4 from the first
-  synthesis, frozen at commit cacc68e, changed after the freeze for the fifth
-  window slot and the burst restart rule of the second design review.
-- Self-checking testbench with eleven runs (`tb/`), with a test for each of
-  the sixteen design-review findings.
+  synthesis, frozen at commit cacc68e, changed after the freeze for two cases
+  of the second design review and, in its assertions only, for the
+  memory-enable rule.
+- Self-checking testbench with eleven runs (`tb/`), run also from random
+  register values, and an activity monitor that holds every memory enable and
+  clock gate to the specification.
 - Constraints for both modes, the layout flow to GDS with scan stitched and
-  the SRAM clocks 0.55 to 0.76 ns early, the hand-off views (`make views`).
-- Full sign-off, equivalence of the routed netlist with the RTL, scan shift,
-  four-state after reset, power ratios, clock and SRAM hold reports.
+  the SRAM clocks 0.55 to 0.76 ns early, and the hand-off views, each read back
+  before it goes, with an SDC for each mode and corner that matches the
+  sign-off's slack within 0.1 ps (`make views`).
+- Full sign-off with the release bars, equivalence of the routed netlist with
+  the RTL, scan shift, four-state after reset, power ratios, clock report, and
+  every own check seen to fail on its broken input.
 
 Open:
-- Six surviving mutants that no port can show; the reason for each is in
-  `doc/verification.rst`. Five were compared port by port in simulation, the
-  sixth was judged from the RTL alone.
+- Four mutants are caught only by the activity monitor or the wrapper
+  assertion, which the sign-off's mutant check does not run, so it still
+  counts them as survivors. The reset value of the apply sweep's slot counter
+  stays a survivor that changes no output port in any run
+  (`doc/verification.rst`, Section 3).
 - The cell count is 33% above the planned 32,000 even at four carriers
   (`doc/specification.rst`, Section 7).
-- The SRAM wrappers' memory-enable assertion can fire before reset in a
-  simulation that starts from random register values; the sign-off's runs
-  are not affected (`doc/verification.rst`, Section 4).
-- There is one level, so no flat timing across a hierarchy is run.
-- The timing models leave out the crossing bounds and the 5% derate, which the
-  top applies; the hand-off SDC files hold both (`doc/integration.rst`).
+- Power is measured at the typical corner only, and SRAM power is an
+  estimate.
+- There is one level, so no flat timing across a hierarchy is run. The timing
+  models leave out the crossing bounds and the 5% derate, which the top
+  applies; the hand-off SDC files hold both (`doc/integration.rst`).
+- The kit's extra DRC rules and density are not run by the sign-off at this
+  size.
 
 ## Building and testing
 

@@ -16,7 +16,7 @@ leaves on the east edge.*
 **Status: signed off, release 1.0.** Release 1.0 is commit 8ebe332. A clean
 checkout of it gave `SIGNOFF PASS` with the release bars
 (`make signoff SIGNOFF_ARGS=--release`, run r10), inside the outline that was
-frozen at RTL freeze and now stands among the locked limits, and the project's
+frozen at RTL freeze and is now among the sign-off limits, and the project's
 own scripts passed on the same build. Continuous integration passed on the
 same commit. The figures below come from run r10 unless a row says otherwise;
 this README and the run records were written after the release, in later

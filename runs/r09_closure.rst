@@ -6,9 +6,9 @@ r09 Sign-off inside the frozen outline
 ======================================
 
 The sign-off limits now hold the outline that was frozen at RTL freeze, as
-goals on the die area (1,887,460 to 1,887,480 um2), width (1,942.91 to 1,942.93 um)
-and height (971.45 to 971.47 um). The limits file in ``signoff/`` was brought
-level with them in 48292c5, and the layout of e3e07e6 was rebuilt from
+goals on the die area (1,887,460 to 1,887,480 um2), width (1,942.91 to
+1,942.93 um) and height (971.45 to 971.47 um), which entered the limits file
+in ``signoff/`` at 48292c5. The layout of e3e07e6 was rebuilt from
 committed files (``make finish views picture``, eight threads). Its routed
 picture came out byte for byte as committed, and the whole sign-off passed
 (eight threads, 14 minutes, run ``so_r09``)::

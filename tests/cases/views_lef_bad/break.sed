@@ -1,3 +1,7 @@
+# ==============================================================================
+# break.sed  Abstract wider than the die, with a pin renamed and one moved
+# ==============================================================================
+
 # outline wider than the die
 s/^\(  SIZE \)[0-9.]* BY/\11950.00 BY/
 # pin renamed

@@ -99,7 +99,7 @@ simulator and the equivalence checker through `tools/tools.mk`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command of continuous integration (`.ci/run` calls it) |
-| `make signoff` | layout to GDS, views, the whole sign-off and the gate-level scripts |
+| `make signoff` | layout to GDS, the whole sign-off, views and every own script; `SIGNOFF_ARGS=--release` adds the release bars |
 | `make vectors` | model self-test, then regenerates `tests/cases/` |
 | `make bench` | every testbench run in Verilator |
 | `make activity`, `make activity-mutants` | memory enables and clock gates against the specification in every testbench run, and the same check on patched copies of the RTL, where it must fail |
@@ -110,6 +110,7 @@ simulator and the equivalence checker through `tools/tools.mk`.
 | `make scan-sim`, `make four-state`, `make power-ratios` | gate-level scripts on the routed netlist |
 | `make clock-report`, `make sram-hold` | clock gating, port-register clocks, SRAM input hold |
 | `make bad-cases` | each own check on its broken inputs in `tests/cases/` |
+| `scripts/compare_ports.sh PATCH` | every output port of every testbench run on the RTL against a patched copy (mutants in `tests/cases/mutants/`) |
 
 `build/` holds every result and is never committed.
 

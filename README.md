@@ -55,8 +55,8 @@ the continuous-integration run of 8ebe332.
 ## What is closed and what is open
 
 Closed:
-- Specification, interface document, design review table (R1 to R19, each
-  with its test), verification and integration notes (`doc/`).
+- Specification, interface document, design review table (R1 to R19, with
+  their fixes and tests), verification and integration notes (`doc/`).
 - Bit-exact reference model and its test vectors (`model/`, `tests/cases/`).
 - RTL of every unit at full size (`rtl/`), `CARRIERS` set to 4 from the first
   synthesis, frozen at commit cacc68e, changed after the freeze for two cases

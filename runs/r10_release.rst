@@ -102,9 +102,13 @@ idle / two-GMSK power           12.90% / 47.79%       12.62% / 47.63%
 flops behind clock gates        95.4%                 95.4%
 scan chains                     728 x4, 727 x3, 91    728 x4, 727 x3, 91
 routed netlist equivalence      EQUIVALENT, 1,059 s   EQUIVALENT, 703 s
+worst hold into an SRAM pin     +0.317 slow,          +0.302 slow,
+                                +0.108 fast           +0.104 fast
 =============================== ===================== =====================
 
-The slack moved with the tree and the timing repair that follows it, which
+The SRAM input hold comes from ``make sram-hold`` on the same layout in the
+main checkout, after the release run; at both corners the worst pin is again
+on the delay line. The slack moved with the tree and the timing repair that follows it, which
 both start from a different set of buffers; the paths that lead are of the
 same kinds as before (below). The NCO address mutant is
 now caught by the bench's ``bist`` run, which is why the mutant count rose.

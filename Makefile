@@ -9,6 +9,11 @@ THREADS     ?= 4
 
 export BUILD THREADS
 
+# The RTL of release 1.0 stays frozen in rtl/. The current release is that RTL
+# with the functional change in eco/rtl.patch, made as a copy under build/.
+FROZEN_RTL  := $(sort $(wildcard rtl/*.v))
+RELEASE_RTL := $(patsubst rtl/%,$(BUILD)/eco/src/rtl/%,$(FROZEN_RTL))
+
 .PHONY: all ci signoff clean
 
 all: place

@@ -1,36 +1,36 @@
 {
   "top": "pollack_cfr",
   "files": [
-    "rtl/carrier_channel.v",
-    "rtl/carrier_gain.v",
-    "rtl/carrier_sum.v",
-    "rtl/clock_gate.v",
-    "rtl/complex_mixer.v",
-    "rtl/control_registers.v",
-    "rtl/crest_reducer.v",
-    "rtl/delay_line_control.v",
-    "rtl/frame_counter.v",
-    "rtl/memory_bist.v",
-    "rtl/output_register.v",
-    "rtl/peak_search.v",
-    "rtl/pipelined_multiplier.v",
-    "rtl/pollack_cfr.v",
-    "rtl/pulse_shaper.v",
-    "rtl/register_access.v",
-    "rtl/register_front_end.v",
-    "rtl/register_port.v",
-    "rtl/reset_pipeline.v",
-    "rtl/sample_scaler.v",
-    "rtl/slot_table.v",
-    "rtl/sram_256x16.v",
-    "rtl/sram_256x32.v",
-    "rtl/sram_256x64.v",
-    "rtl/symbol_input.v",
-    "rtl/symbol_mapper.v",
-    "rtl/sync_2ff.v",
-    "rtl/table_access.v",
-    "rtl/window_products.v",
-    "rtl/window_sweep.v"
+    "build/eco/src/rtl/carrier_channel.v",
+    "build/eco/src/rtl/carrier_gain.v",
+    "build/eco/src/rtl/carrier_sum.v",
+    "build/eco/src/rtl/clock_gate.v",
+    "build/eco/src/rtl/complex_mixer.v",
+    "build/eco/src/rtl/control_registers.v",
+    "build/eco/src/rtl/crest_reducer.v",
+    "build/eco/src/rtl/delay_line_control.v",
+    "build/eco/src/rtl/frame_counter.v",
+    "build/eco/src/rtl/memory_bist.v",
+    "build/eco/src/rtl/output_register.v",
+    "build/eco/src/rtl/peak_search.v",
+    "build/eco/src/rtl/pipelined_multiplier.v",
+    "build/eco/src/rtl/pollack_cfr.v",
+    "build/eco/src/rtl/pulse_shaper.v",
+    "build/eco/src/rtl/register_access.v",
+    "build/eco/src/rtl/register_front_end.v",
+    "build/eco/src/rtl/register_port.v",
+    "build/eco/src/rtl/reset_pipeline.v",
+    "build/eco/src/rtl/sample_scaler.v",
+    "build/eco/src/rtl/slot_table.v",
+    "build/eco/src/rtl/sram_256x16.v",
+    "build/eco/src/rtl/sram_256x32.v",
+    "build/eco/src/rtl/sram_256x64.v",
+    "build/eco/src/rtl/symbol_input.v",
+    "build/eco/src/rtl/symbol_mapper.v",
+    "build/eco/src/rtl/sync_2ff.v",
+    "build/eco/src/rtl/table_access.v",
+    "build/eco/src/rtl/window_products.v",
+    "build/eco/src/rtl/window_sweep.v"
   ],
   "inc": [],
   "clocks": [

@@ -5,7 +5,7 @@
 # The monitor is bound into the RTL and reads wrapper and clock-gate nets by
 # name, so it runs on RTL only.
 ACTIVITY_DIR     ?= build/activity
-ACTIVITY_RTL     ?= $(wildcard rtl/*.v)
+ACTIVITY_RTL     ?= $(RELEASE_RTL)
 ACTIVITY_TESTS   ?= $(BENCH_TESTS)
 ACTIVITY_SOURCES  = tb/pollack_cfr_tb.sv tb/activity_monitor.sv tb/activity_bind.sv \
                     $(ACTIVITY_RTL) $(BENCH_MODELS)

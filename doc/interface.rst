@@ -55,8 +55,9 @@ of the specification.
 ===================
 
 ``iq_valid`` is high for one cycle in every four. ``iq_data`` changes only in
-cycles in which ``iq_valid`` is high and holds ``y(n)`` in the cycle
-``4 * (n + 36) + D`` (Section 5 of the specification). Until the delay line has
+cycles in which ``iq_valid`` is high, apart from its clearing by a core reset
+(Section 9.1), and holds ``y(n)`` in the cycle ``4 * (n + 36) + D`` (Section 5
+of the specification). Until the delay line has
 been filled again after a reset or a memory test, and while the memory test
 runs, ``iq_data`` is zero, whatever the delay line held before.
 
@@ -80,6 +81,14 @@ cycles after the cycle in which ``reg_req`` rises. The front end takes a request
 only after the synchronized acknowledge has been low for four ``reg_clk``
 cycles, so back-to-back accesses may wait up to three cycles more.
 
+In the core, an access runs for five ``clk`` cycles from its first cycle ``a``
+(the cycle in which the synchronized request starts it). The guards of Section
+6 are judged in cycle ``a + 1``. A table is accessed in cycle ``a + 2``, and a
+register write takes effect from cycle ``a + 3``. A read samples its register
+in cycle ``a + 4``. An access that follows a completed read starts at least
+20 ``clk`` cycles after the read's cycle ``a + 4``, because the read's
+acknowledge has to cross to ``reg_clk`` and the next request back first.
+
 5. Register map
 ===============
 
@@ -91,11 +100,11 @@ has a read side effect.
 ======= ================= ====== ============ =============================================
 Address Name              Access Reset        Contents
 ======= ================= ====== ============ =============================================
-0x0000  ID                RO     0x50430000+N N = CARRIERS in bits [3:0]
+0x0000  ID                RO     0x50430104   fields below
 0x0001  CONTROL           RW     0            bit 0 CLIP_ENABLE
 0x0002  STATUS            RW1C   0            sticky events, see below
-0x0003  STATE             RO     0            bits [7:0] carrier keyed, bit 8 window in flight,
-                                              bit 9 memory test running
+0x0003  STATE             RO     0            bits [7:0] carrier keyed, bit 8 window in flight
+                                              (Section 6), bit 9 memory test running
 0x0004  CFR_THRESHOLD     RW     0xFFFFFFFF   T, 32 bits unsigned
 0x0005  CFR_SHIFT         RW     16           s in bits [4:0]
 0x0006  WINDOW_LENGTH     RW     16           W in bits [6:0], even, 2 to 64
@@ -104,6 +113,22 @@ Address Name              Access Reset        Contents
 0x0010+ CARRIER_GAIN[c]   RW     0x7FFF       G in bits [15:0], c = 0 to 7
 0x0018+ CARRIER_FREQ[c]   RW     0            F in bits [23:0], c = 0 to 7
 ======= ================= ====== ============ =============================================
+
+The ``ID`` register identifies the block and its release. Its fields are
+listed below, with the value of the build with ``CARRIERS = 4``.
+
+===== ========= ======= ===================================================
+Bits  Field     Value   Meaning
+===== ========= ======= ===================================================
+31:16 DEVICE    0x5043  Pollack-CFR
+15:8  REVISION  1       0 for release 1.0, 1 for release 1.1
+7:4   -         0
+3:0   CARRIERS  4       number of carriers present, 4 to 8
+===== ========= ======= ===================================================
+
+Software tells the releases apart by bits 15:8 alone: release 1.0 reads
+0x50430004 and release 1.1 reads 0x50430104. The faults of release 1.0 and
+their workarounds are listed in the integration notes (Section 9).
 
 The ``STATUS`` bits are listed below. Writing 1 to a sticky bit clears it.
 
@@ -143,9 +168,36 @@ outside 2 to 64 is refused too. A write of ``WINDOW_LENGTH`` with carriers
 keyed is performed when the guard allows it, and leaves the output unchanged
 (Section 4.9 of the specification). Every table access is also refused while the
 memory test runs, from two cycles before the macros' BIST enable rises to the
-cycle after it falls. The guard is judged in the cycle in which the access
-reaches the table. A refused access is acknowledged, changes nothing, reads as
-zero and sets ``ACCESS_REFUSED``. A write returns zero on ``reg_rdata``.
+cycle after it falls. The readers' guard is judged in cycle ``a + 1`` of the
+access (Section 4), and the memory-test condition in cycle ``a + 2``, in which
+the access reaches the table. A refused access is acknowledged, changes
+nothing, reads as zero and sets ``ACCESS_REFUSED``. A write returns zero on
+``reg_rdata``.
+
+A window is in flight, and ``STATE`` bit 8 is high, while any window slot is
+held and after that until the last sample that a window touched has been
+written back to the delay line (Section 4.9 of the specification). The
+write-back address depends on ``WINDOW_LENGTH``, so the guard stays closed
+until it has been taken. The table below gives the end of the last window,
+counted from cycle ``F``, the first cycle in which no slot is held. For the
+last sample ``m`` that a window touches, ``F = 4m + 2W + 56`` on the count of
+Section 2.1 of the specification.
+
+=============== ============================================================
+Cycle           Event
+=============== ============================================================
+F - 5 to F - 2  apply-side window reads for sample ``m``, the last tap among them
+F - 1           the last held slot is freed at the end of the cycle
+F + 1           apply read of ``x(m)`` from the delay line
+F + 6           write-back address taken from ``WINDOW_LENGTH``
+F + 7           write-back of ``y(m)``, and the first cycle with ``STATE`` bit 8 low
+=============== ============================================================
+
+An access to the excess-gain or window table, ``WINDOW_LENGTH`` or
+``WINDOW_BASE`` whose cycle ``a + 1`` falls in ``F + 6`` or earlier is refused.
+From ``F + 7`` on it is allowed, if clipping is disabled. A read of ``STATE``
+whose cycle ``a + 4`` falls in ``F + 6`` or earlier returns bit 8 high. Release
+1.0 cleared the flag in cycle ``F`` already (integration notes, Section 9).
 
 7. Ordering where requests meet
 ===============================
@@ -157,6 +209,13 @@ given below.
 Case                                           Outcome
 ============================================== ===========================================================
 table access while its readers run             refused (Section 6)
+crest factor table, WINDOW_LENGTH or           refused with its cycle ``a + 1`` up to ``F + 6``, allowed
+WINDOW_BASE access as the last window ends     from ``F + 7`` (Section 6)
+NCO table access with its cycle ``a + 1`` in   performed; its macro access in cycle ``a + 2`` meets the
+the first cycle in which no carrier is keyed,  mixer's last NCO read of that carrier in the same macro,
+after carrier 0 or 1 was the last keyed        and the table port wins. The output is unchanged, because
+                                               the CIC sample of that mixer step is zero (Section 6.1 of
+                                               the specification)
 symbol and register write in the same cycle    independent; the symbol is handled, the write performed
 gain or frequency write while carrier keyed    takes effect from the next sample the carrier computes
                                                after the core performs the write; software avoids it
@@ -251,29 +310,70 @@ the excess-gain and window tables.
 9. Resets
 =========
 
+Each reset passes through a pin register and further register stages before
+it acts, so the outputs keep their normal behaviour for a few cycles after the
+reset pin falls, and the block leaves reset a few cycles after it rises.
+
 9.1 Core reset alone
 --------------------
 
-While ``rst_n`` is low, or the core is still in reset (Section 2.1 of the
-specification), the core accepts no symbol, ``sym_frame``, ``iq_valid``,
-``bist_done`` and ``bist_fail`` are low, and no new register access starts. A
-request that is waiting is performed after the core leaves reset. A request
-that a core reset interrupts before its acknowledge is performed again after
-the reset, which does no harm because no register has a read side effect. The
-core's acknowledge and read data follow the handshake alone, so a read
-acknowledged just before a core reset still returns its own data. After the
-reset, all registers hold their reset values and software reprograms them. The
-tables keep their contents.
+Let cycle ``r`` be the first cycle in which ``rst_n`` is low at the pin and
+cycle ``s`` the first in which it is high again, so that the rising edges of
+``clk`` that end them are the first to sample each level. The core registers
+are held in reset from cycle ``r + 3`` to ``s + 2`` (Section 2.1 of the
+specification), and cycle ``s + 4`` is cycle 0, the first with ``f = 0``. The
+outputs follow the table below. An output may still change as in normal
+operation up to the cycle in the second column.
+
+============== ============ ================= ===========================================
+Output         Normal up to Reset value from  After the reset
+============== ============ ================= ===========================================
+sym_frame      r + 2        r + 3, low        high first in cycle 0
+iq_valid       r + 3        r + 4, low        high first in cycle 13
+iq_data        r + 3        r + 4, zero       zero until the delay line is filled (Section 3)
+bist_done      r + 3        r + 4, low        low until a test completes
+bist_fail      r + 3        r + 4, low        low until a test completes
+reg_ack        not affected
+reg_rdata      not affected
+============== ============ ================= ===========================================
+
+``iq_data`` turns to zero in cycle ``r + 4`` although ``iq_valid`` is low then.
+A symbol is treated according to the cycle in which it is at the pins, as
+listed below.
+
+===================== ===========================================================
+Symbol in cycle       Outcome
+===================== ===========================================================
+up to r + 1           accepted if it is in its slot, then cleared by the reset
+                      with the rest of the core, so it reaches no output and
+                      leaves no status bit
+r + 2 to s + 2        ignored, no status bit
+s + 3                 dropped as off its slot, ``SYMBOL_DROPPED`` set
+s + 4 (cycle 0) on    normal slot rules (Section 2)
+===================== ===========================================================
+
+While the core is in reset no new register access starts. A request that is
+waiting is performed after the core leaves reset, in cycle 0 at the earliest.
+A request that a core reset interrupts before its acknowledge is performed
+again after the reset, which does no harm because no register has a read side
+effect. The core's acknowledge and read data follow the handshake alone, so a
+read acknowledged just before a core reset still returns its own data. After
+the reset, all registers hold their reset values and software reprograms
+them. The tables keep their contents.
 
 9.2 Register-port reset alone
 -----------------------------
 
-While ``reg_rst_n`` is low, ``reg_ack`` is low and no request is taken. After it
-rises, the front end takes a new request only once the synchronized core
-acknowledge has been low for four ``reg_clk`` cycles, so an acknowledge still on
-its way from an interrupted access is never taken as the answer to a new
-request. The same wait applies before every request. An interrupted write is performed once or not at all. The core is not
-affected.
+Let cycle ``r`` be the first ``reg_clk`` cycle in which ``reg_rst_n`` is low at
+the pin and ``s`` the first in which it is high again. The front end is held in
+reset from ``r + 2`` to ``s + 1``. ``reg_ack`` may still be high up to cycle
+``r + 2`` and is low from ``r + 3``. ``reg_rdata`` is not cleared and keeps its
+last value. After the reset, the front end takes a new request only
+once the synchronized core acknowledge has been low for four ``reg_clk``
+cycles, in cycle ``s + 6`` at the earliest, so an acknowledge still on its way
+from an interrupted access is never taken as the answer to a new request. The
+same wait applies before every request. An interrupted write is performed once
+or not at all. The core and its outputs are not affected.
 
 9.3 First access after a reset
 ------------------------------

@@ -26,7 +26,8 @@ Fig. 1).
 
 The number of carriers is the parameter ``CARRIERS`` (4 to 8). It is set to 4,
 the value whose synthesized cell count comes nearest the planned 32,000 cells
-(Section 7). The register port reports it in the ``ID`` register.
+(Section 7). The register port reports it, and the release, in the ``ID``
+register.
 
 All arithmetic is two's complement unless a quantity is called unsigned. Every
 narrowing rounds half up and saturates. In the formulas below,
@@ -270,6 +271,17 @@ with ``P(-1) = 0``. ``T`` is the 32-bit register ``CFR_THRESHOLD`` and ``s`` the
 entry of the excess-gain table at ``min(255, (P(n) - T) >> s)``, with 15
 fraction bits (the intended content is ``1 - sqrt(T/P)``).
 
+The search runs on a gated clock (Section 6.1), which stops when clipping is
+disabled and no slot is held, and at idle. While it is stopped the search
+keeps its last state. A sample is therefore judged only once the search has
+squared it and the sample before it since its clock last started. If the
+search gate opens in cycle ``4k + 39`` after being closed, ``x(k)`` is the
+first sample squared and no sample up to ``k`` is a peak. The restart cycle
+clears any candidate left from before the stop and suppresses the decision
+and the excess-gain read due in it. The first sample that can be a peak is
+``k + 1``, with its excess-gain read in cycle ``4k + 48`` and its decision in
+cycle ``4k + 51``.
+
 The window ``w(t)`` has ``W`` taps (``t`` = 0 to ``W - 1``) that are 16-bit unsigned
 values with 15 fraction bits, so 32768 is 1.0. Tap ``t`` is read from window
 table row ``(WINDOW_BASE + t) mod 256``. Taps outside 0 to ``W - 1`` read as zero.
@@ -380,10 +392,18 @@ have been written after a reset or after a memory test, the output register
 takes zero instead of the line's reads, so neither old contents nor power-up
 values reach ``iq_data``.
 
-Only the apply read and the write-back depend on ``W``, and both happen only
-while a window is in flight. The window length and base can change only while
-clipping is disabled and no window is in flight, so a change in traffic moves
-no sample and the output is unchanged.
+Only the apply read and the write-back depend on ``W``. The write-back of
+sample ``m`` computes its word from ``W`` in cycle ``4m + 2W + 62``. For the
+last sample that a window touches, this is seven cycles after the window's
+slot has been freed at the end of cycle ``4m + 2W + 55``. The window-in-flight
+flag, which ``STATE`` bit 8 shows and the guards of the window length, the
+window base and the crest factor tables use, is therefore high while any slot
+is held and until the last write-back has been made. It is low from cycle
+``4m + 2W + 63``, the cycle of the write-back of the last sample ``m`` that a
+window touches. The window length and base can change only while clipping is
+disabled and the flag is low, so a change in traffic moves no sample and the
+output is unchanged. The clock gates of Section 6.1 follow the held slots
+alone.
 
 5. Latency
 ==========
@@ -481,7 +501,7 @@ access in the core.
      - the accesses of Section 4.9 in every frame in which the line runs, and after a reset reads of word 26 in cycles 0 to 7, before the first write (of ``x(-8)``, in cycle 8)
    * - ``u_excess_ram``
      - read
-     - ``4n + 44`` for every sample ``n`` with ``P(n) > T``, ``P(n) >= P(n-1)`` and clipping enabled, judged only when the search clock has run for ``x(n-1)`` and ``x(n)``
+     - ``4n + 44`` for every sample ``n`` with ``P(n) > T``, ``P(n) >= P(n-1)`` and clipping enabled, judged only when the search has squared ``x(n-1)`` and ``x(n)`` since its clock last started (Section 4.7)
    * - ``u_window_fb_ram``
      - read
      - ``4k + 39`` to ``4k + 42`` for sample ``k``, one cycle for each held slot in the order of Section 4.8 whose window covers ``k``, while clipping is enabled
@@ -492,9 +512,26 @@ access in the core.
      - write, read
      - ``a + 2`` of a register-port access to its table that the guard of Section 6 of the interface specification allows, both copies for the NCO and window tables
 
-A table access never meets a functional access, because the guard allows it
-only while the table's readers are idle. While the memory test runs, the
-wrappers hold every ``A_MEN`` low.
+A table access meets no functional access, because the guard allows it only
+while the table's readers are idle, with one exception at the NCO tables. Their
+guard looks at the keyed carriers alone, and a mixer reads the NCO table in
+cycle ``μ + 2``, two cycles after it finds its carrier keyed. A carrier is
+keyed up to cycle ``t1 + 3,170``, which has ``q = 2`` and is a cycle ``μ`` for
+carriers 0 and 1 (``p = 2``). When one of them is the last keyed carrier, an
+NCO table access whose cycle ``a + 1`` is ``t1 + 3,171``, the first cycle with no
+carrier keyed, reaches both NCO macros in cycle ``t1 + 3,172``, together with the
+mixer's last read for that carrier (copy A for carrier 0, copy B for carrier
+1). The wrapper gives the table port priority, so the table access is
+performed as if alone, and the mixer receives a word that is not its cosine
+and sine. The output is unchanged all the same, because that mixer step
+multiplies the word by a CIC sample of zero. The step belongs to composite
+index ``n1 + 786``, with ``t1 = 4 n1``, and the CIC response of the burst's last
+symbol ends at ``n1 + 665``, since its last pulse sample enters at ``n1 + 656``
+(Section 4.4) and the response spans 10 samples. The other carriers drop
+their key in a cycle that is not their ``μ``. A carrier's last pulse read comes
+at least four cycles before its key drops, and its phase-to-I/Q reads end
+2,643 cycles after its last symbol, so the other tables have no such case.
+While the memory test runs, the wrappers hold every ``A_MEN`` low.
 
 The clock gates are listed below, with ``b`` the first cycle in which
 ``bist_start`` is high at the pin. In the column for reset, *yes* means open in
@@ -615,15 +652,15 @@ cycle after it, and *no* closed from its third cycle on.
      - late
    * - ``u_cfr``
      - ``u_cg_base``
-     - ``q = 3`` to ``q = 2`` after every cycle with ``q = 2``, from cycle 10 on, in which a carrier is keyed or a window is in flight or was so within the 63 frames before, and up to cycle 10 after a reset. The last open cycle is the 64th with ``q = 2`` from the first cycle in which neither holds, 253 to 256 cycles after it.
+     - ``q = 3`` to ``q = 2`` after every cycle with ``q = 2``, from cycle 10 on, in which a carrier is keyed or a slot is held or was so within the 63 frames before, and up to cycle 10 after a reset. The last open cycle is the 64th with ``q = 2`` from the first cycle in which neither holds, 253 to 256 cycles after it.
      - yes
    * - ``u_cfr``
      - ``u_cg_search``
-     - as ``u_cg_base``, but only while clipping is enabled or a window is in flight in the same ``q = 2`` cycle
+     - as ``u_cg_base``, but only while clipping is enabled or a slot is held in the same ``q = 2`` cycle
      - yes
    * - ``u_cfr``
      - ``u_cg_window``
-     - from the cycle after the in-flight flag rises to the 15th cycle after the first cycle in which it is low, 16 cycles of run-on that a reset ends
+     - from the cycle after the first slot is taken to the 15th cycle after the first cycle in which no slot is held, 16 cycles of run-on that a reset ends
      - yes
    * - ``u_cfr.u_slots``
      - ``u_cg_slot``
@@ -666,7 +703,7 @@ cycle after it, and *no* closed from its third cycle on.
      - the cycle after every read of the macro, functional, table or memory test
      - no
 
-At idle, with no carrier keyed and no window in flight, the delay line runs on
+At idle, with no carrier keyed and no slot held, the delay line runs on
 for 64 frames and the window clock for 16 cycles. After that no macro is
 accessed except by the register port, and no gate opens except the
 register-port gates of each access and the read gate of a macro that a table
@@ -839,3 +876,27 @@ start from random register values, before reset had acted. Each wrapper takes
 simulation, that arms the assertion from the second cycle after the first core
 reset. The flag drives no logic, and the synthesized netlist is byte for byte
 that of the earlier RTL.
+
+Release 1.0 is commit 8ebe332. Release 1.1 changes its RTL after the freeze
+for two faults found in the review of the released design and for an
+identification field:
+
+* The window-in-flight flag of the guards and of ``STATE`` bit 8 stays high
+  until the last write-back (Section 4.9). In release 1.0 it fell with the
+  last slot, seven cycles before the write-back, and a window length written
+  in between moved that write-back to another word (R20).
+* The restart cycle of the search clears the candidate and suppresses the
+  peak decision and the excess-gain read (Section 4.7). Release 1.0 judged a
+  peak in that cycle, and in the next frame, from the state left when the
+  clock stopped, and clipped samples far below the threshold (R21).
+* The ``ID`` register carries the release in bits 15:8, 0 for release 1.0 and
+  1 for release 1.1, so that software can tell the two apart.
+
+The change is kept as a patch on the frozen RTL (``eco/rtl.patch``, commit
+8af5c5a), which make applies to a copy, so the RTL and scripts of release 1.0
+stay as they are and still rebuild its database. The layout of release 1.1 is
+a scripted ECO on the routed database of release 1.0, which keeps the
+placement, ports, pins and outline and adds a few gates. Two minor findings of
+the same review change only the documents: the NCO table exception of Section
+6.1 (R22) and the reset cycles of every output in the interface specification
+(R23).

@@ -384,3 +384,156 @@ mode, so the longest chain loads in 728 cycles (29.1 us). The simulation
 drove both clocks with common edges and held ``rst_n`` and ``reg_rst_n`` high.
 Only the shift was simulated. No capture pattern and no fault coverage have
 been produced.
+
+9. Errata of release 1.0
+========================
+
+A block of release 1.0 reads 0x50430004 from ``ID``, with bits 15:8 zero
+(interface specification, Section 5). Release 1.1 reads 0x50430104. Four
+faults of release 1.0 are known. Two of them are corrected in the RTL of
+release 1.1, and the other two are left as they are and stated in the
+specifications. They are listed below.
+
+==== ================================================ ============== ===============================
+ID   Fault                                            Release 1.1    Workaround on release 1.0
+==== ================================================ ============== ===============================
+R20  window length written just after the last        corrected      read ``STATE`` bit 8 as 0
+     window moves the last write-backs                               before the write
+R21  false peak when the search clock restarts        corrected      set the threshold to its
+                                                                     maximum before clipping is
+                                                                     disabled
+R22  NCO table access meets the mixer's last read     same, stated   none needed
+     at the last key drop                             as exception
+R23  outputs follow the reset pipeline, not the       same, cycles   ignore outputs and symbols
+     reset pin                                        stated         for four cycles
+==== ================================================ ============== ===============================
+
+The workarounds below were derived from the RTL of release 1.0 and its
+schedule. None of them has been simulated.
+
+9.1 Window length after the last window (R20)
+---------------------------------------------
+
+The window-in-flight flag of release 1.0 (``STATE`` bit 8 and the guards of
+``WINDOW_LENGTH``, ``WINDOW_BASE`` and the crest factor tables) falls in cycle
+``F``, the first cycle in which no window slot is held. The last sample ``m``
+that a window touches is still written back to the delay line in cycle
+``F + 7``, and the sample before it in ``F + 3``. Each write-back computes its
+word from ``WINDOW_LENGTH`` in the cycle before it (interface specification,
+Section 6).
+
+The fault needs clipping to be disabled while windows are in flight, and a
+``WINDOW_LENGTH`` write whose cycle ``a + 1`` falls in ``F`` to ``F + 4``. The
+write is allowed, and the new length takes effect in cycle ``a + 3``. Software
+hits this window only when it writes without having read ``STATE`` bit 8 as 0
+first, for example after a fixed wait or by repeating a refused write until
+``ACCESS_REFUSED`` stays clear.
+
+The last write-back, and with ``a + 1 = F`` the one before it, then goes to the
+word of another sample, ``(W_old - W_new)/2`` samples away. The samples that
+were due to be written back leave unscaled, and the samples whose words
+received the write-backs leave as the scaled copies. With ``W`` changed from 16
+to 64 and ``a + 1 = F``, samples ``m - 25`` and ``m - 24`` leave as ``y(m - 1)``
+and ``y(m)``, and samples ``m - 1`` and ``m`` leave as ``x(m - 1)`` and
+``x(m)``. With ``W`` changed from 16 to 2, samples ``m + 6`` and ``m + 7`` are
+overwritten with ``y(m - 1)`` and ``y(m)``. ``WINDOW_BASE`` and the table
+contents do no harm in these cycles, because the apply side's last window
+read comes in cycle ``F - 2``.
+
+The workaround is to write ``CONTROL`` = 0, then read ``STATE`` until bit 8
+reads 0, and only then write ``WINDOW_LENGTH``, ``WINDOW_BASE`` or a crest
+factor table. The write is safe from ``a + 1 = F + 5`` on. A read that returns
+0 sampled the flag in its cycle ``a + 4``, which is ``F`` or later, and the
+next access starts at least 20 cycles after that (interface specification,
+Section 4), so its cycle ``a + 1`` is ``F + 21`` or later. A refused write is
+therefore repeated only after such a read.
+
+9.2 Peak at a search restart (R21)
+----------------------------------
+
+The peak search runs on a gated clock that stops when clipping is disabled
+and no slot is held, and at idle. In release 1.0 the cycle in which the clock
+restarts, ``4k + 39`` for the first sample ``x(k)`` that it squares, uses the
+state frozen when it stopped: the candidate, ``P``, the previous ``P``,
+``P - T`` and the count that masks the first comparisons. A candidate left
+from before the stop is decided as a peak in that cycle, and a new candidate
+is formed from the frozen ``P`` and ``P - T``, which is decided as a peak in
+cycle ``4k + 43`` when ``P(k)`` lies below the frozen ``P``. The first peak
+takes the last word read from the excess-gain table as its excess gain,
+normally that of the frozen candidate, and the second reads the table at the
+frozen index. Each places a window around a sample whose own ``P`` may lie far
+below ``T``.
+
+The fault needs ``CONTROL`` = 0 during traffic while ``P`` was above ``T``
+(frozen candidate), or above ``T`` and rising (new candidate), when the clock
+stopped, and a later ``CONTROL`` = 1 with carriers keyed. This is the normal
+way to reload the excess-gain table in traffic. The state frozen during a
+burst is also kept to the start of the next burst, where the clock restarts
+too. The effect is one or two clipped windows of ``W`` samples each, scaled by
+``b < 1``, or a count in ``UNCLIPPED_PEAKS`` if no slot is free. A search that
+stopped at idle, after the 64-frame run-on with clipping enabled, froze on
+samples of zero and does no harm.
+
+Raising ``CFR_THRESHOLD`` before ``CONTROL`` = 1 does not help. The candidate
+and ``P - T`` are registers that are refreshed only while the search clock
+runs, so a threshold written while it is stopped reaches them only after the
+two decisions of the restart. The workaround instead makes the frozen state
+harmless before the clock stops, in the order below.
+
+==== ================================================ ===============================================
+Step Action                                           Condition and reason
+==== ================================================ ===============================================
+1    ``CFR_THRESHOLD`` = 0xFFFFFFFF, clipping still   no ``P`` exceeds it (``P`` is at most 2^31), so
+     enabled                                          within two samples the search holds no
+                                                      candidate and a negative ``P - T``
+2    ``CONTROL`` = 0                                  takes effect at least 20 cycles after step 1,
+                                                      when the search has taken up the threshold
+3    read ``STATE`` until bit 8 reads 0               the search clock has then stopped, with the
+                                                      harmless state of step 1
+4    reload tables, ``WINDOW_LENGTH``,                as in Section 4
+     ``WINDOW_BASE``
+5    ``CFR_THRESHOLD`` = T                            only after step 3, or the running search takes
+                                                      up the real threshold again
+6    ``CONTROL`` = 1                                  the restart finds no candidate, and the first
+                                                      sample judged is ``k + 1``, as in release 1.1
+==== ================================================ ===============================================
+
+Peaks decided before step 1 takes effect finish normally. Where ``CONTROL`` was
+cleared without step 1 and the frozen state is not known, software first
+writes every word of the excess-gain table as zero and reads one word back,
+so that the table's read register holds zero as well. It then writes
+``CFR_THRESHOLD`` = 0xFFFFFFFF and ``CONTROL`` = 1 with carriers keyed, and
+goes on with step 2. The restart finds an excess gain of zero for both of its
+decisions, and a weight of zero takes no slot. A core reset also clears the
+state, but restarts the frame.
+
+9.3 NCO table access at the last key drop (R22)
+-----------------------------------------------
+
+The NCO table guard looks at the keyed carriers alone. When carrier 0 or 1 is
+the last keyed carrier, an NCO table access whose cycle ``a + 1`` is the first
+cycle with no carrier keyed reaches both NCO macros in the same cycle as the
+mixer's last NCO read of that carrier, and the table port wins. Both releases
+behave so, and the specification states it as the one exception to its rule
+that a table access meets no functional access (Section 6.1), with the reason
+that the output is unchanged. The table access itself is performed correctly.
+A check of the macro pins that expects one source per access will see the
+meeting. To avoid it, read ``STATE`` until bits 7:0 read 0 before an NCO table
+access, because the next access then starts at least 20 cycles after the key
+drop.
+
+9.4 Outputs during a reset (R23)
+--------------------------------
+
+The interface specification of release 1.0 gave ``sym_frame``, ``iq_valid``,
+``bist_done``, ``bist_fail`` and ``reg_ack`` as low while ``rst_n`` or
+``reg_rst_n`` is low. In both releases they follow the reset pipeline instead,
+and the interface specification of release 1.1 gives the cycles (Section 9).
+The core outputs keep their normal behaviour for 3 cycles (``sym_frame``) or
+4 cycles (``iq_valid``, ``iq_data``, ``bist_done``, ``bist_fail``) from the
+first cycle in which ``rst_n`` is low, and ``reg_ack`` for 3 ``reg_clk``
+cycles from the first cycle in which ``reg_rst_n`` is low. A symbol presented
+in its slot in the first two cycles of a core reset is accepted and then
+cleared. Logic at the top that watches these outputs ignores them for those
+cycles after it asserts a reset, and the formatter counts every symbol from
+the first reset cycle on as lost and realigns on ``sym_frame`` (Section 4).

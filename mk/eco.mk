@@ -2,13 +2,37 @@
 # eco.mk  Release 1.1 as a change to the frozen release 1.0
 # ==============================================================================
 
-.PHONY: eco-rtl
+# Release 1.0 is built from the frozen RTL and scripts into build/, and must be
+# the released layout. Release 1.1 is built under build/eco/ with the same
+# folder layout, so that every check of a routed block can read either.
+
+include tools/eco.mk
+
+ECO_BUILD     := $(abspath $(BUILD))/eco
+ECO_SOURCE    := $(BUILD)/eco/src
+ECO_RESULTS   := $(ECO_BUILD)/orfs/results/ihp-sg13g2/pollack_cfr/base
+ECO_LAYOUT    := $(ECO_BUILD)/layout
+START_RESULTS := $(abspath $(BUILD))/orfs/results/ihp-sg13g2/pollack_cfr/base
+START_LAYOUT  := $(abspath $(BUILD))/layout
+
+# A make of the flow's own targets on the tree of release 1.1
+ECO_MAKE       = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_BUILD) SYNTH_RTL="$(abspath $(RELEASE_RTL))"
+
+ECO_SRAMS      = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+ECO_PLATFORM   = $(FLOW_HOME)/platforms/ihp-sg13g2
+ECO_SRAM_LIB   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+ECO_ENV        = PROJECT_ROOT=$(CURDIR) PLATFORM_DIR=$(ECO_PLATFORM) \
+                 SLOW_LIB_FILES="$(ECO_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach m,$(ECO_SRAMS),$(ECO_SRAM_LIB)/$(m)_slow_1p08V_125C.lib)" \
+                 FAST_LIB_FILES="$(ECO_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach m,$(ECO_SRAMS),$(ECO_SRAM_LIB)/$(m)_fast_1p32V_m55C.lib)" \
+                 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2"
+
+.PHONY: eco-rtl eco-synth eco-start eco-layout eco
+
+eco: eco-layout
 
 # ------------------------------------------------------------------------------
-# RTL of release 1.1
+# RTL and netlist of release 1.1
 # ------------------------------------------------------------------------------
-
-ECO_SOURCE := $(BUILD)/eco/src
 
 eco-rtl: $(RELEASE_RTL)
 
@@ -17,3 +41,65 @@ $(RELEASE_RTL) &: $(FROZEN_RTL) eco/rtl.patch
 	mkdir -p $(ECO_SOURCE)/rtl
 	cp $(FROZEN_RTL) $(ECO_SOURCE)/rtl/
 	patch --quiet --strip=1 --directory=$(ECO_SOURCE) < eco/rtl.patch
+
+eco-synth: $(ECO_BUILD)/synth/pollack_cfr.v
+
+$(ECO_BUILD)/synth/pollack_cfr.v: $(RELEASE_RTL)
+	$(ECO_MAKE) synth
+
+# ------------------------------------------------------------------------------
+# Release 1.0, rebuilt
+# ------------------------------------------------------------------------------
+
+# The inputs are checked before the build and the routed DEF after it, each
+# against the digests of the release.
+eco-start: $(BUILD)/eco/start.ok
+
+$(BUILD)/eco/start.ok: eco/release_1v0_inputs.sha256 eco/release_1v0_layout.sha256 $(START_LAYOUT)/6_final.def
+	@sha256sum --quiet --check eco/release_1v0_inputs.sha256 || \
+	    { echo "ECO ERROR: the inputs of release 1.0 differ from the release; its layout cannot be rebuilt"; exit 1; }
+	@sha256sum --quiet --check eco/release_1v0_layout.sha256 || \
+	    { echo "ECO ERROR: the rebuilt layout of release 1.0 is not the released one"; exit 1; }
+	@echo "release 1.0 rebuilt: inputs and routed DEF equal the release"
+	@mkdir -p $(@D) && touch $@
+
+$(START_LAYOUT)/6_final.def: | eco-inputs
+
+.PHONY: eco-inputs
+eco-inputs:
+	@sha256sum --quiet --check eco/release_1v0_inputs.sha256 || \
+	    { echo "ECO ERROR: the inputs of release 1.0 differ from the release; its layout cannot be rebuilt"; exit 1; }
+
+# ------------------------------------------------------------------------------
+# ECO on the routed release 1.0
+# ------------------------------------------------------------------------------
+
+eco-layout: $(ECO_LAYOUT)/6_final.def $(ECO_LAYOUT)/6_final.gds
+
+$(ECO_BUILD)/edits.tcl: eco/changes_1v1.eco eco/eco_resolve.py $(BUILD)/eco/start.ok
+	python3 eco/eco_resolve.py $(START_RESULTS)/6_final.v eco/changes_1v1.eco $@ $(ECO_BUILD)/edits.txt
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_BUILD)/edits.tcl eco/eco_apply.tcl $(ECO_ROUTE_TCL)
+	rm -rf $(ECO_BUILD)/orfs
+	mkdir -p $(ECO_RESULTS)
+	cp $(START_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(START_RESULTS)/scan_chains.tsv $(ECO_RESULTS)/
+	$(ECO_ENV) START_ODB=$(START_RESULTS)/6_final.odb START_SDC=$(START_RESULTS)/6_final.sdc \
+	    EDITS=$(ECO_BUILD)/edits.tcl OUT_ODB=$@ ECO_REPORTS=$(ECO_BUILD) ECO_ROUTE_TCL=$(ECO_ROUTE_TCL) \
+	    $(PNR_SCRIPT) eco/eco_apply.tcl > $(ECO_BUILD)/apply.log 2>&1 || \
+	    { grep -h "ECO ERROR" $(ECO_BUILD)/apply.log || tail -20 $(ECO_BUILD)/apply.log; exit 1; }
+	grep -E "^(new cells|nets with|placed and routed|start cells)" $(ECO_BUILD)/apply.log
+
+# The flow's final report and GDS merge, on the tree of release 1.1
+$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds &: $(ECO_RESULTS)/6_1_fill.odb
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	    WORK_HOME=$(ECO_BUILD)/orfs BUILD_DIR=$(ECO_BUILD) do-6_report do-gds > $(ECO_BUILD)/finish.log 2>&1 || \
+	    { tail -20 $(ECO_BUILD)/finish.log; exit 1; }
+
+$(ECO_LAYOUT)/6_final.def: $(ECO_RESULTS)/6_final.odb
+	mkdir -p $(ECO_LAYOUT)
+	cd $(ECO_RESULTS) && ODB=$< DEF=$@ $(PNR_SCRIPT) $(CURDIR)/flow/def.tcl > $(ECO_LAYOUT)/6_final.def.log 2>&1
+
+$(ECO_LAYOUT)/6_final.gds: $(ECO_RESULTS)/6_final.gds
+	mkdir -p $(ECO_LAYOUT)
+	cp $< $@

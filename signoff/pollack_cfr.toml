@@ -9,15 +9,30 @@ design  = "design.json"
 # Layout results
 # ------------------------------------------------------------------------------
 
-# -D layout=FOLDER judges a copy of the results elsewhere
+# Release 1.1 is the ECO on the routed release 1.0 under build/eco.
+# -D layout=FOLDER judges a copy of the results elsewhere.
 [vars]
-layout = "build/layout"
-synth  = "build/synth"
+layout = "build/eco/layout"
+synth  = "build/eco/synth"
 
 [files]
 synth = "$synth/pollack_cfr.v"
 def   = "$layout/6_final.def"
 gds   = "$layout/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Frozen release 1.0
+# ------------------------------------------------------------------------------
+
+# The rebuilt release 1.0, which make checks against the released DEF. The
+# change adds cells and moves register and gate inputs to them, so netlist
+# and logic differ, and the new cells stand in the base layers, which the
+# router reaches on Metal2 to Metal5 for the changed nets. No release 1.0 cell
+# moves or goes, and no register or clock-tree cell is added.
+[frozen]
+start  = "build/layout/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "release 1.1 is a logic change on the routed release 1.0, whose hand-off views chip integration holds"
 
 # ------------------------------------------------------------------------------
 # Modes

@@ -103,3 +103,44 @@ $(ECO_LAYOUT)/6_final.def: $(ECO_RESULTS)/6_final.odb
 $(ECO_LAYOUT)/6_final.gds: $(ECO_RESULTS)/6_final.gds
 	mkdir -p $(ECO_LAYOUT)
 	cp $< $@
+
+# ------------------------------------------------------------------------------
+# Checks of the routed release 1.1
+# ------------------------------------------------------------------------------
+
+# The flow's targets on the tree of release 1.1 read its finished results,
+# which the flow must not try to make again from earlier stages it lacks.
+ECO_DONE       = -o $(ECO_RESULTS)/6_final.odb -o $(ECO_RESULTS)/6_final.gds \
+                 -o $(ECO_LAYOUT)/6_final.def -o $(ECO_LAYOUT)/6_final.gds
+
+# Gate-level runs, clock report and broken inputs on the routed release 1.1
+ECO_CHECK_VARS = GATE_RESULTS=$(ECO_RESULTS) GATE_WORK=$(ECO_BUILD)/gatelevel \
+                 REPORT_RESULTS=$(ECO_RESULTS) REPORT_LAYOUT=$(ECO_LAYOUT) REPORT_DIR=$(ECO_BUILD)/reports
+
+ECO_SIGNOFF   ?= $(abspath $(BUILD))/signoff/pollack_cfr
+
+.PHONY: eco-equivalence eco-views eco-lef eco-picture eco-gatelevel
+
+eco-equivalence: eco-layout eco-synth
+	$(ECO_MAKE) $(ECO_DONE) equivalence EQUIV_STAGE=6_final
+
+eco-picture: eco-layout
+	$(ECO_MAKE) $(ECO_DONE) $(CURDIR)/runs/pollack_cfr_routed.png
+
+# Views of release 1.1, their constraints held to the sign-off run in
+# ECO_SIGNOFF, and a LEF equal to that of release 1.0
+eco-views: eco-layout eco-lef
+	$(ECO_MAKE) $(ECO_DONE) views VIEWS_SIGNOFF=$(ECO_SIGNOFF)
+
+eco-lef: eco-layout $(BUILD)/eco/start.ok
+	$(MAKE) --no-print-directory $(abspath $(BUILD))/views/pollack_cfr.lef
+	$(ECO_MAKE) $(ECO_DONE) $(ECO_BUILD)/views/pollack_cfr.lef
+	@if cmp -s $(BUILD)/views/pollack_cfr.lef $(ECO_BUILD)/views/pollack_cfr.lef; then \
+	    echo "LEF of release 1.1 equals that of release 1.0"; \
+	else \
+	    diff $(BUILD)/views/pollack_cfr.lef $(ECO_BUILD)/views/pollack_cfr.lef | head -20; \
+	    echo "ECO ERROR: the LEF of release 1.1 differs from that of release 1.0"; exit 1; \
+	fi
+
+eco-gatelevel: eco-layout
+	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) scan-sim four-state power-ratios clock-report bad-cases-routed

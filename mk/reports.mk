@@ -3,8 +3,9 @@
 # ==============================================================================
 
 REPORT_RESULTS ?= build/orfs/results/ihp-sg13g2/pollack_cfr/base
+REPORT_LAYOUT  ?= build/layout
 REPORT_DIR     ?= build/reports
-REPORT_ENV      = DEF=build/layout/6_final.def SPEF=$(REPORT_RESULTS)/6_final.spef \
+REPORT_ENV      = DEF=$(REPORT_LAYOUT)/6_final.def SPEF=$(REPORT_RESULTS)/6_final.spef \
                   SDC=constraints/pollack_cfr.sdc
 REPORT_CORNERS  = slow_1p08V_125C:slow_1p08V_125C fast_1p32V_m40C:fast_1p32V_m55C
 

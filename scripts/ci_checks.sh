@@ -59,6 +59,16 @@ check bad_cases   make -s bad-cases-flow
 check equivalence make -s equivalence
 
 # ------------------------------------------------------------------------------
+# Release 1.0 routed and held to the release, the ECO of release 1.1 on it,
+# and the sign-off's frozen and equivalence checks of the ECO
+# ------------------------------------------------------------------------------
+
+check release_1v0 make -s eco-start
+check eco         make -s eco-layout
+check frozen      signoff_partial "$CONFIG" --only frozen,equiv --out "$LOGS/signoff_frozen"
+check frozen_verdict check_verdict "$LOGS/frozen.log"
+
+# ------------------------------------------------------------------------------
 # Constraints on the placed layout
 # ------------------------------------------------------------------------------
 

@@ -8,11 +8,13 @@ cd "$(dirname "$0")/.."
 
 status=0
 
-# Layout to GDS
-make finish picture || exit 1
+# Release 1.0 rebuilt and held to the release, then the ECO of release 1.1
+# on its routed database, to GDS
+make eco-start || exit 1
+make eco-layout eco-picture || exit 1
 
 # The feed points of the committed configuration must be this layout's
-if ! python3 scripts/power_sources.py build/layout/6_final.def | diff -q - signoff/power_sources.toml; then
+if ! python3 scripts/power_sources.py build/eco/layout/6_final.def | diff -q - signoff/power_sources.toml; then
     echo "FAIL  feed points in signoff/power_sources.toml differ from the routed layout"
     status=1
 fi
@@ -22,10 +24,11 @@ fi
 # SIGNOFF_ARGS=--release adds the release bars
 signoff run signoff/pollack_cfr.toml ${SIGNOFF_ARGS:-} || status=1
 
-# The hand-off views, whose constraints are held to that sign-off run
-make views || status=1
+# The hand-off views, whose constraints are held to that sign-off run, and
+# whose LEF must equal that of release 1.0
+make eco-views || status=1
 
-for target in equivalence-routed scan-sim four-state power-ratios clock-report activity activity-mutants bad-cases; do
+for target in eco-equivalence eco-gatelevel activity activity-mutants bad-cases-flow; do
     make "$target" || status=1
 done
 

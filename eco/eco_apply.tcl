@@ -133,6 +133,55 @@ foreach name $new_cells {
 }
 
 # ------------------------------------------------------------------------------
+# Timing of the changed cones
+# ------------------------------------------------------------------------------
+
+# Worst setup and hold slack of the paths through a new cell, at both corners
+proc cone_slack {kind} {
+    set worst 1e9
+    foreach corner {slow fast} {
+        set paths [find_timing_paths -through [get_pins eco_*/*] -path_delay $kind \
+                       -corner $corner -group_path_count 1 -sort_by_slack]
+        foreach path $paths {
+            set worst [expr {min($worst, [get_property $path slack])}]
+        }
+    }
+    return $worst
+}
+
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
+set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.0}]
+
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set setup [cone_slack max]
+set hold  [cone_slack min]
+puts [format "changed cones: setup %.3f ns, hold %.3f ns" $setup $hold]
+
+# Repair touches the new cells alone: every release 1.0 cell is held as it is.
+if {$setup < $setup_margin || $hold < $hold_margin} {
+    puts "changed cones miss timing: repair of the new cells"
+    set held {}
+    foreach inst [$block getInsts] {
+        if {![string match eco_* [$inst getName]] && ![filler $inst]} {
+            lappend held [$inst getName]
+        }
+    }
+    set_dont_touch [get_cells $held]
+    eco_session_begin
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    puts "placed and routed after repair: [eco_place_and_route]"
+    unset_dont_touch [get_cells $held]
+    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    set setup [cone_slack max]
+    set hold  [cone_slack min]
+    puts [format "changed cones after repair: setup %.3f ns, hold %.3f ns" $setup $hold]
+    if {$setup < $setup_margin || $hold < $hold_margin} {
+        fail [format "the changed cones miss timing after repair: setup %.3f ns, hold %.3f ns" $setup $hold]
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Start cells kept
 # ------------------------------------------------------------------------------
 

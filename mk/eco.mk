@@ -88,7 +88,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_BUILD)/edits.tcl eco/eco_apply.tcl $(ECO_ROUT
 	    EDITS=$(ECO_BUILD)/edits.tcl OUT_ODB=$@ ECO_REPORTS=$(ECO_BUILD) ECO_ROUTE_TCL=$(ECO_ROUTE_TCL) \
 	    $(PNR_SCRIPT) eco/eco_apply.tcl > $(ECO_BUILD)/apply.log 2>&1 || \
 	    { grep -h "ECO ERROR" $(ECO_BUILD)/apply.log || tail -20 $(ECO_BUILD)/apply.log; exit 1; }
-	grep -E "^(new cells|nets with|placed and routed|start cells)" $(ECO_BUILD)/apply.log
+	grep -E "^(new cells|nets with|placed and routed|start cells|changed cones)" $(ECO_BUILD)/apply.log
 
 # The flow's final report and GDS merge, on the tree of release 1.1
 $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds &: $(ECO_RESULTS)/6_1_fill.odb
@@ -144,3 +144,25 @@ eco-lef: eco-layout $(BUILD)/eco/start.ok
 
 eco-gatelevel: eco-layout
 	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) scan-sim four-state power-ratios clock-report bad-cases-routed
+
+# ------------------------------------------------------------------------------
+# The stage on broken inputs
+# ------------------------------------------------------------------------------
+
+# A name that the netlist lacks, and a setup margin that the changed cones
+# cannot reach, must each stop the stage with its message.
+.PHONY: eco-bad-cases
+
+eco-bad-cases: $(BUILD)/eco/start.ok $(ECO_BUILD)/edits.tcl
+	@mkdir -p $(ECO_BUILD)/bad
+	@if python3 eco/eco_resolve.py $(START_RESULTS)/6_final.v tests/cases/eco_bad/missing_register.eco \
+	    $(ECO_BUILD)/bad/edits.tcl $(ECO_BUILD)/bad/edits.txt > $(ECO_BUILD)/bad/resolve.log 2>&1; then \
+	    echo "FAIL  the ECO file with a missing register was resolved"; exit 1; fi
+	@grep "ECO ERROR: register u_cfr.search_started matches 0 cells" $(ECO_BUILD)/bad/resolve.log
+	@if $(ECO_ENV) START_ODB=$(START_RESULTS)/6_final.odb START_SDC=$(START_RESULTS)/6_final.sdc \
+	    EDITS=$(ECO_BUILD)/edits.tcl OUT_ODB=$(ECO_BUILD)/bad/margin.odb ECO_REPORTS=$(ECO_BUILD)/bad \
+	    ECO_ROUTE_TCL=$(ECO_ROUTE_TCL) ECO_SETUP_MARGIN=3.0 \
+	    $(PNR_SCRIPT) eco/eco_apply.tcl > $(ECO_BUILD)/bad/margin.log 2>&1; then \
+	    echo "FAIL  the changed cones passed a setup margin of 3 ns"; exit 1; fi
+	@grep "ECO ERROR: the changed cones miss timing after repair" $(ECO_BUILD)/bad/margin.log
+	@echo "PASS  the ECO stage stops on both broken inputs"

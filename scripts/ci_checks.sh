@@ -65,6 +65,7 @@ check equivalence make -s equivalence
 
 check release_1v0 make -s eco-start
 check eco         make -s eco-layout
+check eco_bad     make -s eco-bad-cases
 check frozen      signoff_partial "$CONFIG" --only frozen,equiv --out "$LOGS/signoff_frozen"
 check frozen_verdict check_verdict "$LOGS/frozen.log"
 

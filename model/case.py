@@ -20,6 +20,7 @@ class Case:
         self.tables = None
         self.preload = None
         self.preload_tables = ()
+        self.whole_tables = ()
 
     def add_symbol(self, n, carrier, modulation, data):
         if n % 4 != carrier % 4:
@@ -35,6 +36,9 @@ class Case:
             for (name, own), (_, loaded) in zip(self.tables.memories(), self.preload.tables.memories()):
                 if name in self.preload_tables:
                     own.rows_read |= loaded.rows_read
+        for name, own in self.tables.memories():
+            if name in self.whole_tables:
+                own.rows_read |= set(range(256))
         self.writes = model.setup_writes(self.registers, self.tables)
         return self.result
 

@@ -41,6 +41,15 @@ def tap(taps, t):
     return taps[t] if 0 <= t < len(taps) else 0
 
 
+# CONTROL in traffic: clip_schedule lists (first sample, CLIP_ENABLE) in order
+def clip_enabled(registers, n):
+    enabled = registers.clip_enable
+    for first, value in getattr(registers, "clip_schedule", None) or ():
+        if n >= first:
+            enabled = value
+    return enabled
+
+
 def contribution(window, taps, m):
     return rnd(window.weight * tap(taps, m - window.n + len(taps) // 2), 15)
 
@@ -60,11 +69,19 @@ def clip_weights(power, registers, excess_memory, taps):
     windows = []
     peaks = []
     unclipped = 0
+    searched = True
 
     for n in range(len(power)):
         previous = power[n - 1] if n > 0 else 0
         following = power[n + 1] if n + 1 < len(power) else 0
-        if not registers.clip_enable or power[n] <= registers.threshold:
+
+        # the search runs while clipping is enabled or a slot is held, and a
+        # peak is judged only when it ran for x(n - 1) and x(n)
+        enabled = clip_enabled(registers, n)
+        held_now = any(window is not None and n <= window.n + length for window in slots)
+        searched_before = searched
+        searched = enabled or held_now
+        if not enabled or not searched_before or power[n] <= registers.threshold:
             continue
 
         # the excess gain is read before the peak decision

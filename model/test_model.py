@@ -359,6 +359,38 @@ def peaks_two_apart():
 
 
 @test
+def clipping_restart_judges_fresh_samples():
+    settings = Settings(1000, shift=4)
+    power = spikes({}, 100)
+    for n, value in zip(range(40, 47), (2000, 3000, 4000, 5000, 6000, 7000, 8000)):
+        power[n] = value
+    power[60] = 9000
+    power[64] = 9000
+    settings.clip_schedule = [(43, 0), (60, 1)]
+    _, windows, peaks, _ = weights(power, settings, ramp_excess())
+    expect(sorted(peaks) == [64], "peaks %s, expected 64 alone" % sorted(peaks))
+
+    # with the search kept running by a held window, the first sample counts
+    power[50] = 3000
+    settings.clip_enable = 0
+    settings.clip_schedule = [(43, 1), (52, 0), (60, 1)]
+    _, _, peaks, _ = weights(power, settings, ramp_excess())
+    expect(sorted(peaks) == [46, 50, 60, 64], "peaks %s with a held window" % sorted(peaks))
+
+
+@test
+def clipping_off_lets_windows_finish():
+    settings = Settings(1000, shift=4)
+    power = spikes({50: 3000, 56: 4000}, 100)
+    settings.clip_schedule = [(53, 0)]
+    taps, windows, peaks, _ = weights(power, settings, ramp_excess())
+    expect(sorted(peaks) == [50] and len(windows) == 1, "peaks %s" % sorted(peaks))
+    scale = cfr.scale_factors(windows, taps, 100)
+    expect(all(scale[m] < 32768 for m in range(45, 57)) and scale[60] == 32768,
+           "window of peak 50 not applied whole")
+
+
+@test
 def zero_weight_takes_no_slot():
     settings = Settings(1000, shift=4)
     _, windows, peaks, unclipped = weights(spikes({50: 9000, 52: 1100}, 100), settings,

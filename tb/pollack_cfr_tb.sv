@@ -162,16 +162,30 @@ module pollack_cfr_tb;
         end
     end
 
-    // The offset keeps the reg_clk edges off the clk grid.
+    // The offset keeps the reg_clk edges off the clk grid. A slip stretches
+    // one high phase of reg_clk, which moves the crossing of an aimed request
+    // onto the clk cycle that the test needs.
+    real reg_clk_slip = 0.0;
+
     initial begin
         #7.3;
-        forever #10 reg_clk = ~reg_clk;
+        forever begin
+            #10 reg_clk = ~reg_clk;
+            if (reg_clk && reg_clk_slip > 0.0) begin
+                #(reg_clk_slip);
+                reg_clk_slip = 0.0;
+            end
+        end
     end
 
-    int cycle     = 0;
-    int reg_cycle = 0;
+    int  cycle      = 0;
+    int  reg_cycle  = 0;
+    real cycle_time = 0.0;
 
-    always @(posedge clk) cycle <= cycle + 1;
+    always @(posedge clk) begin
+        cycle      <= cycle + 1;
+        cycle_time <= $realtime;
+    end
     always @(posedge reg_clk) reg_cycle <= reg_cycle + 1;
 
     // =========================================================================
@@ -181,10 +195,15 @@ module pollack_cfr_tb;
     // Kept in a class so that the many calls stay small when compiled
     class BenchLog;
         int    errors = 0;
+        int    by_check[string];
         string first[$];
 
-        function void add(input string line);
+        function void add(input string tag, input string line);
             errors++;
+            if (by_check.exists(tag))
+                by_check[tag]++;
+            else
+                by_check[tag] = 1;
             if (first.size() < 6)
                 first.push_back(line);
             if (errors <= 25)
@@ -195,8 +214,15 @@ module pollack_cfr_tb;
     string   test_name;
     BenchLog bench_log = new;
 
+    // Errors are counted by the design-review check running when they occur,
+    // so that a run on release 1.0 can show which checks fail there.
+    string   check_tag = "other";
+
+    // Release in the ID register: 1 for release 1.1, +revision=0 for 1.0
+    int      revision  = 1;
+
     function automatic void fail(input string message);
-        bench_log.add($sformatf("cycle %0d: %s", cycle, message));
+        bench_log.add(check_tag, $sformatf("cycle %0d: %s", cycle, message));
     endfunction
 
     function automatic string iq_text(input logic [31:0] value);
@@ -344,6 +370,7 @@ module pollack_cfr_tb;
     bit          reg_open        = 1'b0;
     bit          reg_open_read   = 1'b0;
     bit          reg_prev_ack    = 1'b0;
+    int          reg_ack_low_from = 0;
     logic [31:0] reg_prev_rdata  = 32'h0;
     int          reg_raise_cycle = 0;
     bit          reg_quiet       = 1'b0;
@@ -367,9 +394,55 @@ module pollack_cfr_tb;
             if (reg_ack === 1'b1 && reg_prev_ack === 1'b1 && reg_open_read && reg_rdata !== reg_prev_rdata)
                 fail($sformatf("reg_rdata changed from %h to %h while reg_ack high", reg_prev_rdata, reg_rdata));
         end
+        if (reg_ack !== 1'b0)
+            reg_ack_low_from = reg_cycle + 1;
         reg_prev_ack   = reg_ack;
         reg_prev_rdata = reg_rdata;
     end
+
+    // -------------------------------------------------------------------------
+    // Requests aimed at a core cycle
+    // -------------------------------------------------------------------------
+
+    // The request is taken at the third reg_clk edge after it is raised, the
+    // core synchronizer needs two clk edges more, and the access starts in
+    // the cycle after the next one (its cycle a). The bench checks this count
+    // against the guard boundary at a key drop in test=symbols.
+    localparam int  TAKE_EDGES_NS = 50;
+    localparam int  START_AFTER   = 3;
+    localparam int  QUIET_CYCLES  = 6;
+
+    int aim_start    = -1;
+    int aimed_start  = -1;
+
+    // clk cycle number at a later time that is not on a clk edge
+    function automatic int cycle_at(input real at);
+        return cycle + int'($floor((at - cycle_time) / period_ns));
+    endfunction
+
+    // Called at a reg_clk falling edge with the request about to be raised
+    task automatic aim_wait();
+        real now;
+        real slip;
+        int  tries;
+        tries = 0;
+        forever begin
+            now  = $realtime;
+            slip = cycle_time + real'(aim_start - START_AFTER - cycle) * period_ns + period_ns / 2.0
+                   - (now + TAKE_EDGES_NS);
+            if (reg_cycle >= reg_ack_low_from + QUIET_CYCLES && slip <= 20.0) begin
+                if (slip < 0.0)
+                    fail($sformatf("request aimed at cycle a = %0d raised too late", aim_start));
+                else if (slip > 0.01)
+                    reg_clk_slip = slip;
+                break;
+            end
+            @(negedge reg_clk);
+            tries++;
+        end
+        aimed_start = aim_start;
+        aim_start   = -1;
+    endtask
 
     // Raise a request in the next reg_clk cycle.
     task automatic reg_raise(input bit write, input logic [13:0] address, input logic [31:0] data);
@@ -382,6 +455,8 @@ module pollack_cfr_tb;
         end
         if (reg_ack !== 1'b0)
             fail("reg_ack stuck high before a new request");
+        if (aim_start >= 0)
+            aim_wait();
         reg_we          = write;
         reg_addr        = address;
         reg_wdata       = data;
@@ -483,6 +558,13 @@ module pollack_cfr_tb;
         master_what    = what;
         master_request = 1'b1;
         wait (!master_request);
+    endtask
+
+    // Access whose cycle a is the given core cycle
+    task automatic aimed_access(input int start, input bit write, input logic [13:0] address,
+                                input logic [31:0] data, output logic [31:0] result);
+        aim_start = start;
+        reg_access(write, address, data, result);
     endtask
 
     task automatic status_clear();
@@ -733,6 +815,44 @@ module pollack_cfr_tb;
             fail({"no readable counts.hex with a reading and its end marker in tests/cases/", name});
             count_readings = 0;
         end
+    endtask
+
+    // CONTROL writes in traffic and the peaks of the windows drained after
+    // them, (sample, value) in control.hex and windows.hex of a case
+    logic [39:0] control_words [64];
+    logic [39:0] window_words  [64];
+    int          control_count;
+    int          window_count;
+
+    task automatic load_schedule(input string name, input bit windows);
+        foreach (control_words[i]) control_words[i] = '0;
+        foreach (window_words[i])  window_words[i]  = '0;
+        $readmemh({"tests/cases/", name, "/control.hex"}, control_words);
+        if (windows)
+            $readmemh({"tests/cases/", name, "/windows.hex"}, window_words);
+        control_count = -1;
+        window_count  = -1;
+        foreach (control_words[i])
+            if (control_count < 0 && control_words[i] === 40'hFF_FFFF_FFFF)
+                control_count = i;
+        foreach (window_words[i])
+            if (window_count < 0 && window_words[i] === 40'hFF_FFFF_FFFF)
+                window_count = i;
+        if (control_count <= 0 || (windows && window_count <= 0)) begin
+            fail({"no readable control.hex or windows.hex with its end marker in tests/cases/", name});
+            control_count = 0;
+            window_count  = 0;
+        end
+    endtask
+
+    // A CONTROL write for sample k takes effect from cycle 4k + 45: the
+    // candidate test of x(k) in 4k + 43 sees the old value, the search gate
+    // decision in 4k + 46 and the peak decision of x(k) the new one.
+    localparam int CONTROL_START = 42;
+
+    task automatic control_at(input int sample, input logic [31:0] value);
+        logic [31:0] unused;
+        aimed_access(traffic_start + 4 * sample + CONTROL_START, 1'b1, ADDR_CONTROL, value, unused);
     endtask
 
     // UNCLIPPED_PEAKS is read as x(n) reaches the crest factor reduction.
@@ -992,8 +1112,9 @@ module pollack_cfr_tb;
     task automatic check_reset_values(input string what, input logic [31:0] state);
         logic [31:0] value;
         reg_read(ADDR_ID, value);
-        if (value[31:4] !== 28'h5043000 || value[3:0] < 4 || value[3:0] > 8)
-            fail($sformatf("%s: ID reads %h", what, value));
+        if (value[31:16] !== 16'h5043 || value[15:8] !== 8'(revision) || value[7:4] !== 4'h0
+            || value[3:0] < 4 || value[3:0] > 8)
+            fail($sformatf("%s: ID reads %h, revision %0d expected", what, value, revision));
         if (value[3:0] !== 4'd4)
             fail($sformatf("%s: ID gives %0d carriers, the specification sets 4", what, value[3:0]));
         carriers = value[3:0];
@@ -1043,6 +1164,31 @@ module pollack_cfr_tb;
         // b = 1 - 2^-15 changes x exactly when x > 16384 or x <= -16384
         if (largest == 0)
             fail("clip_off has no sample that a scale of 1 - 2^-15 would change");
+        wait_idle();
+        clip_restart();
+    endtask
+
+    // R21: clipping switched off and on twice in traffic. The first switch
+    // stops the search with P above T and rising and no window in flight,
+    // the second with a window in flight. Both restarts fall where P is below
+    // T, and no peak may be judged from the state left at the stop.
+    task automatic clip_restart();
+        load_case("clip_restart");
+        load_schedule("clip_restart", 1'b0);
+        play_setup(1'b0);
+        wait_idle();
+
+        check_tag = "R21";
+        compare_composite = 1'b0;
+        start_traffic(1'b1);
+        for (int i = 0; i < control_count; i++)
+            control_at(int'(control_words[i][39:16]), control_words[i][15:0]);
+        wait_traffic();
+        check_final("clip_restart after the traffic");
+        $display("clip_restart: %0d samples compared, %0d mismatches",
+                 DELAY_LINE_SAMPLES + sample_count + TAIL_SAMPLES, mismatches);
+        $display("CHECK R21 done");
+        check_tag = "other";
     endtask
 
     // R1: slot patterns, overflow and peaks two samples apart
@@ -1267,6 +1413,73 @@ module pollack_cfr_tb;
         window_registers_expect(window, base, "tables idle, kept after the traffic");
 
         window_length_keyed();
+        wait_idle();
+        window_drain_trials();
+    endtask
+
+    // R20: WINDOW_LENGTH written as the last window of a trial ends. With
+    // F the first cycle in which no slot is held, the access is refused up to
+    // cycle a + 1 = F + 6 and performed from F + 7, the write-back of the last
+    // windowed sample. Each trial moves cycle a + 1 on by one from F to F + 11,
+    // 16 to 64 in the first 12 trials and 16 to 2 in the rest, and the traffic
+    // stays bit-exact.
+    localparam int DRAIN_OFFSETS = 12;
+
+    task automatic window_drain_trials();
+        logic [31:0] window;
+        logic [31:0] status;
+        logic [31:0] length;
+        logic [31:0] unused;
+        int          peak;
+        int          free;
+        int          guard;
+        bit          refused;
+        string       sweep;
+
+        load_case("window_drain");
+        load_schedule("window_drain", 1'b1);
+        if (control_count != 2 * window_count || window_count != 2 * DRAIN_OFFSETS)
+            fail($sformatf("window_drain: %0d CONTROL writes for %0d windows", control_count, window_count));
+        window = register_setting(ADDR_WINDOW_LENGTH, 32'd16);
+        play_setup(1'b0);
+        wait_idle();
+
+        check_tag = "R20";
+        compare_composite = 1'b0;
+        start_traffic(1'b1);
+        sweep = "";
+        for (int i = 0; i < window_count; i++) begin
+            control_at(int'(control_words[2 * i][39:16]), control_words[2 * i][15:0]);
+            control_at(int'(control_words[2 * i + 1][39:16]), control_words[2 * i + 1][15:0]);
+
+            // Last sample m that the window touches, and F = 4m + 2W + 56
+            peak   = int'(window_words[i][39:16]);
+            free   = traffic_start + 4 * (peak + int'(window) / 2 - 1) + 2 * int'(window) + 56;
+            guard  = free + i % DRAIN_OFFSETS;
+            length = i < DRAIN_OFFSETS ? 32'd64 : 32'd2;
+            aimed_access(guard - 1, 1'b1, ADDR_WINDOW_LENGTH, length, unused);
+            refused = guard <= free + 6;
+
+            reg_read(ADDR_STATUS, status);
+            sweep = {sweep, $sformatf(" F+%0d:%s", guard - free, status[2] ? "R" : "P")};
+            if (status[2] !== refused)
+                fail($sformatf("window_drain: WINDOW_LENGTH %0d with cycle a + 1 at F + %0d (window of peak %0d) %s, specified %s",
+                               length, guard - free, peak, status[2] ? "refused" : "performed",
+                               refused ? "refused" : "performed"));
+            status_clear();
+            reg_expect(ADDR_WINDOW_LENGTH, status[2] ? window : length, 32'h7F,
+                       $sformatf("window_drain, WINDOW_LENGTH after the write at F + %0d", guard - free));
+            if (!status[2])
+                reg_write(ADDR_WINDOW_LENGTH, window);
+            status_expect(32'h0, $sformatf("window_drain, WINDOW_LENGTH %0d restored", window));
+        end
+        $display("window_drain: WINDOW_LENGTH writes refused (R) or performed (P) by cycle a + 1:%s", sweep);
+        wait_traffic();
+        check_final("window_drain after the traffic");
+        $display("window_drain: %0d samples compared, %0d mismatches",
+                 DELAY_LINE_SAMPLES + sample_count + TAIL_SAMPLES, mismatches);
+        $display("CHECK R20 done");
+        check_tag = "other";
     endtask
 
     // R14: WINDOW_LENGTH written in traffic with clipping off and no window
@@ -1954,6 +2167,55 @@ module pollack_cfr_tb;
         drive_in_slot(0, 16'h0010, first);
         repeat (12) @(negedge clk);
         reg_expect(ADDR_STATE, 32'h1, 32'h3FF, "symbols, symbol in the next frame keyed");
+        wait_idle();
+
+        nco_at_key_drop();
+    endtask
+
+    // R22: NCO table accesses with cycle a + 1 around the key drop of a lone
+    // carrier 0 or 1 burst. Cycle t1 + 3,171 is the first with no carrier
+    // keyed, and the access's macro cycle meets the mixer's last NCO read of
+    // the carrier, which the table port wins. One cycle earlier the access is
+    // refused, which also shows that the bench aims its requests right.
+    task automatic nco_at_key_drop();
+        localparam logic [13:0] ROW = TABLE_NCO + 14'd37;
+        localparam logic [31:0] WORD = 32'h3A5C_1E07;
+        logic [31:0] value;
+        logic [31:0] status;
+        int          arrival;
+        int          guard;
+        int          offsets [3] = '{-1, 0, 1};
+        bit          write;
+
+        reg_write(ROW, WORD);
+        reg_expect(ROW, WORD, 32'hFFFF_FFFF, "symbols, NCO row written while idle");
+        for (int carrier = 0; carrier < 2; carrier++) begin
+            for (int k = 0; k < 3; k++) begin
+                write = k == 1 && carrier == 1;
+                status_clear();
+                drive_in_slot(4 * carrier, 16'h0008 | carrier, arrival);
+                guard = arrival + KEYED_END + 1 + offsets[k];
+                aimed_access(guard - 1, write, ROW, write ? WORD : 32'h0, value);
+                reg_read(ADDR_STATUS, status);
+                $display("symbols: NCO table %s with cycle a + 1 at t1 + %0d after a lone carrier %0d symbol, %s",
+                         write ? "write" : "read", guard - arrival, carrier,
+                         status[2] ? "refused" : "performed");
+                if (offsets[k] < 0) begin
+                    if (!status[2] || (!write && value !== 32'h0))
+                        fail($sformatf("symbols: NCO table access with cycle a + 1 at t1 + %0d (carrier %0d keyed) performed, read %h",
+                                       guard - arrival, carrier, value));
+                end else begin
+                    if (status[2])
+                        fail($sformatf("symbols: NCO table access with cycle a + 1 at t1 + %0d (no carrier keyed) refused",
+                                       guard - arrival));
+                    else if (!write && value !== WORD)
+                        fail($sformatf("symbols: NCO table read with cycle a + 1 at t1 + %0d returned %h, expected %h",
+                                       guard - arrival, value, WORD));
+                end
+                reg_expect(ROW, WORD, 32'hFFFF_FFFF, "symbols, NCO row after the access at the key drop");
+                status_clear();
+            end
+        end
     endtask
 
     // =========================================================================
@@ -1966,6 +2228,7 @@ module pollack_cfr_tb;
     initial begin : main
         if (!$value$plusargs("test=%s", test_name))
             test_name = "workload";
+        void'($value$plusargs("revision=%d", revision));
         case (test_name)
             "workload":  watchdog_cycles = 300000;
             "idle":      watchdog_cycles = 250000;
@@ -2110,6 +2373,8 @@ module pollack_cfr_tb;
         $display("%0d samples checked zero after the power-up reset", startup_checked);
         if (startup_checked == 0)
             fail("no sample checked between the power-up reset and the first compared sample");
+        foreach (bench_log.by_check[tag])
+            $display("CHECK %s errors %0d", tag, bench_log.by_check[tag]);
         if (bench_log.errors == 0) begin
             $display("BENCH PASS");
         end else begin

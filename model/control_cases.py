@@ -1,0 +1,225 @@
+# ==============================================================================
+# control_cases.py  Traffic cases with CONTROL written during traffic
+# ==============================================================================
+
+import copy
+
+import chain
+import pollack_cfr_model as model
+from case import Case
+
+# A CONTROL write reaches the peak search within about a sample of its aim, and
+# the specification allows three. Every switch is placed so that moving it by
+# up to MARGIN samples either way gives the same output, which the generator
+# checks by running the model with every switch moved.
+MARGIN = 4
+SHIFTS = (-2, 0, 3)
+
+# Samples from a window's peak to the aim of the next CONTROL write that the
+# bench can still make after the drain and the register accesses of a trial
+TRIAL_SAMPLES = 130
+LEAD_SAMPLES = 25
+OFF_AFTER_PEAK = 3
+DRAIN_TRIALS = 24
+WINDOW = 16
+
+
+# ------------------------------------------------------------------------------
+# Traffic and its squared envelope
+# ------------------------------------------------------------------------------
+
+def base_traffic(case, count, seed, make_cases):
+    registers = case.registers
+    for carrier in range(model.CARRIERS):
+        registers.gain[carrier] = make_cases.WORKLOAD_GAINS[carrier]
+        registers.frequency[carrier] = make_cases.frequency_word(make_cases.WORKLOAD_FREQUENCIES[carrier])
+    plan = [(c, make_cases.WORKLOAD_MODULATIONS[c], make_cases.first_slot(c, c)) for c in range(model.CARRIERS)]
+    make_cases.random_bursts(case, plan, count, seed)
+    case.n_out = make_cases.tail_length(case)
+    registers.window_length = WINDOW
+
+
+def set_threshold(case, fraction, make_cases):
+    make_cases.set_threshold_for_fraction(case, fraction)
+    power = case.result.power
+    return power, case.registers.threshold
+
+
+def is_peak(power, threshold, n):
+    previous = power[n - 1] if n > 0 else 0
+    return power[n] > threshold and power[n] >= previous and power[n] > power[n + 1]
+
+
+def is_candidate(power, threshold, n):
+    previous = power[n - 1] if n > 0 else 0
+    return power[n] > threshold and power[n] >= previous
+
+
+def quiet(power, threshold, k):
+    return all(power[n] <= threshold for n in range(k - MARGIN - 1, k + MARGIN + 2))
+
+
+def no_candidate(power, threshold, first, last):
+    return not any(is_candidate(power, threshold, n) for n in range(first, last + 1))
+
+
+def rising_above(power, threshold, k):
+    span = range(k + SHIFTS[0] - 1, k + SHIFTS[-1] + 1)
+    return all(power[n] > threshold and power[n] >= power[n - 1] for n in span)
+
+
+# ------------------------------------------------------------------------------
+# Model runs with the switches moved
+# ------------------------------------------------------------------------------
+
+def run_shifted(case, shift):
+    shifted = copy.copy(case)
+    shifted.registers = copy.deepcopy(case.registers)
+    shifted.registers.clip_schedule = [(k + shift, value) for k, value in case.registers.clip_schedule]
+    return shifted.run()
+
+
+def check_margins(case):
+    reference = case.run()
+    for shift in SHIFTS:
+        if shift == 0:
+            continue
+        other = run_shifted(case, shift)
+        if other.y != reference.y or other.unclipped != reference.unclipped:
+            raise AssertionError("%s: output depends on a CONTROL switch moved by %d samples"
+                                 % (case.name, shift))
+    case.run()
+
+
+# ------------------------------------------------------------------------------
+# Window drained with clipping off (design review R20)
+# ------------------------------------------------------------------------------
+
+def drain_trials(power, threshold, count):
+    trials = []
+    earliest = 40
+    for peak in range(earliest, len(power) - 1):
+        if peak < earliest + LEAD_SAMPLES or not is_peak(power, threshold, peak):
+            continue
+        off = peak + OFF_AFTER_PEAK
+        if not no_candidate(power, threshold, peak + 1, off + SHIFTS[-1] + 2):
+            continue
+        on = None
+        for k in range(max(earliest, peak - 2 * LEAD_SAMPLES), peak - LEAD_SAMPLES + 1):
+            if quiet(power, threshold, k) and \
+                    not any(is_peak(power, threshold, n) for n in range(k - MARGIN, peak)):
+                on = k
+                break
+        if on is None:
+            continue
+        trials.append((on, peak, off))
+        earliest = peak + TRIAL_SAMPLES
+        if len(trials) == count:
+            break
+    return trials
+
+
+def case_window_drain(make_cases):
+    case = Case("window_drain", "Design review R20: traffic as in workload with clipping "
+                "switched on before 24 isolated peaks and off while each peak's window is "
+                "in flight, W = 16. The bench writes WINDOW_LENGTH (64 in the first 12 "
+                "trials, 2 in the last 12) decoded in one cycle of each trial, from 7 "
+                "cycles before to 4 cycles after the last write-back of the window. The "
+                "output is the same whether each write is refused or performed.")
+    base_traffic(case, 64, 11, make_cases)
+    case.whole_tables = ("excess",)
+    for fraction in (0.025, 0.03, 0.02):
+        power, threshold = set_threshold(case, fraction, make_cases)
+        trials = drain_trials(power, threshold, DRAIN_TRIALS)
+        if len(trials) == DRAIN_TRIALS:
+            break
+    if len(trials) != DRAIN_TRIALS:
+        raise AssertionError("window_drain: %d isolated peaks found" % len(trials))
+    case.registers.clip_enable = 0
+    case.registers.clip_schedule = []
+    for on, peak, off in trials:
+        case.registers.clip_schedule += [(on, 1), (off, 0)]
+    case.trials = trials
+    check_margins(case)
+
+    windows = sorted(window.n for window in case.result.windows)
+    if windows != [peak for _, peak, _ in trials]:
+        raise AssertionError("window_drain: windows at %s" % windows)
+    case.control_lines = ["%06X%04X" % (k, value) for k, value in case.registers.clip_schedule]
+    case.window_lines = ["%06X%04X" % (peak, WINDOW) for _, peak, _ in trials]
+    return case
+
+
+# ------------------------------------------------------------------------------
+# Clipping off and on again in traffic (design review R21)
+# ------------------------------------------------------------------------------
+
+def freeze_point(power, threshold, first, window):
+    for k in range(first, len(power) - 2 * MARGIN):
+        if not rising_above(power, threshold, k):
+            continue
+        if any(is_peak(power, threshold, n) for n in range(k - window - 2 * MARGIN, k)):
+            continue
+        return k
+    return None
+
+
+def quiet_after(power, threshold, first):
+    for k in range(first, len(power) - 2 * MARGIN):
+        if quiet(power, threshold, k):
+            return k
+    return None
+
+
+# Two EDGE carriers 200 kHz apart give an envelope that rises over many
+# samples, so a switch-off can fall inside a rise above T.
+RESTART_FREQUENCIES = (1.0e6, 1.2e6)
+
+
+def restart_traffic(case, make_cases):
+    registers = case.registers
+    for carrier in range(2):
+        registers.gain[carrier] = 0x7FFF
+        registers.frequency[carrier] = make_cases.frequency_word(RESTART_FREQUENCIES[carrier])
+    plan = [(c, chain.EDGE, make_cases.first_slot(c, c)) for c in range(2)]
+    make_cases.random_bursts(case, plan, 30, 12)
+    case.n_out = make_cases.tail_length(case)
+    registers.window_length = WINDOW
+
+
+def case_clip_restart(make_cases):
+    case = Case("clip_restart", "Design review R21: two EDGE carriers 200 kHz apart, W = 16, with "
+                "clipping switched off and on twice. The first switch-off falls where P "
+                "is above T and rising with no window in flight, so the peak search stops "
+                "holding that state, and clipping returns where P is below T. The second "
+                "switch-off falls while a window is in flight, which finishes, and clipping "
+                "returns where P is below T.")
+    restart_traffic(case, make_cases)
+    case.whole_tables = ("excess",)
+    power, threshold = set_threshold(case, 0.1, make_cases)
+
+    freeze = freeze_point(power, threshold, 600, WINDOW)
+    if freeze is None:
+        raise AssertionError("clip_restart: no rising run above T without a window before it")
+    first_on = quiet_after(power, threshold, freeze + 80)
+    second_off = None
+    for peak in range(first_on + 120, len(power) - 200):
+        off = peak + OFF_AFTER_PEAK
+        if is_peak(power, threshold, peak) and no_candidate(power, threshold, peak + 1, off + SHIFTS[-1] + 2):
+            second_off = off
+            break
+    if first_on is None or second_off is None:
+        raise AssertionError("clip_restart: no place for the switches")
+    second_on = quiet_after(power, threshold, second_off + 80)
+
+    case.registers.clip_enable = 1
+    case.registers.clip_schedule = [(freeze, 0), (first_on, 1), (second_off, 0), (second_on, 1)]
+    check_margins(case)
+
+    # the stop falls with P above T and rising, on every shift
+    held = [window for window in case.result.windows if freeze - WINDOW - 2 <= window.n < freeze]
+    if held:
+        raise AssertionError("clip_restart: window %d in flight at the first switch-off" % held[0].n)
+    case.freeze = freeze
+    case.control_lines = ["%06X%04X" % (k, value) for k, value in case.registers.clip_schedule]
+    return case

@@ -81,4 +81,15 @@ bench: $(BENCH_BINARY)
 bench-random:
 	BENCH_TESTS="$(BENCH_TESTS)" BENCH_PERIOD=$(BENCH_PERIOD) bash scripts/bench_random.sh
 
+# ------------------------------------------------------------------------------
+# Release 1.0 against the current bench
+# ------------------------------------------------------------------------------
+
+.PHONY: bench-frozen
+
+# Passes only when the checks of the faults fixed in release 1.1 fail on the
+# frozen RTL, each in its own run, and every other check passes there
+bench-frozen:
+	BENCH_TESTS="$(BENCH_TESTS)" BENCH_PERIOD=$(BENCH_PERIOD) THREADS=$(BENCH_JOBS) bash scripts/bench_frozen.sh
+
 -include tools/sim.mk

@@ -32,6 +32,14 @@
 //   R16  test=symbols        restart refused while keyed, accepted at t1 + 3,184
 //   R18  test=peaks          W = 20, the oldest window in the feedback of a peak
 //                            with four windows held, UNCLIPPED_PEAKS in traffic
+//   R20  test=tables         WINDOW_LENGTH with cycle a + 1 from F to F + 11 as
+//                            24 windows drain, traffic bit-exact
+//   R21  test=clip_off       clipping off with P above T and rising, and on
+//                            again, twice in traffic, bit-exact
+//   R22  test=symbols        NCO table access at the key drop of carriers 0, 1
+//                            (the macro rule is held by the activity monitor)
+//   R23  every run           output reset cycles against rst_n and reg_rst_n
+//        test=reset_core     symbols at cycles r to r + 3 and s + 2 of a reset
 
 `timescale 1ns/1ps
 
@@ -248,6 +256,22 @@ module pollack_cfr_tb;
             && (core_reset_low || at < core_reset_rise + RESET_TO_FRAME);
     endfunction
 
+    // Output reset cycles, with r the first cycle of rst_n low at the pin and
+    // s the first high again: sym_frame is low from r + 3, the other outputs
+    // from r + 4, and iq_valid rises again in cycle 13 after the reset.
+    localparam int FRAME_RESET_AFTER = 3;
+    localparam int FIRST_VALID       = 13;
+
+    function automatic bit frame_in_reset(input int at);
+        return at >= core_reset_fall + FRAME_RESET_AFTER
+            && (core_reset_low || at < core_reset_rise + RESET_TO_FRAME);
+    endfunction
+
+    function automatic bit valid_in_reset(input int at);
+        return at >= core_reset_fall + RESET_TO_FRAME
+            && (core_reset_low || at < core_reset_rise + RESET_TO_FRAME + FIRST_VALID);
+    endfunction
+
     task automatic core_reset_pulse(input int low_cycles);
         @(negedge clk);
         rst_n = 1'b0;
@@ -293,24 +317,27 @@ module pollack_cfr_tb;
         in_reset = core_in_reset(cycle);
         if (cycle >= RESET_TO_FRAME) begin
 
-            // Outputs held low in reset
+            // Outputs held low in reset, from their stated cycles
             if (in_reset) begin
-                if (sym_frame !== 1'b0 || iq_valid !== 1'b0 || bist_done !== 1'b0 || bist_fail !== 1'b0)
-                    fail($sformatf("outputs not low in core reset: sym_frame %b iq_valid %b bist_done %b bist_fail %b",
-                                   sym_frame, iq_valid, bist_done, bist_fail));
+                if (bist_done !== 1'b0 || bist_fail !== 1'b0 || iq_data !== 32'h0)
+                    fail($sformatf("outputs not cleared in core reset (rst_n low from cycle %0d): bist_done %b bist_fail %b iq_data %s",
+                                   core_reset_fall, bist_done, bist_fail, iq_text(iq_data)));
             end
+            if (valid_in_reset(cycle) && iq_valid !== 1'b0)
+                fail($sformatf("iq_valid high in cycle r + %0d of a core reset, or before cycle 13 after it (rst_n rose in %0d)",
+                               cycle - core_reset_fall, core_reset_rise));
+            if (frame_in_reset(cycle) && sym_frame !== 1'b0)
+                fail($sformatf("sym_frame high in cycle r + %0d of a core reset", cycle - core_reset_fall));
 
-            // Frame strobe restart and period
-            if (!in_reset) begin
+            // Frame strobe restart and period, kept up to cycle r + 2
+            if (!frame_in_reset(cycle)) begin
                 if (!core_reset_low && cycle == core_reset_rise + RESET_TO_FRAME)
                     next_frame = cycle;
                 if (next_frame >= 0) begin
                     if (cycle == next_frame) begin
-
-                        // Between the fall of rst_n and the core reset the
-                        // specification allows the strobe either way.
-                        if (sym_frame !== 1'b1 && !(cycle > core_reset_fall && cycle < core_reset_fall + RESET_TO_FRAME))
-                            fail($sformatf("sym_frame low in frame cycle 0 (reset rose in cycle %0d)", core_reset_rise));
+                        if (sym_frame !== 1'b1)
+                            fail($sformatf("sym_frame low in frame cycle 0 (reset fell in cycle %0d, rose in %0d)",
+                                           core_reset_fall, core_reset_rise));
                         next_frame += FRAME_LENGTH;
                     end else if (sym_frame !== 1'b0) begin
                         fail($sformatf("sym_frame high outside frame cycle 0, next expected in cycle %0d", next_frame));
@@ -318,7 +345,13 @@ module pollack_cfr_tb;
                 end
             end
 
-            // Composite sample spacing
+            // Composite sample spacing, kept up to cycle r + 3, and the first
+            // strobe in cycle 13 after a reset
+            if (!core_reset_low && cycle == core_reset_rise + RESET_TO_FRAME + FIRST_VALID && iq_valid !== 1'b1)
+                fail($sformatf("iq_valid low in cycle 13 after the reset that rose in cycle %0d", core_reset_rise));
+            if (!in_reset && last_valid >= 0 && cycle == last_valid + 4 && iq_valid !== 1'b1)
+                fail($sformatf("iq_valid missing 4 cycles after the last strobe (rst_n last fell in cycle %0d)",
+                               core_reset_fall));
             if (in_reset) begin
                 last_valid = -1;
             end else if (iq_valid === 1'b1) begin
@@ -381,7 +414,9 @@ module pollack_cfr_tb;
 
     always @(negedge reg_clk) begin : regport_monitor
         bit in_reset;
-        in_reset = reg_cycle >= reg_reset_fall + 4 && (reg_reset_low || reg_cycle < reg_reset_rise + 3);
+        // reg_ack may be high up to cycle r + 2 of a register-port reset and
+        // stays low to s + 6, the first cycle in which a request is taken.
+        in_reset = reg_cycle >= reg_reset_fall + 3 && (reg_reset_low || reg_cycle < reg_reset_rise + 6);
         if (reg_cycle >= 4) begin
             if (in_reset && reg_ack !== 1'b0)
                 fail("reg_ack not low in register-port reset");
@@ -1907,6 +1942,46 @@ module pollack_cfr_tb;
         zero_to = traffic_start;
         wait_traffic();
         check_final("reset_core, traffic right after a reset");
+
+        symbols_at_reset();
+    endtask
+
+    // R23: a carrier 0 symbol in its slot at cycle r, r + 1 or r + 2 of a core
+    // reset, or at s + 2 after it. The first two are accepted and cleared by
+    // the reset, the others ignored, and none may key the carrier, set a
+    // status bit or reach the output.
+    task automatic symbols_at_reset();
+        int    offsets [5] = '{0, 1, 2, 3, 7};
+        int    frame;
+        int    slot;
+        string what;
+
+        play_setup(1'b1);
+        for (int k = 0; k < 5; k++) begin
+            wait_idle();
+            status_clear();
+            do @(negedge clk); while (sym_frame !== 1'b1);
+            frame = cycle;
+            slot  = frame + FRAME_LENGTH;
+            fork
+                drive_at(slot, 16'h0010);
+                begin
+                    while (cycle < slot - offsets[k] - 1) @(negedge clk);
+                    core_reset_pulse(5);
+                end
+            join
+            what = $sformatf("reset_core, symbol in cycle r + %0d of a core reset", slot - core_reset_fall);
+            if (slot - core_reset_fall != offsets[k])
+                fail($sformatf("%s, aimed at r + %0d", what, offsets[k]));
+            zero_from = core_reset_rise + RESET_TO_FRAME;
+            zero_to   = slot + 4 * DELAY_LINE_SAMPLES + 2 * SYMBOL_PERIOD;
+            wait_core_out_of_reset();
+            reg_expect(ADDR_STATE, 32'h0, 32'h3FF, {what, ", STATE"});
+            status_expect(32'h0, what);
+            while (cycle < zero_to) @(negedge clk);
+            reg_expect(ADDR_STATE, 32'h0, 32'h3FF, {what, ", STATE later"});
+        end
+        zero_to = 0;
     endtask
 
     // R4: register-port reset alone, during writes

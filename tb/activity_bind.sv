@@ -21,6 +21,7 @@ bind pollack_cfr activity_monitor #(
     .core_rst         (core_rst),
     .keyed            (carrier_keyed),
     .window_in_flight (window_in_flight),
+    .slots_held       (u_cfr.windows_held),
     .clip_enable      (clip_enable),
     .bist_busy        (bist_busy),
     .cfr_threshold    (cfr_threshold),

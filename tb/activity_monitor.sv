@@ -23,6 +23,7 @@ module activity_monitor #(
     input wire          core_rst,
     input wire [7:0]    keyed,
     input wire          window_in_flight,
+    input wire          slots_held,
     input wire          clip_enable,
     input wire          bist_busy,
     input wire [31:0]   cfr_threshold,
@@ -233,6 +234,7 @@ module activity_monitor #(
     bit        bist_start_d1, bist_start_d2, bist_start_d3;
     bit [7:0]  men_d1, wen_d1, bist_en_d1, bist_men_d1, bist_ren_d1;
     bit        inflight_d1;
+    int        last_writeback = -1;
     bit        clip_d1;
     bit [6:0]  length_d1;
     bit [7:0]  base_reg_d1;
@@ -272,6 +274,7 @@ module activity_monitor #(
     bit        peak     [RING];
     int        word     [RING];
     int        touched  [RING];
+    int        touched_length [RING];
     int        excess_index [RING];
 
     // Window slots
@@ -312,6 +315,7 @@ module activity_monitor #(
     int busy_cycles = 0;
     int busy_accesses [MACROS];
     int table_accesses = 0;
+    int nco_meetings   = 0;
     int r17_writes = 0, r17_applies = 0, r17_writebacks = 0, r17_outputs = 0;
     int r17_output_words = 0;
     int delay_runon_min = 1 << 30, delay_runon_max = -1;
@@ -329,6 +333,7 @@ module activity_monitor #(
         bit        R0, R1, R2;
         int        q, q1;
         bit        any_keyed, any_keyed_d1, busy, wanted;
+        bit [1:0]  nco_last_read;
         bit [62:0] expect_gate;
         bit [7:0]  expect_men, expect_wen, table_men;
         int        expect_addr [MACROS];
@@ -354,8 +359,10 @@ module activity_monitor #(
             f = 15;
         else
             f = (f_prev + 1) % 16;
-        if (R1 && !R0)
+        if (R1 && !R0) begin
             t = -1;
+            last_writeback = -1;
+        end
         else if (!R1)
             t = t + 1;
         q  = f % 4;
@@ -366,13 +373,14 @@ module activity_monitor #(
 
         any_keyed    = (keyed[CARRIERS-1:0] != '0);
         any_keyed_d1 = (keyed_d1[CARRIERS-1:0] != '0);
-        busy         = any_keyed || window_in_flight;
+        busy         = any_keyed || slots_held;
         W            = window_length;
 
         phase3 = !R1 && t >= 7 && q == 2;
 
         expect_gate = '0;
         expect_men  = '0;
+        nco_last_read = '0;
         expect_wen  = '0;
         table_men   = '0;
         foreach (expect_addr[i]) expect_addr[i] = -1;
@@ -445,6 +453,8 @@ module activity_monitor #(
                 expect_men[M_PULSE] |= stage[c][1] || stage[c][2];
                 expect_men[M_PHASE] |= !slot_edge[c] && stage[c][7] && slot_full[c];
                 expect_men[M_NCO_A + c % 2] |= lane[c][1];
+                if (lane[c][1] && !keyed_d1[c])
+                    nco_last_read[c % 2] = 1'b1;
             end
 
             // -----------------------------------------------------------------
@@ -537,14 +547,18 @@ module activity_monitor #(
                 end
             end
 
-            // Window flag against the held slots
+            // Held slots, and the window flag of STATE and the guards, which
+            // stays high until the write-back of the last touched sample
             if (!R1 && t >= 0) begin
                 bit held_any;
                 held_any = 1'b0;
                 for (int j = 0; j < 5; j++)
                     held_any |= slot_used[j] && t >= slot_from[j] && t <= slot_to[j];
-                if (window_in_flight !== held_any)
-                    report($sformatf("window in flight %b, held slots give %b", window_in_flight, held_any));
+                if (slots_held !== held_any)
+                    report($sformatf("slots held %b, the slot schedule gives %b", slots_held, held_any));
+                if (window_in_flight !== (held_any || t < last_writeback))
+                    report($sformatf("window in flight %b, held slots %b, last write-back in cycle %0d", window_in_flight,
+                                     held_any, last_writeback - t + cycle));
             end
 
             // -----------------------------------------------------------------
@@ -576,8 +590,12 @@ module activity_monitor #(
                         if (tap < int'(length_d1)) begin
                             expect_men[side == 0 ? M_FEEDBACK : M_APPLY] = 1'b1;
                             expect_addr[side == 0 ? M_FEEDBACK : M_APPLY] = (int'(base_reg_d1) + tap) & 255;
-                            if (side == 1)
+                            if (side == 1) begin
                                 touched[ring(s)]++;
+                                touched_length[ring(s)] = int'(length_d1);
+                                if (4 * s + X_ENTERS + WRITEBACK_AT + 2 * int'(length_d1) > last_writeback)
+                                    last_writeback = 4 * s + X_ENTERS + WRITEBACK_AT + 2 * int'(length_d1);
+                            end
                         end
                     end
                 end
@@ -606,7 +624,7 @@ module activity_monitor #(
                         end
                         1: begin
                             m = (t - X_ENTERS - APPLY_AT - 2 * int'(length_d1)) / 4;
-                            if (touched[ring(m)] > 0) begin
+                            if (touched[ring(m)] > 0 && touched_length[ring(m)] == int'(length_d1)) begin
                                 expect_men[M_DELAY] = 1'b1;
                                 expect_addr[M_DELAY] = word[ring(m)];
                                 r17_applies++;
@@ -627,7 +645,7 @@ module activity_monitor #(
                         end
                         default: begin
                             m = (t - X_ENTERS - WRITEBACK_AT - 2 * int'(length_d1)) / 4;
-                            if (touched[ring(m)] > 0) begin
+                            if (touched[ring(m)] > 0 && touched_length[ring(m)] == int'(length_d1)) begin
                                 expect_men[M_DELAY] = 1'b1;
                                 expect_wen[M_DELAY] = 1'b1;
                                 expect_addr[M_DELAY] = word[ring(m)];
@@ -641,7 +659,7 @@ module activity_monitor #(
             // Scale clock for a touched sample m in 4m + 2W + 59 to 4m + 2W + 61
             if (!R1 && t >= 8 && q != 2) begin
                 m = (t - X_ENTERS - 20 - 2 * W - (q == 3 ? 0 : q + 1)) / 4;
-                expect_gate[G_SCALE] = touched[ring(m)] > 0;
+                expect_gate[G_SCALE] = touched[ring(m)] > 0 && touched_length[ring(m)] == int'(W);
             end
 
             // -----------------------------------------------------------------
@@ -665,8 +683,18 @@ module activity_monitor #(
                 table_men[M_APPLY] = table_men[M_FEEDBACK];
                 for (int j = 0; j < MACROS; j++) begin
                     if (table_men[j]) begin
-                        if (expect_men[j])
+
+                        // The one stated meeting: an NCO table access whose
+                        // guard cycle is the first with no carrier keyed meets
+                        // the last read of the carrier that dropped, and wins.
+                        if (expect_men[j] && (j == M_NCO_A || j == M_NCO_B) && nco_last_read[j - M_NCO_A]
+                            && !bist_busy) begin
+                            nco_meetings++;
+                            $display("ACTIVITY NOTE cycle %0d: table access to %s meets the last NCO read of its lane",
+                                     cycle, macro_name[j]);
+                        end else if (expect_men[j]) begin
                             report($sformatf("table access to %s in a cycle of its own readers", macro_name[j]));
+                        end
                         expect_men[j] = !bist_busy;
                         expect_wen[j] = perform_we;
                         expect_addr[j] = perform_addr[10:8] <= 1 ? int'(perform_addr[8:1]) : int'(perform_addr[7:0]);
@@ -784,7 +812,7 @@ module activity_monitor #(
                 if (cycle - busy_fall > delay_runon_max) delay_runon_max = cycle - busy_fall;
                 busy_fall = -1;
             end
-            if (inflight_d1 && !window_in_flight)
+            if (inflight_d1 && !slots_held)
                 inflight_fall = cycle;
             if (inflight_fall >= 0 && window_actual_d1 && !gate[G_WINDOW]) begin
                 if (cycle - inflight_fall < window_runon_min) window_runon_min = cycle - inflight_fall;
@@ -822,7 +850,7 @@ module activity_monitor #(
         window_runon_d1 = window_runon;
         if (R0)
             window_runon = 0;
-        else if (window_state && window_in_flight)
+        else if (window_state && slots_held)
             window_runon = WINDOW_RUNON_CYCLES;
         else if (window_state && window_runon > 0)
             window_runon--;
@@ -937,7 +965,7 @@ module activity_monitor #(
         bist_men_d1  = bist_men;
         bist_ren_d1  = bist_ren;
         table_men_d1 = table_men;
-        inflight_d1  = window_in_flight;
+        inflight_d1  = slots_held;
         clip_d1      = clip_enable;
         length_d1    = window_length;
         base_reg_d1  = window_base;
@@ -1021,8 +1049,8 @@ module activity_monitor #(
                  busy_cycles < 16 ? 0.0 : 16.0 * busy_accesses[5] / busy_cycles,
                  busy_cycles < 16 ? 0.0 : 16.0 * busy_accesses[6] / busy_cycles,
                  busy_cycles < 16 ? 0.0 : 16.0 * busy_accesses[7] / busy_cycles);
-        $display("ACTIVITY FIGURE table_accesses %0d requests_taken %0d acknowledges %0d", table_accesses, reg_loads,
-                 reg_acks);
+        $display("ACTIVITY FIGURE table_accesses %0d requests_taken %0d acknowledges %0d nco_meetings %0d", table_accesses,
+                 reg_loads, reg_acks, nco_meetings);
         $display("ACTIVITY FIGURE delay_line writes %0d apply_reads %0d write_backs %0d output_reads %0d words_matched %0d",
                  r17_writes, r17_applies, r17_writebacks, r17_outputs, r17_output_words);
         $display("ACTIVITY FIGURE peaks candidates %0d decisions %0d slots_taken %0d", candidates_seen, peaks_seen,

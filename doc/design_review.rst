@@ -12,9 +12,14 @@ mode changes, and the budgets. A second reading of the plan after the first
 full sign-off found R12 to R16. The specification as built was read once more
 for the parts that changed after that (the burst restart, the five window
 slots, the delay line and the latency), which found no serious fault and three
-contradictions in the text, R17 to R19. Each finding below gives the failing case, its
-severity, the fix that is now part of the specification, and the test or run
-that covers it. Bench runs are named by their ``+test`` argument.
+contradictions in the text, R17 to R19. Release 1.0 (commit 8ebe332) was read
+once more, with the RTL, the model and the testbench, for faults between the
+units at limits, errors and mode changes. It found two serious faults, R20 and
+R21, which release 1.1 fixes in the RTL (``eco/rtl.patch``), and two minor
+ones, R22 and R23, which only the documents settle. Each finding below gives
+the failing case, its severity, the fix that is now part of the specification,
+and the test or run that covers it. Bench runs are named by their ``+test``
+argument.
 
 .. list-table::
    :header-rows: 1
@@ -226,3 +231,63 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - minor
      - The sentence is replaced by the cycle count the section uses.
      - None needed.
+   * - R20
+     - ``WINDOW_LENGTH`` written as the last window ends, with clipping just
+       disabled. The window flag of ``STATE`` and of the guards fell in cycle
+       F, the first cycle with no slot held, seven cycles before the
+       write-back of the last windowed sample, which takes its word from the
+       window length in cycle F + 6. A write of 64 with its guard cycle in F
+       to F + 6 was performed and moved that write-back to the word of a
+       sample 24 samples older, which left as the scaled sample and the
+       scaled sample left unscaled. With W = 2 the write-back overwrote a
+       newer sample.
+     - serious
+     - The flag stays high until the write-back of the last sample that a
+       window touches, cycle F + 7, so the access is refused up to guard
+       cycle F + 6 (release 1.1, specification 4.9, interface 6). The clock
+       gates still follow the held slots.
+     - ``tables``: case ``window_drain`` drains 24 windows in traffic and
+       writes the length with its guard cycle in each of F to F + 11, 16 to
+       64 and 16 to 2, refused up to F + 6, bit-exact. Fails on release 1.0
+       (``make bench-frozen``). ``make activity`` holds the flag to the last
+       write-back.
+   * - R21
+     - Clipping disabled in traffic while P is above T and rising, with no
+       window in flight, so the search clock stops with a candidate stored,
+       and enabled again where P is far below T. The restart judged a peak
+       from the stored candidate and the first new sample, read the excess
+       gain of the old sample and clipped samples far below the threshold.
+     - serious
+     - The restart cycle clears the candidate and suppresses the decision and
+       the excess-gain read due in it, so a sample is judged only once the
+       search has squared it and the sample before it since its clock started
+       (release 1.1, specification 4.7). The model follows the same rule.
+     - ``clip_off``: case ``clip_restart`` switches clipping off and on twice
+       in traffic, first with P above T and rising and no window in flight,
+       then with a window in flight, bit-exact. Fails on release 1.0
+       (``make bench-frozen``).
+   * - R22
+     - An NCO table access whose guard cycle is the first with no carrier
+       keyed, after carrier 0 or 1 was the last keyed, reaches the NCO macro
+       together with the mixer's last NCO read of that carrier. The outputs
+       do not change, but the rule that a table access never meets a
+       functional access is broken.
+     - minor
+     - No RTL change. The specification states the exception and why it is
+       harmless: the table port wins and that mixer step multiplies a CIC
+       sample of zero (specification 6.1, interface 7).
+     - ``symbols``: NCO table accesses with the guard cycle at t1 + 3,170
+       (refused), t1 + 3,171 (performed, meeting) and t1 + 3,172 after lone
+       bursts of carriers 0 and 1. ``make activity`` allows the meeting only
+       in that cycle and counts two in that run.
+   * - R23
+     - The interface said that the outputs are low while ``rst_n`` or
+       ``reg_rst_n`` is low. They follow the reset pipeline, and a symbol in
+       its slot in the first two cycles of a reset is accepted and then
+       cleared.
+     - minor
+     - No RTL change. The interface gives the cycles of every output and of
+       symbols against the first cycle of each reset (interface 9).
+     - Every run checks the stated cycles of ``sym_frame``, ``iq_valid``,
+       ``iq_data``, ``bist_done``, ``bist_fail`` and ``reg_ack`` at every
+       reset. ``reset_core``: symbols at r to r + 3 and s + 2.

@@ -29,23 +29,112 @@ peaks          slot patterns, peaks two apart, overflow, the fifth slot,    R1, 
                UNCLIPPED_PEAKS, and W = 20 with the oldest window in the    R18
                feedback of a peak that finds four windows held, the
                counter also read in traffic between two patterns
-clip_off       clipping disabled, composite values a scale below 1 changes  R6
-tables         reset values, read-back, every refused table access, a       R5, R7, R14
-               window-length write in traffic with the output bit-exact
+clip_off       clipping disabled, composite values a scale below 1 changes, R6, R21
+               then clipping switched off and on twice in traffic
+tables         reset values, read-back, every refused table access, a       R5, R7, R14,
+               window-length write in traffic with the output bit-exact,    R20
+               and a window-length write as each of 24 windows drains
 bist           refused and accepted memory tests, reload, a second test,    R5, R8, R13
                ``iq_data`` zero while a test runs and until traffic
                resumes, table words on both sides of the written boundary
                after a core reset 638 and 2,306 cycles into a test
-reset_core     core reset in traffic, reads against it at every offset      R2, R3, R13
+reset_core     core reset in traffic, reads against it at every offset,     R2, R3, R13,
+               symbols at the first cycles of a reset                       R23
 reset_regport  ``reg_rst_n`` into writes, read in the first cycle after it, R4, R12
                one-edge ``reg_rst_n`` into reads at every offset followed
                at once by a read or a write with its own data
-symbols        slot, overrun and burst rules, keyed timing, frame strobe,   R2, R16
-               late symbols of a new burst dropped until the key drops
+symbols        slot, overrun and burst rules, keyed timing, frame strobe,   R2, R16,
+               late symbols of a new burst dropped until the key drops,     R22
+               NCO table accesses at the key drop
 ============== ============================================================ ==========
 
 Every run also checks that ``iq_data`` is zero from the first ``iq_valid`` after
-reset to the first sample that it compares (R13). The sign-off's gate-level
+reset to the first sample that it compares (R13), and the reset cycles of every
+output that the interface states (R23). With ``r`` the first cycle of a core
+reset, ``sym_frame`` keeps its schedule up to ``r + 2`` and is low from
+``r + 3``, ``iq_valid`` keeps its four-cycle grid up to ``r + 3``, is low from
+``r + 4`` and rises first in cycle 13 after the reset, and ``iq_data``,
+``bist_done`` and ``bist_fail`` are cleared from ``r + 4``. ``reg_ack`` is low
+from ``r + 3`` of a register-port reset to ``s + 6``. The run ``reset_core``
+also presents a carrier 0 symbol in its slot at ``r``, ``r + 1``, ``r + 2`` and
+``r + 3`` of a core reset and at ``s + 2``, and checks that none keys the
+carrier, sets a status bit or reaches the output. A copy of the bench with the
+frame strobe's reset cycle moved to ``r + 4``, or the first strobe after reset
+to cycle 12, failed ``reset_core``.
+
+1.1 Release 1.1 cases
+---------------------
+
+Release 1.1 changes the RTL for R20 and R21, and the ID register reads
+revision 1 (0x50430104). The bench expects revision 1, or the revision given
+with ``+revision``. Four checks cover the findings of the review of release
+1.0. Several of them need a register access in an exact core cycle, so the
+bench aims a request at its cycle ``a`` (interface, Section 4). It raises
+``reg_req`` at a falling ``reg_clk`` edge such that the third rising edge after
+it falls in the middle of cycle ``a - 3``, and stretches one high phase of
+``reg_clk`` by up to 20 ns when no edge fits. The count of edges was taken
+from the handshake and is checked in every run of ``symbols`` against a
+stated boundary: an NCO table access whose guard cycle ``a + 1`` is the last
+keyed cycle is refused, and one a cycle later is performed.
+
+The CONTROL writes in traffic are aimed at cycle ``a = 4k + 42`` for a switch at
+sample ``k``, so that the candidate test of ``x(k)`` sees the old value and the
+search gate and the peak decision of ``x(k)`` the new one. The model takes the
+switches as a list of samples (``control.hex``) and judges a peak only once the
+search has run for ``x(n - 1)`` and ``x(n)``. The generator places every
+switch where moving it by two samples earlier or three later gives the same
+output, which it checks by running the model with the switches moved, except
+the R21 switch-off, which must fall inside its rise.
+
+============== ==================================================================
+Case           What it does
+============== ==================================================================
+window_drain   Four carriers as in workload, W = 16, the threshold at the top
+(R20, in       2.5% of the samples. Clipping is switched on before each of 24
+``tables``)    isolated peaks and off three samples after it, so the window
+               drains with clipping off. With ``F = 4m + 2W + 56`` for the last
+               sample ``m`` that the window touches, ``WINDOW_LENGTH`` is
+               written with its guard cycle at ``F + i mod 12`` in trial ``i``, 64
+               in trials 0 to 11 and 2 in trials 12 to 23. The bench expects
+               ``ACCESS_REFUSED`` up to ``F + 6`` and the length performed from
+               ``F + 7``, restores W = 16, and compares all 9,041 samples.
+clip_restart   Carriers 0 and 1 EDGE at 1.0 and 1.2 MHz, so the envelope rises
+(R21, in       over many samples, W = 16, the threshold at the top 10%.
+``clip_off``)  Clipping is switched off at sample 830, inside a rise above T
+               (P = 30,618,185 against T = 28,666,618) with no window in
+               flight, and on at sample 910, where P is below 300,000. It is
+               switched off again at 1,890, three samples after a peak whose
+               window then finishes, and on at 1,970. All 4,543 samples are
+               compared.
+============== ==================================================================
+
+Both cases fail on the release 1.0 RTL, which ``make bench-frozen`` shows. It
+builds the bench on ``rtl/``, runs every run with ``+revision=0``, and passes
+only when ``tables`` fails with errors of the R20 check alone, ``clip_off``
+with errors of the R21 check alone, and every other run passes. The bench
+counts each error under the check that was running (``CHECK R20 errors N``).
+The target was seen to fail on the release 1.1 copy, where both checks pass.
+At commit 5a1d8ef release 1.0 gave the following first differences.
+
+* R20: ``window_drain`` sample 345 left as (8259, 4026), which is y(369), the
+  scaled sample of the first trial's window, and sample 346 as y(370). Samples
+  369 and 370 left unscaled. The length of 64 had been performed with its guard
+  cycle at ``F`` and moved the two write-backs 24 samples back. Every write
+  from ``F`` to ``F + 6`` was performed (79 errors in all).
+* R21: ``clip_restart`` samples 904 to 919 left scaled by a window of a peak
+  judged at sample 912, where P is 78,741, from the candidate stored at sample
+  830. The first, sample 904, left as (1036, -151) instead of (1037, -151)
+  (15 errors).
+
+The NCO table exception (R22) is covered in ``symbols``: after a lone burst of
+carrier 0 an NCO table read with its guard cycle at ``t1 + 3,170`` is refused,
+and reads at ``t1 + 3,171`` and ``t1 + 3,172`` are performed and return the row.
+After a lone burst of carrier 1 the same is done with a write of the row's own
+value at ``t1 + 3,171``. The activity monitor allows a table access to meet a
+functional access only at an NCO macro, only when its guard cycle is the first
+with no carrier keyed and the functional read is the last of the carrier that
+dropped, and counts such meetings (``nco_meetings``, two in ``symbols``, none
+elsewhere). The sign-off's gate-level
 runs repeat the bench from memories and registers filled at random and with
 ones, so there this check covers power-up contents of the delay line.
 
@@ -75,9 +164,11 @@ memory enable, write enable and address, and the enable of each of the 65
 clock gates, with what those sections give for that cycle. It checks the write,
 apply read, write-back and output read of every sample at the delay-line
 macro's pins, with the written data and the word, so it also holds the R17
-table. It takes the keyed states, the accepted symbols, the window flag, the
+table. It takes the keyed states, the accepted symbols, the held slots, the
 slots taken and the start of each register access from the design, after
-checking them against the pins and the specification, and derives the rest
+checking them against the pins and the specification, and holds the window
+flag of ``STATE`` and the guards to the held slots and the write-back of the
+last touched sample, and derives the rest
 itself: the frame count from ``rst_n``, the peaks from the composite and the
 window reads, in the order of Section 4.8 (R18), from the slots. Each run ends
 with an ``ACTIVITY PASS`` or ``ACTIVITY FAIL`` line and its figures, and a run

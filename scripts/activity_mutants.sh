@@ -13,6 +13,10 @@ if [ $# -eq 0 ]; then
     exit 1
 fi
 
+# The release RTL, rtl/ with the change of eco/rtl.patch
+make -s eco-rtl || { echo "FAIL  make eco-rtl failed"; exit 1; }
+RELEASE=build/eco/src/rtl
+
 status=0
 for patch in "$@"; do
     name=$(basename "$patch" .patch)
@@ -20,7 +24,7 @@ for patch in "$@"; do
     start=$SECONDS
     rm -rf "$copy"
     mkdir -p "$copy"
-    cp -r rtl "$copy/"
+    cp -r "$RELEASE" "$copy/rtl"
 
     if ! patch --quiet --strip=1 --directory="$copy" < "$patch"; then
         echo "FAIL  $name: the patch does not apply"

@@ -24,9 +24,13 @@ fail() {
 # Broken wrapper copy
 # ------------------------------------------------------------------------------
 
+# The release RTL, rtl/ with the change of eco/rtl.patch
+make -s eco-rtl || fail "make eco-rtl failed"
+RELEASE=build/eco/src/rtl
+
 rm -rf "$WORK"
 mkdir -p "$WORK/bad_rtl"
-cp rtl/*.v "$WORK/bad_rtl/"
+cp "$RELEASE"/*.v "$WORK/bad_rtl/"
 
 edits=("$BAD_CASE"/*.sed)
 [ -f "${edits[0]}" ] || fail "no edit in $BAD_CASE"
@@ -34,8 +38,8 @@ for edit in "${edits[@]}"; do
     target=$WORK/bad_rtl/$(basename "$edit" .sed).v
     [ -f "$target" ] || fail "$edit names no RTL file"
     sed -i -f "$edit" "$target"
-    if cmp -s "$target" "rtl/$(basename "$target")"; then
-        fail "$edit no longer changes rtl/$(basename "$target")"
+    if cmp -s "$target" "$RELEASE/$(basename "$target")"; then
+        fail "$edit no longer changes $(basename "$target")"
     fi
 done
 [ -s "$BAD_CASE/expected.txt" ] || fail "no expected message in $BAD_CASE"

@@ -67,11 +67,15 @@ done
 # Patched copy
 # ------------------------------------------------------------------------------
 
+# The release RTL, rtl/ with the change of eco/rtl.patch
+make -s eco-rtl > "$WORK/eco.log" 2>&1 || fail "make eco-rtl failed (see $WORK/eco.log)"
+RELEASE=build/eco/src/rtl
+
 mkdir -p "$WORK/patched"
-cp -r rtl "$WORK/patched/rtl"
+cp -r "$RELEASE" "$WORK/patched/rtl"
 patch -p1 --batch --forward --no-backup-if-mismatch -d "$WORK/patched" < "$PATCH" > "$WORK/patch.log" 2>&1 \
     || fail "patch does not apply (see $WORK/patch.log)"
-diff -rq rtl "$WORK/patched/rtl" > /dev/null && fail "patch changes no RTL file"
+diff -rq "$RELEASE" "$WORK/patched/rtl" > /dev/null && fail "patch changes no RTL file"
 
 # ------------------------------------------------------------------------------
 # Builds
@@ -84,7 +88,7 @@ build() {
     local rtl_root=$2
     local sources=()
     for file in "${RTL_FILES[@]}"; do
-        sources+=("$rtl_root/$file")
+        sources+=("$rtl_root/$(basename "$file")")
     done
     verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
         -DFUNCTIONAL --timescale 1ns/1ps --x-initial unique --x-assign unique \
@@ -93,8 +97,8 @@ build() {
         > "$WORK/$side.build.log" 2>&1
 }
 
-build reference . || fail "reference build failed (see $WORK/reference.build.log)"
-build patched "$WORK/patched" || fail "patched build failed (see $WORK/patched.build.log)"
+build reference "$RELEASE" || fail "reference build failed (see $WORK/reference.build.log)"
+build patched "$WORK/patched/rtl" || fail "patched build failed (see $WORK/patched.build.log)"
 
 # ------------------------------------------------------------------------------
 # Runs

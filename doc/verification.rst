@@ -186,8 +186,8 @@ Target                  What it runs
 make activity           every run above with the monitor, each passing only with
                         ``ACTIVITY PASS`` and ``BENCH PASS``
 make activity-mutants   each patch of ``tests/cases/activity/`` on a copy of the
-                        RTL, passing only when the monitor fails at least one
-                        run of every copy
+                        release RTL, passing only when the monitor fails at
+                        least one run of every copy
 ======================= ========================================================
 
 2. Gate-level scripts
@@ -318,13 +318,30 @@ apply sweep slot bit 0 inverted      2 of every frame, and no slot is held befor
                                      eight cycles.
 ==================================== ======================================================
 
+On release 1.1 the sign-off function checks (``signoff run --only
+lock,design,bench,coverage,mutants``, output ``build/so_func``) passed at
+commit 5a1d8ef. The bench passed all eleven runs, coverage gave 99.78% of
+lines (909 of 911) and 98.84% of branches (426 of 431), and the mutant check
+caught 28 of 30 and 17 of 20 in control logic. The five survivors are the
+five of the table above that the bench alone passes, drawn again on the
+release copy (the excess-gain mutant now at line 127 of ``peak_search.v``).
+``make activity-mutants`` at commit 4acdbe2 failed the monitor on every copy
+of the release RTL, and ``scripts/compare_ports.sh`` with
+``apply_sweep_slot_reset`` found every output port equal in all 44 runs on
+the release copy (3,672,520 ``clk`` cycles), so that mutant remains the one
+survivor without a test, as on release 1.0.
+
 The activity monitor is an own check and runs outside the sign-off, whose
 mutant check runs the bench alone and reads the RTL without assertions. The
 sign-off therefore still counts the four mutants that only the monitor or the
 assertion catches as survivors. The patches of the monitor's mutants are in
 ``tests/cases/activity/``, and a fifth patch there, an apply read of the delay
 line in every frame, is the broken input of the R17 table check: the bench
-passes it and the monitor fails all eleven runs.
+passes it and the monitor fails all eleven runs. A sixth, which lowers the
+window flag with the last held slot as release 1.0 did, is the bad input of
+the flag rule: the monitor fails ``workload``, ``peaks``, ``clip_off`` and
+``tables`` (commit 4acdbe2 with the patch added), and the bench fails
+``tables`` by its R20 check.
 
 ``scripts/compare_ports.sh PATCH`` builds the unchanged bench in Verilator on
 the RTL and on a patched copy, logs every output port on every falling clock

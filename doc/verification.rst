@@ -49,9 +49,13 @@ symbols        slot, overrun and burst rules, keyed timing, frame strobe,   R2, 
 ============== ============================================================ ==========
 
 Every run also checks that ``iq_data`` is zero from the first ``iq_valid`` after
-reset to the first sample that it compares (R13), and the reset cycles of every
-output that the interface states (R23). With ``r`` the first cycle of a core
-reset, ``sym_frame`` keeps its schedule up to ``r + 2`` and is low from
+reset to the first sample that it compares (R13). The sign-off's gate-level
+runs repeat the bench from memories and registers filled at random and with
+ones, so there this check covers power-up contents of the delay line.
+
+Every run also checks the reset cycles of every output that the interface
+states (R23). With ``r`` the first cycle of a core reset, ``sym_frame`` keeps
+its schedule up to ``r + 2`` and is low from
 ``r + 3``, ``iq_valid`` keeps its four-cycle grid up to ``r + 3``, is low from
 ``r + 4`` and rises first in cycle 13 after the reset, and ``iq_data``,
 ``bist_done`` and ``bist_fail`` are cleared from ``r + 4``. ``reg_ack`` is low
@@ -83,8 +87,8 @@ search gate and the peak decision of ``x(k)`` the new one. The model takes the
 switches as a list of samples (``control.hex``) and judges a peak only once the
 search has run for ``x(n - 1)`` and ``x(n)``. The generator places every
 switch where moving it by two samples earlier or three later gives the same
-output, which it checks by running the model with the switches moved, except
-the R21 switch-off, which must fall inside its rise.
+output, which it checks by running the model with the switches moved. The R21
+switch-off therefore lies inside a rise above T that covers those samples.
 
 ============== ==================================================================
 Case           What it does
@@ -114,7 +118,9 @@ only when ``tables`` fails with errors of the R20 check alone, ``clip_off``
 with errors of the R21 check alone, and every other run passes. The bench
 counts each error under the check that was running (``CHECK R20 errors N``).
 The target was seen to fail on the release 1.1 copy, where both checks pass.
-At commit 5a1d8ef release 1.0 gave the following first differences.
+At commit 76114e6 ``make bench`` passed all eleven runs on release 1.1 in
+10.4 s, and ``make bench-frozen`` passed, with release 1.0 giving the
+following first differences.
 
 * R20: ``window_drain`` sample 345 left as (8259, 4026), which is y(369), the
   scaled sample of the first trial's window, and sample 346 as y(370). Samples
@@ -134,9 +140,7 @@ value at ``t1 + 3,171``. The activity monitor allows a table access to meet a
 functional access only at an NCO macro, only when its guard cycle is the first
 with no carrier keyed and the functional read is the last of the carrier that
 dropped, and counts such meetings (``nco_meetings``, two in ``symbols``, none
-elsewhere). The sign-off's gate-level
-runs repeat the bench from memories and registers filled at random and with
-ones, so there this check covers power-up contents of the delay line.
+elsewhere).
 
 R8 is also an assertion in every SRAM wrapper that fails any run in which a
 memory enable is high next to a change of the BIST enable. It is checked from

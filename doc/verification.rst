@@ -151,7 +151,7 @@ reads. Synthesis removes the flag, and the netlist synthesized from commit
 60d349a is byte for byte the one of the commit before it. ``make bench-random``
 builds the bench in Verilator and plays every run from random register values
 with seeds 1 to 3. At commit b3ef61a all 33 runs ended in ``BENCH PASS`` with
-the assertion quiet. Run on the unqualified assertion, the same target failed,
+the assertion quiet, and so did they on the release 1.1 copy at commit 76114e6. Run on the unqualified assertion, the same target failed,
 because the assertion fired before reset in all eleven runs of seed 2. It also
 plays the bist run on a copy of ``sram_256x32.v`` whose functional port is
 guarded by the test enable instead of the busy flag
@@ -333,7 +333,11 @@ release copy (the excess-gain mutant now at line 127 of ``peak_search.v``).
 of the release RTL, and ``scripts/compare_ports.sh`` with
 ``apply_sweep_slot_reset`` found every output port equal in all 44 runs on
 the release copy (3,672,520 ``clk`` cycles), so that mutant remains the one
-survivor without a test, as on release 1.0.
+survivor without a test, as on release 1.0. The other patches of
+``tests/cases/mutants/`` still fail on the release copy: ``feedback_table_rule``
+fails ``peaks`` (``UNCLIPPED_PEAKS`` 1 where the model gives 0),
+``nco_a_address_bit0`` fails ``bist`` (NCO words 188 and 189 swapped), and
+``nco_a_read_address_bit0`` changes the ports in 18 of 22 runs of seed 1.
 
 The activity monitor is an own check and runs outside the sign-off, whose
 mutant check runs the bench alone and reads the RTL without assertions. The

@@ -337,7 +337,7 @@ survivor without a test, as on release 1.0. The other patches of
 ``tests/cases/mutants/`` still fail on the release copy: ``feedback_table_rule``
 fails ``peaks`` (``UNCLIPPED_PEAKS`` 1 where the model gives 0),
 ``nco_a_address_bit0`` fails ``bist`` (NCO words 188 and 189 swapped), and
-``nco_a_read_address_bit0`` changes the ports in 18 of 22 runs of seed 1.
+``nco_a_read_address_bit0`` changes the ports in 18 of 22 runs from a zero start and seed 1.
 
 The activity monitor is an own check and runs outside the sign-off, whose
 mutant check runs the bench alone and reads the RTL without assertions. The

@@ -48,6 +48,7 @@ check function_verdict check_verdict "$LOGS/function.log"
 check activity    make -s activity
 check patched_rtl make -s activity-mutants
 check bench_random make -s bench-random
+check frozen_release make -s bench-frozen
 
 # ------------------------------------------------------------------------------
 # Synthesis, floorplan and placement with scan stitched

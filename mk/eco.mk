@@ -74,7 +74,8 @@ eco-inputs:
 # ECO on the routed release 1.0
 # ------------------------------------------------------------------------------
 
-eco-layout: $(ECO_LAYOUT)/6_final.def $(ECO_LAYOUT)/6_final.gds
+# The sign-off reads the synthesized netlist of release 1.1 with the layout.
+eco-layout: $(ECO_BUILD)/synth/pollack_cfr.v $(ECO_LAYOUT)/6_final.def $(ECO_LAYOUT)/6_final.gds
 
 $(ECO_BUILD)/edits.tcl: eco/changes_1v1.eco eco/eco_resolve.py $(BUILD)/eco/start.ok
 	python3 eco/eco_resolve.py $(START_RESULTS)/6_final.v eco/changes_1v1.eco $@ $(ECO_BUILD)/edits.txt

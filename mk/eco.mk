@@ -134,7 +134,7 @@ eco-views: eco-layout eco-lef
 	$(ECO_MAKE) $(ECO_DONE) views VIEWS_SIGNOFF=$(ECO_SIGNOFF)
 	$(MAKE) --no-print-directory $(VIEWS_LIBERTY) $(VIEWS_SDCS)
 	python3 scripts/views_compare.py $(BUILD)/views $(ECO_BUILD)/views > $(ECO_BUILD)/views/compare_1v0.txt
-	grep -E "^  [a-z_0-9]+  arcs|^SDC|largest change" $(ECO_BUILD)/views/compare_1v0.txt
+	grep -E "^  [A-Za-z_0-9]+  arcs|^SDC|largest change" $(ECO_BUILD)/views/compare_1v0.txt
 
 eco-lef: eco-layout $(BUILD)/eco/start.ok
 	$(MAKE) --no-print-directory $(abspath $(BUILD))/views/pollack_cfr.lef

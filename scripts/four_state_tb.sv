@@ -136,7 +136,8 @@ module four_state_tb;
         end
         if (reg_ack !== 1'b1)
             report("no reg_ack for a read of ID");
-        else if ($isunknown(reg_rdata) || reg_rdata[31:4] !== 28'h5043000)
+        // Revision 1 in bits 15:8, any carrier count in bits 7:0
+        else if ($isunknown(reg_rdata) || reg_rdata[31:8] !== 24'h504301)
             report($sformatf("ID reads %h", reg_rdata));
         else
             $display("ID reads %h after %0d reg_clk cycles", reg_rdata, waited);

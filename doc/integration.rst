@@ -11,7 +11,8 @@ Pollack-CFR integration notes
 
 ``make views`` builds every view that chip integration takes into
 ``build/views/`` from the routed layout, and reads each one back before it
-goes. The views are listed below.
+goes. The views of release 1.1 come from ``make eco-views`` in
+``build/eco/views/`` (Section 1.4). The views are listed below.
 
 =================================== =============================================
 File                                Contents
@@ -174,6 +175,36 @@ shift fast     6.4663   6.4663   +0.00  0.0597   0.0597   -0.01  0.01
 
 The differences come from the four decimals to which the port delays are
 written.
+
+1.4 Views of release 1.1
+------------------------
+
+Release 1.1 is an ECO on the routed release 1.0 that adds 18 cells and moves
+no cell, port or pin (run r11). ``make eco-views`` builds its views into
+``build/eco/views/``, reads each back as above, and compares them with those
+of release 1.0 (``scripts/views_compare.py``). What changed in each view is
+listed below.
+
+================ ===============================================================
+View             Change from release 1.0
+================ ===============================================================
+LEF              none, the file is byte for byte that of release 1.0
+GDS              18 cells in the core, 90 fillers replaced by 40 around them,
+                 and the wires of 60 nets
+Netlist, SPEF    the 18 cells, 34 nets with moved pins, 8 rerouted neighbours
+Liberty          same 300 arcs and pins. Clock-to-output moved by 2.2 ps at
+                 most. The largest change is 10.4 ps on the setup and hold
+                 constraint of ``reg_wdata[22]`` at the slow corner, and
+                 ``reg_rdata[29]`` gained 1.5 fF of pin capacitance. Both lie
+                 beside nets that the ECO rerouted.
+SDC              same commands. Port delays moved by 0.2 ps at most, because
+                 the mean clock arrival moved by as much.
+================ ===============================================================
+
+The hand-off SDC files of release 1.1 were compared with the record run of
+r11 (SIGNOFF PASS) in the same way as in Section 1.3. Setup and hold agree
+within 0.04 ps at every mode and corner, and the largest difference over the
+22,651 endpoint slacks is 0.05 ps.
 
 2. Supplies
 ===========

@@ -896,7 +896,9 @@ The change is kept as a patch on the frozen RTL (``eco/rtl.patch``, commit
 8af5c5a), which make applies to a copy, so the RTL and scripts of release 1.0
 stay as they are and still rebuild its database. The layout of release 1.1 is
 a scripted ECO on the routed database of release 1.0, which keeps the
-placement, ports, pins and outline and adds a few gates. Two minor findings of
+placement, ports, pins and outline. It adds 18 cells, moves, resizes or
+removes none, reroutes 60 nets, and adds no register, so the scan chains and
+the clock tree are those of release 1.0 (run r11). Two minor findings of
 the same review change only the documents: the NCO table exception of Section
 6.1 (R22) and the reset cycles of every output in the interface specification
 (R23).

@@ -268,6 +268,14 @@ bad-power-ratios              the two-GMSK section deleted from the      the rep
                               report of ``make power-ratios``            two_gmsk
 ============================= ========================================== =====================================
 
+The ECO stage of release 1.1 has its own broken inputs (``make
+eco-bad-cases``, in CI and ``make signoff``). An ECO file that names the
+missing register ``u_cfr.search_started`` (``tests/cases/eco_bad``) stops the
+resolver with ``register u_cfr.search_started matches 0 cells``, and a setup
+margin of 3 ns on the changed cones, which meet setup by 1.57 ns, makes the
+stage repair the new cells alone and then stop with ``the changed cones miss
+timing after repair``. Both were seen at the commits of run r11.
+
 3. Mutants
 ==========
 

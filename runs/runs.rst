@@ -23,6 +23,7 @@ r07_signoff_pass    df42df4 sign-off   +0.453    0        +0.085   0        0   
 r08_second_review   e3e07e6 sign-off   +0.388    0        +0.065   0        0     731,296
 r09_closure         48292c5 sign-off   +0.388    0        +0.065   0        0     731,296
 r10_release         8ebe332 release    +0.451    0        +0.060   0        0     731,533
+r11_eco             55a476c release    +0.449    0        +0.060   0        0     731,708
 =================== ======= ========== ========= ======== ======== ======== ===== ==========
 
 The r01 figures are those of four carriers, from the synthesis report with
@@ -34,4 +35,7 @@ r08 is the layout after the RTL change for the second design review, built
 from a clean checkout. r09 signs the same layout off again with the frozen
 outline among the limits, and reads its worst paths and clock skew. r10 is
 release 1.0, with the unloaded clock buffers removed, signed off from a clean
-checkout with the release bars.
+checkout with the release bars. r11 is release 1.1, a logic ECO of 18 cells on
+the routed r10 layout, rebuilt from the frozen RTL and scripts and checked
+against the released DEF, signed off from a clean checkout with the release
+bars and a frozen table.

@@ -89,6 +89,41 @@ in cycle ``a + 4``. An access that follows a completed read starts at least
 20 ``clk`` cycles after the read's cycle ``a + 4``, because the read's
 acknowledge has to cross to ``reg_clk`` and the next request back first.
 
+The table below places cycle ``a`` and the acknowledge against the clock edges.
+Rising edges of ``reg_clk`` are numbered from 1, the first edge that samples
+``reg_req`` high, and rising edges of ``clk`` from 1, the first after
+``reg_clk`` edge 3. A request raised at a falling edge of ``reg_clk`` has its
+edge 3 50 ns later. The table holds for a request that the front end takes
+at once. A request that waits for the quiet acknowledge is taken at a later
+edge, and the rows from edge 2 on move by the same number of ``reg_clk`` cycles.
+
+=========================================================== ======= ====
+Event                                                       Clock   Edge
+=========================================================== ======= ====
+``reg_req`` registered at the pin                           reg_clk 1
+request taken by the front end                              reg_clk 2
+request level and holding registers launched to the core    reg_clk 3
+request level in the first synchronizer flop                clk     1
+synchronized request high                                   clk     2
+cycle ``a`` begins                                          clk     3
+core acknowledge and read data launched (end of ``a + 4``)  clk     8
+core acknowledge in the first synchronizer flop             reg_clk 6
+``reg_ack`` rises and ``reg_rdata`` is valid at the pins    reg_clk 9
+=========================================================== ======= ====
+
+Cycle ``a`` is thus the third ``clk`` cycle after the one in which ``reg_clk``
+edge 3 falls. A testbench places edge 3 in the middle of cycle ``a - 3`` to
+aim an access at cycle ``a``. The ``clk`` edge 8 falls 49 to 56 ns after
+``reg_clk`` edge 3, before ``reg_clk`` edge 6 at 60 ns, so ``reg_ack`` rises
+in the ninth ``reg_clk`` cycle after the one in which ``reg_req`` rises.
+
+The clocks are asynchronous, so a ``clk`` edge that falls too close after
+``reg_clk`` edge 3 can miss the request level. Cycle ``a`` then begins one cycle
+later, at ``clk`` edge 4, and the later ``clk`` rows move with it. In the same
+way, ``reg_ack`` rises one ``reg_clk`` edge later when the acknowledge reaches
+the ``reg_clk`` side too close before an edge. Each crossing adds at most one
+cycle, which gives the 9 to 11 cycles stated above.
+
 5. Register map
 ===============
 

@@ -13,14 +13,21 @@ SRAMs and a four-phase register port on its own 50 MHz clock.
 edges, logic in the central band, symbols enter on the west edge and I/Q
 leaves on the east edge.*
 
-**Status: signed off, release 1.0.** Release 1.0 is commit 8ebe332. A clean
-checkout of it gave `SIGNOFF PASS` with the release bars
-(`make signoff SIGNOFF_ARGS=--release`, run r10), inside the outline that was
-frozen at RTL freeze and is now among the sign-off limits, and the project's
-own scripts passed on the same build. Continuous integration passed on the
-same commit. The figures below come from run r10 unless a row says otherwise;
-this README and the run records were written after the release, in later
-commits.
+**Status: signed off, release 1.1.** Release 1.1 is commit 55a476c. It
+corrects two faults of release 1.0 (design review R20 and R21) and adds a
+revision field to `ID`, as a logic ECO on the routed database of release 1.0:
+18 cells added, none moved, resized or removed, 60 nets rerouted, with the
+outline, ports, pins, pin order, placement and clock tree of release 1.0, so
+its LEF is unchanged (`eco/`, run r11). A clean checkout of 55a476c gave
+`SIGNOFF PASS` with the release bars (`make signoff SIGNOFF_ARGS=--release`,
+run r11), which rebuilds release 1.0, checks it against the released DEF,
+applies the ECO and judges it with a frozen table, and the project's own
+scripts passed on the same build. Continuous integration passed on the same
+commit. Release 1.0 is commit 8ebe332 (run r10); its RTL and layout scripts
+stay in `rtl/` and `flow/` unchanged, and the RTL of release 1.1 is
+`eco/rtl.patch` on them. The figures below come from run r11 unless a row
+says otherwise; this README was written after the release run, in a later
+commit.
 
 ## Targets and results
 
@@ -29,49 +36,76 @@ gave it; the records are in `runs/`.
 
 | Target | Limit | Result | Commit | Run |
 |---|---|---|---|---|
-| Core clock, slow corner | 6.993 ns | setup slack +0.451 ns | 8ebe332 | r10, signoff |
-| Hold, fast corner | no negative slack | +0.060 ns | 8ebe332 | r10, signoff |
-| Scan shift mode, 25 MHz | no negative slack | setup +5.519 ns | 8ebe332 | r10, signoff |
-| Outline | frozen at RTL freeze | 1,942.92 x 971.46 um, 1,887,469 um2 | 8ebe332 | r10, signoff goals |
+| Core clock, slow corner | 6.993 ns | setup slack +0.449 ns | 55a476c | r11, signoff |
+| Hold, fast corner | no negative slack | +0.060 ns | 55a476c | r11, signoff |
+| Scan shift mode, 25 MHz | no negative slack | setup +5.518 ns | 55a476c | r11, signoff |
+| Outline | frozen at RTL freeze | 1,942.92 x 971.46 um, 1,887,469 um2 | 55a476c | r11, signoff goals |
+| Layout of release 1.0 kept | frozen table | ports, pins, pin order, outline, placement, clock tree kept; 18 cells added | 55a476c | r11, signoff frozen |
 | Starting utilization, aspect | 53%, 2:1 | 53.55%, 2:1 | 8ebe332 | r10, `make check-floorplan` in CI |
-| Cycles per composite sample | exactly 4 | 4 in every bench run | 8ebe332 | r10, signoff |
-| Latency, symbol to pulse centre | at most 1,600 cycles | 1,527 cycles | 8ebe332 | r10, signoff |
-| Latency spread (carrier, modulation, W) | 0 | 0 | 8ebe332 | r10, signoff |
-| Clip weight settles after its peak | within 8 cycles | 6 cycles by the schedule; peaks two samples apart bit-exact | 8ebe332 | r10, bench `peaks` |
-| Flops behind clock gates | at least 90% | 95.4% of 5,184 | 8ebe332 | r10, `make clock-report` |
-| Idle power against full load | at most 15% | 12.6% | 8ebe332 | r10, `make power-ratios` |
-| Two GMSK carriers, no clipping | at most 50% | 47.6% | 8ebe332 | r10, `make power-ratios` |
-| Static IR drop per rail | 2% | 0.091% at the chip's feed points | 8ebe332 | r10, signoff |
-| Planned cells | 32,000 | 42,508 at four carriers (33% over) | 8ebe332 | r10, signoff |
-| DRC and LVS | no violation | 0, clean | 8ebe332 | r10, signoff |
-| Coverage, lines and branches | 90% | 99.8%, 98.8% | 8ebe332 | r10, signoff |
-| Mutants caught | 85% and 70% | 93% and 85% | 8ebe332 | r10, signoff |
+| Cycles per composite sample | exactly 4 | 4 in every bench run | 55a476c | r11, signoff |
+| Latency, symbol to pulse centre | at most 1,600 cycles | 1,527 cycles | 55a476c | r11, signoff |
+| Latency spread (carrier, modulation, W) | 0 | 0 | 55a476c | r11, signoff |
+| Clip weight settles after its peak | within 8 cycles | 6 cycles by the schedule; peaks two samples apart bit-exact | 55a476c | r11, bench `peaks` |
+| Flops behind clock gates | at least 90% | 95.4% of 5,184 | 55a476c | r11, `make clock-report` |
+| Idle power against full load | at most 15% | 12.6% | 55a476c | r11, `make power-ratios` |
+| Two GMSK carriers, no clipping | at most 50% | 47.6% | 55a476c | r11, `make power-ratios` |
+| Static IR drop per rail | 2% | 0.091% at the chip's feed points | 55a476c | r11, signoff |
+| Planned cells | 32,000 | 42,443 synthesized at four carriers (33% over) | 55a476c | r11, signoff |
+| DRC and LVS | no violation | 0, clean | 55a476c | r11, signoff |
+| Coverage, lines and branches | 90% | 99.8%, 98.8% | 55a476c | r11, signoff |
+| Mutants caught | 85% and 70% | 93% and 85% | 55a476c | r11, signoff |
 
 The power figures are standard-cell power at the typical corner with the
 routed parasitics; SRAM power is an estimate from the macros' Liberty views
-and stays out of the ratios. The utilization is that of the floorplan check in
-the continuous-integration run of 8ebe332.
+and stays out of the ratios. The utilization is that of the floorplan check of
+release 1.0, whose placement release 1.1 keeps. The planned-cells row counts
+the synthesized netlist of release 1.1, the reference of the equivalence
+check; the routed block holds the 42,508 synthesized cells of release 1.0 and
+the 18 of the ECO.
+
+## Changes from release 1.0
+
+- R20: a `WINDOW_LENGTH` or `WINDOW_BASE` write, a window-table access and
+  `bist_start` are refused, and `STATE` bit 8 reads 1, until the last windowed
+  sample has been written back (cycle F + 7 after the last slot's release). In
+  release 1.0 a window length written in cycles F to F + 4 moved the last
+  write-back and corrupted four output samples.
+- R21: the first cycle of the search clock after it stopped clears the peak
+  candidate and masks the peak decision and the excess-gain read. Release 1.0
+  judged a peak there from the state frozen when clipping was switched off.
+- `ID` bits 15:8 hold the revision: 0 in release 1.0, 1 in release 1.1
+  (0x50430104).
+- R22 and R23 change only the documents: an NCO table access in the first
+  cycle after the last carrier drops may meet the mixer's last read, which is
+  harmless, and the interface gives the cycles at which every output follows
+  a reset.
+- Software workarounds for release 1.0 blocks are in `doc/integration.rst`,
+  Section 9.
 
 ## What is closed and what is open
 
 Closed:
-- Specification, interface document, design review table (R1 to R19, with
-  their fixes and tests), verification and integration notes (`doc/`).
+- Specification, interface document, design review table (R1 to R23, with
+  their fixes and tests), verification and integration notes with the errata
+  of release 1.0 (`doc/`).
 - Bit-exact reference model and its test vectors (`model/`, `tests/cases/`).
 - RTL of every unit at full size (`rtl/`), `CARRIERS` set to 4 from the first
   synthesis, frozen at commit cacc68e, changed after the freeze for two cases
   of the second design review and, in its assertions only, for the
-  memory-enable rule.
-- Self-checking testbench with eleven runs (`tb/`), run also from random
+  memory-enable rule. Release 1.0 is that RTL; release 1.1 adds
+  `eco/rtl.patch`.
+- Self-checking testbench with eleven runs (`tb/`), with cases for R20 to R23
+  that fail on release 1.0 (`make bench-frozen`), run also from random
   register values, and an activity monitor that holds every memory enable and
   clock gate to the specification.
 - Constraints for both modes, the layout flow to GDS with scan stitched and
-  the SRAM clocks 0.55 to 0.76 ns early, and the hand-off views, each read back
-  before it goes, with an SDC for each mode and corner that matches the
-  sign-off's slack within 0.1 ps (`make views`).
-- Full sign-off with the release bars, equivalence of the routed netlist with
-  the RTL, scan shift, four-state after reset, power ratios, clock report, and
-  every own check seen to fail on its broken input.
+  the SRAM clocks 0.55 to 0.76 ns early, the ECO stage of release 1.1 on the
+  rebuilt release 1.0, and the hand-off views, each read back before it goes,
+  with an SDC for each mode and corner that matches the sign-off's slack
+  within 0.1 ps (`make eco-views`).
+- Full sign-off with the release bars and a frozen table, equivalence of the
+  routed netlist with the RTL, scan shift, four-state after reset, power
+  ratios, clock report, and every own check seen to fail on its broken input.
 
 Open:
 - Four mutants are caught only by the activity monitor or the wrapper
@@ -79,6 +113,11 @@ Open:
   counts them as survivors. The reset value of the apply sweep's slot counter
   stays a survivor that changes no output port in any run
   (`doc/verification.rst`, Section 3).
+- The bench aims register accesses at exact core cycles with a count of
+  synchronizer edges taken from the handshake, which the interface does not
+  state; the `symbols` run checks it against a stated boundary.
+- The workarounds for release 1.0 blocks were derived from the RTL and were
+  not simulated.
 - The cell count is 33% above the planned 32,000 even at four carriers
   (`doc/specification.rst`, Section 7).
 - Power is measured at the typical corner only, and SRAM power is an
@@ -99,13 +138,16 @@ simulator and the equivalence checker through `tools/tools.mk`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command of continuous integration (`.ci/run` calls it) |
-| `make signoff` | layout to GDS, the whole sign-off, views and every own script; `SIGNOFF_ARGS=--release` adds the release bars |
+| `make signoff` | release 1.0 and the ECO of release 1.1 to GDS, the whole sign-off, views and every own script; `SIGNOFF_ARGS=--release` adds the release bars |
 | `make vectors` | model self-test, then regenerates `tests/cases/` |
 | `make bench` | every testbench run in Verilator |
 | `make activity`, `make activity-mutants` | memory enables and clock gates against the specification in every testbench run, and the same check on patched copies of the RTL, where it must fail |
 | `make bench-random` | every testbench run from random register values, and the memory-enable assertion on a broken wrapper copy |
-| `make synth`, `make place`, `make finish` | synthesis, placement, routing and GDS |
-| `make views` | hand-off views into `build/views/` |
+| `make synth`, `make place`, `make finish` | synthesis, placement, routing and GDS of release 1.0 |
+| `make eco-start`, `make eco-layout` | release 1.0 rebuilt and checked against the released DEF, then the ECO of release 1.1 on it into `build/eco/` |
+| `make eco-views`, `make eco-equivalence`, `make eco-gatelevel`, `make eco-bad-cases` | views, equivalence, gate-level scripts and broken inputs of release 1.1 |
+| `make bench-frozen` | the bench on the release 1.0 RTL, where only the R20 and R21 checks must fail |
+| `make views` | hand-off views of release 1.0 into `build/views/` |
 | `make check-floorplan`, `make equivalence`, `make equivalence-routed` | floorplan and scan check, equivalence of the placed or routed netlist with the RTL |
 | `make scan-sim`, `make four-state`, `make power-ratios` | gate-level scripts on the routed netlist |
 | `make clock-report`, `make sram-hold` | clock gating, port-register clocks, SRAM input hold |
@@ -125,4 +167,5 @@ simulator and the equivalence checker through `tools/tools.mk`.
 - `doc/verification.rst`: bench runs, gate-level scripts and mutants.
 - `doc/integration.rst`: views, supplies and IR budget, clocks, start-up,
   symbol timing and latency, power, memory test and scan.
+- `eco/README.rst`: the ECO of release 1.1 and its stages.
 - `runs/runs.rst`: the table of runs and their records.

@@ -44,8 +44,10 @@ $(RELEASE_RTL) &: $(FROZEN_RTL) eco/rtl.patch
 
 eco-synth: $(ECO_BUILD)/synth/pollack_cfr.v
 
+ifneq ($(abspath $(BUILD_DIR)),$(ECO_BUILD))
 $(ECO_BUILD)/synth/pollack_cfr.v: $(RELEASE_RTL)
 	$(ECO_MAKE) synth
+endif
 
 # ------------------------------------------------------------------------------
 # Release 1.0, rebuilt
@@ -91,7 +93,10 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_BUILD)/edits.tcl eco/eco_apply.tcl $(ECO_ROUT
 	    { grep -h "ECO ERROR" $(ECO_BUILD)/apply.log || tail -20 $(ECO_BUILD)/apply.log; exit 1; }
 	grep -E "^(new cells|nets with|placed and routed|start cells|changed cones)" $(ECO_BUILD)/apply.log
 
-# The flow's final report and GDS merge, on the tree of release 1.1
+# The flow's final report and GDS merge, on the tree of release 1.1. A make
+# of the flow's targets on that tree has the flow's own rules for these files.
+ifneq ($(abspath $(BUILD_DIR)),$(ECO_BUILD))
+
 $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds &: $(ECO_RESULTS)/6_1_fill.odb
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	    WORK_HOME=$(ECO_BUILD)/orfs BUILD_DIR=$(ECO_BUILD) do-6_report do-gds > $(ECO_BUILD)/finish.log 2>&1 || \
@@ -104,6 +109,8 @@ $(ECO_LAYOUT)/6_final.def: $(ECO_RESULTS)/6_final.odb
 $(ECO_LAYOUT)/6_final.gds: $(ECO_RESULTS)/6_final.gds
 	mkdir -p $(ECO_LAYOUT)
 	cp $< $@
+
+endif
 
 # ------------------------------------------------------------------------------
 # Checks of the routed release 1.1

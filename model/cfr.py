@@ -50,6 +50,15 @@ def clip_enabled(registers, n):
     return enabled
 
 
+# CFR_THRESHOLD in traffic: threshold_schedule lists (first sample, T) in order
+def threshold_at(registers, n):
+    threshold = registers.threshold
+    for first, value in getattr(registers, "threshold_schedule", None) or ():
+        if n >= first:
+            threshold = value
+    return threshold
+
+
 def contribution(window, taps, m):
     return rnd(window.weight * tap(taps, m - window.n + len(taps) // 2), 15)
 
@@ -81,11 +90,12 @@ def clip_weights(power, registers, excess_memory, taps):
         held_now = any(window is not None and n <= window.n + length for window in slots)
         searched_before = searched
         searched = enabled or held_now
-        if not enabled or not searched_before or power[n] <= registers.threshold:
+        threshold = threshold_at(registers, n)
+        if not enabled or not searched_before or power[n] <= threshold:
             continue
 
         # the excess gain is read before the peak decision
-        index = min(255, (power[n] - registers.threshold) >> registers.shift)
+        index = min(255, (power[n] - threshold) >> registers.shift)
         excess = excess_memory.read(index)
         if not (power[n] >= previous and power[n] > following):
             continue

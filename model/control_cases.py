@@ -95,7 +95,7 @@ def check_margins(case):
 # Window drained with clipping off (design review R20)
 # ------------------------------------------------------------------------------
 
-def drain_trials(power, threshold, count):
+def drain_trials(power, threshold, count, spacing=TRIAL_SAMPLES):
     trials = []
     earliest = 40
     for peak in range(earliest, len(power) - 1):
@@ -113,7 +113,7 @@ def drain_trials(power, threshold, count):
         if on is None:
             continue
         trials.append((on, peak, off))
-        earliest = peak + TRIAL_SAMPLES
+        earliest = peak + spacing
         if len(trials) == count:
             break
     return trials

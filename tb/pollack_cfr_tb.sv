@@ -1226,6 +1226,204 @@ module pollack_cfr_tb;
         check_tag = "other";
     endtask
 
+    // =========================================================================
+    // Release 1.0 workarounds
+    // =========================================================================
+
+    // The sequences below are those that the integration notes give software
+    // for release 1.0. Only the first write of each trial is aimed, to place
+    // the situation that the fault needs. The rest follows the handshake as a
+    // driver would, and +workaround=0 leaves out the workaround step.
+    bit workaround = 1'b1;
+
+    localparam logic [31:0] THRESHOLD_MAX = 32'hFFFF_FFFF;
+    localparam int          POLL_LIMIT    = 200;
+    localparam int          FIXED_WAITS   = 12;
+
+    task automatic poll_windows(output int reads);
+        logic [31:0] state;
+        reads = 0;
+        do begin
+            reg_read(ADDR_STATE, state);
+            reads++;
+        end while (state[8] && reads < POLL_LIMIT);
+        if (state[8])
+            fail($sformatf("%s: STATE bit 8 still set after %0d reads", case_name, reads));
+    endtask
+
+    // R20: after each trial's CONTROL = 0, even trials read STATE until bit 8
+    // is 0 and then write WINDOW_LENGTH, odd trials write at once and repeat
+    // a refused write only after such a read. Without the workaround the
+    // write follows CONTROL = 0 after a fixed wait of 0 to 11 reg_clk cycles.
+    task automatic errata_drain();
+        logic [31:0] window;
+        logic [31:0] status;
+        logic [31:0] length;
+        int          peak;
+        int          free;
+        int          written;
+        int          reads;
+        string       sweep;
+        string       first;
+
+        load_case("errata_drain");
+        load_schedule("errata_drain", 1'b1);
+        if (control_count != 2 * window_count || window_count != 2 * FIXED_WAITS)
+            fail($sformatf("errata_drain: %0d CONTROL writes for %0d windows", control_count, window_count));
+        window = register_setting(ADDR_WINDOW_LENGTH, 32'd16);
+        play_setup(1'b0);
+        wait_idle();
+
+        compare_composite = 1'b0;
+        start_traffic(1'b1);
+        sweep = "";
+        for (int i = 0; i < window_count; i++) begin
+            check_tag = !workaround ? "R20_WAIT" : i % 2 == 0 ? "R20_POLL" : "R20_RETRY";
+            control_at(int'(control_words[2 * i][39:16]), control_words[2 * i][15:0]);
+            control_at(int'(control_words[2 * i + 1][39:16]), control_words[2 * i + 1][15:0]);
+            peak   = int'(window_words[i][39:16]);
+            free   = traffic_start + 4 * (peak + int'(window) / 2 - 1) + 2 * int'(window) + 56;
+            length = i < FIXED_WAITS ? 32'd64 : 32'd2;
+            first  = "";
+            reads  = 0;
+
+            // Sequence of the trial
+            if (!workaround) begin
+                repeat (i % FIXED_WAITS) @(negedge reg_clk);
+            end else if (i % 2 == 1) begin
+                reg_write(ADDR_WINDOW_LENGTH, length);
+                reg_read(ADDR_STATUS, status);
+                first = status[2] ? "R," : "P,";
+                if (!status[2])
+                    fail($sformatf("errata_drain: WINDOW_LENGTH performed %0d cycles after F (raised) with a window in flight",
+                                   reg_raise_cycle - free));
+                status_clear();
+            end
+            if (workaround)
+                poll_windows(reads);
+            reg_write(ADDR_WINDOW_LENGTH, length);
+            written = reg_raise_cycle;
+            reg_read(ADDR_STATUS, status);
+            if (workaround && status[2])
+                fail($sformatf("errata_drain: WINDOW_LENGTH %0d refused after STATE bit 8 read 0", length));
+            sweep = {sweep, $sformatf(" %s%s%0d:%s", first, written < free ? "F" : "F+", written - free,
+                                      status[2] ? "R" : "P")};
+
+            // Length read back and restored
+            if (status[2])
+                status_clear();
+            reg_expect(ADDR_WINDOW_LENGTH, status[2] ? window : length, 32'h7F,
+                       $sformatf("errata_drain, WINDOW_LENGTH after trial %0d", i));
+            if (!status[2])
+                reg_write(ADDR_WINDOW_LENGTH, window);
+            status_expect(32'h0, $sformatf("errata_drain, WINDOW_LENGTH %0d restored", window));
+        end
+        $display("errata_drain: WINDOW_LENGTH raised at F + d and refused (R) or performed (P), trial by trial:%s",
+                 sweep);
+        wait_traffic();
+        check_final("errata_drain after the traffic");
+        $display("errata_drain: %0d samples compared, %0d mismatches",
+                 DELAY_LINE_SAMPLES + sample_count + TAIL_SAMPLES, mismatches);
+        $display("CHECK %s done", check_tag);
+        check_tag = "other";
+    endtask
+
+    // Excess-gain table of the case, written again in traffic
+    task automatic excess_reload(input bit zero);
+        logic [13:0] address;
+        int          rows;
+        rows = 0;
+        for (int i = 0; i < setup_count; i++) begin
+            address = setup_words[i][45:32];
+            if (setup_words[i][47:46] == 2'b00 && address[13:8] == TABLE_EXCESS[13:8]) begin
+                reg_write(address, zero ? 32'h0 : setup_words[i][31:0]);
+                rows++;
+            end
+        end
+        if (rows != 256)
+            fail($sformatf("%s: %0d excess-gain rows in the setup, expected 256", case_name, rows));
+        status_expect(32'h0, $sformatf("%s, excess-gain table %s in traffic", case_name,
+                                       zero ? "zeroed" : "reloaded"));
+    endtask
+
+    // Steps 5 and 6 in a span where P stays below T, from sample first, and
+    // CONTROL = 1 acknowledged before sample last
+    task automatic errata_restore(input int first, input int last, input logic [31:0] threshold);
+        if (cycle > traffic_start + 4 * first + COMPOSITE_DELAY)
+            fail($sformatf("%s: sequence still running at sample %0d, where steps 5 and 6 were due", case_name, first));
+        while (cycle < traffic_start + 4 * first + COMPOSITE_DELAY)
+            @(negedge clk);
+        reg_write(ADDR_CFR_THRESHOLD, threshold);
+        reg_write(ADDR_CONTROL, 32'h1);
+        if (reg_ack_cycle > traffic_start + 4 * last + CONTROL_START)
+            fail($sformatf("%s: CONTROL = 1 acknowledged after sample %0d", case_name, last));
+    endtask
+
+    // R21: the six steps from a point where P is above T and rising, then
+    // CONTROL = 0 alone at such a point, followed by the fallback with a
+    // zeroed excess-gain table and steps 2 to 6. Without the workaround step 1
+    // and the zeroed table are left out.
+    task automatic errata_restart();
+        logic [31:0] threshold;
+        logic [31:0] window;
+        logic [31:0] base;
+        logic [31:0] unused;
+        int          reads;
+        int          point [6];
+
+        load_case("errata_restart");
+        load_schedule("errata_restart", 1'b0);
+        if (control_count != 6)
+            fail($sformatf("errata_restart: %0d sequence points, expected 6", control_count));
+        for (int i = 0; i < 6; i++)
+            point[i] = int'(control_words[i][39:16]);
+        threshold = register_setting(ADDR_CFR_THRESHOLD, THRESHOLD_MAX);
+        window    = register_setting(ADDR_WINDOW_LENGTH, 32'd16);
+        base      = register_setting(ADDR_WINDOW_BASE, 32'd0);
+        play_setup(1'b0);
+        wait_idle();
+
+        compare_composite = 1'b0;
+        start_traffic(1'b1);
+
+        // Six steps
+        check_tag = "R21_STEPS";
+        if (workaround) begin
+            aimed_access(traffic_start + 4 * point[0] + CONTROL_START, 1'b1, ADDR_CFR_THRESHOLD, THRESHOLD_MAX, unused);
+            reg_write(ADDR_CONTROL, 32'h0);
+        end else begin
+            control_at(point[0], 32'h0);
+        end
+        poll_windows(reads);
+        excess_reload(1'b0);
+        reg_write(ADDR_WINDOW_LENGTH, window);
+        reg_write(ADDR_WINDOW_BASE, base);
+        status_expect(32'h0, "errata_restart, step 4");
+        errata_restore(point[1], point[2], threshold);
+
+        // CONTROL = 0 alone, then the fallback
+        check_tag = "R21_FALLBACK";
+        control_at(point[3], 32'h0);
+        if (workaround) begin
+            excess_reload(1'b1);
+            reg_expect(TABLE_EXCESS, 32'h0, 32'hFFFF, "errata_restart, zeroed excess-gain row read back");
+        end
+        reg_write(ADDR_CFR_THRESHOLD, THRESHOLD_MAX);
+        reg_write(ADDR_CONTROL, 32'h1);
+        reg_write(ADDR_CONTROL, 32'h0);
+        poll_windows(reads);
+        excess_reload(1'b0);
+        errata_restore(point[4], point[5], threshold);
+
+        wait_traffic();
+        check_final("errata_restart after the traffic");
+        $display("errata_restart: %0d samples compared, %0d mismatches",
+                 DELAY_LINE_SAMPLES + sample_count + TAIL_SAMPLES, mismatches);
+        $display("CHECK R21_STEPS done");
+        $display("CHECK R21_FALLBACK done");
+        check_tag = "other";
+    endtask
+
     // R1: slot patterns, overflow and peaks two samples apart
     task automatic test_peaks();
         run_case("peaks", 1'b0);
@@ -2304,6 +2502,7 @@ module pollack_cfr_tb;
         if (!$value$plusargs("test=%s", test_name))
             test_name = "workload";
         void'($value$plusargs("revision=%d", revision));
+        void'($value$plusargs("workaround=%d", workaround));
         case (test_name)
             "workload":  watchdog_cycles = 300000;
             "idle":      watchdog_cycles = 250000;
@@ -2311,7 +2510,7 @@ module pollack_cfr_tb;
             "latency":   watchdog_cycles = 500000;
             "tables":    watchdog_cycles = 400000;
             "bist":      watchdog_cycles = 400000;
-            "peaks", "clip_off", "reset_core", "reset_regport", "symbols":
+            "peaks", "clip_off", "reset_core", "reset_regport", "symbols", "errata_drain", "errata_restart":
                          watchdog_cycles = 300000;
             default: begin
                 fail({"unknown test ", test_name});
@@ -2426,6 +2625,22 @@ module pollack_cfr_tb;
         wait (test_ready);
         if (test_name == "symbols") begin
             test_symbols();
+            finish_run();
+        end
+    end
+
+    initial begin : run_errata_drain
+        wait (test_ready);
+        if (test_name == "errata_drain") begin
+            errata_drain();
+            finish_run();
+        end
+    end
+
+    initial begin : run_errata_restart
+        wait (test_ready);
+        if (test_name == "errata_restart") begin
+            errata_restart();
             finish_run();
         end
     end

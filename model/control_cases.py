@@ -95,14 +95,14 @@ def check_margins(case):
 # Window drained with clipping off (design review R20)
 # ------------------------------------------------------------------------------
 
-def drain_trials(power, threshold, count, spacing=TRIAL_SAMPLES):
+def drain_trials(power, threshold, count, spacing=TRIAL_SAMPLES, settled=0):
     trials = []
     earliest = 40
     for peak in range(earliest, len(power) - 1):
         if peak < earliest + LEAD_SAMPLES or not is_peak(power, threshold, peak):
             continue
         off = peak + OFF_AFTER_PEAK
-        if not no_candidate(power, threshold, peak + 1, off + SHIFTS[-1] + 2):
+        if not no_candidate(power, threshold, peak + 1, max(off + SHIFTS[-1] + 2, peak + settled)):
             continue
         on = None
         for k in range(max(earliest, peak - 2 * LEAD_SAMPLES), peak - LEAD_SAMPLES + 1):

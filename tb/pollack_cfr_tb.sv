@@ -1231,14 +1231,15 @@ module pollack_cfr_tb;
     // =========================================================================
 
     // The sequences below are those that the integration notes give software
-    // for release 1.0. Only the first write of each trial is aimed, to place
+    // for release 1.0. Only the first write of a sequence is aimed, to place
     // the situation that the fault needs. The rest follows the handshake as a
-    // driver would, and +workaround=0 leaves out the workaround step.
+    // driver would, and +workaround=0 leaves out the workaround steps.
     bit workaround = 1'b1;
 
-    localparam logic [31:0] THRESHOLD_MAX = 32'hFFFF_FFFF;
-    localparam int          POLL_LIMIT    = 200;
-    localparam int          FIXED_WAITS   = 12;
+    localparam logic [31:0] THRESHOLD_MAX  = 32'hFFFF_FFFF;
+    localparam int          POLL_LIMIT     = 200;
+    localparam int          FIXED_WAITS    = 12;
+    localparam int          QUIET_SAMPLES  = 48;
 
     task automatic poll_windows(output int reads);
         logic [31:0] state;
@@ -1251,26 +1252,46 @@ module pollack_cfr_tb;
             fail($sformatf("%s: STATE bit 8 still set after %0d reads", case_name, reads));
     endtask
 
-    // R20: after each trial's CONTROL = 0, even trials read STATE until bit 8
-    // is 0 and then write WINDOW_LENGTH, odd trials write at once and repeat
-    // a refused write only after such a read. Without the workaround the
-    // write follows CONTROL = 0 after a fixed wait of 0 to 11 reg_clk cycles.
+    // Errors are counted under a sequence until its last sample has left.
+    task automatic wait_samples_out(input int last);
+        while (cycle < traffic_start + 4 * (last + DELAY_LINE_SAMPLES) + PIPELINE_DELAY && !traffic_abort)
+            @(negedge clk);
+    endtask
+
+    // R20 in 24 trials: after CONTROL = 0 with the window in flight, even
+    // trials read STATE until bit 8 is 0 and then write WINDOW_LENGTH, odd
+    // trials write at once and repeat a refused write only after such a read.
+    // Without the workaround the write follows CONTROL = 0 after a fixed wait
+    // of 0 to 11 reg_clk cycles. Two R21 trials follow, in which P is above T
+    // and rising where the search stops after the window. They play the six
+    // steps with WINDOW_LENGTH in step 4, or without step 1 the R20 sequence
+    // alone, and clipping is switched on once more where P is below T.
     task automatic errata_drain();
         logic [31:0] window;
+        logic [31:0] threshold;
         logic [31:0] status;
         logic [31:0] length;
+        logic [31:0] unused;
         int          peak;
         int          free;
         int          written;
         int          reads;
+        int          trials;
+        bit          hazard;
         string       sweep;
         string       first;
 
         load_case("errata_drain");
         load_schedule("errata_drain", 1'b1);
-        if (control_count != 2 * window_count || window_count != 2 * FIXED_WAITS)
-            fail($sformatf("errata_drain: %0d CONTROL writes for %0d windows", control_count, window_count));
-        window = register_setting(ADDR_WINDOW_LENGTH, 32'd16);
+        trials = 0;
+        for (int i = 0; i < window_count; i++)
+            if (window_words[i][15:0] == 16'h0)
+                trials++;
+        if (control_count != 2 * window_count + 2 || trials != 2 * FIXED_WAITS)
+            fail($sformatf("errata_drain: %0d CONTROL writes for %0d windows, %0d R20 trials",
+                           control_count, window_count, trials));
+        window    = register_setting(ADDR_WINDOW_LENGTH, 32'd16);
+        threshold = register_setting(ADDR_CFR_THRESHOLD, THRESHOLD_MAX);
         play_setup(1'b0);
         wait_idle();
 
@@ -1278,19 +1299,28 @@ module pollack_cfr_tb;
         start_traffic(1'b1);
         sweep = "";
         for (int i = 0; i < window_count; i++) begin
-            check_tag = !workaround ? "R20_WAIT" : i % 2 == 0 ? "R20_POLL" : "R20_RETRY";
+            hazard    = window_words[i][15:0] != 16'h0;
+            check_tag = hazard ? "R21_DRAIN" : !workaround ? "R20_WAIT" : i % 2 == 0 ? "R20_POLL" : "R20_RETRY";
             control_at(int'(control_words[2 * i][39:16]), control_words[2 * i][15:0]);
-            control_at(int'(control_words[2 * i + 1][39:16]), control_words[2 * i + 1][15:0]);
             peak   = int'(window_words[i][39:16]);
             free   = traffic_start + 4 * (peak + int'(window) / 2 - 1) + 2 * int'(window) + 56;
-            length = i < FIXED_WAITS ? 32'd64 : 32'd2;
+            length = i < FIXED_WAITS || hazard ? 32'd64 : 32'd2;
             first  = "";
             reads  = 0;
 
-            // Sequence of the trial
-            if (!workaround) begin
+            // Switch-off, with step 1 before it in the R21 trials
+            if (hazard && workaround) begin
+                aimed_access(traffic_start + 4 * int'(control_words[2 * i + 1][39:16]) + CONTROL_START, 1'b1,
+                             ADDR_CFR_THRESHOLD, THRESHOLD_MAX, unused);
+                reg_write(ADDR_CONTROL, 32'h0);
+            end else begin
+                control_at(int'(control_words[2 * i + 1][39:16]), control_words[2 * i + 1][15:0]);
+            end
+
+            // Window length
+            if (!workaround && !hazard) begin
                 repeat (i % FIXED_WAITS) @(negedge reg_clk);
-            end else if (i % 2 == 1) begin
+            end else if (i % 2 == 1 && !hazard) begin
                 reg_write(ADDR_WINDOW_LENGTH, length);
                 reg_read(ADDR_STATUS, status);
                 first = status[2] ? "R," : "P,";
@@ -1299,27 +1329,40 @@ module pollack_cfr_tb;
                                    reg_raise_cycle - free));
                 status_clear();
             end
-            if (workaround)
+            if (workaround || hazard)
                 poll_windows(reads);
             reg_write(ADDR_WINDOW_LENGTH, length);
             written = reg_raise_cycle;
             reg_read(ADDR_STATUS, status);
-            if (workaround && status[2])
+            if ((workaround || hazard) && status[2])
                 fail($sformatf("errata_drain: WINDOW_LENGTH %0d refused after STATE bit 8 read 0", length));
             sweep = {sweep, $sformatf(" %s%s%0d:%s", first, written < free ? "F" : "F+", written - free,
                                       status[2] ? "R" : "P")};
 
-            // Length read back and restored
+            // Length read back and restored, and T of step 5
             if (status[2])
                 status_clear();
             reg_expect(ADDR_WINDOW_LENGTH, status[2] ? window : length, 32'h7F,
                        $sformatf("errata_drain, WINDOW_LENGTH after trial %0d", i));
             if (!status[2])
                 reg_write(ADDR_WINDOW_LENGTH, window);
+            if (hazard && workaround)
+                reg_write(ADDR_CFR_THRESHOLD, threshold);
             status_expect(32'h0, $sformatf("errata_drain, WINDOW_LENGTH %0d restored", window));
+            if (i + 1 < window_count && window_words[i + 1][15:0] != 16'h0 && !hazard) begin
+                wait_samples_out(peak + 2 * int'(window));
+                if (workaround)
+                    $display("CHECK R20_POLL done\nCHECK R20_RETRY done");
+                else
+                    $display("CHECK R20_WAIT done");
+            end
         end
         $display("errata_drain: WINDOW_LENGTH raised at F + d and refused (R) or performed (P), trial by trial:%s",
                  sweep);
+
+        // The last restart, where P is below T
+        control_at(int'(control_words[2 * window_count][39:16]), control_words[2 * window_count][15:0]);
+        control_at(int'(control_words[2 * window_count + 1][39:16]), control_words[2 * window_count + 1][15:0]);
         wait_traffic();
         check_final("errata_drain after the traffic");
         $display("errata_drain: %0d samples compared, %0d mismatches",
@@ -1346,17 +1389,19 @@ module pollack_cfr_tb;
                                        zero ? "zeroed" : "reloaded"));
     endtask
 
-    // Steps 5 and 6 in a span where P stays below T, from sample first, and
-    // CONTROL = 1 acknowledged before sample last
-    task automatic errata_restore(input int first, input int last, input logic [31:0] threshold);
+    // Waits for a span where P stays below T, and checks that the writes
+    // before it ended in time
+    task automatic wait_quiet(input int first);
         if (cycle > traffic_start + 4 * first + COMPOSITE_DELAY)
-            fail($sformatf("%s: sequence still running at sample %0d, where steps 5 and 6 were due", case_name, first));
+            fail($sformatf("%s: sequence still running at sample %0d, where P falls below T", case_name, first));
         while (cycle < traffic_start + 4 * first + COMPOSITE_DELAY)
             @(negedge clk);
-        reg_write(ADDR_CFR_THRESHOLD, threshold);
-        reg_write(ADDR_CONTROL, 32'h1);
-        if (reg_ack_cycle > traffic_start + 4 * last + CONTROL_START)
-            fail($sformatf("%s: CONTROL = 1 acknowledged after sample %0d", case_name, last));
+    endtask
+
+    task automatic quiet_done(input int first, input string what);
+        if (reg_ack_cycle > traffic_start + 4 * (first + QUIET_SAMPLES) + CONTROL_START)
+            fail($sformatf("%s: %s acknowledged after sample %0d, where P may exceed T", case_name, what,
+                           first + QUIET_SAMPLES));
     endtask
 
     // R21: the six steps from a point where P is above T and rising, then
@@ -1369,13 +1414,13 @@ module pollack_cfr_tb;
         logic [31:0] base;
         logic [31:0] unused;
         int          reads;
-        int          point [6];
+        int          point [5];
 
         load_case("errata_restart");
         load_schedule("errata_restart", 1'b0);
-        if (control_count != 6)
-            fail($sformatf("errata_restart: %0d sequence points, expected 6", control_count));
-        for (int i = 0; i < 6; i++)
+        if (control_count != 5)
+            fail($sformatf("errata_restart: %0d sequence points, expected 5", control_count));
+        for (int i = 0; i < 5; i++)
             point[i] = int'(control_words[i][39:16]);
         threshold = register_setting(ADDR_CFR_THRESHOLD, THRESHOLD_MAX);
         window    = register_setting(ADDR_WINDOW_LENGTH, 32'd16);
@@ -1399,27 +1444,36 @@ module pollack_cfr_tb;
         reg_write(ADDR_WINDOW_LENGTH, window);
         reg_write(ADDR_WINDOW_BASE, base);
         status_expect(32'h0, "errata_restart, step 4");
-        errata_restore(point[1], point[2], threshold);
+        wait_quiet(point[1]);
+        reg_write(ADDR_CFR_THRESHOLD, threshold);
+        reg_write(ADDR_CONTROL, 32'h1);
+        quiet_done(point[1], "step 6");
+        wait_samples_out(point[1] + QUIET_SAMPLES + 2 * int'(window));
+        $display("CHECK R21_STEPS done");
 
         // CONTROL = 0 alone, then the fallback
         check_tag = "R21_FALLBACK";
-        control_at(point[3], 32'h0);
+        control_at(point[2], 32'h0);
         if (workaround) begin
             excess_reload(1'b1);
             reg_expect(TABLE_EXCESS, 32'h0, 32'hFFFF, "errata_restart, zeroed excess-gain row read back");
         end
+        wait_quiet(point[3]);
         reg_write(ADDR_CFR_THRESHOLD, THRESHOLD_MAX);
         reg_write(ADDR_CONTROL, 32'h1);
+        quiet_done(point[3], "CONTROL = 1 of the fallback");
         reg_write(ADDR_CONTROL, 32'h0);
         poll_windows(reads);
         excess_reload(1'b0);
-        errata_restore(point[4], point[5], threshold);
+        wait_quiet(point[4]);
+        reg_write(ADDR_CFR_THRESHOLD, threshold);
+        reg_write(ADDR_CONTROL, 32'h1);
+        quiet_done(point[4], "step 6");
 
         wait_traffic();
         check_final("errata_restart after the traffic");
         $display("errata_restart: %0d samples compared, %0d mismatches",
                  DELAY_LINE_SAMPLES + sample_count + TAIL_SAMPLES, mismatches);
-        $display("CHECK R21_STEPS done");
         $display("CHECK R21_FALLBACK done");
         check_tag = "other";
     endtask

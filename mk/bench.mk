@@ -92,4 +92,16 @@ bench-random:
 bench-frozen:
 	BENCH_TESTS="$(BENCH_TESTS)" BENCH_PERIOD=$(BENCH_PERIOD) THREADS=$(BENCH_JOBS) bash scripts/bench_frozen.sh
 
+# ------------------------------------------------------------------------------
+# Release 1.0 workarounds
+# ------------------------------------------------------------------------------
+
+.PHONY: bench-errata
+
+# The register sequences of the release 1.0 errata in traffic. Passes only when
+# each passes on both releases and fails on release 1.0 without its
+# workaround step.
+bench-errata:
+	BENCH_PERIOD=$(BENCH_PERIOD) THREADS=$(BENCH_JOBS) bash scripts/bench_errata.sh
+
 -include tools/sim.mk

@@ -50,6 +50,7 @@ check activity    make -s activity
 check patched_rtl make -s activity-mutants
 check bench_random make -s bench-random
 check frozen_release make -s bench-frozen
+check errata      make -s bench-errata
 
 # ------------------------------------------------------------------------------
 # Synthesis, floorplan and placement with scan stitched

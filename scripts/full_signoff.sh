@@ -28,7 +28,7 @@ signoff run signoff/pollack_cfr.toml ${SIGNOFF_ARGS:-} || status=1
 # whose LEF must equal that of release 1.0
 make eco-views || status=1
 
-for target in eco-equivalence eco-gatelevel eco-bad-cases activity activity-mutants bench-frozen bad-cases-flow; do
+for target in eco-equivalence eco-gatelevel eco-bad-cases activity activity-mutants bench-frozen bench-errata bad-cases-flow; do
     make "$target" || status=1
 done
 

@@ -1,0 +1,84 @@
+#!/bin/bash
+# ==============================================================================
+# bench_errata.sh  Release 1.0 workarounds on both releases
+# ==============================================================================
+
+set -u
+cd "$(dirname "$0")/.."
+
+WORK=${WORK:-build/bench_errata}
+PERIOD=${BENCH_PERIOD:-6.993}
+JOBS=${THREADS:-4}
+SOURCE=${SOURCE_RTL:-rtl}
+
+# Runs and, without the workaround, the checks that must fail on release 1.0
+TESTS="errata_drain errata_restart"
+EXPECTED_errata_drain="R20_WAIT R21_DRAIN"
+EXPECTED_errata_restart="R21_FALLBACK R21_STEPS"
+start=$SECONDS
+
+fail() {
+    echo "BENCH ERRATA FAIL: $1 ($((SECONDS - start)) s)"
+    exit 1
+}
+
+# ------------------------------------------------------------------------------
+# Builds on rtl/ as released and on the release 1.1 copy
+# ------------------------------------------------------------------------------
+
+rm -rf "$WORK"
+mkdir -p "$WORK"
+make -s bench-build BENCH_DIR="$WORK/1v0" BENCH_JOBS="$JOBS" BENCH_RTL="$(echo "$SOURCE"/*.v)" \
+    || fail "the bench does not build on $SOURCE/"
+make -s eco-rtl || fail "no release 1.1 copy of the RTL"
+make -s bench-build BENCH_DIR="$WORK/1v1" BENCH_JOBS="$JOBS" || fail "the bench does not build on release 1.1"
+
+# ------------------------------------------------------------------------------
+# Runs
+# ------------------------------------------------------------------------------
+
+status=0
+
+# One run: release, revision, test, workaround, and the checks expected to
+# fail (none for a run that must pass)
+run() {
+    local release=$1 revision=$2 test=$3 workaround=$4 wanted=$5
+    local log=$WORK/$release/test=$test,workaround=$workaround.log
+    local label
+    label=$(printf '%s %-15s %-13s' "$release" "$test" "$([ "$workaround" = 1 ] && echo workaround || echo without)")
+    "$WORK/$release/obj/Vpollack_cfr_tb" +test="$test" +period_ns="$PERIOD" +revision="$revision" \
+        +workaround="$workaround" > "$log" 2>&1
+    local checks
+    checks=$(sed -n 's/^CHECK \(.*\) errors [0-9]*$/\1/p' "$log" | sort | tr '\n' ' ' | sed 's/ $//')
+    if ! grep -q -e '^BENCH PASS' -e '^BENCH FAIL' "$log"; then
+        printf '%s NO VERDICT  %s\n' "$label" "$(tail -n 1 "$log" | cut -c1-80)"
+        status=1
+    elif [ -z "$wanted" ]; then
+        if grep -q '^BENCH PASS' "$log" && [ -z "$checks" ]; then
+            printf '%s PASS\n' "$label"
+        else
+            printf '%s FAIL  %s: %s\n' "$label" "$checks" "$(grep -m1 '^ERROR' "$log" | cut -c1-100)"
+            status=1
+        fi
+    elif grep -q '^BENCH FAIL' "$log" && [ "$checks" = "$wanted" ]; then
+        printf '%s FAILS AS EXPECTED  %s\n' "$label" \
+            "$(sed -n 's/^CHECK \(.*\) errors \([0-9]*\)$/\1 \2/p' "$log" | sort | tr '\n' ',' | sed 's/,$//')"
+        printf '    first: %s\n' "$(grep -m1 '^ERROR' "$log" | cut -c7-150)"
+    else
+        printf '%s FAIL  expected %s to fail, found [%s]\n' "$label" "$wanted" "$checks"
+        status=1
+    fi
+}
+
+for test in $TESTS; do
+    wanted=EXPECTED_$test
+    run 1v0 0 "$test" 1 ""
+    run 1v0 0 "$test" 0 "${!wanted}"
+    run 1v1 1 "$test" 1 ""
+    run 1v1 1 "$test" 0 ""
+done
+
+if [ $status -ne 0 ]; then
+    fail "a workaround failed, or a sequence without it did not fail on release 1.0 alone"
+fi
+echo "BENCH ERRATA PASS: every workaround passes on releases 1.0 and 1.1, and without it fails on 1.0 ($((SECONDS - start)) s)"

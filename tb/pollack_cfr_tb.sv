@@ -36,6 +36,9 @@
 //                            24 windows drain, traffic bit-exact
 //   R21  test=clip_off       clipping off with P above T and rising, and on
 //                            again, twice in traffic, bit-exact
+//   R20, test=errata_drain   release 1.0 workarounds in traffic, and the same
+//   R21  test=errata_restart sequences without them (+workaround=0), outside
+//                            the sign-off's runs (make bench-errata)
 //   R22  test=symbols        NCO table access at the key drop of carriers 0, 1
 //                            (the macro rule is held by the activity monitor)
 //   R23  every run           output reset cycles against rst_n and reg_rst_n
@@ -1336,8 +1339,8 @@ module pollack_cfr_tb;
             reg_read(ADDR_STATUS, status);
             if ((workaround || hazard) && status[2])
                 fail($sformatf("errata_drain: WINDOW_LENGTH %0d refused after STATE bit 8 read 0", length));
-            sweep = {sweep, $sformatf(" %s%s%0d:%s", first, written < free ? "F" : "F+", written - free,
-                                      status[2] ? "R" : "P")};
+            sweep = {sweep, $sformatf(" %s%s%0d:%s/%0d", first, written < free ? "F" : "F+", written - free,
+                                      status[2] ? "R" : "P", reads)};
 
             // Length read back and restored, and T of step 5
             if (status[2])
@@ -1357,7 +1360,7 @@ module pollack_cfr_tb;
                     $display("CHECK R20_WAIT done");
             end
         end
-        $display("errata_drain: WINDOW_LENGTH raised at F + d and refused (R) or performed (P), trial by trial:%s",
+        $display("errata_drain: WINDOW_LENGTH raised at F + d, refused (R) or performed (P), after STATE reads:%s",
                  sweep);
 
         // The last restart, where P is below T

@@ -1243,6 +1243,7 @@ module pollack_cfr_tb;
     localparam int          POLL_LIMIT     = 200;
     localparam int          FIXED_WAITS    = 12;
     localparam int          QUIET_SAMPLES  = 48;
+    localparam int          STEP_SAMPLES   = 30;
 
     task automatic poll_windows(output int reads);
         logic [31:0] state;
@@ -1316,6 +1317,7 @@ module pollack_cfr_tb;
                 aimed_access(traffic_start + 4 * int'(control_words[2 * i + 1][39:16]) + CONTROL_START, 1'b1,
                              ADDR_CFR_THRESHOLD, THRESHOLD_MAX, unused);
                 reg_write(ADDR_CONTROL, 32'h0);
+                acknowledged_by(int'(control_words[2 * i + 1][39:16]) + STEP_SAMPLES, "CONTROL = 0 of step 2");
             end else begin
                 control_at(int'(control_words[2 * i + 1][39:16]), control_words[2 * i + 1][15:0]);
             end
@@ -1401,10 +1403,14 @@ module pollack_cfr_tb;
             @(negedge clk);
     endtask
 
+    // The model takes an unaimed write as done by the given sample.
+    task automatic acknowledged_by(input int sample, input string what);
+        if (reg_ack_cycle > traffic_start + 4 * sample + CONTROL_START)
+            fail($sformatf("%s: %s acknowledged after sample %0d", case_name, what, sample));
+    endtask
+
     task automatic quiet_done(input int first, input string what);
-        if (reg_ack_cycle > traffic_start + 4 * (first + QUIET_SAMPLES) + CONTROL_START)
-            fail($sformatf("%s: %s acknowledged after sample %0d, where P may exceed T", case_name, what,
-                           first + QUIET_SAMPLES));
+        acknowledged_by(first + QUIET_SAMPLES, {what, ", where P may exceed T"});
     endtask
 
     // R21: the six steps from a point where P is above T and rising, then
@@ -1439,6 +1445,7 @@ module pollack_cfr_tb;
         if (workaround) begin
             aimed_access(traffic_start + 4 * point[0] + CONTROL_START, 1'b1, ADDR_CFR_THRESHOLD, THRESHOLD_MAX, unused);
             reg_write(ADDR_CONTROL, 32'h0);
+            acknowledged_by(point[0] + STEP_SAMPLES, "CONTROL = 0 of step 2");
         end else begin
             control_at(point[0], 32'h0);
         end

@@ -194,6 +194,108 @@ make activity-mutants   each patch of ``tests/cases/activity/`` on a copy of the
                         least one run of every copy
 ======================= ========================================================
 
+1.2 Release 1.0 workarounds
+---------------------------
+
+The integration notes (Section 9, errata of release 1.0) give software on release 1.0 a
+register sequence against R20 and one against R21, derived from the RTL. Two
+bench runs play them in traffic through the register port. Each sequence
+starts with one write aimed at a sample, which places the situation that the
+fault needs, and every later access follows the handshake and polls ``STATE``
+as a driver would. With ``+workaround=0`` the same runs leave out the
+workaround steps. Neither run is in the sign-off's list. The model takes the
+``CONTROL`` and ``CFR_THRESHOLD`` values in traffic, and the generator
+(``model/errata_cases.py``) checks that the output stays the same when the
+accesses that the bench does not aim move within their spans, and when the
+workaround steps are left out, so one ``expected.hex`` serves both forms. The
+bench checks that step 2 was acknowledged within 30 samples of step 1 and
+every ``CONTROL`` = 1 within the 48 samples after its sample, a span in which
+P stays below T.
+
+The sequences are listed below. The bench counts each error under the check
+of the sequence that was running when the sample left.
+
+================ ================================================================ ====================
+Run and check    Sequence with the workaround                                     Without it
+================ ================================================================ ====================
+errata_drain     Traffic as in workload, W = 16, T at the top 2.5%. In 24         ``WINDOW_LENGTH``
+``R20_POLL``,    trials ``CONTROL`` = 1 before an isolated peak and ``CONTROL``   written after a
+``R20_RETRY``    = 0 three samples after it, with its window in flight. Even      fixed wait of
+                 trials read ``STATE`` until bit 8 is 0 and then write            ``i mod 12``
+                 ``WINDOW_LENGTH`` (64 in trials 0 to 11, 2 in 12 to 23). Odd     ``reg_clk`` cycles
+                 trials write at once, read ``STATUS``, clear the refusal, read   (``R20_WAIT``)
+                 ``STATE`` until bit 8 is 0 and write again. The length is read
+                 back and W = 16 restored.
+errata_drain     Two trials after those, in which P is above T and rising at      steps 1 and 5 left
+``R21_DRAIN``    ``x(n + W + 3)`` of the peak ``n``: ``CFR_THRESHOLD`` =          out, which is the
+                 0xFFFFFFFF aimed at the switch-off, ``CONTROL`` = 0, ``STATE``   R20 sequence alone
+                 until bit 8 is 0, ``WINDOW_LENGTH`` = 64 and back to 16, T
+                 again. ``CONTROL`` = 1 comes with the next trial and once more
+                 at the end.
+errata_restart   Two EDGE carriers as in clip_restart, W = 16, T at the top 10%.  ``CONTROL`` = 0
+``R21_STEPS``    Step 1 aimed where P is above T and rising with no window in     aimed in place of
+                 flight, steps 2 and 3, all 256 excess-gain words written again,  step 1
+                 ``WINDOW_LENGTH`` and ``WINDOW_BASE``, then steps 5 and 6.
+errata_restart   ``CONTROL`` = 0 alone aimed where P is above T and rising, all   table neither
+``R21_FALLBACK`` 256 excess-gain words written as 0 and word 0 read back,         zeroed nor read
+                 ``CFR_THRESHOLD`` = 0xFFFFFFFF and ``CONTROL`` = 1, then steps   back
+                 2 to 6 with the table reloaded.
+================ ================================================================ ====================
+
+``make bench-errata`` builds the bench on ``rtl/`` and on the release 1.1
+copy and plays both runs in both forms on each. It passes only when every run
+passes, except the runs without the workaround on release 1.0, which must fail
+with errors of exactly their own checks. At commit e9e9f8a it passed in 53 s
+with the results below. With the release 1.1 copy given in place of ``rtl/``
+it was seen to fail, because the runs without the workaround passed there.
+
+============== ============ ================================ ============ ==========
+Run            1.0 with     1.0 without                      1.1 with     1.1 without
+============== ============ ================================ ============ ==========
+errata_drain   pass         fail, R20_WAIT 4, R21_DRAIN 30   pass         pass
+errata_restart pass         fail, R21_STEPS 15,              pass         pass
+                            R21_FALLBACK 13
+============== ============ ================================ ============ ==========
+
+The first differences on release 1.0 without the workaround were these.
+
+* ``R20_WAIT``: the writes raised 9 and 6 cycles before ``F`` were performed,
+  all earlier ones refused (on release 1.1 all 24 were refused). In trial 10
+  (W from 16 to 64, last touched sample ``m`` = 6073) sample 6049 left as
+  (138, 6669), which is y(6073), and sample 6073 left unscaled. In trial 22
+  (W from 16 to 2, ``m`` = 11747) sample 11747 left unscaled and sample
+  11754 as y(11747). The writes raised 6 cycles before ``F`` changed nothing.
+* ``R21_DRAIN``: samples 13902 to 13916 left scaled by the window of a peak
+  judged at sample 13911 (P = 14,476,437 against T = 100,988,749) when the
+  next trial switched clipping on, and samples from 14189 on at the last
+  switch-on (peak judged at 14198).
+* ``R21_STEPS``: samples 4210 to 4224 left scaled around a peak judged at
+  sample 4219 (P = 1,150,885 against T = 31,222,480). The first, sample 4210,
+  left as (-500, 1274) instead of (-500, 1275).
+* ``R21_FALLBACK``: samples from 7694 on left scaled around a peak judged at
+  sample 7702 (P = 18,084,050), the first as (2782, 3046) instead of
+  (2783, 3047).
+
+With the workaround, the length write of every R20 trial came 42 cycles after
+``F`` (after two ``STATE`` reads) or 122 cycles after it (after a refusal and
+one read) and was performed with the output exact, so the R20 sequence holds
+for the length write. It does not make the next ``CONTROL`` = 1 safe, though.
+With clipping disabled while a window is in flight, the search clock of
+release 1.0 stops at the release of the last slot and holds ``x(n + W + 3)``
+of the last peak, not the sample of the ``CONTROL`` write. In a run with a
+temporary probe of the peak search, the power held at each of 23 restarts was
+P(n + 19) of the trial's peak. When P there is above T and rising, the next
+``CONTROL`` = 1 judges a false peak, as ``R21_DRAIN`` shows without step 1.
+The six steps, with the length written in step 4, avoid both faults. In the
+fallback the restart still judged a peak at sample 7702, with an excess gain
+of zero, which took no slot.
+
+The window_drain case was built without this rule. After its peaks at 2748,
+3783 and 6799, P is above T and rising at ``x(n + 19)``, so on release 1.0 part
+of the R20 check's 79 errors (from sample 3242 on) come from the restart of
+the next trial and not from the length write. ``make bench-frozen`` counts
+them under R20. The case is left as it is.
+
 2. Gate-level scripts
 =====================
 

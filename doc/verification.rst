@@ -284,7 +284,8 @@ With clipping disabled while a window is in flight, the search clock of
 release 1.0 stops at the release of the last slot and holds ``x(n + W + 3)``
 of the last peak, not the sample of the ``CONTROL`` write. In a run with a
 temporary probe of the peak search, the power held at each of 23 restarts was
-P(n + 19) of the trial's peak. When P there is above T and rising, the next
+P(n + 19) of the trial's peak. Only W = 16 was run, so ``n + W + 3`` is read
+from the slot schedule for other lengths. When P there is above T and rising, the next
 ``CONTROL`` = 1 judges a false peak, as ``R21_DRAIN`` shows without step 1.
 The six steps, with the length written in step 4, avoid both faults. In the
 fallback the restart still judged a peak at sample 7702, with an excess gain

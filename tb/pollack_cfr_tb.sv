@@ -36,6 +36,9 @@
 //                            24 windows drain, traffic bit-exact
 //   R21  test=clip_off       clipping off with P above T and rising, and on
 //                            again, twice in traffic, bit-exact
+//   R20, test=errata_drain   release 1.0 workarounds in traffic, and the same
+//   R21  test=errata_restart sequences without them (+workaround=0), outside
+//                            the sign-off's runs (make bench-errata)
 //   R22  test=symbols        NCO table access at the key drop of carriers 0, 1
 //                            (the macro rule is held by the activity monitor)
 //   R23  every run           output reset cycles against rst_n and reg_rst_n
@@ -1226,6 +1229,265 @@ module pollack_cfr_tb;
         check_tag = "other";
     endtask
 
+    // =========================================================================
+    // Release 1.0 workarounds
+    // =========================================================================
+
+    // The sequences below are those that the integration notes give software
+    // for release 1.0. Only the first write of a sequence is aimed, to place
+    // the situation that the fault needs. The rest follows the handshake as a
+    // driver would, and +workaround=0 leaves out the workaround steps.
+    bit workaround = 1'b1;
+
+    localparam logic [31:0] THRESHOLD_MAX  = 32'hFFFF_FFFF;
+    localparam int          POLL_LIMIT     = 200;
+    localparam int          FIXED_WAITS    = 12;
+    localparam int          QUIET_SAMPLES  = 48;
+    localparam int          STEP_SAMPLES   = 30;
+
+    task automatic poll_windows(output int reads);
+        logic [31:0] state;
+        reads = 0;
+        do begin
+            reg_read(ADDR_STATE, state);
+            reads++;
+        end while (state[8] && reads < POLL_LIMIT);
+        if (state[8])
+            fail($sformatf("%s: STATE bit 8 still set after %0d reads", case_name, reads));
+    endtask
+
+    // Errors are counted under a sequence until its last sample has left.
+    task automatic wait_samples_out(input int last);
+        while (cycle < traffic_start + 4 * (last + DELAY_LINE_SAMPLES) + PIPELINE_DELAY && !traffic_abort)
+            @(negedge clk);
+    endtask
+
+    // R20 in 24 trials: after CONTROL = 0 with the window in flight, even
+    // trials read STATE until bit 8 is 0 and then write WINDOW_LENGTH, odd
+    // trials write at once and repeat a refused write only after such a read.
+    // Without the workaround the write follows CONTROL = 0 after a fixed wait
+    // of 0 to 11 reg_clk cycles. Two R21 trials follow, in which P is above T
+    // and rising where the search stops after the window. They play the six
+    // steps with WINDOW_LENGTH in step 4, or without step 1 the R20 sequence
+    // alone, and clipping is switched on once more where P is below T.
+    task automatic errata_drain();
+        logic [31:0] window;
+        logic [31:0] threshold;
+        logic [31:0] status;
+        logic [31:0] length;
+        logic [31:0] unused;
+        int          peak;
+        int          free;
+        int          written;
+        int          reads;
+        int          trials;
+        bit          hazard;
+        string       sweep;
+        string       first;
+
+        load_case("errata_drain");
+        load_schedule("errata_drain", 1'b1);
+        trials = 0;
+        for (int i = 0; i < window_count; i++)
+            if (window_words[i][15:0] == 16'h0)
+                trials++;
+        if (control_count != 2 * window_count + 2 || trials != 2 * FIXED_WAITS)
+            fail($sformatf("errata_drain: %0d CONTROL writes for %0d windows, %0d R20 trials",
+                           control_count, window_count, trials));
+        window    = register_setting(ADDR_WINDOW_LENGTH, 32'd16);
+        threshold = register_setting(ADDR_CFR_THRESHOLD, THRESHOLD_MAX);
+        play_setup(1'b0);
+        wait_idle();
+
+        compare_composite = 1'b0;
+        start_traffic(1'b1);
+        sweep = "";
+        for (int i = 0; i < window_count; i++) begin
+            hazard    = window_words[i][15:0] != 16'h0;
+            check_tag = hazard ? "R21_DRAIN" : !workaround ? "R20_WAIT" : i % 2 == 0 ? "R20_POLL" : "R20_RETRY";
+            control_at(int'(control_words[2 * i][39:16]), control_words[2 * i][15:0]);
+            peak   = int'(window_words[i][39:16]);
+            free   = traffic_start + 4 * (peak + int'(window) / 2 - 1) + 2 * int'(window) + 56;
+            length = i < FIXED_WAITS || hazard ? 32'd64 : 32'd2;
+            first  = "";
+            reads  = 0;
+
+            // Switch-off, with step 1 before it in the R21 trials
+            if (hazard && workaround) begin
+                aimed_access(traffic_start + 4 * int'(control_words[2 * i + 1][39:16]) + CONTROL_START, 1'b1,
+                             ADDR_CFR_THRESHOLD, THRESHOLD_MAX, unused);
+                reg_write(ADDR_CONTROL, 32'h0);
+                acknowledged_by(int'(control_words[2 * i + 1][39:16]) + STEP_SAMPLES, "CONTROL = 0 of step 2");
+            end else begin
+                control_at(int'(control_words[2 * i + 1][39:16]), control_words[2 * i + 1][15:0]);
+            end
+
+            // Window length
+            if (!workaround && !hazard) begin
+                repeat (i % FIXED_WAITS) @(negedge reg_clk);
+            end else if (i % 2 == 1 && !hazard) begin
+                reg_write(ADDR_WINDOW_LENGTH, length);
+                reg_read(ADDR_STATUS, status);
+                first = status[2] ? "R," : "P,";
+                if (!status[2])
+                    fail($sformatf("errata_drain: WINDOW_LENGTH performed %0d cycles after F (raised) with a window in flight",
+                                   reg_raise_cycle - free));
+                status_clear();
+            end
+            if (workaround || hazard)
+                poll_windows(reads);
+            reg_write(ADDR_WINDOW_LENGTH, length);
+            written = reg_raise_cycle;
+            reg_read(ADDR_STATUS, status);
+            if ((workaround || hazard) && status[2])
+                fail($sformatf("errata_drain: WINDOW_LENGTH %0d refused after STATE bit 8 read 0", length));
+            sweep = {sweep, $sformatf(" %s%s%0d:%s/%0d", first, written < free ? "F" : "F+", written - free,
+                                      status[2] ? "R" : "P", reads)};
+
+            // Length read back and restored, and T of step 5
+            if (status[2])
+                status_clear();
+            reg_expect(ADDR_WINDOW_LENGTH, status[2] ? window : length, 32'h7F,
+                       $sformatf("errata_drain, WINDOW_LENGTH after trial %0d", i));
+            if (!status[2])
+                reg_write(ADDR_WINDOW_LENGTH, window);
+            if (hazard && workaround)
+                reg_write(ADDR_CFR_THRESHOLD, threshold);
+            status_expect(32'h0, $sformatf("errata_drain, WINDOW_LENGTH %0d restored", window));
+            if (i + 1 < window_count && window_words[i + 1][15:0] != 16'h0 && !hazard) begin
+                wait_samples_out(peak + 2 * int'(window));
+                if (workaround)
+                    $display("CHECK R20_POLL done\nCHECK R20_RETRY done");
+                else
+                    $display("CHECK R20_WAIT done");
+            end
+        end
+        $display("errata_drain: WINDOW_LENGTH raised at F + d, refused (R) or performed (P), after STATE reads:%s",
+                 sweep);
+
+        // The last restart, where P is below T
+        control_at(int'(control_words[2 * window_count][39:16]), control_words[2 * window_count][15:0]);
+        control_at(int'(control_words[2 * window_count + 1][39:16]), control_words[2 * window_count + 1][15:0]);
+        wait_traffic();
+        check_final("errata_drain after the traffic");
+        $display("errata_drain: %0d samples compared, %0d mismatches",
+                 DELAY_LINE_SAMPLES + sample_count + TAIL_SAMPLES, mismatches);
+        $display("CHECK %s done", check_tag);
+        check_tag = "other";
+    endtask
+
+    // Excess-gain table of the case, written again in traffic
+    task automatic excess_reload(input bit zero);
+        logic [13:0] address;
+        int          rows;
+        rows = 0;
+        for (int i = 0; i < setup_count; i++) begin
+            address = setup_words[i][45:32];
+            if (setup_words[i][47:46] == 2'b00 && address[13:8] == TABLE_EXCESS[13:8]) begin
+                reg_write(address, zero ? 32'h0 : setup_words[i][31:0]);
+                rows++;
+            end
+        end
+        if (rows != 256)
+            fail($sformatf("%s: %0d excess-gain rows in the setup, expected 256", case_name, rows));
+        status_expect(32'h0, $sformatf("%s, excess-gain table %s in traffic", case_name,
+                                       zero ? "zeroed" : "reloaded"));
+    endtask
+
+    // Waits for a span where P stays below T, and checks that the writes
+    // before it ended in time
+    task automatic wait_quiet(input int first);
+        if (cycle > traffic_start + 4 * first + COMPOSITE_DELAY)
+            fail($sformatf("%s: sequence still running at sample %0d, where P falls below T", case_name, first));
+        while (cycle < traffic_start + 4 * first + COMPOSITE_DELAY)
+            @(negedge clk);
+    endtask
+
+    // The model takes an unaimed write as done by the given sample.
+    task automatic acknowledged_by(input int sample, input string what);
+        if (reg_ack_cycle > traffic_start + 4 * sample + CONTROL_START)
+            fail($sformatf("%s: %s acknowledged after sample %0d", case_name, what, sample));
+    endtask
+
+    task automatic quiet_done(input int first, input string what);
+        acknowledged_by(first + QUIET_SAMPLES, {what, ", where P may exceed T"});
+    endtask
+
+    // R21: the six steps from a point where P is above T and rising, then
+    // CONTROL = 0 alone at such a point, followed by the fallback with a
+    // zeroed excess-gain table and steps 2 to 6. Without the workaround step 1
+    // and the zeroed table are left out.
+    task automatic errata_restart();
+        logic [31:0] threshold;
+        logic [31:0] window;
+        logic [31:0] base;
+        logic [31:0] unused;
+        int          reads;
+        int          point [5];
+
+        load_case("errata_restart");
+        load_schedule("errata_restart", 1'b0);
+        if (control_count != 5)
+            fail($sformatf("errata_restart: %0d sequence points, expected 5", control_count));
+        for (int i = 0; i < 5; i++)
+            point[i] = int'(control_words[i][39:16]);
+        threshold = register_setting(ADDR_CFR_THRESHOLD, THRESHOLD_MAX);
+        window    = register_setting(ADDR_WINDOW_LENGTH, 32'd16);
+        base      = register_setting(ADDR_WINDOW_BASE, 32'd0);
+        play_setup(1'b0);
+        wait_idle();
+
+        compare_composite = 1'b0;
+        start_traffic(1'b1);
+
+        // Six steps
+        check_tag = "R21_STEPS";
+        if (workaround) begin
+            aimed_access(traffic_start + 4 * point[0] + CONTROL_START, 1'b1, ADDR_CFR_THRESHOLD, THRESHOLD_MAX, unused);
+            reg_write(ADDR_CONTROL, 32'h0);
+            acknowledged_by(point[0] + STEP_SAMPLES, "CONTROL = 0 of step 2");
+        end else begin
+            control_at(point[0], 32'h0);
+        end
+        poll_windows(reads);
+        excess_reload(1'b0);
+        reg_write(ADDR_WINDOW_LENGTH, window);
+        reg_write(ADDR_WINDOW_BASE, base);
+        status_expect(32'h0, "errata_restart, step 4");
+        wait_quiet(point[1]);
+        reg_write(ADDR_CFR_THRESHOLD, threshold);
+        reg_write(ADDR_CONTROL, 32'h1);
+        quiet_done(point[1], "step 6");
+        wait_samples_out(point[1] + QUIET_SAMPLES + 2 * int'(window));
+        $display("CHECK R21_STEPS done");
+
+        // CONTROL = 0 alone, then the fallback
+        check_tag = "R21_FALLBACK";
+        control_at(point[2], 32'h0);
+        if (workaround) begin
+            excess_reload(1'b1);
+            reg_expect(TABLE_EXCESS, 32'h0, 32'hFFFF, "errata_restart, zeroed excess-gain row read back");
+        end
+        wait_quiet(point[3]);
+        reg_write(ADDR_CFR_THRESHOLD, THRESHOLD_MAX);
+        reg_write(ADDR_CONTROL, 32'h1);
+        quiet_done(point[3], "CONTROL = 1 of the fallback");
+        reg_write(ADDR_CONTROL, 32'h0);
+        poll_windows(reads);
+        excess_reload(1'b0);
+        wait_quiet(point[4]);
+        reg_write(ADDR_CFR_THRESHOLD, threshold);
+        reg_write(ADDR_CONTROL, 32'h1);
+        quiet_done(point[4], "step 6");
+
+        wait_traffic();
+        check_final("errata_restart after the traffic");
+        $display("errata_restart: %0d samples compared, %0d mismatches",
+                 DELAY_LINE_SAMPLES + sample_count + TAIL_SAMPLES, mismatches);
+        $display("CHECK R21_FALLBACK done");
+        check_tag = "other";
+    endtask
+
     // R1: slot patterns, overflow and peaks two samples apart
     task automatic test_peaks();
         run_case("peaks", 1'b0);
@@ -2304,6 +2566,7 @@ module pollack_cfr_tb;
         if (!$value$plusargs("test=%s", test_name))
             test_name = "workload";
         void'($value$plusargs("revision=%d", revision));
+        void'($value$plusargs("workaround=%d", workaround));
         case (test_name)
             "workload":  watchdog_cycles = 300000;
             "idle":      watchdog_cycles = 250000;
@@ -2311,7 +2574,7 @@ module pollack_cfr_tb;
             "latency":   watchdog_cycles = 500000;
             "tables":    watchdog_cycles = 400000;
             "bist":      watchdog_cycles = 400000;
-            "peaks", "clip_off", "reset_core", "reset_regport", "symbols":
+            "peaks", "clip_off", "reset_core", "reset_regport", "symbols", "errata_drain", "errata_restart":
                          watchdog_cycles = 300000;
             default: begin
                 fail({"unknown test ", test_name});
@@ -2426,6 +2689,22 @@ module pollack_cfr_tb;
         wait (test_ready);
         if (test_name == "symbols") begin
             test_symbols();
+            finish_run();
+        end
+    end
+
+    initial begin : run_errata_drain
+        wait (test_ready);
+        if (test_name == "errata_drain") begin
+            errata_drain();
+            finish_run();
+        end
+    end
+
+    initial begin : run_errata_restart
+        wait (test_ready);
+        if (test_name == "errata_restart") begin
+            errata_restart();
             finish_run();
         end
     end

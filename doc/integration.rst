@@ -428,8 +428,9 @@ specifications. They are listed below.
 ==== ================================================ ============== ===============================
 ID   Fault                                            Release 1.1    Workaround on release 1.0
 ==== ================================================ ============== ===============================
-R20  window length written just after the last        corrected      read ``STATE`` bit 8 as 0
-     window moves the last write-backs                               before the write
+R20  window length written just after the last        corrected      disable clipping as for R21,
+     window moves the last write-backs                               read ``STATE`` bit 8 as 0
+                                                                     before the write
 R21  false peak when the search clock restarts        corrected      set the threshold to its
                                                                      maximum before clipping is
                                                                      disabled
@@ -440,7 +441,14 @@ R23  outputs follow the reset pipeline, not the       same, cycles   ignore outp
 ==== ================================================ ============== ===============================
 
 The workarounds below were derived from the RTL of release 1.0 and its
-schedule. None of them has been simulated.
+schedule. Those of R20 and R21 were then played on the RTL of both releases
+(``make bench-errata``, verification notes Section 1.2). On release 1.0 the
+output stayed bit-exact with them and went wrong without them. They hold on
+release 1.1 too, so software may keep them. The R20 runs showed that reading
+``STATE`` alone, as first written here, protects the length write but can
+leave a false peak for the next ``CONTROL`` = 1, so the R20 workaround now
+takes the first steps of the R21 workaround as well. The workarounds of R22
+and R23 were not simulated.
 
 9.1 Window length after the last window (R20)
 ---------------------------------------------
@@ -471,13 +479,20 @@ overwritten with ``y(m - 1)`` and ``y(m)``. ``WINDOW_BASE`` and the table
 contents do no harm in these cycles, because the apply side's last window
 read comes in cycle ``F - 2``.
 
-The workaround is to write ``CONTROL`` = 0, then read ``STATE`` until bit 8
-reads 0, and only then write ``WINDOW_LENGTH``, ``WINDOW_BASE`` or a crest
-factor table. The write is safe from ``a + 1 = F + 5`` on. A read that returns
+The workaround is to disable clipping by steps 1 to 3 of Section 9.2
+(``CFR_THRESHOLD`` = 0xFFFFFFFF with clipping enabled, then ``CONTROL`` = 0,
+then read ``STATE`` until bit 8 reads 0), and only then write
+``WINDOW_LENGTH``, ``WINDOW_BASE`` or a crest factor table. Clipping is enabled
+again by steps 5 and 6. The write is safe from ``a + 1 = F + 5`` on. A read that returns
 0 sampled the flag in its cycle ``a + 4``, which is ``F`` or later, and the
 next access starts at least 20 cycles after that (interface specification,
 Section 4), so its cycle ``a + 1`` is ``F + 21`` or later. A refused write is
-therefore repeated only after such a read.
+therefore repeated only after such a read. Step 1 is needed as well, because
+with a window in flight the search clock stops only when the last slot is
+released. With ``W`` = 16 it then held the state of ``x(n + 19)`` for the last
+peak ``n`` in every simulated case, and where ``P`` was above ``T`` and rising
+there, the next ``CONTROL`` = 1 judged a false peak (Section 9.2). Other window
+lengths were not simulated.
 
 9.2 Peak at a search restart (R21)
 ----------------------------------
@@ -498,7 +513,10 @@ below ``T``.
 The fault needs ``CONTROL`` = 0 during traffic while ``P`` was above ``T``
 (frozen candidate), or above ``T`` and rising (new candidate), when the clock
 stopped, and a later ``CONTROL`` = 1 with carriers keyed. This is the normal
-way to reload the excess-gain table in traffic. The state frozen during a
+way to reload the excess-gain table in traffic. With no window in flight the
+clock stops within a sample of the ``CONTROL`` write. With a window in flight
+it stops only when the last slot is released, at a sample that software cannot
+observe, so step 1 below is needed whenever clipping is disabled in traffic. The state frozen during a
 burst is also kept to the start of the next burst, where the clock restarts
 too. The effect is one or two clipped windows of ``W`` samples each, scaled by
 ``b < 1``, or a count in ``UNCLIPPED_PEAKS`` if no slot is free. A search that
@@ -534,8 +552,8 @@ cleared without step 1 and the frozen state is not known, software first
 writes every word of the excess-gain table as zero and reads one word back,
 so that the table's read register holds zero as well. It then writes
 ``CFR_THRESHOLD`` = 0xFFFFFFFF and ``CONTROL`` = 1 with carriers keyed, and
-goes on with step 2. The restart finds an excess gain of zero for both of its
-decisions, and a weight of zero takes no slot. A core reset also clears the
+goes on with step 2. The restart still judges a peak from the held state,
+but it finds an excess gain of zero, and a weight of zero takes no slot. A core reset also clears the
 state, but restarts the frame.
 
 9.3 NCO table access at the last key drop (R22)

@@ -76,9 +76,10 @@ with ``+revision``. Four checks cover the findings of the review of release
 bench aims a request at its cycle ``a`` (interface, Section 4). It raises
 ``reg_req`` at a falling ``reg_clk`` edge such that the third rising edge after
 it falls in the middle of cycle ``a - 3``, and stretches one high phase of
-``reg_clk`` by up to 20 ns when no edge fits. The count of edges was taken
-from the handshake and is checked in every run of ``symbols`` against a
-stated boundary: an NCO table access whose guard cycle ``a + 1`` is the last
+``reg_clk`` by up to 20 ns when no edge fits. The count of edges is the one
+that the interface now states (Section 4, edge table). It was first taken from
+the handshake, and it is checked in every run of ``symbols`` against a stated
+boundary: an NCO table access whose guard cycle ``a + 1`` is the last
 keyed cycle is refused, and one a cycle later is performed.
 
 The CONTROL writes in traffic are aimed at cycle ``a = 4k + 42`` for a switch at

@@ -93,37 +93,40 @@ minutes) gave the following::
     PASS  lvs          12 of 12 items passed, 793 s
     SIGNOFF PASS pollack_cfr: 30 passed; not applicable: rebuilt, levels, faults, record
 
-The release run, from a clean checkout of 55a476c with ``make signoff
+The release run, from a clean checkout of e222185 with ``make signoff
 THREADS=8 SIGNOFF_ARGS=--release``, rebuilt release 1.0 and found its inputs
 and routed DEF equal to the release, applied the ECO (the same DEF digest as
-on the main checkout and in the CI clone on four threads), and gave::
+on the main checkout and in the CI clones on four threads), and gave::
 
     release 1.0 rebuilt: inputs and routed DEF equal the release
-    PASS  frozen       6 of 6 items passed, 260 s
-    PASS  drc          3 of 3 items passed, 716 s
+    PASS  frozen       6 of 6 items passed
+    PASS  drc          3 of 3 items passed
             note: the kit's extra rules were not run: this is a release of over 10,000 cells
     PASS  record       22 of 22 items passed, 0 s
     SIGNOFF PASS pollack_cfr: 31 passed; not applicable: rebuilt, levels, faults
     LEF of release 1.1 equals that of release 1.0
 
 The report marks the run as a release with nothing left out. The whole make
-took 44 minutes and ended with exit 0, and the project's own scripts on the
-same build gave the following::
+took 52 minutes and ended with exit 0, and the project's own
+scripts on the same build gave the following::
 
     VIEWS CHECK PASS
-    Verdict: EQUIVALENT (exit 0): ... assuming inputs held at constants: scan_en=0; ...   (about 8 minutes)
+    Verdict: EQUIVALENT (exit 0): ... assuming inputs held at constants: scan_en=0; ...   (about 11 minutes)
     SCAN SHIFT PASS: 8 chains of 728, 728, 727, 728, 727, 728, 727, 91 flops shift bit for bit (2 s)
     FOUR STATE PASS: sym_frame, iq_valid, iq_data, reg_ack, bist_done and bist_fail known after reset, reg_rdata known while reg_ack is high (0 s)
-    POWER RATIOS PASS: idle 12.62%, two_gmsk 47.63% of full load (342 s)
+    POWER RATIOS PASS: idle 12.62%, two_gmsk 47.63% of full load (366 s)
     CLOCK REPORT PASS  95.4% of flops gated
     PASS  the ECO stage stops on both broken inputs
-    BENCH FROZEN PASS: on release 1.0 exactly R20:tables R21:clip_off fail (32 s)
+    BENCH FROZEN PASS: on release 1.0 exactly R20:tables R21:clip_off fail (33 s)
+    BENCH ERRATA PASS: every workaround passes on releases 1.0 and 1.1, and without it fails on 1.0 (52 s)
 
 The activity monitor passed every run, and failed as it should on each of the
 six patched copies, and every broken input of the own checks failed with its
 expected message. Continuous integration (``.ci/run`` in another clean clone,
-empty ``HOME``, four threads) passed on the same commit: 19 checks in 12
-minutes.
+empty ``HOME``, four threads) passed on the same commit: 20 checks in 15
+minutes. A first release run on 55a476c, before the workaround runs and the
+interface's edge table were added, had passed in the same way (44 minutes,
+CI 19 checks in 12 minutes).
 
 On the main checkout, with other runs beside it, the equivalence proof of the
 routed netlist against the RTL of release 1.1 (``make eco-equivalence``) took

@@ -23,7 +23,7 @@ r07_signoff_pass    df42df4 sign-off   +0.453    0        +0.085   0        0   
 r08_second_review   e3e07e6 sign-off   +0.388    0        +0.065   0        0     731,296
 r09_closure         48292c5 sign-off   +0.388    0        +0.065   0        0     731,296
 r10_release         8ebe332 release    +0.451    0        +0.060   0        0     731,533
-r11_eco             55a476c release    +0.449    0        +0.060   0        0     731,708
+r11_eco             e222185 release    +0.449    0        +0.060   0        0     731,708
 =================== ======= ========== ========= ======== ======== ======== ===== ==========
 
 The r01 figures are those of four carriers, from the synthesis report with

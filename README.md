@@ -13,12 +13,12 @@ SRAMs and a four-phase register port on its own 50 MHz clock.
 edges, logic in the central band, symbols enter on the west edge and I/Q
 leaves on the east edge.*
 
-**Status: signed off, release 1.1.** Release 1.1 is commit 55a476c. It
+**Status: signed off, release 1.1.** Release 1.1 is commit e222185. It
 corrects two faults of release 1.0 (design review R20 and R21) and adds a
 revision field to `ID`, as a logic ECO on the routed database of release 1.0:
 18 cells added, none moved, resized or removed, 60 nets rerouted, with the
 outline, ports, pins, pin order, placement and clock tree of release 1.0, so
-its LEF is unchanged (`eco/`, run r11). A clean checkout of 55a476c gave
+its LEF is unchanged (`eco/`, run r11). A clean checkout of e222185 gave
 `SIGNOFF PASS` with the release bars (`make signoff SIGNOFF_ARGS=--release`,
 run r11), which rebuilds release 1.0, checks it against the released DEF,
 applies the ECO and judges it with a frozen table, and the project's own
@@ -36,24 +36,24 @@ gave it; the records are in `runs/`.
 
 | Target | Limit | Result | Commit | Run |
 |---|---|---|---|---|
-| Core clock, slow corner | 6.993 ns | setup slack +0.449 ns | 55a476c | r11, signoff |
-| Hold, fast corner | no negative slack | +0.060 ns | 55a476c | r11, signoff |
-| Scan shift mode, 25 MHz | no negative slack | setup +5.518 ns | 55a476c | r11, signoff |
-| Outline | frozen at RTL freeze | 1,942.92 x 971.46 um, 1,887,469 um2 | 55a476c | r11, signoff goals |
-| Layout of release 1.0 kept | frozen table | ports, pins, pin order, outline, placement, clock tree kept; 18 cells added | 55a476c | r11, signoff frozen |
+| Core clock, slow corner | 6.993 ns | setup slack +0.449 ns | e222185 | r11, signoff |
+| Hold, fast corner | no negative slack | +0.060 ns | e222185 | r11, signoff |
+| Scan shift mode, 25 MHz | no negative slack | setup +5.518 ns | e222185 | r11, signoff |
+| Outline | frozen at RTL freeze | 1,942.92 x 971.46 um, 1,887,469 um2 | e222185 | r11, signoff goals |
+| Layout of release 1.0 kept | frozen table | ports, pins, pin order, outline, placement, clock tree kept; 18 cells added | e222185 | r11, signoff frozen |
 | Starting utilization, aspect | 53%, 2:1 | 53.55%, 2:1 | 8ebe332 | r10, `make check-floorplan` in CI |
-| Cycles per composite sample | exactly 4 | 4 in every bench run | 55a476c | r11, signoff |
-| Latency, symbol to pulse centre | at most 1,600 cycles | 1,527 cycles | 55a476c | r11, signoff |
-| Latency spread (carrier, modulation, W) | 0 | 0 | 55a476c | r11, signoff |
-| Clip weight settles after its peak | within 8 cycles | 6 cycles by the schedule; peaks two samples apart bit-exact | 55a476c | r11, bench `peaks` |
-| Flops behind clock gates | at least 90% | 95.4% of 5,184 | 55a476c | r11, `make clock-report` |
-| Idle power against full load | at most 15% | 12.6% | 55a476c | r11, `make power-ratios` |
-| Two GMSK carriers, no clipping | at most 50% | 47.6% | 55a476c | r11, `make power-ratios` |
-| Static IR drop per rail | 2% | 0.091% at the chip's feed points | 55a476c | r11, signoff |
-| Planned cells | 32,000 | 42,443 synthesized at four carriers (33% over) | 55a476c | r11, signoff |
-| DRC and LVS | no violation | 0, clean | 55a476c | r11, signoff |
-| Coverage, lines and branches | 90% | 99.8%, 98.8% | 55a476c | r11, signoff |
-| Mutants caught | 85% and 70% | 93% and 85% | 55a476c | r11, signoff |
+| Cycles per composite sample | exactly 4 | 4 in every bench run | e222185 | r11, signoff |
+| Latency, symbol to pulse centre | at most 1,600 cycles | 1,527 cycles | e222185 | r11, signoff |
+| Latency spread (carrier, modulation, W) | 0 | 0 | e222185 | r11, signoff |
+| Clip weight settles after its peak | within 8 cycles | 6 cycles by the schedule; peaks two samples apart bit-exact | e222185 | r11, bench `peaks` |
+| Flops behind clock gates | at least 90% | 95.4% of 5,184 | e222185 | r11, `make clock-report` |
+| Idle power against full load | at most 15% | 12.6% | e222185 | r11, `make power-ratios` |
+| Two GMSK carriers, no clipping | at most 50% | 47.6% | e222185 | r11, `make power-ratios` |
+| Static IR drop per rail | 2% | 0.091% at the chip's feed points | e222185 | r11, signoff |
+| Planned cells | 32,000 | 42,443 synthesized at four carriers (33% over) | e222185 | r11, signoff |
+| DRC and LVS | no violation | 0, clean | e222185 | r11, signoff |
+| Coverage, lines and branches | 90% | 99.8%, 98.8% | e222185 | r11, signoff |
+| Mutants caught | 85% and 70% | 93% and 85% | e222185 | r11, signoff |
 
 The power figures are standard-cell power at the typical corner with the
 routed parasitics; SRAM power is an estimate from the macros' Liberty views
@@ -94,10 +94,11 @@ Closed:
   of the second design review and, in its assertions only, for the
   memory-enable rule. Release 1.0 is that RTL; release 1.1 adds
   `eco/rtl.patch`.
-- Self-checking testbench with eleven runs (`tb/`), with cases for R20 to R23
-  that fail on release 1.0 (`make bench-frozen`), run also from random
-  register values, and an activity monitor that holds every memory enable and
-  clock gate to the specification.
+- Self-checking testbench with eleven runs (`tb/`), with cases for R20 and
+  R21 that fail on release 1.0 (`make bench-frozen`), checks for R22 and R23,
+  runs of the software workarounds on both releases (`make bench-errata`),
+  runs from random register values, and an activity monitor that holds every
+  memory enable and clock gate to the specification.
 - Constraints for both modes, the layout flow to GDS with scan stitched and
   the SRAM clocks 0.55 to 0.76 ns early, the ECO stage of release 1.1 on the
   rebuilt release 1.0, and the hand-off views, each read back before it goes,
@@ -113,11 +114,11 @@ Open:
   counts them as survivors. The reset value of the apply sweep's slot counter
   stays a survivor that changes no output port in any run
   (`doc/verification.rst`, Section 3).
-- The bench aims register accesses at exact core cycles with a count of
-  synchronizer edges taken from the handshake, which the interface does not
-  state; the `symbols` run checks it against a stated boundary.
-- The workarounds for release 1.0 blocks were derived from the RTL and were
-  not simulated.
+- The workarounds of R20 and R21 for release 1.0 blocks were simulated with
+  a window length of 16 only; those of R22 and R23 were not simulated.
+- The interface gives the edge at which a register access reaches the core
+  with a slip of one cycle at either crossing; the bench runs show the nominal
+  count only, since the simulator has no metastability.
 - The cell count is 33% above the planned 32,000 even at four carriers
   (`doc/specification.rst`, Section 7).
 - Power is measured at the typical corner only, and SRAM power is an

@@ -9,10 +9,12 @@ THREADS     ?= 4
 
 export BUILD THREADS
 
-# The RTL of release 1.0 stays frozen in rtl/. The current release is that RTL
-# with the functional change in eco/rtl.patch, made as a copy under build/.
+# The RTL of release 1.0 stays frozen in rtl/. Release 1.1 is that RTL with
+# the change of eco/rtl_1v1.patch, and release 1.2 the RTL of 1.1 with that of
+# eco/rtl_1v2.patch, each made as a copy under build/.
 FROZEN_RTL  := $(sort $(wildcard rtl/*.v))
-RELEASE_RTL := $(patsubst rtl/%,$(BUILD)/eco/src/rtl/%,$(FROZEN_RTL))
+RTL_1V1     := $(patsubst rtl/%,$(BUILD)/eco/src/rtl/%,$(FROZEN_RTL))
+RELEASE_RTL := $(sort $(patsubst rtl/%,$(BUILD)/eco2/src/rtl/%,$(FROZEN_RTL)) $(BUILD)/eco2/src/rtl/revision_straps.v)
 
 .PHONY: all ci signoff clean
 

@@ -1,36 +1,37 @@
 {
   "top": "pollack_cfr",
   "files": [
-    "build/eco/src/rtl/carrier_channel.v",
-    "build/eco/src/rtl/carrier_gain.v",
-    "build/eco/src/rtl/carrier_sum.v",
-    "build/eco/src/rtl/clock_gate.v",
-    "build/eco/src/rtl/complex_mixer.v",
-    "build/eco/src/rtl/control_registers.v",
-    "build/eco/src/rtl/crest_reducer.v",
-    "build/eco/src/rtl/delay_line_control.v",
-    "build/eco/src/rtl/frame_counter.v",
-    "build/eco/src/rtl/memory_bist.v",
-    "build/eco/src/rtl/output_register.v",
-    "build/eco/src/rtl/peak_search.v",
-    "build/eco/src/rtl/pipelined_multiplier.v",
-    "build/eco/src/rtl/pollack_cfr.v",
-    "build/eco/src/rtl/pulse_shaper.v",
-    "build/eco/src/rtl/register_access.v",
-    "build/eco/src/rtl/register_front_end.v",
-    "build/eco/src/rtl/register_port.v",
-    "build/eco/src/rtl/reset_pipeline.v",
-    "build/eco/src/rtl/sample_scaler.v",
-    "build/eco/src/rtl/slot_table.v",
-    "build/eco/src/rtl/sram_256x16.v",
-    "build/eco/src/rtl/sram_256x32.v",
-    "build/eco/src/rtl/sram_256x64.v",
-    "build/eco/src/rtl/symbol_input.v",
-    "build/eco/src/rtl/symbol_mapper.v",
-    "build/eco/src/rtl/sync_2ff.v",
-    "build/eco/src/rtl/table_access.v",
-    "build/eco/src/rtl/window_products.v",
-    "build/eco/src/rtl/window_sweep.v"
+    "build/eco2/src/rtl/carrier_channel.v",
+    "build/eco2/src/rtl/carrier_gain.v",
+    "build/eco2/src/rtl/carrier_sum.v",
+    "build/eco2/src/rtl/clock_gate.v",
+    "build/eco2/src/rtl/complex_mixer.v",
+    "build/eco2/src/rtl/control_registers.v",
+    "build/eco2/src/rtl/crest_reducer.v",
+    "build/eco2/src/rtl/delay_line_control.v",
+    "build/eco2/src/rtl/frame_counter.v",
+    "build/eco2/src/rtl/memory_bist.v",
+    "build/eco2/src/rtl/output_register.v",
+    "build/eco2/src/rtl/peak_search.v",
+    "build/eco2/src/rtl/pipelined_multiplier.v",
+    "build/eco2/src/rtl/pollack_cfr.v",
+    "build/eco2/src/rtl/pulse_shaper.v",
+    "build/eco2/src/rtl/register_access.v",
+    "build/eco2/src/rtl/register_front_end.v",
+    "build/eco2/src/rtl/register_port.v",
+    "build/eco2/src/rtl/reset_pipeline.v",
+    "build/eco2/src/rtl/revision_straps.v",
+    "build/eco2/src/rtl/sample_scaler.v",
+    "build/eco2/src/rtl/slot_table.v",
+    "build/eco2/src/rtl/sram_256x16.v",
+    "build/eco2/src/rtl/sram_256x32.v",
+    "build/eco2/src/rtl/sram_256x64.v",
+    "build/eco2/src/rtl/symbol_input.v",
+    "build/eco2/src/rtl/symbol_mapper.v",
+    "build/eco2/src/rtl/sync_2ff.v",
+    "build/eco2/src/rtl/table_access.v",
+    "build/eco2/src/rtl/window_products.v",
+    "build/eco2/src/rtl/window_sweep.v"
   ],
   "inc": [],
   "clocks": [

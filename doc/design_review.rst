@@ -15,7 +15,7 @@ slots, the delay line and the latency), which found no serious fault and three
 contradictions in the text, R17 to R19. Release 1.0 (commit 8ebe332) was read
 once more, with the RTL, the model and the testbench, for faults between the
 units at limits, errors and mode changes. It found two serious faults, R20 and
-R21, which release 1.1 fixes in the RTL (``eco/rtl.patch``), and two minor
+R21, which release 1.1 fixes in the RTL (``eco/rtl_1v1.patch``), and two minor
 ones, R22 and R23, which only the documents settle. Each finding below gives
 the failing case, its severity, the fix that is now part of the specification,
 and the test or run that covers it. Bench runs are named by their ``+test``

@@ -892,7 +892,7 @@ identification field:
 * The ``ID`` register carries the release in bits 15:8, 0 for release 1.0 and
   1 for release 1.1, so that software can tell the two apart.
 
-The change is kept as a patch on the frozen RTL (``eco/rtl.patch``, commit
+The change is kept as a patch on the frozen RTL (``eco/rtl_1v1.patch``, commit
 8af5c5a), which make applies to a copy, so the RTL and scripts of release 1.0
 stay as they are and still rebuild its database. The layout of release 1.1 is
 a scripted ECO on the routed database of release 1.0, which keeps the

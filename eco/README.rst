@@ -20,7 +20,7 @@ The files of the change are listed below.
 =============================== ==============================================
 File                            Content
 =============================== ==============================================
-``rtl.patch``                   RTL change, applied by ``make eco-rtl`` to a
+``rtl_1v1.patch``               RTL change, applied by ``make eco-rtl`` to a
                                 copy of ``rtl/`` in ``build/eco/src/rtl``
 ``changes_1v1.eco``             logic change on the routed netlist, by register
                                 names, with the reason of each part

@@ -16,7 +16,7 @@ START_RESULTS := $(abspath $(BUILD))/orfs/results/ihp-sg13g2/pollack_cfr/base
 START_LAYOUT  := $(abspath $(BUILD))/layout
 
 # A make of the flow's own targets on the tree of release 1.1
-ECO_MAKE       = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_BUILD) SYNTH_RTL="$(abspath $(RELEASE_RTL))"
+ECO_MAKE       = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_BUILD) SYNTH_RTL="$(abspath $(RTL_1V1))"
 
 ECO_SRAMS      = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
 ECO_PLATFORM   = $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -34,18 +34,18 @@ eco: eco-layout
 # RTL and netlist of release 1.1
 # ------------------------------------------------------------------------------
 
-eco-rtl: $(RELEASE_RTL)
+eco-rtl: $(RTL_1V1)
 
-$(RELEASE_RTL) &: $(FROZEN_RTL) eco/rtl.patch
+$(RTL_1V1) &: $(FROZEN_RTL) eco/rtl_1v1.patch
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)/rtl
 	cp $(FROZEN_RTL) $(ECO_SOURCE)/rtl/
-	patch --quiet --strip=1 --directory=$(ECO_SOURCE) < eco/rtl.patch
+	patch --quiet --strip=1 --directory=$(ECO_SOURCE) < eco/rtl_1v1.patch
 
 eco-synth: $(ECO_BUILD)/synth/pollack_cfr.v
 
 ifneq ($(abspath $(BUILD_DIR)),$(ECO_BUILD))
-$(ECO_BUILD)/synth/pollack_cfr.v: $(RELEASE_RTL)
+$(ECO_BUILD)/synth/pollack_cfr.v: $(RTL_1V1)
 	$(ECO_MAKE) synth
 endif
 

@@ -13,7 +13,7 @@ if [ $# -eq 0 ]; then
     exit 1
 fi
 
-# The release RTL, rtl/ with the change of eco/rtl.patch
+# The release RTL, rtl/ with the change of eco/rtl_1v1.patch
 make -s eco-rtl || { echo "FAIL  make eco-rtl failed"; exit 1; }
 RELEASE=build/eco/src/rtl
 

@@ -24,7 +24,7 @@ fail() {
 # Broken wrapper copy
 # ------------------------------------------------------------------------------
 
-# The release RTL, rtl/ with the change of eco/rtl.patch
+# The release RTL, rtl/ with the change of eco/rtl_1v1.patch
 make -s eco-rtl || fail "make eco-rtl failed"
 RELEASE=build/eco/src/rtl
 

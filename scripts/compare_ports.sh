@@ -67,7 +67,7 @@ done
 # Patched copy
 # ------------------------------------------------------------------------------
 
-# The release RTL, rtl/ with the change of eco/rtl.patch
+# The release RTL, rtl/ with the change of eco/rtl_1v1.patch
 make -s eco-rtl > "$WORK/eco.log" 2>&1 || fail "make eco-rtl failed (see $WORK/eco.log)"
 RELEASE=build/eco/src/rtl
 

@@ -25,7 +25,7 @@ applies the ECO and judges it with a frozen table, and the project's own
 scripts passed on the same build. Continuous integration passed on the same
 commit. Release 1.0 is commit 8ebe332 (run r10); its RTL and layout scripts
 stay in `rtl/` and `flow/` unchanged, and the RTL of release 1.1 is
-`eco/rtl.patch` on them. The figures below come from run r11 unless a row
+`eco/rtl_1v1.patch` on them. The figures below come from run r11 unless a row
 says otherwise; this README was written after the release run, in a later
 commit.
 
@@ -93,7 +93,7 @@ Closed:
   synthesis, frozen at commit cacc68e, changed after the freeze for two cases
   of the second design review and, in its assertions only, for the
   memory-enable rule. Release 1.0 is that RTL; release 1.1 adds
-  `eco/rtl.patch`.
+  `eco/rtl_1v1.patch`.
 - Self-checking testbench with eleven runs (`tb/`), with cases for R20 and
   R21 that fail on release 1.0 (`make bench-frozen`), checks for R22 and R23,
   runs of the software workarounds on both releases (`make bench-errata`),

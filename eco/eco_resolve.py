@@ -178,14 +178,20 @@ class Resolver:
             return self.new_cells[text]
         if text.startswith("d:"):
             return self.netlist.pin_net(self.register(text[2:]), "D")
+        if text.startswith("out:"):
+            instance = text[4:]
+            if instance not in self.netlist.cells:
+                fail(f"cell {instance} is not in the start netlist")
+            cell_type, pins = self.netlist.cells[instance]
+            return [n for p, n in pins if is_output(cell_type, p)][0]
         return self.netlist.pin_net(self.register(text), "Q")
 
     def note(self, line):
         self.summary.append(line)
 
-    def create(self, name, cell_type, inputs, output_pin):
-        instance = f"eco_{name}"
-        net = f"eco_{name}_net"
+    def create(self, name, cell_type, inputs, output_pin, instance=None):
+        instance = instance or f"eco_{name}"
+        net = f"{instance}_net"
         self.commands.append(f"eco_cell {{{instance}}} {{{net}}} {cell_type}")
         for pin, net_in in inputs:
             self.commands.append(f"eco_connect {{{instance}}} {pin} {{{net_in}}}")
@@ -210,13 +216,24 @@ class Resolver:
         for word in words[2:]:
             pin, source = word.split("=", 1)
             inputs.append((pin, self.source(source)))
-        output_pin = "X" if re.search(r"_(or|and)\d", cell_type) else "Y"
+        output_pin = "X" if re.search(r"_(or|and|mux|xor)\d|_buf_", cell_type) else "Y"
         net = self.create(name, cell_type, inputs, output_pin)
         self.netlist.cells[net] = (cell_type, inputs + [(output_pin, net)])
         self.netlist.drivers[net] = (net, output_pin)
         for pin, net_in in inputs:
             self.netlist.loads[net_in].append((net, pin))
         self.note(f"  new cell {self.instances[net]} ({cell_type}) " + " ".join(f"{p}={n}" for p, n in inputs))
+
+    # tie NAME TYPE: a tie cell under the netlist name NAME
+    def tie(self, words):
+        name, cell_type = words
+        output_pin = {"sg13g2_tiehi": "L_HI", "sg13g2_tielo": "L_LO"}.get(cell_type)
+        if output_pin is None:
+            fail(f"{cell_type} is not a tie cell")
+        net = self.create(name, cell_type, [], output_pin, instance=name)
+        self.netlist.cells[net] = (cell_type, [(output_pin, net)])
+        self.netlist.drivers[net] = (net, output_pin)
+        self.note(f"  new cell {name} ({cell_type})")
 
     # connect REGISTER PIN SOURCE
     def connect(self, words):
@@ -353,6 +370,11 @@ class Resolver:
             words = rest.split()
             if keyword == "cell":
                 self.cell(words)
+            elif keyword == "tie" and len(words) == 2:
+                self.tie(words)
+            elif keyword in ("spare", "spare_tie", "spare_lattice", "spare_reach", "spare_spread"):
+                self.commands.append(f"{keyword} " + " ".join(words))
+                self.summary.append(f"  {keyword} " + " ".join(words))
             elif keyword == "connect":
                 self.connect(words)
             elif keyword == "substitute":

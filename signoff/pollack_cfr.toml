@@ -9,11 +9,12 @@ design  = "design.json"
 # Layout results
 # ------------------------------------------------------------------------------
 
-# Release 1.1 is the ECO on the routed release 1.0 under build/eco.
-# -D layout=FOLDER judges a copy of the results elsewhere.
+# Release 1.2 is the ECO on the routed release 1.1 under build/eco2; release
+# 1.1 keeps its own configuration. -D layout=FOLDER judges a copy of the
+# results elsewhere.
 [vars]
-layout = "build/eco/layout"
-synth  = "build/eco/synth"
+layout = "build/eco2/layout"
+synth  = "build/eco2/synth"
 
 [files]
 synth = "$synth/pollack_cfr.v"
@@ -21,18 +22,21 @@ def   = "$layout/6_final.def"
 gds   = "$layout/6_final.gds"
 
 # ------------------------------------------------------------------------------
-# Frozen release 1.0
+# Frozen release 1.1
 # ------------------------------------------------------------------------------
 
-# The rebuilt release 1.0, which make checks against the released DEF. The
-# change adds cells and moves register and gate inputs to them, so netlist
-# and logic differ, and the new cells stand in the base layers, which the
-# router reaches on Metal2 to Metal5 for the changed nets. No release 1.0 cell
-# moves or goes, and no register or clock-tree cell is added.
+# The rebuilt release 1.1, which make checks against the released DEF. No
+# release 1.1 cell moves or goes. The spare flops have their clock input tied,
+# so the clock tree keeps its cells, places and sinks. Left out of keep:
+#   netlist      spare, tie and multiplexer cells are added, eight register
+#                inputs move to the multiplexers
+#   logic        the ID read takes bits 15:8 from the revision straps
+#   base_layers  the new cells stand in free sites of the base layers
+#   layers       the new nets and some neighbours are routed on Metal1 to Metal5
 [frozen]
-start  = "build/layout/6_final.def"
+start  = "build/eco/layout/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.1 is a logic change on the routed release 1.0, whose hand-off views chip integration holds"
+reason = "release 1.2 adds spare cells and metal-configurable revision straps to the routed release 1.1, whose hand-off views chip integration holds"
 
 # ------------------------------------------------------------------------------
 # Modes

@@ -107,8 +107,12 @@ reason = "read data held stable while the synchronized acknowledge is high"
 # Power workload
 # ------------------------------------------------------------------------------
 
+# Full load is the traffic window of the workload run, which the testbench
+# prints, so that power and drop are not averaged over the setup writes.
 [power]
 workload = "test=workload"
+from_ns  = "traffic_start_ns"
+to_ns    = "traffic_end_ns"
 
 # ------------------------------------------------------------------------------
 # Decks

@@ -11,9 +11,9 @@ BAD_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 BAD_WORK      = $(BAD_ROOT)/build/bad_cases
 BAD_RUN       = BAD_WORK=$(BAD_WORK) bash $(BAD_ROOT)/scripts/bad_case.sh
 
-.PHONY: bad-cases bad-cases-flow bad-cases-routed
+.PHONY: bad-cases bad-cases-flow bad-cases-routed bad-current-density
 
-bad-cases: bad-cases-flow bad-cases-routed
+bad-cases: bad-cases-flow bad-cases-routed bad-current-density
 
 # ------------------------------------------------------------------------------
 # Stage hooks, on the synthesized netlist and the floorplan
@@ -82,3 +82,24 @@ bad-power-ratios:
 	    --bench $(BAD_ROOT)/tb/pollack_cfr_tb.sv --models $(GATE_MODELS) --srams $(GATE_SRAMS) \
 	    --simulate '$(GATESIM_RUN)' --activity '$(GATESIM_ACTIVITY)' --power '$(GATE_POWER)' \
 	    --report @COPY@ --work $(BAD_WORK)/power_ratios_bad/judge
+
+# ------------------------------------------------------------------------------
+# Supply grid current density, on a small grid of its own
+# ------------------------------------------------------------------------------
+
+# The case is itself a sign-off folder: one rail segment over its limit, a
+# line cut short, an unknown layer and a supply net without its file. Every
+# line of its expected.txt must be printed.
+DENSITY_CASE = $(BAD_ROOT)/tests/cases/current_density_bad
+DENSITY_LOG  = $(BAD_WORK)/current_density_bad/run.log
+
+bad-current-density:
+	@mkdir -p $(dir $(DENSITY_LOG))
+	@if python3 $(BAD_ROOT)/scripts/current_density.py $(DENSITY_CASE) > $(DENSITY_LOG) 2>&1; then \
+	    echo "FAIL  current_density_bad: the check passed on its bad input, see $(DENSITY_LOG)"; exit 1; \
+	fi
+	@while IFS= read -r pattern; do \
+	    grep -q -E -e "$$pattern" $(DENSITY_LOG) || \
+	        { echo "FAIL  current_density_bad: no '$$pattern' in $(DENSITY_LOG)"; exit 1; }; \
+	done < $(DENSITY_CASE)/expected.txt
+	@echo "PASS  current_density_bad: fails on each broken input"

@@ -1,5 +1,5 @@
 # ==============================================================================
-# reports.mk  Clock and SRAM-hold reports of the routed block
+# reports.mk  Clock, SRAM-hold and grid current reports of the block
 # ==============================================================================
 
 REPORT_RESULTS ?= build/orfs/results/ihp-sg13g2/pollack_cfr/base
@@ -9,7 +9,7 @@ REPORT_ENV      = DEF=$(REPORT_LAYOUT)/6_final.def SPEF=$(REPORT_RESULTS)/6_fina
                   SDC=constraints/pollack_cfr.sdc
 REPORT_CORNERS  = slow_1p08V_125C:slow_1p08V_125C fast_1p32V_m40C:fast_1p32V_m55C
 
-.PHONY: clock-report sram-hold
+.PHONY: clock-report sram-hold current-density
 
 # Gated share and port-register insertion delay at both corners. The last run
 # asks for 100% of flops gated and must fail, so the check is seen to fail.
@@ -35,3 +35,11 @@ sram-hold:
 	        openroad -no_init -exit scripts/sram_hold.tcl > $(REPORT_DIR)/sram_hold_$${corner%%:*}.log 2>&1 || exit 1; \
 	    grep -E "u_macro|worst hold" $(REPORT_DIR)/sram_hold_$${corner%%:*}.log; \
 	done
+
+# Supply grid currents of a sign-off run against the kit's density limits
+DENSITY_SIGNOFF ?= $(BUILD)/signoff/pollack_cfr
+
+current-density:
+	@mkdir -p $(REPORT_DIR)
+	python3 scripts/current_density.py $(DENSITY_SIGNOFF) | tee $(REPORT_DIR)/current_density.log; \
+	    exit $${PIPESTATUS[0]}

@@ -59,6 +59,7 @@ check errata      make -s bench-errata
 check place       make -s place
 check floorplan   make -s check-floorplan
 check bad_cases   make -s bad-cases-flow
+check density_bad make -s bad-current-density
 check equivalence make -s equivalence
 
 # ------------------------------------------------------------------------------

@@ -24,6 +24,11 @@ fi
 # SIGNOFF_ARGS=--release adds the release bars
 signoff run signoff/pollack_cfr.toml ${SIGNOFF_ARGS:-} || status=1
 
+# Grid currents of that run against the kit's limits, and the check on its
+# broken input
+make current-density || status=1
+make bad-current-density || status=1
+
 # The hand-off views, whose constraints are held to that sign-off run, and
 # whose LEF must equal that of release 1.0
 make eco-views || status=1

@@ -2,8 +2,8 @@
 # bad_cases.mk  Own checks run on broken copies of their inputs
 # ==============================================================================
 
-# Reads RESULTS, SDC and SRAM_MACROS from flow.mk and the GATE_ settings from
-# gatelevel.mk. Each target passes only when its check fails on the case's
+# Reads RESULTS, SDC and SRAM_MACROS from flow.mk, the GATE_ settings from
+# gatelevel.mk and REPORT_ENV from reports.mk. Each target passes only when its check fails on the case's
 # broken input and prints the lines of the case's expected.txt. A target run
 # with --control first runs the check on the unbroken input, which must pass.
 
@@ -47,7 +47,8 @@ bad-supply:
 # Gate-level scripts, on the routed netlist
 # ------------------------------------------------------------------------------
 
-BAD_CASES_ROUTED = bad-scan-length bad-scan-swap bad-scan-enable bad-four-state bad-power-ratios
+BAD_CASES_ROUTED = bad-scan-length bad-scan-swap bad-scan-enable bad-four-state bad-power-ratios \
+                   bad-clock-spares
 
 .PHONY: $(BAD_CASES_ROUTED)
 
@@ -82,6 +83,11 @@ bad-power-ratios:
 	    --bench $(BAD_ROOT)/tb/pollack_cfr_tb.sv --models $(GATE_MODELS) --srams $(GATE_SRAMS) \
 	    --simulate '$(GATESIM_RUN)' --activity '$(GATESIM_ACTIVITY)' --power '$(GATE_POWER)' \
 	    --report @COPY@ --work $(BAD_WORK)/power_ratios_bad/judge
+
+# Four hundred spare flops with their clock pins tied low
+bad-clock-spares:
+	@$(BAD_RUN) --control clock_spares_bad - -- env $(REPORT_ENV) CORNER=slow_1p08V_125C \
+	    SRAM_CORNER=slow_1p08V_125C openroad -no_init -exit $(BAD_ROOT)/scripts/clock_report.tcl
 
 # ------------------------------------------------------------------------------
 # Supply grid current density, on a small grid of its own

@@ -3,7 +3,8 @@
 # ==============================================================================
 
 # Environment: DEF, SPEF, SDC, CORNER (library corner of the cells), SRAM_CORNER,
-# GATED_MIN (percent of flops that must sit behind a clock gate, default 90).
+# GATED_MIN (percent of flops that must sit behind a clock gate, default 90),
+# BREAK (a Tcl file of planted faults, for the broken inputs).
 
 set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -18,6 +19,9 @@ foreach macro $macros {
 }
 read_liberty $platform/lib/sg13g2_stdcell_$::env(CORNER).lib
 read_def $::env(DEF)
+if {[info exists ::env(BREAK)] && $::env(BREAK) ne ""} {
+    source $::env(BREAK)
+}
 read_spef $::env(SPEF)
 set ::env(SIGNOFF_MODE) func
 set clock_tree_built 1
@@ -50,8 +54,11 @@ proc clock_source {net} {
     }
 }
 
+# Spare flops have their clock pin tied low until a metal change uses them,
+# so they are counted apart and as ungated in the share of all flops.
 set block [ord::get_db_block]
 set flops 0
+set spares 0
 set gated 0
 set other 0
 foreach inst [$block getInsts] {
@@ -59,14 +66,31 @@ foreach inst [$block getInsts] {
     if {![regexp {^sg13g2_s?dfr} $master]} continue
     set clock_pin [$inst findITerm CLK]
     if {$clock_pin eq "NULL"} continue
+    if {[string match spare_* [$inst getName]]} {
+        incr spares
+        continue
+    }
     incr flops
-    switch [clock_source [$clock_pin getNet]] {
+    set clock_net [$clock_pin getNet]
+    if {$clock_net eq "NULL"} {
+        incr other
+        continue
+    }
+    switch [clock_source $clock_net] {
         gate  { incr gated }
         other { incr other }
     }
 }
-set share [expr {100.0 * $gated / $flops}]
-puts [format "clock gating: %d of %d flops behind a clock gate (%.1f%%), %d behind other logic" $gated $flops $share $other]
+if {$flops == 0} {
+    puts "CLOCK REPORT FAIL  no flop found in $::env(DEF)"
+    exit 1
+}
+set share     [expr {100.0 * $gated / $flops}]
+set share_all [expr {100.0 * $gated / ($flops + $spares)}]
+puts [format "clock gating: %d of %d design flops behind a clock gate (%.1f%%), %d behind other logic" \
+          $gated $flops $share $other]
+puts [format "clock gating: %d of %d flops with %d spares counted as ungated (%.1f%%)" \
+          $gated [expr {$flops + $spares}] $spares $share_all]
 
 # ------------------------------------------------------------------------------
 # Clock arrival at the registers on port paths
@@ -149,7 +173,12 @@ foreach clock {clk reg_clk} {
 }
 
 if {$share < $gated_min} {
-    puts [format "CLOCK REPORT FAIL  %.1f%% of flops gated, at least %.1f%% wanted" $share $gated_min]
+    puts [format "CLOCK REPORT FAIL  %.1f%% of design flops gated, at least %.1f%% wanted" $share $gated_min]
     exit 1
 }
-puts [format "CLOCK REPORT PASS  %.1f%% of flops gated" $share]
+if {$share_all < $gated_min} {
+    puts [format "CLOCK REPORT FAIL  %.1f%% of all flops gated with %d spares, at least %.1f%% wanted" \
+              $share_all $spares $gated_min]
+    exit 1
+}
+puts [format "CLOCK REPORT PASS  %.1f%% of design flops and %.1f%% of all flops gated" $share $share_all]

@@ -221,15 +221,13 @@ it, VDD at y = 100, 300, 500, 700 and 900 um and VSS at y = 200, 400, 600 and
 IR drop of the block is judged at exactly these crossings.
 
 The 128 VDD and 104 VSS crossings are listed in ``signoff/power_sources.toml``,
-which ``scripts/power_sources.py`` writes from the routed DEF. Sign-off placed
-ideal supplies at these points and held the static drop inside the block to
-the 2% per rail of the specification. Run r10 (release 1.0, commit 8ebe332)
-measured 0.091% on VSS and 0.055% on VDD at 26.63 mW, the typical-corner power
-averaged over the whole workload run. Scaled to the power of its traffic
-window (Section 6), the drop is about 0.16%, an estimate that was not run. The chip's own drop up to the crossings
-adds to the block's, so the chip must share its limit between the two levels.
-If it keeps 2% per rail for the sum, its grid may drop about 1.84% at the
-crossings under full load.
+which ``scripts/power_sources.py`` writes from the routed DEF. Sign-off places
+ideal supplies at these points and holds the static drop inside the block to
+the 2% per rail of the specification. At full load the block drops at most
+0.097% (Section 6.2). The chip's own drop up to the crossings adds to the
+block's, so the chip must share its limit between the two levels. If it keeps
+2% per rail for the sum, its grid may drop about 1.9% at the crossings under
+full load.
 
 3. Clocks and resets
 ====================
@@ -337,15 +335,24 @@ test is given in the interface specification (Section 3).
 6. Power
 ========
 
-Power is given for three testbench runs of the routed netlist: ``workload``
-(full load, four carriers keyed, three of them EDGE, clipping active),
+Full load is the traffic window of the ``workload`` testbench run, with four
+carriers keyed, three of them EDGE, and clipping active. The window runs from
+the first ``sym_frame`` after setup to the end of the traffic, as the run
+prints them (``traffic_start_ns`` and ``traffic_end_ns``), and holds 35,285 of
+the run's 67,855 cycles. The register writes of the setup before it draw far
+less, so full-load power and drop are taken over this window alone, both by
+the power ratios and by sign-off.
+
+6.1 Power ratios
+----------------
+
+Power is given for three testbench runs of the routed netlist: ``workload``,
 ``idle`` (tables loaded, clipping enabled, no symbols) and ``two_gmsk``
 (carriers 0 and 1 GMSK, clipping disabled). Each figure rests on the typical
 corner (1.20 V, 25 C), the nominal routed parasitics, the 6.993 ns clock and
-the activity of a two-state run from a random start (seed 1). The window runs
-from the first ``sym_frame`` after setup to the end of the traffic, as the
-run prints it, and the idle window is as long as the workload's. The results
-are given below.
+the activity of a two-state run from a random start (seed 1). Each run is
+judged over its traffic window, and the idle window is as long as the
+workload's. The results are given below.
 
 ========= ===================== ========== ======== ======== ==============
 Run       Window (ns)           Std cells  Ratio    Limit    SRAMs, est.
@@ -357,14 +364,72 @@ two_gmsk  172,972 to 419,440    17.49      47.63%   50%      6.02
 ========= ===================== ========== ======== ======== ==============
 
 The figures are those of ``make power-ratios`` in the release run r10 (release
-1.0, commit 8ebe332). The SRAM figures rest on the macros' Liberty views
-alone, so they are estimates and are kept out of the ratios. No power was
-computed at the slow or fast corner.
+1.0, commit 8ebe332), and the release 1.1 runs of r11 gave the same. The SRAM
+figures rest on the macros' Liberty views alone, so they are estimates and are
+kept out of the ratios. No power was computed at the slow or fast corner.
 
-The sign-off power check gave 26.63 mW for the whole block in the same run,
-SRAM estimate included. It averages the whole workload run, of whose 67,855
-cycles only 35,285 fall in the traffic window, so it lies well below the
-window's 46.6 mW.
+6.2 Full-load power and IR drop
+-------------------------------
+
+Sign-off takes its power and its static IR drop over the same window, which
+the ``[power]`` table of the sign-off configuration sets by the two figures
+that the run prints. Up to release 1.1 it averaged the whole workload run. Both
+are given below for the release 1.1 layout. The whole-run figures are those of
+the release run r11. The window's figures come from a run of the sign-off's
+power and IR checks alone on that layout, with the configuration of commit
+8dcceb0 (output ``build/so_ir``). The release figures at full load will come
+from the next release run.
+
+========================== =============== ====================
+Figure                     Whole run (r11) Traffic window
+========================== =============== ====================
+Window (ns)                0 to 474,507    227,238 to 473,986
+Power, SRAMs included (mW) 26.63           45.69
+Clock power (mW)           4.73            7.07
+SRAM power, est. (mW)      5.45            9.95
+Worst drop on VDD          0.055%          0.079%
+Worst drop on VSS          0.091%          0.097%
+========================== =============== ====================
+
+The worst VSS drop lies at the root buffer of the ``clk`` tree near the south
+edge (826.5, 56.4 um). Its current is the same during setup and traffic, so
+the drop rises far less than the block's power. The window's 45.69 mW lies 2%
+below the 46.62 mW of the power-ratio run (Section 6.1, SRAMs included), which
+rests on its own simulation and the flow's parasitics.
+
+6.3 Current density in the grid
+-------------------------------
+
+The kit's technology LEF gives an average DC current density limit for every
+metal layer (mA per um of width) and every via layer (mA per cut).
+``make current-density`` compares every segment and via of the sign-off's IR
+analysis with the limit of its layer and fails on any excess. Wire widths and
+cut counts are taken from the special nets of the DEF that sign-off judged.
+Segments on the cells' and macros' own pins have no shape there and are judged
+at the layer's minimum width, which overstates their density. The SRAM supply
+pins, for example, are 2.81 um wide on Metal4 and are judged at 0.2 um. The
+worst figure of each layer at full load, from the run of Section 6.2, is given
+below, in mA per um for metal and in mA per cut for vias. Items counts the
+segments or vias judged.
+
+========= ====== ======= ====== ========== ======= ======
+Layer     Shapes Items   Net    Worst      Limit   Share
+========= ====== ======= ====== ========== ======= ======
+Metal1    grid   396,425 VDD    0.111      1       11.1%
+Metal1    pins   56,246  VDD    0.218      1       21.8%
+Via1      grid   5,113   VDD    0.0093     0.4     2.3%
+Via2      grid   5,113   VDD    0.0093     0.4     2.3%
+Via3      grid   5,113   VDD    0.0093     0.4     2.3%
+Metal4    pins   4,112   VSS    0.280      2       14.0%
+Via4      grid   9,337   VDD    0.0093     0.4     2.3%
+Metal5    grid   4,669   VSS    0.023      2       1.1%
+TopVia1   grid   5,777   VSS    0.038      1.4     2.7%
+TopMetal1 grid   6,079   VSS    0.227      15      1.5%
+========= ====== ======= ====== ========== ======= ======
+
+The worst of all, 21.8% of the limit, lies on a Metal1 supply pin of a leaf
+clock buffer (1141.7, 665.6 um). Over the whole workload run of r11 the worst
+was 20.8%, on the same layer.
 
 7. Memory test
 ==============
@@ -564,8 +629,9 @@ the last keyed carrier, an NCO table access whose cycle ``a + 1`` is the first
 cycle with no carrier keyed reaches both NCO macros in the same cycle as the
 mixer's last NCO read of that carrier, and the table port wins. Both releases
 behave so, and the specification states it as the one exception to its rule
-that a table access meets no functional access (Section 6.1), with the reason
-that the output is unchanged. The table access itself is performed correctly.
+that a table access meets no functional access (specification, Section 6.1),
+with the reason that the output is unchanged. The table access itself is
+performed correctly.
 A check of the macro pins that expects one source per access will see the
 meeting. To avoid it, read ``STATE`` until bits 7:0 read 0 before an NCO table
 access, because the next access then starts at least 20 cycles after the key

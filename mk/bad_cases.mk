@@ -2,8 +2,8 @@
 # bad_cases.mk  Own checks run on broken copies of their inputs
 # ==============================================================================
 
-# Reads RESULTS, SDC and SRAM_MACROS from flow.mk and the GATE_ settings from
-# gatelevel.mk. Each target passes only when its check fails on the case's
+# Reads RESULTS, SDC and SRAM_MACROS from flow.mk, the GATE_ settings from
+# gatelevel.mk and REPORT_ENV from reports.mk. Each target passes only when its check fails on the case's
 # broken input and prints the lines of the case's expected.txt. A target run
 # with --control first runs the check on the unbroken input, which must pass.
 
@@ -11,9 +11,9 @@ BAD_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 BAD_WORK      = $(BAD_ROOT)/build/bad_cases
 BAD_RUN       = BAD_WORK=$(BAD_WORK) bash $(BAD_ROOT)/scripts/bad_case.sh
 
-.PHONY: bad-cases bad-cases-flow bad-cases-routed
+.PHONY: bad-cases bad-cases-flow bad-cases-routed bad-current-density
 
-bad-cases: bad-cases-flow bad-cases-routed
+bad-cases: bad-cases-flow bad-cases-routed bad-current-density
 
 # ------------------------------------------------------------------------------
 # Stage hooks, on the synthesized netlist and the floorplan
@@ -47,7 +47,8 @@ bad-supply:
 # Gate-level scripts, on the routed netlist
 # ------------------------------------------------------------------------------
 
-BAD_CASES_ROUTED = bad-scan-length bad-scan-swap bad-scan-enable bad-four-state bad-power-ratios
+BAD_CASES_ROUTED = bad-scan-length bad-scan-swap bad-scan-enable bad-four-state bad-power-ratios \
+                   bad-clock-spares
 
 .PHONY: $(BAD_CASES_ROUTED)
 
@@ -82,3 +83,29 @@ bad-power-ratios:
 	    --bench $(BAD_ROOT)/tb/pollack_cfr_tb.sv --models $(GATE_MODELS) --srams $(GATE_SRAMS) \
 	    --simulate '$(GATESIM_RUN)' --activity '$(GATESIM_ACTIVITY)' --power '$(GATE_POWER)' \
 	    --report @COPY@ --work $(BAD_WORK)/power_ratios_bad/judge
+
+# Four hundred spare flops with their clock pins tied low
+bad-clock-spares:
+	@$(BAD_RUN) --control clock_spares_bad - -- env $(REPORT_ENV) CORNER=slow_1p08V_125C \
+	    SRAM_CORNER=slow_1p08V_125C openroad -no_init -exit $(BAD_ROOT)/scripts/clock_report.tcl
+
+# ------------------------------------------------------------------------------
+# Supply grid current density, on a small grid of its own
+# ------------------------------------------------------------------------------
+
+# The case is itself a sign-off folder: one rail segment over its limit, a
+# line cut short, an unknown layer and a supply net without its file. Every
+# line of its expected.txt must be printed.
+DENSITY_CASE = $(BAD_ROOT)/tests/cases/current_density_bad
+DENSITY_LOG  = $(BAD_WORK)/current_density_bad/run.log
+
+bad-current-density:
+	@mkdir -p $(dir $(DENSITY_LOG))
+	@if python3 $(BAD_ROOT)/scripts/current_density.py $(DENSITY_CASE) > $(DENSITY_LOG) 2>&1; then \
+	    echo "FAIL  current_density_bad: the check passed on its bad input, see $(DENSITY_LOG)"; exit 1; \
+	fi
+	@while IFS= read -r pattern; do \
+	    grep -q -E -e "$$pattern" $(DENSITY_LOG) || \
+	        { echo "FAIL  current_density_bad: no '$$pattern' in $(DENSITY_LOG)"; exit 1; }; \
+	done < $(DENSITY_CASE)/expected.txt
+	@echo "PASS  current_density_bad: fails on each broken input"

@@ -17,7 +17,7 @@
 # Revision straps of the ID register
 # ------------------------------------------------------------------------------
 
-reason revision 2 in ID bits 15:8, each bit from a tie cell beside one of the opposite value, so that a later release can set its revision in metal alone: a completed read of address 0 that was not refused loads the straps
+reason revision 2 in ID bits 15:8, each bit from a tie cell beside one of the opposite value, so that a later release can set its revision in metal alone: a completed read of address 0 that was not refused loads the straps, and a buffer keeps the read condition within its fanout limit
 tie u_regport.u_control.u_revision.u_high_0 sg13g2_tiehi
 tie u_regport.u_control.u_revision.u_low_0 sg13g2_tielo
 tie u_regport.u_control.u_revision.u_high_1 sg13g2_tiehi
@@ -35,21 +35,22 @@ tie u_regport.u_control.u_revision.u_low_6 sg13g2_tielo
 tie u_regport.u_control.u_revision.u_high_7 sg13g2_tiehi
 tie u_regport.u_control.u_revision.u_low_7 sg13g2_tielo
 
-cell revision_0 sg13g2_mux2_1 A0=d:u_regport.u_access.read_data_q[8] A1=u_regport.u_control.u_revision.u_low_0 S=out:eco_id_read
+cell revision_select sg13g2_buf_2 A=out:eco_id_read
+cell revision_0 sg13g2_mux2_1 A0=d:u_regport.u_access.read_data_q[8] A1=u_regport.u_control.u_revision.u_low_0 S=revision_select
 connect u_regport.u_access.read_data_q[8] D revision_0
-cell revision_1 sg13g2_mux2_1 A0=d:u_regport.u_access.read_data_q[9] A1=u_regport.u_control.u_revision.u_high_1 S=out:eco_id_read
+cell revision_1 sg13g2_mux2_1 A0=d:u_regport.u_access.read_data_q[9] A1=u_regport.u_control.u_revision.u_high_1 S=revision_select
 connect u_regport.u_access.read_data_q[9] D revision_1
-cell revision_2 sg13g2_mux2_1 A0=d:u_regport.u_access.read_data_q[10] A1=u_regport.u_control.u_revision.u_low_2 S=out:eco_id_read
+cell revision_2 sg13g2_mux2_1 A0=d:u_regport.u_access.read_data_q[10] A1=u_regport.u_control.u_revision.u_low_2 S=revision_select
 connect u_regport.u_access.read_data_q[10] D revision_2
-cell revision_3 sg13g2_mux2_1 A0=d:u_regport.u_access.read_data_q[11] A1=u_regport.u_control.u_revision.u_low_3 S=out:eco_id_read
+cell revision_3 sg13g2_mux2_1 A0=d:u_regport.u_access.read_data_q[11] A1=u_regport.u_control.u_revision.u_low_3 S=revision_select
 connect u_regport.u_access.read_data_q[11] D revision_3
-cell revision_4 sg13g2_mux2_1 A0=d:u_regport.u_access.read_data_q[12] A1=u_regport.u_control.u_revision.u_low_4 S=out:eco_id_read
+cell revision_4 sg13g2_mux2_1 A0=d:u_regport.u_access.read_data_q[12] A1=u_regport.u_control.u_revision.u_low_4 S=revision_select
 connect u_regport.u_access.read_data_q[12] D revision_4
-cell revision_5 sg13g2_mux2_1 A0=d:u_regport.u_access.read_data_q[13] A1=u_regport.u_control.u_revision.u_low_5 S=out:eco_id_read
+cell revision_5 sg13g2_mux2_1 A0=d:u_regport.u_access.read_data_q[13] A1=u_regport.u_control.u_revision.u_low_5 S=revision_select
 connect u_regport.u_access.read_data_q[13] D revision_5
-cell revision_6 sg13g2_mux2_1 A0=d:u_regport.u_access.read_data_q[14] A1=u_regport.u_control.u_revision.u_low_6 S=out:eco_id_read
+cell revision_6 sg13g2_mux2_1 A0=d:u_regport.u_access.read_data_q[14] A1=u_regport.u_control.u_revision.u_low_6 S=revision_select
 connect u_regport.u_access.read_data_q[14] D revision_6
-cell revision_7 sg13g2_mux2_1 A0=d:u_regport.u_access.read_data_q[15] A1=u_regport.u_control.u_revision.u_low_7 S=out:eco_id_read
+cell revision_7 sg13g2_mux2_1 A0=d:u_regport.u_access.read_data_q[15] A1=u_regport.u_control.u_revision.u_low_7 S=revision_select
 connect u_regport.u_access.read_data_q[15] D revision_7
 
 # ------------------------------------------------------------------------------

@@ -325,7 +325,7 @@ global_connect
 # Place and route the change
 # ------------------------------------------------------------------------------
 
-puts "new cells: [expr {[llength $new_cells] + 16 + [llength $spare_cells]}]"
+puts "new cells: [expr {[llength $new_cells] + [llength $spare_cells]}]"
 puts "nets with changed pins: [llength [lsort -unique $touched_nets]]"
 
 set result [eco_place_and_route]

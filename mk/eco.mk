@@ -125,7 +125,7 @@ ECO_DONE       = -o $(ECO_RESULTS)/6_final.odb -o $(ECO_RESULTS)/6_final.gds \
 ECO_CHECK_VARS = GATE_RESULTS=$(ECO_RESULTS) GATE_WORK=$(ECO_BUILD)/gatelevel \
                  REPORT_RESULTS=$(ECO_RESULTS) REPORT_LAYOUT=$(ECO_LAYOUT) REPORT_DIR=$(ECO_BUILD)/reports
 
-ECO_SIGNOFF   ?= $(abspath $(BUILD))/signoff/pollack_cfr
+ECO_SIGNOFF   ?= $(abspath $(BUILD))/signoff/pollack_cfr-1v1
 
 .PHONY: eco-equivalence eco-views eco-lef eco-picture eco-gatelevel
 

@@ -96,3 +96,76 @@ $(ECO2_LAYOUT)/spares.tsv: $(ECO2_LAYOUT)/6_final.def scripts/spare_inventory.py
 	python3 scripts/spare_inventory.py $< $@ --plan eco/changes_1v2.eco --reach 150 > $(ECO2_LAYOUT)/spares.txt || \
 	    { cat $(ECO2_LAYOUT)/spares.txt; rm -f $@; echo "ECO ERROR: the spare cells do not reach every logic cell"; exit 1; }
 	cat $(ECO2_LAYOUT)/spares.txt
+
+# ------------------------------------------------------------------------------
+# Checks of the routed release 1.2
+# ------------------------------------------------------------------------------
+
+# The flow's targets on the tree of release 1.2 read its finished results,
+# which the flow must not try to make again from earlier stages it lacks.
+ECO2_DONE       = -o $(ECO2_RESULTS)/6_final.odb -o $(ECO2_RESULTS)/6_final.gds \
+                  -o $(ECO2_LAYOUT)/6_final.def -o $(ECO2_LAYOUT)/6_final.gds
+
+# Gate-level runs, clock report and broken inputs on the routed release 1.2
+ECO2_CHECK_VARS = GATE_RESULTS=$(ECO2_RESULTS) GATE_WORK=$(ECO2_BUILD)/gatelevel \
+                  REPORT_RESULTS=$(ECO2_RESULTS) REPORT_LAYOUT=$(ECO2_LAYOUT) REPORT_DIR=$(ECO2_BUILD)/reports
+
+ECO2_SIGNOFF   ?= $(abspath $(BUILD))/signoff/pollack_cfr
+
+.PHONY: eco2-equivalence eco2-views eco2-lef eco2-picture eco2-gatelevel
+
+eco2-equivalence: eco2-layout eco2-synth
+	$(ECO2_MAKE) $(ECO2_DONE) equivalence EQUIV_STAGE=6_final
+
+# The routed picture, and one with the spare clusters marked
+eco2-picture: eco2-layout
+	$(ECO2_MAKE) $(ECO2_DONE) $(CURDIR)/runs/pollack_cfr_routed.png
+	$(PYTHON_EXE) scripts/spare_picture.py $(ECO2_LAYOUT)/6_final.gds $(ECO2_LAYOUT)/spares.tsv \
+	    runs/pollack_cfr_spares.png > $(ECO2_BUILD)/spare_picture.log 2>&1 || \
+	    { tail -20 $(ECO2_BUILD)/spare_picture.log; exit 1; }
+
+# Views of release 1.2 with the spare inventory, their constraints held to the
+# sign-off run in ECO2_SIGNOFF, and a LEF equal to that of release 1.1
+eco2-views: eco2-layout eco2-lef
+	$(ECO2_MAKE) $(ECO2_DONE) views VIEWS_SIGNOFF=$(ECO2_SIGNOFF)
+	cp $(ECO2_LAYOUT)/spares.tsv $(ECO2_BUILD)/views/pollack_cfr_spares.tsv
+	python3 scripts/views_compare.py $(ECO_BUILD)/views $(ECO2_BUILD)/views > $(ECO2_BUILD)/views/compare_1v1.txt
+	grep -E "^  [A-Za-z_0-9]+  arcs|^SDC|largest change" $(ECO2_BUILD)/views/compare_1v1.txt
+
+eco2-lef: eco2-layout $(BUILD)/eco2/start.ok
+	$(ECO_MAKE) $(ECO_DONE) $(ECO_BUILD)/views/pollack_cfr.lef
+	$(ECO2_MAKE) $(ECO2_DONE) $(ECO2_BUILD)/views/pollack_cfr.lef
+	@if cmp -s $(ECO_BUILD)/views/pollack_cfr.lef $(ECO2_BUILD)/views/pollack_cfr.lef; then \
+	    echo "LEF of release 1.2 equals that of release 1.1"; \
+	else \
+	    diff $(ECO_BUILD)/views/pollack_cfr.lef $(ECO2_BUILD)/views/pollack_cfr.lef | head -20; \
+	    echo "ECO ERROR: the LEF of release 1.2 differs from that of release 1.1"; exit 1; \
+	fi
+
+eco2-gatelevel: eco2-layout
+	$(MAKE) --no-print-directory $(ECO2_CHECK_VARS) scan-sim four-state power-ratios clock-report bad-cases-routed
+
+# ------------------------------------------------------------------------------
+# The stage on broken inputs
+# ------------------------------------------------------------------------------
+
+# A spread that no cluster can keep must stop the stage with its message, and
+# the inventory must fail on a cell out of reach and on an incomplete cluster.
+.PHONY: eco2-bad-cases
+
+eco2-bad-cases: $(BUILD)/eco2/start.ok $(ECO2_BUILD)/edits.tcl
+	@mkdir -p $(ECO2_BUILD)/bad
+	@for case in far_cell missing_type; do \
+	    if python3 scripts/spare_inventory.py tests/cases/spares_bad/$$case.def $(ECO2_BUILD)/bad/$$case.tsv \
+	        --plan eco/changes_1v2.eco --reach 150 > $(ECO2_BUILD)/bad/$$case.log 2>&1; then \
+	        echo "FAIL  the inventory passed tests/cases/spares_bad/$$case.def"; exit 1; fi; \
+	done
+	@grep "FAIL  1 logic cells lie beyond 150 um of every complete cluster" $(ECO2_BUILD)/bad/far_cell.log
+	@grep "FAIL  1 clusters differ from the plan" $(ECO2_BUILD)/bad/missing_type.log
+	@sed 's/^spare_spread .*/spare_spread 1/' $(ECO2_BUILD)/edits.tcl > $(ECO2_BUILD)/bad/edits.tcl
+	@if $(ECO_ENV) START_ODB=$(ECO_RESULTS)/6_final.odb START_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
+	    EDITS=$(ECO2_BUILD)/bad/edits.tcl OUT_ODB=$(ECO2_BUILD)/bad/spread.odb ECO_ROUTE_TCL=$(ECO_ROUTE_TCL) \
+	    $(PNR_SCRIPT) eco/eco2_apply.tcl > $(ECO2_BUILD)/bad/spread.log 2>&1; then \
+	    echo "FAIL  the clusters were placed within 1 um of their sites"; exit 1; fi
+	@grep "ECO ERROR: .* spare cells could not be placed within 1 um of their cluster's site" $(ECO2_BUILD)/bad/spread.log
+	@echo "PASS  the ECO stage and the inventory stop on their broken inputs"

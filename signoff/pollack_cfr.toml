@@ -27,7 +27,9 @@ gds   = "$layout/6_final.gds"
 
 # The rebuilt release 1.1, which make checks against the released DEF. No
 # release 1.1 cell moves or goes. The spare flops have their clock input tied,
-# so the clock tree keeps its cells, places and sinks. Left out of keep:
+# so the clock tree keeps its cells, places and sinks. The check counts every
+# added flop as a change of the tree, so the spare flops are excepted by name.
+# Left out of keep:
 #   netlist      spare, tie and multiplexer cells are added, eight register
 #                inputs move to the multiplexers
 #   logic        the ID read takes bits 15:8 from the revision straps
@@ -36,7 +38,8 @@ gds   = "$layout/6_final.gds"
 [frozen]
 start  = "build/eco/layout/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.2 adds spare cells and metal-configurable revision straps to the routed release 1.1, whose hand-off views chip integration holds"
+except = ["spare_c*_dfrbp_1_*"]
+reason = "release 1.2 adds spare cells and metal-configurable revision straps to the routed release 1.1, whose hand-off views chip integration holds; the spare flops, clock input tied low, are excepted because the clock-tree comparison counts every added flop"
 
 # ------------------------------------------------------------------------------
 # Modes

@@ -93,7 +93,8 @@ endif
 eco2-spares: $(ECO2_LAYOUT)/spares.tsv
 
 $(ECO2_LAYOUT)/spares.tsv: $(ECO2_LAYOUT)/6_final.def scripts/spare_inventory.py eco/changes_1v2.eco
-	python3 scripts/spare_inventory.py $< $@ --plan eco/changes_1v2.eco --reach 150 > $(ECO2_LAYOUT)/spares.txt || \
+	python3 scripts/spare_inventory.py $< $@ --plan eco/changes_1v2.eco --reach 150 \
+	    --clusters $(ECO2_LAYOUT)/spare_clusters.tsv > $(ECO2_LAYOUT)/spares.txt || \
 	    { cat $(ECO2_LAYOUT)/spares.txt; rm -f $@; echo "ECO ERROR: the spare cells do not reach every logic cell"; exit 1; }
 	cat $(ECO2_LAYOUT)/spares.txt
 
@@ -129,6 +130,7 @@ eco2-picture: eco2-layout
 eco2-views: eco2-layout eco2-lef
 	$(ECO2_MAKE) $(ECO2_DONE) views VIEWS_SIGNOFF=$(ECO2_SIGNOFF)
 	cp $(ECO2_LAYOUT)/spares.tsv $(ECO2_BUILD)/views/pollack_cfr_spares.tsv
+	cp $(ECO2_LAYOUT)/spare_clusters.tsv $(ECO2_BUILD)/views/pollack_cfr_spare_clusters.tsv
 	python3 scripts/views_compare.py $(ECO_BUILD)/views $(ECO2_BUILD)/views > $(ECO2_BUILD)/views/compare_1v1.txt
 	grep -E "^  [A-Za-z_0-9]+  arcs|^SDC|largest change" $(ECO2_BUILD)/views/compare_1v1.txt
 

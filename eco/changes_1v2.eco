@@ -66,7 +66,7 @@ connect u_regport.u_access.read_data_q[15] D revision_7
 # between two macros that holds logic (the clock's entry) gets one more site
 # at its mouth.
 reason spare cells for changes in metal alone, one cluster at each lattice site, every input on a tie cell and every output open
-spare sg13g2_inv_2    3
+spare sg13g2_inv_2    2
 spare sg13g2_nand2_1  2
 spare sg13g2_nor2_1   2
 spare sg13g2_and2_1   1
@@ -77,6 +77,7 @@ spare sg13g2_a21oi_1  1
 spare sg13g2_o21ai_1  1
 spare sg13g2_buf_8    1
 spare sg13g2_dfrbp_1  2
+spare sg13g2_tiehi    1
 spare_tie sg13g2_tielo 8
 spare_lattice 7 16
 spare_reach 150

@@ -126,7 +126,8 @@ eco2-picture: eco2-layout
 	    { tail -20 $(ECO2_BUILD)/spare_picture.log; exit 1; }
 
 # Views of release 1.2 with the spare inventory, their constraints held to the
-# sign-off run in ECO2_SIGNOFF, and a LEF equal to that of release 1.1
+# sign-off run in ECO2_SIGNOFF, and a LEF equal to that of release 1.1 but for
+# the antenna areas of rerouted wires, each of which is listed
 eco2-views: eco2-layout eco2-lef
 	$(ECO2_MAKE) $(ECO2_DONE) views VIEWS_SIGNOFF=$(ECO2_SIGNOFF)
 	cp $(ECO2_LAYOUT)/spares.tsv $(ECO2_BUILD)/views/pollack_cfr_spares.tsv
@@ -137,12 +138,10 @@ eco2-views: eco2-layout eco2-lef
 eco2-lef: eco2-layout $(BUILD)/eco2/start.ok
 	$(ECO_MAKE) $(ECO_DONE) $(ECO_BUILD)/views/pollack_cfr.lef
 	$(ECO2_MAKE) $(ECO2_DONE) $(ECO2_BUILD)/views/pollack_cfr.lef
-	@if cmp -s $(ECO_BUILD)/views/pollack_cfr.lef $(ECO2_BUILD)/views/pollack_cfr.lef; then \
-	    echo "LEF of release 1.2 equals that of release 1.1"; \
-	else \
-	    diff $(ECO_BUILD)/views/pollack_cfr.lef $(ECO2_BUILD)/views/pollack_cfr.lef | head -20; \
-	    echo "ECO ERROR: the LEF of release 1.2 differs from that of release 1.1"; exit 1; \
-	fi
+	python3 scripts/lef_compare.py $(ECO_BUILD)/views/pollack_cfr.lef $(ECO2_BUILD)/views/pollack_cfr.lef \
+	    > $(ECO2_BUILD)/views/lef_compare_1v1.txt || \
+	    { cat $(ECO2_BUILD)/views/lef_compare_1v1.txt; echo "ECO ERROR: the LEF of release 1.2 differs from that of release 1.1"; exit 1; }
+	cat $(ECO2_BUILD)/views/lef_compare_1v1.txt
 
 eco2-gatelevel: eco2-layout
 	$(MAKE) --no-print-directory $(ECO2_CHECK_VARS) scan-sim four-state power-ratios clock-report bad-cases-routed
@@ -151,11 +150,12 @@ eco2-gatelevel: eco2-layout
 # The stage on broken inputs
 # ------------------------------------------------------------------------------
 
-# A spread that no cluster can keep must stop the stage with its message, and
-# the inventory must fail on a cell out of reach and on an incomplete cluster.
+# A spread that no cluster can keep must stop the stage with its message, the
+# inventory must fail on a cell out of reach and on an incomplete cluster, and
+# the LEF comparison on a moved pin shape.
 .PHONY: eco2-bad-cases
 
-eco2-bad-cases: $(BUILD)/eco2/start.ok $(ECO2_BUILD)/edits.tcl
+eco2-bad-cases: $(BUILD)/eco2/start.ok $(ECO2_BUILD)/edits.tcl eco2-lef
 	@mkdir -p $(ECO2_BUILD)/bad
 	@for case in far_cell missing_type; do \
 	    if python3 scripts/spare_inventory.py tests/cases/spares_bad/$$case.def $(ECO2_BUILD)/bad/$$case.tsv \
@@ -170,4 +170,9 @@ eco2-bad-cases: $(BUILD)/eco2/start.ok $(ECO2_BUILD)/edits.tcl
 	    $(PNR_SCRIPT) eco/eco2_apply.tcl > $(ECO2_BUILD)/bad/spread.log 2>&1; then \
 	    echo "FAIL  the clusters were placed within 1 um of their sites"; exit 1; fi
 	@grep "ECO ERROR: .* spare cells could not be placed within 1 um of their cluster's site" $(ECO2_BUILD)/bad/spread.log
-	@echo "PASS  the ECO stage and the inventory stop on their broken inputs"
+	@sed 's/RECT  139.58 0 139.78 0.72/RECT  139.58 0 139.78 0.74/' $(ECO2_BUILD)/views/pollack_cfr.lef > $(ECO2_BUILD)/bad/pin_moved.lef
+	@if python3 scripts/lef_compare.py $(ECO2_BUILD)/views/pollack_cfr.lef $(ECO2_BUILD)/bad/pin_moved.lef \
+	    > $(ECO2_BUILD)/bad/lef_compare.log 2>&1; then \
+	    echo "FAIL  the LEF comparison passed a pin shape 20 nm taller"; exit 1; fi
+	@grep "FAIL  reg_addr\[8\]: geometry or properties differ" $(ECO2_BUILD)/bad/lef_compare.log
+	@echo "PASS  the ECO stage, the inventory and the LEF comparison stop on their broken inputs"

@@ -3,28 +3,27 @@ VERSION 5.8 ;
 DESIGN spares_bad ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 500000 500000 ) ;
-COMPONENTS 23 ;
+COMPONENTS 22 ;
     - spare_c00_inv_2_a sg13g2_inv_2 + PLACED ( 100000 100000 ) N ;
     - spare_c00_inv_2_b sg13g2_inv_2 + PLACED ( 105000 100000 ) N ;
-    - spare_c00_inv_2_c sg13g2_inv_2 + PLACED ( 110000 100000 ) N ;
-    - spare_c00_nand2_1_a sg13g2_nand2_1 + PLACED ( 115000 100000 ) N ;
-    - spare_c00_nand2_1_b sg13g2_nand2_1 + PLACED ( 120000 100000 ) N ;
-    - spare_c00_nor2_1_a sg13g2_nor2_1 + PLACED ( 125000 100000 ) N ;
-    - spare_c00_nor2_1_b sg13g2_nor2_1 + PLACED ( 130000 100000 ) N ;
-    - spare_c00_and2_1_a sg13g2_and2_1 + PLACED ( 135000 100000 ) N ;
-    - spare_c00_or2_1_a sg13g2_or2_1 + PLACED ( 140000 100000 ) N ;
-    - spare_c00_xor2_1_a sg13g2_xor2_1 + PLACED ( 145000 100000 ) N ;
-    - spare_c00_mux2_1_a sg13g2_mux2_1 + PLACED ( 150000 100000 ) N ;
-    - spare_c00_a21oi_1_a sg13g2_a21oi_1 + PLACED ( 155000 100000 ) N ;
-    - spare_c00_o21ai_1_a sg13g2_o21ai_1 + PLACED ( 160000 100000 ) N ;
-    - spare_c00_buf_8_a sg13g2_buf_8 + PLACED ( 165000 100000 ) N ;
-    - spare_c00_dfrbp_1_a sg13g2_dfrbp_1 + PLACED ( 170000 100000 ) N ;
-    - spare_c00_dfrbp_1_b sg13g2_dfrbp_1 + PLACED ( 175000 100000 ) N ;
+    - spare_c00_nand2_1_a sg13g2_nand2_1 + PLACED ( 110000 100000 ) N ;
+    - spare_c00_nand2_1_b sg13g2_nand2_1 + PLACED ( 115000 100000 ) N ;
+    - spare_c00_nor2_1_a sg13g2_nor2_1 + PLACED ( 120000 100000 ) N ;
+    - spare_c00_nor2_1_b sg13g2_nor2_1 + PLACED ( 125000 100000 ) N ;
+    - spare_c00_and2_1_a sg13g2_and2_1 + PLACED ( 130000 100000 ) N ;
+    - spare_c00_or2_1_a sg13g2_or2_1 + PLACED ( 135000 100000 ) N ;
+    - spare_c00_xor2_1_a sg13g2_xor2_1 + PLACED ( 140000 100000 ) N ;
+    - spare_c00_mux2_1_a sg13g2_mux2_1 + PLACED ( 145000 100000 ) N ;
+    - spare_c00_a21oi_1_a sg13g2_a21oi_1 + PLACED ( 150000 100000 ) N ;
+    - spare_c00_o21ai_1_a sg13g2_o21ai_1 + PLACED ( 155000 100000 ) N ;
+    - spare_c00_buf_8_a sg13g2_buf_8 + PLACED ( 160000 100000 ) N ;
+    - spare_c00_dfrbp_1_a sg13g2_dfrbp_1 + PLACED ( 165000 100000 ) N ;
+    - spare_c00_dfrbp_1_b sg13g2_dfrbp_1 + PLACED ( 170000 100000 ) N ;
+    - spare_c00_tiehi_a sg13g2_tiehi + PLACED ( 175000 100000 ) N ;
     - spare_c00_tie_a sg13g2_tielo + PLACED ( 180000 103780 ) FS ;
     - spare_c00_tie_b sg13g2_tielo + PLACED ( 182000 103780 ) FS ;
     - spare_c00_tie_c sg13g2_tielo + PLACED ( 184000 103780 ) FS ;
     - spare_c00_tie_d sg13g2_tielo + PLACED ( 186000 103780 ) FS ;
-    - spare_c00_tie_e sg13g2_tielo + PLACED ( 188000 103780 ) FS ;
     - u_near sg13g2_inv_1 + PLACED ( 120000 120000 ) N ;
     - u_far sg13g2_inv_1 + PLACED ( 400000 400000 ) N ;
 END COMPONENTS

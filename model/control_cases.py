@@ -119,22 +119,19 @@ def drain_trials(power, threshold, count, spacing=TRIAL_SAMPLES, settled=0):
     return trials
 
 
-def case_window_drain(make_cases):
-    case = Case("window_drain", "Design review R20: traffic as in workload with clipping "
-                "switched on before 24 isolated peaks and off while each peak's window is "
-                "in flight, W = 16. The bench writes WINDOW_LENGTH (64 in the first 12 "
-                "trials, 2 in the last 12) decoded in one cycle of each trial, from 7 "
-                "cycles before to 4 cycles after the last write-back of the window. The "
-                "output is the same whether each write is refused or performed.")
-    base_traffic(case, 64, 11, make_cases)
+def drain_case(case, trial_count, lengths, make_cases, symbols=64, spacing=TRIAL_SAMPLES, settled=0,
+               fractions=(0.025, 0.03, 0.02)):
+    window = case.registers.window_length
+    base_traffic(case, symbols, 11, make_cases)
+    case.registers.window_length = window
     case.whole_tables = ("excess",)
-    for fraction in (0.025, 0.03, 0.02):
+    for fraction in fractions:
         power, threshold = set_threshold(case, fraction, make_cases)
-        trials = drain_trials(power, threshold, DRAIN_TRIALS)
-        if len(trials) == DRAIN_TRIALS:
+        trials = drain_trials(power, threshold, trial_count, spacing, settled)
+        if len(trials) == trial_count:
             break
-    if len(trials) != DRAIN_TRIALS:
-        raise AssertionError("window_drain: %d isolated peaks found" % len(trials))
+    if len(trials) != trial_count:
+        raise AssertionError("%s: %d isolated peaks found" % (case.name, len(trials)))
     case.registers.clip_enable = 0
     case.registers.clip_schedule = []
     for on, peak, off in trials:
@@ -144,10 +141,57 @@ def case_window_drain(make_cases):
 
     windows = sorted(window.n for window in case.result.windows)
     if windows != [peak for _, peak, _ in trials]:
-        raise AssertionError("window_drain: windows at %s" % windows)
+        raise AssertionError("%s: windows at %s" % (case.name, windows))
     case.control_lines = ["%06X%04X" % (k, value) for k, value in case.registers.clip_schedule]
-    case.window_lines = ["%06X%04X" % (peak, WINDOW) for _, peak, _ in trials]
+    case.window_lines = ["%06X%04X" % (peak, lengths[i % len(lengths)]) for i, (_, peak, _) in enumerate(trials)]
     return case
+
+
+def case_window_drain(make_cases):
+    case = Case("window_drain", "Design review R20: traffic as in workload with clipping "
+                "switched on before 24 isolated peaks and off while each peak's window is "
+                "in flight, W = 16. The bench writes WINDOW_LENGTH (64 in the first 12 "
+                "trials, 2 in the last 12) decoded in one cycle of each trial, from 7 "
+                "cycles before to 4 cycles after the last write-back of the window. The "
+                "output is the same whether each write is refused or performed.")
+    case.registers.window_length = WINDOW
+    return drain_case(case, DRAIN_TRIALS, [64] * 12 + [2] * 12, make_cases)
+
+
+# ------------------------------------------------------------------------------
+# Drains from the longest and the shortest window (design review R24)
+# ------------------------------------------------------------------------------
+
+# Where the search of release 1.0 stops after a window, x(n + W + 3) for the
+# peak at n, no candidate may be held, so that a fault of release 1.0 in these
+# cases comes from the length write alone. A window of 64 taps drains 77
+# samples after its peak, so the trials lie further apart.
+LONG_TRIALS = 12
+LONG_SPACING = 230
+SHORT_TRIALS = 4
+
+
+def case_window_drain_w64(make_cases):
+    case = Case("window_drain_w64", "Design review R24: traffic as in workload, W = 64, with "
+                "clipping switched on before 12 isolated peaks and off three samples after "
+                "each, and no candidate from the peak to 67 samples after it. The bench writes "
+                "WINDOW_LENGTH, 2 and 16 in turn, decoded in one cycle of each trial from 7 "
+                "cycles before to 4 cycles after the last write-back of the window. The "
+                "output is the same whether each write is refused or performed.")
+    case.registers.window_length = 64
+    return drain_case(case, LONG_TRIALS, (2, 16), make_cases, symbols=80, spacing=LONG_SPACING,
+                      settled=64 + 3 + MARGIN, fractions=(0.02, 0.025, 0.015))
+
+
+def case_window_drain_w2(make_cases):
+    case = Case("window_drain_w2", "Design review R24: traffic as in workload, W = 2, with "
+                "clipping switched on before 4 isolated peaks and off three samples after "
+                "each. The window drains 15 samples after its peak, before the register "
+                "port can complete a second access after the switch-off, so the bench "
+                "writes WINDOW_LENGTH, 64 and 16 in turn, as early as the port allows. The "
+                "output is that of W = 2 throughout.")
+    case.registers.window_length = 2
+    return drain_case(case, SHORT_TRIALS, (64, 16), make_cases, symbols=24, settled=2 + 3 + MARGIN)
 
 
 # ------------------------------------------------------------------------------

@@ -257,6 +257,14 @@ def case_window_drain():
     return control_cases.case_window_drain(sys.modules[__name__])
 
 
+def case_window_drain_w64():
+    return control_cases.case_window_drain_w64(sys.modules[__name__])
+
+
+def case_window_drain_w2():
+    return control_cases.case_window_drain_w2(sys.modules[__name__])
+
+
 def case_clip_restart():
     return control_cases.case_clip_restart(sys.modules[__name__])
 
@@ -271,7 +279,8 @@ def case_errata_restart():
 
 CASES = (case_workload, case_idle, case_two_gmsk, case_latency, case_latency_w64,
          peaks_case.case_peaks, peaks_case.case_peaks_w64, peaks_case.case_peaks_w20,
-         case_clip_off, case_reload, case_window_drain, case_clip_restart,
+         case_clip_off, case_reload, case_window_drain, case_window_drain_w64, case_window_drain_w2,
+         case_clip_restart,
          case_errata_drain, case_errata_restart)
 
 
@@ -427,7 +436,7 @@ def main(arguments):
         check_case(case)
         write_case(case, options.output)
         cases.append(case)
-        print("%-12s symbols %4d  N %6d  writes %4d  setup %6d  traffic %6d  peaks %3d  "
+        print("%-16s symbols %4d  N %6d  writes %4d  setup %6d  traffic %6d  peaks %3d  "
               "slots %3d  unclipped %2d  scaled %5d" % summary(case))
     if not options.cases:
         write_index(options.output, cases)

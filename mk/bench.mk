@@ -8,6 +8,9 @@ BENCH_TESTS  := workload idle two_gmsk latency peaks clip_off tables bist reset_
 BENCH_PERIOD := 6.993
 BENCH_JOBS   ?= 4
 
+# Plusargs of every run, for example the ID revision of an earlier release
+BENCH_ARGS   ?=
+
 # ------------------------------------------------------------------------------
 # Sources and kit models
 # ------------------------------------------------------------------------------
@@ -50,7 +53,7 @@ $(BENCH_BINARY): $(BENCH_SOURCES)
 
 # One run: make bench-run TEST=idle
 bench-run: $(BENCH_BINARY)
-	$(BENCH_BINARY) +test=$(TEST) +period_ns=$(BENCH_PERIOD) | tee $(BENCH_DIR)/test=$(TEST).log
+	$(BENCH_BINARY) +test=$(TEST) +period_ns=$(BENCH_PERIOD) $(BENCH_ARGS) | tee $(BENCH_DIR)/test=$(TEST).log
 
 # Every run, each judged by its own BENCH PASS line
 bench: $(BENCH_BINARY)
@@ -58,7 +61,7 @@ bench: $(BENCH_BINARY)
 	for test in $(BENCH_TESTS); do \
 	    log=$(BENCH_DIR)/test=$$test.log; \
 	    start=$$(date +%s.%N); \
-	    $(BENCH_BINARY) +test=$$test +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	    $(BENCH_BINARY) +test=$$test +period_ns=$(BENCH_PERIOD) $(BENCH_ARGS) > $$log 2>&1; \
 	    seconds=$$(awk -v a=$$start -v b=$$(date +%s.%N) 'BEGIN { print b - a }'); \
 	    if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
 	        printf '%-16s PASS  %6.2f s\n' $$test $$seconds; \
@@ -69,6 +72,16 @@ bench: $(BENCH_BINARY)
 	done; \
 	printf 'total            %6.2f s, %d failed\n' $$(awk -v a=$$total_start -v b=$$(date +%s.%N) 'BEGIN { print b - a }') $$failed; \
 	test $$failed -eq 0
+
+# ------------------------------------------------------------------------------
+# Release 1.1
+# ------------------------------------------------------------------------------
+
+.PHONY: bench-1v1
+
+# Every run on the release 1.1 copy, which reads revision 1 in ID
+bench-1v1: $(RTL_1V1)
+	@$(MAKE) --no-print-directory bench BENCH_DIR=build/bench_1v1 BENCH_RTL="$(RTL_1V1)" BENCH_ARGS=+revision=1
 
 # ------------------------------------------------------------------------------
 # Runs from random register state

@@ -1,6 +1,6 @@
 #!/bin/bash
 # ==============================================================================
-# bench_errata.sh  Release 1.0 workarounds on both releases
+# bench_errata.sh  Release 1.0 workarounds on every release
 # ==============================================================================
 
 set -u
@@ -23,15 +23,17 @@ fail() {
 }
 
 # ------------------------------------------------------------------------------
-# Builds on rtl/ as released and on the release 1.1 copy
+# Builds on rtl/ as released and on the copies of releases 1.1 and 1.2
 # ------------------------------------------------------------------------------
 
 rm -rf "$WORK"
 mkdir -p "$WORK"
 make -s bench-build BENCH_DIR="$WORK/1v0" BENCH_JOBS="$JOBS" BENCH_RTL="$(echo "$SOURCE"/*.v)" \
     || fail "the bench does not build on $SOURCE/"
-make -s eco-rtl || fail "no release 1.1 copy of the RTL"
-make -s bench-build BENCH_DIR="$WORK/1v1" BENCH_JOBS="$JOBS" || fail "the bench does not build on release 1.1"
+make -s eco-rtl eco2-rtl || fail "no copy of the release 1.1 or 1.2 RTL"
+make -s bench-build BENCH_DIR="$WORK/1v1" BENCH_JOBS="$JOBS" BENCH_RTL="$(echo build/eco/src/rtl/*.v)" \
+    || fail "the bench does not build on release 1.1"
+make -s bench-build BENCH_DIR="$WORK/1v2" BENCH_JOBS="$JOBS" || fail "the bench does not build on release 1.2"
 
 # ------------------------------------------------------------------------------
 # Runs
@@ -76,9 +78,11 @@ for test in $TESTS; do
     run 1v0 0 "$test" 0 "${!wanted}"
     run 1v1 1 "$test" 1 ""
     run 1v1 1 "$test" 0 ""
+    run 1v2 2 "$test" 1 ""
+    run 1v2 2 "$test" 0 ""
 done
 
 if [ $status -ne 0 ]; then
     fail "a workaround failed, or a sequence without it did not fail on release 1.0 alone"
 fi
-echo "BENCH ERRATA PASS: every workaround passes on releases 1.0 and 1.1, and without it fails on 1.0 ($((SECONDS - start)) s)"
+echo "BENCH ERRATA PASS: every workaround passes on releases 1.0, 1.1 and 1.2, and without it fails on 1.0 ($((SECONDS - start)) s)"

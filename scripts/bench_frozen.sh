@@ -14,6 +14,11 @@ SOURCE=${SOURCE_RTL:-rtl}
 
 # Checks of the faults that release 1.1 fixed, and the run that holds each
 EXPECTED="R20:tables R21:clip_off"
+
+# Cases of those checks whose output must differ on release 1.0, and the one
+# whose drain the register port cannot reach in time, which must not
+DIFFERING="tables:window_drain tables:window_drain_w64 clip_off:clip_restart"
+EQUAL="tables:window_drain_w2"
 start=$SECONDS
 
 fail() {
@@ -68,6 +73,30 @@ for test in $RUNS; do
         printf '%-16s FAIL  %s%s\n' "$test" "$checks" "$(grep -m1 '^ERROR' "$log" | cut -c1-100)"
         status=1
     fi
+
+    # Output comparison of each listed case
+    for entry in $DIFFERING $EQUAL; do
+        [ "${entry%%:*}" = "$test" ] || continue
+        name=${entry#*:}
+        line=$(grep -m1 "^$name: [0-9]* samples compared, [0-9]* mismatches" "$log")
+        count=$(echo "$line" | sed -n 's/.* \([0-9]*\) mismatches.*/\1/p')
+        if [ -z "$count" ]; then
+            printf '    %-18s FAIL  no comparison line\n' "$name"
+            status=1
+        elif echo " $EQUAL " | grep -q " $entry "; then
+            if [ "$count" -eq 0 ]; then
+                printf '    %-18s equal, as expected\n' "$name"
+            else
+                printf '    %-18s FAIL  %s\n' "$name" "${line#*: }"
+                status=1
+            fi
+        elif [ "$count" -gt 0 ]; then
+            printf '    %-18s differs as expected: %s\n' "$name" "${line#*: }"
+        else
+            printf '    %-18s FAIL  bit-exact on release 1.0\n' "$name"
+            status=1
+        fi
+    done
 done
 
 if [ $status -ne 0 ]; then

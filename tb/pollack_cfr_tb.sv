@@ -34,6 +34,8 @@
 //                            with four windows held, UNCLIPPED_PEAKS in traffic
 //   R20  test=tables         WINDOW_LENGTH with cycle a + 1 from F to F + 11 as
 //                            24 windows drain, traffic bit-exact
+//   R24  test=tables         the same as 12 windows of W = 64 drain, and after
+//                            4 windows of W = 2, counted under R20
 //   R21  test=clip_off       clipping off with P above T and rising, and on
 //                            again, twice in traffic, bit-exact
 //   R20, test=errata_drain   release 1.0 workarounds in traffic, and the same
@@ -229,8 +231,9 @@ module pollack_cfr_tb;
     // so that a run on release 1.0 can show which checks fail there.
     string   check_tag = "other";
 
-    // Release in the ID register: 1 for release 1.1, +revision=0 for 1.0
-    int      revision  = 1;
+    // Release in the ID register: 2 for release 1.2, +revision=1 for 1.1 and
+    // +revision=0 for 1.0
+    int      revision  = 2;
 
     function automatic void fail(input string message);
         bench_log.add(check_tag, $sformatf("cycle %0d: %s", cycle, message));
@@ -453,6 +456,11 @@ module pollack_cfr_tb;
     int aim_start    = -1;
     int aimed_start  = -1;
 
+    // With aim_late set, a request that can no longer reach its cycle is
+    // raised at once and aim_missed is set, in place of an error.
+    bit aim_late     = 1'b0;
+    bit aim_missed   = 1'b0;
+
     // clk cycle number at a later time that is not on a clk edge
     function automatic int cycle_at(input real at);
         return cycle + int'($floor((at - cycle_time) / period_ns));
@@ -464,12 +472,15 @@ module pollack_cfr_tb;
         real slip;
         int  tries;
         tries = 0;
+        aim_missed = 1'b0;
         forever begin
             now  = $realtime;
             slip = cycle_time + real'(aim_start - START_AFTER - cycle) * period_ns + period_ns / 2.0
                    - (now + TAKE_EDGES_NS);
             if (reg_cycle >= reg_ack_low_from + QUIET_CYCLES && slip <= 20.0) begin
-                if (slip < 0.0)
+                if (slip < 0.0 && aim_late)
+                    aim_missed = 1'b1;
+                else if (slip < 0.0)
                     fail($sformatf("request aimed at cycle a = %0d raised too late", aim_start));
                 else if (slip > 0.01)
                     reg_clk_slip = slip;
@@ -735,6 +746,7 @@ module pollack_cfr_tb;
     bit  compare_composite  = 1'b0;
     int  checked_samples    = 0;
     int  mismatches         = 0;
+    int  first_mismatch     = -1;
     int  first_nonzero      = -1;
 
     task automatic find_time_zero();
@@ -764,6 +776,7 @@ module pollack_cfr_tb;
         int          due;
         int          first_expected;
         mismatches     = 0;
+        first_mismatch = -1;
         first_nonzero  = -1;
         first_expected = -1;
         if (start + PIPELINE_DELAY < startup_zero_to)
@@ -789,6 +802,8 @@ module pollack_cfr_tb;
                 first_expected = n;
             checked_samples++;
             if (iq_valid !== 1'b1 || iq_data !== expected) begin
+                if (mismatches == 0)
+                    first_mismatch = n;
                 mismatches++;
                 fail($sformatf("%s sample %0d in cycle T0+%0d: iq_valid %b, iq_data %s, expected %s, composite %s",
                                case_name, n, due - start, iq_valid, iq_text(iq_data), iq_text(expected),
@@ -1223,8 +1238,9 @@ module pollack_cfr_tb;
             control_at(int'(control_words[i][39:16]), control_words[i][15:0]);
         wait_traffic();
         check_final("clip_restart after the traffic");
-        $display("clip_restart: %0d samples compared, %0d mismatches",
-                 DELAY_LINE_SAMPLES + sample_count + TAIL_SAMPLES, mismatches);
+        $display("clip_restart: %0d samples compared, %0d mismatches%s",
+                 DELAY_LINE_SAMPLES + sample_count + TAIL_SAMPLES, mismatches,
+                 mismatches > 0 ? $sformatf(", the first at sample %0d", first_mismatch) : "");
         $display("CHECK R21 done");
         check_tag = "other";
     endtask
@@ -1711,18 +1727,23 @@ module pollack_cfr_tb;
 
         window_length_keyed();
         wait_idle();
-        window_drain_trials();
+        window_drain_trials("window_drain");
+        wait_idle();
+        window_drain_trials("window_drain_w64");
+        wait_idle();
+        window_drain_trials("window_drain_w2");
     endtask
 
-    // R20: WINDOW_LENGTH written as the last window of a trial ends. With
-    // F the first cycle in which no slot is held, the access is refused up to
-    // cycle a + 1 = F + 6 and performed from F + 7, the write-back of the last
-    // windowed sample. Each trial moves cycle a + 1 on by one from F to F + 11,
-    // 16 to 64 in the first 12 trials and 16 to 2 in the rest, and the traffic
-    // stays bit-exact.
+    // R20 and R24: WINDOW_LENGTH written as the last window of a trial ends.
+    // With F the first cycle in which no slot is held, the access is refused
+    // up to cycle a + 1 = F + 6 and performed from F + 7, the write-back of
+    // the last windowed sample. Trial i aims cycle a + 1 at F + i mod 12 and
+    // writes the length that windows.hex gives, and the traffic stays
+    // bit-exact. A window of W = 2 drains before the port can follow the
+    // switch-off with another access, so there the write goes at once.
     localparam int DRAIN_OFFSETS = 12;
 
-    task automatic window_drain_trials();
+    task automatic window_drain_trials(input string name);
         logic [31:0] window;
         logic [31:0] status;
         logic [31:0] length;
@@ -1733,10 +1754,10 @@ module pollack_cfr_tb;
         bit          refused;
         string       sweep;
 
-        load_case("window_drain");
-        load_schedule("window_drain", 1'b1);
-        if (control_count != 2 * window_count || window_count != 2 * DRAIN_OFFSETS)
-            fail($sformatf("window_drain: %0d CONTROL writes for %0d windows", control_count, window_count));
+        load_case(name);
+        load_schedule(name, 1'b1);
+        if (control_count != 2 * window_count || window_count == 0)
+            fail($sformatf("%s: %0d CONTROL writes for %0d windows", name, control_count, window_count));
         window = register_setting(ADDR_WINDOW_LENGTH, 32'd16);
         play_setup(1'b0);
         wait_idle();
@@ -1753,28 +1774,45 @@ module pollack_cfr_tb;
             peak   = int'(window_words[i][39:16]);
             free   = traffic_start + 4 * (peak + int'(window) / 2 - 1) + 2 * int'(window) + 56;
             guard  = free + i % DRAIN_OFFSETS;
-            length = i < DRAIN_OFFSETS ? 32'd64 : 32'd2;
+            length = window_words[i][15:0];
+            aim_late = 1'b1;
             aimed_access(guard - 1, 1'b1, ADDR_WINDOW_LENGTH, length, unused);
+            aim_late = 1'b0;
             refused = guard <= free + 6;
 
+            // The guard cycle of a write raised at once lies at least 8
+            // cycles after its raise.
+            if (aim_missed) begin
+                refused = 1'b0;
+                if (reg_raise_cycle < free - 1)
+                    fail($sformatf("%s: WINDOW_LENGTH aimed at F + %0d raised at F - %0d, outcome unknown",
+                                   name, guard - free, free - reg_raise_cycle));
+            end
+
             reg_read(ADDR_STATUS, status);
-            sweep = {sweep, $sformatf(" F+%0d:%s", guard - free, status[2] ? "R" : "P")};
+            if (aim_missed)
+                sweep = {sweep, $sformatf(" F+%0d:raised F+%0d:%s", guard - free, reg_raise_cycle - free,
+                                          status[2] ? "R" : "P")};
+            else
+                sweep = {sweep, $sformatf(" F+%0d:%s", guard - free, status[2] ? "R" : "P")};
             if (status[2] !== refused)
-                fail($sformatf("window_drain: WINDOW_LENGTH %0d with cycle a + 1 at F + %0d (window of peak %0d) %s, specified %s",
-                               length, guard - free, peak, status[2] ? "refused" : "performed",
+                fail($sformatf("%s: WINDOW_LENGTH %0d with cycle a + 1 at F + %0d (window of peak %0d) %s, specified %s",
+                               name, length, guard - free, peak, status[2] ? "refused" : "performed",
                                refused ? "refused" : "performed"));
             status_clear();
             reg_expect(ADDR_WINDOW_LENGTH, status[2] ? window : length, 32'h7F,
-                       $sformatf("window_drain, WINDOW_LENGTH after the write at F + %0d", guard - free));
+                       $sformatf("%s, WINDOW_LENGTH after the write at F + %0d", name, guard - free));
             if (!status[2])
                 reg_write(ADDR_WINDOW_LENGTH, window);
-            status_expect(32'h0, $sformatf("window_drain, WINDOW_LENGTH %0d restored", window));
+            status_expect(32'h0, $sformatf("%s, WINDOW_LENGTH %0d restored", name, window));
         end
-        $display("window_drain: WINDOW_LENGTH writes refused (R) or performed (P) by cycle a + 1:%s", sweep);
+        $display("%s: W = %0d, WINDOW_LENGTH writes refused (R) or performed (P) by cycle a + 1:%s", name, window,
+                 sweep);
         wait_traffic();
-        check_final("window_drain after the traffic");
-        $display("window_drain: %0d samples compared, %0d mismatches",
-                 DELAY_LINE_SAMPLES + sample_count + TAIL_SAMPLES, mismatches);
+        check_final({name, " after the traffic"});
+        $display("%s: %0d samples compared, %0d mismatches%s", name,
+                 DELAY_LINE_SAMPLES + sample_count + TAIL_SAMPLES, mismatches,
+                 mismatches > 0 ? $sformatf(", the first at sample %0d", first_mismatch) : "");
         $display("CHECK R20 done");
         check_tag = "other";
     endtask
@@ -2572,7 +2610,7 @@ module pollack_cfr_tb;
             "idle":      watchdog_cycles = 250000;
             "two_gmsk":  watchdog_cycles = 250000;
             "latency":   watchdog_cycles = 500000;
-            "tables":    watchdog_cycles = 400000;
+            "tables":    watchdog_cycles = 550000;
             "bist":      watchdog_cycles = 400000;
             "peaks", "clip_off", "reset_core", "reset_regport", "symbols", "errata_drain", "errata_restart":
                          watchdog_cycles = 300000;

@@ -35,6 +35,7 @@ bind pollack_cfr activity_monitor #(
     .symbol_start     (symbol_start),
     .symbol_mod       (symbol_mod),
     .slot_taken       (u_cfr.slot_taken),
+    .search_restart   (u_cfr.restart),
     .access_start     (u_regport.u_access.start_q),
     .hold_we          (u_regport.hold_we),
     .hold_addr        (u_regport.hold_addr),

@@ -37,6 +37,7 @@ module activity_monitor #(
     input wire          symbol_start,
     input wire          symbol_mod,
     input wire          slot_taken,
+    input wire          search_restart,
     input wire          access_start,
     input wire          hold_we,
     input wire [13:0]   hold_addr,
@@ -324,6 +325,7 @@ module activity_monitor #(
     int busy_fall = -1, inflight_fall = -1, keyed_fall = -1;
     bit base_actual_d1, window_actual_d1, sum_actual_d1;
     int peaks_seen = 0, candidates_seen = 0, takes_seen = 0;
+    int restarts_phase0 = 0, restarts_reset = 0, restarts_reset_other = 0;
 
     // =========================================================================
     // Core clock
@@ -527,6 +529,23 @@ module activity_monitor #(
                     if (expect_gate[G_SLOT])
                         peaks_seen++;
                 end
+            end
+
+            // Search restart, in frame phase 0 (cycle 4k + 39) or in reset
+            // The restart clears the candidate only in phase 0, which is
+            // enough because the search gate changes only after phase 3 or
+            // with the core reset.
+            if (search_restart === 1'b1) begin
+                if (R0) begin
+                    restarts_reset++;
+                    if (R1 || t < 7 || q != 3)
+                        restarts_reset_other++;
+                end else if (!R1 && t >= 7 && q == 3)
+                    restarts_phase0++;
+                else
+                    report($sformatf("search restart in frame cycle %0d, outside frame phase 0 and reset", f));
+            end else if (search_restart !== 1'b0) begin
+                report("search restart unknown");
             end
 
             // A slot is taken only in the cycle after a peak decision
@@ -1055,6 +1074,8 @@ module activity_monitor #(
                  r17_writes, r17_applies, r17_writebacks, r17_outputs, r17_output_words);
         $display("ACTIVITY FIGURE peaks candidates %0d decisions %0d slots_taken %0d", candidates_seen, peaks_seen,
                  takes_seen);
+        $display("ACTIVITY FIGURE search_restarts phase0 %0d reset %0d (outside phase 0 %0d)", restarts_phase0,
+                 restarts_reset, restarts_reset_other);
         $display("ACTIVITY FIGURE runon_cycles delay_line %0d to %0d window %0d to %0d sum %0d to %0d",
                  delay_runon_max < 0 ? 0 : delay_runon_min, delay_runon_max,
                  window_runon_max < 0 ? 0 : window_runon_min, window_runon_max,

@@ -13,9 +13,9 @@ if [ $# -eq 0 ]; then
     exit 1
 fi
 
-# The release RTL, rtl/ with the change of eco/rtl_1v1.patch
-make -s eco-rtl || { echo "FAIL  make eco-rtl failed"; exit 1; }
-RELEASE=build/eco/src/rtl
+# The release RTL, rtl/ with the changes of eco/rtl_1v1.patch and eco/rtl_1v2.patch
+make -s eco2-rtl || { echo "FAIL  make eco2-rtl failed"; exit 1; }
+RELEASE=build/eco2/src/rtl
 
 status=0
 for patch in "$@"; do

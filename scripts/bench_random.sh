@@ -24,9 +24,9 @@ fail() {
 # Broken wrapper copy
 # ------------------------------------------------------------------------------
 
-# The release RTL, rtl/ with the change of eco/rtl_1v1.patch
-make -s eco-rtl || fail "make eco-rtl failed"
-RELEASE=build/eco/src/rtl
+# The release RTL, rtl/ with the changes of eco/rtl_1v1.patch and eco/rtl_1v2.patch
+make -s eco2-rtl || fail "make eco2-rtl failed"
+RELEASE=build/eco2/src/rtl
 
 rm -rf "$WORK"
 mkdir -p "$WORK/bad_rtl"

@@ -43,7 +43,7 @@ check_verdict() {
 # ------------------------------------------------------------------------------
 
 check model       make -s model-test
-check eco_rtl     make -s eco-rtl
+check eco_rtl     make -s eco-rtl eco2-rtl
 check function    signoff_partial "$CONFIG" --only lock,design,bench,coverage,mutants --out "$LOGS/signoff_function"
 check function_verdict check_verdict "$LOGS/function.log"
 check activity    make -s activity

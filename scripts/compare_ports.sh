@@ -67,9 +67,9 @@ done
 # Patched copy
 # ------------------------------------------------------------------------------
 
-# The release RTL, rtl/ with the change of eco/rtl_1v1.patch
-make -s eco-rtl > "$WORK/eco.log" 2>&1 || fail "make eco-rtl failed (see $WORK/eco.log)"
-RELEASE=build/eco/src/rtl
+# The release RTL, rtl/ with the changes of eco/rtl_1v1.patch and eco/rtl_1v2.patch
+make -s eco2-rtl > "$WORK/eco.log" 2>&1 || fail "make eco2-rtl failed (see $WORK/eco.log)"
+RELEASE=build/eco2/src/rtl
 
 mkdir -p "$WORK/patched"
 cp -r "$RELEASE" "$WORK/patched/rtl"

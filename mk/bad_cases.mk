@@ -73,7 +73,8 @@ bad-scan-enable:
 # The second core reset stage with an unknown input
 bad-four-state:
 	@$(BAD_RUN) --control four_state_bad $(GATE_NETLIST) -- python3 $(BAD_ROOT)/scripts/four_state.py \
-	    --netlist @COPY@ --models $(GATE_MODELS) --simulate '$(GATESIM_RUN)' --work $(BAD_WORK)/four_state_bad/sim
+	    --netlist @COPY@ --revision $(GATE_REVISION) --models $(GATE_MODELS) --simulate '$(GATESIM_RUN)' \
+	    --work $(BAD_WORK)/four_state_bad/sim
 
 # A power report of make power-ratios without its two-GMSK section
 bad-power-ratios:

@@ -27,11 +27,12 @@ def verdict(log):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Four-state simulation of the routed netlist after reset")
+    parser = argparse.ArgumentParser(description="Four-state simulation of a netlist after reset")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--models", nargs="+", required=True, help="cell and SRAM models")
     parser.add_argument("--simulate", required=True, help="simulator command template")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--revision", type=int, default=2, help="release revision that ID must read")
     arguments = parser.parse_args()
 
     start = time.monotonic()
@@ -44,11 +45,11 @@ def main():
 
     # Routed netlist
     status, log, seconds = simulate(arguments.simulate, [bench, arguments.netlist] + arguments.models,
-                                    BENCH_TOP, [], work / "four_state.log")
+                                    BENCH_TOP, [f"+revision={arguments.revision}"], work / "four_state.log")
     result = verdict(log)
     for line in re.findall(r"^(?:resets|ID|first|reg_rdata|FOUR STATE).*$", log, re.M):
         print(f"  {line}")
-    print(f"routed netlist: {result or 'no verdict'} ({seconds:.0f} s)")
+    print(f"netlist: {result or 'no verdict'} ({seconds:.0f} s)")
     if status != 0 or result is None:
         fail(f"simulation ended with status {status} and no verdict, see {work / 'four_state.log'}")
 
@@ -56,7 +57,8 @@ def main():
     if result != "PASS":
         fail(f"unknown or wrong outputs after reset, see {work / 'four_state.log'} ({elapsed:.0f} s)")
     print(f"FOUR STATE PASS: sym_frame, iq_valid, iq_data, reg_ack, bist_done and bist_fail known "
-          f"after reset, reg_rdata known while reg_ack is high ({elapsed:.0f} s)")
+          f"after reset, reg_rdata known while reg_ack is high, ID revision {arguments.revision} "
+          f"({elapsed:.0f} s)")
 
 
 if __name__ == "__main__":

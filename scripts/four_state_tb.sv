@@ -60,6 +60,9 @@ module four_state_tb;
         forever #10 reg_clk = ~reg_clk;
     end
 
+    // Release in bits 15:8 of ID: 2 for release 1.2, +revision=N for another
+    int revision     = 2;
+
     int errors       = 0;
     int cycle        = 0;
     int first_frame  = -1;
@@ -125,6 +128,7 @@ module four_state_tb;
 
     initial begin
         int waited;
+        void'($value$plusargs("revision=%d", revision));
         wait (checking && cycle >= READ_CYCLE);
         @(negedge reg_clk);
         reg_addr = 14'h0000;
@@ -136,9 +140,9 @@ module four_state_tb;
         end
         if (reg_ack !== 1'b1)
             report("no reg_ack for a read of ID");
-        // Revision 1 in bits 15:8, any carrier count in bits 7:0
-        else if ($isunknown(reg_rdata) || reg_rdata[31:8] !== 24'h504301)
-            report($sformatf("ID reads %h", reg_rdata));
+        // Any carrier count in bits 7:0
+        else if ($isunknown(reg_rdata) || reg_rdata[31:8] !== {16'h5043, 8'(revision)})
+            report($sformatf("ID reads %h, revision %0d expected", reg_rdata, revision));
         else
             $display("ID reads %h after %0d reg_clk cycles", reg_rdata, waited);
         reg_req = 1'b0;

@@ -17,8 +17,8 @@ EXPECTED="R20:tables R21:clip_off"
 
 # Cases of those checks whose output must differ on release 1.0, and the one
 # whose drain the register port cannot reach in time, which must not
-DIFFERING="tables:window_drain tables:window_drain_w64 clip_off:clip_restart"
-EQUAL="tables:window_drain_w2"
+DIFFERING=${DIFFERING:-tables:window_drain tables:window_drain_w64 clip_off:clip_restart}
+EQUAL=${EQUAL:-tables:window_drain_w2}
 start=$SECONDS
 
 fail() {

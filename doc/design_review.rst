@@ -16,7 +16,11 @@ contradictions in the text, R17 to R19. Release 1.0 (commit 8ebe332) was read
 once more, with the RTL, the model and the testbench, for faults between the
 units at limits, errors and mode changes. It found two serious faults, R20 and
 R21, which release 1.1 fixes in the RTL (``eco/rtl_1v1.patch``), and two minor
-ones, R22 and R23, which only the documents settle. Each finding below gives
+ones, R22 and R23, which only the documents settle. Release 1.1 (commit
+e222185) was read once more, with its RTL patch, the ECO file, the integration
+notes and the run record of the release, and then the sign-off configuration
+for the conditions under which power and the grid are judged. It found no
+serious fault and five minor ones, R24 to R28. Each finding below gives
 the failing case, its severity, the fix that is now part of the specification,
 and the test or run that covers it. Bench runs are named by their ``+test``
 argument.
@@ -291,3 +295,63 @@ argument.
      - Every run checks the stated cycles of ``sym_frame``, ``iq_valid``,
        ``iq_data``, ``bist_done``, ``bist_fail`` and ``reg_ack`` at every
        reset. ``reset_core``: symbols at r to r + 3 and s + 2.
+   * - R24
+     - Every R20 trial started from a window length of 16. A drain from W = 64
+       or W = 2 rested only on the argument that the last slot is released
+       one sweep after the sweep of tap W - 1 for any W.
+     - minor
+     - Drain trials from W = 64 and from W = 2. No RTL change. From W = 2 the
+       window's last write-back comes 20 cycles after the peak decision, and
+       the register port cannot follow the switch-off with a second access
+       that soon, so the fault of release 1.0 cannot be reached there.
+     - ``tables``: case ``window_drain_w64`` drains 12 windows of W = 64 and
+       writes 2 or 16 with the guard cycle in each of F to F + 11, refused up
+       to F + 6, bit-exact on releases 1.1 and 1.2 (``make bench``, ``make
+       bench-1v1``). It fails on release 1.0 (``make bench-frozen``).
+       Case ``window_drain_w2`` drains 4 windows of W = 2, where the earliest
+       write was raised at F + 67, and is bit-exact on every release. ``make
+       activity`` holds the flag to the last write-back in both cases.
+   * - R25
+     - The run record of release 1.1 quoted the routed equivalence verdict
+       with the list of inputs held at constants cut short, so a reader
+       could not see that no reset or register-port input was held.
+     - minor
+     - The record lists every input held at a constant.
+     - The run record of release 1.2 lists every input held at a constant
+       in the routed equivalence.
+   * - R26
+     - The R21 candidate clear is qualified by frame phase 0, yet a restart
+       of the search clock falls only in phase 0, because the search gate
+       changes after phase 3 or under reset. Neither the ECO file nor the
+       specification said why the qualifier is there.
+     - minor
+     - No RTL change. The qualifier changes no result. Outside reset the
+       restart falls only in phase 0. In the first cycle of a core reset it
+       can fall in any phase, and the reset clears the candidate there. It is
+       kept so that the gates added on the routed netlist compute the
+       candidate's next state as the RTL does (specification 11).
+     - ``make activity``: the monitor fails a restart outside frame phase 0
+       and reset in every run (50 in phase 0 and 50 in reset, 38 of them
+       outside phase 0, in the eleven runs), and fails on a copy whose
+       restart lasts into phase 1 (``make activity-mutants``).
+   * - R27
+     - Sign-off power and static IR drop were judged over the whole
+       ``workload`` run, of which only about half carries traffic, so the
+       drop at full load had never been run and the published power figure
+       was not full load.
+     - minor
+     - Power and IR drop are judged over the traffic window of the
+       ``workload`` run, which the bench prints.
+     - Power and IR drop judged over the workload run's traffic window
+       (sign-off configuration ``[power]``).
+   * - R28
+     - No check judged current density in the power grid. The sign-off
+       writes each grid segment's current and leaves the limit to the design,
+       and the kit's technology LEF gives an average current density limit
+       for every metal and via layer.
+     - minor
+     - A script of the project compares every grid segment and via at full
+       load with the kit's limit for its layer, and fails on an excess, a
+       missing file or an unparsed line.
+     - ``scripts/current_density.py``, ``make current-density``, on the
+       release run and on a broken input.

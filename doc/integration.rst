@@ -420,13 +420,14 @@ been produced.
 ========================
 
 A block of release 1.0 reads 0x50430004 from ``ID``, with bits 15:8 zero
-(interface specification, Section 5). Release 1.1 reads 0x50430104. Four
-faults of release 1.0 are known. Two of them are corrected in the RTL of
-release 1.1, and the other two are left as they are and stated in the
-specifications. They are listed below.
+(interface specification, Section 5). Release 1.1 reads 0x50430104 and
+release 1.2 reads 0x50430204. Four faults of release 1.0 are known. Two of
+them are corrected in the RTL of release 1.1, which release 1.2 keeps, and
+the other two are left as they are and stated in the specifications. They are
+listed below.
 
 ==== ================================================ ============== ===============================
-ID   Fault                                            Release 1.1    Workaround on release 1.0
+ID   Fault                                            1.1 and 1.2    Workaround on release 1.0
 ==== ================================================ ============== ===============================
 R20  window length written just after the last        corrected      disable clipping as for R21,
      window moves the last write-backs                               read ``STATE`` bit 8 as 0

@@ -135,7 +135,7 @@ has a read side effect.
 ======= ================= ====== ============ =============================================
 Address Name              Access Reset        Contents
 ======= ================= ====== ============ =============================================
-0x0000  ID                RO     0x50430104   fields below
+0x0000  ID                RO     0x50430204   fields below
 0x0001  CONTROL           RW     0            bit 0 CLIP_ENABLE
 0x0002  STATUS            RW1C   0            sticky events, see below
 0x0003  STATE             RO     0            bits [7:0] carrier keyed, bit 8 window in flight
@@ -156,14 +156,28 @@ listed below, with the value of the build with ``CARRIERS = 4``.
 Bits  Field     Value   Meaning
 ===== ========= ======= ===================================================
 31:16 DEVICE    0x5043  Pollack-CFR
-15:8  REVISION  1       0 for release 1.0, 1 for release 1.1
+15:8  REVISION  2       release, set in metal: 0 for release 1.0, 1 for
+                        release 1.1, 2 for release 1.2
 7:4   -         0
 3:0   CARRIERS  4       number of carriers present, 4 to 8
 ===== ========= ======= ===================================================
 
-Software tells the releases apart by bits 15:8 alone: release 1.0 reads
-0x50430004 and release 1.1 reads 0x50430104. The faults of release 1.0 and
-their workarounds are listed in the integration notes (Section 9).
+Software tells the releases apart by bits 15:8 alone. The reads of the three
+releases are listed below.
+
+======= ========== ==========================================================
+Release ID         Revision field
+======= ========== ==========================================================
+1.0     0x50430004 constant in the logic
+1.1     0x50430104 constant in the logic
+1.2     0x50430204 tie cells, one tie-high and one tie-low for each bit
+======= ========== ==========================================================
+
+From release 1.2 each bit of the field is connected to one of its two tie
+cells, so a later revision is made by a change of metal alone and leaves the
+logic as it is. Releases 1.1 and 1.2 behave alike apart from this field. The
+faults of release 1.0 and their workarounds are listed in the integration
+notes (Section 9).
 
 The ``STATUS`` bits are listed below. Writing 1 to a sticky bit clears it.
 

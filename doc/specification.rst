@@ -902,3 +902,35 @@ the clock tree are those of release 1.0 (run r11). Two minor findings of
 the same review change only the documents: the NCO table exception of Section
 6.1 (R22) and the reset cycles of every output in the interface specification
 (R23).
+
+The R21 change clears the candidate only in frame phase 0, in which the
+candidate register loads, and masks the decision and the excess-gain read in
+any phase. The phase qualifier of the clear changes no result (R26). Outside
+reset the search gate is loaded only at the end of frame phase 3, so the
+restart cycle is frame phase 0, the cycle ``4k + 39`` of Section 4.7. A
+restart can also fall in the first cycle of a core reset, in any phase, when
+the search was stopped before the reset, because the early reset opens the
+gate. The core reset then clears the candidate by itself. The activity monitor
+holds the restart to these two cases in every cycle of every bench run. In
+the eleven runs at commit 8d79621 it counted 50 restarts in frame phase 0 and
+50 in the first cycle of a core reset, 38 of those outside phase 0, and a copy
+of the RTL whose restart lasts into phase 1 failed it. The qualifier is kept
+because the RTL clears the candidate inside its phase-0 load. With it, the
+gates that the change adds in front of the candidate register on the routed
+netlist compute the register's next state exactly as the RTL does, so the
+netlist equals the RTL register by register without an argument about which
+states can occur.
+
+Release 1.2 changes only the revision field of ``ID``, so that a later
+revision needs a change of metal alone. Release 1.1 took the field from a
+constant, which synthesis reduces into the read multiplexer, and changing it
+on the routed database needed new logic cells. In release 1.2 the field comes
+from the wrapper ``revision_straps`` (instance ``u_regport.u_control.u_revision``),
+which holds a tie-high and a tie-low cell for each bit (``u_high_N``,
+``u_low_N``) and connects each bit of its output ``revision`` to one of them,
+as its parameter ``REVISION`` (2) gives. ``ID`` reads 0x50430204. Moving a bit
+to the other cell is a change of the bit's connection in metal. The change is
+a second patch (``eco/rtl_1v2.patch``), which make applies to the copy of
+release 1.1. Everything else is the RTL of release 1.1, and the bench passed
+every run on both copies, each with its own revision (``make bench`` and
+``make bench-1v1`` at commit 8d79621).

@@ -32,8 +32,9 @@ peaks          slot patterns, peaks two apart, overflow, the fifth slot,    R1, 
 clip_off       clipping disabled, composite values a scale below 1 changes, R6, R21
                then clipping switched off and on twice in traffic
 tables         reset values, read-back, every refused table access, a       R5, R7, R14,
-               window-length write in traffic with the output bit-exact,    R20
-               and a window-length write as each of 24 windows drains
+               window-length write in traffic with the output bit-exact,    R20, R24
+               and a window-length write as each of 24 windows of W = 16,
+               12 of W = 64 and 4 of W = 2 drains
 bist           refused and accepted memory tests, reload, a second test,    R5, R8, R13
                ``iq_data`` zero while a test runs and until traffic
                resumes, table words on both sides of the written boundary
@@ -66,14 +67,16 @@ carrier, sets a status bit or reaches the output. A copy of the bench with the
 frame strobe's reset cycle moved to ``r + 4``, or the first strobe after reset
 to cycle 12, failed ``reset_core``.
 
-1.1 Release 1.1 cases
----------------------
+1.1 Release 1.1 and 1.2 cases
+-----------------------------
 
-Release 1.1 changes the RTL for R20 and R21, and the ID register reads
-revision 1 (0x50430104). The bench expects revision 1, or the revision given
-with ``+revision``. Four checks cover the findings of the review of release
-1.0. Several of them need a register access in an exact core cycle, so the
-bench aims a request at its cycle ``a`` (interface, Section 4). It raises
+Release 1.1 changes the RTL for R20 and R21 and reads revision 1 in ``ID``
+(0x50430104). Release 1.2 reads revision 2 (0x50430204) and is otherwise the
+same. The bench expects revision 2, or the revision given with ``+revision``
+(1 for release 1.1, 0 for release 1.0). Four checks cover the findings of the
+review of release 1.0, and the R20 check also holds the drains of R24.
+Several of them need a register access in an exact core cycle, so the bench
+aims a request at its cycle ``a`` (interface, Section 4). It raises
 ``reg_req`` at a falling ``reg_clk`` edge such that the third rising edge after
 it falls in the middle of cycle ``a - 3``, and stretches one high phase of
 ``reg_clk`` by up to 20 ns when no edge fits. The count of edges is the one
@@ -91,43 +94,75 @@ switch where moving it by two samples earlier or three later gives the same
 output, which it checks by running the model with the switches moved. The R21
 switch-off therefore lies inside a rise above T that covers those samples.
 
-============== ==================================================================
-Case           What it does
-============== ==================================================================
-window_drain   Four carriers as in workload, W = 16, the threshold at the top
-(R20, in       2.5% of the samples. Clipping is switched on before each of 24
-``tables``)    isolated peaks and off three samples after it, so the window
-               drains with clipping off. With ``F = 4m + 2W + 56`` for the last
-               sample ``m`` that the window touches, ``WINDOW_LENGTH`` is
-               written with its guard cycle at ``F + i mod 12`` in trial ``i``, 64
-               in trials 0 to 11 and 2 in trials 12 to 23. The bench expects
-               ``ACCESS_REFUSED`` up to ``F + 6`` and the length performed from
-               ``F + 7``, restores W = 16, and compares all 9,041 samples.
-clip_restart   Carriers 0 and 1 EDGE at 1.0 and 1.2 MHz, so the envelope rises
-(R21, in       over many samples, W = 16, the threshold at the top 10%.
-``clip_off``)  Clipping is switched off at sample 830, inside a rise above T
-               (P = 30,618,185 against T = 28,666,618) with no window in
-               flight, and on at sample 910, where P is below 300,000. It is
-               switched off again at 1,890, three samples after a peak whose
-               window then finishes, and on at 1,970. All 4,543 samples are
-               compared.
-============== ==================================================================
+================ ==================================================================
+Case             What it does
+================ ==================================================================
+window_drain     Four carriers as in workload, W = 16, the threshold at the top
+(R20, in         2.5% of the samples. Clipping is switched on before each of 24
+``tables``)      isolated peaks and off three samples after it, so the window
+                 drains with clipping off. With ``F = 4m + 2W + 56`` for the last
+                 sample ``m`` that the window touches, ``WINDOW_LENGTH`` is
+                 written with its guard cycle at ``F + i mod 12`` in trial ``i``, 64
+                 in trials 0 to 11 and 2 in trials 12 to 23. The bench expects
+                 ``ACCESS_REFUSED`` up to ``F + 6`` and the length performed from
+                 ``F + 7``, restores W = 16, and compares all 9,041 samples.
+window_drain_w64 The same with W = 64, the threshold at the top 2% and 12
+(R24, in         trials, the length written being 2 and 16 in turn. No
+``tables``)      candidate lies between a peak and ``x(n + W + 3)``, where the
+                 search of release 1.0 stops after the window, so a difference
+                 on release 1.0 comes from the length write alone. All 11,153
+                 samples are compared.
+window_drain_w2  The same with W = 2 and 4 trials, the length written being 64
+(R24, in         and 16 in turn. The last write-back comes 20 cycles after the
+``tables``)      peak decision, before the port can complete a second access
+                 after the switch-off, so the bench cannot aim the write at
+                 ``F`` to ``F + 11``. It writes at once, expects the length
+                 performed, and compares all 3,761 samples.
+clip_restart     Carriers 0 and 1 EDGE at 1.0 and 1.2 MHz, so the envelope rises
+(R21, in         over many samples, W = 16, the threshold at the top 10%.
+``clip_off``)    Clipping is switched off at sample 830, inside a rise above T
+                 (P = 30,618,185 against T = 28,666,618) with no window in
+                 flight, and on at sample 910, where P is below 300,000. It is
+                 switched off again at 1,890, three samples after a peak whose
+                 window then finishes, and on at 1,970. All 4,543 samples are
+                 compared.
+================ ==================================================================
 
-Both cases fail on the release 1.0 RTL, which ``make bench-frozen`` shows. It
-builds the bench on ``rtl/``, runs every run with ``+revision=0``, and passes
-only when ``tables`` fails with errors of the R20 check alone, ``clip_off``
-with errors of the R21 check alone, and every other run passes. The bench
-counts each error under the check that was running (``CHECK R20 errors N``).
-The target was seen to fail on the release 1.1 copy, where both checks pass.
-At commit 76114e6 ``make bench`` passed all eleven runs on release 1.1 in
-10.4 s, and ``make bench-frozen`` passed, with release 1.0 giving the
-following first differences.
+The R20 and R21 cases fail on the release 1.0 RTL, which ``make
+bench-frozen`` shows. It builds the bench on ``rtl/``, runs every run with
+``+revision=0``, and passes only when ``tables`` fails with errors of the R20
+check alone, ``clip_off`` with errors of the R21 check alone, and every other
+run passes. Within those runs, ``window_drain``, ``window_drain_w64`` and
+``clip_restart`` must each differ from the model and ``window_drain_w2`` must
+not. The bench counts each error under the check that was running (``CHECK R20
+errors N``) and prints the first differing sample of each case. The target was
+seen to fail on the release 1.1 copy, where both checks pass, and at commit
+b2196ad on the release 1.2 copy, where ``window_drain``, ``window_drain_w64``
+and ``clip_restart`` were bit-exact. With ``EQUAL=tables:window_drain`` it
+failed on release 1.0, because that case differs there. At commit
+8d79621 ``make bench`` passed all eleven runs on release 1.2 in 12.2 s, ``make
+bench-1v1`` passed them on release 1.1 in 10.8 s (``tables`` 4.2 s and 3.7 s,
+on a machine shared with other runs), and ``make bench-frozen`` passed in 38
+s, with release 1.0 giving the following first differences.
 
 * R20: ``window_drain`` sample 345 left as (8259, 4026), which is y(369), the
   scaled sample of the first trial's window, and sample 346 as y(370). Samples
   369 and 370 left unscaled. The length of 64 had been performed with its guard
   cycle at ``F`` and moved the two write-backs 24 samples back. Every write
-  from ``F`` to ``F + 6`` was performed (79 errors in all).
+  from ``F`` to ``F + 6`` was performed (65 samples differ, 79 errors).
+* R24, from W = 64: ``window_drain_w64`` sample 530 left unscaled, as (5253,
+  -355) instead of (5252, -355), and samples 561 and 562 left as y(530) and
+  y(531). The length of 2 had been performed with its guard cycle at ``F`` of
+  the first trial (peak 500) and moved the two write-backs 31 samples on.
+  Every write from ``F`` to ``F + 6`` was performed. Those at ``F + 1`` to
+  ``F + 4`` each left sample ``m + 24`` (length 16) or ``m + 31`` (length 2)
+  as y(m), with ``m`` the last sample of the window. The last taps of the
+  64-tap window are small, so the sample left unscaled differs only in the
+  first trial. The writes at ``F + 5`` and ``F + 6`` changed no sample (7
+  samples differ, 14 errors).
+* R24, from W = 2: ``window_drain_w2`` was bit-exact on release 1.0 too. Each
+  write was raised at ``F + 67``, the earliest after the switch-off, and
+  performed.
 * R21: ``clip_restart`` samples 904 to 919 left scaled by a window of a peak
   judged at sample 912, where P is 78,741, from the candidate stored at sample
   830. The first, sample 904, left as (1036, -151) instead of (1037, -151)
@@ -152,7 +187,9 @@ reads. Synthesis removes the flag, and the netlist synthesized from commit
 60d349a is byte for byte the one of the commit before it. ``make bench-random``
 builds the bench in Verilator and plays every run from random register values
 with seeds 1 to 3. At commit b3ef61a all 33 runs ended in ``BENCH PASS`` with
-the assertion quiet, and so did they on the release 1.1 copy at commit 76114e6. Run on the unqualified assertion, the same target failed,
+the assertion quiet, and so did they on the release 1.1 copy at commit 76114e6
+and on the release 1.2 copy at commit 8d79621 (56 s). Run on the unqualified
+assertion, the same target failed,
 because the assertion fired before reset in all eleven runs of seed 2. It also
 plays the bist run on a copy of ``sram_256x32.v`` whose functional port is
 guarded by the test enable instead of the busy flag
@@ -175,7 +212,12 @@ checking them against the pins and the specification, and holds the window
 flag of ``STATE`` and the guards to the held slots and the write-back of the
 last touched sample, and derives the rest
 itself: the frame count from ``rst_n``, the peaks from the composite and the
-window reads, in the order of Section 4.8 (R18), from the slots. Each run ends
+window reads, in the order of Section 4.8 (R18), from the slots. It fails a
+restart of the search clock outside frame phase 0 and outside a core reset
+(R26, specification Section 11) and counts the restarts of each kind
+(``search_restarts``). At commit 8d79621 ``make activity`` passed all eleven
+runs, with 50 restarts in frame phase 0 (42 of them in ``tables``) and 50 in a
+core reset (45 in ``reset_core``), 38 of those outside phase 0. Each run ends
 with an ``ACTIVITY PASS`` or ``ACTIVITY FAIL`` line and its figures, and a run
 without that line fails. The monitor runs on RTL only, because synthesis
 flattens the wrappers and renames the gate enables that it reads by name. It is
@@ -243,20 +285,23 @@ errata_restart   ``CONTROL`` = 0 alone aimed where P is above T and rising, all 
                  2 to 6 with the table reloaded.
 ================ ================================================================ ====================
 
-``make bench-errata`` builds the bench on ``rtl/`` and on the release 1.1
-copy and plays both runs in both forms on each. It passes only when every run
-passes, except the runs without the workaround on release 1.0, which must fail
-with errors of exactly their own checks. At commit e9e9f8a it passed in 53 s
-with the results below. With the release 1.1 copy given in place of ``rtl/``
-it was seen to fail, because the runs without the workaround passed there.
+``make bench-errata`` builds the bench on ``rtl/`` and on the copies of
+releases 1.1 and 1.2, and plays both runs in both forms on each. It passes
+only when every run passes, except the runs without the workaround on release
+1.0, which must fail with errors of exactly their own checks. At commit
+e9e9f8a it passed in 53 s on releases 1.0 and 1.1. At commit 8d79621 it passed
+in 75 s on all three with the results below. With the release 1.1 copy given
+in place of ``rtl/`` it was seen to fail, because the runs without the
+workaround passed there.
 
-============== ============ ================================ ============ ==========
-Run            1.0 with     1.0 without                      1.1 with     1.1 without
-============== ============ ================================ ============ ==========
-errata_drain   pass         fail, R20_WAIT 4, R21_DRAIN 30   pass         pass
-errata_restart pass         fail, R21_STEPS 15,              pass         pass
-                            R21_FALLBACK 13
-============== ============ ================================ ============ ==========
+============== ======== ============================== ======== ======== ======== ========
+Run            1.0 with 1.0 without                    1.1 with 1.1      1.2 with 1.2
+                                                                without           without
+============== ======== ============================== ======== ======== ======== ========
+errata_drain   pass     fail, R20_WAIT 4, R21_DRAIN 30 pass     pass     pass     pass
+errata_restart pass     fail, R21_STEPS 15,            pass     pass     pass     pass
+                        R21_FALLBACK 13
+============== ======== ============================== ======== ======== ======== ========
 
 The first differences on release 1.0 without the workaround were these.
 
@@ -316,8 +361,10 @@ scan-sim       the chains of the netlist, traced through buffers and
                chain's length
 four-state     from an all-X start, after both resets, ``sym_frame``,
                ``iq_valid``, ``iq_data`` (zero), ``reg_ack``, ``bist_done`` and
-               ``bist_fail`` are known for 600 cycles, and ``reg_rdata`` while
-               ``reg_ack`` is high
+               ``bist_fail`` are known for 600 cycles, ``reg_rdata`` while
+               ``reg_ack`` is high, and ``ID`` reads the revision of the
+               netlist's release (``--revision``, 2 by default, which make
+               sets to 0 under ``build/`` and 1 under ``build/eco/``)
 power-ratios   standard-cell power of the idle and two-GMSK runs against the
                workload, on the routed netlist with its parasitics at the
                typical corner; SRAM power is an estimate from the macros'
@@ -328,6 +375,11 @@ clock-report   share of flops behind clock gates (at least 90%) and insertion
 sram-hold      worst hold slack into the inputs of every macro at both
                corners (a report, no limit of its own)
 ============== ==============================================================
+
+The four-state script was run at commit b2196ad on the synthesized netlist
+of release 1.2 (``make eco2-synth``), where it passed with ``ID`` reading
+0x50430204, and with ``--revision 1`` it failed there on the ``ID`` read. It
+has not been run on a routed netlist of release 1.2, which does not exist yet.
 
 The activity for power comes from a two-state run from a random start, as
 silicon powers up, because in four states the registers and SRAM words that
@@ -451,6 +503,19 @@ fails ``peaks`` (``UNCLIPPED_PEAKS`` 1 where the model gives 0),
 ``nco_a_address_bit0`` fails ``bist`` (NCO words 188 and 189 swapped), and
 ``nco_a_read_address_bit0`` changes the ports in 18 of 22 runs from a zero start and seed 1.
 
+On release 1.2 the same checks (output ``build/so_func``) passed at commit
+8d79621 in 124 s. The bench passed all eleven runs, coverage gave 99.78% of
+lines (909 of 911) and 98.84% of branches (426 of 431), and the mutant check
+caught 28 of 30 and 17 of 20 in control logic, with one control mutant proved
+equivalent and one set aside by the sign-off's rule. The five survivors are
+the five of release 1.1 at the same lines. One mutant was drawn in the
+revision wrapper, a constant bit of its output expression inverted, and the
+``ID`` check caught it in ``symbols``. ``scripts/compare_ports.sh`` found every output port equal
+with ``apply_sweep_slot_reset`` in all 44 runs on the release 1.2 copy
+(4,240,972 ``clk`` cycles, 82 s), so that mutant is still the one survivor
+without a test, and ``nco_a_read_address_bit0`` changed the ports in 18 of 22
+runs there.
+
 The activity monitor is an own check and runs outside the sign-off, whose
 mutant check runs the bench alone and reads the RTL without assertions. The
 sign-off therefore still counts the four mutants that only the monitor or the
@@ -461,7 +526,12 @@ passes it and the monitor fails all eleven runs. A sixth, which lowers the
 window flag with the last held slot as release 1.0 did, is the bad input of
 the flag rule: the monitor fails ``workload``, ``peaks``, ``clip_off`` and
 ``tables`` (commit 4acdbe2 with the patch added), and the bench fails
-``tables`` by its R20 check.
+``tables`` by its R20 check. A seventh, which keeps the search restart high
+into frame phase 1, is the bad input of the restart rule: the monitor fails
+``workload``, ``latency``, ``peaks``, ``clip_off`` and ``tables`` with a restart
+in frame cycle 8, while the bench passes all eleven runs, because every use of
+the restart is qualified by phase 0. At commit 8d79621 ``make activity-mutants``
+failed the monitor on all seven copies of the release 1.2 RTL (285 s).
 
 ``scripts/compare_ports.sh PATCH`` builds the unchanged bench in Verilator on
 the RTL and on a patched copy, logs every output port on every falling clock

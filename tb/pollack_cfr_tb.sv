@@ -36,6 +36,7 @@
 //                            24 windows drain, traffic bit-exact
 //   R24  test=tables         the same as 12 windows of W = 64 drain, and after
 //                            4 windows of W = 2, counted under R20
+//   R26  none                search restart phase held by the activity monitor
 //   R21  test=clip_off       clipping off with P above T and rising, and on
 //                            again, twice in traffic, bit-exact
 //   R20, test=errata_drain   release 1.0 workarounds in traffic, and the same

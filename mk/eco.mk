@@ -122,7 +122,7 @@ ECO_DONE       = -o $(ECO_RESULTS)/6_final.odb -o $(ECO_RESULTS)/6_final.gds \
                  -o $(ECO_LAYOUT)/6_final.def -o $(ECO_LAYOUT)/6_final.gds
 
 # Gate-level runs, clock report and broken inputs on the routed release 1.1
-ECO_CHECK_VARS = GATE_RESULTS=$(ECO_RESULTS) GATE_WORK=$(ECO_BUILD)/gatelevel \
+ECO_CHECK_VARS = GATE_RESULTS=$(ECO_RESULTS) GATE_WORK=$(ECO_BUILD)/gatelevel GATE_REVISION=1 \
                  REPORT_RESULTS=$(ECO_RESULTS) REPORT_LAYOUT=$(ECO_LAYOUT) REPORT_DIR=$(ECO_BUILD)/reports
 
 ECO_SIGNOFF   ?= $(abspath $(BUILD))/signoff/pollack_cfr-1v1

@@ -108,7 +108,7 @@ ECO2_DONE       = -o $(ECO2_RESULTS)/6_final.odb -o $(ECO2_RESULTS)/6_final.gds 
                   -o $(ECO2_LAYOUT)/6_final.def -o $(ECO2_LAYOUT)/6_final.gds
 
 # Gate-level runs, clock report and broken inputs on the routed release 1.2
-ECO2_CHECK_VARS = GATE_RESULTS=$(ECO2_RESULTS) GATE_WORK=$(ECO2_BUILD)/gatelevel \
+ECO2_CHECK_VARS = GATE_RESULTS=$(ECO2_RESULTS) GATE_WORK=$(ECO2_BUILD)/gatelevel GATE_REVISION=2 \
                   REPORT_RESULTS=$(ECO2_RESULTS) REPORT_LAYOUT=$(ECO2_LAYOUT) REPORT_DIR=$(ECO2_BUILD)/reports
 
 ECO2_SIGNOFF   ?= $(abspath $(BUILD))/signoff/pollack_cfr

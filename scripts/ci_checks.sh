@@ -64,12 +64,16 @@ check equivalence make -s equivalence
 
 # ------------------------------------------------------------------------------
 # Release 1.0 routed and held to the release, the ECO of release 1.1 on it,
-# and the sign-off's frozen and equivalence checks of the ECO
+# release 1.1 held to its release and the ECO of release 1.2 on it, and the
+# sign-off's frozen and equivalence checks of the last ECO
 # ------------------------------------------------------------------------------
 
 check release_1v0 make -s eco-start
 check eco         make -s eco-layout
 check eco_bad     make -s eco-bad-cases
+check release_1v1 make -s eco2-start
+check eco2        make -s eco2-layout
+check eco2_bad    make -s eco2-bad-cases
 check frozen      signoff_partial "$CONFIG" --only frozen,equiv --out "$LOGS/signoff_frozen"
 check frozen_verdict check_verdict "$LOGS/frozen.log"
 

@@ -8,13 +8,16 @@ cd "$(dirname "$0")/.."
 
 status=0
 
-# Release 1.0 rebuilt and held to the release, then the ECO of release 1.1
-# on its routed database, to GDS
+# Release 1.0 rebuilt and held to the release, the ECO of release 1.1 on its
+# routed database, release 1.1 held to its release, then the ECO of release
+# 1.2 on that, to GDS
 make eco-start || exit 1
-make eco-layout eco-picture || exit 1
+make eco-layout || exit 1
+make eco2-start || exit 1
+make eco2-layout eco2-picture || exit 1
 
 # The feed points of the committed configuration must be this layout's
-if ! python3 scripts/power_sources.py build/eco/layout/6_final.def | diff -q - signoff/power_sources.toml; then
+if ! python3 scripts/power_sources.py build/eco2/layout/6_final.def | diff -q - signoff/power_sources.toml; then
     echo "FAIL  feed points in signoff/power_sources.toml differ from the routed layout"
     status=1
 fi
@@ -29,11 +32,13 @@ signoff run signoff/pollack_cfr.toml ${SIGNOFF_ARGS:-} || status=1
 make current-density || status=1
 make bad-current-density || status=1
 
-# The hand-off views, whose constraints are held to that sign-off run, and
-# whose LEF must equal that of release 1.0
-make eco-views || status=1
+# The hand-off views with the spare inventory, whose constraints are held to
+# that sign-off run, and whose LEF must equal that of release 1.1 but for the
+# listed antenna areas
+make eco2-views || status=1
 
-for target in eco-equivalence eco-gatelevel eco-bad-cases activity activity-mutants bench-frozen bench-errata bad-cases-flow; do
+for target in eco2-equivalence eco2-gatelevel eco2-bad-cases eco-bad-cases activity activity-mutants \
+              bench-1v1 bench-frozen bench-errata bad-cases-flow; do
     make "$target" || status=1
 done
 

@@ -653,3 +653,84 @@ in its slot in the first two cycles of a core reset is accepted and then
 cleared. Logic at the top that watches these outputs ignores them for those
 cycles after it asserts a reset, and the formatter counts every symbol from
 the first reset cycle on as lost and realigns on ``sym_frame`` (Section 4).
+
+10. Metal-only changes
+======================
+
+Release 1.2 holds spare cells and revision straps so that a fault found after
+the base layers are committed can be mended in metal. Section 12 of the
+specification gives the mix and the placement rule.
+
+10.1 Where the spares are
+-------------------------
+
+Two tables go with the hand-off views, both written from the routed DEF by
+``scripts/spare_inventory.py``. ``pollack_cfr_spares.tsv`` lists every spare
+and tie cell with its type, centre and cluster. ``pollack_cfr_spare_clusters.tsv``
+lists each cluster's centre and radius and the nearest leaf net of the clock
+tree that drives fewer than eight registers. The 60 clusters stand on a
+lattice about 128 um by 114 um over the band between the macro rows, two in
+the south-west pin gap and two at the mouths of the channels between the south
+macros (picture ``runs/pollack_cfr_spares.png``, run r12). Every logic cell
+lies within 150 um of a cluster that holds every spare type.
+
+10.2 Connecting a spare gate
+----------------------------
+
+A spare's inputs are tied low through the cluster's tie cells
+(``spare_cNN_tie_L``) and its output is open. A change cuts the spare's input
+wires from the tie net, wires the inputs and the output to the nets of the
+fix, and leaves the tie cell with its other loads. The new wires use Metal2 to
+Metal5. A spare's output that drives a net across more than a cluster's reach
+goes through the cluster's ``sg13g2_buf_8``.
+
+10.3 Connecting a spare flop
+----------------------------
+
+A spare flop (``sg13g2_dfrbp_1``) has its clock, data and reset inputs tied
+low and is in no scan chain. A change that uses one takes these steps:
+
+1. The clock input is cut from the tie net and wired to a leaf net of the
+   clock tree that drives fewer than eight registers. The flop takes a leaf of
+   the same clock gate as the registers it joins, so that it is gated with
+   them. The cluster table names the nearest leaf with room for every cluster
+   (208.5 um at most in run r12). The flop's clock pin adds 2.6 fF (slow
+   corner) and the new wire its own load to the leaf, whose skew and the
+   timing of its registers are then judged again.
+2. The reset input is moved from the tie-low net to the cluster's tie-high
+   cell (``spare_cNN_tiehi_a``), as every core flop holds its reset pin high
+   and takes its reset in the data path. A reset of the new register is made
+   from the cluster's gates on its data input, with the core reset
+   ``u_reset.core_rst_q`` or the register-port reset of its domain.
+3. The flop stays out of the scan chains, and the scan coverage of the new
+   register is lost. A chain could take it only by a change of its shift path,
+   which the chain tables and the scan shift run must then follow.
+
+10.4 Setting the revision
+-------------------------
+
+Bit N of the revision in ``ID`` bits 15:8 is the net of the multiplexer input
+``eco_revision_N/A1``. It comes from ``u_regport.u_control.u_revision.u_high_N``
+or ``u_low_N``, which stand side by side beside the read-data registers, and
+the unused cell has its output open. A new revision moves each bit that changes
+to the other cell of its pair, a wire of a few microns in Metal1 and Metal2.
+The RTL takes the same value in the ``REVISION`` parameter of the wrapper
+``revision_straps``.
+
+10.5 What is run again
+----------------------
+
+A metal-only change adds no cell and moves none, so the LEF stays as it is.
+It is followed by the steps below.
+
+* The ECO file and the RTL patch of the change, and its equivalence with the
+  new RTL.
+* Extraction and the sign-off at both corners in every mode, with the
+  ``[frozen]`` table keeping ``base_layers`` as well, which holds the change to
+  metal.
+* The bench on the netlist, the scan shift run, the four-state run and the
+  clock report (a spare flop that takes a clock counts as a design flop).
+* DRC, LVS and antennas. The spare inventory finds spares by name and does
+  not see which of them a change has used, so the record of the change lists
+  them.
+* The Liberty models and the hand-off constraints of every mode and corner.

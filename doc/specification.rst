@@ -933,4 +933,96 @@ to the other cell is a change of the bit's connection in metal. The change is
 a second patch (``eco/rtl_1v2.patch``), which make applies to the copy of
 release 1.1. Everything else is the RTL of release 1.1, and the bench passed
 every run on both copies, each with its own revision (``make bench`` and
-``make bench-1v1`` at commit 8d79621).
+``make bench-1v1`` at commit 8d79621). The layout of release 1.2 is a scripted
+ECO on the routed database of release 1.1, which adds the straps and the spare
+cells of Section 12 and keeps the placement, ports, pins, outline and clock
+tree of release 1.1.
+
+12. Spare cells
+===============
+
+Release 1.2 adds spare cells and revision straps to the routed release 1.1, so
+that a fault found after the base layers are committed can be mended by a
+change of metal alone. Every spare input is tied low through the kit's tie
+cells and every spare output is left open. The spare flops stay off the scan
+chains and off the clock tree. Section 10 of the integration notes says how a
+change connects them.
+
+12.1 Mix
+--------
+
+The mix follows the changes that this design's logic has taken so far. The two
+fixes of release 1.1 took 18 cells: 7 two-input NOR gates (four with an
+inverted input), 6 wide AND and NOR gates of an address decode and a read
+condition, 2 inverters, 2 OR gates and an AND gate. The revision change of
+release 1.2 takes eight two-input multiplexers and a buffer. A qualifying term
+on an enable or a mask needs a NAND, NOR, AND or OR gate and often an inverter,
+a decode of a few bits needs an AOI or OAI gate, a compare needs an XOR gate, a
+choice of two sources needs a multiplexer, and a net that the change stretches
+across a cluster's reach needs a strong buffer. A fix that delays or holds a
+bit needs a flop with reset, whose reset input is held high like that of every
+core flop, which takes its reset in the data path. Each cluster holds the cells
+of the following table.
+
+=============== ================== ========== ======= ============
+Function        Cell               In each    In all  Inputs each
+=============== ================== ========== ======= ============
+inverter        ``sg13g2_inv_2``   2          120     1
+NAND, 2 inputs  ``sg13g2_nand2_1`` 2          120     2
+NOR, 2 inputs   ``sg13g2_nor2_1``  2          120     2
+AND, 2 inputs   ``sg13g2_and2_1``  1          60      2
+OR, 2 inputs    ``sg13g2_or2_1``   1          60      2
+XOR, 2 inputs   ``sg13g2_xor2_1``  1          60      2
+multiplexer     ``sg13g2_mux2_1``  1          60      3
+AOI 2-1         ``sg13g2_a21oi_1`` 1          60      3
+OAI 2-1         ``sg13g2_o21ai_1`` 1          60      3
+buffer, x8      ``sg13g2_buf_8``   1          60      1
+flop with reset ``sg13g2_dfrbp_1`` 2          120     3
+tie high        ``sg13g2_tiehi``   1          60      0
+tie low         ``sg13g2_tielo``   4          240     0
+=============== ================== ========== ======= ============
+
+A cluster holds 16 spares with 32 inputs. The kit's cells allow a fanout of
+eight, so the inputs share four tie-low cells. The 60 clusters hold 960 spares,
+2.0% of the 47,642 logic cells of release 1.1 (fillers aside, the layout has no
+tap cells), and 240 tie-low cells. A spare flop has its clock, data and reset
+inputs low, so it stays in reset and its output is 0 from the first cycle in a
+four-state simulation.
+
+12.2 Placement
+--------------
+
+Clusters stand on a lattice over the band between the keep-outs in front of
+the two macro rows, from 141.46 to 822.44 um, over the core's width from 11.52
+to 1,930.72 um. The lattice has 7 rows 113.5 um apart and 16 columns 128.0 um
+apart, and a site stands where the row and the column number have the same
+parity. Every point of the band then lies within (113.5 + 128.0) / 2 = 120.8 um
+Manhattan distance of a site. A row below the band puts two sites in the
+south-west pin gap, and a site over a macro, over a keep-out or within 5 um of
+a macro's side is left out. The clock enters between the NCO macros, and the
+clock root and a few buffers stand in the channels between the south macros,
+beyond the lattice's reach, so each channel that holds logic gets one more site
+at its mouth. This gives 56 lattice sites, 2 in the pin gap and 2 at channel
+mouths.
+
+The ECO places each cluster's cells at its site and the router's incremental
+placement moves them to the nearest free sites, with no release 1.1 cell moved.
+The reach of a logic cell is the Manhattan distance, centre to centre, to the
+farthest spare type of the nearest cluster, taking the nearest cell of each
+type. The 150 um limit leaves 29 um beyond the lattice's 120.8 um for the
+spread of a cluster. The ECO stops when a spare lands more than 80 um from its
+site, and the inventory of the routed layout fails when a logic cell lies
+beyond 150 um of every complete cluster. Run r12 gave a worst reach of
+145.9 um and a largest cluster radius of 54.7 um.
+
+12.3 Revision straps
+--------------------
+
+``ID`` bits 15:8 hold the revision, 0 in release 1.0, 1 in release 1.1 and 2
+in release 1.2. Each bit comes from a tie cell of the wrapper
+``revision_straps`` (instance ``u_regport.u_control.u_revision``), which holds a
+tie-high cell ``u_high_N`` and a tie-low cell ``u_low_N`` for bit N. The two
+stand side by side beside the read-data registers, and the cell that the bit
+does not use has its output open. A change of revision moves a bit's net from
+one cell of its pair to the other, in Metal1 and Metal2, and the RTL follows
+with the wrapper's ``REVISION`` parameter.

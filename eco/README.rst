@@ -1,9 +1,9 @@
 .. ============================================================================
-.. README.rst  Release 1.1 as an ECO on the routed release 1.0
+.. README.rst  Releases 1.1 and 1.2 as ECOs on routed databases
 .. ============================================================================
 
 ==========================
-Release 1.1 ECO
+Release ECOs
 ==========================
 
 Release 1.1 corrects two faults of release 1.0 (design review R20 and R21) and
@@ -71,3 +71,56 @@ registers on both sides are copied, so that the module inside the path keeps
 its old signal. This is how the window flag of R20 changes for the register
 guards, ``STATE`` and the memory-test guard but not for the clock gates of the
 crest factor reduction, with which synthesis shared four gates.
+
+4. Release 1.2
+==============
+
+Release 1.2 adds spare cells and revision straps to the routed release 1.1, so
+that the next fix can be made in metal alone (specification Section 12). The
+ECO of release 1.1 and everything it rests on stay as they are, and release
+1.2 is built under ``build/eco2`` in the same way.
+
+=============================== ==============================================
+File                            Content
+=============================== ==============================================
+``rtl_1v2.patch``               revision field from the tie-cell wrapper
+                                ``revision_straps``, applied by ``make
+                                eco2-rtl`` to a copy of the release 1.1 RTL in
+                                ``build/eco2/src/rtl``
+``changes_1v2.eco``             the straps and the eight multiplexers of the
+                                revision field, and the spare plan: cells of a
+                                cluster, tie cell, lattice, reach and spread
+``eco2_apply.tcl``              places straps and clusters in free sites with
+                                every release 1.1 cell held, routes the new
+                                nets, checks the changed cones at both corners
+                                and lays fillers
+``release_1v1_layout.sha256``   digest of the released routed DEF of 1.1
+=============================== ==============================================
+
+The ECO file takes three more commands for this change. ``tie NAME TYPE`` adds
+a tie cell under its netlist name, ``out:CELL`` names the output of a cell of
+the start netlist as a source, and the ``spare`` lines give the plan, which the
+resolver passes to the layout script.
+
+================= =============================================================
+Target            Work
+================= =============================================================
+``eco2-start``    builds release 1.0 and the ECO of release 1.1 and checks the
+                  routed DEF of 1.1 against the released digest
+``eco2-synth``    synthesizes the RTL of release 1.2
+``eco2-layout``   resolves and applies ``changes_1v2.eco``, runs the flow's
+                  final report and GDS merge on ``build/eco2``, and writes the
+                  spare inventory (``scripts/spare_inventory.py``), which fails
+                  where a logic cell lies beyond the reach of every complete
+                  cluster
+``eco2-views``    builds and reads back the hand-off views of release 1.2 with
+                  the two spare tables, and compares the LEF with that of 1.1
+                  (``scripts/lef_compare.py``)
+================= =============================================================
+
+The stage stops with a line that starts with ``ECO ERROR`` where release 1.1
+is not rebuilt as released, a name is missing, a spare lands farther from its
+site than the plan's spread, a release 1.1 cell moved, the changed cones miss
+timing, the reach is not met or the LEF differs beyond the antenna areas of
+rerouted wires. ``make eco2-bad-cases`` sees it stop on a spread of 1 um, and
+the inventory and the LEF comparison fail on their broken inputs.

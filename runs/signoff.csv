@@ -5,17 +5,17 @@ pollack_cfr,bench_latency_cycles,1527
 pollack_cfr,bench_latency_spread_cycles,0
 pollack_cfr,bench_traffic_end_ns,473986
 pollack_cfr,bench_traffic_start_ns,227238
-pollack_cfr,cell_area_um2,731708
+pollack_cfr,cell_area_um2,748634
 pollack_cfr,core_area_um2,1.8212e+06
 pollack_cfr,die_area_um2,1.88747e+06
 pollack_cfr,excepted_endpoints,324
 pollack_cfr,exceptions,6
-pollack_cfr,hold_slack_ns,0.059764
+pollack_cfr,hold_slack_ns,0.059799
 pollack_cfr,latency_change_cycles,0
 pollack_cfr,max_delays_ns,6.993
 pollack_cfr,period_ns,6.993
-pollack_cfr,power_mw,26.6298
-pollack_cfr,setup_slack_ns,0.448843
-pollack_cfr,synth_cells,42443
+pollack_cfr,power_mw,45.6962
+pollack_cfr,setup_slack_ns,0.448579
+pollack_cfr,synth_cells,42330
 pollack_cfr,timed_endpoints,22732
-pollack_cfr,wire_length_um,2.0018e+06
+pollack_cfr,wire_length_um,2.01746e+06

@@ -206,6 +206,44 @@ r11 (SIGNOFF PASS) in the same way as in Section 1.3. Setup and hold agree
 within 0.04 ps at every mode and corner, and the largest difference over the
 22,651 endpoint slacks is 0.05 ps.
 
+1.5 Views of release 1.2
+------------------------
+
+Release 1.2 is an ECO on the routed release 1.1 that adds 1,225 cells (the
+spare clusters, the revision straps and nine logic cells) and moves no cell,
+port or pin (run r12). ``make eco2-views`` builds its views into
+``build/eco2/views/``, reads each back as above, and compares them with those
+of release 1.1. The two spare tables of Section 10.1 go with them. What
+changed in each view is listed below.
+
+================ ===============================================================
+View             Change from release 1.1
+================ ===============================================================
+LEF              four antenna figures of two pins, whose wires the router
+                 took round new cells: ``reg_addr[9]`` (Metal2 area 27.41 to
+                 27.98 um2, side area 123.5 to 126.1 um2) and ``iq_data[17]``
+                 (Metal3 area 3.99 to 4.24 um2, side area 18.1 to 19.4 um2).
+                 Pin shapes, layers and every other line are those of release
+                 1.1 (``scripts/lef_compare.py``)
+GDS              1,225 cells in the core, fillers laid again around them, and
+                 the wires of 423 nets
+Netlist, SPEF    the new cells, 1,088 spare and strap outputs without a net,
+                 and the rerouted nets
+Liberty          same 300 arcs and pins. Clock-to-output moved by 4.3 ps at
+                 most (``iq_data[17]``, slow). The largest change is 12.2 ps
+                 on the setup and hold constraints of ``reg_wdata[25]`` and
+                 ``reg_wdata[23]`` at the slow corner, and ``reg_addr[9]``
+                 gained 1.2 fF of pin capacitance, all beside rerouted wires
+SDC              same commands. Port delays moved by 0.8 ps at most, because
+                 the mean clock arrival moved by as much
+================ ===============================================================
+
+The hand-off SDC files of release 1.2 were compared with the record run of
+r12 (SIGNOFF PASS) as in Section 1.3. Setup and hold agree within 0.05 ps at
+every mode and corner, and the largest difference over the 22,651 endpoint
+slacks is 0.05 ps. The 120 spare flops are the only unclocked registers,
+which the check allows by name.
+
 2. Supplies
 ===========
 

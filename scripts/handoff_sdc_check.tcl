@@ -40,6 +40,7 @@ if {[regexp -all {Found \d+} $report] != 2} {
 } else {
     set loaded {}
     set unloaded 0
+    set open_outputs 0
     foreach line [lrange [split $report "\n"] 1 end] {
         set name [string trim $line]
         if {$name eq "" || [string match "Found *" $name]} continue
@@ -48,6 +49,11 @@ if {[regexp -all {Found \d+} $report] != 2} {
             set net [get_nets -quiet $name]
         } elseif {[llength [get_pins -quiet $name]]} {
             set net [get_nets -quiet -of_objects [get_pins $name]]
+            # an output pin with no net, such as a spare cell's
+            if {$net eq "" || $net eq "NULL"} {
+                incr open_outputs
+                continue
+            }
         } else {
             lappend loaded $name
             continue
@@ -64,17 +70,35 @@ if {[regexp -all {Found \d+} $report] != 2} {
         }
     }
     puts "[expr {[llength $loaded] ? "FAIL" : "PASS"}] parasitics: [llength $loaded] loaded nets\
-          without parasitics [join [lrange $loaded 0 9] { }], $unloaded drivers without load"
+          without parasitics [join [lrange $loaded 0 9] { }], $unloaded drivers without load,\
+          $open_outputs outputs without a net"
 }
 
 # ------------------------------------------------------------------------------
 # Constraints complete
 # ------------------------------------------------------------------------------
 
+# The spare flops have their clock input tied low, so they alone may be
+# unclocked.
 sta::redirect_string_begin
 check_setup -verbose
 set report [string trim [sta::redirect_string_end]]
-puts "[expr {$report eq "" ? "PASS" : "FAIL"}] check_setup: [expr {$report eq "" ? "clean" : [string map {\n { | }} $report]}]"
+set spares 0
+set rest {}
+set listing 0
+foreach line [split $report "\n"] {
+    if {[regexp {^Warning: There are \d+ unclocked register/latch pins\.$} $line]} {
+        set listing 1
+    } elseif {$listing && [string match {spare_c*_dfrbp_1_*/CLK} [string trim $line]]} {
+        incr spares
+    } else {
+        set listing 0
+        lappend rest $line
+    }
+}
+set rest [string trim [join $rest "\n"]]
+puts "[expr {$rest eq "" ? "PASS" : "FAIL"}] check_setup: [expr {$rest eq "" ? "clean" : [string map {\n { | }} $rest]}],\
+      $spares spare flops unclocked"
 
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints

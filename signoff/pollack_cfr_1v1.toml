@@ -109,7 +109,7 @@ reason = "read data held stable while the synchronized acknowledge is high"
 # ------------------------------------------------------------------------------
 
 [power]
-workload = "test=workload"
+workload = "test=workload,revision=1"
 
 # ------------------------------------------------------------------------------
 # Decks

@@ -120,7 +120,9 @@ eco2-equivalence: eco2-layout eco2-synth
 
 # The routed picture, and one with the spare clusters marked
 eco2-picture: eco2-layout
-	$(ECO2_MAKE) $(ECO2_DONE) $(CURDIR)/runs/pollack_cfr_routed.png
+	QT_QPA_PLATFORM=offscreen DEF=$(ECO2_LAYOUT)/6_final.def PICTURE=runs/pollack_cfr_routed.png RESOLUTION=2.0 \
+	    SRAM_MACROS="$(SRAM_MACROS)" openroad -no_init -exit flow/picture.tcl > $(ECO2_BUILD)/picture_routed.log 2>&1 || \
+	    { tail -20 $(ECO2_BUILD)/picture_routed.log; exit 1; }
 	$(PYTHON_EXE) scripts/spare_picture.py $(ECO2_LAYOUT)/6_final.gds $(ECO2_LAYOUT)/spares.tsv \
 	    runs/pollack_cfr_spares.png > $(ECO2_BUILD)/spare_picture.log 2>&1 || \
 	    { tail -20 $(ECO2_BUILD)/spare_picture.log; exit 1; }

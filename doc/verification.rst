@@ -363,23 +363,28 @@ four-state     from an all-X start, after both resets, ``sym_frame``,
                ``iq_valid``, ``iq_data`` (zero), ``reg_ack``, ``bist_done`` and
                ``bist_fail`` are known for 600 cycles, ``reg_rdata`` while
                ``reg_ack`` is high, and ``ID`` reads the revision of the
-               netlist's release (``--revision``, 2 by default, which make
-               sets to 0 under ``build/`` and 1 under ``build/eco/``)
+               netlist's release (``--revision``, 2 by default, which the
+               targets of each release set: 0, 1 or 2)
 power-ratios   standard-cell power of the idle and two-GMSK runs against the
                workload, on the routed netlist with its parasitics at the
                typical corner; SRAM power is an estimate from the macros'
                Liberty views and stays out of the ratios
-clock-report   share of flops behind clock gates (at least 90%) and insertion
-               delay and skew at the port registers at both corners; fails
-               when 100% is asked for
+clock-report   share of the design's flops behind clock gates, and of all
+               flops with the spare flops (``spare_*``) counted as ungated,
+               each at least 90%, and insertion delay and skew at the port
+               registers at both corners; fails when 100% is asked for
 sram-hold      worst hold slack into the inputs of every macro at both
                corners (a report, no limit of its own)
 ============== ==============================================================
 
 The four-state script was run at commit b2196ad on the synthesized netlist
 of release 1.2 (``make eco2-synth``), where it passed with ``ID`` reading
-0x50430204, and with ``--revision 1`` it failed there on the ``ID`` read. It
-has not been run on a routed netlist of release 1.2, which does not exist yet.
+0x50430204, and with ``--revision 1`` it failed there on the ``ID`` read. On
+the routed netlist of release 1.2 (``make eco2-gatelevel`` on the layout of
+commit 09ab95f) every script passed: scan shift through all eight chains,
+four-state with ``ID`` reading revision 2, power ratios of 12.63% idle and
+47.63% two-GMSK, and the clock report with 95.4% of the 5,184 design flops
+and 93.2% of all 5,304 flops gated.
 
 The activity for power comes from a two-state run from a random start, as
 silicon powers up, because in four states the registers and SRAM words that
@@ -431,6 +436,18 @@ resolver with ``register u_cfr.search_started matches 0 cells``, and a setup
 margin of 3 ns on the changed cones, which meet setup by 1.57 ns, makes the
 stage repair the new cells alone and then stop with ``the changed cones miss
 timing after repair``. Both were seen at the commits of run r11.
+
+The ECO stage of release 1.2 has broken inputs of its own too (``make
+eco2-bad-cases``, in CI and ``make signoff``). A spread of 1 um, which no
+cluster can keep, stops the stage with ``spare cells could not be placed
+within 1 um of their cluster's site``. The spare inventory fails on a DEF with
+a logic cell 580 um from the only cluster and on one whose cluster lacks its
+XOR gate (``tests/cases/spares_bad``), and the LEF comparison fails on a copy
+of the 1.2 LEF with one pin shape 20 nm taller. ``make bad-clock-spares``
+plants 400 unclocked spare flops, which take the share of all flops below
+90%. All were seen to fail at the commits of run r12. The hand-off SDC check
+allows the spare flops, by name, to be the only unclocked registers; its
+broken inputs are those of release 1.0.
 
 3. Mutants
 ==========

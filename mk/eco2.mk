@@ -128,12 +128,14 @@ eco2-picture: eco2-layout
 	    { tail -20 $(ECO2_BUILD)/spare_picture.log; exit 1; }
 
 # Views of release 1.2 with the spare inventory, their constraints held to the
-# sign-off run in ECO2_SIGNOFF, and a LEF equal to that of release 1.1 but for
+# sign-off run in ECO2_SIGNOFF, compared with the models and constraints of
+# release 1.1, and a LEF equal to that of release 1.1 but for
 # the antenna areas of rerouted wires, each of which is listed
 eco2-views: eco2-layout eco2-lef
 	$(ECO2_MAKE) $(ECO2_DONE) views VIEWS_SIGNOFF=$(ECO2_SIGNOFF)
 	cp $(ECO2_LAYOUT)/spares.tsv $(ECO2_BUILD)/views/pollack_cfr_spares.tsv
 	cp $(ECO2_LAYOUT)/spare_clusters.tsv $(ECO2_BUILD)/views/pollack_cfr_spare_clusters.tsv
+	$(ECO_MAKE) $(ECO_DONE) $(subst $(VIEWS_DIR)/,$(ECO_BUILD)/views/,$(VIEWS_LIBERTY) $(VIEWS_SDCS))
 	python3 scripts/views_compare.py $(ECO_BUILD)/views $(ECO2_BUILD)/views > $(ECO2_BUILD)/views/compare_1v1.txt
 	grep -E "^  [A-Za-z_0-9]+  arcs|^SDC|largest change" $(ECO2_BUILD)/views/compare_1v1.txt
 

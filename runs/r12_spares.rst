@@ -130,34 +130,6 @@ cells; the 68 that the check does not count are the 60 tie-high spares and the
 8 unused straps, the only new cells without a signal connection. Ports, pins,
 pin order, outline, placement and the clock tree are kept.
 
-The release run, from a clean checkout of RELEASE with ``make signoff
-THREADS=8 SIGNOFF_ARGS=--release``, rebuilt releases 1.0 and 1.1 and found
-both equal to their released DEFs, applied the ECO of release 1.2 (DEF digest
-c38f5292, the same as on the main checkout and in the CI clone on four
-threads), and gave::
-
-    release 1.0 rebuilt: inputs and routed DEF equal the release
-    release 1.1 rebuilt: routed DEF equals the release
-    PASS  every logic cell within 150 um of a complete cluster
-    PASS  frozen       7 of 7 items passed, 322 s
-    PASS  drc          3 of 3 items passed, 864 s
-            note: the kit's extra rules were not run: this is a release of over 10,000 cells
-    PASS  record       22 of 22 items passed, 0 s
-    SIGNOFF PASS pollack_cfr: 31 passed; not applicable: rebuilt, levels, faults
-
-The report marks the run as a release with nothing left out. The whole make
-took TOTAL and ended with exit 0, and the project's own scripts on the same
-build gave the following::
-
-OWNSCRIPTS
-
-Continuous integration (``.ci/run`` in another clean clone, empty ``HOME``,
-four threads) passed on the same commit: 24 checks in 19 minutes 10 s.
-
-The worst setup paths are the five of r11, the CIC third integrator and the
-16 x 16 multipliers, within 0.4 ps, and the worst fast hold path is the same
-(+0.060 ns).
-
 Full-load power, drop and current density
 -----------------------------------------
 

@@ -95,6 +95,8 @@ File                            Content
                                 nets, checks the changed cones at both corners
                                 and lays fillers
 ``release_1v1_layout.sha256``   digest of the released routed DEF of 1.1
+``release_1v2_layout.sha256``   digest of the released routed DEF of 1.2
+                                (commit fa73326, run r12), for the next change
 =============================== ==============================================
 
 The ECO file takes three more commands for this change. ``tie NAME TYPE`` adds

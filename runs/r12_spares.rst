@@ -130,6 +130,55 @@ cells; the 68 that the check does not count are the 60 tie-high spares and the
 8 unused straps, the only new cells without a signal connection. Ports, pins,
 pin order, outline, placement and the clock tree are kept.
 
+The release run, from a clean checkout of fa73326 with ``make signoff
+THREADS=8 SIGNOFF_ARGS=--release``, rebuilt releases 1.0 and 1.1 and found
+both equal to their released DEFs, applied the ECO of release 1.2 (DEF digest
+c38f5292, the same as on the main checkout and in the CI clone on four
+threads), and gave::
+
+    release 1.0 rebuilt: inputs and routed DEF equal the release
+    release 1.1 rebuilt: routed DEF equals the release
+    PASS  every logic cell within 150 um of a complete cluster
+    PASS  frozen       7 of 7 items passed, 322 s
+    PASS  drc          3 of 3 items passed, 864 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS pollack_cfr: 31 passed; not applicable: rebuilt, levels, faults
+
+The report marks the run as a release with nothing left out. The whole make
+took 58 minutes 48 s and ended with exit 0, and the project's own scripts on
+the same build gave the following::
+
+    VIEWS CHECK PASS
+    PASS  abstracts equal but for 4 antenna areas of wiring inside the block
+    CURRENT DENSITY PASS: worst 21.84% of the limit, on Metal1 pins
+    Verdict: EQUIVALENT (exit 0): ... assuming inputs held at constants: scan_en=0; ...   (11.5 minutes)
+    SCAN SHIFT PASS: 8 chains of 728, 728, 727, 728, 727, 728, 727, 91 flops shift bit for bit (2 s)
+    FOUR STATE PASS: sym_frame, iq_valid, iq_data, reg_ack, bist_done and bist_fail known after reset, reg_rdata known while reg_ack is high, ID revision 2 (0 s)
+    POWER RATIOS PASS: idle 12.63%, two_gmsk 47.63% of full load (373 s)
+    CLOCK REPORT PASS  95.4% of design flops and 93.2% of all flops gated
+    PASS  the ECO stage, the inventory and the LEF comparison stop on their broken inputs
+    PASS  the ECO stage stops on both broken inputs
+    BENCH FROZEN PASS: on release 1.0 exactly R20:tables R21:clip_off fail (44 s)
+    BENCH ERRATA PASS: every workaround passes on releases 1.0, 1.1 and 1.2, and without it fails on 1.0 (98 s)
+
+The bench passed every run on the release 1.1 copy (``make bench-1v1``), the
+activity monitor passed every run and failed as it should on each of the seven
+patched copies, and every broken input of the own checks failed with its
+expected message. Continuous integration (``.ci/run`` in another clean clone,
+empty ``HOME``, four threads) passed on the same commit: 24 checks in 17
+minutes 52 s.
+
+A first release run, on commit 7f88537, had given the same SIGNOFF PASS, and
+every own script passed but the comparison of the views with those of release
+1.1, which stopped because a clean checkout had built only the LEF of release
+1.1, not its models and constraints. ``make eco2-views`` now builds them first
+(389aa51), which was seen to work in that clone before the second run.
+
+The worst setup paths are the five of r11, the CIC third integrator and the
+16 x 16 multipliers, within 0.4 ps, and the worst fast hold slack is
+unchanged (+0.060 ns).
+
 Full-load power, drop and current density
 -----------------------------------------
 
@@ -175,6 +224,16 @@ register-port input was held::
     compared at their pins alone: 8; instances dropped: 0 in the golden, 182992 in
     the candidate; cells of the candidate that only load a net let off: 3
 
+Figures of r11 and r12
+----------------------
+
+The table below was made by ``scripts/figures_table.py`` from the release
+runs of r11 and r12. Power and drop moved because they are now taken over the
+traffic window; ``bench_max_cycles`` and the RTL simulation time grew with the
+drain trials of R24.
+
+.. include:: r12_figures.rst
+
 Failed on the way
 -----------------
 
@@ -184,3 +243,10 @@ Failed on the way
   ``6_1_fill.sdc``, as the flow's final report does.
 * The first picture script drew the GDS layers with an empty fill, which
   showed nothing but the markers.
+* The hand-off SDC check looked up the open outputs of the spares as nets
+  (2,176 warnings) and failed on the unclocked spare flops. It now counts
+  open outputs apart and allows the spare flops alone, by name, to be
+  unclocked.
+* The flow's rule for the routed picture took the committed picture as newer
+  than the 1.2 DEF; ``make eco2-picture`` draws it directly.
+* The first release run stopped at the views comparison (above).

@@ -24,6 +24,7 @@ r08_second_review   e3e07e6 sign-off   +0.388    0        +0.065   0        0   
 r09_closure         48292c5 sign-off   +0.388    0        +0.065   0        0     731,296
 r10_release         8ebe332 release    +0.451    0        +0.060   0        0     731,533
 r11_eco             e222185 release    +0.449    0        +0.060   0        0     731,708
+r12_spares          fa73326 release    +0.449    0        +0.060   0        0     748,634
 =================== ======= ========== ========= ======== ======== ======== ===== ==========
 
 The r01 figures are those of four carriers, from the synthesis report with
@@ -38,4 +39,8 @@ release 1.0, with the unloaded clock buffers removed, signed off from a clean
 checkout with the release bars. r11 is release 1.1, a logic ECO of 18 cells on
 the routed r10 layout, rebuilt from the frozen RTL and scripts and checked
 against the released DEF, signed off from a clean checkout with the release
-bars and a frozen table.
+bars and a frozen table. r12 is release 1.2, 960 spare cells and the revision
+straps added by ECO to the routed r11 layout, rebuilt from the scripts of
+releases 1.0 and 1.1 and checked against both released DEFs, signed off from a
+clean checkout with the release bars and a frozen table; its area includes the
+spares.

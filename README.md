@@ -14,18 +14,22 @@ and south edges, logic in the central band, symbols enter on the west edge and
 I/Q leaves on the east edge. `runs/pollack_cfr_spares.png` marks the spare
 clusters.*
 
-**Status: release 1.2 signed off on the main checkout; the release run from a
-clean checkout is recorded in run r12.** Release 1.2 adds 960 spare cells in
-60 clusters and metal-configurable revision straps to the routed database of
-release 1.1, so that the next fix can be a change of metal alone, and judges
-power and IR drop at full load. It is a scripted ECO on the rebuilt release
-1.1 (`eco/`, run r12): 1,225 cells added, none moved, resized or removed, with
-the outline, ports, pins, pin order, placement and clock tree of release 1.1.
-Release 1.1 is commit e222185 (run r11) and release 1.0 commit 8ebe332 (run
-r10); their RTL, scripts and sign-off configuration stay in the repository,
-and `make` rebuilds both and checks each against its released DEF. The
-figures below come from the record run of r12 (`so_r12rec`, SIGNOFF PASS) on
-the layout of commit 09ab95f unless a row says otherwise.
+**Status: signed off, release 1.2.** Release 1.2 is commit fa73326. It adds
+960 spare cells in 60 clusters and metal-configurable revision straps to the
+routed database of release 1.1, so that the next fix can be a change of metal
+alone, and judges power and IR drop at full load. It is a scripted ECO on the
+rebuilt release 1.1 (`eco/`, run r12): 1,225 cells added, none moved, resized
+or removed, with the outline, ports, pins, pin order, placement and clock tree
+of release 1.1. A clean checkout of fa73326 gave `SIGNOFF PASS` with the
+release bars (`make signoff SIGNOFF_ARGS=--release`, run r12), which rebuilds
+releases 1.0 and 1.1, checks each against its released DEF, applies the ECO
+and judges it with a frozen table, and the project's own scripts passed on the
+same build. Continuous integration passed on the same commit. Release 1.1 is
+commit e222185 (run r11) and release 1.0 commit 8ebe332 (run r10); their RTL,
+scripts and sign-off configurations stay in the repository. The figures below
+come from the release run of r12 on fa73326; the record run on the main
+checkout gave the same. This README was written after the release run, in a
+later commit.
 
 ## Targets and results
 
@@ -34,28 +38,28 @@ gave it; the records are in `runs/`.
 
 | Target | Limit | Result | Commit | Run |
 |---|---|---|---|---|
-| Core clock, slow corner | 6.993 ns | setup slack +0.449 ns | 09ab95f | r12, signoff |
-| Hold, fast corner | no negative slack | +0.060 ns | 09ab95f | r12, signoff |
-| Scan shift mode, 25 MHz | no negative slack | setup +5.518 ns | 09ab95f | r12, signoff |
-| Outline | frozen at RTL freeze | 1,942.92 x 971.46 um, 1,887,469 um2 | 09ab95f | r12, signoff goals |
-| Layout of release 1.1 kept | frozen table | ports, pins, pin order, outline, placement, clock tree kept; 1,157 connected cells added | 09ab95f | r12, signoff frozen |
-| Spare cells | about 2% of the logic cells | 960 (2.01%) in 60 clusters, 240 tie-low cells | 09ab95f | r12, `make eco2-spares` |
-| Reach of a complete cluster | 150 um from every logic cell | 145.9 um worst | 09ab95f | r12, `make eco2-spares` |
+| Core clock, slow corner | 6.993 ns | setup slack +0.449 ns | fa73326 | r12, signoff |
+| Hold, fast corner | no negative slack | +0.060 ns | fa73326 | r12, signoff |
+| Scan shift mode, 25 MHz | no negative slack | setup +5.518 ns | fa73326 | r12, signoff |
+| Outline | frozen at RTL freeze | 1,942.92 x 971.46 um, 1,887,469 um2 | fa73326 | r12, signoff goals |
+| Layout of release 1.1 kept | frozen table | ports, pins, pin order, outline, placement, clock tree kept; 1,157 connected cells added | fa73326 | r12, signoff frozen |
+| Spare cells | about 2% of the logic cells | 960 (2.01%) in 60 clusters, 240 tie-low cells | fa73326 | r12, `make eco2-spares` |
+| Reach of a complete cluster | 150 um from every logic cell | 145.9 um worst | fa73326 | r12, `make eco2-spares` |
 | Starting utilization, aspect | 53%, 2:1 | 53.55%, 2:1 | 8ebe332 | r10, `make check-floorplan` in CI |
-| Cycles per composite sample | exactly 4 | 4 in every bench run | 09ab95f | r12, signoff |
-| Latency, symbol to pulse centre | at most 1,600 cycles | 1,527 cycles | 09ab95f | r12, signoff |
-| Latency spread (carrier, modulation, W) | 0 | 0 | 09ab95f | r12, signoff |
-| Clip weight settles after its peak | within 8 cycles | 6 cycles by the schedule; peaks two samples apart bit-exact | 09ab95f | r12, bench `peaks` |
-| Flops behind clock gates | at least 90% | 95.4% of 5,184 design flops; 93.2% with the 120 spare flops as ungated | 09ab95f | r12, `make clock-report` |
-| Idle power against full load | at most 15% | 12.6% | 09ab95f | r12, `make power-ratios` |
-| Two GMSK carriers, no clipping | at most 50% | 47.6% | 09ab95f | r12, `make power-ratios` |
-| Full-load power | none | 45.70 mW, standard cells and SRAM estimate, typical corner | 09ab95f | r12, signoff |
-| Static IR drop per rail | 2% | 0.096% at full load, at the chip's feed points | 09ab95f | r12, signoff |
-| Grid current density | kit's average DC limit per layer | 21.8% of the limit at worst (Metal1, at a pin) | 09ab95f | r12, `make current-density` |
-| Planned cells | 32,000 | 42,330 synthesized at four carriers (32% over) | 09ab95f | r12, signoff |
-| DRC and LVS | no violation | 0, clean | 09ab95f | r12, signoff |
-| Coverage, lines and branches | 90% | 99.8%, 98.8% | 09ab95f | r12, signoff |
-| Mutants caught | 85% and 70% | 93% and 85% | 09ab95f | r12, signoff |
+| Cycles per composite sample | exactly 4 | 4 in every bench run | fa73326 | r12, signoff |
+| Latency, symbol to pulse centre | at most 1,600 cycles | 1,527 cycles | fa73326 | r12, signoff |
+| Latency spread (carrier, modulation, W) | 0 | 0 | fa73326 | r12, signoff |
+| Clip weight settles after its peak | within 8 cycles | 6 cycles by the schedule; peaks two samples apart bit-exact | fa73326 | r12, bench `peaks` |
+| Flops behind clock gates | at least 90% | 95.4% of 5,184 design flops; 93.2% with the 120 spare flops as ungated | fa73326 | r12, `make clock-report` |
+| Idle power against full load | at most 15% | 12.6% | fa73326 | r12, `make power-ratios` |
+| Two GMSK carriers, no clipping | at most 50% | 47.6% | fa73326 | r12, `make power-ratios` |
+| Full-load power | none | 45.70 mW, standard cells and SRAM estimate, typical corner | fa73326 | r12, signoff |
+| Static IR drop per rail | 2% | 0.096% at full load, at the chip's feed points | fa73326 | r12, signoff |
+| Grid current density | kit's average DC limit per layer | 21.8% of the limit at worst (Metal1, at a pin) | fa73326 | r12, `make current-density` |
+| Planned cells | 32,000 | 42,330 synthesized at four carriers (32% over) | fa73326 | r12, signoff |
+| DRC and LVS | no violation | 0, clean | fa73326 | r12, signoff |
+| Coverage, lines and branches | 90% | 99.8%, 98.8% | fa73326 | r12, signoff |
+| Mutants caught | 85% and 70% | 93% and 85% | fa73326 | r12, signoff |
 
 The power figures are at the typical corner with the routed parasitics, over
 the traffic window of the workload run; SRAM power is an estimate from the

@@ -15,3 +15,9 @@ proc eco_place_and_route {} {
     global_route -end_incremental
     return $result
 }
+
+# Parasitics of the ECO'd database for the cone checks, from the kit's
+# extraction rules, with the place-and-route program's timing extraction
+proc eco_extract {rules} {
+    extract_parasitics -for_timing -ext_model_file $rules
+}

@@ -120,12 +120,3 @@ reason = "read data held stable while the synchronized acknowledge is high"
 workload = "test=workload"
 from_ns  = "traffic_start_ns"
 to_ns    = "traffic_end_ns"
-
-# ------------------------------------------------------------------------------
-# Decks
-# ------------------------------------------------------------------------------
-
-# Over 10,000 cells a release runs the kit's main rules alone; the extra rules
-# took most of the deck time here and are left out in the same way.
-[decks]
-extra_rules = false

@@ -382,7 +382,7 @@ proc cone_slack {kind} {
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
 set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.0}]
 
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+eco_extract $::env(PLATFORM_DIR)/rcx_patterns.rules
 set setup [cone_slack max]
 set hold  [cone_slack min]
 puts [format "changed cones: setup %.3f ns, hold %.3f ns" $setup $hold]

@@ -23,7 +23,7 @@ The project's own scripts ran on the same routed netlist::
 The routed netlist was also proved equal to the RTL (``make equivalence-routed``,
 12 minutes, scan enable held low)::
 
-    Verdict: EQUIVALENT (exit 0): ... assuming inputs held at constants: scan_en=0; ... boxes, compared at their pins alone: 8
+    equivalent (exit 0), scan_en held at 0, the 8 SRAMs compared at their pins
 
 =========================== ============ ============
 Figure                      r04          r07

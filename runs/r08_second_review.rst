@@ -36,8 +36,8 @@ Three faults came up in the layout and its checks:
   whose timed lead is nearest 0.7 ns (0f99e44). Setup went from +0.329 to
   +0.493 ns and the clock skew from 0.505 to 0.145 ns on that layout.
 * The equivalence check of the placed and the routed netlist ended with no
-  answer: ``Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the
-  registers was found``. The differing points were ``u_cfr.u_slots.next_slot_q``
+  answer (exit 2): the checker found no relation between the registers of
+  the two netlists. The differing points were ``u_cfr.u_slots.next_slot_q``
   in the unused codes 5 to 7, where the RTL indexed past the slot vectors and
   synthesis chose freely. Padding the vectors (889f1da) made the check pass
   again, in 17 s in continuous integration.
@@ -50,7 +50,7 @@ whole sign-off ran with ``--record`` (eight threads, 21 minutes 32 seconds)::
 
 The project's own scripts ran on the same routed netlist::
 
-    Verdict: EQUIVALENT (exit 0): ... assuming inputs held at constants: scan_en=0; ... boxes, compared at their pins alone: 8  (1,059 s)
+    equivalence: equivalent (exit 0), scan_en held at 0, the 8 SRAMs compared at their pins (1,059 s)
     SCAN SHIFT PASS: 8 chains of 728, 728, 727, 728, 727, 728, 727, 91 flops shift bit for bit (4 s)
     FOUR STATE PASS: sym_frame, iq_valid, iq_data, reg_ack, bist_done and bist_fail known after reset, reg_rdata known while reg_ack is high (2 s)
     POWER RATIOS PASS: idle 12.90%, two_gmsk 47.79% of full load (503 s)

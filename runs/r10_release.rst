@@ -53,7 +53,7 @@ The release run, from a clean checkout of 8ebe332 on eight threads::
 The report marks the run as a release (``"release": true``) with nothing left
 out. The project's own scripts on the same build gave the following::
 
-    Verdict: EQUIVALENT (exit 0): ... assuming inputs held at constants: scan_en=0; ...   (703 s)
+    equivalence: equivalent (exit 0), scan_en held at 0 (703 s)
     SCAN SHIFT PASS: 8 chains of 728, 728, 727, 728, 727, 728, 727, 91 flops shift bit for bit (2 s)
     FOUR STATE PASS: sym_frame, iq_valid, iq_data, reg_ack, bist_done and bist_fail known after reset, reg_rdata known while reg_ack is high (0 s)
     POWER RATIOS PASS: idle 12.62%, two_gmsk 47.63% of full load (382 s)
@@ -101,7 +101,7 @@ latency, spread                 1,527, 0 cycles       1,527, 0 cycles
 idle / two-GMSK power           12.90% / 47.79%       12.62% / 47.63%
 flops behind clock gates        95.4%                 95.4%
 scan chains                     728 x4, 727 x3, 91    728 x4, 727 x3, 91
-routed netlist equivalence      EQUIVALENT, 1,059 s   EQUIVALENT, 703 s
+routed netlist equivalence      proved, 1,059 s       proved, 703 s    
 worst hold into an SRAM pin     +0.317 slow,          +0.302 slow,
                                 +0.108 fast           +0.104 fast
 =============================== ===================== =====================

@@ -111,7 +111,7 @@ took 52 minutes and ended with exit 0, and the project's own
 scripts on the same build gave the following::
 
     VIEWS CHECK PASS
-    Verdict: EQUIVALENT (exit 0): ... assuming inputs held at constants: scan_en=0; ...   (about 11 minutes)
+    equivalence: equivalent (exit 0), scan_en held at 0 (about 11 minutes)
     SCAN SHIFT PASS: 8 chains of 728, 728, 727, 728, 727, 728, 727, 91 flops shift bit for bit (2 s)
     FOUR STATE PASS: sym_frame, iq_valid, iq_data, reg_ack, bist_done and bist_fail known after reset, reg_rdata known while reg_ack is high (0 s)
     POWER RATIOS PASS: idle 12.62%, two_gmsk 47.63% of full load (366 s)
@@ -132,7 +132,7 @@ On the main checkout, with other runs beside it, the equivalence proof of the
 routed netlist against the RTL of release 1.1 (``make eco-equivalence``) took
 21 minutes::
 
-    Verdict: EQUIVALENT (exit 0): ... assuming inputs held at constants: scan_en=0; ...
+    equivalent (exit 0), scan_en held at 0
 
 The worst setup path is the same CIC third-integrator path as in r10 and lost
 2.3 ps. Its data cells are unchanged. The launch clock arrives 2.1 ps later

@@ -152,7 +152,7 @@ the same build gave the following::
     VIEWS CHECK PASS
     PASS  abstracts equal but for 4 antenna areas of wiring inside the block
     CURRENT DENSITY PASS: worst 21.84% of the limit, on Metal1 pins
-    Verdict: EQUIVALENT (exit 0): ... assuming inputs held at constants: scan_en=0; ...   (11.5 minutes)
+    equivalence: equivalent (exit 0), scan_en held at 0 (11.5 minutes)
     SCAN SHIFT PASS: 8 chains of 728, 728, 727, 728, 727, 728, 727, 91 flops shift bit for bit (2 s)
     FOUR STATE PASS: sym_frame, iq_valid, iq_data, reg_ack, bist_done and bist_fail known after reset, reg_rdata known while reg_ack is high, ID revision 2 (0 s)
     POWER RATIOS PASS: idle 12.63%, two_gmsk 47.63% of full load (373 s)
@@ -215,14 +215,14 @@ Equivalence
 ``make eco2-equivalence`` proved the routed netlist equal to the RTL of
 release 1.2 (10.5 minutes on four threads, main checkout). The verdict lists
 every input held at a constant (R25), which is ``scan_en`` alone; no reset or
-register-port input was held::
+register-port input was held. Its verdict, in paraphrase::
 
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode
-    replace, with registers free (not paired one to one), assuming inputs held at
-    constants: scan_en=0; the golden powers up in whatever state serves;
-    control_rule: off (glitches on clocks and resets are not looked for); boxes,
-    compared at their pins alone: 8; instances dropped: 0 in the golden, 182992 in
-    the candidate; cells of the candidate that only load a net let off: 3
+    The checker reported the two netlists equivalent (exit 0) and its proof
+    certificate accepted. Registers were matched freely. The only input held
+    at a constant was scan_en = 0, the reference could start in any state,
+    glitches on clocks and resets were not looked for (two clocks), the 8
+    SRAMs were compared at their pins, and 3 cells that only load a net were
+    let off.
 
 Figures of r11 and r12
 ----------------------

@@ -34,10 +34,13 @@ gds   = "$layout/6_final.gds"
 #                inputs move to the multiplexers
 #   logic        the ID read takes bits 15:8 from the revision straps
 #   base_layers  the new cells stand in free sites of the base layers
-#   layers       the new nets and some neighbours are routed on Metal1 to Metal5
+# The new nets and some neighbours are routed on Metal1 to Metal4, so layers
+# keeps Via4 and everything above: Metal5 and the grid's TopVia1 and
+# TopMetal1 stay as released, and TopVia2 and TopMetal2 stay empty.
 [frozen]
 start  = "build/eco/layout/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 except = ["spare_c*_dfrbp_1_*"]
 reason = "release 1.2 adds spare cells and metal-configurable revision straps to the routed release 1.1, whose hand-off views chip integration holds; the spare flops, clock input tied low, are excepted because the clock-tree comparison counts every added flop"
 

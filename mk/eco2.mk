@@ -89,14 +89,35 @@ $(ECO2_LAYOUT)/6_final.gds: $(ECO2_RESULTS)/6_final.gds
 
 endif
 
-# Inventory of the spares and their reach, from the routed DEF
+# Inventory of the spares, their state and reach, and the revision straps,
+# from the routed DEF. Two outputs of a tie cell pair side by side lie at
+# most one cell width and one row height apart (specification Section 12).
+# The legalizer left the pairs of ID bits 9 to 15 of release 1.2 apart; the
+# next release that may change base layers places them side by side.
+STRAP_SIDE_BY_SIDE := 5.7
+STRAPS_APART       := 9,10,11,12,13,14,15
+SPARE_INVENTORY     = python3 scripts/spare_inventory.py --plan eco/changes_1v2.eco --reach 150 \
+                      --straps $(STRAP_SIDE_BY_SIDE) --apart $(STRAPS_APART)
+
 eco2-spares: $(ECO2_LAYOUT)/spares.tsv
 
-$(ECO2_LAYOUT)/spares.tsv: $(ECO2_LAYOUT)/6_final.def scripts/spare_inventory.py eco/changes_1v2.eco
-	python3 scripts/spare_inventory.py $< $@ --plan eco/changes_1v2.eco --reach 150 \
-	    --clusters $(ECO2_LAYOUT)/spare_clusters.tsv > $(ECO2_LAYOUT)/spares.txt || \
-	    { cat $(ECO2_LAYOUT)/spares.txt; rm -f $@; echo "ECO ERROR: the spare cells do not reach every logic cell"; exit 1; }
+# The frozen table's exception must name exactly the tied spare flops.
+$(ECO2_LAYOUT)/spares.tsv: $(ECO2_LAYOUT)/6_final.def scripts/spare_inventory.py scripts/spare_frozen.py \
+                           eco/changes_1v2.eco signoff/spare_flops.toml $(CONFIG)
+	$(SPARE_INVENTORY) $< $@.part --clusters $(ECO2_LAYOUT)/spare_clusters.tsv > $(ECO2_LAYOUT)/spares.txt || \
+	    { cat $(ECO2_LAYOUT)/spares.txt; echo "ECO ERROR: the spare inventory failed"; exit 1; }
 	cat $(ECO2_LAYOUT)/spares.txt
+	python3 scripts/spare_frozen.py $@.part --check $(CONFIG) || \
+	    { echo "ECO ERROR: make eco2-spare-list writes the tied spare flops into signoff/spare_flops.toml"; exit 1; }
+	mv $@.part $@
+
+# Writes the frozen table's exception from the inventory of the routed DEF
+.PHONY: eco2-spare-list
+
+eco2-spare-list: $(ECO2_LAYOUT)/6_final.def
+	$(SPARE_INVENTORY) $< $(ECO2_BUILD)/spares_list.tsv > $(ECO2_BUILD)/spares_list.txt || \
+	    { cat $(ECO2_BUILD)/spares_list.txt; exit 1; }
+	python3 scripts/spare_frozen.py $(ECO2_BUILD)/spares_list.tsv --write signoff/spare_flops.toml
 
 # ------------------------------------------------------------------------------
 # Checks of the routed release 1.2
@@ -155,12 +176,22 @@ eco2-gatelevel: eco2-layout
 # ------------------------------------------------------------------------------
 
 # A spread that no cluster can keep must stop the stage with its message, the
-# inventory must fail on a cell out of reach and on an incomplete cluster, and
-# the LEF comparison on a moved pin shape.
+# inventory must fail on a cell out of reach, on an incomplete cluster, on a
+# spare flop clocked by a leaf and driving nothing, and on a revision strap
+# moved away from its pair, the check of the frozen exception on a spare
+# flop that the inventory no longer finds tied, and the LEF comparison on a
+# moved pin shape.
 .PHONY: eco2-bad-cases
 
-eco2-bad-cases: $(BUILD)/eco2/start.ok $(ECO2_BUILD)/edits.tcl eco2-lef
+eco2-bad-cases: $(BUILD)/eco2/start.ok $(ECO2_BUILD)/edits.tcl eco2-lef eco2-spares
 	@mkdir -p $(ECO2_BUILD)/bad
+	@$(BAD_RUN) --control spare_clocked_bad $(ECO2_LAYOUT)/6_final.def -- \
+	    $(SPARE_INVENTORY) @COPY@ $(BAD_WORK)/spare_clocked_bad/spares.tsv
+	@$(BAD_RUN) strap_apart_bad $(ECO2_LAYOUT)/6_final.def -- \
+	    $(SPARE_INVENTORY) @COPY@ $(BAD_WORK)/strap_apart_bad/spares.tsv
+	@rm -f $(BAD_WORK)/spare_clocked_bad/6_final.def $(BAD_WORK)/strap_apart_bad/6_final.def
+	@$(BAD_RUN) --control spare_list_bad $(ECO2_LAYOUT)/spares.tsv -- \
+	    python3 scripts/spare_frozen.py @COPY@ --check $(CONFIG)
 	@for case in far_cell missing_type; do \
 	    if python3 scripts/spare_inventory.py tests/cases/spares_bad/$$case.def $(ECO2_BUILD)/bad/$$case.tsv \
 	        --plan eco/changes_1v2.eco --reach 150 > $(ECO2_BUILD)/bad/$$case.log 2>&1; then \
@@ -179,4 +210,4 @@ eco2-bad-cases: $(BUILD)/eco2/start.ok $(ECO2_BUILD)/edits.tcl eco2-lef
 	    > $(ECO2_BUILD)/bad/lef_compare.log 2>&1; then \
 	    echo "FAIL  the LEF comparison passed a pin shape 20 nm taller"; exit 1; fi
 	@grep "FAIL  reg_addr\[8\]: geometry or properties differ" $(ECO2_BUILD)/bad/lef_compare.log
-	@echo "PASS  the ECO stage, the inventory and the LEF comparison stop on their broken inputs"
+	@echo "PASS  the ECO stage, the inventory, the frozen exception and the LEF comparison stop on their broken inputs"

@@ -2,7 +2,7 @@
 # pollack_cfr.toml  Sign-off configuration of the flat block
 # ==============================================================================
 
-include = ["signoff/pollack_cfr.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/pollack_cfr.limits.toml", "signoff/power_sources.toml", "signoff/spare_flops.toml"]
 design  = "design.json"
 
 # ------------------------------------------------------------------------------
@@ -26,9 +26,12 @@ gds   = "$layout/6_final.gds"
 # ------------------------------------------------------------------------------
 
 # The rebuilt release 1.1, which make checks against the released DEF. No
-# release 1.1 cell moves or goes. The spare flops have their clock input tied,
-# so the clock tree keeps its cells, places and sinks. The check counts every
-# added flop as a change of the tree, so the spare flops are excepted by name.
+# release 1.1 cell moves or goes. The check counts every added flop as a change
+# of the clock tree, so the spare flops whose clock input is tied low are
+# excepted, each by its name. frozen.except comes from signoff/spare_flops.toml,
+# which scripts/spare_frozen.py writes from the spare inventory; make
+# eco2-spares fails when it differs from the inventory's tied flops, so a spare
+# flop that a change connects leaves the exception.
 # Left out of keep:
 #   netlist      spare, tie and multiplexer cells are added, eight register
 #                inputs move to the multiplexers
@@ -38,8 +41,7 @@ gds   = "$layout/6_final.gds"
 [frozen]
 start  = "build/eco/layout/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["spare_c*_dfrbp_1_*"]
-reason = "release 1.2 adds spare cells and metal-configurable revision straps to the routed release 1.1, whose hand-off views chip integration holds; the spare flops, clock input tied low, are excepted because the clock-tree comparison counts every added flop"
+reason = "release 1.2 adds spare cells and metal-configurable revision straps to the routed release 1.1, whose hand-off views chip integration holds; the 120 spare flops whose clock input the inventory finds tied low are excepted because the clock-tree comparison counts every added flop"
 
 # ------------------------------------------------------------------------------
 # Modes

@@ -27,4 +27,10 @@ COMPONENTS 22 ;
     - u_near sg13g2_inv_1 + PLACED ( 120000 120000 ) N ;
     - u_far sg13g2_inv_1 + PLACED ( 400000 400000 ) N ;
 END COMPONENTS
+NETS 4 ;
+    - spare_c00_tie_a_net ( spare_c00_tie_a L_LO ) ( spare_c00_inv_2_a A ) ( spare_c00_nand2_1_b A ) ( spare_c00_nor2_1_b A ) ( spare_c00_or2_1_a A ) ( spare_c00_mux2_1_a A0 ) ( spare_c00_a21oi_1_a A2 ) ( spare_c00_o21ai_1_a B1 ) ( spare_c00_dfrbp_1_a RESET_B ) + USE SIGNAL ;
+    - spare_c00_tie_b_net ( spare_c00_tie_b L_LO ) ( spare_c00_inv_2_b A ) ( spare_c00_nand2_1_b B ) ( spare_c00_nor2_1_b B ) ( spare_c00_or2_1_a B ) ( spare_c00_mux2_1_a A1 ) ( spare_c00_a21oi_1_a B1 ) ( spare_c00_buf_8_a A ) ( spare_c00_dfrbp_1_b CLK ) + USE SIGNAL ;
+    - spare_c00_tie_c_net ( spare_c00_tie_c L_LO ) ( spare_c00_nand2_1_a A ) ( spare_c00_nor2_1_a A ) ( spare_c00_and2_1_a A ) ( spare_c00_xor2_1_a A ) ( spare_c00_mux2_1_a S ) ( spare_c00_o21ai_1_a A1 ) ( spare_c00_dfrbp_1_a CLK ) ( spare_c00_dfrbp_1_b D ) + USE SIGNAL ;
+    - spare_c00_tie_d_net ( spare_c00_tie_d L_LO ) ( spare_c00_nand2_1_a B ) ( spare_c00_nor2_1_a B ) ( spare_c00_and2_1_a B ) ( spare_c00_xor2_1_a B ) ( spare_c00_a21oi_1_a A1 ) ( spare_c00_o21ai_1_a A2 ) ( spare_c00_dfrbp_1_a D ) ( spare_c00_dfrbp_1_b RESET_B ) + USE SIGNAL ;
+END NETS
 END DESIGN

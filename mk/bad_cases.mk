@@ -85,10 +85,35 @@ bad-power-ratios:
 	    --simulate '$(GATESIM_RUN)' --activity '$(GATESIM_ACTIVITY)' --power '$(GATE_POWER)' \
 	    --report @COPY@ --work $(BAD_WORK)/power_ratios_bad/judge
 
-# Four hundred spare flops with their clock pins tied low
+# Four hundred flops named as spares with their clock pins tied low
 bad-clock-spares:
 	@$(BAD_RUN) --control clock_spares_bad - -- env $(REPORT_ENV) CORNER=slow_1p08V_125C \
 	    SRAM_CORNER=slow_1p08V_125C openroad -no_init -exit $(BAD_ROOT)/scripts/clock_report.tcl
+
+# One spare flop's clock pin on a clk leaf, in a copy of the routed DEF of
+# release 1.2: the report must pass and count that flop among the design
+# flops, behind its leaf's clock gate. Every line of clock_expected.txt must
+# be printed.
+CLOCKED_CASE = $(BAD_ROOT)/tests/cases/spare_clocked_bad
+CLOCKED_WORK = $(BAD_WORK)/spare_clocked_clock
+
+.PHONY: bad-clock-spare-clocked
+
+bad-clock-spare-clocked:
+	@mkdir -p $(CLOCKED_WORK)
+	@sed -f $(CLOCKED_CASE)/clocked.sed $(REPORT_LAYOUT)/6_final.def > $(CLOCKED_WORK)/6_final.def
+	@if cmp -s $(REPORT_LAYOUT)/6_final.def $(CLOCKED_WORK)/6_final.def; then \
+	    echo "FAIL  spare_clocked_bad: the case no longer changes $(REPORT_LAYOUT)/6_final.def"; exit 1; fi
+	@env $(REPORT_ENV) DEF=$(CLOCKED_WORK)/6_final.def CORNER=slow_1p08V_125C SRAM_CORNER=slow_1p08V_125C \
+	    openroad -no_init -exit $(BAD_ROOT)/scripts/clock_report.tcl > $(CLOCKED_WORK)/run.log 2>&1 || \
+	    { echo "FAIL  spare_clocked_bad: the clock report stopped, see $(CLOCKED_WORK)/run.log"; exit 1; }
+	@while IFS= read -r pattern; do \
+	    grep -q -E -e "$$pattern" $(CLOCKED_WORK)/run.log || \
+	        { echo "FAIL  spare_clocked_bad: no '$$pattern' in $(CLOCKED_WORK)/run.log"; exit 1; }; \
+	done < $(CLOCKED_CASE)/clock_expected.txt
+	@rm $(CLOCKED_WORK)/6_final.def
+	@grep "^spare flops clocked" $(CLOCKED_WORK)/run.log
+	@echo "PASS  spare_clocked_bad: the clock report counts the clocked spare flop as a design flop"
 
 # ------------------------------------------------------------------------------
 # Supply grid current density, on a small grid of its own

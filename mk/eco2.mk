@@ -168,6 +168,38 @@ eco2-lef: eco2-layout $(BUILD)/eco2/start.ok
 	    { cat $(ECO2_BUILD)/views/lef_compare_1v1.txt; echo "ECO ERROR: the LEF of release 1.2 differs from that of release 1.1"; exit 1; }
 	cat $(ECO2_BUILD)/views/lef_compare_1v1.txt
 
+# A copy of the netlist of release 1.2 with one spare flop clocked by the core
+# reset input, which is neither a clock nor a tie: the hand-off SDC check must
+# fail on that flop, whatever its name, and pass on the netlist itself.
+ECO2_UNCLOCKED = $(BAD_WORK)/handoff_unclocked_bad
+ECO2_SESSION   = DESIGN=$(DESIGN) VIEWS_LIBS="$(call views_libraries,slow_1p08V_125C)" \
+                 VIEWS_SPEF=$(ECO2_BUILD)/views/parasitics/slow_1p08V_125C.spef \
+                 HANDOFF_SDC=$(ECO2_BUILD)/views/$(DESIGN)_func_slow_1p08V_125C.sdc \
+                 HANDOFF_ENDPOINTS=$(ECO2_UNCLOCKED)/endpoints.tsv \
+                 sta -no_init -no_splash -exit scripts/handoff_sdc_check.tcl
+
+.PHONY: eco2-handoff-bad
+
+eco2-handoff-bad: eco2-layout
+	$(ECO2_MAKE) $(ECO2_DONE) $(ECO2_BUILD)/views/$(DESIGN).v $(ECO2_BUILD)/views/parasitics/slow_1p08V_125C.spef \
+	    $(ECO2_BUILD)/views/$(DESIGN)_func_slow_1p08V_125C.sdc
+	@rm -rf $(ECO2_UNCLOCKED)
+	@mkdir -p $(ECO2_UNCLOCKED)
+	@sed -f tests/cases/handoff_unclocked_bad/unclocked.sed $(ECO2_BUILD)/views/$(DESIGN).v > $(ECO2_UNCLOCKED)/$(DESIGN).v
+	@if cmp -s $(ECO2_BUILD)/views/$(DESIGN).v $(ECO2_UNCLOCKED)/$(DESIGN).v; then \
+	    echo "FAIL  handoff_unclocked_bad: the case no longer changes the netlist"; exit 1; fi
+	@env VIEWS_NETLIST=$(ECO2_BUILD)/views/$(DESIGN).v $(ECO2_SESSION) > $(ECO2_UNCLOCKED)/control.log 2>&1; \
+	    grep -q "^PASS check_setup" $(ECO2_UNCLOCKED)/control.log || \
+	    { echo "FAIL  handoff_unclocked_bad: the check fails on the netlist itself, see $(ECO2_UNCLOCKED)/control.log"; exit 1; }
+	@env VIEWS_NETLIST=$(ECO2_UNCLOCKED)/$(DESIGN).v $(ECO2_SESSION) > $(ECO2_UNCLOCKED)/run.log 2>&1; \
+	    while IFS= read -r pattern; do \
+	        grep -q -E -e "$$pattern" $(ECO2_UNCLOCKED)/run.log || \
+	            { echo "FAIL  handoff_unclocked_bad: no '$$pattern' in $(ECO2_UNCLOCKED)/run.log"; exit 1; }; \
+	    done < tests/cases/handoff_unclocked_bad/expected.txt
+	@rm $(ECO2_UNCLOCKED)/$(DESIGN).v
+	@grep "^FAIL check_setup" $(ECO2_UNCLOCKED)/run.log | cut -c1-160
+	@echo "PASS  handoff_unclocked_bad: the hand-off SDC check fails on an unclocked flop whose clock pin is not tied"
+
 eco2-gatelevel: eco2-layout
 	$(MAKE) --no-print-directory $(ECO2_CHECK_VARS) scan-sim four-state power-ratios clock-report bad-cases-routed
 
@@ -180,7 +212,8 @@ eco2-gatelevel: eco2-layout
 # spare flop clocked by a leaf and driving nothing, and on a revision strap
 # moved away from its pair, the check of the frozen exception on a spare
 # flop that the inventory no longer finds tied, and the LEF comparison on a
-# moved pin shape.
+# moved pin shape. The clock report must count the clocked spare flop as a
+# design flop.
 .PHONY: eco2-bad-cases
 
 eco2-bad-cases: $(BUILD)/eco2/start.ok $(ECO2_BUILD)/edits.tcl eco2-lef eco2-spares
@@ -192,6 +225,7 @@ eco2-bad-cases: $(BUILD)/eco2/start.ok $(ECO2_BUILD)/edits.tcl eco2-lef eco2-spa
 	@rm -f $(BAD_WORK)/spare_clocked_bad/6_final.def $(BAD_WORK)/strap_apart_bad/6_final.def
 	@$(BAD_RUN) --control spare_list_bad $(ECO2_LAYOUT)/spares.tsv -- \
 	    python3 scripts/spare_frozen.py @COPY@ --check $(CONFIG)
+	@$(MAKE) --no-print-directory $(ECO2_CHECK_VARS) bad-clock-spare-clocked
 	@for case in far_cell missing_type; do \
 	    if python3 scripts/spare_inventory.py tests/cases/spares_bad/$$case.def $(ECO2_BUILD)/bad/$$case.tsv \
 	        --plan eco/changes_1v2.eco --reach 150 > $(ECO2_BUILD)/bad/$$case.log 2>&1; then \

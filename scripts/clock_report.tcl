@@ -54,31 +54,51 @@ proc clock_source {net} {
     }
 }
 
-# Spare flops have their clock pin tied low until a metal change uses them,
-# so they are counted apart and as ungated in the share of all flops.
+# A flop is known by the net on its clock pin, never by its name. A clock pin
+# on a tie cell's net is an unused spare, counted apart and as ungated in the
+# share of all flops; any other flop is a design flop, a spare that a change
+# of metal has clocked among them.
+proc tie_driven {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set block [ord::get_db_block]
 set flops 0
-set spares 0
+set tied 0
 set gated 0
 set other 0
+set clocked_spares {}
+set tied_named {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![regexp {^sg13g2_s?dfr} $master]} continue
     set clock_pin [$inst findITerm CLK]
     if {$clock_pin eq "NULL"} continue
-    if {[string match spare_* [$inst getName]]} {
-        incr spares
+    set clock_net [$clock_pin getNet]
+    if {$clock_net ne "NULL" && [tie_driven $clock_net]} {
+        incr tied
+        if {![string match spare_* [$inst getName]]} {
+            lappend tied_named [$inst getName]
+        }
         continue
     }
     incr flops
-    set clock_net [$clock_pin getNet]
     if {$clock_net eq "NULL"} {
         incr other
         continue
     }
-    switch [clock_source $clock_net] {
+    set source [clock_source $clock_net]
+    switch $source {
         gate  { incr gated }
         other { incr other }
+    }
+    if {[string match spare_* [$inst getName]]} {
+        lappend clocked_spares "[$inst getName] ([$clock_net getName], [expr {$source eq "gate" ? "gated" : "ungated"}])"
     }
 }
 if {$flops == 0} {
@@ -86,11 +106,15 @@ if {$flops == 0} {
     exit 1
 }
 set share     [expr {100.0 * $gated / $flops}]
-set share_all [expr {100.0 * $gated / ($flops + $spares)}]
+set share_all [expr {100.0 * $gated / ($flops + $tied)}]
 puts [format "clock gating: %d of %d design flops behind a clock gate (%.1f%%), %d behind other logic" \
           $gated $flops $share $other]
-puts [format "clock gating: %d of %d flops with %d spares counted as ungated (%.1f%%)" \
-          $gated [expr {$flops + $spares}] $spares $share_all]
+puts [format "clock gating: %d of %d flops with %d tied flops counted as ungated (%.1f%%)" \
+          $gated [expr {$flops + $tied}] $tied $share_all]
+puts "spare flops clocked, counted as design flops: [llength $clocked_spares][expr {[llength $clocked_spares] ? ": [join $clocked_spares {, }]" : ""}]"
+if {[llength $tied_named]} {
+    puts "flops with a tied clock not named as spares: [llength $tied_named]: [join [lrange $tied_named 0 9] {, }]"
+}
 
 # ------------------------------------------------------------------------------
 # Clock arrival at the registers on port paths
@@ -177,8 +201,8 @@ if {$share < $gated_min} {
     exit 1
 }
 if {$share_all < $gated_min} {
-    puts [format "CLOCK REPORT FAIL  %.1f%% of all flops gated with %d spares, at least %.1f%% wanted" \
-              $share_all $spares $gated_min]
+    puts [format "CLOCK REPORT FAIL  %.1f%% of all flops gated with %d tied flops, at least %.1f%% wanted" \
+              $share_all $tied $gated_min]
     exit 1
 }
 puts [format "CLOCK REPORT PASS  %.1f%% of design flops and %.1f%% of all flops gated" $share $share_all]

@@ -37,8 +37,8 @@ make bad-current-density || status=1
 # listed antenna areas
 make eco2-views || status=1
 
-for target in eco2-equivalence eco2-gatelevel eco2-bad-cases eco-bad-cases activity activity-mutants \
-              bench-1v1 bench-frozen bench-errata bad-cases-flow; do
+for target in eco2-equivalence eco2-gatelevel eco2-bad-cases eco2-handoff-bad eco-bad-cases activity \
+              activity-mutants bench-1v1 bench-frozen bench-errata bad-cases-flow; do
     make "$target" || status=1
 done
 

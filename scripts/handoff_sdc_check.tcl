@@ -78,19 +78,38 @@ if {[regexp -all {Found \d+} $report] != 2} {
 # Constraints complete
 # ------------------------------------------------------------------------------
 
-# The spare flops have their clock input tied low, so they alone may be
-# unclocked.
+# A register may be unclocked only where its clock pin is on a tie cell's
+# net, as an unused spare flop is. Its name does not matter.
+proc tied_pin {name} {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    if {$net eq ""} {
+        return 0
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set cell [get_cells -of_objects $driver]
+        if {[string match sg13g2_tie* [get_property $cell ref_name]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 sta::redirect_string_begin
 check_setup -verbose
 set report [string trim [sta::redirect_string_end]]
-set spares 0
+set tied 0
 set rest {}
 set listing 0
 foreach line [split $report "\n"] {
+    set item [string trim $line]
     if {[regexp {^Warning: There are \d+ unclocked register/latch pins\.$} $line]} {
         set listing 1
-    } elseif {$listing && [string match {spare_c*_dfrbp_1_*/CLK} [string trim $line]]} {
-        incr spares
+    } elseif {$listing && [regexp {^\S+$} $item]} {
+        if {[tied_pin $item]} {
+            incr tied
+        } else {
+            lappend rest "unclocked, not tied: $item"
+        }
     } else {
         set listing 0
         lappend rest $line
@@ -98,7 +117,7 @@ foreach line [split $report "\n"] {
 }
 set rest [string trim [join $rest "\n"]]
 puts "[expr {$rest eq "" ? "PASS" : "FAIL"}] check_setup: [expr {$rest eq "" ? "clean" : [string map {\n { | }} $rest]}],\
-      $spares spare flops unclocked"
+      $tied flops unclocked with their clock pin tied"
 
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints

@@ -1,5 +1,5 @@
 # ==============================================================================
-# break.tcl  Spare flops enough to pull the gated share under 90%
+# break.tcl  Tied flops enough to pull the gated share under 90%
 # ==============================================================================
 
 # Twenty clusters of twenty spare flops, each with its clock pin on a

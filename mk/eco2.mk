@@ -90,11 +90,11 @@ $(ECO2_LAYOUT)/6_final.gds: $(ECO2_RESULTS)/6_final.gds
 endif
 
 # Inventory of the spares, their state and reach, and the revision straps,
-# from the routed DEF. Two outputs of a tie cell pair side by side lie at
-# most one cell width and one row height apart (specification Section 12).
+# from the routed DEF. The outputs of a tie cell pair that stands side by side
+# lie at most 6.2 um apart (specification Section 12).
 # The legalizer left the pairs of ID bits 9 to 15 of release 1.2 apart; the
 # next release that may change base layers places them side by side.
-STRAP_SIDE_BY_SIDE := 5.7
+STRAP_SIDE_BY_SIDE := 6.2
 STRAPS_APART       := 9,10,11,12,13,14,15
 SPARE_INVENTORY     = python3 scripts/spare_inventory.py --plan eco/changes_1v2.eco --reach 150 \
                       --straps $(STRAP_SIDE_BY_SIDE) --apart $(STRAPS_APART)

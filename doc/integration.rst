@@ -241,8 +241,9 @@ SDC              same commands. Port delays moved by 0.8 ps at most, because
 The hand-off SDC files of release 1.2 were compared with the record run of
 r12 (SIGNOFF PASS) as in Section 1.3. Setup and hold agree within 0.05 ps at
 every mode and corner, and the largest difference over the 22,651 endpoint
-slacks is 0.05 ps. The 120 spare flops are the only unclocked registers,
-which the check allows by name.
+slacks is 0.05 ps. The 120 spare flops are the only unclocked registers. The
+check allows a register to be unclocked only where its clock pin is on a tie
+cell's net, whatever its name.
 
 2. Supplies
 ===========
@@ -704,13 +705,39 @@ specification gives the mix and the placement rule.
 
 Two tables go with the hand-off views, both written from the routed DEF by
 ``scripts/spare_inventory.py``. ``pollack_cfr_spares.tsv`` lists every spare
-and tie cell with its type, centre and cluster. ``pollack_cfr_spare_clusters.tsv``
-lists each cluster's centre and radius and the nearest leaf net of the clock
-tree that drives fewer than eight registers. The 60 clusters stand on a
-lattice about 128 um by 114 um over the band between the macro rows, two in
-the south-west pin gap and two at the mouths of the channels between the south
-macros (picture ``runs/pollack_cfr_spares.png``, run r12). Every logic cell
-lies within 150 um of a cluster that holds every spare type.
+and tie cell with its type, centre, cluster and state. A spare is ``tied``
+while every input is on its own cluster's tie nets and every output is open,
+and ``used`` otherwise, with the nets of its connections. Specification
+Section 12 gives the rule. The 60 clusters stand on a lattice about 128 um by
+114 um over the band between the macro rows, two in the south-west pin gap and
+two at the mouths of the channels between the south macros (picture
+``runs/pollack_cfr_spares.png``, run r12). Every logic cell lies within 150 um
+of a cluster that holds every spare type.
+
+``pollack_cfr_spare_clusters.tsv`` gives each cluster's centre and radius and
+three leaves of the clock tree with room for one more load (fewer than eight):
+the nearest leaf of ``clk``, the nearest free-running leaf of ``clk``, which no
+clock gate drives, and the nearest leaf of ``reg_clk``. Each row names the
+leaf's driver, its clock gate (``none`` for a free-running leaf) and its
+loads, and the distance from the cluster's centre to the leaf's nearest sink.
+The tree is traced from the clock ports, so a leaf is never taken for the
+wrong clock. The figures of release 1.2 (run r13) are given below.
+
+============================ ====== ============ ============ ===================
+Leaf                         Leaves Nearest,     Nearest,     Clusters whose
+                             with   median (um)  farthest     nearest leaf is
+                             room                (um)         gated
+============================ ====== ============ ============ ===================
+``clk``, any                 444    28.4         233.5        54 of 60
+``clk``, free-running        9      197.2        967.8        none
+``reg_clk``                  5      826.2        2,054.2      48 of 60
+============================ ====== ============ ============ ===================
+
+A flop for the core clock therefore finds a leaf within a few tens of microns
+at most clusters, mostly behind a clock gate, but a flop that must run on the
+free-running core clock or on ``reg_clk`` is only cheap near the few leaves
+that carry them. ``reg_clk`` leaves with room lie beside the register port's
+front end, 15.8 um from the nearest cluster.
 
 10.2 Connecting a spare gate
 ----------------------------
@@ -730,11 +757,12 @@ low and is in no scan chain. A change that uses one takes these steps:
 
 1. The clock input is cut from the tie net and wired to a leaf net of the
    clock tree that drives fewer than eight registers. The flop takes a leaf of
-   the same clock gate as the registers it joins, so that it is gated with
-   them. The cluster table names the nearest leaf with room for every cluster
-   (208.5 um at most in run r12). The flop's clock pin adds 2.6 fF (slow
-   corner) and the new wire its own load to the leaf, whose skew and the
-   timing of its registers are then judged again.
+   the same clock, and of the same clock gate as the registers it joins, so
+   that it is gated with them. A leaf of ``reg_clk`` never clocks a core
+   register, and the reverse, because that makes an unsynchronized crossing.
+   The cluster table gives the nearest leaf with room of each clock, and the
+   distance to it, for every cluster (Section 10.1). The timing that a new
+   load on a leaf changes is judged again as Section 10.6 describes.
 2. The reset input is moved from the tie-low net to the cluster's tie-high
    cell (``spare_cNN_tiehi_a``), as every core flop holds its reset pin high
    and takes its reset in the data path. A reset of the new register is made
@@ -747,28 +775,124 @@ low and is in no scan chain. A change that uses one takes these steps:
 10.4 Setting the revision
 -------------------------
 
-Bit N of the revision in ``ID`` bits 15:8 is the net of the multiplexer input
-``eco_revision_N/A1``. It comes from ``u_regport.u_control.u_revision.u_high_N``
-or ``u_low_N``, which stand side by side beside the read-data registers, and
-the unused cell has its output open. A new revision moves each bit that changes
-to the other cell of its pair, a wire of a few microns in Metal1 and Metal2.
-The RTL takes the same value in the ``REVISION`` parameter of the wrapper
-``revision_straps``.
+``ID`` bit 8 + N is the net of the multiplexer input ``eco_revision_N/A1``. It
+comes from ``u_regport.u_control.u_revision.u_high_N`` or ``u_low_N``, and the
+cell that the bit does not use has its output open, with no net. A new
+revision moves the driving end of each bit that changes to the other cell of
+its pair and leaves the first cell's output open. The net keeps its name
+(``u_regport.u_control.u_revision.u_low_N_net`` or ``u_high_N_net``, after the
+cell that drove it in release 1.2). The RTL takes the same value in the
+``REVISION`` parameter of the wrapper ``revision_straps``, and the bench, the
+four-state run and the interface document expect it.
+
+The change is short only where the pair stands side by side (specification
+Section 12.3). In release 1.2 that holds for bit 8 alone, whose cells abut in
+one row (3.7 um between the outputs). The pairs of bits 9 to 15 stand 7.3 to
+17.1 um apart, and a change of one of them needs a wire of that length or a
+new route to the multiplexer input, 21 to 81 um away. The straps stand 21 to
+81 um from their multiplexers, and the nets of bits 8, 9, 12 and 13 run on
+Metal4 as well. The net of bit 8 reaches its pair from Metal3, so even there
+the change touches Via1, Metal2 and Via2, not Metal1 and Metal2 alone.
+
+Revision 3 (``ID`` 0x50430304) changes bit 8 alone, from the tie-low to the
+tie-high cell. Bit 9 stays on ``u_high_1`` and bits 10 to 15 stay on their
+tie-low cells. From the routed DEF of release 1.2, the net
+``u_regport.u_control.u_revision.u_low_0_net`` leaves ``u_low_0`` (placed at
+672.00, 635.04 um, FS) through a Via1 at (673.44, 637.98), runs down Metal2 to
+(673.44, 633.36) and through a Via2 east along Metal3 to (685.92, 633.36),
+then on Metal4 and Metal2 to ``eco_revision_0/A1`` at (688.80, 572.46).
+``u_high_0`` abuts it on the east (673.92, 635.04, FS), with its output pin at
+about (675.36, 636.28), under that Metal3 wire. The change is listed below.
+
+====== ====================================================================
+Action Wire
+====== ====================================================================
+cut    the Via1 at (673.44, 637.98) on the output of ``u_low_0``
+add    a Via1 on the output of ``u_high_0`` at (675.36, 636.28)
+add    Metal2 from (675.36, 636.28) down to (675.36, 633.36), 2.9 um, on a
+       track that no other net uses there
+add    a Via2 at (675.36, 633.36) onto the net's Metal3
+====== ====================================================================
+
+The Metal2 from (673.44, 633.36) to (673.44, 637.98), its Via2 and the Metal3
+from 673.44 to 675.36 um then end open on the net. They can stay, which keeps
+Metal2 and Metal3 otherwise as they are, or be removed, which changes Metal3
+too. This was worked out from the DEF and has not been routed or checked by
+the router or the DRC deck.
 
 10.5 What is run again
 ----------------------
 
-A metal-only change adds no cell and moves none, so the LEF stays as it is.
-It is followed by the steps below.
+A metal-only change adds no cell and moves none, but it reroutes the nets it
+touches and often some of their neighbours. Release 1.2 changed four antenna
+figures of ``reg_addr[9]`` and ``iq_data[17]`` in that way (Section 1.5). A
+change is followed by the steps below.
 
 * The ECO file and the RTL patch of the change, and its equivalence with the
   new RTL.
+* The spare inventory on the routed DEF, which lists every spare that the
+  change used and fails where an unused spare is not tied in its own cluster
+  or a used one drives nothing. A used spare flop leaves the exception of the
+  ``[frozen]`` table: ``make eco2-spare-list`` (or the target of the next
+  release) writes the inventory's tied spare flops into
+  ``signoff/spare_flops.toml``, and the inventory's target fails until the
+  list in the configuration equals them.
 * Extraction and the sign-off at both corners in every mode, with the
   ``[frozen]`` table keeping ``base_layers`` as well, which holds the change to
-  metal.
+  metal. The clock-tree comparison then counts a spare flop that the change
+  clocked.
 * The bench on the netlist, the scan shift run, the four-state run and the
-  clock report (a spare flop that takes a clock counts as a design flop).
-* DRC, LVS and antennas. The spare inventory finds spares by name and does
-  not see which of them a change has used, so the record of the change lists
-  them.
+  clock report, which counts every flop whose clock pin is not on a tie net as
+  a design flop, a clocked spare among them.
+* DRC, LVS and antennas.
+* The LEF, rebuilt from the routed database and compared with the LEF of the
+  last release by ``scripts/lef_compare.py``. Any difference, an antenna
+  figure included, is listed in the record of the change, and the LEF is then
+  reissued to chip integration with the other views.
 * The Liberty models and the hand-off constraints of every mode and corner.
+
+10.6 Timing of a new clock load
+-------------------------------
+
+A spare flop on a leaf adds its clock pin (3.0 fF at the fast corner, 2.6 fF
+at the slow one) and the new wire (about 0.145 fF/um and 2.5 Ohm/um, the
+kit's clock wire figures) to the leaf. Every sink of the leaf then sees its
+clock later by about the leaf driver's resistance times the added load, and
+the new flop later still by the delay of its own wire. Both are re-checked
+after extraction, setup at the slow corner and hold at the fast one, in both
+modes, with the 5% derate of the sign-off:
+
+* hold into every register of the leaf, which is now clocked later, and into
+  the new flop from each register that launches its data
+* setup from every register of the leaf and from the new flop, which launch
+  later
+* the skew of the leaf, and the slew at its sinks against the sign-off's
+  limits
+
+Release 1.2 has a worst hold slack of +0.060 ns at the fast corner (run r12), so
+a shift of a leaf's clock below that cannot turn any existing hold path
+negative, and a shift of half of it (30 ps) leaves room for the new flop's own
+path and for the estimate's error. The drive resistance, the slope of the
+kit's delay tables at the fast corner, is about 1.8 kOhm for a x1 buffer or a
+clock gate, 0.9 kOhm for a x2 buffer, 0.45 kOhm for x4 and 0.22 kOhm for x8.
+The shift, in ps, is about R x (0.145 L + 3.0) with R in kOhm and L the new
+wire in um, and the new wire adds about 2.5e-3 L (0.0725 L + 3.0) ps to the
+new flop alone (8.7 ps at 200 um). Keeping the shift under 30 ps gives the
+following longest wires. This is reasoned from the wire and cell figures, not
+measured on a routed change.
+
+======================= ================ ================
+Leaf driver             Shift for 100 um Longest wire for
+                        (fast, ps)       30 ps (um)
+======================= ================ ================
+x1 buffer or clock gate 31               95
+x2 buffer               16               210
+x4 buffer               8                440
+x8 buffer               4                920
+======================= ================ ================
+
+At the slow corner the same load shifts the leaf about 2.4 times as much
+(70 ps for 200 um on a x2 buffer). That comes off the setup slack of the paths
+that the leaf's registers launch, against a worst setup slack of +0.449 ns in
+release 1.2. Of the nearest ``clk`` leaves in the cluster table, only that of
+cluster ``c04`` (233.5 um on a x2 buffer, about 33 ps) is beyond the rule.

@@ -948,6 +948,17 @@ cells and every spare output is left open. The spare flops stay off the scan
 chains and off the clock tree. Section 10 of the integration notes says how a
 change connects them.
 
+A spare is known by its connections, not by its name. It is unused while every
+input is on a tie net of its own cluster and every output is open. The inputs
+are then on the cluster's tie-low nets, except that the reset input of a spare
+flop may instead be on the cluster's tie-high cell. A spare with an input on
+any other net, or with a connected output, is used. A used spare must drive a
+net, and a used spare flop must have its clock input off the tie nets and its
+reset input off the tie-low nets. The inventory lists every used spare and
+fails on a spare that breaks these rules. The same rule marks an unused
+spare flop for the clock checks, where a flop whose clock input is on a tie
+cell's net is unclocked and every other flop is a design flop.
+
 12.1 Mix
 --------
 
@@ -1021,8 +1032,54 @@ beyond 150 um of every complete cluster. Run r12 gave a worst reach of
 ``ID`` bits 15:8 hold the revision, 0 in release 1.0, 1 in release 1.1 and 2
 in release 1.2. Each bit comes from a tie cell of the wrapper
 ``revision_straps`` (instance ``u_regport.u_control.u_revision``), which holds a
-tie-high cell ``u_high_N`` and a tie-low cell ``u_low_N`` for bit N. The two
-stand side by side beside the read-data registers, and the cell that the bit
-does not use has its output open. A change of revision moves a bit's net from
-one cell of its pair to the other, in Metal1 and Metal2, and the RTL follows
-with the wrapper's ``REVISION`` parameter.
+tie-high cell ``u_high_N`` and a tie-low cell ``u_low_N`` for ``ID`` bit 8 + N.
+The bit's net runs from one cell of the pair to input ``A1`` of its
+multiplexer ``eco_revision_N``, and the other cell has its output open. A
+change of revision moves the net's end from one cell of the pair to the other,
+and the RTL follows with the wrapper's ``REVISION`` parameter.
+
+Such a change stays a few microns of wire on the lowest layers only while the
+two cells of a pair stand side by side, that is, abut in one row or in two
+adjacent rows. The tie cells are 1.92 um wide and 3.78 um tall. Both output
+pins lie about 1.4 um from the cell's west edge, the tie-high pin 2.54 um and
+the tie-low pin 0.86 um above the bottom of a cell in orientation N, and the
+rows alternate between N and FS. Two abutting cells therefore have their pins
+less than 1.92 + 0.10 = 2.02 um apart along the row. Across it, the pins are
+1.68 um apart in one row and at most 2 x 3.78 - (2.54 + 0.86) = 4.16 um apart
+in two adjacent rows. The limit of a pair is the sum of the two largest
+offsets, as a Manhattan distance between pin centres:
+
+    d(high, low) <= 2.02 + 4.16 = 6.2 um
+
+Within it, the new wire is a via onto the other cell's Metal1 pin and a Metal2
+wire of about one row height to the bit's net, and the old via is cut.
+Farther apart, the wire crosses the Metal1 of other cells and the tracks of
+other nets, and the change needs a longer route on more layers. The distance
+from each strap to its multiplexer input is reported but not held to the
+limit, because the change rejoins the net beside the pair and keeps the route
+to the multiplexer.
+
+The inventory of the routed release 1.2 (run r13) measured the pairs below.
+The ECO set all sixteen straps on one point and left them to the legalizer,
+which spread them over the free sites nearby.
+
+====== ======= ========== ========== ======= ==================================
+ID bit Pair    High to    Low to     In use  Routed wire of the bit's net
+       (um)    input (um) input (um)         (um)
+====== ======= ========== ========== ======= ==================================
+8      3.7     76.9       80.6       low     Metal2 24.4, Metal3 15.3, Metal4 41.2
+9      7.3     60.0       56.0       high    Metal2 6.3, Metal3 19.2, Metal4 34.9
+10     11.4    29.4       37.4       low     Metal2 21.6, Metal3 15.8
+11     12.7    23.8       21.3       low     Metal2 20.6, Metal3 1.0
+12     9.5     44.3       47.8       low     Metal2 6.7, Metal3 5.3, Metal4 36.1
+13     17.1    35.6       49.4       low     Metal2 4.8, Metal3 17.7, Metal4 26.9
+14     11.2    23.9       30.5       low     Metal2 24.1, Metal3 7.7
+15     9.5     33.8       43.3       low     Metal2 28.1, Metal3 15.8
+====== ======= ========== ========== ======= ==================================
+
+Only the pair of bit 8 stands side by side. The pairs of bits 9 to 15 are 7.3
+to 17.1 um apart and are recorded as such (``STRAPS_APART`` in
+``mk/eco2.mk``). The inventory fails on any other pair beyond the limit and on
+a recorded pair that is side by side. The next release that may change base
+layers places each pair side by side, next to its multiplexer, and empties the
+record. No cell moves before then.

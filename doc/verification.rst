@@ -370,9 +370,11 @@ power-ratios   standard-cell power of the idle and two-GMSK runs against the
                typical corner; SRAM power is an estimate from the macros'
                Liberty views and stays out of the ratios
 clock-report   share of the design's flops behind clock gates, and of all
-               flops with the spare flops (``spare_*``) counted as ungated,
-               each at least 90%, and insertion delay and skew at the port
-               registers at both corners; fails when 100% is asked for
+               flops with the tied flops counted as ungated, each at least
+               90%, and insertion delay and skew at the port registers at
+               both corners; fails when 100% is asked for. A flop whose clock
+               pin is on a tie cell's net is tied (an unused spare), and every
+               other flop is a design flop, whatever its name
 sram-hold      worst hold slack into the inputs of every macro at both
                corners (a report, no limit of its own)
 ============== ==============================================================
@@ -444,10 +446,31 @@ within 1 um of their cluster's site``. The spare inventory fails on a DEF with
 a logic cell 580 um from the only cluster and on one whose cluster lacks its
 XOR gate (``tests/cases/spares_bad``), and the LEF comparison fails on a copy
 of the 1.2 LEF with one pin shape 20 nm taller. ``make bad-clock-spares``
-plants 400 unclocked spare flops, which take the share of all flops below
-90%. All were seen to fail at the commits of run r12. The hand-off SDC check
-allows the spare flops, by name, to be the only unclocked registers; its
-broken inputs are those of release 1.0.
+plants 400 tied flops, which take the share of all flops below 90%. All were
+seen to fail at the commits of run r12. Run r13 added the cases below, each an
+edit of a copy of the routed 1.2 DEF, netlist or inventory.
+
+========================= ================================== ========================================
+Case                      Broken input                       Failure seen (run r13)
+========================= ================================== ========================================
+``spare_clocked_bad``     the clock pin of                   inventory: the used spare drives nothing
+                          ``spare_c01_dfrbp_1_a`` on the     and is held in reset by the tie-low net
+                          ``clk`` leaf                       (119 tied spare flops). Clock report:
+                          ``clknet_leaf_13__00293_``         passes and counts it as a gated design
+                                                             flop (5,185 design flops, 119 tied)
+``strap_apart_bad``       ``u_high_0`` moved 19.2 um east of ID bit 8: the pair is 22.9 um apart,
+                          its pair                           side by side is at most 6.2 um
+``spare_list_bad``        ``spare_c05_dfrbp_1_b`` marked as  the frozen exception differs from the
+                          used in the inventory              inventory's 119 tied spare flops
+``handoff_unclocked_bad`` the clock pin of                   check_setup: unclocked, not tied:
+                          ``spare_c01_dfrbp_1_a`` on         ``spare_c01_dfrbp_1_a/CLK``
+                          ``rst_n`` in the netlist
+========================= ================================== ========================================
+
+The first three run in ``make eco2-bad-cases`` (CI), the last in ``make
+eco2-handoff-bad`` (``make signoff``), since it needs the hand-off netlist and
+parasitics. The hand-off SDC check allows a register to be unclocked only
+where its clock pin is on a tie cell's net.
 
 3. Mutants
 ==========

@@ -104,25 +104,37 @@ a tie cell under its netlist name, ``out:CELL`` names the output of a cell of
 the start netlist as a source, and the ``spare`` lines give the plan, which the
 resolver passes to the layout script.
 
-================= =============================================================
-Target            Work
-================= =============================================================
-``eco2-start``    builds release 1.0 and the ECO of release 1.1 and checks the
-                  routed DEF of 1.1 against the released digest
-``eco2-synth``    synthesizes the RTL of release 1.2
-``eco2-layout``   resolves and applies ``changes_1v2.eco``, runs the flow's
-                  final report and GDS merge on ``build/eco2``, and writes the
-                  spare inventory (``scripts/spare_inventory.py``), which fails
-                  where a logic cell lies beyond the reach of every complete
-                  cluster
-``eco2-views``    builds and reads back the hand-off views of release 1.2 with
-                  the two spare tables, and compares the LEF with that of 1.1
-                  (``scripts/lef_compare.py``)
-================= =============================================================
+===================== =========================================================
+Target                Work
+===================== =========================================================
+``eco2-start``        builds release 1.0 and the ECO of release 1.1 and checks
+                      the routed DEF of 1.1 against the released digest
+``eco2-synth``        synthesizes the RTL of release 1.2
+``eco2-layout``       resolves and applies ``changes_1v2.eco``, runs the flow's
+                      final report and GDS merge on ``build/eco2``, and writes
+                      the spare inventory (``scripts/spare_inventory.py``),
+                      which fails where a logic cell lies beyond the reach of
+                      every complete cluster, an unused spare is not tied in
+                      its own cluster, a used one drives nothing or a strap
+                      pair that is not recorded as apart stands farther apart
+                      than 6.2 um. The frozen exception must then name exactly
+                      the tied spare flops (``scripts/spare_frozen.py``)
+``eco2-spare-list``   writes the tied spare flops of the inventory into
+                      ``signoff/spare_flops.toml``, which the sign-off
+                      configuration includes as the frozen exception
+``eco2-views``        builds and reads back the hand-off views of release 1.2
+                      with the two spare tables, and compares the LEF with that
+                      of 1.1 (``scripts/lef_compare.py``)
+===================== =========================================================
 
 The stage stops with a line that starts with ``ECO ERROR`` where release 1.1
 is not rebuilt as released, a name is missing, a spare lands farther from its
 site than the plan's spread, a release 1.1 cell moved, the changed cones miss
 timing, the reach is not met or the LEF differs beyond the antenna areas of
-rerouted wires. ``make eco2-bad-cases`` sees it stop on a spread of 1 um, and
-the inventory and the LEF comparison fail on their broken inputs.
+rerouted wires. ``make eco2-bad-cases`` sees it stop on a spread of 1 um, the
+inventory fail on a spare flop clocked by a ``clk`` leaf and on a strap moved
+from its pair, the exception check fail on a spare flop that the inventory no
+longer finds tied, the clock report count the clocked spare flop as a design
+flop, and the LEF comparison fail on a moved pin shape. ``make
+eco2-handoff-bad`` sees the hand-off SDC check fail on a spare flop whose clock
+pin is on a net that is neither a clock nor a tie.

@@ -129,9 +129,16 @@ Open:
   register port cannot place a second access in that time after the switch-off.
   The trials run on every release and pass (`doc/verification.rst`).
 - The reach of the spares has 4.1 um of margin at its worst cell, and a spare
-  flop may lie up to 75 um from its cluster's site. The nearest clock leaf with
-  room for a spare flop lies up to 208.5 um from a cluster. A spare flop joins
-  no scan chain, so a register added in metal is not scanned.
+  flop may lie up to 75 um from its cluster's site. From a cluster's centre,
+  the nearest `clk` leaf with room for a spare flop has a sink within 233.5 um,
+  the nearest free-running `clk` leaf within 967.8 um and the nearest
+  `reg_clk` leaf within 2,054 um (run r13, `doc/integration.rst`, Section
+  10.1). A spare flop joins no scan chain, so a register added in metal is not
+  scanned.
+- Only the revision strap pair of `ID` bit 8 stands side by side. The pairs of
+  bits 9 to 15 stand 7.3 to 17.1 um apart, and the next release that may
+  change base layers places them side by side (`doc/specification.rst`,
+  Section 12.3).
 - Four mutants are caught only by the activity monitor or the wrapper
   assertion, which the sign-off's mutant check does not run, so it still
   counts them as survivors. The reset value of the apply sweep's slot counter

@@ -18,7 +18,7 @@ clock-report:
 	@for corner in $(REPORT_CORNERS); do \
 	    $(REPORT_ENV) CORNER=$${corner%%:*} SRAM_CORNER=$${corner##*:} \
 	        openroad -no_init -exit scripts/clock_report.tcl > $(REPORT_DIR)/clock_$${corner%%:*}.log 2>&1 || exit 1; \
-	    grep -E "^(clock gating|clk|reg_clk|CLOCK REPORT)" $(REPORT_DIR)/clock_$${corner%%:*}.log; \
+	    grep -E "^(clock gating|spare flops|flops with|clk|reg_clk|CLOCK REPORT)" $(REPORT_DIR)/clock_$${corner%%:*}.log; \
 	done
 	@if $(REPORT_ENV) CORNER=slow_1p08V_125C SRAM_CORNER=slow_1p08V_125C GATED_MIN=100 \
 	    openroad -no_init -exit scripts/clock_report.tcl > $(REPORT_DIR)/clock_bad.log 2>&1; then \

@@ -108,7 +108,7 @@ $(ECO2_LAYOUT)/spares.tsv: $(ECO2_LAYOUT)/6_final.def scripts/spare_inventory.py
 	    { cat $(ECO2_LAYOUT)/spares.txt; echo "ECO ERROR: the spare inventory failed"; exit 1; }
 	cat $(ECO2_LAYOUT)/spares.txt
 	python3 scripts/spare_frozen.py $@.part --check $(CONFIG) || \
-	    { echo "ECO ERROR: make eco2-spare-list writes the tied spare flops into signoff/spare_flops.toml"; exit 1; }
+	    { echo "ECO ERROR: the frozen exception is not the tied spare flops, which make eco2-spare-list writes"; exit 1; }
 	mv $@.part $@
 
 # Writes the frozen table's exception from the inventory of the routed DEF

@@ -89,14 +89,35 @@ $(ECO2_LAYOUT)/6_final.gds: $(ECO2_RESULTS)/6_final.gds
 
 endif
 
-# Inventory of the spares and their reach, from the routed DEF
+# Inventory of the spares, their state and reach, and the revision straps,
+# from the routed DEF. The outputs of a tie cell pair that stands side by side
+# lie at most 6.2 um apart (specification Section 12).
+# The legalizer left the pairs of ID bits 9 to 15 of release 1.2 apart; the
+# next release that may change base layers places them side by side.
+STRAP_SIDE_BY_SIDE := 6.2
+STRAPS_APART       := 9,10,11,12,13,14,15
+SPARE_INVENTORY     = python3 scripts/spare_inventory.py --plan eco/changes_1v2.eco --reach 150 \
+                      --straps $(STRAP_SIDE_BY_SIDE) --apart $(STRAPS_APART)
+
 eco2-spares: $(ECO2_LAYOUT)/spares.tsv
 
-$(ECO2_LAYOUT)/spares.tsv: $(ECO2_LAYOUT)/6_final.def scripts/spare_inventory.py eco/changes_1v2.eco
-	python3 scripts/spare_inventory.py $< $@ --plan eco/changes_1v2.eco --reach 150 \
-	    --clusters $(ECO2_LAYOUT)/spare_clusters.tsv > $(ECO2_LAYOUT)/spares.txt || \
-	    { cat $(ECO2_LAYOUT)/spares.txt; rm -f $@; echo "ECO ERROR: the spare cells do not reach every logic cell"; exit 1; }
+# The frozen table's exception must name exactly the tied spare flops.
+$(ECO2_LAYOUT)/spares.tsv: $(ECO2_LAYOUT)/6_final.def scripts/spare_inventory.py scripts/spare_frozen.py \
+                           eco/changes_1v2.eco signoff/spare_flops.toml $(CONFIG)
+	$(SPARE_INVENTORY) $< $@.part --clusters $(ECO2_LAYOUT)/spare_clusters.tsv > $(ECO2_LAYOUT)/spares.txt || \
+	    { cat $(ECO2_LAYOUT)/spares.txt; echo "ECO ERROR: the spare inventory failed"; exit 1; }
 	cat $(ECO2_LAYOUT)/spares.txt
+	python3 scripts/spare_frozen.py $@.part --check $(CONFIG) || \
+	    { echo "ECO ERROR: the frozen exception is not the tied spare flops, which make eco2-spare-list writes"; exit 1; }
+	mv $@.part $@
+
+# Writes the frozen table's exception from the inventory of the routed DEF
+.PHONY: eco2-spare-list
+
+eco2-spare-list: $(ECO2_LAYOUT)/6_final.def
+	$(SPARE_INVENTORY) $< $(ECO2_BUILD)/spares_list.tsv > $(ECO2_BUILD)/spares_list.txt || \
+	    { cat $(ECO2_BUILD)/spares_list.txt; exit 1; }
+	python3 scripts/spare_frozen.py $(ECO2_BUILD)/spares_list.tsv --write signoff/spare_flops.toml
 
 # ------------------------------------------------------------------------------
 # Checks of the routed release 1.2
@@ -147,6 +168,38 @@ eco2-lef: eco2-layout $(BUILD)/eco2/start.ok
 	    { cat $(ECO2_BUILD)/views/lef_compare_1v1.txt; echo "ECO ERROR: the LEF of release 1.2 differs from that of release 1.1"; exit 1; }
 	cat $(ECO2_BUILD)/views/lef_compare_1v1.txt
 
+# A copy of the netlist of release 1.2 with one spare flop clocked by the core
+# reset input, which is neither a clock nor a tie: the hand-off SDC check must
+# fail on that flop, whatever its name, and pass on the netlist itself.
+ECO2_UNCLOCKED = $(BAD_WORK)/handoff_unclocked_bad
+ECO2_SESSION   = DESIGN=$(DESIGN) VIEWS_LIBS="$(call views_libraries,slow_1p08V_125C)" \
+                 VIEWS_SPEF=$(ECO2_BUILD)/views/parasitics/slow_1p08V_125C.spef \
+                 HANDOFF_SDC=$(ECO2_BUILD)/views/$(DESIGN)_func_slow_1p08V_125C.sdc \
+                 HANDOFF_ENDPOINTS=$(ECO2_UNCLOCKED)/endpoints.tsv \
+                 sta -no_init -no_splash -exit scripts/handoff_sdc_check.tcl
+
+.PHONY: eco2-handoff-bad
+
+eco2-handoff-bad: eco2-layout
+	$(ECO2_MAKE) $(ECO2_DONE) $(ECO2_BUILD)/views/$(DESIGN).v $(ECO2_BUILD)/views/parasitics/slow_1p08V_125C.spef \
+	    $(ECO2_BUILD)/views/$(DESIGN)_func_slow_1p08V_125C.sdc
+	@rm -rf $(ECO2_UNCLOCKED)
+	@mkdir -p $(ECO2_UNCLOCKED)
+	@sed -f tests/cases/handoff_unclocked_bad/unclocked.sed $(ECO2_BUILD)/views/$(DESIGN).v > $(ECO2_UNCLOCKED)/$(DESIGN).v
+	@if cmp -s $(ECO2_BUILD)/views/$(DESIGN).v $(ECO2_UNCLOCKED)/$(DESIGN).v; then \
+	    echo "FAIL  handoff_unclocked_bad: the case no longer changes the netlist"; exit 1; fi
+	@env VIEWS_NETLIST=$(ECO2_BUILD)/views/$(DESIGN).v $(ECO2_SESSION) > $(ECO2_UNCLOCKED)/control.log 2>&1; \
+	    grep -q "^PASS check_setup" $(ECO2_UNCLOCKED)/control.log || \
+	    { echo "FAIL  handoff_unclocked_bad: the check fails on the netlist itself, see $(ECO2_UNCLOCKED)/control.log"; exit 1; }
+	@env VIEWS_NETLIST=$(ECO2_UNCLOCKED)/$(DESIGN).v $(ECO2_SESSION) > $(ECO2_UNCLOCKED)/run.log 2>&1; \
+	    while IFS= read -r pattern; do \
+	        grep -q -E -e "$$pattern" $(ECO2_UNCLOCKED)/run.log || \
+	            { echo "FAIL  handoff_unclocked_bad: no '$$pattern' in $(ECO2_UNCLOCKED)/run.log"; exit 1; }; \
+	    done < tests/cases/handoff_unclocked_bad/expected.txt
+	@rm $(ECO2_UNCLOCKED)/$(DESIGN).v
+	@grep "^FAIL check_setup" $(ECO2_UNCLOCKED)/run.log | cut -c1-160
+	@echo "PASS  handoff_unclocked_bad: the hand-off SDC check fails on an unclocked flop whose clock pin is not tied"
+
 eco2-gatelevel: eco2-layout
 	$(MAKE) --no-print-directory $(ECO2_CHECK_VARS) scan-sim four-state power-ratios clock-report bad-cases-routed
 
@@ -155,12 +208,24 @@ eco2-gatelevel: eco2-layout
 # ------------------------------------------------------------------------------
 
 # A spread that no cluster can keep must stop the stage with its message, the
-# inventory must fail on a cell out of reach and on an incomplete cluster, and
-# the LEF comparison on a moved pin shape.
+# inventory must fail on a cell out of reach, on an incomplete cluster, on a
+# spare flop clocked by a leaf and driving nothing, and on a revision strap
+# moved away from its pair, the check of the frozen exception on a spare
+# flop that the inventory no longer finds tied, and the LEF comparison on a
+# moved pin shape. The clock report must count the clocked spare flop as a
+# design flop.
 .PHONY: eco2-bad-cases
 
-eco2-bad-cases: $(BUILD)/eco2/start.ok $(ECO2_BUILD)/edits.tcl eco2-lef
+eco2-bad-cases: $(BUILD)/eco2/start.ok $(ECO2_BUILD)/edits.tcl eco2-lef eco2-spares
 	@mkdir -p $(ECO2_BUILD)/bad
+	@$(BAD_RUN) --control spare_clocked_bad $(ECO2_LAYOUT)/6_final.def -- \
+	    $(SPARE_INVENTORY) @COPY@ $(BAD_WORK)/spare_clocked_bad/spares.tsv
+	@$(BAD_RUN) strap_apart_bad $(ECO2_LAYOUT)/6_final.def -- \
+	    $(SPARE_INVENTORY) @COPY@ $(BAD_WORK)/strap_apart_bad/spares.tsv
+	@rm -f $(BAD_WORK)/spare_clocked_bad/6_final.def $(BAD_WORK)/strap_apart_bad/6_final.def
+	@$(BAD_RUN) --control spare_list_bad $(ECO2_LAYOUT)/spares.tsv -- \
+	    python3 scripts/spare_frozen.py @COPY@ --check $(CONFIG)
+	@$(MAKE) --no-print-directory $(ECO2_CHECK_VARS) bad-clock-spare-clocked
 	@for case in far_cell missing_type; do \
 	    if python3 scripts/spare_inventory.py tests/cases/spares_bad/$$case.def $(ECO2_BUILD)/bad/$$case.tsv \
 	        --plan eco/changes_1v2.eco --reach 150 > $(ECO2_BUILD)/bad/$$case.log 2>&1; then \
@@ -179,4 +244,4 @@ eco2-bad-cases: $(BUILD)/eco2/start.ok $(ECO2_BUILD)/edits.tcl eco2-lef
 	    > $(ECO2_BUILD)/bad/lef_compare.log 2>&1; then \
 	    echo "FAIL  the LEF comparison passed a pin shape 20 nm taller"; exit 1; fi
 	@grep "FAIL  reg_addr\[8\]: geometry or properties differ" $(ECO2_BUILD)/bad/lef_compare.log
-	@echo "PASS  the ECO stage, the inventory and the LEF comparison stop on their broken inputs"
+	@echo "PASS  the ECO stage, the inventory, the frozen exception and the LEF comparison stop on their broken inputs"

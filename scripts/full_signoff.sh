@@ -30,7 +30,7 @@ signoff run signoff/pollack_cfr.toml ${SIGNOFF_ARGS:-} || status=1
 # The kit's whole DRC deck on the same layout, in a folder of its own: a
 # release of over 10,000 cells runs the main rules alone, and the extra rules
 # take about an hour on one core each
-signoff run signoff/pollack_cfr.toml --only drc -j "$THREADS" --out "$BUILD/signoff/full_deck" || status=1
+signoff run signoff/pollack_cfr.toml --only drc -j "${THREADS:-4}" --out "${BUILD:-build}/signoff/full_deck" || status=1
 
 # Grid currents of that run against the kit's limits, and the check on its
 # broken input

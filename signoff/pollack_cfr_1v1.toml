@@ -110,12 +110,3 @@ reason = "read data held stable while the synchronized acknowledge is high"
 
 [power]
 workload = "test=workload,revision=1"
-
-# ------------------------------------------------------------------------------
-# Decks
-# ------------------------------------------------------------------------------
-
-# Over 10,000 cells a release runs the kit's main rules alone; the extra rules
-# took most of the deck time here and are left out in the same way.
-[decks]
-extra_rules = false

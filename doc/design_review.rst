@@ -20,7 +20,12 @@ ones, R22 and R23, which only the documents settle. Release 1.1 (commit
 e222185) was read once more, with its RTL patch, the ECO file, the integration
 notes and the run record of the release, and then the sign-off configuration
 for the conditions under which power and the grid are judged. It found no
-serious fault and five minor ones, R24 to R28. Each finding below gives
+serious fault and five minor ones, R24 to R28. Release 1.2 (commit fa73326)
+was read with its run record, the ECO file and stage, the spare, current
+density and LEF scripts, the sign-off configuration and the integration notes
+on metal-only changes and power. It found no functional fault, five serious
+faults in how the spares are checked and in the metal-only procedures, R29 to
+R33, and five minor ones, R34 to R38. Each finding below gives
 the failing case, its severity, the fix that is now part of the specification,
 and the test or run that covers it. Bench runs are named by their ``+test``
 argument.
@@ -355,3 +360,89 @@ argument.
        missing file or an unparsed line.
      - ``scripts/current_density.py``, ``make current-density``, on the
        release run and on a broken input.
+   * - R29
+     - A spare flop was known by its name alone. The frozen table excepted
+       every ``spare_c*_dfrbp_1_*`` from the clock-tree comparison, the
+       hand-off SDC check let those names be unclocked, and the clock report
+       counted them as unused spares whatever drove their clock pins, so a
+       spare flop on a ``clk`` leaf passed all three unseen.
+     - serious
+     - The spare inventory knows a spare by its connections. An unused spare
+       has every input on its own cluster's tie nets (a flop's reset may take
+       the tie-high cell), and a used one is listed and must drive a net. The
+       frozen exception is the inventory's list of tied spare flops, written
+       into ``signoff/spare_flops.toml`` by ``scripts/spare_frozen.py`` and
+       held to the inventory by ``make eco2-spares``. The clock report and the
+       hand-off SDC check classify a flop by the net on its clock pin.
+       Integration notes 10.5 say that a used spare leaves the exception.
+     - Run r13 on the routed release 1.2: 960 spares tied, frozen check with
+       120 named exceptions, clock report 95.4% of design flops gated. Broken
+       inputs: a spare flop clocked from a ``clk`` leaf fails the inventory and
+       is counted as a design flop by the clock report (``spare_clocked_bad``),
+       a stale exception list fails (``spare_list_bad``), and a spare flop on
+       another net fails the hand-off check (``handoff_unclocked_bad``).
+   * - R30
+     - Integration notes 10.5 said that a metal-only change keeps the LEF,
+       yet release 1.2 itself changed four antenna figures by rerouting, so
+       chip integration would keep a stale LEF.
+     - serious
+     - Integration notes 10.5 list the LEF as rebuilt after a metal-only
+       change, compared with the last release by ``scripts/lef_compare.py``,
+       and reissued on any difference.
+     - None needed beyond the text.
+   * - R31
+     - The cluster table gave the nearest leaf of any clock with room,
+       measured to its driver, so it could name a ``reg_clk`` leaf or a gated
+       leaf for a core register, and its distance was not that of a usable
+       leaf.
+     - serious
+     - The table traces each clock from its port and gives, for every
+       cluster, the nearest leaf with room of ``clk``, the nearest
+       free-running ``clk`` leaf and the nearest ``reg_clk`` leaf, each with
+       its driver and clock gate, measured to the leaf's nearest sink.
+       Integration notes 10.6 give the setup and hold re-check at both corners
+       and the longest new wire for each leaf driver, reasoned from wire delay.
+     - Run r13: a ``clk`` leaf with room within 233.5 um of every cluster (54
+       of 60 gated), a free-running one within 967.8 um and a ``reg_clk`` leaf
+       within 2,054.2 um.
+@@R32@@
+   * - R33
+     - The sixteen revision straps were set on one point and left to the
+       legalizer, and nothing measured where they landed, although the
+       documents promised each pair side by side and a change of a few
+       microns of Metal1 and Metal2.
+     - serious
+     - The inventory reports each pair's separation and each strap's distance
+       to its multiplexer input, against a limit of 6.2 um derived in
+       specification 12.3. Only the pair of ``ID`` bit 8 stands side by side
+       (3.7 um). The pairs of bits 9 to 15 (7.3 to 17.1 um apart) are recorded
+       as apart and are placed side by side in the next release that may
+       change base layers. Integration notes 10.4 give the exact wires of
+       revision 3.
+     - Run r13 on the routed release 1.2, and ``strap_apart_bad`` (a strap
+       moved 19.2 um from its pair), which fails.
+@@R34R35@@
+   * - R36
+     - The frozen table left ``layers`` out, although the change left the
+       grid layers alone, so nothing proved the grid untouched.
+     - minor
+     - ``layers`` keeps Via4, Metal5, TopVia1, TopMetal1, TopVia2 and
+       TopMetal2, which a trial frozen run with every layer kept found
+       unchanged; Metal1 to Metal4 and Via1 to Via3 changed.
+     - The frozen check of run r13.
+   * - R37
+     - The release 1.1 OR gate on ``ID`` bit 8 feeds only the multiplexer
+       input that the strap overrides on every ``ID`` read, a dead path with
+       faults that scan cannot test.
+     - minor
+     - Run record r13 names it (``eco_id_revision``, ``sg13g2_or2_1``); the
+       next release that may change base layers removes it.
+     - None needed.
+   * - R38
+     - The extraction of both ECO stages named an option of the router's own
+       in scripts outside ``tools/``, and run record r12 quoted the
+       equivalence checker's verdict message.
+     - minor
+     - The extraction is a procedure of the tools' ECO session, and the run
+       records paraphrase the verdicts.
+     - None needed.

@@ -28,9 +28,13 @@ fi
 signoff run signoff/pollack_cfr.toml ${SIGNOFF_ARGS:-} || status=1
 
 # The kit's whole DRC deck on the same layout, in a folder of its own: a
-# release of over 10,000 cells runs the main rules alone, and the extra rules
-# take about an hour on one core each
-signoff run signoff/pollack_cfr.toml --only drc -j "${THREADS:-4}" --out "${BUILD:-build}/signoff/full_deck" || status=1
+# release of over 10,000 cells runs the main rules alone. Its extra rules take
+# about an hour on one core each, so it runs beside the scripts below.
+full_deck_log="${BUILD:-build}/signoff/full_deck.log"
+mkdir -p "$(dirname "$full_deck_log")"
+signoff run signoff/pollack_cfr.toml --only drc -j "${THREADS:-4}" --out "${BUILD:-build}/signoff/full_deck" \
+    > "$full_deck_log" 2>&1 &
+full_deck=$!
 
 # Grid currents of that run against the kit's limits, and the check on its
 # broken input
@@ -46,5 +50,11 @@ for target in eco2-equivalence eco2-gatelevel eco2-bad-cases eco2-handoff-bad ec
               activity-mutants bench-1v1 bench-frozen bench-errata bad-cases-flow; do
     make "$target" || status=1
 done
+
+# The full deck's verdict
+if ! wait "$full_deck"; then
+    status=1
+fi
+cat "$full_deck_log"
 
 exit $status

@@ -44,6 +44,18 @@ clock-to-output and the top does not count the driver twice. The models leave
 out the 5% derate and the bounds on the clock crossings, which the top applies
 itself.
 
+The GDS holds no metal or active fill. Its rows are closed with the kit's
+filler cells, without decap cells, and the block's empty areas and the macro
+tops are left open, so that the chip's fill covers the whole die in one pass
+and is judged across the block's edges. The sign-off's DRC runs the kit's main
+and extra rules without the density rules. The kit's density deck was run once
+on the GDS of release 1.2, outside the sign-off, to give the figures that the
+chip's fill must raise (run r13). It fails, as an unfilled layout must, on the
+minimum density of Activ (31.8% against 35%), Metal1 to Metal5 (28.3%, 13.0%,
+15.4%, 14.6% and 10.0% against 35%), TopMetal1 (5.7% against 25%) and the
+empty TopMetal2, and on the window density of Metal2 to Metal5 (eight
+markers each). No layer is above its maximum.
+
 1.1 Constraints
 ---------------
 

@@ -114,12 +114,14 @@ reason = "read data held stable while the synchronized acknowledge is high"
 # Power workload
 # ------------------------------------------------------------------------------
 
-# Full load is the traffic window of the workload run, which the testbench
-# prints, so that power and drop are not averaged over the setup writes.
+# Full load is the steady state of the workload run, in which every keyed
+# carrier is at the output, as the testbench prints it. Power and drop are
+# then averaged over neither the setup writes nor the fill and drain of the
+# pipeline.
 [power]
 workload = "test=workload"
-from_ns  = "traffic_start_ns"
-to_ns    = "traffic_end_ns"
+from_ns  = "steady_start_ns"
+to_ns    = "steady_end_ns"
 
 # ------------------------------------------------------------------------------
 # Decks

@@ -935,6 +935,82 @@ module pollack_cfr_tb;
     int traffic_start_ns = 0;
     int traffic_end_ns   = 0;
 
+    // Steady state of the keyed carriers
+    // Every keyed carrier is present at the output from the first sample of
+    // the carrier that starts last to the last sample of the carrier that
+    // stops first. A burst's signal starts at the composite index of its
+    // first symbol and ends 164 pulse samples of 4 composite samples and the
+    // 9 later CIC taps after its last accepted symbol.
+    localparam int PULSE_SAMPLES  = 165;
+    localparam int CIC_TAIL       = 9;
+    localparam int BUILD_CARRIERS = 4;
+
+    int steady_first    = 0;
+    int steady_last     = -1;
+    int steady_start_ns = 0;
+    int steady_end_ns   = 0;
+
+    // Accepted symbols by the burst rules of the specification
+    function automatic bit steady_samples(output int first, output int last);
+        int begun    [8];
+        int accepted [8];
+        bit in_burst [8];
+        int carrier;
+        int arrival;
+        bit keyed;
+        foreach (begun[c]) begin
+            begun[c]    = -1;
+            accepted[c] = -1;
+            in_burst[c] = 1'b0;
+        end
+
+        for (int i = 0; i < symbol_count; i++) begin
+            carrier = int'(symbol_words[i][2:0]);
+            arrival = 4 * int'(symbol_words[i][39:16]);
+            if (carrier >= BUILD_CARRIERS)
+                continue;
+            if (in_burst[carrier] && arrival - accepted[carrier] < SYMBOL_PERIOD)
+                continue;
+            if (in_burst[carrier] && arrival - accepted[carrier] == SYMBOL_PERIOD) begin
+                accepted[carrier] = arrival;
+                continue;
+            end
+
+            // A missed due cycle ends the burst, and a new one waits for the key to drop.
+            in_burst[carrier] = 1'b0;
+            if (accepted[carrier] >= 0 && arrival <= accepted[carrier] + KEYED_END)
+                continue;
+            if (begun[carrier] < 0)
+                begun[carrier] = arrival;
+            in_burst[carrier] = 1'b1;
+            accepted[carrier] = arrival;
+        end
+
+        keyed = 1'b0;
+        first = 0;
+        last  = 1 << 30;
+        foreach (begun[c]) begin
+            if (begun[c] >= 0) begin
+                keyed = 1'b1;
+                if (begun[c] / 4 > first)
+                    first = begun[c] / 4;
+                if (accepted[c] / 4 + 4 * (PULSE_SAMPLES - 1) + CIC_TAIL < last)
+                    last = accepted[c] / 4 + 4 * (PULSE_SAMPLES - 1) + CIC_TAIL;
+            end
+        end
+        return keyed && first <= last;
+    endfunction
+
+    // The window holds the composite frames of samples first to last.
+    task automatic mark_steady(input int first, input int last);
+        while (cycle < traffic_start + 4 * (first + DELAY_LINE_SAMPLES) + PIPELINE_DELAY && !traffic_abort)
+            @(negedge clk);
+        steady_start_ns = int'($realtime);
+        while (cycle < traffic_start + 4 * (last + 1 + DELAY_LINE_SAMPLES) + PIPELINE_DELAY && !traffic_abort)
+            @(negedge clk);
+        steady_end_ns = int'($realtime);
+    endtask
+
     task automatic run_case(input string name, input bit against_composite, input bit counted = 1'b0);
         load_case(name);
         if (counted)
@@ -942,8 +1018,16 @@ module pollack_cfr_tb;
         play_setup(1'b0);
         wait_idle();
         compare_composite = against_composite;
+        steady_start_ns = 0;
+        steady_end_ns   = 0;
+        if (!steady_samples(steady_first, steady_last))
+            steady_last = -1;
         start_traffic(1'b1);
         traffic_start_ns = int'($realtime);
+        if (steady_last >= 0)
+            fork
+                mark_steady(steady_first, steady_last);
+            join_none
         if (counted)
             read_counts();
         wait_traffic();
@@ -1191,11 +1275,18 @@ module pollack_cfr_tb;
     // =========================================================================
 
     // Power runs and full-load traffic
-    // The power check can take its activity between these two figures.
+    // Power is taken over the steady state, where the run has one.
     task automatic test_vectors(input string name);
         run_case(name, 1'b0);
         $display("FIGURE traffic_start_ns %0d", traffic_start_ns);
         $display("FIGURE traffic_end_ns %0d", traffic_end_ns);
+        if (steady_last >= 0) begin
+            if (steady_end_ns <= steady_start_ns)
+                fail($sformatf("%s: steady state of samples %0d to %0d not reached", name, steady_first, steady_last));
+            $display("%s: every keyed carrier at the output from sample %0d to %0d", name, steady_first, steady_last);
+            $display("FIGURE steady_start_ns %0d", steady_start_ns);
+            $display("FIGURE steady_end_ns %0d", steady_end_ns);
+        end
     endtask
 
     // R6: clipping off, so every sample leaves unchanged

@@ -91,22 +91,25 @@ bad-clock-spares:
 	    SRAM_CORNER=slow_1p08V_125C openroad -no_init -exit $(BAD_ROOT)/scripts/clock_report.tcl
 
 # ------------------------------------------------------------------------------
-# Supply grid current density, on a small grid of its own
+# Supply grid current density, on small grids of their own
 # ------------------------------------------------------------------------------
 
-# The case is itself a sign-off folder: one rail segment over its limit, a
-# line cut short, an unknown layer and a supply net without its file. Every
-# line of its expected.txt must be printed.
-DENSITY_CASE = $(BAD_ROOT)/tests/cases/current_density_bad
-DENSITY_LOG  = $(BAD_WORK)/current_density_bad/run.log
+# Each case is itself a sign-off folder. current_density_bad holds one rail
+# segment over its limit, a line cut short, an unknown layer, a supply net
+# without its file, a wired layer and a via that its current file never names;
+# current_density_empty a current file with its header alone. Every line of a
+# case's expected.txt must be printed.
+DENSITY_CASES = current_density_bad current_density_empty
 
 bad-current-density:
-	@mkdir -p $(dir $(DENSITY_LOG))
-	@if python3 $(BAD_ROOT)/scripts/current_density.py $(DENSITY_CASE) > $(DENSITY_LOG) 2>&1; then \
-	    echo "FAIL  current_density_bad: the check passed on its bad input, see $(DENSITY_LOG)"; exit 1; \
-	fi
-	@while IFS= read -r pattern; do \
-	    grep -q -E -e "$$pattern" $(DENSITY_LOG) || \
-	        { echo "FAIL  current_density_bad: no '$$pattern' in $(DENSITY_LOG)"; exit 1; }; \
-	done < $(DENSITY_CASE)/expected.txt
-	@echo "PASS  current_density_bad: fails on each broken input"
+	@for name in $(DENSITY_CASES); do \
+	    log=$(BAD_WORK)/$$name/run.log; \
+	    mkdir -p $(BAD_WORK)/$$name; \
+	    if python3 $(BAD_ROOT)/scripts/current_density.py $(BAD_ROOT)/tests/cases/$$name > $$log 2>&1; then \
+	        echo "FAIL  $$name: the check passed on its bad input, see $$log"; exit 1; \
+	    fi; \
+	    while IFS= read -r pattern; do \
+	        grep -q -E -e "$$pattern" $$log || { echo "FAIL  $$name: no '$$pattern' in $$log"; exit 1; }; \
+	    done < $(BAD_ROOT)/tests/cases/$$name/expected.txt; \
+	    echo "PASS  $$name: fails on each broken input"; \
+	done

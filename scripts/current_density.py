@@ -121,11 +121,12 @@ def via_from_rule(name, fields, scale):
 
 
 def read_special_nets(text, scale, vias, order):
-    """Supply nets, their metal boxes per layer and their placed vias."""
+    """Supply nets, their metal boxes per layer, their placed vias and the layers they have wires on."""
     tokens = def_tokens(text, "SPECIALNETS")
     nets = {}
     boxes = defaultdict(list)
     placed = defaultdict(list)
+    wired = set()
     index = 0
     while index < len(tokens):
         if tokens[index] != "-":
@@ -147,17 +148,17 @@ def read_special_nets(text, scale, vias, order):
                 use = body[position]
                 position += 1
             elif keyword in ("ROUTED", "FIXED", "COVER"):
-                position = read_wiring(net, body, position, scale, vias, order, boxes, placed)
+                position = read_wiring(net, body, position, scale, vias, order, boxes, placed, wired)
             elif keyword in ("RECT", "POLYGON", "VIA", "SHIELD"):
                 raise InputError(f"DEF net {net}: + {keyword} not read")
             else:
                 position += 1
         if use in ("POWER", "GROUND"):
             nets[net] = use
-    return nets, boxes, placed
+    return nets, boxes, placed, wired
 
 
-def read_wiring(net, body, position, scale, vias, order, boxes, placed):
+def read_wiring(net, body, position, scale, vias, order, boxes, placed, wired):
     """One ROUTED statement with its NEW parts; returns the position after it."""
     while True:
         layer, width = body[position], int(body[position + 1]) / scale
@@ -187,6 +188,7 @@ def read_wiring(net, body, position, scale, vias, order, boxes, placed):
             else:
                 raise InputError(f"DEF net {net}: unexpected '{token}' in the wiring")
         for (x0, y0), (x1, y1) in zip(points, points[1:]):
+            wired.add((net, layer))
             half = width / 2
             boxes[(net, layer)].append((min(x0, x1) - half, min(y0, y1) - half,
                                         max(x0, x1) + half, max(y0, y1) + half))
@@ -312,7 +314,7 @@ def main():
             raise InputError(f"{def_path} has no UNITS DISTANCE MICRONS")
         scale = int(units.group(1))
         vias = read_def_vias(text, scale, {name for name in kinds if kinds[name] == "CUT"})
-        nets, boxes, placed = read_special_nets(text, scale, vias, order)
+        nets, boxes, placed, wired = read_special_nets(text, scale, vias, order)
     except (InputError, ValueError, IndexError) as error:
         fail(f"{def_path}: {error}")
     if not nets:
@@ -329,6 +331,8 @@ def main():
     # the special nets of the DEF that the sign-off judged.
     worst = {}
     counts = defaultdict(int)
+    judged = defaultdict(int)
+    read_nets = []
     for net in sorted(nets):
         path = folder / "ir" / f"{net}.current.csv"
         if not path.is_file():
@@ -340,6 +344,11 @@ def main():
             if header != HEADER:
                 problems.append(f"{path}:1: header is not the expected one: {header}")
                 continue
+            rows = list(rows)
+            if not rows:
+                problems.append(f"{path}: no data rows")
+                continue
+            read_nets.append(net)
             for number, row in enumerate(rows, start=2):
                 where = f"{path.name}:{number}"
                 try:
@@ -398,6 +407,7 @@ def main():
                     problems.append(f"{where}: {layer} has no current density limit in the LEF")
                     continue
                 counts[(layer, kind)] += 1
+                judged[(net, layer)] += 1
                 key = (layer, kind)
                 if key not in worst or density > worst[key][0]:
                     worst[key] = (density, net, (x0 + x1) / 2, (y0 + y1) / 2, basis, milliamperes)
@@ -406,18 +416,40 @@ def main():
                     problems.append(f"{where}: {net} {layer} at ({x0:.2f}, {y0:.2f}) carries "
                                     f"{density:.3f} {unit} over {basis}, limit {limits[layer]:g}")
 
+    # Every wired layer and every via of the DEF's supply nets must have been
+    # judged. A net without a readable file has failed already.
+    for net in read_nets:
+        for layer in order:
+            if (net, layer) in wired and not judged[(net, layer)]:
+                problems.append(f"{net} has wires on {layer} in the DEF, and {net}.current.csv no segment there")
+            index = via_index.get((net, layer))
+            if index:
+                unnamed = [via for via in placed[(net, layer)] if via not in index.claimed]
+                if unnamed:
+                    problems.append(f"{len(unnamed)} of {len(placed[(net, layer)])} {layer} vias of {net} "
+                                    f"are not in {net}.current.csv, the first at "
+                                    f"({unnamed[0][0]:.2f}, {unnamed[0][1]:.2f})")
+
     # Worst figure per layer
     print(f"Average DC current density of the supply grid against {lef}")
     print("(pins: on cell or macro pins, at the layer's minimum width)")
     print()
     print(f"  {'layer':<10} {'on':<5} {'items':>7} {'net':<4} {'current':>9} {'over':>9} "
           f"{'density':>8} {'limit':>6} {'unit':<7} {'use':>7}  at (um)")
-    for layer, kind in sorted(worst, key=lambda key: (order.index(key[0]), key[1])):
-        density, net, x, y, basis, milliamperes = worst[(layer, kind)]
-        unit = "mA/um" if kinds[layer] == "ROUTING" else "mA/cut"
-        print(f"  {layer:<10} {kind:<5} {counts[(layer, kind)]:>7} {net:<4} {milliamperes:>6.3f} mA "
-              f"{basis:>9} {density:>8.4f} {limits[layer]:>6g} {unit:<7} {100 * density / limits[layer]:>6.2f}%  "
-              f"({x:.2f}, {y:.2f})")
+    # A layer of the supply nets with no item holds only the pads of stacked
+    # vias, whose cuts are judged on their own layers.
+    present = {layer for _, layer in boxes} | {layer for _, layer in placed} | {layer for layer, _ in worst}
+    for layer in [name for name in order if name in present]:
+        rows = sorted(kind for name, kind in worst if name == layer)
+        if not rows:
+            pads = "" if any((net, layer) in wired for net in nets) else ", the supply nets hold only via pads here"
+            print(f"  {layer:<10} {'-':<5} {0:>7}  no segment in the current files{pads}")
+        for kind in rows:
+            density, net, x, y, basis, milliamperes = worst[(layer, kind)]
+            unit = "mA/um" if kinds[layer] == "ROUTING" else "mA/cut"
+            print(f"  {layer:<10} {kind:<5} {counts[(layer, kind)]:>7} {net:<4} {milliamperes:>6.3f} mA "
+                  f"{basis:>9} {density:>8.4f} {limits[layer]:>6g} {unit:<7} "
+                  f"{100 * density / limits[layer]:>6.2f}%  ({x:.2f}, {y:.2f})")
     print()
 
     for problem in problems:

@@ -11,10 +11,12 @@ design  = "design.json"
 
 # Release 1.2 is the ECO on the routed release 1.1 under build/eco2; release
 # 1.1 keeps its own configuration. -D layout=FOLDER judges a copy of the
-# results elsewhere.
+# results elsewhere, and -D power_corner=CORNER takes power and IR drop at
+# another corner of the kit.
 [vars]
-layout = "build/eco2/layout"
-synth  = "build/eco2/synth"
+layout       = "build/eco2/layout"
+synth        = "build/eco2/synth"
+power_corner = "typ_1p20V_25C"
 
 [files]
 synth = "$synth/pollack_cfr.v"
@@ -120,6 +122,7 @@ reason = "read data held stable while the synchronized acknowledge is high"
 # pipeline.
 [power]
 workload = "test=workload"
+corner   = "$power_corner"
 from_ns  = "steady_start_ns"
 to_ns    = "steady_end_ns"
 

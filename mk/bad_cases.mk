@@ -48,7 +48,7 @@ bad-supply:
 # ------------------------------------------------------------------------------
 
 BAD_CASES_ROUTED = bad-scan-length bad-scan-swap bad-scan-enable bad-four-state bad-power-ratios \
-                   bad-clock-spares
+                   bad-power-ratios-corner bad-clock-spares
 
 .PHONY: $(BAD_CASES_ROUTED)
 
@@ -79,11 +79,20 @@ bad-four-state:
 
 # A power report of make power-ratios without its two-GMSK section
 bad-power-ratios:
-	@$(BAD_RUN) --control power_ratios_bad $(GATE_WORK)/power/power.log -- python3 $(BAD_ROOT)/scripts/power_ratios.py \
+	@$(BAD_RUN) --control power_ratios_bad $(GATE_WORK)/power/power_typ_1p20V_25C.log -- python3 $(BAD_ROOT)/scripts/power_ratios.py \
 	    --netlist $(GATE_NETLIST) --spef $(GATE_SPEF) --sdc $(BAD_ROOT)/constraints/pollack_cfr.sdc \
 	    --bench $(BAD_ROOT)/tb/pollack_cfr_tb.sv --models $(GATE_MODELS) --srams $(GATE_SRAMS) \
 	    --simulate '$(GATESIM_RUN)' --activity '$(GATESIM_ACTIVITY)' --power '$(GATE_POWER)' \
 	    --report @COPY@ --work $(BAD_WORK)/power_ratios_bad/judge
+
+# Idle power over its limit at the slow corner alone, in the report of
+# make power-ratios CORNER=slow_1p08V_125C
+bad-power-ratios-corner:
+	@$(BAD_RUN) --control power_ratios_corner_bad $(GATE_WORK)/power/power_slow_1p08V_125C.log -- python3 \
+	    $(BAD_ROOT)/scripts/power_ratios.py --netlist $(GATE_NETLIST) --spef $(GATE_SPEF) \
+	    --sdc $(BAD_ROOT)/constraints/pollack_cfr.sdc --bench $(BAD_ROOT)/tb/pollack_cfr_tb.sv --models $(GATE_MODELS) \
+	    --srams $(GATE_SRAMS) --simulate '$(GATESIM_RUN)' --activity '$(GATESIM_ACTIVITY)' --power '$(GATE_POWER)' \
+	    --corner slow_1p08V_125C --report @COPY@ --work $(BAD_WORK)/power_ratios_corner_bad/judge
 
 # Four hundred spare flops with their clock pins tied low
 bad-clock-spares:

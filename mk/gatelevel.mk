@@ -48,8 +48,13 @@ four-state:
 
 GATE_POWER   = sta -no_init -no_splash -threads 4 -exit
 
+# Corners of the power analysis, each judged against full load at itself:
+# make power-ratios CORNER="slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C"
+CORNER      ?= typ_1p20V_25C
+
 power-ratios:
 	python3 $(GATE_ROOT)/scripts/power_ratios.py --netlist $(GATE_NETLIST) --spef $(GATE_SPEF) \
 	    --sdc $(GATE_ROOT)/constraints/pollack_cfr.sdc --bench $(GATE_ROOT)/tb/pollack_cfr_tb.sv \
 	    --models $(GATE_MODELS) --srams $(GATE_SRAMS) --simulate '$(GATESIM_RUN)' \
-	    --activity '$(GATESIM_ACTIVITY)' --power '$(GATE_POWER)' --work $(GATE_WORK)/power
+	    --activity '$(GATESIM_ACTIVITY)' --power '$(GATE_POWER)' --work $(GATE_WORK)/power \
+	    $(addprefix --corner ,$(CORNER))

@@ -27,6 +27,10 @@ FULL = "workload"
 
 # Ratio of each run's standard-cell power to full load, at most
 TARGETS = {"idle": 0.15, "two_gmsk": 0.50}
+
+# The SRAMs' fast Liberty is characterized at -55 C, the cells' at -40 C.
+SRAM_CORNERS = {"slow_1p08V_125C": "slow_1p08V_125C", "typ_1p20V_25C": "typ_1p20V_25C",
+                "fast_1p32V_m40C": "fast_1p32V_m55C"}
 ANNOTATED_SHARE = 0.95
 
 # Unknown values carry no toggles, so activity that is mostly unknown understates power.
@@ -88,14 +92,17 @@ def read_reports(text):
     runs = {}
     for run, body in re.findall(r"^RUN (\S+)\n(.*?)^END \1$", text, re.S | re.M):
         groups = {}
+        leakage = {}
         for group in GROUPS:
             found = re.search(rf"^{group}\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", body, re.M)
             if found:
                 groups[group] = float(found.group(4))
+                leakage[group] = float(found.group(3))
         annotated = re.search(r"^saif\s+(\d+)", body, re.M)
         unannotated = re.search(r"^unannotated\s+(\d+)", body, re.M)
         runs[run] = {
             "groups": groups,
+            "leakage": leakage.get("Total", 0.0) - leakage.get("Macro", 0.0) - leakage.get("Pad", 0.0),
             "annotated": int(annotated.group(1)) if annotated else 0,
             "pins": (int(annotated.group(1)) if annotated else 0)
                     + (int(unannotated.group(1)) if unannotated else 0),
@@ -108,21 +115,25 @@ def read_reports(text):
 # ------------------------------------------------------------------------------
 
 def record_activity(arguments, work, runs):
-    """Traffic window of every run and its activity on the pins of the netlist."""
+    """Window of every run and its activity on the pins of the netlist."""
     sources = [Path(arguments.bench).resolve(), Path(arguments.netlist).resolve()] + arguments.models
 
-    # Each run on the netlist once for its verdict and its traffic window
+    # Each run on the netlist once for its verdict and its window. A run with
+    # carriers keyed is taken over its steady state, in which every keyed
+    # carrier is at the output.
     windows = {}
     for run in runs:
         status, log, seconds = simulate(arguments.simulate, sources, BENCH_TOP,
                                         [f"+test={run}", f"+period_ns={PERIOD_NS}"],
                                         work / f"{run}.log", cwd=ROOT)
         passed = status == 0 and re.search(r"^BENCH PASS\s*$", log, re.M) and "BENCH FAIL" not in log
-        begin, end = figure(log, "traffic_start_ns"), figure(log, "traffic_end_ns")
+        prefix = "traffic" if run == "idle" else "steady"
+        begin, end = figure(log, f"{prefix}_start_ns"), figure(log, f"{prefix}_end_ns")
         print(f"{run:<9} netlist run: {'BENCH PASS' if passed else 'BENCH FAIL'}, "
-              f"traffic {begin} to {end} ns ({seconds:.0f} s)")
+              f"{prefix} {begin} to {end} ns ({seconds:.0f} s)")
         if not passed or begin is None or end is None:
-            fail(f"the {run} run does not pass on the netlist, see {work / (run + '.log')}")
+            fail(f"the {run} run does not pass on the netlist or prints no {prefix} window, "
+                 f"see {work / (run + '.log')}")
         windows[run] = [begin, end]
 
     # Idle has no traffic: a window as long as full load's, after the setup
@@ -167,9 +178,9 @@ def record_activity(arguments, work, runs):
     return windows, activity_files, scope
 
 
-def analyse_power(arguments, work, scope, activity_files):
+def analyse_power(arguments, work, scope, activity_files, corner):
     """Exit status of the timing tool, its report and its seconds."""
-    # Power at the typical corner, one session for all runs
+    # Power at one corner, one session for all runs
     environment = {
         "NETLIST": str(Path(arguments.netlist).resolve()),
         "SPEF": str(Path(arguments.spef).resolve()),
@@ -177,8 +188,10 @@ def analyse_power(arguments, work, scope, activity_files):
         "SRAM_MACROS": " ".join(arguments.srams),
         "SCOPE": scope,
         "ACTIVITY": " ".join(activity_files),
+        "CORNER": corner,
+        "SRAM_CORNER": SRAM_CORNERS[corner],
     }
-    report = work / "power.log"
+    report = work / f"power_{corner}.log"
     command = shlex.split(arguments.power) + [str(HERE / "power_ratios.tcl")]
     power_start = time.monotonic()
     with open(report, "w") as output:
@@ -208,8 +221,13 @@ def main():
     parser.add_argument("--srams", nargs="+", required=True, help="SRAM macro names")
     parser.add_argument("--work", required=True)
     parser.add_argument("--seed", type=int, default=1, help="seed of the random start state")
-    parser.add_argument("--report", help="judge this report of an earlier run, and simulate nothing")
+    parser.add_argument("--corner", action="append", choices=sorted(SRAM_CORNERS),
+                        help="corner of the power analysis, once for each; default typ_1p20V_25C")
+    parser.add_argument("--report", help="judge this report of an earlier run at its one corner, and simulate nothing")
     arguments = parser.parse_args()
+    corners = arguments.corner or ["typ_1p20V_25C"]
+    if arguments.report and len(corners) != 1:
+        fail("--report judges the report of one corner")
 
     start = time.monotonic()
     absent = missing([arguments.netlist, arguments.spef, arguments.sdc, arguments.bench,
@@ -223,58 +241,65 @@ def main():
 
     if arguments.report:
         windows = {}
-        report, status = Path(arguments.report), 0
-        print(f"power report of an earlier run: {report}")
+        reports = {corners[0]: (Path(arguments.report), 0)}
+        print(f"power report of an earlier run: {arguments.report}")
     else:
         windows, activity_files, scope = record_activity(arguments, work, runs)
-        report, status, seconds = analyse_power(arguments, work, scope, activity_files)
-        print(f"power analysis ({seconds:.0f} s), see {report}")
-
-    text = report.read_text()
-    results = read_reports(text)
-    print(f"{len(re.findall(r'^Warning', text, re.M))} warnings in the report")
-    if status != 0:
-        fail(f"the power analysis ended with status {status}, see {report}")
-    lacking = [run for run in runs if run not in results or "Total" not in results[run]["groups"]]
-    if lacking:
-        fail(f"the report has no total power of {', '.join(lacking)}, see {report}")
+        reports = {}
+        for corner in corners:
+            report, status, seconds = analyse_power(arguments, work, scope, activity_files, corner)
+            reports[corner] = (report, status)
+            print(f"power analysis at {corner} ({seconds:.0f} s), see {report}")
 
     # Standard cells are everything but the SRAM macros and pads.
-    cells = {}
-    print()
-    print("Power at typ_1p20V_25C with the routed parasitics, mW:")
-    print(f"  {'run':<9} {'window ns':>9} {'sequential':>10} {'combinational':>13} {'clock':>8} "
-          f"{'std cells':>9} {'SRAMs (est.)':>12} {'annotated':>9}")
-    shares = {}
-    for run in runs:
-        groups = results[run]["groups"]
-        cells[run] = groups["Total"] - groups.get("Macro", 0.0) - groups.get("Pad", 0.0)
-        shares[run] = results[run]["annotated"] / max(1, results[run]["pins"])
-        window = windows[run][1] - windows[run][0] if run in windows else "-"
-        print(f"  {run:<9} {window:>9} {groups['Sequential'] * 1e3:>10.3f} "
-              f"{groups['Combinational'] * 1e3:>13.3f} {groups['Clock'] * 1e3:>8.3f} "
-              f"{cells[run] * 1e3:>9.3f} {groups.get('Macro', 0.0) * 1e3:>12.3f} "
-              f"{100 * shares[run]:>8.1f}%")
+    missed = []
+    summaries = []
+    for corner in corners:
+        report, status = reports[corner]
+        text = report.read_text()
+        results = read_reports(text)
+        print()
+        print(f"{corner}: {len(re.findall(r'^Warning', text, re.M))} warnings in the report")
+        if status != 0:
+            fail(f"the power analysis at {corner} ended with status {status}, see {report}")
+        lacking = [run for run in runs if run not in results or "Total" not in results[run]["groups"]]
+        if lacking:
+            fail(f"the report at {corner} has no total power of {', '.join(lacking)}, see {report}")
 
-    print("  The SRAM figures are estimates from the macros' Liberty views and stay out of the ratios.")
-    print()
-    print("Standard-cell power against full load:")
-    passed = True
-    for run, target in TARGETS.items():
-        ratio = cells[run] / cells[FULL]
-        met = ratio <= target
-        passed = passed and met
-        print(f"  {run:<9} {100 * ratio:6.2f}%   target at most {100 * target:.0f}%   {'met' if met else 'MISSED'}")
-    low = [run for run, share in shares.items() if share < ANNOTATED_SHARE]
+        cells = {}
+        shares = {}
+        print(f"Power at {corner} with the routed parasitics, mW:")
+        print(f"  {'run':<9} {'window ns':>9} {'sequential':>10} {'combinational':>13} {'clock':>8} "
+              f"{'leakage':>8} {'std cells':>9} {'SRAMs (est.)':>12} {'annotated':>9}")
+        for run in runs:
+            groups = results[run]["groups"]
+            cells[run] = groups["Total"] - groups.get("Macro", 0.0) - groups.get("Pad", 0.0)
+            shares[run] = results[run]["annotated"] / max(1, results[run]["pins"])
+            window = windows[run][1] - windows[run][0] if run in windows else "-"
+            print(f"  {run:<9} {window:>9} {groups['Sequential'] * 1e3:>10.3f} "
+                  f"{groups['Combinational'] * 1e3:>13.3f} {groups['Clock'] * 1e3:>8.3f} "
+                  f"{results[run]['leakage'] * 1e3:>8.3f} {cells[run] * 1e3:>9.3f} "
+                  f"{groups.get('Macro', 0.0) * 1e3:>12.3f} {100 * shares[run]:>8.1f}%")
+        print("  The SRAM figures are estimates from the macros' Liberty views and stay out of the ratios.")
+        low = [run for run, share in shares.items() if share < ANNOTATED_SHARE]
+        if low:
+            fail(f"activity annotated on less than {100 * ANNOTATED_SHARE:.0f}% of pins in {', '.join(low)} "
+                 f"at {corner}")
+
+        print(f"Standard-cell power against full load at {corner}:")
+        for run, target in TARGETS.items():
+            ratio = cells[run] / cells[FULL]
+            met = ratio <= target
+            if not met:
+                missed.append(f"{run} {100 * ratio:.2f}% of full load at {corner}")
+            print(f"  {run:<9} {100 * ratio:6.2f}%   target at most {100 * target:.0f}%   {'met' if met else 'MISSED'}")
+        summaries.append(f"{corner} " + ", ".join(f"{run} {100 * cells[run] / cells[FULL]:.2f}%" for run in TARGETS))
 
     elapsed = time.monotonic() - start
-    summary = ", ".join(f"{run} {100 * cells[run] / cells[FULL]:.2f}%" for run in TARGETS)
-    if low:
-        fail(f"activity annotated on less than {100 * ANNOTATED_SHARE:.0f}% of pins in {', '.join(low)} "
-             f"({elapsed:.0f} s)")
-    if not passed:
-        fail(f"{summary} of full load ({elapsed:.0f} s)")
-    print(f"POWER RATIOS PASS: {summary} of full load ({elapsed:.0f} s)")
+    print()
+    if missed:
+        fail(f"over the limit: {'; '.join(missed)} ({elapsed:.0f} s)")
+    print(f"POWER RATIOS PASS: {'; '.join(summaries)} of full load ({elapsed:.0f} s)")
 
 
 if __name__ == "__main__":

@@ -6,12 +6,12 @@ set stdcell $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 set sram    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 
 # ------------------------------------------------------------------------------
-# Design at the typical corner
+# Design at one corner
 # ------------------------------------------------------------------------------
 
-read_liberty $stdcell/sg13g2_stdcell_typ_1p20V_25C.lib
+read_liberty $stdcell/sg13g2_stdcell_$::env(CORNER).lib
 foreach macro $::env(SRAM_MACROS) {
-    read_liberty $sram/${macro}_typ_1p20V_25C.lib
+    read_liberty $sram/${macro}_$::env(SRAM_CORNER).lib
 }
 read_verilog $::env(NETLIST)
 link_design pollack_cfr

@@ -36,10 +36,11 @@ sram-hold:
 	    grep -E "u_macro|worst hold" $(REPORT_DIR)/sram_hold_$${corner%%:*}.log; \
 	done
 
-# Supply grid currents of a sign-off run against the kit's density limits
+# Supply grid currents of a sign-off run against the kit's density limits,
+# logged under the name of the run's folder
 DENSITY_SIGNOFF ?= $(BUILD)/signoff/pollack_cfr
 
 current-density:
 	@mkdir -p $(REPORT_DIR)
-	python3 scripts/current_density.py $(DENSITY_SIGNOFF) | tee $(REPORT_DIR)/current_density.log; \
+	python3 scripts/current_density.py $(DENSITY_SIGNOFF) | tee $(REPORT_DIR)/current_density_$(notdir $(DENSITY_SIGNOFF)).log; \
 	    exit $${PIPESTATUS[0]}

@@ -28,17 +28,31 @@ fi
 signoff run signoff/pollack_cfr.toml ${SIGNOFF_ARGS:-} || status=1
 
 # Grid currents of that run against the kit's limits, and the check on its
-# broken input
+# broken inputs
 make current-density || status=1
 make bad-current-density || status=1
+
+# Power, IR drop and grid currents at every corner of the kit, each run in a
+# folder of its own. The release run above takes the typical corner.
+corners="slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C"
+for corner in $corners; do
+    signoff run signoff/pollack_cfr.toml --only power,ir -j "${THREADS:-4}" -D power_corner=$corner \
+        --out build/so_power_$corner || status=1
+    make current-density DENSITY_SIGNOFF=build/so_power_$corner || status=1
+done
 
 # The hand-off views with the spare inventory, whose constraints are held to
 # that sign-off run, and whose LEF must equal that of release 1.1 but for the
 # listed antenna areas
 make eco2-views || status=1
 
-for target in eco2-equivalence eco2-gatelevel eco2-bad-cases eco-bad-cases activity activity-mutants \
-              bench-1v1 bench-frozen bench-errata bad-cases-flow; do
+make eco2-equivalence || status=1
+
+# The gate-level scripts take the power ratios at every corner.
+make eco2-gatelevel CORNER="$corners" || status=1
+
+for target in eco2-bad-cases eco-bad-cases activity activity-mutants bench-1v1 bench-frozen bench-errata \
+              bad-cases-flow; do
     make "$target" || status=1
 done
 

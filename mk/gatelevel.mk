@@ -48,9 +48,9 @@ four-state:
 
 GATE_POWER   = sta -no_init -no_splash -threads 4 -exit
 
-# Corners of the power analysis, each judged against full load at itself:
-# make power-ratios CORNER="slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C"
-CORNER      ?= typ_1p20V_25C
+# Corners of the power analysis, each judged against full load at the same
+# corner, for example make power-ratios CORNER=typ_1p20V_25C
+CORNER      ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 power-ratios:
 	python3 $(GATE_ROOT)/scripts/power_ratios.py --netlist $(GATE_NETLIST) --spef $(GATE_SPEF) \

@@ -46,13 +46,9 @@ done
 # listed antenna areas
 make eco2-views || status=1
 
-make eco2-equivalence || status=1
-
 # The gate-level scripts take the power ratios at every corner.
-make eco2-gatelevel CORNER="$corners" || status=1
-
-for target in eco2-bad-cases eco-bad-cases activity activity-mutants bench-1v1 bench-frozen bench-errata \
-              bad-cases-flow; do
+for target in eco2-equivalence eco2-gatelevel eco2-bad-cases eco-bad-cases activity activity-mutants \
+              bench-1v1 bench-frozen bench-errata bad-cases-flow; do
     make "$target" || status=1
 done
 

@@ -262,10 +262,10 @@ The 128 VDD and 104 VSS crossings are listed in ``signoff/power_sources.toml``,
 which ``scripts/power_sources.py`` writes from the routed DEF. Sign-off places
 ideal supplies at these points and holds the static drop inside the block to
 the 2% per rail of the specification. At full load the block drops at most
-0.097% (Section 6.2). The chip's own drop up to the crossings adds to the
-block's, so the chip must share its limit between the two levels. If it keeps
-2% per rail for the sum, its grid may drop about 1.9% at the crossings under
-full load.
+0.101% of its supply, on VSS at the slow corner (Section 6.2, run r13). The
+chip's own drop up to the crossings adds to the block's, so the chip must
+share its limit between the two levels. If it keeps 2% per rail for the sum,
+its grid may drop about 1.9% at the crossings under full load.
 
 3. Clocks and resets
 ====================
@@ -373,101 +373,142 @@ test is given in the interface specification (Section 3).
 6. Power
 ========
 
-Full load is the traffic window of the ``workload`` testbench run, with four
-carriers keyed, three of them EDGE, and clipping active. The window runs from
-the first ``sym_frame`` after setup to the end of the traffic, as the run
-prints them (``traffic_start_ns`` and ``traffic_end_ns``), and holds 35,285 of
-the run's 67,855 cycles. The register writes of the setup before it draw far
-less, so full-load power and drop are taken over this window alone, both by
-the power ratios and by sign-off.
+Full load is the steady state of the ``workload`` testbench run, with four
+carriers keyed, three of them EDGE, and clipping active. It runs from the
+output cycle of the first sample of the carrier that starts last to that of
+the last sample of the carrier that stops first, so every keyed carrier is
+present at the output throughout. The testbench derives both samples from its
+own symbol schedule by the burst rules and the latency of the specification
+(Sections 3.2, 4.2, 4.4 and 5), and prints their times as ``steady_start_ns``
+and ``steady_end_ns``. In the workload they are samples 19 to 8,457, which
+leave from 229,147 to 465,202 ns, 33,756 cycles. The setup writes before the
+window and the fill and drain of the pipeline draw less and are left out, and
+both sign-off and the power ratios take full load over this window. Carrier 3
+restarts its burst inside it, as the test case defines, and is absent from
+the output for 130 samples (1.5% of the window).
+
+All figures of this section come from the routed layout of release 1.2 (run
+r13). The corners are those of the kit, slow (1.08 V, 125 C), typical (1.20 V,
+25 C) and fast (1.32 V, -40 C). The SRAM power rests on the macros' Liberty
+views alone, so it is an estimate at every corner and is given apart. Supply
+currents are the power divided by the supply voltage of the corner.
 
 6.1 Power ratios
 ----------------
 
 Power is given for three testbench runs of the routed netlist: ``workload``,
 ``idle`` (tables loaded, clipping enabled, no symbols) and ``two_gmsk``
-(carriers 0 and 1 GMSK, clipping disabled). Each figure rests on the typical
-corner (1.20 V, 25 C), the nominal routed parasitics, the 6.993 ns clock and
-the activity of a two-state run from a random start (seed 1). Each run is
-judged over its traffic window, and the idle window is as long as the
-workload's. The results are given below.
+(carriers 0 and 1 GMSK, clipping disabled). ``make power-ratios`` takes each at
+the three corners, with the nominal routed parasitics, the 6.993 ns clock and
+the activity of a two-state run from a random start (seed 1). The workload and
+``two_gmsk`` are judged over their steady state (``two_gmsk`` from 174,601 to
+410,937 ns), and the idle window is as long as the workload's. Each ratio is
+standard-cell power against full load at the same corner. The results are
+given below.
 
-========= ===================== ========== ======== ======== ==============
-Run       Window (ns)           Std cells  Ratio    Limit    SRAMs, est.
-                                (mW)                         (mW)
-========= ===================== ========== ======== ======== ==============
-workload  227,238 to 473,986    36.71      100%     -        9.90
-idle      106,398 to 353,146    4.63       12.62%   15%      0.35
-two_gmsk  172,972 to 419,440    17.49      47.63%   50%      6.02
-========= ===================== ========== ======== ======== ==============
+======= ========= ========== ======== ======== ========== =========
+Corner  Run       Std cells  Current  Ratio    SRAMs,     SRAMs,
+                  (mW)       (mA)              est. (mW)  est. (mA)
+======= ========= ========== ======== ======== ========== =========
+slow    workload  31.01      28.71    100%     8.60       7.97
+slow    idle      3.78       3.50     12.20%   0.37       0.34
+slow    two_gmsk  14.73      13.64    47.51%   5.24       4.85
+typical workload  37.77      31.48    100%     10.17      8.47
+typical idle      4.64       3.86     12.28%   0.35       0.29
+typical two_gmsk  17.89      14.91    47.37%   6.16       5.13
+fast    workload  46.63      35.33    100%     13.34      10.10
+fast    idle      5.71       4.32     12.24%   0.47       0.35
+fast    two_gmsk  22.07      16.72    47.33%   8.10       6.14
+======= ========= ========== ======== ======== ========== =========
 
-The figures are those of ``make power-ratios`` in the release run r10 (release
-1.0, commit 8ebe332), and the release 1.1 runs of r11 gave the same. The SRAM
-figures rest on the macros' Liberty views alone, so they are estimates and are
-kept out of the ratios. No power was computed at the slow or fast corner.
+The ratios are signed off at the typical corner, the sign-off's power corner,
+against the specification's 15% at idle and 50% with two GMSK carriers. Both
+are met at every corner, and they differ by less than 0.2 points between
+corners, because dynamic power dominates at each and scales alike in all three
+runs. Leakage of the standard cells is 0.042 mW at the slow corner and at most
+0.021 mW at the others. The parasitics are the nominal extraction at every
+corner, so the corner figures differ from sign-off's (Section 6.2), which
+extracts each corner itself.
 
 6.2 Full-load power and IR drop
 -------------------------------
 
-Sign-off takes its power and its static IR drop over the same window, which
-the ``[power]`` table of the sign-off configuration sets by the two figures
-that the run prints. Up to release 1.1 it averaged the whole workload run. Both
-are given below for the release 1.1 layout. The whole-run figures are those of
-the release run r11. The window's figures come from a run of the sign-off's
-power and IR checks alone on that layout, with the configuration of commit
-8dcceb0 (output ``build/so_ir``). The release figures at full load will come
-from the next release run.
+Sign-off takes its power and static IR drop over the steady state of the
+``workload`` run, which the ``[power]`` table of the sign-off configuration
+names by the two figures that the run prints. Its corner is the variable
+``power_corner``, typical by default. Run r13 ran the power and IR checks at
+each corner of the kit (``signoff run --only power,ir -D power_corner=CORNER``
+with output in ``build/so_power_CORNER``), each with the corner's Liberty and
+parasitics. The results are given below.
 
-========================== =============== ====================
-Figure                     Whole run (r11) Traffic window
-========================== =============== ====================
-Window (ns)                0 to 474,507    227,238 to 473,986
-Power, SRAMs included (mW) 26.63           45.69
-Clock power (mW)           4.73            7.07
-SRAM power, est. (mW)      5.45            9.95
-Worst drop on VDD          0.055%          0.079%
-Worst drop on VSS          0.091%          0.097%
-========================== =============== ====================
+============================== ========== ========== ==========
+Figure                         Slow       Typical    Fast
+============================== ========== ========== ==========
+Power, SRAMs included (mW)     39.17      46.98      58.33
+Internal (mW)                  30.16      36.01      45.09
+Switching (mW)                 8.97       10.96      13.22
+Leakage (mW)                   0.047      0.010      0.023
+Clock (mW)                     5.78       7.21       8.88
+SRAMs, est. (mW)               8.64       10.21      13.39
+Standard cells (mW)            30.53      36.77      44.94
+Supply current (mA)            36.27      39.15      44.19
+Standard cells (mA)            28.27      30.64      34.04
+SRAMs, est. (mA)               8.00       8.51       10.14
+Worst drop on VDD              0.082%     0.080%     0.080%
+Worst drop on VSS              0.101%     0.097%     0.095%
+Worst drop (mV)                1.09       1.16       1.25
+============================== ========== ========== ==========
 
-The worst VSS drop lies at the root buffer of the ``clk`` tree near the south
-edge (826.5, 56.4 um). Its current is the same during setup and traffic, so
-the drop rises far less than the block's power. The window's 45.69 mW lies 2%
-below the 46.62 mW of the power-ratio run (Section 6.1, SRAMs included), which
-rests on its own simulation and the flow's parasitics.
+The internal, switching and leakage parts include the SRAMs. The worst VSS
+drop lies at every corner at the root buffer of the ``clk`` tree near the
+south edge (826.5, 56.4 um), whose current is the same during setup and
+traffic, and the worst VDD drop at a clock buffer near (1,440, 453 um). The
+drop in millivolts is largest at the fast corner, where the current is, and as
+a share of the supply largest at the slow corner. Every drop is within 2% of
+the supply by a factor of about 20. The release run r12 gave 45.70 mW and
+0.096% at the typical corner over the whole traffic window, fill and drain
+included.
 
 6.3 Current density in the grid
 -------------------------------
 
 The kit's technology LEF gives an average DC current density limit for every
 metal layer (mA per um of width) and every via layer (mA per cut).
-``make current-density`` compares every segment and via of the sign-off's IR
+``make current-density`` compares every segment and via of a sign-off IR
 analysis with the limit of its layer and fails on any excess. Wire widths and
 cut counts are taken from the special nets of the DEF that sign-off judged.
-Segments on the cells' and macros' own pins have no shape there and are judged
-at the layer's minimum width, which overstates their density. The SRAM supply
-pins, for example, are 2.81 um wide on Metal4 and are judged at 0.2 um. The
-worst figure of each layer at full load, from the run of Section 6.2, is given
-below, in mA per um for metal and in mA per cut for vias. Items counts the
-segments or vias judged.
+The check also fails on a current file without data rows, on a layer on which
+the DEF has supply wires but the current file no segment, and on a supply via
+of the DEF that the current file never names. Segments on the cells' and
+macros' own pins have no shape in the DEF and are judged at the layer's
+minimum width, which overstates their density. The SRAM supply pins, for
+example, are 2.81 um wide on Metal4 and are judged at 0.2 um. Metal2 and
+Metal3 carry only the pads of the stacked vias from the Metal1 rails to
+Metal5, so they have no segment of their own, and the current of those stacks
+is judged on each of Via1 to Via4.
 
-========= ====== ======= ====== ========== ======= ======
-Layer     Shapes Items   Net    Worst      Limit   Share
-========= ====== ======= ====== ========== ======= ======
-Metal1    grid   396,425 VDD    0.111      1       11.1%
-Metal1    pins   56,246  VDD    0.218      1       21.8%
-Via1      grid   5,113   VDD    0.0093     0.4     2.3%
-Via2      grid   5,113   VDD    0.0093     0.4     2.3%
-Via3      grid   5,113   VDD    0.0093     0.4     2.3%
-Metal4    pins   4,112   VSS    0.280      2       14.0%
-Via4      grid   9,337   VDD    0.0093     0.4     2.3%
-Metal5    grid   4,669   VSS    0.023      2       1.1%
-TopVia1   grid   5,777   VSS    0.038      1.4     2.7%
-TopMetal1 grid   6,079   VSS    0.227      15      1.5%
-========= ====== ======= ====== ========== ======= ======
+The worst figure of each layer at full load, from the three runs of Section
+6.2, is given below as a share of the layer's limit. Items counts the segments
+or vias judged, which are the same at every corner.
 
-The worst of all, 21.8% of the limit, lies on a Metal1 supply pin of a leaf
-clock buffer (1141.7, 665.6 um). Over the whole workload run of r11 the worst
-was 20.8%, on the same layer.
+========= ====== ======= ======== ======== ======== ======= ============
+Layer     Shapes Items   Slow     Typical  Fast     Limit   Unit
+========= ====== ======= ======== ======== ======== ======= ============
+Metal1    grid   402,860 10.43%   11.38%   12.44%   1       mA/um
+Metal1    pins   58,580  19.94%   21.97%   24.23%   1       mA/um
+Via1      grid   5,113   2.18%    2.36%    2.60%    0.4     mA/cut
+Via2      grid   5,113   2.18%    2.36%    2.60%    0.4     mA/cut
+Via3      grid   5,113   2.18%    2.36%    2.60%    0.4     mA/cut
+Metal4    pins   4,112   13.54%   14.38%   17.15%   2       mA/um
+Via4      grid   9,337   2.18%    2.36%    2.60%    0.4     mA/cut
+Metal5    grid   4,669   1.07%    1.16%    1.36%    2       mA/um
+TopVia1   grid   5,777   2.55%    2.77%    3.26%    1.4     mA/cut
+TopMetal1 grid   6,079   1.43%    1.55%    1.79%    15      mA/um
+========= ====== ======= ======== ======== ======== ======= ============
+
+The worst of all, 24.23% of the limit at the fast corner, lies on a Metal1
+supply pin of a leaf clock buffer (1141.7, 665.6 um). The LEF gives one limit
+a layer, which is applied at every corner without a temperature derating.
 
 7. Memory test
 ==============

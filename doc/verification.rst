@@ -49,6 +49,17 @@ symbols        slot, overrun and burst rules, keyed timing, frame strobe,   R2, 
                NCO table accesses at the key drop
 ============== ============================================================ ==========
 
+The ``workload`` and ``two_gmsk`` runs also print the steady state of their
+traffic as ``steady_start_ns`` and ``steady_end_ns``, the output cycles of the
+first and the last sample in which every keyed carrier is present. The bench
+finds the accepted symbols of each carrier from its schedule by the burst
+rules, and places a burst's first sample at the composite index of its first
+symbol and its last 665 samples after its last symbol (164 pulse samples of
+four and the nine later CIC taps). The latency run confirms both ends for a
+lone GMSK symbol, whose first and last non-zero outputs leave 197 and 2,857
+cycles after its arrival. Sign-off and the power ratios take full load over
+the workload's steady state (integration notes, Section 6).
+
 Every run also checks that ``iq_data`` is zero from the first ``iq_valid`` after
 reset to the first sample that it compares (R13). The sign-off's gate-level
 runs repeat the bench from memories and registers filled at random and with
@@ -366,9 +377,11 @@ four-state     from an all-X start, after both resets, ``sym_frame``,
                netlist's release (``--revision``, 2 by default, which the
                targets of each release set: 0, 1 or 2)
 power-ratios   standard-cell power of the idle and two-GMSK runs against the
-               workload, on the routed netlist with its parasitics at the
-               typical corner; SRAM power is an estimate from the macros'
-               Liberty views and stays out of the ratios
+               workload, on the routed netlist with its parasitics, at each
+               corner against full load at the same corner (``CORNER``
+               names the corners, all three by default); SRAM power is an
+               estimate from the macros' Liberty views and stays out of the
+               ratios
 clock-report   share of the design's flops behind clock gates, and of all
                flops with the spare flops (``spare_*``) counted as ungated,
                each at least 90%, and insertion delay and skew at the port
@@ -425,8 +438,10 @@ bad-scan-enable               the scan enable of ``u_frame.sym_frame_q`` chains 
                               tied low in the netlist                    the shift simulation
 bad-four-state                the data input of the second core reset    unknown or wrong outputs after reset
                               stage at X in the netlist
-bad-power-ratios              the two-GMSK section deleted from the      the report has no total power of
-                              report of ``make power-ratios``            two_gmsk
+bad-power-ratios              the two-GMSK section deleted from the      the report at typ_1p20V_25C has no
+                              typical report of ``make power-ratios``    total power of two_gmsk
+bad-power-ratios-corner       idle power raised to 5.5 mW in the slow    over the limit: idle 16.55% of full
+                              report of ``make power-ratios``            load at slow_1p08V_125C
 ============================= ========================================== =====================================
 
 The ECO stage of release 1.1 has its own broken inputs (``make
@@ -448,6 +463,17 @@ plants 400 unclocked spare flops, which take the share of all flops below
 90%. All were seen to fail at the commits of run r12. The hand-off SDC check
 allows the spare flops, by name, to be the only unclocked registers; its
 broken inputs are those of release 1.0.
+
+The current density check has two broken inputs of its own, each a small
+sign-off folder with a DEF and current files (``make bad-current-density``, in
+CI and ``make signoff``). ``tests/cases/current_density_bad`` holds a rail
+segment over its limit, a line cut short, an unknown layer, a supply net
+without its file, a Metal2 stripe of VSS without a segment in its current file
+and a Via1 of VDD that its current file never names.
+``tests/cases/current_density_empty`` holds a VSS current file with its header
+alone, which the check passed before run r13. Each fails with every line of its
+``expected.txt``. ``bad-power-ratios-corner`` and the two current density cases
+were seen to fail in run r13.
 
 3. Mutants
 ==========

@@ -63,7 +63,9 @@ gave it; the records are in `runs/`.
 
 The power figures are at the typical corner with the routed parasitics, over
 the traffic window of the workload run; SRAM power is an estimate from the
-macros' Liberty views and stays out of the ratios. The utilization is that of
+macros' Liberty views and stays out of the ratios. The power ratios are signed
+off at the typical corner, the sign-off's power corner, and are also taken at
+the slow and fast corners (`doc/integration.rst`, Section 6). The utilization is that of
 the floorplan check of release 1.0, whose placement releases 1.1 and 1.2
 keep. The planned-cells row counts the synthesized netlist of release 1.2, the
 reference of the equivalence check; the routed block holds the cells of
@@ -144,9 +146,9 @@ Open:
   count only, since the simulator has no metastability.
 - The cell count is 32% above the planned 32,000 even at four carriers
   (`doc/specification.rst`, Section 7).
-- Power is measured at the typical corner only, and SRAM power is an
-  estimate. Current density on cell and macro pins is judged at the layer's
-  minimum width, an upper bound.
+- SRAM power is an estimate at every corner. Current density on cell and
+  macro pins is judged at the layer's minimum width, an upper bound, and the
+  kit's one limit a layer is applied at every corner.
 - There is one level, so no flat timing across a hierarchy is run. The timing
   models leave out the crossing bounds and the 5% derate, which the top
   applies; the hand-off SDC files hold both (`doc/integration.rst`).
@@ -173,11 +175,11 @@ simulator and the equivalence checker through `tools/tools.mk`.
 | `make eco-views`, `make eco-equivalence`, `make eco-gatelevel`, `make eco-bad-cases` | views, equivalence, gate-level scripts and broken inputs of release 1.1 (sign-off configuration `signoff/pollack_cfr_1v1.toml`) |
 | `make eco2-start`, `make eco2-layout` | release 1.1 rebuilt and checked against its released DEF, then the ECO of release 1.2 on it into `build/eco2/`, with the spare inventory |
 | `make eco2-views`, `make eco2-equivalence`, `make eco2-gatelevel`, `make eco2-bad-cases`, `make eco2-picture` | views with the spare tables, equivalence, gate-level scripts, broken inputs and pictures of release 1.2 |
-| `make current-density` | grid currents of the sign-off run against the kit's limits |
+| `make current-density` | grid currents of the sign-off run (or `DENSITY_SIGNOFF=FOLDER`) against the kit's limits |
 | `make bench-frozen`, `make bench-1v1` | the bench on the release 1.0 RTL, where only the R20 and R21 checks must fail, and on the release 1.1 RTL |
 | `make views` | hand-off views of release 1.0 into `build/views/` |
 | `make check-floorplan`, `make equivalence`, `make equivalence-routed` | floorplan and scan check, equivalence of the placed or routed netlist with the RTL |
-| `make scan-sim`, `make four-state`, `make power-ratios` | gate-level scripts on the routed netlist |
+| `make scan-sim`, `make four-state`, `make power-ratios` | gate-level scripts on the routed netlist; the power ratios at every corner, signed off at the typical one |
 | `make clock-report`, `make sram-hold` | clock gating, port-register clocks, SRAM input hold |
 | `make bad-cases` | each own check on its broken inputs in `tests/cases/` |
 | `scripts/compare_ports.sh PATCH` | every output port of every testbench run on the RTL against a patched copy (mutants in `tests/cases/mutants/`) |

@@ -3,6 +3,8 @@ pollack_cfr,bench_cycles,67855
 pollack_cfr,bench_cycles_per_sample,4
 pollack_cfr,bench_latency_cycles,1527
 pollack_cfr,bench_latency_spread_cycles,0
+pollack_cfr,bench_steady_end_ns,465202
+pollack_cfr,bench_steady_start_ns,229147
 pollack_cfr,bench_traffic_end_ns,473986
 pollack_cfr,bench_traffic_start_ns,227238
 pollack_cfr,cell_area_um2,748634
@@ -14,7 +16,7 @@ pollack_cfr,hold_slack_ns,0.059799
 pollack_cfr,latency_change_cycles,0
 pollack_cfr,max_delays_ns,6.993
 pollack_cfr,period_ns,6.993
-pollack_cfr,power_mw,45.6962
+pollack_cfr,power_mw,46.9809
 pollack_cfr,setup_slack_ns,0.448579
 pollack_cfr,synth_cells,42330
 pollack_cfr,timed_endpoints,22732
@@ -23,6 +25,8 @@ pollack_cfr-1v1,bench_cycles,67855
 pollack_cfr-1v1,bench_cycles_per_sample,4
 pollack_cfr-1v1,bench_latency_cycles,1527
 pollack_cfr-1v1,bench_latency_spread_cycles,0
+pollack_cfr-1v1,bench_steady_end_ns,465202
+pollack_cfr-1v1,bench_steady_start_ns,229147
 pollack_cfr-1v1,bench_traffic_end_ns,473986
 pollack_cfr-1v1,bench_traffic_start_ns,227238
 pollack_cfr-1v1,cell_area_um2,731708

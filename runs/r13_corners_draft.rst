@@ -160,6 +160,13 @@ folder. Its gate-level step takes the power ratios at all three corners. CI
 runs the broken current density inputs as before, the new case included, and
 nothing else was added to it.
 
+The new window moves the recorded power by 2.8%, beyond the record check's
+2%, so ``runs/signoff.csv`` was recorded again by the sign-off
+(``--only bench,power,ir,record --record``, output ``build/so_record``, and
+``--only bench,record --record`` with the release 1.1 configuration). It now
+holds 46.9809 mW in place of 45.6962 mW and the two new bench figures of both
+configurations.
+
 Other checks of the changed bench
 ---------------------------------
 

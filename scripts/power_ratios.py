@@ -31,6 +31,7 @@ TARGETS = {"idle": 0.15, "two_gmsk": 0.50}
 # The SRAMs' fast Liberty is characterized at -55 C, the cells' at -40 C.
 SRAM_CORNERS = {"slow_1p08V_125C": "slow_1p08V_125C", "typ_1p20V_25C": "typ_1p20V_25C",
                 "fast_1p32V_m40C": "fast_1p32V_m55C"}
+
 ANNOTATED_SHARE = 0.95
 
 # Unknown values carry no toggles, so activity that is mostly unknown understates power.

@@ -11,10 +11,12 @@ design  = "design.json"
 
 # Release 1.2 is the ECO on the routed release 1.1 under build/eco2; release
 # 1.1 keeps its own configuration. -D layout=FOLDER judges a copy of the
-# results elsewhere.
+# results elsewhere, and -D power_corner=CORNER takes power and IR drop at
+# another corner of the kit.
 [vars]
-layout = "build/eco2/layout"
-synth  = "build/eco2/synth"
+layout       = "build/eco2/layout"
+synth        = "build/eco2/synth"
+power_corner = "typ_1p20V_25C"
 
 [files]
 synth = "$synth/pollack_cfr.v"
@@ -119,9 +121,12 @@ reason = "read data held stable while the synchronized acknowledge is high"
 # Power workload
 # ------------------------------------------------------------------------------
 
-# Full load is the traffic window of the workload run, which the testbench
-# prints, so that power and drop are not averaged over the setup writes.
+# Full load is the steady state of the workload run, in which every keyed
+# carrier is at the output, as the testbench prints it. Power and drop are
+# then averaged over neither the setup writes nor the fill and drain of the
+# pipeline.
 [power]
 workload = "test=workload"
-from_ns  = "traffic_start_ns"
-to_ns    = "traffic_end_ns"
+corner   = "$power_corner"
+from_ns  = "steady_start_ns"
+to_ns    = "steady_end_ns"

@@ -405,7 +405,22 @@ argument.
      - Run r13: a ``clk`` leaf with room within 233.5 um of every cluster (54
        of 60 gated), a free-running one within 967.8 um and a ``reg_clk`` leaf
        within 2,054.2 um.
-@@R32@@
+   * - R32
+     - The current density script passed on a supply current file that held
+       only its header, and nothing checked that every grid layer was judged
+       or that every supply via of the DEF was met in the current file. The
+       release 1.2 record showed no Via2, Via3 or Via4.
+     - serious
+     - The script fails on a current file without data rows, on a layer with
+       supply wires in the DEF but no judged segment, and on a supply via of
+       the DEF that the current file never names. It lists every layer, and
+       Metal2 and Metal3, which hold only the pads of stacked vias, as such.
+       Via2 to Via4 had been judged in release 1.2 and left out of the
+       excerpt.
+     - Run r13 at the three corners, every layer listed and every supply via
+       named. Broken inputs ``current_density_empty`` (header-only files) and
+       ``current_density_bad`` (a wired layer without segments, a via never
+       named) fail.
    * - R33
      - The sixteen revision straps were set on one point and left to the
        legalizer, and nothing measured where they landed, although the
@@ -421,7 +436,24 @@ argument.
        revision 3.
      - Run r13 on the routed release 1.2, and ``strap_apart_bad`` (a strap
        moved 19.2 um from its pair), which fails.
-@@R34R35@@
+   * - R34
+     - Integration notes Sections 2 and 6 still gave the IR drop of release
+       1.1 and said that the release figures would follow.
+     - minor
+     - Sections 2 and 6 give power, supply current, IR drop and current
+       density at every corner from run r13.
+     - None needed.
+   * - R35
+     - The traffic window ran from the first ``sym_frame`` to the end of the
+       output check, so about a tenth of it was pipeline fill and drain, and
+       the full-load power was understated.
+     - minor
+     - The bench prints the steady state of the workload, from the first
+       output sample of the carrier that starts last to the last sample of
+       the carrier that stops first (``steady_start_ns``,
+       ``steady_end_ns``), and power and IR drop are judged over it.
+     - Run r13: 46.98 mW at the typical corner over the steady state, against
+       45.70 mW over the traffic window of r12.
    * - R36
      - The frozen table left ``layers`` out, although the change left the
        grid layers alone, so nothing proved the grid untouched.

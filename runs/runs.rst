@@ -25,6 +25,7 @@ r09_closure         48292c5 sign-off   +0.388    0        +0.065   0        0   
 r10_release         8ebe332 release    +0.451    0        +0.060   0        0     731,533
 r11_eco             e222185 release    +0.449    0        +0.060   0        0     731,708
 r12_spares          fa73326 release    +0.449    0        +0.060   0        0     748,634
+r13_full_deck       d68b53a release    +0.449    0        +0.060   0        0     748,634
 =================== ======= ========== ========= ======== ======== ======== ===== ==========
 
 The r01 figures are those of four carriers, from the synthesis report with
@@ -44,3 +45,9 @@ straps added by ECO to the routed r11 layout, rebuilt from the scripts of
 releases 1.0 and 1.1 and checked against both released DEFs, signed off from a
 clean checkout with the release bars and a frozen table; its area includes the
 spares.
+
+r13 judged the layout of release 1.2, unchanged, with the scripts of d68b53a:
+the release run from a clean checkout, the kit's whole DRC deck (862 rules, no
+marker) and power, IR drop and current density at the slow, typical and fast
+corners. Its DRC column counts both the main rules of the release run and the
+whole deck.

@@ -17,63 +17,93 @@ clusters.*
 **Status: signed off, release 1.2.** Release 1.2 is commit fa73326. It adds
 960 spare cells in 60 clusters and metal-configurable revision straps to the
 routed database of release 1.1, so that the next fix can be a change of metal
-alone, and judges power and IR drop at full load. It is a scripted ECO on the
-rebuilt release 1.1 (`eco/`, run r12): 1,225 cells added, none moved, resized
-or removed, with the outline, ports, pins, pin order, placement and clock tree
-of release 1.1. A clean checkout of fa73326 gave `SIGNOFF PASS` with the
-release bars (`make signoff SIGNOFF_ARGS=--release`, run r12), which rebuilds
-releases 1.0 and 1.1, checks each against its released DEF, applies the ECO
-and judges it with a frozen table, and the project's own scripts passed on the
-same build. Continuous integration passed on the same commit. Release 1.1 is
+alone. It is a scripted ECO on the rebuilt release 1.1 (`eco/`, run r12):
+1,225 cells added, none moved, resized or removed, with the outline, ports,
+pins, pin order, placement and clock tree of release 1.1. Release 1.1 is
 commit e222185 (run r11) and release 1.0 commit 8ebe332 (run r10); their RTL,
-scripts and sign-off configurations stay in the repository. The figures below
-come from the release run of r12 on fa73326; the record run on the main
-checkout gave the same. This README was written after the release run, in a
-later commit.
+scripts and sign-off configurations stay in the repository.
+
+The layout of release 1.2 was then judged again with the scripts of commit
+d68b53a (run r13), which run the kit's whole DRC deck, take power, IR drop and
+current density at every corner over the steady state of the workload, and
+check the spares by their connections. Nothing they found called for a change
+of the layout, so no release 1.3 was made. A clean checkout of d68b53a
+rebuilt releases 1.0, 1.1 and 1.2, each equal to its released DEF, and gave
+`SIGNOFF PASS` with the release bars (`make signoff THREADS=8
+SIGNOFF_ARGS=--release`); the full deck, the three corner runs and every own
+script passed on the same build, and continuous integration passed on the
+same commit. The figures below come from that run unless the row names
+another. Later commits change only documents and run records.
 
 ## Targets and results
 
 Each figure names the commit of the layout it was measured on and the run that
-gave it; the records are in `runs/`.
+gave it; the records are in `runs/`. Run r13 judged the layout of fa73326 with
+the scripts of d68b53a.
 
-| Target | Limit | Result | Commit | Run |
+| Target | Limit | Result | Layout | Run |
 |---|---|---|---|---|
-| Core clock, slow corner | 6.993 ns | setup slack +0.449 ns | fa73326 | r12, signoff |
-| Hold, fast corner | no negative slack | +0.060 ns | fa73326 | r12, signoff |
-| Scan shift mode, 25 MHz | no negative slack | setup +5.518 ns | fa73326 | r12, signoff |
-| Outline | frozen at RTL freeze | 1,942.92 x 971.46 um, 1,887,469 um2 | fa73326 | r12, signoff goals |
-| Layout of release 1.1 kept | frozen table | ports, pins, pin order, outline, placement, clock tree kept; 1,157 connected cells added | fa73326 | r12, signoff frozen |
-| Spare cells | about 2% of the logic cells | 960 (2.01%) in 60 clusters, 240 tie-low cells | fa73326 | r12, `make eco2-spares` |
-| Reach of a complete cluster | 150 um from every logic cell | 145.9 um worst | fa73326 | r12, `make eco2-spares` |
+| Core clock, slow corner | 6.993 ns | setup slack +0.449 ns | fa73326 | r13, signoff |
+| Hold, fast corner | no negative slack | +0.060 ns | fa73326 | r13, signoff |
+| Scan shift mode, 25 MHz | no negative slack | setup +5.518 ns | fa73326 | r13, signoff |
+| Outline | frozen at RTL freeze | 1,942.92 x 971.46 um, 1,887,469 um2 | fa73326 | r13, signoff goals |
+| Layout of release 1.1 kept | frozen table | ports, pins, pin order, outline, placement, clock tree, Via4 and every layer above kept; 1,157 connected cells added | fa73326 | r13, signoff frozen |
+| Spare cells | about 2% of the logic cells | 960 (2.01%) in 60 clusters, 240 tie-low cells, all tied in their own cluster | fa73326 | r13, `make eco2-spares` |
+| Reach of a complete cluster | 150 um from every logic cell | 145.9 um worst | fa73326 | r13, `make eco2-spares` |
 | Starting utilization, aspect | 53%, 2:1 | 53.55%, 2:1 | 8ebe332 | r10, `make check-floorplan` in CI |
-| Cycles per composite sample | exactly 4 | 4 in every bench run | fa73326 | r12, signoff |
-| Latency, symbol to pulse centre | at most 1,600 cycles | 1,527 cycles | fa73326 | r12, signoff |
-| Latency spread (carrier, modulation, W) | 0 | 0 | fa73326 | r12, signoff |
-| Clip weight settles after its peak | within 8 cycles | 6 cycles by the schedule; peaks two samples apart bit-exact | fa73326 | r12, bench `peaks` |
-| Flops behind clock gates | at least 90% | 95.4% of 5,184 design flops; 93.2% with the 120 spare flops as ungated | fa73326 | r12, `make clock-report` |
-| Idle power against full load | at most 15% | 12.6% | fa73326 | r12, `make power-ratios` |
-| Two GMSK carriers, no clipping | at most 50% | 47.6% | fa73326 | r12, `make power-ratios` |
-| Full-load power | none | 45.70 mW, standard cells and SRAM estimate, typical corner | fa73326 | r12, signoff |
-| Static IR drop per rail | 2% | 0.096% at full load, at the chip's feed points | fa73326 | r12, signoff |
-| Grid current density | kit's average DC limit per layer | 21.8% of the limit at worst (Metal1, at a pin) | fa73326 | r12, `make current-density` |
-| Planned cells | 32,000 | 42,330 synthesized at four carriers (32% over) | fa73326 | r12, signoff |
-| DRC and LVS | no violation | 0, clean | fa73326 | r12, signoff |
-| Coverage, lines and branches | 90% | 99.8%, 98.8% | fa73326 | r12, signoff |
-| Mutants caught | 85% and 70% | 93% and 85% | fa73326 | r12, signoff |
+| Cycles per composite sample | exactly 4 | 4 in every bench run | fa73326 | r13, signoff |
+| Latency, symbol to pulse centre | at most 1,600 cycles | 1,527 cycles | fa73326 | r13, signoff |
+| Latency spread (carrier, modulation, W) | 0 | 0 | fa73326 | r13, signoff |
+| Clip weight settles after its peak | within 8 cycles | 6 cycles by the schedule; peaks two samples apart bit-exact | fa73326 | r13, bench `peaks` |
+| Flops behind clock gates | at least 90% | 95.4% of 5,184 design flops; 93.2% with the 120 tied spare flops as ungated | fa73326 | r13, `make clock-report` |
+| Idle power against full load | at most 15% | 12.3% at the typical corner (signed off); 12.2 to 12.3% at every corner | fa73326 | r13, `make power-ratios` |
+| Two GMSK carriers, no clipping | at most 50% | 47.4% at the typical corner (signed off); 47.5% at worst (slow) | fa73326 | r13, `make power-ratios` |
+| Full-load power | none | 46.98 mW typical; 58.33 mW (44.19 mA) at the fast corner, the worst; standard cells and SRAM estimate | fa73326 | r13, signoff and `build/so_power_fast_1p32V_m40C` |
+| Static IR drop per rail | 2% | 0.097% typical; 0.101% at the slow corner, the worst (VSS) | fa73326 | r13, signoff and `build/so_power_slow_1p08V_125C` |
+| Grid current density | kit's average DC limit per layer | 22.0% typical; 24.2% of the limit at the fast corner, the worst (Metal1, at a pin) | fa73326 | r13, `make current-density` on each corner's run |
+| Planned cells | 32,000 | 42,330 synthesized at four carriers (32% over) | fa73326 | r13, signoff |
+| DRC, main rules, and LVS | no violation | 0, clean | fa73326 | r13, signoff |
+| DRC, kit's whole deck (main and extra rules) | no marker | 0 markers of 862 rules | fa73326 | r13, `build/signoff/full_deck` |
+| Coverage, lines and branches | 90% | 99.8%, 98.8% | fa73326 | r13, signoff |
+| Mutants caught | 85% and 70% | 93% and 85% | fa73326 | r13, signoff |
 
-The power figures are at the typical corner with the routed parasitics, over
-the traffic window of the workload run; SRAM power is an estimate from the
-macros' Liberty views and stays out of the ratios. The power ratios are signed
-off at the typical corner, the sign-off's power corner, and are also taken at
-the slow and fast corners (`doc/integration.rst`, Section 6). The utilization is that of
-the floorplan check of release 1.0, whose placement releases 1.1 and 1.2
-keep. The planned-cells row counts the synthesized netlist of release 1.2, the
-reference of the equivalence check; the routed block holds the cells of
-release 1.0, the 18 of release 1.1 and the 1,225 of release 1.2. The frozen
-check counts 1,157 added cells, leaving out the 68 with no signal connection
-(60 tie-high spares and 8 unused straps).
+Power, drop and current density are taken at full load over the steady state
+of the workload run, from the first output sample of the carrier that starts
+last to the last sample of the carrier that stops first. The sign-off run
+takes the typical corner, and runs of the power and IR checks alone take the
+slow and fast corners (`doc/integration.rst`, Section 6). SRAM power is an
+estimate from the macros' Liberty views at every corner and stays out of the
+ratios. The ratios are signed off at the typical corner, the sign-off's power
+corner, and meet their limits at every corner. The GDS holds no metal fill,
+and the kit's density rules are not run by the sign-off; run once on the GDS,
+they fail as an unfilled layout must, and the figures are in
+`doc/integration.rst`, Section 1. The utilization is that of the floorplan
+check of release 1.0, whose placement releases 1.1 and 1.2 keep. The
+planned-cells row counts the synthesized netlist of release 1.2, the reference
+of the equivalence check; the routed block holds the cells of release 1.0, the
+18 of release 1.1 and the 1,225 of release 1.2. The frozen check counts 1,157
+added cells, leaving out the 68 with no signal connection (60 tie-high spares
+and 8 unused straps).
 
-## Changes from release 1.1
+## Checks added after release 1.2
+
+- The kit's whole DRC deck, its extra rules included, runs in every sign-off
+  run that is not a release, and `make signoff` runs it on the released layout
+  in a folder of its own. On release 1.2 it found no marker.
+- Power, IR drop, current density and the power ratios are taken at the slow,
+  typical and fast corners, over the steady state of the workload (design
+  review R35).
+- The spare inventory knows a spare by its connections and lists every used
+  spare; the frozen exception is its list of tied spare flops; the clock
+  report and the hand-off SDC check classify a flop by the net on its clock
+  pin (R29). The cluster table gives the nearest leaf of each clock with its
+  clock gate (R31), and the inventory measures the revision straps (R33).
+- The current density check fails on a current file without data, on an
+  unjudged grid layer and on a supply via that is never named (R32).
+- The frozen table keeps the layers that release 1.2 left alone (R36), and
+  the integration notes on metal-only changes were corrected (R30, R33).
+
+## Changes of release 1.2 from release 1.1
 
 - 60 clusters of 16 spares each (inverters, NAND, NOR, AND, OR, XOR,
   multiplexer, AOI, OAI, a strong buffer, two flops with reset and a tie-high
@@ -100,7 +130,7 @@ check counts 1,157 added cells, leaving out the 68 with no signal connection
 ## What is closed and what is open
 
 Closed:
-- Specification, interface document, design review table (R1 to R28, with
+- Specification, interface document, design review table (R1 to R38, with
   their fixes and tests), verification and integration notes with the errata
   of release 1.0 and the metal-only changes of release 1.2 (`doc/`).
 - Bit-exact reference model and its test vectors (`model/`, `tests/cases/`).
@@ -124,6 +154,10 @@ Closed:
   equivalence of the routed netlist with the RTL, scan shift, four-state
   after reset, power ratios, clock report, grid current density, and every own
   check seen to fail on its broken input.
+- The kit's whole DRC deck on release 1.2, and power, IR drop, current density
+  and power ratios at the slow, typical and fast corners (run r13).
+- The findings of the reading of release 1.2, R29 to R38, each with its fix
+  and its test or run (`doc/design_review.rst`).
 
 Open:
 - A drain trial from a window length of 2 cannot fail on release 1.0: the
@@ -140,7 +174,14 @@ Open:
 - Only the revision strap pair of `ID` bit 8 stands side by side. The pairs of
   bits 9 to 15 stand 7.3 to 17.1 um apart, and the next release that may
   change base layers places them side by side (`doc/specification.rst`,
-  Section 12.3).
+  Section 12.3). The wires of revision 3 in integration notes 10.4 were
+  worked out from the DEF and were not routed or checked.
+- The OR gate that release 1.1 added for `ID` bit 8 (`eco_id_revision`) is a
+  dead path since release 1.2, whose faults scan cannot test; the next
+  release that may change base layers removes it (R37).
+- The longest new wire on a clock leaf for a spare flop (integration notes
+  10.6) is reasoned from wire and cell figures; no spare flop was connected
+  and timed.
 - Four mutants are caught only by the activity monitor or the wrapper
   assertion, which the sign-off's mutant check does not run, so it still
   counts them as survivors. The reset value of the apply sweep's slot counter
@@ -155,12 +196,20 @@ Open:
   (`doc/specification.rst`, Section 7).
 - SRAM power is an estimate at every corner. Current density on cell and
   macro pins is judged at the layer's minimum width, an upper bound, and the
-  kit's one limit a layer is applied at every corner.
+  kit's one limit a layer is applied at every corner. The power ratios use
+  the nominal parasitics at every corner.
 - There is one level, so no flat timing across a hierarchy is run. The timing
   models leave out the crossing bounds and the 5% derate, which the top
   applies; the hand-off SDC files hold both (`doc/integration.rst`).
-- The kit's extra DRC rules and density are not run by the sign-off at this
-  size.
+- A release run of the sign-off leaves out the kit's extra DRC rules at this
+  size, so `make signoff` runs the whole deck after it, in about an hour.
+  The SRAM macros are black boxes to the deck. The GDS holds no metal fill,
+  and the kit's density rules, run once outside the sign-off, fail on it as
+  on any unfilled layout; fill and density are left to chip integration
+  (`doc/integration.rst`, Section 1).
+- `mk/flow.mk`, a frozen layout input of release 1.0, names a message code of
+  the synthesis program outside `tools/`; it stays as released so that the
+  digest check of the rebuilt release 1.0 holds.
 
 ## Building and testing
 
@@ -172,7 +221,7 @@ simulator and the equivalence checker through `tools/tools.mk`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command of continuous integration (`.ci/run` calls it) |
-| `make signoff` | releases 1.0 and 1.1 rebuilt, the ECO of release 1.2 to GDS, the whole sign-off, views and every own script; `SIGNOFF_ARGS=--release` adds the release bars |
+| `make signoff` | releases 1.0 and 1.1 rebuilt, the ECO of release 1.2 to GDS, the whole sign-off, the kit's whole DRC deck, power and IR drop at every corner, views and every own script; `SIGNOFF_ARGS=--release` adds the release bars |
 | `make vectors` | model self-test, then regenerates `tests/cases/` |
 | `make bench` | every testbench run in Verilator |
 | `make activity`, `make activity-mutants` | memory enables and clock gates against the specification in every testbench run, and the same check on patched copies of the RTL, where it must fail |
@@ -183,6 +232,7 @@ simulator and the equivalence checker through `tools/tools.mk`.
 | `make eco2-start`, `make eco2-layout` | release 1.1 rebuilt and checked against its released DEF, then the ECO of release 1.2 on it into `build/eco2/`, with the spare inventory |
 | `make eco2-views`, `make eco2-equivalence`, `make eco2-gatelevel`, `make eco2-bad-cases`, `make eco2-picture` | views with the spare tables, equivalence, gate-level scripts, broken inputs and pictures of release 1.2 |
 | `make current-density` | grid currents of the sign-off run (or `DENSITY_SIGNOFF=FOLDER`) against the kit's limits |
+| `make eco2-spare-list` | rewrites the frozen exception, `signoff/spare_flops.toml`, from the spare inventory |
 | `make bench-frozen`, `make bench-1v1` | the bench on the release 1.0 RTL, where only the R20 and R21 checks must fail, and on the release 1.1 RTL |
 | `make views` | hand-off views of release 1.0 into `build/views/` |
 | `make check-floorplan`, `make equivalence`, `make equivalence-routed` | floorplan and scan check, equivalence of the placed or routed netlist with the RTL |

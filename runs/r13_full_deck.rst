@@ -396,7 +396,10 @@ The frozen table now keeps ``layers`` for the layers that release 1.2 left
 alone (R36). A trial frozen run with every layer kept found changes on Metal1
 to Metal4 and Via1 to Via3 only (271 on Metal1, 422 on Metal2, 353 on Metal3
 and 80 on Metal4), so Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2
-are kept, which proves the grid and Metal5 untouched.
+are kept. The check therefore holds only the part of the grid on those layers
+to the release: the Metal5 stripes, the TopVia1 cuts and the TopMetal1 straps,
+and the Via4 cuts from Metal4 to Metal5. The grid's Metal1 rails and its Via1
+to Via3 stacks lie on layers that the change rerouted and are not held by it.
 
 The OR gate that release 1.1 added for ``ID`` bit 8 (``eco_id_revision``,
 ``sg13g2_or2_1`` at 345.12, 277.83 um) now drives only ``eco_revision_0/A0``,

@@ -138,3 +138,52 @@ longer finds tied, the clock report count the clocked spare flop as a design
 flop, and the LEF comparison fail on a moved pin shape. ``make
 eco2-handoff-bad`` sees the hand-off SDC check fail on a spare flop whose clock
 pin is on a net that is neither a clock nor a tie.
+
+5. Edit after release
+=====================
+
+The ECO scripts of both releases were changed once after release, by commit
+160fbd2 (design review R38). Release 1.1 was released at commit e222185 and
+release 1.2 at commit fa73326. Before the edit, ``eco_apply.tcl`` and
+``eco2_apply.tcl`` extracted the parasitics for the cone check with an option
+of the router's own, in files outside ``tools/``. Both now call the procedure
+``eco_extract`` of ``tools/eco_route.tcl``, which runs the same extraction
+with the same rules file. Three lines changed, two in ``eco_apply.tcl`` (the
+check and its repeat after a repair) and one in ``eco2_apply.tcl``, and no
+other line of the released scripts.
+
+The extraction feeds only the timing check of the changed cones. The edits,
+the placement and the routing come before it, and the repair after it runs
+only when a cone misses its margin, which neither release did. The routed
+DEF could therefore change only if the extraction had changed the cone slack
+enough to start a repair. The rebuilds made with the edited scripts are
+listed below.
+
+=========================== ================================================= =============================
+Rebuild                     Result                                            Source
+=========================== ================================================= =============================
+Release run on a clean      releases 1.0, 1.1 and 1.2 rebuilt, each equal to  run record r13
+checkout of d68b53a         its released DEF
+Continuous integration on   24 of 24 checks passed, among them the rebuilt    run record r13
+d68b53a                     1.0 and 1.1 held to their released digests
+Main checkout at 93f2edb,   every digest of 1.0, 1.1 and 1.2 matched          ``sha256sum -c`` below
+2026-12-21
+=========================== ================================================= =============================
+
+On the rebuild of 2026-12-21 the cone checks printed setup 1.570 ns and hold
+0.297 ns for release 1.1 and setup 1.509 ns and hold 0.332 ns for release 1.2,
+the figures of run records r11 and r12, so no repair ran. The digests were
+then checked from the main checkout::
+
+    $ sha256sum -c eco/release_1v2_layout.sha256
+    build/eco2/layout/6_final.def: OK
+    $ sha256sum -c eco/release_1v1_layout.sha256
+    build/eco/layout/6_final.def: OK
+    $ sha256sum -c eco/release_1v0_layout.sha256
+    build/layout/6_final.def: OK
+
+Note that ``make`` holds the rebuilt 1.0 and 1.1 to their digests in
+``eco-start`` and ``eco2-start``, but no stage checks the routed DEF of 1.2
+against ``release_1v2_layout.sha256``. Continuous integration therefore
+shows the edit of ``eco_apply.tcl`` harmless, and the edit of
+``eco2_apply.tcl`` rests on the release run of r13 and on the check above.

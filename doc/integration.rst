@@ -391,16 +391,36 @@ test is given in the interface specification (Section 3).
 Full load is the steady state of the ``workload`` testbench run, with four
 carriers keyed, three of them EDGE, and clipping active. It runs from the
 output cycle of the first sample of the carrier that starts last to that of
-the last sample of the carrier that stops first, so every keyed carrier is
-present at the output throughout. The testbench derives both samples from its
-own symbol schedule by the burst rules and the latency of the specification
-(Sections 3.2, 4.2, 4.4 and 5), and prints their times as ``steady_start_ns``
-and ``steady_end_ns``. In the workload they are samples 19 to 8,457, which
-leave from 229,147 to 465,202 ns, 33,756 cycles. The setup writes before the
-window and the fill and drain of the pipeline draw less and are left out, and
-both sign-off and the power ratios take full load over this window. Carrier 3
-restarts its burst inside it, as the test case defines, and is absent from
-the output for 130 samples (1.5% of the window).
+the last sample of the carrier that stops first. Every keyed carrier has then
+started its first burst and not yet ended its last, but a carrier whose burst
+restarts inside the window is silent between its bursts, and that gap counts
+as full load. The testbench derives both ends from its own symbol schedule by
+the burst rules and the latency of the specification (Sections 3.2, 4.2, 4.4
+and 5), and prints their times as ``steady_start_ns`` and ``steady_end_ns``.
+The setup writes before the window and the fill and drain of the pipeline draw
+less and are left out, and both sign-off and the power ratios take full load
+over this window.
+
+The window of each run and its gap are given below, in output samples. In
+each run one carrier restarts its burst, as the test case defines, and is
+absent from the output for 130 samples.
+
+========= ============= ==================== ============================ ======= ==============
+Run       Window        Window (ns)          Gap                          Share   Gap-free part
+========= ============= ==================== ============================ ======= ==============
+workload  19 to 8,457   229,147 to 465,202   carrier 3, 5,437 to 5,566    1.5%    19 to 5,436
+two_gmsk  9 to 8,457    174,601 to 410,937   carrier 1, 4,503 to 4,632    1.5%    9 to 4,502
+========= ============= ==================== ============================ ======= ==============
+
+The windows are 8,439 and 8,449 samples long (33,756 and 33,796 cycles). The
+testbench's window is kept, so that figures before and after a change compare
+on the same span. Power over the gap-free parts has not been measured yet, so
+every figure of this section includes the gap.
+
+.. Gap-free figures, to be filled in from the run that takes them:
+   Over the gap-free parts at the typical corner (run rNN), full load is
+   __ mW of standard cells against 37.77 mW over the window, and the two-GMSK
+   ratio is __% against 47.37%.
 
 All figures of this section come from the routed layout of release 1.2 (run
 r13). The corners are those of the kit, slow (1.08 V, 125 C), typical (1.20 V,
@@ -416,8 +436,8 @@ Power is given for three testbench runs of the routed netlist: ``workload``,
 (carriers 0 and 1 GMSK, clipping disabled). ``make power-ratios`` takes each at
 the three corners, with the nominal routed parasitics, the 6.993 ns clock and
 the activity of a two-state run from a random start (seed 1). The workload and
-``two_gmsk`` are judged over their steady state (``two_gmsk`` from 174,601 to
-410,937 ns), and the idle window is as long as the workload's. Each ratio is
+``two_gmsk`` are judged over their windows of Section 6, gaps included, and the
+idle window is as long as the workload's. Each ratio is
 standard-cell power against full load at the same corner. The results are
 given below.
 

@@ -51,14 +51,20 @@ symbols        slot, overrun and burst rules, keyed timing, frame strobe,   R2, 
 
 The ``workload`` and ``two_gmsk`` runs also print the steady state of their
 traffic as ``steady_start_ns`` and ``steady_end_ns``, the output cycles of the
-first and the last sample in which every keyed carrier is present. The bench
-finds the accepted symbols of each carrier from its schedule by the burst
-rules, and places a burst's first sample at the composite index of its first
-symbol and its last 665 samples after its last symbol (164 pulse samples of
-four and the nine later CIC taps). The latency run confirms both ends for a
-lone GMSK symbol, whose first and last non-zero outputs leave 197 and 2,857
-cycles after its arrival. Sign-off and the power ratios take full load over
-the workload's steady state (integration notes, Section 6).
+first sample of the carrier that starts last and of the last sample of the
+carrier that stops first. The bench finds the accepted symbols of each carrier
+from its schedule by the burst rules, and places a burst's first sample at
+the composite index of its first symbol and its last 665 samples after its
+last symbol (164 pulse samples of four and the nine later CIC taps). The
+latency run confirms both ends for a lone GMSK symbol, whose first and last
+non-zero outputs leave 197 and 2,857 cycles after its arrival. Sign-off and
+the power ratios take full load over the workload's steady state.
+
+Note that the steady state is not free of gaps. One carrier of each run
+restarts its burst inside it and is silent between its bursts, carrier 3 of
+``workload`` and carrier 1 of ``two_gmsk``. The integration notes give the
+samples of each gap, its share of the window and the gap-free parts
+(Section 6).
 
 Every run also checks that ``iq_data`` is zero from the first ``iq_valid`` after
 reset to the first sample that it compares (R13). The sign-off's gate-level

@@ -113,9 +113,11 @@ two_gmsk  174,601 to 410,937    33,796   steady state, for the ratios
 
 The 4.3% left out are 273 cycles of fill and 1,256 of drain, most of it the
 zero tail of the output check. Carrier 3 restarts its burst inside the window,
-as the case defines, and is absent from the output for 130 samples. The
-sign-off's bench group passed on the changed bench
-(``build/so_bench``, 15 of 15 items, 25 s).
+as the case defines, and is absent from the output for 130 samples (5,437 to
+5,566, 1.5% of the window). Carrier 1 of ``two_gmsk`` is absent in the same
+way from sample 4,503 to 4,632. Both gaps lie inside the windows over which
+the figures below were taken. The sign-off's bench group passed on the changed
+bench (``build/so_bench``, 15 of 15 items, 25 s).
 
 Power and IR drop at each corner
 --------------------------------

@@ -50,9 +50,10 @@ tops are left open, so that the chip's fill covers the whole die in one pass
 and is judged across the block's edges. The kit's whole DRC deck, main and
 extra rules, found no marker in the GDS of release 1.2 (862 rules, run r13),
 so no marker of a kit cell or macro is left for chip integration. The SRAM
-macros are black boxes to it. The deck leaves out the density rules. The kit's density deck was run once
-on the GDS of release 1.2, outside the sign-off, to give the figures that the
-chip's fill must raise (run r13). It fails, as an unfilled layout must, on the
+macros are black boxes to it. The deck leaves out the density rules. The
+kit's density deck was run on the GDS of release 1.2, outside the sign-off,
+to give the figures that the chip's fill must raise (run r13, repeated with
+the same figures on 2026-12-21). It fails, as an unfilled layout must, on the
 minimum density of Activ (31.8% against 35%), Metal1 to Metal5 (28.3%, 13.0%,
 15.4%, 14.6% and 10.0% against 35%), TopMetal1 (5.7% against 25%) and the
 empty TopMetal2, and on the window density of Metal2 to Metal5 (eight

@@ -69,19 +69,38 @@ filler cells and the rest is left to the chip's fill, which covers the die in
 one pass and is judged across the block's edges. The sign-off's DRC runs no
 density rule. The kit's density deck was run once on the release 1.2 GDS
 outside the sign-off (``run_drc.py --density_only``, 477 s) to give the
-figures that the chip's fill must raise. It failed on 12 rules, as an unfilled
-layout must::
+figures that the chip's fill must raise. That run's log is no longer at hand,
+and its excerpt here showed five layers, not the Metal3 and Metal4 figures
+that the integration notes give. The deck was therefore run again on
+2026-12-21, on the present build machine, on the GDS of the rebuilt release 1.2 (main
+checkout at 93f2edb, routed DEF equal to the released digest), copied into a
+build folder of its own::
+
+    python3 $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py \
+        --path=pollack_cfr_1v2.gds --topcell=pollack_cfr --density_only \
+        --mp=4 --density_thr=4 --run_dir=run
+
+It took 406 s and failed on the same 12 rules, as an unfilled layout must. Its
+lines for every layer were::
 
     Activ      Density % = 31.77%  [Min = 35.00%,  Max = 55.00%]
+    GatPoly    Density % = 18.07%  [Min = 15.00%]
     Metal1     Density % = 28.30%  [Min = 35.00%,  Max = 60.00%]
     Metal2     Density % = 12.96%  [Min = 35.00%,  Max = 60.00%]
+    Metal3     Density % = 15.36%  [Min = 35.00%,  Max = 60.00%]
+    Metal4     Density % = 14.57%  [Min = 35.00%,  Max = 60.00%]
     Metal5     Density % =  9.96%  [Min = 35.00%,  Max = 60.00%]
     TopMetal1  Density % =  5.73%  [Min = 25.00%,  Max = 70.00%]
-    Violated rules are : {'M3.j', 'M4.j', 'M2Fil.h', 'M5.j', 'TM1.c', 'M2.j', 'M1.j', 'M3Fil.h', 'M4Fil.h', 'TM2.c', 'AFil.g', 'M5Fil.h'}
+    TopMetal2  Density % =  0.00%  [Min = 25.00%,  Max = 70.00%]
+    LBE        Density % =  0.00%  [Max = 20.00%]
+    Violated rules are : {'M3Fil.h', 'TM1.c', 'M5Fil.h', 'M4Fil.h', 'M4.j', 'AFil.g', 'M5.j', 'TM2.c', 'M1.j', 'M2.j', 'M2Fil.h', 'M3.j'}
 
-The global minimum of Activ, Metal1 to Metal5, TopMetal1 and TopMetal2 gave
-one marker each, and the window density of Metal2 to Metal5 eight each. No
-layer exceeds a maximum. Integration notes Section 1 give the figures.
+The five layers of the first excerpt read the same to the last digit, and
+Metal3 and Metal4 give the 15.4% and 14.6% of the integration notes. The
+global minimum of Activ, Metal1 to Metal5, TopMetal1 and TopMetal2 gave one
+marker each, and the window density of Metal2 to Metal5 eight each (40
+markers). No layer exceeds a maximum, and GatPoly meets its minimum.
+Integration notes Section 1 give the figures.
 
 Steady state of the workload
 ----------------------------
@@ -477,4 +496,5 @@ Failed on the way and not checked
 * A change of revision was not routed, and no release 1.3 was built.
 * The power ratios use the nominal parasitics at every corner, and the
   current density limits of the LEF have no temperature derating.
-* The density deck was run once, outside the sign-off and ``make signoff``.
+* The density deck was run twice on release 1.2, the second time on the
+  rebuild of 2026-12-21, both outside the sign-off and ``make signoff``.

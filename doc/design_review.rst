@@ -6,6 +6,9 @@
 Pollack-CFR design review
 =============================
 
+1. Plan and releases 1.0 to 1.2
+===============================
+
 The plan was reviewed once before design work, in three independent readings
 that had only the requirements and the plan: ordinary operation, limits and
 mode changes, and the budgets. A second reading of the plan after the first
@@ -478,3 +481,116 @@ argument.
      - The extraction is a procedure of the tools' ECO session, and the run
        records paraphrase the verdicts.
      - None needed.
+
+2. Review of run r13
+====================
+
+The work between release 1.2 and run r13 was read once more: the testbench's
+steady-state window, the spare inventory and its frozen exception, the clock
+report and the hand-off SDC check, the current density script, the strap limit
+of specification 12.3, the frozen layers, the new broken inputs, run record
+r13, the README and integration notes Sections 1, 6 and 10. No flow, bench or
+sign-off run was made in that reading. It found no functional fault, three
+serious faults in the metal-only procedure and in the full-load figures, R39
+to R41, and five minor ones, R42 to R46. The fixes of R39, R41, R44 and R45,
+and the gap-free figures of R40, are planned for release 2.0 and are not yet
+made. Their tests below are the ones that the review named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R39
+     - A metal-only change after release 1.2 that clocks one spare flop and
+       follows integration notes 10.5 cannot pass. Against the rebuilt 1.2
+       the newly clocked flop must be excepted, but 10.5 removes exactly that
+       name from the list, and ``scripts/spare_frozen.py --check`` refuses any
+       name that is not tied. Rewriting ``signoff/spare_flops.toml`` also
+       breaks the configuration of release 1.2 itself, which then names 119
+       flops against 120 tied ones.
+     - serious
+     - Planned for release 2.0. Each release has its own sign-off
+       configuration and exception file. A change starts from the rebuilt
+       last release, keeps ``base_layers`` and excepts exactly the spare flops
+       that the inventory lists as used and clocked, each with its reason.
+       Integration notes 10.5 name the start.
+     - Planned: the metal-only procedure tried once on a copy of the newest
+       release, with a revision change by the straps and one spare flop
+       clocked. The frozen check passes with that one name excepted and fails
+       without it, and the released configurations still pass.
+   * - R40
+     - The steady-state window runs from each carrier's first burst to its
+       last, so the gap between two bursts counts as full load: carrier 3 of
+       ``workload`` from sample 5,437 to 5,566 and carrier 1 of ``two_gmsk``
+       from 4,503 to 4,632, so both figures include 130 samples with one
+       carrier fewer. The integration notes, the verification notes and the
+       comment of the configuration's ``[power]`` table said that every keyed
+       carrier is present throughout.
+     - serious
+     - The testbench's window is kept, so that figures before and after a
+       change compare. Integration notes Section 6 and the verification notes
+       now state the gap of each run, its share of the window (1.5% in both)
+       and the gap-free parts. Planned for release 2.0: the ``[power]``
+       comment, and the power figures over the gap-free parts, given once.
+     - Planned: the power ratios over the gap-free parts (``workload`` 19 to
+       5,436, ``two_gmsk`` 9 to 4,502) at the typical corner, recorded beside
+       those of the window.
+   * - R41
+     - The spare inventory fails a used spare with an input on its cluster's
+       tie-high net. A NAND2 spare used as an inverter or an AOI21 used as a
+       NOR2, which specification 12 allows, stops ``make eco2-spares`` with a
+       message that the integration notes do not explain.
+     - serious
+     - Planned for release 2.0. The tie-high rule applies to unused spares
+       only, and specification 12 and integration notes 10.2 state which
+       inputs a used spare may tie.
+     - Planned: the inventory on a copy with a NAND2 spare used as an
+       inverter, which passes, and on a copy with an unused spare's input on
+       the tie-high net, which still fails.
+   * - R42
+     - Run record r13 said that keeping Via4 and the layers above proves the
+       grid untouched, but the grid's Metal1 rails and Via1 to Via3 stacks lie
+       on layers that the frozen check does not keep.
+     - minor
+     - The record now limits the claim to the layers kept: Via4, Metal5,
+       TopVia1, TopMetal1, TopVia2 and TopMetal2.
+     - None needed.
+   * - R43
+     - Integration notes Section 1 gave Metal3 and Metal4 densities that the
+       density excerpt of run record r13 did not show.
+     - minor
+     - The kit's density deck was run again on the GDS of the rebuilt
+       release 1.2, and the record now shows its line for every layer
+       (Metal3 15.36%, Metal4 14.57%). The other layers equal those of the
+       first run.
+     - None needed.
+   * - R44
+     - The strap check cannot fail for ``ID`` bits 9 to 15, because they are
+       recorded as apart and their 7.3 to 17.1 um has no bound.
+     - minor
+     - Planned for release 2.0, which may change base layers. Every pair is
+       placed side by side and the list of pairs apart is emptied, so every
+       bit is held to the limit.
+     - Planned: the inventory on release 2.0.
+   * - R45
+     - The 6.2 um strap limit assumes unmirrored tie cells. Both cells are
+       symmetric, so a mirrored diagonal pair in adjacent rows may stand
+       6.94 um apart and fail as not side by side.
+     - minor
+     - Planned for release 2.0. The derivation of specification 12.3 takes in
+       the mirrored orientations, or the flow fixes the straps' orientation.
+     - Planned: the inventory on release 2.0.
+   * - R46
+     - The ECO scripts of releases 1.1 and 1.2 were edited after release for
+       R38, although a frozen release's scripts stay as released.
+     - minor
+     - Release ECOs, Section 5, records the edit, its reason and the
+       rebuilds that show it harmless. The rebuilt DEFs of 1.0, 1.1 and 1.2 equal their
+       released digests.
+     - None needed. The rebuild of 2026-12-21 matched every released digest
+       (Release ECOs, Section 5).

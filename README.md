@@ -75,7 +75,7 @@ slow and fast corners (`doc/integration.rst`, Section 6). SRAM power is an
 estimate from the macros' Liberty views at every corner and stays out of the
 ratios. The ratios are signed off at the typical corner, the sign-off's power
 corner, and meet their limits at every corner. The GDS holds no metal fill,
-and the kit's density rules are not run by the sign-off; run on the GDS apart,
+and the kit's density rules are not run by the sign-off; run separately on the GDS,
 they fail as an unfilled layout must, and the figures are in
 `doc/integration.rst`, Section 1. The utilization is that of the floorplan
 check of release 1.0, whose placement releases 1.1 and 1.2 keep. The

@@ -140,7 +140,7 @@ clip_restart     Carriers 0 and 1 EDGE at 1.0 and 1.2 MHz, so the envelope rises
 ================ ==================================================================
 
 The R20 and R21 cases fail on the release 1.0 RTL, which ``make
-bench-frozen`` shows. It builds the bench on ``rtl/``, runs every run with
+bench-frozen`` shows. It builds the bench on ``releases/1v0/rtl/``, runs every run with
 ``+revision=0``, and passes only when ``tables`` fails with errors of the R20
 check alone, ``clip_off`` with errors of the R21 check alone, and every other
 run passes. Within those runs, ``window_drain``, ``window_drain_w64`` and
@@ -296,13 +296,13 @@ errata_restart   ``CONTROL`` = 0 alone aimed where P is above T and rising, all 
                  2 to 6 with the table reloaded.
 ================ ================================================================ ====================
 
-``make bench-errata`` builds the bench on ``rtl/`` and on the copies of
+``make bench-errata`` builds the bench on ``releases/1v0/rtl/`` and on the copies of
 releases 1.1 and 1.2, and plays both runs in both forms on each. It passes
 only when every run passes, except the runs without the workaround on release
 1.0, which must fail with errors of exactly their own checks. At commit
 e9e9f8a it passed in 53 s on releases 1.0 and 1.1. At commit 8d79621 it passed
 in 75 s on all three with the results below. With the release 1.1 copy given
-in place of ``rtl/`` it was seen to fail, because the runs without the
+in place of the release 1.0 RTL it was seen to fail, because the runs without the
 workaround passed there.
 
 ============== ======== ============================== ======== ======== ======== ========

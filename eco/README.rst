@@ -21,7 +21,7 @@ The files of the change are listed below.
 File                            Content
 =============================== ==============================================
 ``rtl_1v1.patch``               RTL change, applied by ``make eco-rtl`` to a
-                                copy of ``rtl/`` in ``build/eco/src/rtl``
+                                copy of ``releases/1v0/rtl/`` in ``build/eco/src/rtl``
 ``changes_1v1.eco``             logic change on the routed netlist, by register
                                 names, with the reason of each part
 ``eco_resolve.py``              turns the ECO file into cell and pin edits of

@@ -9,7 +9,7 @@ cd "$(dirname "$0")/.."
 WORK=${WORK:-build/bench_errata}
 PERIOD=${BENCH_PERIOD:-6.993}
 JOBS=${THREADS:-4}
-SOURCE=${SOURCE_RTL:-rtl}
+SOURCE=${SOURCE_RTL:-releases/1v0/rtl}
 
 # Runs and, without the workaround, the checks that must fail on release 1.0
 TESTS="errata_drain errata_restart"
@@ -23,7 +23,7 @@ fail() {
 }
 
 # ------------------------------------------------------------------------------
-# Builds on rtl/ as released and on the copies of releases 1.1 and 1.2
+# Builds on the release 1.0 RTL and on the copies of releases 1.1 and 1.2
 # ------------------------------------------------------------------------------
 
 rm -rf "$WORK"

@@ -10,7 +10,7 @@ WORK=${WORK:-build/bench_frozen}
 RUNS=${BENCH_TESTS:-workload idle two_gmsk latency peaks clip_off tables bist reset_core reset_regport symbols}
 PERIOD=${BENCH_PERIOD:-6.993}
 JOBS=${THREADS:-4}
-SOURCE=${SOURCE_RTL:-rtl}
+SOURCE=${SOURCE_RTL:-releases/1v0/rtl}
 
 # Checks of the faults that release 1.1 fixed, and the run that holds each
 EXPECTED="R20:tables R21:clip_off"
@@ -27,7 +27,7 @@ fail() {
 }
 
 # ------------------------------------------------------------------------------
-# Build on rtl/ as released
+# Build on the release 1.0 RTL as released
 # ------------------------------------------------------------------------------
 
 rm -rf "$WORK"

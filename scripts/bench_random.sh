@@ -24,7 +24,7 @@ fail() {
 # Broken wrapper copy
 # ------------------------------------------------------------------------------
 
-# The release RTL, rtl/ with the changes of eco/rtl_1v1.patch and eco/rtl_1v2.patch
+# The release 1.2 RTL, that of release 1.0 with the changes of eco/rtl_1v1.patch and eco/rtl_1v2.patch
 make -s eco2-rtl || fail "make eco2-rtl failed"
 RELEASE=build/eco2/src/rtl
 

@@ -938,6 +938,20 @@ ECO on the routed database of release 1.1, which adds the straps and the spare
 cells of Section 12 and keeps the placement, ports, pins, outline and clock
 tree of release 1.1.
 
+Release 2.0 is a new base-layer release, built by the flow from RTL to GDS.
+Its RTL in ``rtl/`` is that of release 1.0 with both patches taken in, so it
+holds the changes of releases 1.1 and 1.2 as RTL, and ``REVISION`` is 3, so
+``ID`` reads 0x50430304. The RTL of release 1.0 moved unchanged to
+``releases/1v0/rtl/``, from which make still builds releases 1.0 to 1.2. Each
+tie cell of ``revision_straps`` carries the ``keep`` attribute, because
+synthesis otherwise removes the cell of each pair whose output drives
+nothing, and the pair would then be lost for a later change in metal. The
+synthesized netlist of release 2.0 holds all sixteen (``make r2-synth``). The
+OR gate that the release 1.1 ECO added on ``ID`` bit 8 (R37) was a cell of the
+routed database only and is not in release 2.0, whose netlist also holds none
+of the other cells of that ECO. The changes for power that release 2.0 will
+carry are not yet in this RTL.
+
 12. Spare cells
 ===============
 

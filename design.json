@@ -1,37 +1,37 @@
 {
   "top": "pollack_cfr",
   "files": [
-    "build/eco2/src/rtl/carrier_channel.v",
-    "build/eco2/src/rtl/carrier_gain.v",
-    "build/eco2/src/rtl/carrier_sum.v",
-    "build/eco2/src/rtl/clock_gate.v",
-    "build/eco2/src/rtl/complex_mixer.v",
-    "build/eco2/src/rtl/control_registers.v",
-    "build/eco2/src/rtl/crest_reducer.v",
-    "build/eco2/src/rtl/delay_line_control.v",
-    "build/eco2/src/rtl/frame_counter.v",
-    "build/eco2/src/rtl/memory_bist.v",
-    "build/eco2/src/rtl/output_register.v",
-    "build/eco2/src/rtl/peak_search.v",
-    "build/eco2/src/rtl/pipelined_multiplier.v",
-    "build/eco2/src/rtl/pollack_cfr.v",
-    "build/eco2/src/rtl/pulse_shaper.v",
-    "build/eco2/src/rtl/register_access.v",
-    "build/eco2/src/rtl/register_front_end.v",
-    "build/eco2/src/rtl/register_port.v",
-    "build/eco2/src/rtl/reset_pipeline.v",
-    "build/eco2/src/rtl/revision_straps.v",
-    "build/eco2/src/rtl/sample_scaler.v",
-    "build/eco2/src/rtl/slot_table.v",
-    "build/eco2/src/rtl/sram_256x16.v",
-    "build/eco2/src/rtl/sram_256x32.v",
-    "build/eco2/src/rtl/sram_256x64.v",
-    "build/eco2/src/rtl/symbol_input.v",
-    "build/eco2/src/rtl/symbol_mapper.v",
-    "build/eco2/src/rtl/sync_2ff.v",
-    "build/eco2/src/rtl/table_access.v",
-    "build/eco2/src/rtl/window_products.v",
-    "build/eco2/src/rtl/window_sweep.v"
+    "rtl/carrier_channel.v",
+    "rtl/carrier_gain.v",
+    "rtl/carrier_sum.v",
+    "rtl/clock_gate.v",
+    "rtl/complex_mixer.v",
+    "rtl/control_registers.v",
+    "rtl/crest_reducer.v",
+    "rtl/delay_line_control.v",
+    "rtl/frame_counter.v",
+    "rtl/memory_bist.v",
+    "rtl/output_register.v",
+    "rtl/peak_search.v",
+    "rtl/pipelined_multiplier.v",
+    "rtl/pollack_cfr.v",
+    "rtl/pulse_shaper.v",
+    "rtl/register_access.v",
+    "rtl/register_front_end.v",
+    "rtl/register_port.v",
+    "rtl/reset_pipeline.v",
+    "rtl/revision_straps.v",
+    "rtl/sample_scaler.v",
+    "rtl/slot_table.v",
+    "rtl/sram_256x16.v",
+    "rtl/sram_256x32.v",
+    "rtl/sram_256x64.v",
+    "rtl/symbol_input.v",
+    "rtl/symbol_mapper.v",
+    "rtl/sync_2ff.v",
+    "rtl/table_access.v",
+    "rtl/window_products.v",
+    "rtl/window_sweep.v"
   ],
   "inc": [],
   "clocks": [
@@ -69,17 +69,17 @@
     ],
     "seconds": null,
     "plusargs": [
-      "+test=workload",
-      "+test=idle",
-      "+test=two_gmsk",
-      "+test=latency",
-      "+test=peaks",
-      "+test=clip_off",
-      "+test=tables",
-      "+test=bist",
-      "+test=reset_core",
-      "+test=reset_regport",
-      "+test=symbols"
+      "+test=workload +revision=3",
+      "+test=idle +revision=3",
+      "+test=two_gmsk +revision=3",
+      "+test=latency +revision=3",
+      "+test=peaks +revision=3",
+      "+test=clip_off +revision=3",
+      "+test=tables +revision=3",
+      "+test=bist +revision=3",
+      "+test=reset_core +revision=3",
+      "+test=reset_regport +revision=3",
+      "+test=symbols +revision=3"
     ]
   },
   "spec": "doc/specification.rst",
@@ -91,7 +91,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/config_2v0.mk",
     "sdc": [
       "constraints/pollack_cfr.sdc"
     ]

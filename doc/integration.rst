@@ -890,7 +890,7 @@ change is followed by the steps below.
   or a used one drives nothing. A used spare flop leaves the exception of the
   ``[frozen]`` table: ``make eco2-spare-list`` (or the target of the next
   release) writes the inventory's tied spare flops into
-  ``signoff/spare_flops.toml``, and the inventory's target fails until the
+  ``signoff/spare_flops_1v2.toml``, and the inventory's target fails until the
   list in the configuration equals them.
 * Extraction and the sign-off at both corners in every mode, with the
   ``[frozen]`` table keeping ``base_layers`` as well, which holds the change to

@@ -120,8 +120,8 @@ Target                Work
                       than 6.2 um. The frozen exception must then name exactly
                       the tied spare flops (``scripts/spare_frozen.py``)
 ``eco2-spare-list``   writes the tied spare flops of the inventory into
-                      ``signoff/spare_flops.toml``, which the sign-off
-                      configuration includes as the frozen exception
+                      ``signoff/spare_flops_1v2.toml``, which the sign-off
+                      configuration of 1.2 includes as the frozen exception
 ``eco2-views``        builds and reads back the hand-off views of release 1.2
                       with the two spare tables, and compares the LEF with that
                       of 1.1 (``scripts/lef_compare.py``)

@@ -9,6 +9,7 @@ ECO2_BUILD     := $(abspath $(BUILD))/eco2
 ECO2_SOURCE    := $(BUILD)/eco2/src
 ECO2_RESULTS   := $(ECO2_BUILD)/orfs/results/ihp-sg13g2/pollack_cfr/base
 ECO2_LAYOUT    := $(ECO2_BUILD)/layout
+ECO2_CONFIG    := signoff/pollack_cfr_1v2.toml
 
 # A make of the flow's own targets on the tree of release 1.2
 ECO2_MAKE       = $(MAKE) --no-print-directory BUILD_DIR=$(ECO2_BUILD) SYNTH_RTL="$(abspath $(RELEASE_RTL))"
@@ -103,11 +104,11 @@ eco2-spares: $(ECO2_LAYOUT)/spares.tsv
 
 # The frozen table's exception must name exactly the tied spare flops.
 $(ECO2_LAYOUT)/spares.tsv: $(ECO2_LAYOUT)/6_final.def scripts/spare_inventory.py scripts/spare_frozen.py \
-                           eco/changes_1v2.eco signoff/spare_flops.toml $(CONFIG)
+                           eco/changes_1v2.eco signoff/spare_flops_1v2.toml $(ECO2_CONFIG)
 	$(SPARE_INVENTORY) $< $@.part --clusters $(ECO2_LAYOUT)/spare_clusters.tsv > $(ECO2_LAYOUT)/spares.txt || \
 	    { cat $(ECO2_LAYOUT)/spares.txt; echo "ECO ERROR: the spare inventory failed"; exit 1; }
 	cat $(ECO2_LAYOUT)/spares.txt
-	python3 scripts/spare_frozen.py $@.part --check $(CONFIG) || \
+	python3 scripts/spare_frozen.py $@.part --check $(ECO2_CONFIG) || \
 	    { echo "ECO ERROR: the frozen exception is not the tied spare flops, which make eco2-spare-list writes"; exit 1; }
 	mv $@.part $@
 
@@ -117,7 +118,7 @@ $(ECO2_LAYOUT)/spares.tsv: $(ECO2_LAYOUT)/6_final.def scripts/spare_inventory.py
 eco2-spare-list: $(ECO2_LAYOUT)/6_final.def
 	$(SPARE_INVENTORY) $< $(ECO2_BUILD)/spares_list.tsv > $(ECO2_BUILD)/spares_list.txt || \
 	    { cat $(ECO2_BUILD)/spares_list.txt; exit 1; }
-	python3 scripts/spare_frozen.py $(ECO2_BUILD)/spares_list.tsv --write signoff/spare_flops.toml
+	python3 scripts/spare_frozen.py $(ECO2_BUILD)/spares_list.tsv --write signoff/spare_flops_1v2.toml
 
 # ------------------------------------------------------------------------------
 # Checks of the routed release 1.2
@@ -132,7 +133,7 @@ ECO2_DONE       = -o $(ECO2_RESULTS)/6_final.odb -o $(ECO2_RESULTS)/6_final.gds 
 ECO2_CHECK_VARS = GATE_RESULTS=$(ECO2_RESULTS) GATE_WORK=$(ECO2_BUILD)/gatelevel GATE_REVISION=2 \
                   REPORT_RESULTS=$(ECO2_RESULTS) REPORT_LAYOUT=$(ECO2_LAYOUT) REPORT_DIR=$(ECO2_BUILD)/reports
 
-ECO2_SIGNOFF   ?= $(abspath $(BUILD))/signoff/pollack_cfr
+ECO2_SIGNOFF   ?= $(abspath $(BUILD))/signoff/pollack_cfr-1v2
 
 .PHONY: eco2-equivalence eco2-views eco2-lef eco2-picture eco2-gatelevel
 
@@ -224,7 +225,7 @@ eco2-bad-cases: $(BUILD)/eco2/start.ok $(ECO2_BUILD)/edits.tcl eco2-lef eco2-spa
 	    $(SPARE_INVENTORY) @COPY@ $(BAD_WORK)/strap_apart_bad/spares.tsv
 	@rm -f $(BAD_WORK)/spare_clocked_bad/6_final.def $(BAD_WORK)/strap_apart_bad/6_final.def
 	@$(BAD_RUN) --control spare_list_bad $(ECO2_LAYOUT)/spares.tsv -- \
-	    python3 scripts/spare_frozen.py @COPY@ --check $(CONFIG)
+	    python3 scripts/spare_frozen.py @COPY@ --check $(ECO2_CONFIG)
 	@$(MAKE) --no-print-directory $(ECO2_CHECK_VARS) bad-clock-spare-clocked
 	@for case in far_cell missing_type; do \
 	    if python3 scripts/spare_inventory.py tests/cases/spares_bad/$$case.def $(ECO2_BUILD)/bad/$$case.tsv \

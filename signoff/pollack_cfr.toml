@@ -2,20 +2,20 @@
 # pollack_cfr.toml  Sign-off configuration of the flat block
 # ==============================================================================
 
-include = ["signoff/pollack_cfr.limits.toml", "signoff/power_sources.toml", "signoff/spare_flops.toml"]
+include = ["signoff/pollack_cfr.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 
 # ------------------------------------------------------------------------------
 # Layout results
 # ------------------------------------------------------------------------------
 
-# Release 1.2 is the ECO on the routed release 1.1 under build/eco2; release
-# 1.1 keeps its own configuration. -D layout=FOLDER judges a copy of the
+# Release 2.0 is built from the RTL in rtl/ under build/r2; releases 1.1 and
+# 1.2 keep their own configurations. -D layout=FOLDER judges a copy of the
 # results elsewhere, and -D power_corner=CORNER takes power and IR drop at
 # another corner of the kit.
 [vars]
-layout       = "build/eco2/layout"
-synth        = "build/eco2/synth"
+layout       = "build/r2/layout"
+synth        = "build/r2/synth"
 power_corner = "typ_1p20V_25C"
 
 [files]
@@ -24,29 +24,23 @@ def   = "$layout/6_final.def"
 gds   = "$layout/6_final.gds"
 
 # ------------------------------------------------------------------------------
-# Frozen release 1.1
+# Frozen release 1.2
 # ------------------------------------------------------------------------------
 
-# The rebuilt release 1.1, which make checks against the released DEF. No
-# release 1.1 cell moves or goes. The check counts every added flop as a change
-# of the clock tree, so the spare flops whose clock input is tied low are
-# excepted, each by its name. frozen.except comes from signoff/spare_flops.toml,
-# which scripts/spare_frozen.py writes from the spare inventory; make
-# eco2-spares fails when it differs from the inventory's tied flops, so a spare
-# flop that a change connects leaves the exception.
+# The rebuilt release 1.2, which make checks against the released DEF. Chip
+# integration holds its outline and pins, which release 2.0 keeps.
 # Left out of keep:
-#   netlist      spare, tie and multiplexer cells are added, eight register
-#                inputs move to the multiplexers
-#   logic        the ID read takes bits 15:8 from the revision straps
-#   base_layers  the new cells stand in free sites of the base layers
-# The new nets and some neighbours are routed on Metal1 to Metal4, so layers
-# keeps Via4 and everything above: Metal5 and the grid's TopVia1 and
-# TopMetal1 stay as released, and TopVia2 and TopMetal2 stay empty.
+#   netlist      synthesized afresh from the RTL of release 2.0
+#   logic        the RTL takes in the ECO logic of releases 1.1 and 1.2 and
+#                changes for power, and synthesis builds it anew
+#   placement    every cell is placed anew
+#   clock_tree   the tree is built anew on the new placement
+#   base_layers  the cells and their sites change with the placement
+# layers is not set, because every layer is routed anew.
 [frozen]
-start  = "build/eco/layout/6_final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 1.2 adds spare cells and metal-configurable revision straps to the routed release 1.1, whose hand-off views chip integration holds; the 120 spare flops whose clock input the inventory finds tied low are excepted because the clock-tree comparison counts every added flop"
+start  = "build/eco2/layout/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "release 2.0 is a new base-layer release built from RTL; it keeps the outline, ports and pins of release 1.2, whose hand-off views chip integration holds"
 
 # ------------------------------------------------------------------------------
 # Modes

@@ -232,7 +232,7 @@ simulator and the equivalence checker through `tools/tools.mk`.
 | `make eco2-start`, `make eco2-layout` | release 1.1 rebuilt and checked against its released DEF, then the ECO of release 1.2 on it into `build/eco2/`, with the spare inventory |
 | `make eco2-views`, `make eco2-equivalence`, `make eco2-gatelevel`, `make eco2-bad-cases`, `make eco2-picture` | views with the spare tables, equivalence, gate-level scripts, broken inputs and pictures of release 1.2 |
 | `make current-density` | grid currents of the sign-off run (or `DENSITY_SIGNOFF=FOLDER`) against the kit's limits |
-| `make eco2-spare-list` | rewrites the frozen exception, `signoff/spare_flops.toml`, from the spare inventory |
+| `make eco2-spare-list` | rewrites the frozen exception, `signoff/spare_flops_1v2.toml`, from the spare inventory |
 | `make bench-frozen`, `make bench-1v1` | the bench on the release 1.0 RTL, where only the R20 and R21 checks must fail, and on the release 1.1 RTL |
 | `make views` | hand-off views of release 1.0 into `build/views/` |
 | `make check-floorplan`, `make equivalence`, `make equivalence-routed` | floorplan and scan check, equivalence of the placed or routed netlist with the RTL |

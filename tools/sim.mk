@@ -19,7 +19,7 @@ bench-poppy:
 	for test in $(BENCH_TESTS); do \
 	    log=$(BENCH_DIR)/poppy_test=$$test.log; \
 	    poppy sim -f $(POPPY_LIST) --top $(BENCH_TOP) --seed $(POPPY_SEED) \
-	        +test=$$test +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	        +test=$$test +period_ns=$(BENCH_PERIOD) $(BENCH_ARGS) > $$log 2>&1; \
 	    if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
 	        printf '%-16s PASS\n' $$test; \
 	    else \

@@ -9,19 +9,21 @@ THREADS     ?= 4
 
 export BUILD THREADS
 
-# The RTL of release 1.0 stays frozen in releases/1v0/rtl/. Release 1.1 is that
-# RTL with the change of eco/rtl_1v1.patch, and release 1.2 the RTL of 1.1 with
-# that of eco/rtl_1v2.patch, each made as a copy under build/.
+# Release 2.0 is built from rtl/. The RTL of release 1.0 stays frozen in
+# releases/1v0/rtl/. Release 1.1 is that RTL with the change of
+# eco/rtl_1v1.patch, and release 1.2 the RTL of 1.1 with that of
+# eco/rtl_1v2.patch, each made as a copy under build/.
+RTL_2V0     := $(sort $(wildcard rtl/*.v))
 FROZEN_RTL  := $(sort $(wildcard releases/1v0/rtl/*.v))
 RTL_1V1     := $(patsubst releases/1v0/rtl/%,$(BUILD)/eco/src/rtl/%,$(FROZEN_RTL))
-RELEASE_RTL := $(sort $(patsubst releases/1v0/rtl/%,$(BUILD)/eco2/src/rtl/%,$(FROZEN_RTL)) $(BUILD)/eco2/src/rtl/revision_straps.v)
+RTL_1V2     := $(sort $(patsubst releases/1v0/rtl/%,$(BUILD)/eco2/src/rtl/%,$(FROZEN_RTL)) $(BUILD)/eco2/src/rtl/revision_straps.v)
 
 # The flow in build/ synthesizes release 1.0.
 SYNTH_RTL   ?= $(abspath $(FROZEN_RTL))
 
 .PHONY: all ci signoff clean
 
-all: place
+all: r2-place
 
 # Tool commands and options live in tools/; the stages live in mk/
 include tools/tools.mk

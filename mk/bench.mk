@@ -8,8 +8,9 @@ BENCH_TESTS  := workload idle two_gmsk latency peaks clip_off tables bist reset_
 BENCH_PERIOD := 6.993
 BENCH_JOBS   ?= 4
 
-# Plusargs of every run, for example the ID revision of an earlier release
-BENCH_ARGS   ?=
+# Plusargs of every run: the ID revision of release 2.0, or that of an
+# earlier release with its RTL
+BENCH_ARGS   ?= +revision=3
 
 # ------------------------------------------------------------------------------
 # Sources and kit models
@@ -18,7 +19,7 @@ BENCH_ARGS   ?=
 SRAM_MODELS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELL_MODELS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
-BENCH_RTL    ?= $(RELEASE_RTL)
+BENCH_RTL    ?= $(RTL_2V0)
 BENCH_MODELS := $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
                 $(SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
                 $(SRAM_MODELS)/RM_IHPSG13_1P_256x16_c2_bm_bist.v \
@@ -74,14 +75,17 @@ bench: $(BENCH_BINARY)
 	test $$failed -eq 0
 
 # ------------------------------------------------------------------------------
-# Release 1.1
+# Releases 1.1 and 1.2
 # ------------------------------------------------------------------------------
 
-.PHONY: bench-1v1
+.PHONY: bench-1v1 bench-1v2
 
-# Every run on the release 1.1 copy, which reads revision 1 in ID
+# Every run on the copy of each release, which reads its own revision in ID
 bench-1v1: $(RTL_1V1)
 	@$(MAKE) --no-print-directory bench BENCH_DIR=build/bench_1v1 BENCH_RTL="$(RTL_1V1)" BENCH_ARGS=+revision=1
+
+bench-1v2: $(RTL_1V2)
+	@$(MAKE) --no-print-directory bench BENCH_DIR=build/bench_1v2 BENCH_RTL="$(RTL_1V2)" BENCH_ARGS=+revision=2
 
 # ------------------------------------------------------------------------------
 # Runs from random register state
@@ -92,7 +96,7 @@ bench-1v1: $(RTL_1V1)
 # Every run from three random starts, and the bist run on a wrapper copy that
 # breaks the memory-enable rule, which must fire its assertion
 bench-random:
-	BENCH_TESTS="$(BENCH_TESTS)" BENCH_PERIOD=$(BENCH_PERIOD) bash scripts/bench_random.sh
+	BENCH_TESTS="$(BENCH_TESTS)" BENCH_PERIOD=$(BENCH_PERIOD) BENCH_ARGS="$(BENCH_ARGS)" bash scripts/bench_random.sh
 
 # ------------------------------------------------------------------------------
 # Release 1.0 against the current bench

@@ -12,7 +12,7 @@ ECO2_LAYOUT    := $(ECO2_BUILD)/layout
 ECO2_CONFIG    := signoff/pollack_cfr_1v2.toml
 
 # A make of the flow's own targets on the tree of release 1.2
-ECO2_MAKE       = $(MAKE) --no-print-directory BUILD_DIR=$(ECO2_BUILD) SYNTH_RTL="$(abspath $(RELEASE_RTL))"
+ECO2_MAKE       = $(MAKE) --no-print-directory BUILD_DIR=$(ECO2_BUILD) SYNTH_RTL="$(abspath $(RTL_1V2))"
 
 .PHONY: eco2-rtl eco2-synth
 
@@ -20,9 +20,9 @@ ECO2_MAKE       = $(MAKE) --no-print-directory BUILD_DIR=$(ECO2_BUILD) SYNTH_RTL
 # RTL and netlist of release 1.2
 # ------------------------------------------------------------------------------
 
-eco2-rtl: $(RELEASE_RTL)
+eco2-rtl: $(RTL_1V2)
 
-$(RELEASE_RTL) &: $(RTL_1V1) eco/rtl_1v2.patch
+$(RTL_1V2) &: $(RTL_1V1) eco/rtl_1v2.patch
 	rm -rf $(ECO2_SOURCE)
 	mkdir -p $(ECO2_SOURCE)/rtl
 	cp $(RTL_1V1) $(ECO2_SOURCE)/rtl/
@@ -31,7 +31,7 @@ $(RELEASE_RTL) &: $(RTL_1V1) eco/rtl_1v2.patch
 eco2-synth: $(ECO2_BUILD)/synth/pollack_cfr.v
 
 ifneq ($(abspath $(BUILD_DIR)),$(ECO2_BUILD))
-$(ECO2_BUILD)/synth/pollack_cfr.v: $(RELEASE_RTL)
+$(ECO2_BUILD)/synth/pollack_cfr.v: $(RTL_1V2)
 	$(ECO2_MAKE) synth
 endif
 

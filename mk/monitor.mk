@@ -5,7 +5,7 @@
 # The monitor is bound into the RTL and reads wrapper and clock-gate nets by
 # name, so it runs on RTL only.
 ACTIVITY_DIR     ?= build/activity
-ACTIVITY_RTL     ?= $(RELEASE_RTL)
+ACTIVITY_RTL     ?= $(RTL_2V0)
 ACTIVITY_TESTS   ?= $(BENCH_TESTS)
 ACTIVITY_SOURCES  = tb/pollack_cfr_tb.sv tb/activity_monitor.sv tb/activity_bind.sv \
                     $(ACTIVITY_RTL) $(BENCH_MODELS)
@@ -30,7 +30,7 @@ activity: $(ACTIVITY_BINARY)
 	for test in $(ACTIVITY_TESTS); do \
 	    log=$(ACTIVITY_DIR)/test=$$test.log; \
 	    start=$$(date +%s.%N); \
-	    $(ACTIVITY_BINARY) +test=$$test +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	    $(ACTIVITY_BINARY) +test=$$test +period_ns=$(BENCH_PERIOD) $(BENCH_ARGS) > $$log 2>&1; \
 	    seconds=$$(awk -v a=$$start -v b=$$(date +%s.%N) 'BEGIN { print b - a }'); \
 	    bench=$$(grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log && echo pass || echo fail); \
 	    if grep -q '^ACTIVITY PASS' $$log && [ $$bench = pass ]; then \

@@ -7,7 +7,7 @@
 # check of a placed or routed block can read it.
 
 R2_BUILD      := $(abspath $(BUILD))/r2
-R2_RTL        := $(abspath $(sort $(wildcard rtl/*.v)))
+R2_RTL        := $(abspath $(RTL_2V0))
 R2_CONFIG     := $(CURDIR)/flow/config_2v0.mk
 R2_NETLIST    := $(R2_BUILD)/synth/pollack_cfr.v
 R2_RESULTS    := $(R2_BUILD)/orfs/results/ihp-sg13g2/pollack_cfr/base

@@ -13,9 +13,7 @@ if [ $# -eq 0 ]; then
     exit 1
 fi
 
-# The release 1.2 RTL, that of release 1.0 with the changes of eco/rtl_1v1.patch and eco/rtl_1v2.patch
-make -s eco2-rtl || { echo "FAIL  make eco2-rtl failed"; exit 1; }
-RELEASE=build/eco2/src/rtl
+RELEASE=rtl
 
 status=0
 for patch in "$@"; do

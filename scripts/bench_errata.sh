@@ -23,7 +23,8 @@ fail() {
 }
 
 # ------------------------------------------------------------------------------
-# Builds on the release 1.0 RTL and on the copies of releases 1.1 and 1.2
+# Builds on the release 1.0 RTL, on the copies of releases 1.1 and 1.2 and on
+# the RTL of release 2.0
 # ------------------------------------------------------------------------------
 
 rm -rf "$WORK"
@@ -33,7 +34,10 @@ make -s bench-build BENCH_DIR="$WORK/1v0" BENCH_JOBS="$JOBS" BENCH_RTL="$(echo "
 make -s eco-rtl eco2-rtl || fail "no copy of the release 1.1 or 1.2 RTL"
 make -s bench-build BENCH_DIR="$WORK/1v1" BENCH_JOBS="$JOBS" BENCH_RTL="$(echo build/eco/src/rtl/*.v)" \
     || fail "the bench does not build on release 1.1"
-make -s bench-build BENCH_DIR="$WORK/1v2" BENCH_JOBS="$JOBS" || fail "the bench does not build on release 1.2"
+make -s bench-build BENCH_DIR="$WORK/1v2" BENCH_JOBS="$JOBS" BENCH_RTL="$(echo build/eco2/src/rtl/*.v)" \
+    || fail "the bench does not build on release 1.2"
+make -s bench-build BENCH_DIR="$WORK/2v0" BENCH_JOBS="$JOBS" BENCH_RTL="$(echo rtl/*.v)" \
+    || fail "the bench does not build on release 2.0"
 
 # ------------------------------------------------------------------------------
 # Runs
@@ -80,9 +84,11 @@ for test in $TESTS; do
     run 1v1 1 "$test" 0 ""
     run 1v2 2 "$test" 1 ""
     run 1v2 2 "$test" 0 ""
+    run 2v0 3 "$test" 1 ""
+    run 2v0 3 "$test" 0 ""
 done
 
 if [ $status -ne 0 ]; then
     fail "a workaround failed, or a sequence without it did not fail on release 1.0 alone"
 fi
-echo "BENCH ERRATA PASS: every workaround passes on releases 1.0, 1.1 and 1.2, and without it fails on 1.0 ($((SECONDS - start)) s)"
+echo "BENCH ERRATA PASS: every workaround passes on releases 1.0, 1.1, 1.2 and 2.0, and without it fails on 1.0 ($((SECONDS - start)) s)"

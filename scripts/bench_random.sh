@@ -11,6 +11,7 @@ SEEDS=${SEEDS:-1 2 3}
 RUNS=${BENCH_TESTS:-workload idle two_gmsk latency peaks clip_off tables bist reset_core reset_regport symbols}
 PERIOD=${BENCH_PERIOD:-6.993}
 JOBS=${THREADS:-4}
+ARGS=${BENCH_ARGS-+revision=3}
 BAD_CASE=tests/cases/sram_enable_bad
 BAD_RUN=bist
 start=$SECONDS
@@ -24,9 +25,7 @@ fail() {
 # Broken wrapper copy
 # ------------------------------------------------------------------------------
 
-# The release 1.2 RTL, that of release 1.0 with the changes of eco/rtl_1v1.patch and eco/rtl_1v2.patch
-make -s eco2-rtl || fail "make eco2-rtl failed"
-RELEASE=build/eco2/src/rtl
+RELEASE=rtl
 
 rm -rf "$WORK"
 mkdir -p "$WORK/bad_rtl"
@@ -60,7 +59,8 @@ echo "built in $((SECONDS - start)) s"
 # Random start values come from the seed at run time.
 run() {
     local binary=$1 seed=$2 test=$3 log=$4
-    "$binary" +verilator+rand+reset+2 +verilator+seed+"$seed" +test="$test" +period_ns="$PERIOD" > "$log" 2>&1
+    # shellcheck disable=SC2086
+    "$binary" +verilator+rand+reset+2 +verilator+seed+"$seed" +test="$test" +period_ns="$PERIOD" $ARGS > "$log" 2>&1
     echo "exit $?" >> "$log"
 }
 

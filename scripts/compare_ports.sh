@@ -67,9 +67,7 @@ done
 # Patched copy
 # ------------------------------------------------------------------------------
 
-# The release 1.2 RTL, that of release 1.0 with the changes of eco/rtl_1v1.patch and eco/rtl_1v2.patch
-make -s eco2-rtl > "$WORK/eco.log" 2>&1 || fail "make eco2-rtl failed (see $WORK/eco.log)"
-RELEASE=build/eco2/src/rtl
+RELEASE=rtl
 
 mkdir -p "$WORK/patched"
 cp -r "$RELEASE" "$WORK/patched/rtl"

@@ -104,3 +104,19 @@ r2-equivalence: $(R2_RESULTS)/3_place.odb $(R2_NETLIST)
 
 r2-equivalence-routed: $(R2_RESULTS)/6_final.odb $(R2_NETLIST)
 	$(R2_MAKE) $(R2_DONE) equivalence EQUIV_STAGE=6_final
+
+# ------------------------------------------------------------------------------
+# Release 1.2, rebuilt
+# ------------------------------------------------------------------------------
+
+# The frozen check of release 2.0 starts from the rebuilt release 1.2, whose
+# routed DEF must be the released one.
+.PHONY: r2-start
+
+r2-start: $(BUILD)/r2/start.ok
+
+$(BUILD)/r2/start.ok: eco/release_1v2_layout.sha256 $(ECO2_LAYOUT)/6_final.def
+	@sha256sum --quiet --check eco/release_1v2_layout.sha256 || \
+	    { echo "ECO ERROR: the rebuilt layout of release 1.2 is not the released one"; exit 1; }
+	@echo "release 1.2 rebuilt: routed DEF equals the release"
+	@mkdir -p $(@D) && touch $@

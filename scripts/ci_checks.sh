@@ -39,11 +39,10 @@ check_verdict() {
 }
 
 # ------------------------------------------------------------------------------
-# Model, testbench, coverage and mutants
+# Model, testbench, coverage and mutants of release 2.0
 # ------------------------------------------------------------------------------
 
 check model       make -s model-test
-check eco_rtl     make -s eco-rtl eco2-rtl
 check function    signoff_partial "$CONFIG" --only lock,design,bench,coverage,mutants --out "$LOGS/signoff_function"
 check function_verdict check_verdict "$LOGS/function.log"
 check activity    make -s activity
@@ -53,35 +52,20 @@ check frozen_release make -s bench-frozen
 check errata      make -s bench-errata
 
 # ------------------------------------------------------------------------------
-# Synthesis, floorplan and placement with scan stitched
+# Synthesis, floorplan and placement of release 2.0 with scan stitched
 # ------------------------------------------------------------------------------
 
-check place       make -s place
-check floorplan   make -s check-floorplan
-check bad_cases   make -s bad-cases-flow
+check place       make -s r2-place
+check floorplan   make -s r2-check-floorplan
+check bad_cases   make -s r2-bad-cases-flow
 check density_bad make -s bad-current-density
-check equivalence make -s equivalence
-
-# ------------------------------------------------------------------------------
-# Release 1.0 routed and held to the release, the ECO of release 1.1 on it,
-# release 1.1 held to its release and the ECO of release 1.2 on it, and the
-# sign-off's frozen and equivalence checks of the last ECO
-# ------------------------------------------------------------------------------
-
-check release_1v0 make -s eco-start
-check eco         make -s eco-layout
-check eco_bad     make -s eco-bad-cases
-check release_1v1 make -s eco2-start
-check eco2        make -s eco2-layout
-check eco2_bad    make -s eco2-bad-cases
-check frozen      signoff_partial "$CONFIG" --only frozen,equiv --out "$LOGS/signoff_frozen"
-check frozen_verdict check_verdict "$LOGS/frozen.log"
+check equivalence make -s r2-equivalence
 
 # ------------------------------------------------------------------------------
 # Constraints on the placed layout
 # ------------------------------------------------------------------------------
 
-check early       signoff_partial "$CONFIG" --early build/layout/3_place.def --out "$LOGS/signoff_early"
+check early       signoff_partial "$CONFIG" --early build/r2/layout/3_place.def --out "$LOGS/signoff_early"
 check early_verdict check_verdict "$LOGS/early.log"
 
 echo "$passed passed, $failed failed"

@@ -35,6 +35,33 @@ script passed on the same build, and continuous integration passed on the
 same commit. The figures below come from that run unless the row names
 another. Later commits change only documents and run records.
 
+Release 2.0 is a new base-layer release in progress. Its RTL in `rtl/` is
+that of release 1.2 as source, at revision 3, and it is built from RTL to
+GDS by the flow. Continuous integration now checks release 2.0 through global
+placement, and `make signoff` still rebuilds releases 1.0 to 1.2 and signs
+off release 1.2. No figure below is of release 2.0.
+
+## How each release is built
+
+Every release can be rebuilt from this repository, each in a build folder of
+its own with the folder layout of `build/`. The table below gives the source
+and the target of each.
+
+| Release | Commit | RTL source | Make target | Build folder | Sign-off configuration |
+|---|---|---|---|---|---|
+| 1.0 | 8ebe332 | `releases/1v0/rtl/` | `make eco-start` (held to `eco/release_1v0_*.sha256`) | `build/` | that of commit 8ebe332 |
+| 1.1 | e222185 | 1.0 with `eco/rtl_1v1.patch`, copied to `build/eco/src/rtl/` | `make eco-layout`, held to its release by `make eco2-start` | `build/eco/` | `signoff/pollack_cfr_1v1.toml` |
+| 1.2 | fa73326 | 1.1 with `eco/rtl_1v2.patch`, copied to `build/eco2/src/rtl/` | `make eco2-layout`, held to its release by `make r2-start` | `build/eco2/` | `signoff/pollack_cfr_1v2.toml` |
+| 2.0 | not released | `rtl/` | `make r2-finish` | `build/r2/` | `signoff/pollack_cfr.toml` |
+
+Releases 1.1 and 1.2 are ECOs on the routed database of the release before,
+and the layouts of 1.0, 1.1 and 1.2 are checked against the digests of their
+released DEFs in `eco/`. Release 2.0 uses the flow settings of release 1.0
+through `flow/config_2v0.mk`, and its sign-off compares its outline, ports
+and pins with the rebuilt release 1.2. The bench runs on each release's RTL
+with its own `ID` revision: `make bench` on 2.0, `make bench-1v2`,
+`make bench-1v1` and `make bench-frozen` on the others.
+
 ## Targets and results
 
 Each figure names the commit of the layout it was measured on and the run that
@@ -134,15 +161,16 @@ Closed:
   their fixes and tests), verification and integration notes with the errata
   of release 1.0 and the metal-only changes of release 1.2 (`doc/`).
 - Bit-exact reference model and its test vectors (`model/`, `tests/cases/`).
-- RTL of every unit at full size (`rtl/`), `CARRIERS` set to 4 from the first
+- RTL of every unit at full size, `CARRIERS` set to 4 from the first
   synthesis, frozen at commit cacc68e, changed after the freeze for two cases
   of the second design review and, in its assertions only, for the
-  memory-enable rule. Release 1.0 is that RTL; release 1.1 adds
-  `eco/rtl_1v1.patch` and release 1.2 `eco/rtl_1v2.patch`.
+  memory-enable rule. Release 1.0 is that RTL (`releases/1v0/rtl/`); release
+  1.1 adds `eco/rtl_1v1.patch` and release 1.2 `eco/rtl_1v2.patch`. The RTL
+  of release 2.0 (`rtl/`) takes both patches in.
 - Self-checking testbench with eleven runs (`tb/`), with cases for R20, R21
   and R24 that fail on release 1.0 (`make bench-frozen`), checks for R22 and
   R23, every run on the 1.1 RTL (`make bench-1v1`), runs of the software
-  workarounds on all three releases (`make bench-errata`), runs from random
+  workarounds on every release (`make bench-errata`), runs from random
   register values, and an activity monitor that holds every memory enable,
   clock gate and search restart to the specification.
 - Constraints for both modes, the layout flow to GDS with scan stitched and
@@ -177,8 +205,9 @@ Open:
   Section 12.3). The wires of revision 3 in integration notes 10.4 were
   worked out from the DEF and were not routed or checked.
 - The OR gate that release 1.1 added for `ID` bit 8 (`eco_id_revision`) is a
-  dead path since release 1.2, whose faults scan cannot test; the next
-  release that may change base layers removes it (R37).
+  dead path in release 1.2, whose faults scan cannot test (R37). Release 2.0
+  has no such gate, since the ECO cells of release 1.1 are not in its
+  synthesized netlist.
 - The longest new wire on a clock leaf for a spare flop (integration notes
   10.6) is reasoned from wire and cell figures; no spare flop was connected
   and timed.
@@ -221,11 +250,13 @@ simulator and the equivalence checker through `tools/tools.mk`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command of continuous integration (`.ci/run` calls it) |
-| `make signoff` | releases 1.0 and 1.1 rebuilt, the ECO of release 1.2 to GDS, the whole sign-off, the kit's whole DRC deck, power and IR drop at every corner, views and every own script; `SIGNOFF_ARGS=--release` adds the release bars |
+| `make signoff` | releases 1.0, 1.1 and 1.2 rebuilt and held to their released DEFs with the ECO stages' broken inputs, then the whole sign-off of release 1.2, the kit's whole DRC deck, power and IR drop at every corner, views and every own script; `SIGNOFF_ARGS=--release` adds the release bars |
 | `make vectors` | model self-test, then regenerates `tests/cases/` |
-| `make bench` | every testbench run in Verilator |
+| `make bench` | every testbench run in Verilator on the RTL of release 2.0 |
 | `make activity`, `make activity-mutants` | memory enables and clock gates against the specification in every testbench run, and the same check on patched copies of the RTL, where it must fail |
 | `make bench-random` | every testbench run from random register values, and the memory-enable assertion on a broken wrapper copy |
+| `make r2-synth`, `make r2-place`, `make r2-finish` | synthesis, placement, routing and GDS of release 2.0 into `build/r2/` (`make r2-floorplan`, `r2-cts` and `r2-route` stop earlier) |
+| `make r2-check-floorplan`, `make r2-bad-cases-flow`, `make r2-equivalence`, `make r2-equivalence-routed` | floorplan and scan check, the stage hooks on their broken inputs, and equivalence of the placed or routed netlist of release 2.0 with its RTL |
 | `make synth`, `make place`, `make finish` | synthesis, placement, routing and GDS of release 1.0 |
 | `make eco-start`, `make eco-layout` | release 1.0 rebuilt and checked against the released DEF, then the ECO of release 1.1 on it into `build/eco/` |
 | `make eco-views`, `make eco-equivalence`, `make eco-gatelevel`, `make eco-bad-cases` | views, equivalence, gate-level scripts and broken inputs of release 1.1 (sign-off configuration `signoff/pollack_cfr_1v1.toml`) |
@@ -233,9 +264,9 @@ simulator and the equivalence checker through `tools/tools.mk`.
 | `make eco2-views`, `make eco2-equivalence`, `make eco2-gatelevel`, `make eco2-bad-cases`, `make eco2-picture` | views with the spare tables, equivalence, gate-level scripts, broken inputs and pictures of release 1.2 |
 | `make current-density` | grid currents of the sign-off run (or `DENSITY_SIGNOFF=FOLDER`) against the kit's limits |
 | `make eco2-spare-list` | rewrites the frozen exception, `signoff/spare_flops_1v2.toml`, from the spare inventory |
-| `make bench-frozen`, `make bench-1v1` | the bench on the release 1.0 RTL, where only the R20 and R21 checks must fail, and on the release 1.1 RTL |
+| `make bench-frozen`, `make bench-1v1`, `make bench-1v2` | the bench on the release 1.0 RTL, where only the R20 and R21 checks must fail, and on the release 1.1 and 1.2 RTL |
 | `make views` | hand-off views of release 1.0 into `build/views/` |
-| `make check-floorplan`, `make equivalence`, `make equivalence-routed` | floorplan and scan check, equivalence of the placed or routed netlist with the RTL |
+| `make check-floorplan`, `make equivalence`, `make equivalence-routed` | the same for release 1.0 |
 | `make scan-sim`, `make four-state`, `make power-ratios` | gate-level scripts on the routed netlist; the power ratios at every corner, signed off at the typical one |
 | `make clock-report`, `make sram-hold` | clock gating, port-register clocks, SRAM input hold |
 | `make bad-cases` | each own check on its broken inputs in `tests/cases/` |

@@ -947,6 +947,10 @@ tie cell of ``revision_straps`` carries the ``keep`` attribute, because
 synthesis otherwise removes the cell of each pair whose output drives
 nothing, and the pair would then be lost for a later change in metal. The
 synthesized netlist of release 2.0 holds all sixteen (``make r2-synth``). The
+layout flow holds them from the floorplan on, because its removal of cells
+that drive nothing and its repair of tie cells after global placement left 3
+of the 16 in a first routed trial, and all 16 with them held (``make
+r2-finish``). The
 OR gate that the release 1.1 ECO added on ``ID`` bit 8 (R37) was a cell of the
 routed database only and is not in release 2.0, whose netlist also holds none
 of the other cells of that ECO. The changes for power that release 2.0 will

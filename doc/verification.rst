@@ -447,7 +447,7 @@ bad-power-ratios-corner       idle power raised to 5.5 mW in the slow    over th
 ============================= ========================================== =====================================
 
 The ECO stage of release 1.1 has its own broken inputs (``make
-eco-bad-cases``, in CI and ``make signoff``). An ECO file that names the
+eco-bad-cases``, in ``make signoff``). An ECO file that names the
 missing register ``u_cfr.search_started`` (``tests/cases/eco_bad``) stops the
 resolver with ``register u_cfr.search_started matches 0 cells``, and a setup
 margin of 3 ns on the changed cones, which meet setup by 1.57 ns, makes the
@@ -455,7 +455,7 @@ stage repair the new cells alone and then stop with ``the changed cones miss
 timing after repair``. Both were seen at the commits of run r11.
 
 The ECO stage of release 1.2 has broken inputs of its own too (``make
-eco2-bad-cases``, in CI and ``make signoff``). A spread of 1 um, which no
+eco2-bad-cases``, in ``make signoff``). A spread of 1 um, which no
 cluster can keep, stops the stage with ``spare cells could not be placed
 within 1 um of their cluster's site``. The spare inventory fails on a DEF with
 a logic cell 580 um from the only cluster and on one whose cluster lacks its

@@ -49,7 +49,16 @@ module control_registers #(
     localparam ADDR_WINDOW_BASE     = 5'h07;
     localparam ADDR_UNCLIPPED_PEAKS = 5'h08;
 
-    localparam [31:0] ID_VALUE = 32'h50430000 + CARRIERS;
+    localparam [7:0] CARRIER_COUNT = CARRIERS;
+
+    // Revision in bits 15:8, from tie cells that metal alone can change
+    wire [7:0] revision;
+
+    revision_straps #(
+        .REVISION (8'd3)
+    ) u_revision (
+        .revision (revision)
+    );
 
     wire       register_space = (access_addr[13:5] == 9'd0);
     wire [4:0] index          = access_addr[4:0];
@@ -191,7 +200,7 @@ module control_registers #(
     always @(*) begin
         read_value = 32'd0;
         case (index)
-            ADDR_ID:              read_value = ID_VALUE;
+            ADDR_ID:              read_value = {16'h5043, revision, CARRIER_COUNT};
             ADDR_CONTROL:         read_value = {31'd0, clip_enable_q};
             ADDR_STATUS:          read_value = {16'd0, bist_fail_ram, 2'b00, bist_fail, bist_done, sticky_q};
             ADDR_STATE:           read_value = {22'd0, bist_busy, window_in_flight, carrier_keyed};

@@ -77,8 +77,9 @@ module crest_reducer (
 
     wire delay_tail_active;
     wire window_tail_active;
+    wire windows_held;
 
-    wire busy        = (carrier_keyed != 8'd0) || window_in_flight;
+    wire busy        = (carrier_keyed != 8'd0) || windows_held;
     wire base_wanted = busy || delay_tail_active;
 
     // The delay line and the search start and stop at frame boundaries, so
@@ -94,13 +95,13 @@ module crest_reducer (
             search_enable <= 1'b1;
         end else if (frame_phase[3]) begin
             base_enable   <= base_wanted;
-            search_enable <= base_wanted && (clip_enable || window_in_flight);
+            search_enable <= base_wanted && (clip_enable || windows_held);
         end
     end
 
     always @(posedge clk) begin
         search_was_on <= search_enable;
-        window_enable <= core_rst_next || window_in_flight || window_tail_active;
+        window_enable <= core_rst_next || windows_held || window_tail_active;
     end
 
     wire restart = search_enable && !search_was_on;
@@ -178,7 +179,7 @@ module crest_reducer (
         .slot_held        (slot_held),
         .slot_weight      (slot_weight),
         .slot_start       (slot_start),
-        .window_in_flight (window_in_flight),
+        .window_in_flight (windows_held),
         .unclipped_event  (unclipped_event)
     );
 
@@ -220,7 +221,7 @@ module crest_reducer (
         .slot_weight        (slot_weight),
         .window_fb_rdata    (window_fb_rdata),
         .window_apply_rdata (window_apply_rdata),
-        .window_in_flight   (window_in_flight),
+        .window_in_flight   (windows_held),
         .feedback_sum       (feedback_sum),
         .apply_sum          (apply_sum),
         .apply_pending      (apply_pending),
@@ -239,6 +240,11 @@ module crest_reducer (
         .scaled_i          (scaled_i),
         .scaled_q          (scaled_q)
     );
+
+    // The flag seen by the register guards and STATE also covers the apply
+    // and write-back of the last windowed sample, because the write-back
+    // address depends on the window length.
+    assign window_in_flight = windows_held || apply_pending || writeback_pending;
 
     // ------------------------------------------------------------------------
     // Delay line

@@ -74,7 +74,9 @@ module peak_search (
     // ------------------------------------------------------------------------
 
     // Samples squared before the search clock restarted are not valid, so
-    // the first two comparisons after a restart are ignored.
+    // the first two comparisons after a restart are ignored. The restart
+    // cycle itself still sees the state frozen when the clock stopped, so
+    // it clears the candidate and masks the peak and the table read.
     reg [1:0] primed;
 
     always @(posedge clk) begin
@@ -101,9 +103,9 @@ module peak_search (
             candidate <= 1'b0;
             peak_q    <= 1'b0;
         end else begin
-            peak_q <= frame_phase[0] && candidate && !rising && clip_enable;
+            peak_q <= frame_phase[0] && candidate && !rising && clip_enable && !restart;
             if (frame_phase[0]) begin
-                candidate <= candidate_next;
+                candidate <= candidate_next && !restart;
             end
         end
     end
@@ -124,7 +126,7 @@ module peak_search (
         if (core_rst) begin
             excess_en_q <= 1'b0;
         end else begin
-            excess_en_q <= frame_phase[0] && candidate_next;
+            excess_en_q <= frame_phase[0] && candidate_next && !restart;
         end
     end
 

@@ -53,9 +53,13 @@ GATE_POWER   = sta -no_init -no_splash -threads 4 -exit
 # corner, for example make power-ratios CORNER=typ_1p20V_25C
 CORNER      ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
+# Routed parasitics, or a placed stage's estimate (mk/power_estimate.mk)
+GATE_PARASITICS ?= routed
+
 power-ratios:
 	python3 $(GATE_ROOT)/scripts/power_ratios.py --netlist $(GATE_NETLIST) --spef $(GATE_SPEF) \
 	    --sdc $(GATE_ROOT)/constraints/pollack_cfr.sdc --bench $(GATE_ROOT)/tb/pollack_cfr_tb.sv \
 	    --models $(GATE_MODELS) --srams $(GATE_SRAMS) --simulate '$(GATESIM_RUN)' \
 	    --activity '$(GATESIM_ACTIVITY)' --power '$(GATE_POWER)' --work $(GATE_WORK)/power \
+	    --parasitics '$(GATE_PARASITICS)' \
 	    $(addprefix --corner ,$(CORNER))

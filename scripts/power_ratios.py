@@ -225,6 +225,8 @@ def main():
     parser.add_argument("--corner", action="append", choices=sorted(SRAM_CORNERS),
                         help="corner of the power analysis, once for each; default typ_1p20V_25C")
     parser.add_argument("--report", help="judge this report of an earlier run at its one corner, and simulate nothing")
+    parser.add_argument("--parasitics", default="routed",
+                        help="what the parasitics are, for the report: routed, or an estimate of a stage")
     arguments = parser.parse_args()
     corners = arguments.corner or ["typ_1p20V_25C"]
     if arguments.report and len(corners) != 1:
@@ -269,7 +271,7 @@ def main():
 
         cells = {}
         shares = {}
-        print(f"Power at {corner} with the routed parasitics, mW:")
+        print(f"Power at {corner} with the {arguments.parasitics} parasitics, mW:")
         print(f"  {'run':<9} {'window ns':>9} {'sequential':>10} {'combinational':>13} {'clock':>8} "
               f"{'leakage':>8} {'std cells':>9} {'SRAMs (est.)':>12} {'annotated':>9}")
         for run in runs:

@@ -7,6 +7,9 @@
 BREAKDOWN_CORNER ?= typ_1p20V_25C
 BREAKDOWN_WORK   ?= $(GATE_WORK)/breakdown
 
+# BREAKDOWN_OPTIONS=--reuse-activity takes the simulations of an earlier run
+BREAKDOWN_OPTIONS ?=
+
 .PHONY: power-breakdown
 
 power-breakdown:
@@ -14,4 +17,4 @@ power-breakdown:
 	    --sdc $(GATE_ROOT)/constraints/pollack_cfr.sdc --bench $(GATE_ROOT)/tb/pollack_cfr_tb.sv \
 	    --models $(GATE_MODELS) --srams $(GATE_SRAMS) --simulate '$(GATESIM_RUN)' \
 	    --activity '$(GATESIM_ACTIVITY)' --power '$(GATE_POWER)' --corner $(BREAKDOWN_CORNER) \
-	    --work $(BREAKDOWN_WORK)
+	    --work $(BREAKDOWN_WORK) $(BREAKDOWN_OPTIONS)

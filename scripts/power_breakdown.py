@@ -23,7 +23,9 @@ HERE = Path(__file__).resolve().parent
 ROOT = HERE.parent
 DESIGN = "pollack_cfr"
 BENCH_TOP = "pollack_cfr_tb"
-MONITOR_TOP = "power_activity"
+# The counting top takes the name of the ratio runs' top. The random start
+# state follows the hierarchy, so the activity is then exactly theirs.
+MONITOR_TOP = "power_window"
 RUNS = ("workload", "idle", "two_gmsk")
 SAMPLE_NS = 4 * PERIOD_NS
 
@@ -335,7 +337,7 @@ def monitor_source(design, path):
     lines += ["    initial begin",
               "        if (!$value$plusargs(\"window_start_ns=%f\", window_start_ns) ||",
               "            !$value$plusargs(\"window_end_ns=%f\", window_end_ns)) begin",
-              "            $display(\"POWER ACTIVITY ERROR +window_start_ns and +window_end_ns are needed\");",
+              "            $display(\"POWER WINDOW ERROR +window_start_ns and +window_end_ns are needed\");",
               "            $finish;",
               "        end",
               "        #(window_start_ns);",
@@ -429,8 +431,8 @@ def main():
     parser.add_argument("--corner", default="typ_1p20V_25C", choices=sorted(SRAM_CORNERS))
     parser.add_argument("--work", required=True)
     parser.add_argument("--seed", type=int, default=1, help="seed of the random start state")
-    parser.add_argument("--tables-only", action="store_true",
-                        help="write the tables again from the logs and reports of an earlier run in --work")
+    parser.add_argument("--reuse-activity", action="store_true",
+                        help="take the activity and counts of an earlier run in --work and simulate nothing")
     arguments = parser.parse_args()
 
     start = time.monotonic()
@@ -448,7 +450,7 @@ def main():
     flops = [name for name, kind in design.kind.items() if kind == "flop"]
     print(f"netlist: {len(design.kind)} instances, {len(flops)} flops, {len(gates)} clock gates, "
           f"{len(design.clock_cells) - len(gates)} clock buffers, {design.shared} logic cells shared by cones")
-    monitor = work / "power_activity.sv"
+    monitor = work / f"{MONITOR_TOP}.sv"
     monitor_source(design, monitor)
 
     # Window of every run from the bench on the netlist
@@ -491,7 +493,7 @@ def main():
                         activity=work / f"{run}_{part}_nets.saif", scope=f"{MONITOR_TOP}.bench.dut",
                         from_ps=begin * 1000, design=DESIGN, seed=arguments.seed)
 
-    if arguments.tables_only:
+    if arguments.reuse_activity:
         results = {job: (0, (work / f"{job[0]}_{job[1]}.log").read_text(), 0.0) for job in jobs}
     else:
         with ThreadPoolExecutor(max_workers=4) as pool:
@@ -507,8 +509,9 @@ def main():
         if status != 0 or "POWER ACTIVITY END" not in log or errors or not raw.is_file():
             fail(f"the {run} {part} run ended with status {status} and {errors} bench errors, "
                  f"see {work / f'{run}_{part}.log'}")
-        if arguments.tables_only:
-            scope, unknown = None, 0.0
+        if arguments.reuse_activity:
+            scope = f"{MONITOR_TOP}/bench/dut"
+            unknown = 0.0
         else:
             scope, duration, unknown = pin_activity(netlist, raw, work / f"{run}_{part}.saif")
         print(f"{run:<9} {part:<8} {begin} to {end} ns, {100 * unknown:.2f}% of net time unknown ({seconds:.0f} s)")
@@ -528,12 +531,10 @@ def main():
         "SRAM_CORNER": SRAM_CORNERS[arguments.corner], "REPORTS": str(work),
     }
     report = work / f"power_{arguments.corner}.log"
-    if not arguments.tables_only:
-        with open(report, "w") as output:
-            status = subprocess.run(shlex.split(arguments.power) + [str(HERE / "power_breakdown.tcl")],
-                                    stdout=output, stderr=subprocess.STDOUT,
-                                    env={**os.environ, **environment}).returncode
-    if (not arguments.tables_only and status != 0) or "POWER BREAKDOWN END" not in report.read_text():
+    with open(report, "w") as output:
+        status = subprocess.run(shlex.split(arguments.power) + [str(HERE / "power_breakdown.tcl")],
+                                stdout=output, stderr=subprocess.STDOUT, env={**os.environ, **environment}).returncode
+    if status != 0 or "POWER BREAKDOWN END" not in report.read_text():
         fail(f"the power analysis ended with status {status}, see {report}")
 
     text = summarize(design, windows, counts, work, gates)
@@ -616,11 +617,11 @@ def summarize(design, windows, counts, work, gates):
     out += ["Units", "", table(["unit", "flops", "logic", "flop clock", "flop data", "logic (mW)",
                                 "workload", "idle", "two_gmsk"], rows), ""]
 
-    # Classes
+    # Classes, with the internal, switching and leakage parts of the workload
     classes = defaultdict(lambda: defaultdict(float))
     for run in RUNS:
         for name, kind in design.kind.items():
-            total = power[run][name][3]
+            values = power[run][name]
             if name in design.clock_cells:
                 if kind == "gate":
                     label = "clock gates"
@@ -629,9 +630,13 @@ def summarize(design, windows, counts, work, gates):
                 else:
                     label = "clock buffers before the gates"
             elif kind == "flop":
-                clock_part = quiet[run].get(name, power[run][name])[3]
-                classes["flop clock pins"][run] += clock_part
-                label, total = "flop data", total - clock_part
+                clock_part = quiet[run].get(name, values)
+                classes["flop clock pins"][run] += clock_part[3]
+                if run == "workload":
+                    for index, part in enumerate(("internal", "switching", "leakage")):
+                        classes["flop clock pins"][part] += clock_part[index]
+                label = "flop data"
+                values = tuple(whole - clock for whole, clock in zip(values, clock_part))
             elif kind == "macro":
                 label = f"SRAM {name} (est.)"
             elif kind == "tie" or name.startswith("spare_"):
@@ -640,7 +645,10 @@ def summarize(design, windows, counts, work, gates):
                 shares = design.share[name]
                 label = next((cause for cause in ("scan path", "scan enable tree", "reset tree") if cause in shares),
                              "logic")
-            classes[label][run] += total
+            classes[label][run] += values[3]
+            if run == "workload":
+                for index, part in enumerate(("internal", "switching", "leakage")):
+                    classes[label][part] += values[index]
     cycles = {run: counts[run]["cycles"]["clk"] for run in RUNS}
     rows = []
     for label in sorted(classes, key=lambda label: (label.startswith("SRAM"), -classes[label]["workload"])):
@@ -649,8 +657,14 @@ def summarize(design, windows, counts, work, gates):
             name = label.split()[1]
             reads, writes = counts["workload"]["srams"][name]
             access = f"{reads / cycles['workload']:.3f} / {writes / cycles['workload']:.3f}"
-        rows.append([label] + [mw(classes[label][run]) for run in RUNS] + [access])
-    out += ["Classes", "", table(["class", "workload (mW)", "idle", "two_gmsk", "reads / writes a cycle"], rows), ""]
+        rows.append([label] + [mw(classes[label][part]) for part in ("internal", "switching", "leakage")]
+                    + [mw(classes[label][run]) for run in RUNS] + [access])
+    rows.append(["total"] + [mw(sum(classes[label][part] for label in classes))
+                             for part in ("internal", "switching", "leakage") + RUNS] + [""])
+    out += ["Classes: internal, switching and leakage power of the workload, and the total of each run (mW), "
+            "with the SRAM reads and writes a cycle of the workload", "",
+            table(["class", "internal", "switching", "leakage", "workload", "idle", "two_gmsk",
+                   "reads / writes"], rows), ""]
 
     # Clock gates and register groups. A clock pulse in which no bit of a group
     # changes is idle, and its share of the group's clock power is counted.
@@ -676,24 +690,26 @@ def summarize(design, windows, counts, work, gates):
                 for run in RUNS}
         groups[group] = {"bits": bits, "gate": gate, "domain": domain, "runs": runs, "new": new, "idle": idle}
 
-    tree = defaultdict(float)
+    tree = defaultdict(lambda: defaultdict(float))
     for name, (root, gate) in design.clock_cells.items():
-        tree[gate if design.kind[name] != "gate" else name] += power["workload"][name][3]
+        for run in RUNS:
+            tree[gate if design.kind[name] != "gate" else name][run] += power[run][name][3]
     rows = []
-    for gate in sorted(gates, key=lambda gate: -tree[gate]):
+    for gate in sorted(gates, key=lambda gate: -tree[gate]["workload"]):
         behind = [group for group, values in groups.items() if values["gate"] == gate]
         flops = sum(groups[group]["bits"] for group in behind)
         new = {run: sum(groups[group]["new"][run] * groups[group]["bits"] for group in behind) / max(1, flops)
                for run in RUNS}
         runs = {run: gate_share(run, gate) for run in RUNS}
-        idle_tree = tree[gate] * (1 - min(1.0, new["workload"] / runs["workload"])) if runs["workload"] else 0.0
-        idle_flops = sum(groups[group]["idle"]["workload"] for group in behind)
-        rows.append([gate.replace(".u_cell", ""), flops, mw(tree[gate]), mw(idle_tree), mw(idle_flops)]
+        idle = {run: (tree[gate][run] * (1 - min(1.0, new[run] / runs[run])) if runs[run] else 0.0)
+                + sum(groups[group]["idle"][run] for group in behind) for run in ("workload", "two_gmsk")}
+        rows.append([gate.replace(".u_cell", ""), flops, mw(tree[gate]["workload"]), mw(idle["workload"]),
+                     mw(idle["two_gmsk"])]
                     + [f"{100 * runs[run]:.1f}" for run in RUNS] + [f"{100 * new[run]:.1f}" for run in RUNS])
-    out += ["Clock gates: gated tree and gate power, the idle part of the tree and of the flop clock pins behind "
-            "it in the workload (mW), and the share of cycles in which the clock runs and in which a register "
-            "group behind it takes a new value, weighted by bits (%)", "",
-            table(["gate", "flops", "tree", "idle tree", "idle flops", "runs wl", "runs idle", "runs 2g",
+    out += ["Clock gates: gated tree and gate power in the workload, the idle part of the tree and of the flop "
+            "clock pins behind the gate in the workload and two-GMSK runs (mW), and the share of cycles in which "
+            "the clock runs and in which a register group behind it takes a new value, weighted by bits (%)", "",
+            table(["gate", "flops", "tree", "idle wl", "idle 2g", "runs wl", "runs idle", "runs 2g",
                    "new wl", "new idle", "new 2g"], rows), ""]
 
     rows = []
@@ -711,6 +727,13 @@ def summarize(design, windows, counts, work, gates):
             "takes a new value (%)", "",
             table(["group", "bits", "clock", "clock", "idle wl", "idle 2g", "total", "runs wl", "runs idle",
                    "runs 2g", "new wl", "new idle", "new 2g"], rows), ""]
+
+    free = [group for group, values in groups.items() if values["gate"] is None]
+    rows = [[run, sum(groups[group]["bits"] for group in free),
+             mw(sum(group_power[group][run + " clock"] for group in free)),
+             mw(sum(groups[group]["idle"][run] for group in free))] for run in RUNS]
+    out += ["Flops on a free-running clock: count, clock pin power and its idle part (mW)", "",
+            table(["run", "flops", "clock", "idle"], rows), ""]
 
     idle_units = defaultdict(lambda: defaultdict(float))
     for group, values in groups.items():

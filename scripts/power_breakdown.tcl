@@ -23,6 +23,8 @@ read_sdc $::env(SDC)
 
 # Every flop pin but the clock, made quiet for the clock-only figure. Each pin
 # keeps its duty, because the clock pin's internal power depends on the state.
+# The duties are read before any is set, since each change of activity makes
+# the next read propagate again.
 set flops [get_cells -filter "ref_name =~ sg13g2_*df*"]
 set flop_data_pins {}
 foreach pin [get_pins -of_objects $flops] {
@@ -44,8 +46,12 @@ foreach {run activity} $::env(ACTIVITY) {
     report_power -digits 8 > $reports/${run}_design.txt
     if {[string match *_window $run]} {
         report_power -instances [get_cells *] -digits 8 > $reports/${run}_instances.txt
+        set duties {}
         foreach pin $flop_data_pins {
-            set_power_activity -pins $pin -density 0 -duty [lindex [get_property $pin activity] 1]
+            lappend duties [lindex [get_property $pin activity] 1]
+        }
+        foreach pin $flop_data_pins duty $duties {
+            set_power_activity -pins $pin -density 0 -duty $duty
         }
         report_power -instances $flops -digits 8 > $reports/${run}_flop_clock.txt
     }

@@ -26,6 +26,7 @@ r10_release         8ebe332 release    +0.451    0        +0.060   0        0   
 r11_eco             e222185 release    +0.449    0        +0.060   0        0     731,708
 r12_spares          fa73326 release    +0.449    0        +0.060   0        0     748,634
 r13_full_deck       d68b53a release    +0.449    0        +0.060   0        0     748,634
+r14_power           fa73326 power      -         -        -        -        -     -
 =================== ======= ========== ========= ======== ======== ======== ===== ==========
 
 The r01 figures are those of four carriers, from the synthesis report with
@@ -51,3 +52,8 @@ the release run from a clean checkout, the kit's whole DRC deck (862 rules, no
 marker) and power, IR drop and current density at the slow, typical and fast
 corners. Its DRC column counts both the main rules of the release run and the
 whole deck.
+
+r14 breaks the power of release 1.2 down by unit, class of cell and clock
+gate at the typical corner, ranks the clock pulses that load no new value,
+and gives the power ratios over the gap-free part of the steady window. The
+layout is not changed.

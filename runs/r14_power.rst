@@ -168,31 +168,83 @@ reads and writes 0.25.
 Clock gates and register groups
 -------------------------------
 
-The gates with the largest trees, or with an idle part above 0.1 mW, are
-given below. The tree column is the power of the gate and the buffers after
-it in the workload, and the idle columns add the idle part of the tree and of
-the flop clock pins behind the gate (mW). The shares are of ``clk`` cycles
-(%), and the new-value share is weighted by the bits of each group. At idle
-every gate below stays closed.
+Every gate is given below, largest tree first. The tree column is the power
+of the gate and the buffers after it in the workload, and the idle columns
+add the idle part of the tree and of the flop clock pins behind the gate
+(mW). The shares are of the gate's clock cycles (%), and the new-value share
+is weighted by the bits of each group behind the gate. At idle every gate
+stays closed.
 
-============================= ===== ===== ========= ========= ========= ========= ========= =========
-Gate                          Flops Tree  Idle part Idle part Runs      New value Runs      New value
-                                          workload  two GMSK  workload  workload  two GMSK  two GMSK
-============================= ===== ===== ========= ========= ========= ========= ========= =========
-``u_cfr.u_cg_search``         396   0.890 2.217     0.000     100.0     23.8      0.0       0.0
-``u_shaper.u_cg_products``    405   0.562 0.803     0.000     56.2      29.7      0.0       0.0
-``u_mixer_a.u_cg_multiply``   324   0.549 0.575     0.578     75.0      49.7      50.0      24.5
-``u_mixer_b.u_cg_multiply``   324   0.543 0.573     0.593     75.0      49.6      50.0      23.8
-``u_cfr.u_cg_window``         213   0.148 0.361     0.000     28.0      6.8       0.0       0.0
-``u_cfr.u_cg_base``           59    0.187 0.357     0.376     100.0     27.7      100.0     23.7
-``u_shaper.u_cg_sums``        118   0.179 0.208     0.000     56.2      32.8      0.0       0.0
-``u_cfr.u_scaler.u_cg_scale`` 162   0.071 0.142     0.000     17.9      6.0       0.0       0.0
-``u_sum.u_cg_sum``            38    0.092 0.136     0.204     100.0     49.8      100.0     24.9
-``u_mixer_b.u_cg_result``     68    0.159 0.135     0.137     75.0      49.6      50.0      24.5
-``u_mixer_a.u_cg_result``     68    0.102 0.115     0.115     75.0      49.8      50.0      24.9
-``u_gain.u_cg_multiply``      59    0.122 0.113     0.057     75.0      49.3      37.5      24.6
-``u_pulse_ram.u_cg_read``     64    0.086 0.000     0.000     50.0      50.0      25.0      25.0
-============================= ===== ===== ========= ========= ========= ========= ========= =========
+======================================================= ===== ===== ========= ========= ======== ========= ======== =========
+Gate                                                    Flops Tree  Idle part Idle part Runs     New value Runs     New value
+                                                                    workload  two GMSK  workload workload  two GMSK two GMSK
+======================================================= ===== ===== ========= ========= ======== ========= ======== =========
+``u_cfr.u_cg_search``                                   396   0.890 2.217     0.000     100.0    23.8      0.0      0.0
+``u_shaper.u_cg_products``                              405   0.562 0.803     0.000     56.2     29.7      0.0      0.0
+``u_mixer_a.u_cg_multiply``                             324   0.549 0.575     0.578     75.0     49.7      50.0     24.5
+``u_mixer_b.u_cg_multiply``                             324   0.543 0.573     0.593     75.0     49.6      50.0     23.8
+``u_cfr.u_cg_base``                                     59    0.187 0.357     0.376     100.0    27.7      100.0    23.7
+``u_shaper.u_cg_sums``                                  118   0.179 0.208     0.000     56.2     32.8      0.0      0.0
+``u_mixer_b.u_cg_result``                               68    0.159 0.135     0.137     75.0     49.6      50.0     24.5
+``u_carrier[2].u_channel.u_cg_step``                    120   0.153 0.019     0.000     50.0     47.8      0.0      0.0
+``u_carrier[3].u_channel.u_cg_step``                    120   0.152 0.018     0.000     50.0     47.9      0.0      0.0
+``u_carrier[0].u_channel.u_cg_step``                    120   0.149 0.005     0.020     50.0     49.4      50.0     47.7
+``u_cfr.u_cg_window``                                   213   0.148 0.361     0.000     28.0     6.8       0.0      0.0
+``u_carrier[1].u_channel.u_cg_step``                    120   0.147 0.006     0.035     50.0     49.3      50.0     45.9
+``u_gain.u_cg_multiply``                                59    0.122 0.113     0.057     75.0     49.3      37.5     24.6
+``u_mixer_a.u_cg_result``                               68    0.102 0.115     0.115     75.0     49.8      50.0     24.9
+``u_shaper.u_cg_symbols``                               80    0.097 0.002     0.000     37.5     37.1      0.0      0.0
+``u_mixer_a.u_cg_operand``                              64    0.096 0.001     0.003     50.0     49.8      25.0     24.3
+``u_sum.u_cg_sum``                                      38    0.092 0.136     0.204     100.0    49.8      100.0    24.9
+``u_pulse_ram.u_cg_read``                               64    0.086 0.000     0.000     50.0     50.0      25.0     25.0
+``u_mixer_b.u_cg_operand``                              64    0.082 0.002     0.006     50.0     49.7      25.0     23.7
+``u_cfr.u_scaler.u_cg_scale``                           162   0.071 0.142     0.000     17.9     6.0       0.0      0.0
+``u_shaper.u_cg_taps``                                  107   0.071 0.011     0.006     25.0     23.6      12.5     11.8
+``u_nco_ram_b.u_cg_read``                               32    0.059 0.001     0.000     50.0     49.6      25.0     25.0
+``u_nco_ram_a.u_cg_read``                               32    0.056 0.001     0.000     50.0     49.8      25.0     25.0
+``u_shaper.u_cg_tap_stage``                             64    0.053 0.000     0.000     25.0     25.0      12.5     12.5
+``u_carrier[0].u_channel.u_cg_comb``                    140   0.041 0.005     0.006     12.5     12.0      12.5     11.9
+``u_carrier[3].u_channel.u_cg_comb``                    140   0.041 0.008     0.000     12.5     11.7      0.0      0.0
+``u_carrier[2].u_channel.u_cg_comb``                    140   0.041 0.005     0.000     12.5     11.9      0.0      0.0
+``u_carrier[1].u_channel.u_cg_comb``                    140   0.041 0.004     0.011     12.5     12.0      12.5     11.4
+``u_mixer_b.u_cg_front``                                14    0.032 0.034     0.034     100.0    66.8      75.0     44.5
+``u_output.u_cg_output``                                32    0.032 0.000     0.000     25.0     25.0      25.0     25.0
+``u_carrier[2].u_channel.u_cg_nco``                     24    0.030 0.000     0.000     25.0     25.0      0.0      0.0
+``u_carrier[0].u_channel.u_cg_nco``                     24    0.030 0.000     0.000     25.0     25.0      25.0     25.0
+``u_mixer_a.u_cg_front``                                14    0.029 0.034     0.034     100.0    66.5      75.0     44.5
+``u_gain.u_cg_output``                                  16    0.027 0.001     0.001     50.0     49.3      25.0     24.6
+``u_delay_ram.u_cg_read``                               32    0.024 0.000     0.000     31.0     31.0      25.0     25.0
+``u_sum.u_cg_composite``                                32    0.024 0.000     0.000     25.0     24.9      25.0     24.9
+``u_carrier[3].u_channel.u_cg_nco``                     24    0.023 0.000     0.000     25.0     25.0      0.0      0.0
+``u_carrier[1].u_channel.u_cg_nco``                     24    0.023 0.000     0.000     25.0     25.0      25.0     25.0
+``u_shaper.u_cg_output``                                16    0.019 0.001     0.000     50.0     49.3      25.0     24.6
+``u_gain.u_cg_operand``                                 19    0.018 0.000     0.000     25.0     25.0      12.5     12.5
+``u_carrier[3].u_channel.u_cg_history``                 36    0.010 0.018     0.000     6.2      1.2       0.0      0.0
+``u_carrier[0].u_channel.u_cg_history``                 36    0.010 0.018     0.019     6.3      1.2       6.2      1.2
+``u_carrier[1].u_channel.u_cg_history``                 36    0.010 0.018     0.019     6.3      1.2       6.2      1.2
+``u_window_apply_ram.u_cg_read``                        16    0.009 0.001     0.000     7.9      7.6       0.0      0.0
+``u_carrier[2].u_channel.u_cg_history``                 36    0.008 0.017     0.000     6.3      1.1       0.0      0.0
+``u_shaper.u_cg_address``                               7     0.008 0.000     0.000     25.0     25.0      12.5     12.5
+``u_phase_ram.u_cg_read``                               32    0.008 0.001     0.001     6.2      5.8       12.3     11.8
+``u_shaper.u_cg_gmsk_sum``                              32    0.007 0.001     0.001     6.3      6.0       12.5     12.3
+``u_shaper.u_cg_gmsk_index``                            11    0.004 0.002     0.002     6.3      4.3       12.5     10.3
+``u_input.carrier_state[2].present_carrier.u_cg_burst`` 9     0.004 0.001     0.000     6.3      5.6       0.0      0.0
+``u_input.carrier_state[3].present_carrier.u_cg_burst`` 9     0.004 0.001     0.000     6.2      5.6       0.0      0.0
+``u_input.carrier_state[1].present_carrier.u_cg_burst`` 9     0.004 0.001     0.001     6.3      5.6       6.2      5.6
+``u_input.carrier_state[0].present_carrier.u_cg_burst`` 9     0.004 0.001     0.001     6.3      5.6       6.2      5.6
+``u_cfr.u_slots.u_cg_slot``                             120   0.004 0.005     0.000     0.5      0.1       0.0      0.0
+``u_window_fb_ram.u_cg_read``                           16    0.003 0.000     0.000     3.0      3.0       0.0      0.0
+``u_shaper.u_cg_gmsk_quadrant``                         3     0.003 0.004     0.003     6.3      0.1       12.5     5.9
+``u_mapper.u_cg_mapper``                                33    0.003 0.003     0.002     0.7      0.2       0.3      0.1
+``u_input.u_cg_symbol``                                 8     0.002 0.001     0.001     0.7      0.5       0.4      0.3
+``u_excess_ram.u_cg_read``                              16    0.002 0.000     0.000     0.5      0.5       0.0      0.0
+``u_regport.u_control.u_cg_config``                     213   0.002 0.000     0.000     0.0      0.0       0.0      0.0
+``u_regport.u_access.u_cg_capture``                     47    0.002 0.000     0.000     0.0      0.0       0.0      0.0
+``u_regport.u_table.u_cg_table``                        45    0.002 0.000     0.000     0.0      0.0       0.0      0.0
+``u_bist.u_cg_test``                                    35    0.002 0.000     0.000     0.0      0.0       0.0      0.0
+``u_regport.u_front.u_cg_load``                         47    0.001 0.000     0.000     0.0      0.0       0.0      0.0
+``u_regport.u_front.u_cg_capture``                      32    0.001 0.000     0.000     0.0      0.0       0.0      0.0
+======================================================= ===== ===== ========= ========= ======== ========= ======== =========
 
 The carrier step, NCO and comb gates, the SRAM read gates, the operand gates
 and the output register take a new value in nearly every cycle their clock
@@ -264,7 +316,7 @@ estimates of what exact gating would save.
                                                                           against 6.0%.
 5 free-running register-port and input      0.49      0.49      0.49      ``read_data_q``, ``unclipped_q`` and
   registers                                                               ``sticky_q`` run on ``clk`` and change only at an
-                                                                          access or an unclipped peak.
+                                                                          access, a status event or an unclipped peak.
                                                                           ``u_input.pin_data_q`` changes in 1.4% of
                                                                           cycles.
 6 delay-line control behind                 0.36      0         0.38      The base clock runs every cycle while a carrier

@@ -69,7 +69,8 @@ enable pin of a clock gate counts as a D pin of the gate's unit, and every
 SRAM input pin as one of the SRAM wrappers. A cell in the cones of several
 units is split evenly between them (1,023 cells). Cells that only scan data,
 scan enable or reset pins reach form classes of their own, and cells in no
-cone (the output port buffers) go with the unit that drives them. The clock
+cone (the output port buffers) go with the unit that drives them. The same
+even split between register groups gives the logic behind each group. The clock
 network is every cell on the paths from ``clk`` and ``reg_clk`` to clock
 pins (1,079 buffers and 65 gates), and its power is a unit of its own. The
 SRAM figures come from the macros' typical Liberty views and are estimates.
@@ -286,10 +287,12 @@ idle clock pulses cost 4.96 mW of flop clock-pin power in the workload,
 Avoidable power, largest first
 ------------------------------
 
-The parts below are clock pulses that load no new value, each with its
-cause in the release 1.2 RTL. The figures are the idle parts of the flop
-clock pins and of the gated tree from the tables above (mW), and are
-estimates of what exact gating would save.
+The parts below are clock pulses that load no new value, and logic that
+toggles for registers that do not load, each with its cause in the release
+1.2 RTL. The figures for clock pulses are the idle parts of the flop clock
+pins and of the gated tree from the tables above. Those for logic are the
+power of the cells named in the cause, taken from the same per-instance
+reports (mW). All are estimates of what exact gating would save.
 
 = ========================================= ========= ========= ========= ===============================================
 # Part                                      Full load Idle run  Two GMSK  Cause
@@ -322,14 +325,29 @@ estimates of what exact gating would save.
 6 delay-line control behind                 0.36      0         0.38      The base clock runs every cycle while a carrier
   ``u_cfr.u_cg_base``                                                     is keyed. ``wdata_q`` loads in 31% of cycles,
                                                                           ``fill`` and ``tail`` never.
-7 carrier sum accumulator                   0.14      0         0.20      ``u_cg_sum`` runs every cycle while a carrier is
+7 ``frame_phase`` fan-out in the crest      0.34      0.31      0.32      The four ``u_cfr.frame_phase`` flops run free and
+  reducer                                                                 drive 103 buffers and the selects of 447
+                                                                          enable multiplexers of the registers in part 1,
+                                                                          which toggle every other cycle in every run,
+                                                                          also while those registers' clocks are stopped.
+8 carrier sum accumulator                   0.14      0         0.20      ``u_cg_sum`` runs every cycle while a carrier is
                                                                           keyed. With four carriers the lanes deliver in
                                                                           two cycles of four, so ``total_*`` adds zeros in
                                                                           the others.
+9 EDGE multipliers of the shaper in GMSK    not       0         0.25      The five EDGE multipliers take ``taps``, which
+  slots                                     separated                     loads for GMSK slots too, so their partial
+                                                                          products and the ``symbols`` logic toggle while
+                                                                          the products gate stays closed. In the workload
+                                                                          the same happens in the GMSK slots, but that
+                                                                          share was not separated from the EDGE slots.
 = ========================================= ========= ========= ========= ===============================================
 
-Together they come to 6.23 mW at full load, 2.55 mW with two GMSK carriers
-and 0.49 mW at idle, 16%, 14% and 11% of standard-cell power. No SRAM read
+Together they come to 6.56 mW at full load, 3.11 mW with two GMSK carriers
+and 0.79 mW at idle, about 17% of standard-cell power in each run. The logic
+table of ``breakdown.rst`` lists the logic in the D-input cones of every
+register group. Logic in the cones of groups whose clock never runs draws
+0.084 mW in the workload, 0.506 mW at idle and 0.660 mW with two GMSK
+carriers, and parts 7 and 9 are the traced causes of most of it. No SRAM read
 was found whose word goes unused, and the reads a cycle match the schedule
 for four carriers. The clock buffers before the gates (2.10 mW in every run)
 are not counted as avoidable. Of them, 12 of the 24 ``buf_16`` and 91 of the
@@ -339,10 +357,10 @@ run r05 found that a tree of buffers of strength 8 at most drew no less.
 Note that the ratios are taken against full load, so a saving at full load
 alone raises them. Parts 1, 3 and 4 together (3.73 mW, workload only) would
 take full load to 34.04 mW and the two-GMSK ratio to 52.6%, over its limit.
-All seven parts together would give 31.54 mW at full load, 4.15 mW idle
-(13.2%) and 15.34 mW with two GMSK carriers (48.6%). These sums are
-estimates from the idle parts above and were not checked on a changed
-layout.
+All nine parts together would give 31.21 mW at full load, 3.84 mW idle
+(12.3%) and 14.78 mW with two GMSK carriers (47.4%), so the ratios would stay
+where they are while every run draws less. These sums are estimates from
+the figures above and were not checked on a changed RTL or layout.
 
 Power ratios over the gap-free window
 -------------------------------------
@@ -394,7 +412,7 @@ Liberty views and are estimates. The sign-off's power check, and so its
 clock figure of 7.21 mW, was not rerun. The idle parts and the projected
 ratios above are estimates that were not checked by changing the RTL or the
 layout. The attribution of a combinational cell shared by several cones is
-an even split. Logic whose operands toggle while its result is not loaded
-was not separated from useful logic power, and the clock-tree sizing was not
-tried again. A run with missing inputs fails
+an even split. Logic that toggles while its result is not loaded was traced
+only where the result's clock never runs (parts 7 and 9), and the clock-tree
+sizing was not tried again. A run with missing inputs fails
 (``POWER BREAKDOWN FAIL: missing .../6_final.v, .../6_final.spef``).

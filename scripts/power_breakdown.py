@@ -220,6 +220,18 @@ class Design:
             elif kind == "macro":
                 data["SRAM wrappers"] += [net for pin, net in self.inputs(name) if pin not in MACRO_CLOCKS]
 
+        # The same split between register groups, for the logic behind each
+        group_nets = defaultdict(list)
+        for name, kind in self.kind.items():
+            if kind == "flop":
+                group_nets[group_of(name)] += [net for pin, net in self.inputs(name) if pin == "D"]
+        group_members = defaultdict(set)
+        for group, nets in group_nets.items():
+            for name in self.cone(nets):
+                group_members[name].add(group)
+        self.group_share = {name: {group: 1.0 / len(groups) for group in groups}
+                            for name, groups in group_members.items()}
+
         members = defaultdict(set)
         for unit, nets in data.items():
             for name in self.cone(nets):
@@ -734,6 +746,30 @@ def summarize(design, windows, counts, work, gates):
              mw(sum(groups[group]["idle"][run] for group in free))] for run in RUNS]
     out += ["Flops on a free-running clock: count, clock pin power and its idle part (mW)", "",
             table(["run", "flops", "clock", "idle"], rows), ""]
+
+    # Logic in the D-input cones of each group against the cycles its clock runs
+    group_logic = defaultdict(lambda: defaultdict(float))
+    for name, shares in design.group_share.items():
+        for group, share in shares.items():
+            group_logic[group]["cells"] += share
+            for run in RUNS:
+                group_logic[group][run] += power[run][name][3] * share
+    rows = []
+    for group in sorted(group_logic, key=lambda group: -max(group_logic[group][run] for run in RUNS))[:40]:
+        values = groups.get(group)
+        if values is None:
+            continue
+        rows.append([group, f"{group_logic[group]['cells']:.0f}"]
+                    + [item for run in RUNS for item in (mw(group_logic[group][run]),
+                                                         f"{100 * values['runs'][run]:.1f}")])
+    unloaded = {run: sum(group_logic[group][run] for group, values in groups.items() if values["runs"][run] == 0)
+                for run in RUNS}
+    rows.append(["groups whose clock never runs", ""]
+                + [item for run in RUNS for item in (mw(unloaded[run]), "0.0")])
+    out += ["Logic in the D-input cones of each register group, split evenly where cones share a cell, against "
+            "the share of cycles in which the group's clock runs (mW, %), the 40 largest", "",
+            table(["group", "cells", "logic wl", "runs wl", "logic idle", "runs idle", "logic 2g", "runs 2g"],
+                  rows), ""]
 
     idle_units = defaultdict(lambda: defaultdict(float))
     for group, values in groups.items():

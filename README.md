@@ -268,6 +268,7 @@ simulator and the equivalence checker through `tools/tools.mk`.
 | `make views` | hand-off views of release 1.0 into `build/views/` |
 | `make check-floorplan`, `make equivalence`, `make equivalence-routed` | the same for release 1.0 |
 | `make scan-sim`, `make four-state`, `make power-ratios` | gate-level scripts on the routed netlist; the power ratios at every corner, signed off at the typical one |
+| `make power-breakdown` | power of the routed netlist by unit, class of cell and clock gate at the typical corner, with clock pulses against new values and the ratios over the gap-free window (run r14) |
 | `make clock-report`, `make sram-hold` | clock gating, port-register clocks, SRAM input hold |
 | `make bad-cases` | each own check on its broken inputs in `tests/cases/` |
 | `scripts/compare_ports.sh PATCH` | every output port of every testbench run on the RTL against a patched copy (mutants in `tests/cases/mutants/`) |

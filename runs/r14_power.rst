@@ -40,7 +40,7 @@ Method
 ------
 
 ``make power-breakdown`` (``scripts/power_breakdown.py`` and
-``scripts/power_breakdown.tcl``, about 10 minutes) simulates the three runs
+``scripts/power_breakdown.tcl``, about 6 minutes) simulates the three runs
 on the routed netlist in two states from the random start of seed 1, as the
 power ratios do. The top of these simulations is written from the netlist
 and also counts, within the window, the rising edges of every gated clock,
@@ -251,9 +251,10 @@ The carrier step, NCO and comb gates, the SRAM read gates, the operand gates
 and the output register take a new value in nearly every cycle their clock
 runs, so they waste little (the four step gates together 0.05 mW). The 239
 flops on a free-running clock draw 1.31 mW on their clock pins in the
-workload and 1.41 mW at idle, of which 0.93 and 1.33 mW are idle pulses. Most
-of them are the enable registers of the gates and the valid pipelines, which
-must run.
+workload and 1.41 mW at idle, of which 0.93 and 1.33 mW are idle pulses.
+About half of the idle figure (0.71 mW in 117 flops) is the enable registers
+of the gates and the valid pipelines, which must run, and the largest of the
+rest are the register-port registers of part 5 below.
 
 The register groups with the largest idle part in the workload are given
 below (mW of clock-pin power, shares in % of ``clk`` cycles). A row that

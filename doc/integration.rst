@@ -415,13 +415,11 @@ two_gmsk  9 to 8,457    174,601 to 410,937   carrier 1, 4,503 to 4,632    1.5%  
 
 The windows are 8,439 and 8,449 samples long (33,756 and 33,796 cycles). The
 testbench's window is kept, so that figures before and after a change compare
-on the same span. Power over the gap-free parts has not been measured yet, so
-every figure of this section includes the gap.
-
-.. Gap-free figures, to be filled in from the run that takes them:
-   Over the gap-free parts at the typical corner (run rNN), full load is
-   __ mW of standard cells against 37.77 mW over the window, and the two-GMSK
-   ratio is __% against 47.37%.
+on the same span, and every other figure of this section includes the gap.
+Over the gap-free parts at the typical corner (run r14, 229,147 to 380,699 ns
+and 174,601 to 300,307 ns), full load is 38.14 mW of standard cells against
+37.77 mW over the window. Idle is 12.16% of it against 12.28%, and the two-GMSK
+run draws 17.94 mW, 47.03% against 47.37%.
 
 All figures of this section come from the routed layout of release 1.2 (run
 r13). The corners are those of the kit, slow (1.08 V, 125 C), typical (1.20 V,

@@ -29,6 +29,10 @@ the value whose synthesized cell count comes nearest the planned 32,000 cells
 (Section 7). The register port reports it, and the release, in the ``ID``
 register.
 
+Standard-cell power at full load is at most 33.99 mW at the typical corner,
+a tenth below release 1.2, and the block draws at most 15% of it at idle and
+50% with two GMSK carriers, at every corner (Section 13).
+
 All arithmetic is two's complement unless a quantity is called unsigned. Every
 narrowing rounds half up and saturates. In the formulas below,
 ``rnd(v, k) = floor((v + 2^(k-1)) / 2^k)`` and ``sat16`` limits a value to
@@ -536,7 +540,10 @@ While the memory test runs, the wrappers hold every ``A_MEN`` low.
 The clock gates are listed below, with ``b`` the first cycle in which
 ``bist_start`` is high at the pin. In the column for reset, *yes* means open in
 every cycle of a core reset, *late* open from its second cycle to the first
-cycle after it, and *no* closed from its third cycle on.
+cycle after it, *no* closed from its third cycle on, and *handshake* open in
+reset exactly as outside it, because the gate follows the register-port
+handshake alone. Release 2.0 has 78 gates, 13 more than release 1.2
+(Section 13).
 
 .. list-table::
    :header-rows: 1
@@ -591,8 +598,12 @@ cycle after it, and *no* closed from its third cycle on.
      - ``σ + 5`` and ``σ + 6`` of an EDGE carrier
      - no
    * - ``u_shaper``
-     - ``u_cg_products``
-     - ``σ + 6`` to ``σ + 8`` of an EDGE carrier
+     - ``u_cg_partial``
+     - ``σ + 6`` and ``σ + 7`` of an EDGE carrier
+     - no
+   * - ``u_shaper``
+     - ``u_cg_product``
+     - ``σ + 7`` and ``σ + 8`` of an EDGE carrier
      - no
    * - ``u_shaper``
      - ``u_cg_sums``
@@ -619,8 +630,12 @@ cycle after it, and *no* closed from its third cycle on.
      - ``σ + 10``
      - no
    * - ``u_gain``
-     - ``u_cg_multiply``
-     - ``σ + 11`` to ``σ + 13``
+     - ``u_cg_partial``
+     - ``σ + 11`` and ``σ + 12``
+     - no
+   * - ``u_gain``
+     - ``u_cg_product``
+     - ``σ + 12`` and ``σ + 13``
      - no
    * - ``u_gain``
      - ``u_cg_output``
@@ -635,20 +650,28 @@ cycle after it, and *no* closed from its third cycle on.
      - ``μ + 4``
      - no
    * - ``u_mixer_a``, ``u_mixer_b``
-     - ``u_cg_multiply``
-     - ``μ + 5`` and ``μ + 6``
+     - ``u_cg_partial``
+     - ``μ + 5``
      - no
    * - ``u_mixer_a``, ``u_mixer_b``
-     - ``u_cg_result``
-     - ``μ + 7`` and ``μ + 8``
+     - ``u_cg_product``
+     - ``μ + 6``
+     - no
+   * - ``u_mixer_a``, ``u_mixer_b``
+     - ``u_cg_scaled``
+     - ``μ + 7``
+     - no
+   * - ``u_mixer_a``, ``u_mixer_b``
+     - ``u_cg_lane``
+     - ``μ + 8``
      - no
    * - ``u_sum``
      - ``u_cg_sum``
-     - ``q = 3`` to ``q = 2`` after every cycle with ``q = 2`` in which a carrier is keyed, which ends 4 cycles after the last key drops, and up to cycle 2 after a reset
+     - ``q = 3`` and ``μ + 9`` of every mixer step (``q = 0`` for carriers 2 and 3) within every frame of the sum. A frame of the sum runs from ``q = 3`` to ``q = 2`` after every cycle with ``q = 2`` in which a carrier is keyed, which ends 4 cycles after the last key drops, and up to cycle 2 after a reset.
      - late
    * - ``u_sum``
      - ``u_cg_composite``
-     - ``q = 2`` of every frame in which the sum gate is open
+     - ``q = 2`` of every frame of the sum
      - late
    * - ``u_cfr``
      - ``u_cg_base``
@@ -658,6 +681,26 @@ cycle after it, and *no* closed from its third cycle on.
      - ``u_cg_search``
      - as ``u_cg_base``, but only while clipping is enabled or a slot is held in the same ``q = 2`` cycle
      - yes
+   * - ``u_cfr``
+     - ``u_cg_operand``
+     - ``4k + 39`` for every ``k >= -8`` in which the search gate is open
+     - no
+   * - ``u_cfr``
+     - ``u_cg_partial``
+     - ``4k + 40`` for every ``k >= -8`` in which the search gate is open
+     - no
+   * - ``u_cfr``
+     - ``u_cg_square``
+     - ``4k + 41`` for every ``k >= -8`` in which the search gate is open
+     - no
+   * - ``u_cfr``
+     - ``u_cg_power``
+     - ``4k + 42`` for every ``k >= -8`` in which the search gate is open
+     - no
+   * - ``u_cfr.u_delay``
+     - ``u_cg_write``
+     - ``4m + 39`` for every ``m >= -8`` in which the base gate is open, and ``4m + 2W + 62`` for every sample ``m`` that a window touches
+     - no
    * - ``u_cfr``
      - ``u_cg_window``
      - from the cycle after the first slot is taken to the 15th cycle after the first cycle in which no slot is held, 16 cycles of run-on that a reset ends
@@ -678,6 +721,10 @@ cycle after it, and *no* closed from its third cycle on.
      - ``u_cg_capture``
      - ``a``
      - no
+   * - ``u_regport.u_access``
+     - ``u_cg_read_data``
+     - ``a + 4``, and every cycle in which the core's acknowledge is high
+     - handshake
    * - ``u_regport.u_table``
      - ``u_cg_table``
      - ``a + 1``
@@ -685,6 +732,10 @@ cycle after it, and *no* closed from its third cycle on.
    * - ``u_regport.u_control``
      - ``u_cg_config``
      - ``a + 2`` of every write to a register (address below 0x0020)
+     - yes
+   * - ``u_regport.u_control``
+     - ``u_cg_count``
+     - ``a + 2`` of every write to ``UNCLIPPED_PEAKS``, and ``4n + 49`` for every peak ``n``
      - yes
    * - ``u_regport.u_front``
      - ``u_cg_load``
@@ -709,14 +760,20 @@ accessed except by the register port, and no gate opens except the
 register-port gates of each access and the read gate of a macro that a table
 read accesses. This holds with clipping enabled too, because the search clock
 stops with the delay line. After a reset at idle the base and search gates are
-open up to cycle 10, the sum gate up to cycle 2, the composite gate in cycles
--1 and 2 and the output gate in cycle 12, and the delay line is read in cycles
-0 to 7 and 10 and written in cycle 8.
+open up to cycle 10, the operand, partial, square and power gates of the
+search in cycles 7, 8, 9 and 10, the write gate of the delay line in cycle 7,
+the sum gate up to cycle 0, the composite gate in cycles -1 and 2 and the
+output gate in cycle 12, and the delay line is read in cycles 0 to 7 and 10
+and written in cycle 8.
 
-From the third cycle of a core reset on, no macro is accessed and exactly 28
+From the third cycle of a core reset on, no macro is accessed and exactly 29
 gates are open: the history, step, NCO, comb and burst gates of every carrier
-and the sum, composite, base, search, window, output, configuration and
-memory-test gates.
+and the sum, composite, base, search, window, output, configuration, count and
+memory-test gates. The read-data gate of the register port is open as well
+while the core's acknowledge is high.
+
+In release 2.0, 4,996 of the 5,190 design flops (96.3%) are behind clock
+gates, against 4,945 of 5,184 (95.4%) in release 1.2 (run r13).
 
 While the memory test runs, the macros are accessed through their test ports
 alone. ``A_BIST_EN`` is high from ``b + 5`` to ``b + 2,566`` and ``A_BIST_MEN`` in
@@ -954,7 +1011,7 @@ r2-finish``). The
 OR gate that the release 1.1 ECO added on ``ID`` bit 8 (R37) was a cell of the
 routed database only and is not in release 2.0, whose netlist also holds none
 of the other cells of that ECO. The changes for power that release 2.0 will
-carry are not yet in this RTL.
+carry are given in Section 13 and are not yet in this RTL.
 
 12. Spare cells
 ===============
@@ -1101,3 +1158,411 @@ to 17.1 um apart and are recorded as such (``STRAPS_APART`` in
 a recorded pair that is side by side. The next release that may change base
 layers places each pair side by side, next to its multiplexer, and empties the
 record. No cell moves before then.
+
+13. Power
+=========
+
+Release 2.0 cuts the standard-cell power at full load by a tenth and keeps
+both partial-load ratios within their limits. Function, latency, throughput,
+the clip-weight loop, the ports and every output bit stay those of release
+1.2, and no change touches a macro access, so the SRAM estimate stays as it
+is. The power figures are taken at the typical corner over the windows of the
+bench runs that sign-off and the power ratios use (integration notes, Section
+6), and each ratio must also hold at the slow and fast corners. The targets
+are given below beside the figures of release 1.2 (run r14, and run r13 for
+the gated share).
+
+================================== ============ ==================
+Figure                             Release 1.2  Release 2.0 target
+================================== ============ ==================
+standard cells, full load          37.77 mW     at most 33.99 mW
+standard cells, idle               4.64 mW      at most 4.64 mW
+standard cells, two GMSK carriers  17.89 mW     at most 17.89 mW
+idle against full load             12.28%       at most 15%
+two GMSK against full load         47.37%       at most 50%
+SRAMs at full load, est.           10.17 mW     at most 10.17 mW
+design flops behind clock gates    95.4%        at least 90%
+================================== ============ ==================
+
+Every new gate enable comes from a register. Operand isolation in front of a
+multiplier stays with clock-gated operand registers, and no gate is placed in
+a multiplier path.
+
+13.1 Where the power goes
+-------------------------
+
+Run r14 split the power of the routed release 1.2 at the typical corner by
+class, by unit, by clock gate and by register group, with the activity of the
+same three bench runs. The split takes its activity from a simulation of its
+own and gives 17.70 mW with two GMSK carriers, 0.19 mW under the ratio run.
+The savings below come from the split and the totals from the ratio run. The
+classes are given below in mW.
+
+=============================== ========= ===== ========
+Class                           Full load Idle  Two GMSK
+=============================== ========= ===== ========
+flop clock pins                 14.46     1.42  6.51
+logic                           9.71      0.56  3.97
+flop data                       6.07      0.41  2.88
+clock buffers after a gate      5.09      0.00  1.99
+clock buffers before the gates  2.10      2.10  2.10
+clock gates                     0.31      0.14  0.24
+scan path                       0.02      0.00  0.01
+total                           37.77     4.62  17.70
+=============================== ========= ===== ========
+
+A flop that is clocked in every cycle draws about 6.1 uW at its clock pin
+(``u_regport.u_access.read_data_q`` draws 0.195 mW for 32 bits that never
+change). The gated tree adds 2.0 to 4.5 uW per flop for a gate that is open
+in every cycle, in proportion to the share of cycles it is open. Of the flop
+clock pins, 5.88 mW at full load, 1.31 mW at idle and 2.94 mW with two GMSK
+carriers go to edges at which the register takes no new value. The units
+that draw most are listed below in mW, without the clock tree (7.51, 2.24 and
+4.33 mW). The last two columns give the clock-pin power of edges without a
+new value.
+
+======================= ====== ========= ===== ======== ========== ==========
+Unit                    Flops  Full load Idle  Two GMSK Unused,    Unused,
+                                                        full load  two GMSK
+======================= ====== ========= ===== ======== ========== ==========
+pulse shaper            876    5.42      0.24  0.88     0.89       0.13
+mixer lane A            483    5.41      0.10  3.00     0.65       0.65
+mixer lane B            483    5.41      0.12  2.92     0.65       0.67
+carrier CICs, all four  1,212  4.98      0.24  2.57     0.24       0.23
+peak search             262    2.06      0.13  0.20     1.21       0.00
+carrier gain            103    1.05      0.11  0.59     0.11       0.08
+carrier sum             75     0.71      0.07  0.54     0.14       0.20
+window sweep            54     0.57      0.05  0.05     0.21       0.00
+delay-line control      59     0.55      0.14  0.52     0.26       0.28
+window products         212    0.54      0.01  0.01     0.27       0.00
+register port           462    0.53      0.45  0.49     0.44       0.44
+excess gain             62     0.48      0.11  0.05     0.32       0.00
+======================= ====== ========= ===== ======== ========== ==========
+
+Three causes carry most of the unused edges. The search clock runs in every
+cycle at full load, yet the squared envelope loads once a composite frame. The
+mixer multipliers are clocked in 75% of cycles at full load and 50% with two
+GMSK carriers, but each stage takes a new value in only one cycle of each
+carrier step (49.8% and 24.9%). The register port keeps 48 flops on the
+free-running clock that took no new value in any run.
+
+13.2 Changes of the RTL
+-----------------------
+
+Each change moves register groups behind a gate that is open only in the
+cycles in which the group loads. An edge that a gate removes is therefore one
+at which the register would have kept its value, or one in reset or before
+the register's first load after it, when its value is not used. Where such a
+gate takes the
+place of a load condition, the condition and its multiplexer can go. The
+two-cycle multiplier (``pipelined_multiplier``) takes one clock for its partial
+products and one for its final sum, and an instance that keeps a single gate
+connects both to it.
+
+The saving of each change is estimated from run r14 in three parts. The first
+is the clock-pin power of the moved groups in the edges that are removed,
+read from the register-group table of r14. The second is the part of the
+gated tree that stops with them, taken at the tree power per flop that r14
+gives for the gate they leave (2.0 to 3.2 uW per flop open in every cycle),
+or at 3.0 uW for a new tree of fewer than 64 flops. The third is the cost of
+the new cells, 8.6 uW for each enable register whose clock runs and 5 uW for
+each gate cell whose clock runs (2.2 uW when it is closed). Only the first
+part is measured. The changes are summarized below in mW, where a negative
+figure is a cost.
+
+==== ============================ ===== ===== ========= ===== ========
+No.  Change                       Flops Gates Full load Idle  Two GMSK
+==== ============================ ===== ===== ========= ===== ========
+1    peak search by frame phase   343   +4    2.08      -0.02 -0.02
+2    mixer stages                 784   +4    1.63      0.03  1.64
+3    register port                48    +2    0.27      0.27  0.27
+4    carrier sum                  38    0     0.14      -0.01 0.23
+5    delay-line write data        32    +1    0.19      -0.01 0.21
+6    carrier gain stages          59    +1    0.11      -0.01 0.05
+7    shaper EDGE product stages   405   +1    0.64      -0.01 -0.01
+all  sum of the changes           1,709 +13   5.06      0.24  2.37
+==== ============================ ===== ===== ========= ===== ========
+
+13.3 Peak search
+----------------
+
+The search gate (``u_cfr.u_cg_search``) is open in every cycle at full load,
+but 291 of its 396 flops take a new value in only 24.9% of cycles: the
+operands (32 flops), the partial products (98) and products (64) of both
+squares, and power, previous power and excess power (97). Each of these
+stages loads in one frame phase. Four new gates in ``u_cfr`` take them, each
+open in one phase of every frame in which the search gate is open, and three
+small groups that load in the same phases join them. The gates are given
+below, with the cycles of Section 6.1.
+
+==================== ===== =========== =========================================
+Gate                 Phase Cycles      Registers
+==================== ===== =========== =========================================
+``u_cg_operand``     0     ``4k + 39`` ``operand_i``, ``operand_q`` and
+                                       ``excess_addr_q`` of ``u_search``,
+                                       ``difference`` of ``u_slots``
+``u_cg_partial``     1     ``4k + 40`` partial products of ``u_square_i`` and
+                                       ``u_square_q``
+``u_cg_square``      2     ``4k + 41`` products of ``u_square_i`` and
+                                       ``u_square_q``, ``feedback_index``,
+                                       ``apply_sample`` and ``apply_index`` of
+                                       ``u_sweep``
+``u_cg_power``       3     ``4k + 42`` ``power``, ``previous_power``,
+                                       ``excess_power``
+==================== ===== =========== =========================================
+
+The enable of ``u_cg_operand`` is a register on the free-running clock,
+loaded with the next state of frame phase 0 and of the search gate's enable
+together. The gate therefore opens in cycle 7 after a reset and in the
+restart cycle of Section 4.7, and ``x(k)`` is still the first sample squared. The enables of the other three
+are registers on the search clock that take frame phases 0, 1 and 2, so they
+are low whenever the search clock stops at the end of a frame. The 53 flops
+that stay on the search clock load in other cycles or need a reset: the slot
+state, the sweep sample and slot order, the two window addresses and the
+peak decision.
+
+At full load the change saves 1.57 mW of clock pins (operands 0.15, partial
+products 0.45, products 0.29, power group 0.44, difference 0.09, sweep
+indices 0.11, excess-gain address 0.04) and 0.57 mW of the search tree, which
+draws 0.89 mW for 396 flops and of which 343 flops now run in a quarter of
+the cycles. Four gates and four enable registers cost 0.05 mW, so the change
+saves 2.08 mW. The search is stopped at idle and with two GMSK carriers, where
+the change costs 0.02 mW.
+
+13.4 Mixer lanes
+----------------
+
+The multiply gate of each lane (324 flops) is open in ``μ + 5`` and ``μ + 6``
+of every step, but the partial products load only in ``μ + 5`` and the
+products in ``μ + 6``. The result gate (68 flops) is open in ``μ + 7`` and
+``μ + 8``, and the scaled sums load in the first of them and the saturated
+lane outputs in the second. Each lane therefore gets one gate for each stage,
+each enabled directly by a bit of the lane's valid pipeline, and the enable
+registers of the two old gates go. The new gates are listed below.
+
+==================== ========= =============================================
+Gate                 Cycles    Registers
+==================== ========= =============================================
+``u_cg_partial``     ``μ + 5`` partial products of the four multipliers (196)
+``u_cg_product``     ``μ + 6`` products of the four multipliers (128)
+``u_cg_scaled``      ``μ + 7`` ``scaled_i``, ``scaled_q`` (36)
+``u_cg_lane``        ``μ + 8`` ``lane_i``, ``lane_q`` (32)
+==================== ========= =============================================
+
+Each runs in 50% of cycles at full load and 25% with two GMSK carriers. A
+step wastes one cycle of each stage at any load, so the clock pins save 1.19
+mW in both lanes at full load and with two GMSK carriers alike (partial
+products 0.60, products 0.39, scaled sums 0.11, lane outputs 0.10). The trees
+save 0.42 mW at full load and 0.43 mW with two GMSK carriers, and the four
+enable registers removed outweigh the four gates added by 0.01 mW. The change
+saves 1.63 mW at full load, 1.64 mW with two GMSK carriers and 0.03 mW at
+idle.
+
+13.5 Carrier gain and shaper products
+-------------------------------------
+
+The gain multiplies the I and Q parts of a carrier in turn. Its multiply gate
+(59 flops) is open in ``σ + 11`` to ``σ + 13``, while the partial products
+load in ``σ + 11`` and ``σ + 12`` and the product in ``σ + 12`` and
+``σ + 13``. It becomes ``u_gain.u_cg_partial`` (41 flops) and
+``u_gain.u_cg_product`` (18 flops), each with its own enable register, and
+each runs in 50% of cycles at full load and 25% with two GMSK carriers,
+against 75% and 37.5%. The change saves 0.09 mW of clock pins and 0.03 mW of
+tree at full load, 0.05 and 0.02 mW with two GMSK carriers, and the added
+register costs 0.01 mW in every run. The net is 0.11 mW at full load and
+0.05 mW with two GMSK carriers.
+
+The EDGE products of the shaper work the same way. Their gate (405 flops) is
+open in ``σ + 6`` to ``σ + 8`` of an EDGE carrier and becomes
+``u_shaper.u_cg_partial`` (``σ + 6`` and ``σ + 7``, 245 flops) and
+``u_shaper.u_cg_product`` (``σ + 7`` and ``σ + 8``, 160 flops). With three of
+the four carriers on EDGE they run in 37.5% of cycles instead of 56.2%, which
+saves 0.46 mW of clock pins and 0.19 mW of tree, 0.64 mW in all. With two GMSK
+carriers and at idle no EDGE carrier runs, so the change only costs its
+enable register and gate there (0.01 mW).
+
+This last change raises the two-GMSK ratio by 0.9 points (Section 13.9). It
+is taken because it is the largest saving left that changes neither the
+clip-weight loop nor the schedule, and because the full-load target would
+otherwise rest on the tree estimates. With half the estimated tree savings,
+full load would be 33.9 mW without it, 0.1 mW from the target, and 33.4 mW
+with it.
+
+13.6 Register port
+------------------
+
+The read data of the core's access engine (``u_regport.u_access.read_data_q``,
+32 flops) and the counter ``UNCLIPPED_PEAKS``
+(``u_regport.u_control.unclipped_q``, 16 flops) run on the free-running clock
+and took no new value in any r14 run, which cost 0.195 and 0.098 mW in every
+run. Each gets a gate.
+
+* ``u_regport.u_access.u_cg_read_data`` is open in ``a + 4`` of every access,
+  when a completed access loads the data, and in every cycle in which the
+  core's acknowledge is high, which includes the cycle in which the falling
+  request clears the data. Its enable register takes the next state of the
+  last access step or the acknowledge, so the gate follows the handshake
+  alone, as the data register does (Section 9 of the interface
+  specification), in reset too.
+* ``u_regport.u_control.u_cg_count`` is open in every cycle of a core reset, in
+  ``a + 2`` of every write to ``UNCLIPPED_PEAKS`` and in ``4n + 49`` for every
+  peak ``n``, the cycle in which the event of a refused peak reaches the
+  counter. Its enable register takes the peak flag of the search
+  (``u_cfr.u_search``, high in ``4n + 48``) with the reset and the write
+  decode.
+
+The change saves 0.29 mW of clock pins in every run, less 0.02 mW for two
+enable registers and two gates, so 0.27 mW at full load, at idle and with two
+GMSK carriers. It is the only change that saves at idle. The four sticky
+status bits stay on the free-running clock, because their events come from
+four units.
+
+13.7 Carrier sum and delay-line write data
+------------------------------------------
+
+The sum gate (``u_sum.u_cg_sum``, 38 flops of ``total_i`` and ``total_q``) is
+open in every cycle of a frame of the sum, 100% of cycles at full load and
+with two GMSK carriers. The total restarts at ``q = 3`` and changes only in
+``μ + 9`` of a mixer step, when a lane presents a carrier (``q = 3`` for
+carriers 0 and 1, ``q = 0`` for carriers 2 and 3). The gate is now enabled by
+a new register that is high in those cycles of every frame of the sum and
+during reset as before, while the old enable register keeps marking the frame
+for the composite gate. It runs in 50% of cycles at full load and 25% with
+two GMSK carriers. The change saves 0.12 mW of clock pins and 0.04 mW of tree
+at full load, 0.17 and 0.06 mW with two GMSK carriers, less 0.01 mW for the
+register, so 0.14 mW at full load and 0.23 mW with two GMSK carriers. Note
+that with eight carriers a lane presents a carrier in every cycle and the
+gate would save nothing.
+
+The delay-line write data (``u_cfr.u_delay.wdata_q``, 32 flops) runs on the
+base clock in every cycle in which the delay line runs, but loads only
+``x(m)`` in cycle ``4m + 39`` and ``y(m)`` in cycle ``4m + 2W + 62`` for a
+sample that a window touches (Section 4.9), in 30.9% of cycles at full load
+and 24.9% with two GMSK carriers. A new gate ``u_cfr.u_delay.u_cg_write`` is
+open in exactly those cycles. Its enable register runs on the free-running
+clock, so that the gate opens in the first frame of a delay line that starts
+again after idle. The change saves 0.14 mW of clock pins and 0.07 mW of tree
+at full load, 0.15 and 0.08 mW with two GMSK carriers, less 0.01 mW for the
+register and gate, so 0.19 mW at full load and 0.21 mW with two GMSK
+carriers.
+
+No change alters what a reset clears (Section 2.2). The registers that move
+behind a gate that is closed in reset carry no reset, and the sum and the
+counter keep gates that are open in reset.
+
+13.8 Timing and area
+--------------------
+
+No change adds logic in front of a multiplier or inside the two-cycle
+multiply. Every new enable is a register, and all but three of them take
+their inputs from registers of their own unit. The three paths below need
+watching, and so does the clocking of the split multipliers.
+
+* The enable of ``u_cfr.u_cg_operand`` has the cone of the search gate's own
+  enable, which starts at the keyed flags of the symbol input at the west
+  edge, plus one gate. The search enable crosses the die in the same way
+  today.
+* The enable of ``u_regport.u_control.u_cg_count`` takes the peak flag from
+  the crest factor reduction to the register port through one OR gate. The
+  event of a refused peak already makes the same journey from register to
+  register.
+* The enable of ``u_sum.u_cg_sum`` takes the last valid bit of both mixer
+  lanes, which sit beside the carrier sum.
+* The partial products and the product of one multiplier now sit behind
+  different gates of one clock, so the path between them crosses gated
+  branches, as the path from the operands to the partial products of every
+  mixer lane already does. The clock tree balances these sinks like any
+  others.
+
+Removing the load conditions of the search registers shortens the paths into
+``power``, ``previous_power`` and ``excess_power``, and about 170 load
+multiplexers of the search registers can go. The new gates add 13 gate cells
+(65 to 78). The new enable registers add 10 flops (four in the search, two in
+the register port, and one more each in the sum, the delay line, the gain and
+the shaper), and the mixers lose 4 (Section 13.4). Release 2.0 therefore has
+5,190 design flops, of which 5,099 run on ``clk``, and chains 0 to 6 hold 728
+or 729 each. The gated share rises to 96.3% (Section 6.1).
+
+13.9 Expected result
+--------------------
+
+The expected figures of release 2.0 are given below, the first three as
+standard-cell power. They are estimates from the activity and layout of
+release 1.2. Release 2.0 is judged by the power ratio run and by sign-off on
+its own routed layout.
+
+============================= =========== ======= =========== ===========
+Figure                        Release 1.2 Change  Release 2.0 Target,
+                                                  est.        at most
+============================= =========== ======= =========== ===========
+full load (mW)                37.77       -5.06   32.72       33.99
+idle (mW)                     4.64        -0.24   4.40        4.64
+two GMSK carriers (mW)        17.89       -2.37   15.52       17.89
+idle against full load        12.28%              13.4%       15%
+two GMSK against full load    47.37%              47.4%       50%
+SRAMs at full load, est. (mW) 10.17       0       10.17       10.17
+============================= =========== ======= =========== ===========
+
+A saving at full load alone raises both ratios, so the two-GMSK ratio stays
+within 50% only if the two-GMSK saving is at least half the full-load saving
+less the margin of release 1.2, which is 0.5 x 37.77 - 17.89 = 1.00 mW. The
+changes give 2.37 mW against 5.06 / 2 - 1.00 = 1.53 mW. Changes 1 and 7 act
+at full load alone, and changes 2 to 5 save at partial load nearly as much as
+at full load. At the slow corner release 1.2 has its highest two-GMSK ratio
+(47.51%) and a margin of 0.78 mW, and the savings scaled to that corner's full
+load give 47.6%. The fast corner gives 47.4%. The idle ratio rises to 13.4%,
+because full load falls much further than idle.
+
+The tree savings (1.31 mW at full load) are the least certain part. With half
+of them, full load would be 33.37 mW and the two-GMSK ratio 47.4%, and
+without them 34.03 mW, which misses the target. The flow steps of Section
+13.10 are the reserve for that case.
+
+13.10 Flow steps
+----------------
+
+Three steps of the flow are tried besides the RTL changes. Each is judged at
+placement or after the clock tree by a power estimate with the activity of
+the same three bench runs, before routing. A step is kept only if the
+estimate falls and the placed timing of Section 9 still holds.
+
+* The clock tree before the gates draws 2.10 mW in every run, 45% of idle and
+  12% of the two-GMSK power. The routed netlist that r14 used has 113 buffers
+  between ``clk`` and the gates, the free-running flops and the macros, 20 of
+  them ``sg13g2_buf_16``, with 9 to 11 buffers from ``clk`` to a free-running
+  flop and 3 to 9 to a gate. The free-running flops sit deepest because the
+  tree pads them to the insertion delay of the gated branches. The step
+  builds this part with fewer and smaller buffers, keeping the macro clock
+  lead of Section 9. Change 3 also takes 48 flops off it. Judged after the
+  clock tree.
+* The trees after the gates draw 5.09 mW at full load, and 284 of the 1,079
+  clock buffers drive at most four loads (r14). The step lets the tree
+  builder fill its clusters up to the fanout limit of 8. Judged after the
+  clock tree.
+* Logic draws 9.71 mW and flop data 6.07 mW at full load. Once the placed
+  timing is met, cells on paths with slack are sized down for power. Judged
+  at placement, and again after the clock tree.
+
+13.11 Changes not taken
+-----------------------
+
+The following register groups keep their clocks, for the reasons given.
+
+* The window products and the scaler (``u_cfr.u_cg_window``, 213 flops, and
+  ``u_cfr.u_scaler.u_cg_scale``, 162 flops) waste 0.27 and 0.12 mW of clock
+  pins at full load only. The feedback and apply reads interleave in every
+  phase of the frame, and a gate for each stage would sit inside the fixed
+  clip-weight loop.
+* The window addresses ``fb_addr_q`` and ``apply_addr_q`` of the sweep (16
+  flops, 0.09 mW) load in the cycle before each read, in any phase. A gate
+  enable from a register would need the read decision a cycle earlier, inside
+  the loop.
+* The fill and tail counters of the delay line (12 flops, 0.07 mW) load on a
+  reset, during the memory test and while the block is busy, in any cycle. A
+  gate would need its own reset path and a flag that remembers a busy cycle.
+* The free-running pipelines that make the gate enables (the shaper's stage
+  flags, the mixers' valid bits and the gain's comb loads, 40 flops), the
+  sticky status bits and the symbol pin register draw 0.31 mW in every run.
+  They stay on the free-running clock because they produce the enables, the
+  status events come from four units, and every input port is registered at
+  the pin.

@@ -594,3 +594,109 @@ made. Their tests below are the ones that the review named.
        released digests.
      - None needed. The rebuild of 2026-12-21 matched every released digest
        (Release ECOs, Section 5).
+
+3. Review of the power plan of release 2.0
+==========================================
+
+The power plan of release 2.0 (specification Section 13, the gate table of
+Section 6.1 and the power target of Section 1) was read once by one reader
+who had only the requirements and the specification. The reading counted the
+gates and flops, recomputed every saving, the ratios and the margins, and
+followed the search pipeline through a restart, a core reset and peaks two
+samples apart. It found one serious fault, a false peak after a core reset
+that the text allowed, and five minor ones in the reset rows, the wording, the
+arithmetic, the enable paths and the corner claims, R47 to R52. The
+specification was fixed before the RTL of the plan was written. The checks of
+the activity monitor named below run in every bench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R47
+     - ``power``, ``previous_power`` and ``excess_power`` moved behind a gate
+       closed in reset and carried no reset, so a core reset in ``4k + 43``
+       after a rising sample above the threshold kept ``P(k)``, ``P(k - 1)``
+       and ``P(k) - T``. With clipping written on at ``a = 0``, the
+       specification let the search take the stale state as a candidate in
+       cycle 3, read the excess-gain table in cycle 4, and judge ``n = -9`` a
+       peak against ``P(-8) = 0`` in cycle 11. The phantom window held a slot,
+       lowered the weight of every real peak up to ``n = 22`` and raised
+       ``STATE`` bit 8 with no carrier keyed.
+     - serious
+     - The three registers (97 flops) keep a synchronous reset to zero, and
+       the enable of ``u_cg_power`` takes the early reset, so the gate is open
+       in every reset cycle. The stage enables form a chain from the operand
+       enable (R48), so the first load of the power group after a reset is a
+       sample squared after it (specification 13.3 and 6.1).
+     - Activity monitor in every run: after each core reset the three
+       registers read zero until their first load, and no excess-gain read
+       is made for a sample not squared since the search clock last started.
+       Two patched copies of the RTL, one whose power registers lose their
+       reset and one whose power gate stays closed in reset, each fail it
+       (``make activity-mutants``).
+   * - R48
+     - The open cycles of the new search gates in and after a reset did not
+       follow from the enables as written. Taking the frame phase from
+       ``f``, the square gate opened from the third reset cycle, the power
+       gate in cycles 2, 6 and 10 and the operand and write gates in cycles 3
+       and 7, against the rows ``k >= -8``, the reset column *no*, the
+       after-reset paragraph and the count of 29 gates open in reset.
+     - minor
+     - The enables are a chain: operand (free-running clock, next frame phase
+       0 with the next search enable), partial and square (search clock, each
+       from the stage before), power (free-running clock, from the square
+       enable and the early reset), all but power low in reset. The search's
+       frame phase locks to the first composite strobe, so its first phase 0
+       is cycle 7. The power row reads *yes*, 30 gates are open in reset, and
+       13.3 and the after-reset paragraph state the cycles.
+     - Activity monitor in every run: each of the 13 new and changed gates
+       against its row of 6.1 in every cycle, reset cycles and cycles 0 to 12
+       after each core reset included, at idle (``idle``) and in mid-traffic
+       (``reset_core``).
+   * - R49
+     - Specification 13.6 called the register-port change the only one that
+       saves at idle, while the mixer change saves 0.03 mW there (13.2 and
+       13.4).
+     - minor
+     - 13.6 calls it the largest saving at idle and names the mixer change as
+       the only other.
+     - None needed. The idle run of the power ratios measures the total.
+   * - R50
+     - 37.77 - 5.06 is 32.71, not 32.72. Change 1 recomputes to 2.09 mW (tree
+       0.578 mW) and change 4 to 0.15 mW, so the saving is 5.08 mW. The class
+       table of 13.1 sums to 37.76 and 4.63 mW against its totals, and the
+       clock tree is 7.50 mW.
+     - minor
+     - 13.2, 13.3, 13.7 and 13.9 carry 2.09, 0.15 and 5.08 mW, full load
+       32.69 mW, idle 13.5% and two GMSK 47.5%. The class table shows the
+       sums of its rows and says why they differ from the ratio run, and the
+       tree reads 7.50 mW.
+     - None needed. The power ratios of release 2.0 decide.
+   * - R51
+     - The enable of ``u_cfr.u_delay.u_cg_write`` must open in the first
+       cycle of a base clock that starts again after idle, so it takes the
+       next state of the base gate's enable, a cone from the keyed flags at
+       the west edge through the slot state and the run-on count. 13.8 did
+       not list it among the paths to watch.
+     - minor
+     - 13.8 lists it, and 13.7 states what the enable register takes.
+     - Placed timing of that enable at the slow corner (``make r2-place``),
+       and the write gate's row of 6.1 checked by the activity monitor in
+       every run, restarts of the delay line after idle included.
+   * - R52
+     - Section 1 and 13 say that both ratios hold at the slow and fast
+       corners, but 13.9 derived only the two-GMSK ratio at the slow corner
+       and gave no idle ratio at either.
+     - minor
+     - 13.9 gives both ratios at the slow, typical and fast corners, and
+       states that those of the slow and fast corners are estimated by
+       scaling the savings to each corner's full load of release 1.2 (r13):
+       idle 13.4%, 13.5% and 13.4%, two GMSK 47.6%, 47.5% and 47.4%.
+     - Planned: the power ratios at the slow and fast corners on the routed
+       release 2.0.

@@ -695,8 +695,8 @@ handshake alone. Release 2.0 has 78 gates, 13 more than release 1.2
      - no
    * - ``u_cfr``
      - ``u_cg_power``
-     - ``4k + 42`` for every ``k >= -8`` in which the search gate is open
-     - no
+     - ``4k + 42`` for every ``k >= -8`` in which the search gate is open, and every cycle of a core reset
+     - yes
    * - ``u_cfr.u_delay``
      - ``u_cg_write``
      - ``4m + 39`` for every ``m >= -8`` in which the base gate is open, and ``4m + 2W + 62`` for every sample ``m`` that a window touches
@@ -759,20 +759,24 @@ for 64 frames and the window clock for 16 cycles. After that no macro is
 accessed except by the register port, and no gate opens except the
 register-port gates of each access and the read gate of a macro that a table
 read accesses. This holds with clipping enabled too, because the search clock
-stops with the delay line. After a reset at idle the base and search gates are
+stops with the delay line. The frame phase of the search locks to the first
+composite strobe after a reset, so its first phase 0 is cycle 7 (``k = -8``,
+Section 13.3). After a reset at idle the base and search gates are
 open up to cycle 10, the operand, partial, square and power gates of the
 search in cycles 7, 8, 9 and 10, the write gate of the delay line in cycle 7,
 the sum gate up to cycle 0, the composite gate in cycles -1 and 2 and the
 output gate in cycle 12, and the delay line is read in cycles 0 to 7 and 10
 and written in cycle 8.
 
-From the third cycle of a core reset on, no macro is accessed and exactly 29
+From the third cycle of a core reset on, no macro is accessed and exactly 30
 gates are open: the history, step, NCO, comb and burst gates of every carrier
-and the sum, composite, base, search, window, output, configuration, count and
-memory-test gates. The read-data gate of the register port is open as well
+and the sum, composite, base, search, power, window, output, configuration,
+count and memory-test gates. The operand, partial and square gates of the
+search and the write gate of the delay line are closed in every cycle of a
+core reset. The read-data gate of the register port is open as well
 while the core's acknowledge is high.
 
-In release 2.0, 4,996 of the 5,190 design flops (96.3%) are behind clock
+In release 2.0, 4,995 of the 5,190 design flops (96.2%) are behind clock
 gates, against 4,945 of 5,184 (95.4%) in release 1.2 (run r13).
 
 While the memory test runs, the macros are accessed through their test ports
@@ -1208,8 +1212,11 @@ clock buffers after a gate      5.09      0.00  1.99
 clock buffers before the gates  2.10      2.10  2.10
 clock gates                     0.31      0.14  0.24
 scan path                       0.02      0.00  0.01
-total                           37.77     4.62  17.70
+total                           37.76     4.63  17.70
 =============================== ========= ===== ========
+
+Each class is rounded on its own, so the totals differ from those of the
+ratio run (37.77 and 4.64 mW) in the last digit.
 
 A flop that is clocked in every cycle draws about 6.1 uW at its clock pin
 (``u_regport.u_access.read_data_q`` draws 0.195 mW for 32 bits that never
@@ -1217,7 +1224,7 @@ change). The gated tree adds 2.0 to 4.5 uW per flop for a gate that is open
 in every cycle, in proportion to the share of cycles it is open. Of the flop
 clock pins, 5.88 mW at full load, 1.31 mW at idle and 2.94 mW with two GMSK
 carriers go to edges at which the register takes no new value. The units
-that draw most are listed below in mW, without the clock tree (7.51, 2.24 and
+that draw most are listed below in mW, without the clock tree (7.50, 2.24 and
 4.33 mW). The last two columns give the clock-pin power of edges without a
 new value.
 
@@ -1268,19 +1275,20 @@ or at 3.0 uW for a new tree of fewer than 64 flops. The third is the cost of
 the new cells, 8.6 uW for each enable register whose clock runs and 5 uW for
 each gate cell whose clock runs (2.2 uW when it is closed). Only the first
 part is measured. The changes are summarized below in mW, where a negative
-figure is a cost.
+figure is a cost. Each figure is rounded from the sum of its unrounded
+parts.
 
 ==== ============================ ===== ===== ========= ===== ========
 No.  Change                       Flops Gates Full load Idle  Two GMSK
 ==== ============================ ===== ===== ========= ===== ========
-1    peak search by frame phase   343   +4    2.08      -0.02 -0.02
+1    peak search by frame phase   343   +4    2.09      -0.02 -0.02
 2    mixer stages                 784   +4    1.63      0.03  1.64
 3    register port                48    +2    0.27      0.27  0.27
-4    carrier sum                  38    0     0.14      -0.01 0.23
+4    carrier sum                  38    0     0.15      -0.01 0.23
 5    delay-line write data        32    +1    0.19      -0.01 0.21
 6    carrier gain stages          59    +1    0.11      -0.01 0.05
 7    shaper EDGE product stages   405   +1    0.64      -0.01 -0.01
-all  sum of the changes           1,709 +13   5.06      0.24  2.37
+all  sum of the changes           1,709 +13   5.08      0.24  2.37
 ==== ============================ ===== ===== ========= ===== ========
 
 13.3 Peak search
@@ -1311,22 +1319,39 @@ Gate                 Phase Cycles      Registers
                                        ``excess_power``
 ==================== ===== =========== =========================================
 
-The enable of ``u_cg_operand`` is a register on the free-running clock,
-loaded with the next state of frame phase 0 and of the search gate's enable
-together. The gate therefore opens in cycle 7 after a reset and in the
-restart cycle of Section 4.7, and ``x(k)`` is still the first sample squared. The enables of the other three
-are registers on the search clock that take frame phases 0, 1 and 2, so they
-are low whenever the search clock stops at the end of a frame. The 53 flops
-that stay on the search clock load in other cycles or need a reset: the slot
-state, the sweep sample and slot order, the two window addresses and the
-peak decision.
+The four gates are enabled by a chain of registers. The enable of
+``u_cg_operand`` runs on the free-running clock and is loaded with the next
+state of frame phase 0 and of the search gate's enable together, so it is low
+in every cycle of a core reset. The enables of ``u_cg_partial`` and
+``u_cg_square`` run on the search clock, each taking the enable of the stage
+before, and the early reset (``core_rst_next``) clears them, so they too are
+low in every cycle of a core reset. The enable of ``u_cg_power`` runs on the
+free-running clock and takes the square enable or the early reset. The power gate is therefore open in every cycle of a
+core reset, and ``power``, ``previous_power`` and ``excess_power`` keep a
+synchronous reset to zero, which gives ``P(-1) = 0`` of Section 4.7.
+
+The frame phase of the search restarts with every reset. It locks to the
+first composite strobe, in cycle 3, so its first phase 0 is cycle 7, which is
+``4k + 39`` for ``k = -8``. The four gates open first in cycles 7, 8, 9 and
+10 after a reset, and then in every frame in which the search gate is open,
+the restart frame of Section 4.7 included. Each stage loads one cycle after
+the stage before it within one frame, so the first load of the power group
+after a reset is ``P(-8)``, squared from ``x(-8)``, and never a product left
+from before the reset. The chain is low at the end of every frame, so all four
+enables are low whenever the search clock stops. After a restart
+``previous_power`` still holds the last power before the stop, and the peak
+decision waits for two samples squared since the restart (Section 4.7).
+
+The 53 flops that stay on the search clock load in other cycles or need a
+reset: the slot state, the sweep sample and slot order, the two window
+addresses and the peak decision.
 
 At full load the change saves 1.57 mW of clock pins (operands 0.15, partial
 products 0.45, products 0.29, power group 0.44, difference 0.09, sweep
-indices 0.11, excess-gain address 0.04) and 0.57 mW of the search tree, which
+indices 0.11, excess-gain address 0.04) and 0.58 mW of the search tree, which
 draws 0.89 mW for 396 flops and of which 343 flops now run in a quarter of
 the cycles. Four gates and four enable registers cost 0.05 mW, so the change
-saves 2.08 mW. The search is stopped at idle and with two GMSK carriers, where
+saves 2.09 mW. The search is stopped at idle and with two GMSK carriers, where
 the change costs 0.02 mW.
 
 13.4 Mixer lanes
@@ -1413,7 +1438,8 @@ run. Each gets a gate.
 
 The change saves 0.29 mW of clock pins in every run, less 0.02 mW for two
 enable registers and two gates, so 0.27 mW at full load, at idle and with two
-GMSK carriers. It is the only change that saves at idle. The four sticky
+GMSK carriers. It gives the largest saving at idle, and the mixer change of
+Section 13.4 the only other one. The four sticky
 status bits stay on the free-running clock, because their events come from
 four units.
 
@@ -1430,7 +1456,7 @@ during reset as before, while the old enable register keeps marking the frame
 for the composite gate. It runs in 50% of cycles at full load and 25% with
 two GMSK carriers. The change saves 0.12 mW of clock pins and 0.04 mW of tree
 at full load, 0.17 and 0.06 mW with two GMSK carriers, less 0.01 mW for the
-register, so 0.14 mW at full load and 0.23 mW with two GMSK carriers. Note
+register, so 0.15 mW at full load and 0.23 mW with two GMSK carriers. Note
 that with eight carriers a lane presents a carrier in every cycle and the
 gate would save nothing.
 
@@ -1441,27 +1467,34 @@ sample that a window touches (Section 4.9), in 30.9% of cycles at full load
 and 24.9% with two GMSK carriers. A new gate ``u_cfr.u_delay.u_cg_write`` is
 open in exactly those cycles. Its enable register runs on the free-running
 clock, so that the gate opens in the first frame of a delay line that starts
-again after idle. The change saves 0.14 mW of clock pins and 0.07 mW of tree
+again after idle. It takes the next state of frame phase 0 and of the base
+gate's enable, or frame phase 2 with a write-back pending while the base gate
+is open, and is low in every cycle of a core reset. The change saves 0.14 mW of clock pins and 0.07 mW of tree
 at full load, 0.15 and 0.08 mW with two GMSK carriers, less 0.01 mW for the
 register and gate, so 0.19 mW at full load and 0.21 mW with two GMSK
 carriers.
 
 No change alters what a reset clears (Section 2.2). The registers that move
-behind a gate that is closed in reset carry no reset, and the sum and the
-counter keep gates that are open in reset.
+behind a gate that is closed in reset carry no reset and are loaded before
+their value is used. The power group keeps its reset behind a gate that is
+open in every reset cycle (Section 13.3), and the sum and the counter keep
+gates that are open in reset.
 
 13.8 Timing and area
 --------------------
 
 No change adds logic in front of a multiplier or inside the two-cycle
-multiply. Every new enable is a register, and all but three of them take
-their inputs from registers of their own unit. The three paths below need
+multiply. Every new enable is a register, and all but four of them take
+their inputs from registers of their own unit. The four paths below need
 watching, and so does the clocking of the split multipliers.
 
 * The enable of ``u_cfr.u_cg_operand`` has the cone of the search gate's own
   enable, which starts at the keyed flags of the symbol input at the west
   edge, plus one gate. The search enable crosses the die in the same way
   today.
+* The enable of ``u_cfr.u_delay.u_cg_write`` has the cone of the base gate's
+  enable, which starts at the same keyed flags and takes in the slot state
+  and the count of the 63 frames of run-on.
 * The enable of ``u_regport.u_control.u_cg_count`` takes the peak flag from
   the crest factor reduction to the register port through one OR gate. The
   event of a refused peak already makes the same journey from register to
@@ -1481,7 +1514,7 @@ multiplexers of the search registers can go. The new gates add 13 gate cells
 the register port, and one more each in the sum, the delay line, the gain and
 the shaper), and the mixers lose 4 (Section 13.4). Release 2.0 therefore has
 5,190 design flops, of which 5,099 run on ``clk``, and chains 0 to 6 hold 728
-or 729 each. The gated share rises to 96.3% (Section 6.1).
+or 729 each. The gated share rises to 96.2% (Section 6.1).
 
 13.9 Expected result
 --------------------
@@ -1495,27 +1528,40 @@ its own routed layout.
 Figure                        Release 1.2 Change  Release 2.0 Target,
                                                   est.        at most
 ============================= =========== ======= =========== ===========
-full load (mW)                37.77       -5.06   32.72       33.99
+full load (mW)                37.77       -5.08   32.69       33.99
 idle (mW)                     4.64        -0.24   4.40        4.64
 two GMSK carriers (mW)        17.89       -2.37   15.52       17.89
-idle against full load        12.28%              13.4%       15%
-two GMSK against full load    47.37%              47.4%       50%
+idle against full load        12.28%              13.5%       15%
+two GMSK against full load    47.37%              47.5%       50%
 SRAMs at full load, est. (mW) 10.17       0       10.17       10.17
 ============================= =========== ======= =========== ===========
 
 A saving at full load alone raises both ratios, so the two-GMSK ratio stays
 within 50% only if the two-GMSK saving is at least half the full-load saving
 less the margin of release 1.2, which is 0.5 x 37.77 - 17.89 = 1.00 mW. The
-changes give 2.37 mW against 5.06 / 2 - 1.00 = 1.53 mW. Changes 1 and 7 act
+changes give 2.37 mW against 5.08 / 2 - 1.00 = 1.54 mW. Changes 1 and 7 act
 at full load alone, and changes 2 to 5 save at partial load nearly as much as
-at full load. At the slow corner release 1.2 has its highest two-GMSK ratio
-(47.51%) and a margin of 0.78 mW, and the savings scaled to that corner's full
-load give 47.6%. The fast corner gives 47.4%. The idle ratio rises to 13.4%,
-because full load falls much further than idle.
+at full load. The idle ratio rises to 13.5%, because full load falls much
+further than idle.
 
-The tree savings (1.31 mW at full load) are the least certain part. With half
-of them, full load would be 33.37 mW and the two-GMSK ratio 47.4%, and
-without them 34.03 mW, which misses the target. The flow steps of Section
+No power run was made at the slow or fast corner for these changes. The
+ratios at those corners are therefore estimated by scaling: each saving is
+multiplied by the ratio of that corner's full load to the typical full load
+of release 1.2, and taken off that corner's figures of release 1.2 (run r13,
+integration notes Section 6). The estimates are given below.
+
+======== ============ ========== ============ ==========
+Corner   Idle, 1.2    Idle, 2.0  Two GMSK,    Two GMSK,
+                      est.       1.2          2.0 est.
+======== ============ ========== ============ ==========
+slow     12.20%       13.4%      47.51%       47.6%
+typical  12.28%       13.5%      47.37%       47.5%
+fast     12.24%       13.4%      47.33%       47.4%
+======== ============ ========== ============ ==========
+
+The tree savings (1.33 mW at full load) are the least certain part. With half
+of them, full load would be 33.35 mW and the two-GMSK ratio 47.4%, and
+without them 34.02 mW, which misses the target. The flow steps of Section
 13.10 are the reserve for that case.
 
 13.10 Flow steps

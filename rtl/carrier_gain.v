@@ -20,23 +20,27 @@ module carrier_gain (
 
     // valid[i] is high when the I part is i cycles past the gain operand load
     reg [3:1] valid;
-    reg       multiply_enable_q;
+    reg       partial_enable_q;
+    reg       product_enable_q;
     reg       output_enable_q;
 
     always @(posedge clk) begin
         if (core_rst) begin
-            valid             <= 3'd0;
-            multiply_enable_q <= 1'b0;
-            output_enable_q   <= 1'b0;
+            valid            <= 3'd0;
+            partial_enable_q <= 1'b0;
+            product_enable_q <= 1'b0;
+            output_enable_q  <= 1'b0;
         end else begin
-            valid             <= {valid[2:1], shaper_next_valid};
-            multiply_enable_q <= shaper_next_valid | valid[1] | valid[2];
-            output_enable_q   <= valid[2] | valid[3];
+            valid            <= {valid[2:1], shaper_next_valid};
+            partial_enable_q <= shaper_next_valid | valid[1];
+            product_enable_q <= valid[1] | valid[2];
+            output_enable_q  <= valid[2] | valid[3];
         end
     end
 
     wire operand_clk;
-    wire multiply_clk;
+    wire partial_clk;
+    wire product_clk;
     wire output_clk;
 
     clock_gate u_cg_operand (
@@ -46,11 +50,18 @@ module carrier_gain (
         .gated_clk   (operand_clk)
     );
 
-    clock_gate u_cg_multiply (
+    clock_gate u_cg_partial (
         .clk         (clk),
-        .enable      (multiply_enable_q),
+        .enable      (partial_enable_q),
         .test_enable (scan_en),
-        .gated_clk   (multiply_clk)
+        .gated_clk   (partial_clk)
+    );
+
+    clock_gate u_cg_product (
+        .clk         (clk),
+        .enable      (product_enable_q),
+        .test_enable (scan_en),
+        .gated_clk   (product_clk)
     );
 
     clock_gate u_cg_output (
@@ -78,10 +89,11 @@ module carrier_gain (
         .A_WIDTH (16),
         .B_WIDTH (16)
     ) u_multiplier (
-        .clk     (multiply_clk),
-        .a       (shaper_value),
-        .b       (gain_operand),
-        .product (product)
+        .partial_clk (partial_clk),
+        .product_clk (product_clk),
+        .a           (shaper_value),
+        .b           (gain_operand),
+        .product     (product)
     );
 
     // sat16(rnd(v * G, 15)); only -32768 * -32768 saturates

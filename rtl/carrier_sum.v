@@ -8,6 +8,8 @@ module carrier_sum (
     input  wire        scan_en,
     input  wire [3:0]  frame_cycle,
     input  wire [7:0]  carrier_keyed,
+    input  wire        lane_a_next,
+    input  wire        lane_b_next,
     input  wire        lane_a_valid,
     input  wire [15:0] lane_a_i,
     input  wire [15:0] lane_a_q,
@@ -59,12 +61,23 @@ module carrier_sum (
         composite_enable_q <= core_rst | (sum_enable_q & (frame_cycle[1:0] == LAST_PHASE - 2'd1));
     end
 
+    // Within a frame of the sum the total changes only when it restarts and
+    // when a lane presents a carrier, so its gate opens in those cycles.
+    wire sum_enable_next = (frame_cycle[1:0] == LAST_PHASE) ? |carrier_keyed : sum_enable_q;
+    wire restart_next    = (frame_cycle[1:0] == FIRST_PHASE - 2'd1);
+
+    reg total_enable_q;
+
+    always @(posedge clk) begin
+        total_enable_q <= core_rst | (sum_enable_next & (restart_next | lane_a_next | lane_b_next));
+    end
+
     wire sum_clk;
     wire composite_clk;
 
     clock_gate u_cg_sum (
         .clk         (clk),
-        .enable      (sum_enable_q),
+        .enable      (total_enable_q),
         .test_enable (scan_en),
         .gated_clk   (sum_clk)
     );

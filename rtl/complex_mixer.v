@@ -18,6 +18,7 @@ module complex_mixer #(
     output reg  [7:0]      nco_addr,
     input  wire [31:0]     nco_rdata,
     output reg             lane_valid,
+    output wire            lane_next_valid,
     output reg  [15:0]     lane_i,
     output reg  [15:0]     lane_q
 );
@@ -49,31 +50,31 @@ module complex_mixer #(
 
     reg [7:0] valid;
     reg       front_enable_q;
-    reg       multiply_enable_q;
-    reg       result_enable_q;
 
     always @(posedge clk) begin
         if (core_rst) begin
-            valid             <= 8'd0;
-            front_enable_q    <= 1'b0;
-            multiply_enable_q <= 1'b0;
-            result_enable_q   <= 1'b0;
-            nco_en            <= 1'b0;
-            lane_valid        <= 1'b0;
+            valid          <= 8'd0;
+            front_enable_q <= 1'b0;
+            nco_en         <= 1'b0;
+            lane_valid     <= 1'b0;
         end else begin
-            valid             <= {valid[6:0], next_active};
-            front_enable_q    <= next_active | valid[0] | valid[1];
-            multiply_enable_q <= valid[3] | valid[4];
-            result_enable_q   <= valid[5] | valid[6];
-            nco_en            <= valid[0];
-            lane_valid        <= valid[7];
+            valid          <= {valid[6:0], next_active};
+            front_enable_q <= next_active | valid[0] | valid[1];
+            nco_en         <= valid[0];
+            lane_valid     <= valid[7];
         end
     end
 
+    // Each later stage loads in one cycle of the step, so its gate takes
+    // the valid bit of that cycle.
+    assign lane_next_valid = valid[7];
+
     wire front_clk;
     wire operand_clk;
-    wire multiply_clk;
-    wire result_clk;
+    wire partial_clk;
+    wire product_clk;
+    wire scaled_clk;
+    wire lane_clk;
 
     clock_gate u_cg_front (
         .clk         (clk),
@@ -89,18 +90,32 @@ module complex_mixer #(
         .gated_clk   (operand_clk)
     );
 
-    clock_gate u_cg_multiply (
+    clock_gate u_cg_partial (
         .clk         (clk),
-        .enable      (multiply_enable_q),
+        .enable      (valid[4]),
         .test_enable (scan_en),
-        .gated_clk   (multiply_clk)
+        .gated_clk   (partial_clk)
     );
 
-    clock_gate u_cg_result (
+    clock_gate u_cg_product (
         .clk         (clk),
-        .enable      (result_enable_q),
+        .enable      (valid[5]),
         .test_enable (scan_en),
-        .gated_clk   (result_clk)
+        .gated_clk   (product_clk)
+    );
+
+    clock_gate u_cg_scaled (
+        .clk         (clk),
+        .enable      (valid[6]),
+        .test_enable (scan_en),
+        .gated_clk   (scaled_clk)
+    );
+
+    clock_gate u_cg_lane (
+        .clk         (clk),
+        .enable      (valid[7]),
+        .test_enable (scan_en),
+        .gated_clk   (lane_clk)
     );
 
     // ------------------------------------------------------------------------
@@ -177,40 +192,44 @@ module complex_mixer #(
         .A_WIDTH (16),
         .B_WIDTH (16)
     ) u_multiplier_ic (
-        .clk     (multiply_clk),
-        .a       (sample_i_operand),
-        .b       (cosine_operand),
-        .product (product_ic)
+        .partial_clk (partial_clk),
+        .product_clk (product_clk),
+        .a           (sample_i_operand),
+        .b           (cosine_operand),
+        .product     (product_ic)
     );
 
     pipelined_multiplier #(
         .A_WIDTH (16),
         .B_WIDTH (16)
     ) u_multiplier_qs (
-        .clk     (multiply_clk),
-        .a       (sample_q_operand),
-        .b       (sine_operand),
-        .product (product_qs)
+        .partial_clk (partial_clk),
+        .product_clk (product_clk),
+        .a           (sample_q_operand),
+        .b           (sine_operand),
+        .product     (product_qs)
     );
 
     pipelined_multiplier #(
         .A_WIDTH (16),
         .B_WIDTH (16)
     ) u_multiplier_is (
-        .clk     (multiply_clk),
-        .a       (sample_i_operand),
-        .b       (sine_operand),
-        .product (product_is)
+        .partial_clk (partial_clk),
+        .product_clk (product_clk),
+        .a           (sample_i_operand),
+        .b           (sine_operand),
+        .product     (product_is)
     );
 
     pipelined_multiplier #(
         .A_WIDTH (16),
         .B_WIDTH (16)
     ) u_multiplier_qc (
-        .clk     (multiply_clk),
-        .a       (sample_q_operand),
-        .b       (cosine_operand),
-        .product (product_qc)
+        .partial_clk (partial_clk),
+        .product_clk (product_clk),
+        .a           (sample_q_operand),
+        .b           (cosine_operand),
+        .product     (product_qc)
     );
 
     wire signed [32:0] sum_i = product_ic - product_qs + 33'sd16384;
@@ -224,11 +243,14 @@ module complex_mixer #(
     wire high_q = ~scaled_q[17] & (scaled_q[16:15] != 2'b00);
     wire low_q  = scaled_q[17] & (scaled_q[16:15] != 2'b11);
 
-    always @(posedge result_clk) begin
+    always @(posedge scaled_clk) begin
         scaled_i <= sum_i[32:15];
         scaled_q <= sum_q[32:15];
-        lane_i   <= high_i ? 16'h7FFF : (low_i ? 16'h8000 : scaled_i[15:0]);
-        lane_q   <= high_q ? 16'h7FFF : (low_q ? 16'h8000 : scaled_q[15:0]);
+    end
+
+    always @(posedge lane_clk) begin
+        lane_i <= high_i ? 16'h7FFF : (low_i ? 16'h8000 : scaled_i[15:0]);
+        lane_q <= high_q ? 16'h7FFF : (low_q ? 16'h8000 : scaled_q[15:0]);
     end
 
 endmodule

@@ -24,6 +24,7 @@ module control_registers #(
     input  wire           symbol_dropped_event,
     input  wire           overrun_event,
     input  wire           unclipped_event,
+    input  wire           peak,
     input  wire           bist_busy,
     input  wire           bist_refused_event,
     input  wire           bist_done,
@@ -164,15 +165,36 @@ module control_registers #(
 
     always @(posedge clk) begin
         if (core_rst) begin
-            sticky_q    <= 4'd0;
-            unclipped_q <= 16'd0;
+            sticky_q <= 4'd0;
         end else begin
             sticky_q <= (sticky_q & ~sticky_clear) | sticky_event;
-            if (count_write) begin
-                unclipped_q <= {15'd0, unclipped_event};
-            end else if (unclipped_event && unclipped_q != 16'hffff) begin
-                unclipped_q <= unclipped_q + 16'd1;
-            end
+        end
+    end
+
+    // The refused-peak event follows the peak flag by one cycle, so the
+    // counter's gate opens on the flag itself.
+    reg count_enable_q;
+
+    always @(posedge clk) begin
+        count_enable_q <= core_rst_next | (access_decode & access_write & register_space & (index == ADDR_UNCLIPPED_PEAKS)) | peak;
+    end
+
+    wire count_clk;
+
+    clock_gate u_cg_count (
+        .clk         (clk),
+        .enable      (count_enable_q),
+        .test_enable (scan_en),
+        .gated_clk   (count_clk)
+    );
+
+    always @(posedge count_clk) begin
+        if (core_rst) begin
+            unclipped_q <= 16'd0;
+        end else if (count_write) begin
+            unclipped_q <= {15'd0, unclipped_event};
+        end else if (unclipped_event && unclipped_q != 16'hffff) begin
+            unclipped_q <= unclipped_q + 16'd1;
         end
     end
 

@@ -37,6 +37,7 @@ module crest_reducer (
 
     output wire        window_in_flight,
     output wire        unclipped_event,
+    output wire        peak,
     output wire        sample_strobe,
     output wire        sample_load,
     output wire        sample_zero,
@@ -79,8 +80,9 @@ module crest_reducer (
     wire window_tail_active;
     wire windows_held;
 
-    wire busy        = (carrier_keyed != 8'd0) || windows_held;
-    wire base_wanted = busy || delay_tail_active;
+    wire busy          = (carrier_keyed != 8'd0) || windows_held;
+    wire base_wanted   = busy || delay_tail_active;
+    wire search_wanted = base_wanted && (clip_enable || windows_held);
 
     // The delay line and the search start and stop at frame boundaries, so
     // that their memory enables are low whenever their clocks stop.
@@ -89,13 +91,16 @@ module crest_reducer (
     reg search_was_on;
     reg window_enable;
 
+    wire base_next   = frame_phase[3] ? base_wanted : base_enable;
+    wire search_next = frame_phase[3] ? search_wanted : search_enable;
+
     always @(posedge clk) begin
         if (core_rst_next) begin
             base_enable   <= 1'b1;
             search_enable <= 1'b1;
-        end else if (frame_phase[3]) begin
-            base_enable   <= base_wanted;
-            search_enable <= base_wanted && (clip_enable || windows_held);
+        end else begin
+            base_enable   <= base_next;
+            search_enable <= search_next;
         end
     end
 
@@ -132,10 +137,74 @@ module crest_reducer (
     );
 
     // ------------------------------------------------------------------------
+    // Search stage gates, one frame phase each
+    // ------------------------------------------------------------------------
+
+    // Frame phase 0 of the next cycle, never in a reset cycle
+    wire phase_zero_next = locked && (phase == 2'd3) && !core_rst && !core_rst_next;
+
+    // The operand enable runs on the free clock, so that it opens in the
+    // restart cycle of the search. Each later stage follows the one before
+    // within the frame, so after a reset or a restart the power group loads
+    // only samples squared since then. The power gate also opens in every
+    // reset cycle, for the synchronous reset of the power group.
+    reg operand_enable_q;
+    reg partial_enable_q;
+    reg square_enable_q;
+    reg power_enable_q;
+
+    always @(posedge clk) begin
+        operand_enable_q <= phase_zero_next && search_next;
+        power_enable_q   <= core_rst_next || square_enable_q;
+    end
+
+    always @(posedge search_clk) begin
+        if (core_rst_next) begin
+            partial_enable_q <= 1'b0;
+            square_enable_q  <= 1'b0;
+        end else begin
+            partial_enable_q <= operand_enable_q;
+            square_enable_q  <= partial_enable_q;
+        end
+    end
+
+    wire operand_clk;
+    wire partial_clk;
+    wire square_clk;
+    wire power_clk;
+
+    clock_gate u_cg_operand (
+        .clk         (clk),
+        .enable      (operand_enable_q),
+        .test_enable (scan_en),
+        .gated_clk   (operand_clk)
+    );
+
+    clock_gate u_cg_partial (
+        .clk         (clk),
+        .enable      (partial_enable_q),
+        .test_enable (scan_en),
+        .gated_clk   (partial_clk)
+    );
+
+    clock_gate u_cg_square (
+        .clk         (clk),
+        .enable      (square_enable_q),
+        .test_enable (scan_en),
+        .gated_clk   (square_clk)
+    );
+
+    clock_gate u_cg_power (
+        .clk         (clk),
+        .enable      (power_enable_q),
+        .test_enable (scan_en),
+        .gated_clk   (power_clk)
+    );
+
+    // ------------------------------------------------------------------------
     // Peak search and clip-weight loop
     // ------------------------------------------------------------------------
 
-    wire        peak;
     wire [7:0]  sweep_sample;
     wire [2:0]  next_slot;
     wire        slot_taken;
@@ -151,6 +220,10 @@ module crest_reducer (
 
     peak_search u_search (
         .clk           (search_clk),
+        .operand_clk   (operand_clk),
+        .partial_clk   (partial_clk),
+        .square_clk    (square_clk),
+        .power_clk     (power_clk),
         .core_rst      (core_rst),
         .frame_phase   (frame_phase),
         .restart       (restart),
@@ -166,6 +239,7 @@ module crest_reducer (
 
     slot_table u_slots (
         .clk              (search_clk),
+        .operand_clk      (operand_clk),
         .core_rst         (core_rst),
         .scan_en          (scan_en),
         .frame_phase      (frame_phase),
@@ -185,6 +259,7 @@ module crest_reducer (
 
     window_sweep u_sweep (
         .clk               (search_clk),
+        .index_clk         (square_clk),
         .core_rst          (core_rst),
         .frame_phase       (frame_phase),
         .sweep_sample      (sweep_sample),
@@ -252,7 +327,13 @@ module crest_reducer (
 
     delay_line_control u_delay (
         .clk               (base_clk),
+        .free_clk          (clk),
         .core_rst          (core_rst),
+        .core_rst_next     (core_rst_next),
+        .scan_en           (scan_en),
+        .phase_zero_next   (phase_zero_next),
+        .base_next         (base_next),
+        .base_enable       (base_enable),
         .frame_phase       (frame_phase),
         .busy              (busy),
         .bist_busy         (bist_busy),

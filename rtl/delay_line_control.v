@@ -4,7 +4,13 @@
 
 module delay_line_control (
     input  wire        clk,
+    input  wire        free_clk,
     input  wire        core_rst,
+    input  wire        core_rst_next,
+    input  wire        scan_en,
+    input  wire        phase_zero_next,
+    input  wire        base_next,
+    input  wire        base_enable,
     input  wire [3:0]  frame_phase,
     input  wire        busy,
     input  wire        bist_busy,
@@ -103,10 +109,29 @@ module delay_line_control (
         end
     end
 
-    always @(posedge clk) begin
+    // The write data loads x(m) in phase 0 and y(m) in phase 3 of a frame
+    // with a write-back. Its enable runs on the free clock, so that the gate
+    // opens in the first frame of a line that starts again after idle.
+    reg write_enable_q;
+
+    always @(posedge free_clk) begin
+        write_enable_q <= (phase_zero_next && base_next)
+                          || (frame_phase[2] && writeback_pending && base_enable && !core_rst && !core_rst_next);
+    end
+
+    wire write_clk;
+
+    clock_gate u_cg_write (
+        .clk         (free_clk),
+        .enable      (write_enable_q),
+        .test_enable (scan_en),
+        .gated_clk   (write_clk)
+    );
+
+    always @(posedge write_clk) begin
         if (frame_phase[0]) begin
             wdata_q <= {composite_i, composite_q};
-        end else if (frame_phase[3] && writeback_pending) begin
+        end else begin
             wdata_q <= {scaled_i, scaled_q};
         end
     end

@@ -4,6 +4,10 @@
 
 module peak_search (
     input  wire        clk,
+    input  wire        operand_clk,
+    input  wire        partial_clk,
+    input  wire        square_clk,
+    input  wire        power_clk,
     input  wire        core_rst,
     input  wire [3:0]  frame_phase,
     input  wire        restart,
@@ -26,31 +30,31 @@ module peak_search (
     wire signed [31:0] square_i;
     wire signed [31:0] square_q;
 
-    always @(posedge clk) begin
-        if (frame_phase[0]) begin
-            operand_i <= composite_i;
-            operand_q <= composite_q;
-        end
+    always @(posedge operand_clk) begin
+        operand_i <= composite_i;
+        operand_q <= composite_q;
     end
 
     pipelined_multiplier #(
         .A_WIDTH (16),
         .B_WIDTH (16)
     ) u_square_i (
-        .clk     (clk),
-        .a       (operand_i),
-        .b       (operand_i),
-        .product (square_i)
+        .partial_clk (partial_clk),
+        .product_clk (square_clk),
+        .a           (operand_i),
+        .b           (operand_i),
+        .product     (square_i)
     );
 
     pipelined_multiplier #(
         .A_WIDTH (16),
         .B_WIDTH (16)
     ) u_square_q (
-        .clk     (clk),
-        .a       (operand_q),
-        .b       (operand_q),
-        .product (square_q)
+        .partial_clk (partial_clk),
+        .product_clk (square_clk),
+        .a           (operand_q),
+        .b           (operand_q),
+        .product     (square_q)
     );
 
     // P and P - T together, so that the table index needs no subtraction
@@ -61,8 +65,12 @@ module peak_search (
     reg [31:0] previous_power;
     reg [32:0] excess_power;
 
-    always @(posedge clk) begin
-        if (frame_phase[3]) begin
+    always @(posedge power_clk) begin
+        if (core_rst) begin
+            power          <= 32'd0;
+            previous_power <= 32'd0;
+            excess_power   <= 33'd0;
+        end else begin
             power          <= power_next;
             previous_power <= power;
             excess_power   <= excess_next;
@@ -130,8 +138,8 @@ module peak_search (
         end
     end
 
-    always @(posedge clk) begin
-        if (frame_phase[0] && candidate_next) begin
+    always @(posedge operand_clk) begin
+        if (candidate_next) begin
             excess_addr_q <= excess_index;
         end
     end

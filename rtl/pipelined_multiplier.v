@@ -6,7 +6,8 @@ module pipelined_multiplier #(
     parameter A_WIDTH = 16,
     parameter B_WIDTH = 16
 ) (
-    input  wire                             clk,
+    input  wire                             partial_clk,
+    input  wire                             product_clk,
     input  wire signed [A_WIDTH-1:0]        a,
     input  wire signed [B_WIDTH-1:0]        b,
     output reg  signed [A_WIDTH+B_WIDTH-1:0] product
@@ -21,13 +22,13 @@ module pipelined_multiplier #(
     reg  signed [A_WIDTH+LOW_WIDTH:0]  partial_low;
     reg  signed [A_WIDTH+HIGH_WIDTH-1:0] partial_high;
 
-    always @(posedge clk) begin
+    always @(posedge partial_clk) begin
         partial_low  <= a * b_low;
         partial_high <= a * b_high;
     end
 
     // Final sum
-    always @(posedge clk) begin
+    always @(posedge product_clk) begin
         product <= (partial_high <<< LOW_WIDTH) + partial_low;
     end
 

@@ -279,7 +279,9 @@ module pollack_cfr #(
     wire        lane_a_valid;
     wire [15:0] lane_a_i;
     wire [15:0] lane_a_q;
+    wire        lane_a_next_valid;
     wire        lane_b_valid;
+    wire        lane_b_next_valid;
     wire [15:0] lane_b_i;
     wire [15:0] lane_b_q;
 
@@ -299,6 +301,7 @@ module pollack_cfr #(
         .nco_addr          (nco_a_addr),
         .nco_rdata         (nco_a_rdata),
         .lane_valid        (lane_a_valid),
+        .lane_next_valid   (lane_a_next_valid),
         .lane_i            (lane_a_i),
         .lane_q            (lane_a_q)
     );
@@ -319,6 +322,7 @@ module pollack_cfr #(
         .nco_addr          (nco_b_addr),
         .nco_rdata         (nco_b_rdata),
         .lane_valid        (lane_b_valid),
+        .lane_next_valid   (lane_b_next_valid),
         .lane_i            (lane_b_i),
         .lane_q            (lane_b_q)
     );
@@ -333,6 +337,8 @@ module pollack_cfr #(
         .scan_en         (scan_en),
         .frame_cycle     (frame_cycle),
         .carrier_keyed   (carrier_keyed),
+        .lane_a_next     (lane_a_next_valid),
+        .lane_b_next     (lane_b_next_valid),
         .lane_a_valid    (lane_a_valid),
         .lane_a_i        (lane_a_i),
         .lane_a_q        (lane_a_q),
@@ -348,6 +354,7 @@ module pollack_cfr #(
     // Crest factor reduction and output
     // ========================================================================
 
+    wire        peak;
     wire        sample_strobe;
     wire        sample_load;
     wire        sample_zero;
@@ -384,6 +391,7 @@ module pollack_cfr #(
         .window_apply_rdata (window_apply_rdata),
         .window_in_flight   (window_in_flight),
         .unclipped_event    (unclipped_event),
+        .peak               (peak),
         .sample_strobe      (sample_strobe),
         .sample_load        (sample_load),
         .sample_zero        (sample_zero),
@@ -427,6 +435,7 @@ module pollack_cfr #(
         .symbol_dropped_event (symbol_dropped_event),
         .overrun_event        (overrun_event),
         .unclipped_event      (unclipped_event),
+        .peak                 (peak),
         .bist_busy            (bist_busy),
         .bist_refused_event   (bist_refused_event),
         .bist_done            (bist_done),

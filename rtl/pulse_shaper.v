@@ -93,7 +93,8 @@ module pulse_shaper #(
 
     // Gate enables, each high in the cycles that its registers load
     reg symbols_enable_q;
-    reg products_enable_q;
+    reg partial_enable_q;
+    reg product_enable_q;
     reg sums_enable_q;
     reg output_enable_q;
     reg gmsk_sum_enable_q;
@@ -103,7 +104,8 @@ module pulse_shaper #(
     always @(posedge clk) begin
         if (core_rst) begin
             symbols_enable_q       <= 1'b0;
-            products_enable_q      <= 1'b0;
+            partial_enable_q       <= 1'b0;
+            product_enable_q       <= 1'b0;
             sums_enable_q          <= 1'b0;
             output_enable_q        <= 1'b0;
             gmsk_sum_enable_q      <= 1'b0;
@@ -111,7 +113,8 @@ module pulse_shaper #(
             gmsk_quadrant_enable_q <= 1'b0;
         end else begin
             symbols_enable_q       <= edge_stage[3] | edge_stage[4];
-            products_enable_q      <= edge_stage[4] | edge_stage[5] | edge_stage[6];
+            partial_enable_q       <= edge_stage[4] | edge_stage[5];
+            product_enable_q       <= edge_stage[5] | edge_stage[6];
             sums_enable_q          <= edge_stage[6] | edge_stage[7] | edge_stage[8];
             output_enable_q        <= stage[8] | stage[9];
             gmsk_sum_enable_q      <= gmsk_stage[4];
@@ -125,7 +128,8 @@ module pulse_shaper #(
     wire tap_stage_clk;
     wire tap_clk;
     wire symbols_clk;
-    wire products_clk;
+    wire partial_clk;
+    wire product_clk;
     wire sums_clk;
     wire output_clk;
     wire gmsk_sum_clk;
@@ -160,11 +164,18 @@ module pulse_shaper #(
         .gated_clk   (symbols_clk)
     );
 
-    clock_gate u_cg_products (
+    clock_gate u_cg_partial (
         .clk         (clk),
-        .enable      (products_enable_q),
+        .enable      (partial_enable_q),
         .test_enable (scan_en),
-        .gated_clk   (products_clk)
+        .gated_clk   (partial_clk)
+    );
+
+    clock_gate u_cg_product (
+        .clk         (clk),
+        .enable      (product_enable_q),
+        .test_enable (scan_en),
+        .gated_clk   (product_clk)
     );
 
     clock_gate u_cg_sums (
@@ -288,10 +299,11 @@ module pulse_shaper #(
                 .A_WIDTH (16),
                 .B_WIDTH (16)
             ) u_multiplier (
-                .clk     (products_clk),
-                .a       (taps[16*j +: 16]),
-                .b       (symbols[16*j +: 16]),
-                .product (product[j])
+                .partial_clk (partial_clk),
+                .product_clk (product_clk),
+                .a           (taps[16*j +: 16]),
+                .b           (symbols[16*j +: 16]),
+                .product     (product[j])
             );
         end
     endgenerate

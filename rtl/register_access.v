@@ -151,10 +151,34 @@ module register_access (
     always @(posedge clk) begin
         if (!request_synced) begin
             acknowledge_level_q <= 1'b0;
-            read_data_q         <= 32'd0;
         end else if (complete) begin
             acknowledge_level_q <= 1'b1;
-            read_data_q         <= write_q ? 32'd0 : read_value;
+        end
+    end
+
+    // The read data changes only in the last access step and while the
+    // acknowledge is high, so its gate opens in the step and with the
+    // acknowledge, as a core reset leaves them.
+    reg read_data_enable_q;
+
+    always @(posedge clk) begin
+        read_data_enable_q <= (wait_q & ~core_rst) | (request_synced & (acknowledge_level_q | complete));
+    end
+
+    wire read_data_clk;
+
+    clock_gate u_cg_read_data (
+        .clk         (clk),
+        .enable      (read_data_enable_q),
+        .test_enable (scan_en),
+        .gated_clk   (read_data_clk)
+    );
+
+    always @(posedge read_data_clk) begin
+        if (!request_synced) begin
+            read_data_q <= 32'd0;
+        end else if (complete) begin
+            read_data_q <= write_q ? 32'd0 : read_value;
         end
     end
 

@@ -69,20 +69,22 @@ module sample_scaler (
         .A_WIDTH (16),
         .B_WIDTH (17)
     ) u_scale_i (
-        .clk     (scale_clk),
-        .a       (sample_i),
-        .b       ({1'b0, scale}),
-        .product (product_i)
+        .partial_clk (scale_clk),
+        .product_clk (scale_clk),
+        .a           (sample_i),
+        .b           ({1'b0, scale}),
+        .product     (product_i)
     );
 
     pipelined_multiplier #(
         .A_WIDTH (16),
         .B_WIDTH (17)
     ) u_scale_q (
-        .clk     (scale_clk),
-        .a       (sample_q),
-        .b       ({1'b0, scale}),
-        .product (product_q)
+        .partial_clk (scale_clk),
+        .product_clk (scale_clk),
+        .a           (sample_q),
+        .b           ({1'b0, scale}),
+        .product     (product_q)
     );
 
     // With b at most 1.0 the rounded product always fits 16 bits, so the

@@ -4,6 +4,7 @@
 
 module slot_table (
     input  wire        clk,
+    input  wire        operand_clk,
     input  wire        core_rst,
     input  wire        scan_en,
     input  wire [3:0]  frame_phase,
@@ -53,10 +54,8 @@ module slot_table (
 
     reg [19:0] difference;
 
-    always @(posedge clk) begin
-        if (frame_phase[0]) begin
-            difference <= {4'd0, excess_gain} - {1'b0, feedback_sum};
-        end
+    always @(posedge operand_clk) begin
+        difference <= {4'd0, excess_gain} - {1'b0, feedback_sum};
     end
 
     // A positive r never exceeds e, so its low 16 bits are the weight.

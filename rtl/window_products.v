@@ -70,20 +70,22 @@ module window_products (
         .A_WIDTH (17),
         .B_WIDTH (17)
     ) u_feedback_product (
-        .clk     (clk),
-        .a       ({1'b0, feedback_weight}),
-        .b       ({1'b0, window_fb_rdata}),
-        .product (feedback_product)
+        .partial_clk (clk),
+        .product_clk (clk),
+        .a           ({1'b0, feedback_weight}),
+        .b           ({1'b0, window_fb_rdata}),
+        .product     (feedback_product)
     );
 
     pipelined_multiplier #(
         .A_WIDTH (17),
         .B_WIDTH (17)
     ) u_apply_product (
-        .clk     (clk),
-        .a       ({1'b0, apply_weight}),
-        .b       ({1'b0, window_apply_rdata}),
-        .product (apply_product)
+        .partial_clk (clk),
+        .product_clk (clk),
+        .a           ({1'b0, apply_weight}),
+        .b           ({1'b0, window_apply_rdata}),
+        .product     (apply_product)
     );
 
     // ------------------------------------------------------------------------

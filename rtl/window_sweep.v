@@ -4,6 +4,7 @@
 
 module window_sweep (
     input  wire        clk,
+    input  wire        index_clk,
     input  wire        core_rst,
     input  wire [3:0]  frame_phase,
     input  wire [7:0]  sweep_sample,
@@ -33,12 +34,10 @@ module window_sweep (
     reg [7:0] apply_sample;
     reg [7:0] apply_index;
 
-    always @(posedge clk) begin
-        if (frame_phase[2]) begin
-            feedback_index <= window_base + sweep_sample + 8'd1;
-            apply_sample   <= sweep_sample - apply_lag;
-            apply_index    <= window_base + sweep_sample - apply_lag;
-        end
+    always @(posedge index_clk) begin
+        feedback_index <= window_base + sweep_sample + 8'd1;
+        apply_sample   <= sweep_sample - apply_lag;
+        apply_index    <= window_base + sweep_sample - apply_lag;
     end
 
     // ------------------------------------------------------------------------

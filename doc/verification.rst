@@ -219,7 +219,7 @@ routed timing with the hold into every SRAM pin reported in the run records.
 The activity monitor (``tb/activity_monitor.sv``, bound into the block by
 ``tb/activity_bind.sv``) runs with the unchanged testbench and checks Sections
 4.9 and 6.1 of the specification. In every cycle it compares each macro's
-memory enable, write enable and address, and the enable of each of the 65
+memory enable, write enable and address, and the enable of each of the 78
 clock gates, with what those sections give for that cycle. It checks the write,
 apply read, write-back and output read of every sample at the delay-line
 macro's pins, with the written data and the word, so it also holds the R17
@@ -232,7 +232,13 @@ itself: the frame count from ``rst_n``, the peaks from the composite and the
 window reads, in the order of Section 4.8 (R18), from the slots. It fails a
 restart of the search clock outside frame phase 0 and outside a core reset
 (R26, specification Section 11) and counts the restarts of each kind
-(``search_restarts``). At commit 8d79621 ``make activity`` passed all eleven
+(``search_restarts``). After each core reset it holds ``power``,
+``previous_power`` and ``excess_power`` of the search at zero until their first
+load, and it fails an excess-gain read for a sample that the search has not
+squared, together with the sample before it, since its clock last started or
+since the reset (R47). The gates are compared in the reset cycles and in
+cycles 0 to 12 after each core reset as in every other cycle, and each run
+prints how many such cycles it checked (``reset_window_cycles``, R48). At commit 8d79621 ``make activity`` passed all eleven
 runs, with 50 restarts in frame phase 0 (42 of them in ``tables``) and 50 in a
 core reset (45 in ``reset_core``), 38 of those outside phase 0. Each run ends
 with an ``ACTIVITY PASS`` or ``ACTIVITY FAIL`` line and its figures, and a run

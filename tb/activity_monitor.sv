@@ -39,6 +39,7 @@ module activity_monitor #(
     input wire          slot_taken,
     input wire          search_restart,
     input wire          access_start,
+    input wire          core_ack,
     input wire          hold_we,
     input wire [13:0]   hold_addr,
 
@@ -47,12 +48,17 @@ module activity_monitor #(
     input wire [7:0]    wen,
     input wire [63:0]   addr,
     input wire [31:0]   delay_din,
+
+    // Power group of the search, zero after a reset until its first load
+    input wire [31:0]   search_power,
+    input wire [31:0]   search_previous,
+    input wire [32:0]   search_excess,
     input wire [7:0]    bist_en,
     input wire [7:0]    bist_men,
     input wire [7:0]    bist_ren,
 
     // Clock-gate enables on clk, numbered as below
-    input wire [62:0]   gate,
+    input wire [75:0]   gate,
 
     // Clock-gate enables on reg_clk: holding-register load, read-data capture
     input wire [1:0]    reg_gate
@@ -63,44 +69,56 @@ module activity_monitor #(
     // =========================================================================
 
     localparam int WIRED       = 4;
-    localparam int GATES       = 63;
+    localparam int GATES       = 76;
     localparam int MACROS      = 8;
     localparam int RING        = 512;
 
-    localparam int G_HISTORY   = 0;
-    localparam int G_COMB      = 4;
-    localparam int G_STEP      = 8;
-    localparam int G_NCO       = 12;
-    localparam int G_BURST     = 16;
-    localparam int G_SYMBOL    = 20;
-    localparam int G_MAPPER    = 21;
-    localparam int G_ADDRESS   = 22;
-    localparam int G_TAP_STAGE = 23;
-    localparam int G_TAPS      = 24;
-    localparam int G_SYMBOLS   = 25;
-    localparam int G_PRODUCTS  = 26;
-    localparam int G_SUMS      = 27;
-    localparam int G_SHAPE_OUT = 28;
-    localparam int G_GMSK_SUM  = 29;
-    localparam int G_GMSK_IDX  = 30;
-    localparam int G_GMSK_QUAD = 31;
-    localparam int G_GAIN_OPND = 32;
-    localparam int G_GAIN_MULT = 33;
-    localparam int G_GAIN_OUT  = 34;
-    localparam int G_MIXER     = 35;
-    localparam int G_SUM       = 43;
-    localparam int G_COMPOSITE = 44;
-    localparam int G_BASE      = 45;
-    localparam int G_SEARCH    = 46;
-    localparam int G_WINDOW    = 47;
-    localparam int G_SLOT      = 48;
-    localparam int G_SCALE     = 49;
-    localparam int G_OUTPUT    = 50;
-    localparam int G_CAPTURE   = 51;
-    localparam int G_CONFIG    = 52;
-    localparam int G_TABLE     = 53;
-    localparam int G_TEST      = 54;
-    localparam int G_READ      = 55;
+    localparam int G_HISTORY       = 0;
+    localparam int G_COMB          = 4;
+    localparam int G_STEP          = 8;
+    localparam int G_NCO           = 12;
+    localparam int G_BURST         = 16;
+    localparam int G_SYMBOL        = 20;
+    localparam int G_MAPPER        = 21;
+    localparam int G_ADDRESS       = 22;
+    localparam int G_TAP_STAGE     = 23;
+    localparam int G_TAPS          = 24;
+    localparam int G_SYMBOLS       = 25;
+    localparam int G_SHAPE_PARTIAL = 26;
+    localparam int G_SHAPE_PRODUCT = 27;
+    localparam int G_SUMS          = 28;
+    localparam int G_SHAPE_OUT     = 29;
+    localparam int G_GMSK_SUM      = 30;
+    localparam int G_GMSK_IDX      = 31;
+    localparam int G_GMSK_QUAD     = 32;
+    localparam int G_GAIN_OPND     = 33;
+    localparam int G_GAIN_PARTIAL  = 34;
+    localparam int G_GAIN_PRODUCT  = 35;
+    localparam int G_GAIN_OUT      = 36;
+    localparam int G_MIXER         = 37;
+    localparam int G_SUM           = 49;
+    localparam int G_COMPOSITE     = 50;
+    localparam int G_BASE          = 51;
+    localparam int G_SEARCH        = 52;
+    localparam int G_OPERAND       = 53;
+    localparam int G_PARTIAL       = 54;
+    localparam int G_SQUARE        = 55;
+    localparam int G_POWER         = 56;
+    localparam int G_WRITE         = 57;
+    localparam int G_WINDOW        = 58;
+    localparam int G_SLOT          = 59;
+    localparam int G_SCALE         = 60;
+    localparam int G_OUTPUT        = 61;
+    localparam int G_CAPTURE       = 62;
+    localparam int G_READ_DATA     = 63;
+    localparam int G_CONFIG        = 64;
+    localparam int G_COUNT         = 65;
+    localparam int G_TABLE         = 66;
+    localparam int G_TEST          = 67;
+    localparam int G_READ          = 68;
+
+    // Mixer gates of each lane, in this order from G_MIXER + 6 * lane
+    localparam int MIXER_GATES = 6;
 
     localparam int M_PULSE     = 0;
     localparam int M_PHASE     = 1;
@@ -127,6 +145,7 @@ module activity_monitor #(
     string macro_name [MACROS] = '{"u_pulse_ram", "u_phase_ram", "u_nco_ram_a", "u_nco_ram_b",
                                    "u_delay_ram", "u_excess_ram", "u_window_fb_ram", "u_window_apply_ram"};
     string gate_name [GATES];
+    string mixer_stage [MIXER_GATES] = '{"front", "operand", "partial", "product", "scaled", "lane"};
     string test_name = "";
 
     initial begin
@@ -143,33 +162,38 @@ module activity_monitor #(
         gate_name[G_TAP_STAGE] = "u_shaper tap_stage";
         gate_name[G_TAPS]      = "u_shaper taps";
         gate_name[G_SYMBOLS]   = "u_shaper symbols";
-        gate_name[G_PRODUCTS]  = "u_shaper products";
+        gate_name[G_SHAPE_PARTIAL] = "u_shaper partial";
+        gate_name[G_SHAPE_PRODUCT] = "u_shaper product";
         gate_name[G_SUMS]      = "u_shaper sums";
         gate_name[G_SHAPE_OUT] = "u_shaper output";
         gate_name[G_GMSK_SUM]  = "u_shaper gmsk_sum";
         gate_name[G_GMSK_IDX]  = "u_shaper gmsk_index";
         gate_name[G_GMSK_QUAD] = "u_shaper gmsk_quadrant";
         gate_name[G_GAIN_OPND] = "u_gain operand";
-        gate_name[G_GAIN_MULT] = "u_gain multiply";
+        gate_name[G_GAIN_PARTIAL] = "u_gain partial";
+        gate_name[G_GAIN_PRODUCT] = "u_gain product";
         gate_name[G_GAIN_OUT]  = "u_gain output";
-        gate_name[G_MIXER + 0] = "u_mixer_a front";
-        gate_name[G_MIXER + 1] = "u_mixer_a operand";
-        gate_name[G_MIXER + 2] = "u_mixer_a multiply";
-        gate_name[G_MIXER + 3] = "u_mixer_a result";
-        gate_name[G_MIXER + 4] = "u_mixer_b front";
-        gate_name[G_MIXER + 5] = "u_mixer_b operand";
-        gate_name[G_MIXER + 6] = "u_mixer_b multiply";
-        gate_name[G_MIXER + 7] = "u_mixer_b result";
+        foreach (mixer_stage[i]) begin
+            gate_name[G_MIXER + i]               = {"u_mixer_a ", mixer_stage[i]};
+            gate_name[G_MIXER + MIXER_GATES + i] = {"u_mixer_b ", mixer_stage[i]};
+        end
         gate_name[G_SUM]       = "u_sum sum";
         gate_name[G_COMPOSITE] = "u_sum composite";
         gate_name[G_BASE]      = "u_cfr base";
         gate_name[G_SEARCH]    = "u_cfr search";
+        gate_name[G_OPERAND]   = "u_cfr operand";
+        gate_name[G_PARTIAL]   = "u_cfr partial";
+        gate_name[G_SQUARE]    = "u_cfr square";
+        gate_name[G_POWER]     = "u_cfr power";
+        gate_name[G_WRITE]     = "u_cfr.u_delay write";
         gate_name[G_WINDOW]    = "u_cfr window";
         gate_name[G_SLOT]      = "u_cfr.u_slots slot";
         gate_name[G_SCALE]     = "u_cfr.u_scaler scale";
         gate_name[G_OUTPUT]    = "u_output output";
         gate_name[G_CAPTURE]   = "u_regport.u_access capture";
+        gate_name[G_READ_DATA] = "u_regport.u_access read_data";
         gate_name[G_CONFIG]    = "u_regport.u_control config";
+        gate_name[G_COUNT]     = "u_regport.u_control count";
         gate_name[G_TABLE]     = "u_regport.u_table table";
         gate_name[G_TEST]      = "u_bist test";
         for (int m = 0; m < MACROS; m++)
@@ -243,6 +267,13 @@ module activity_monitor #(
 
     // Expected gate states of the previous cycles
     bit sum_state, sum_d1;
+    bit slot_d1;
+
+    // Power group not loaded since the last reset, and the first sample
+    // squared since the search clock last started or the last reset
+    localparam int NONE = 1 << 30;
+    bit power_pending = 1'b1;
+    int first_squared = NONE;
     bit base_state, base_d1, base_d2;
     bit search_state, search_d1;
     int search_since = -1000000;
@@ -292,8 +323,8 @@ module activity_monitor #(
     int  entry = 0;
     int  base_since = -1000000;
 
-    // Register accesses in flight: decode and perform steps
-    bit        decode_valid, perform_valid;
+    // Register accesses in flight: decode, perform, wait and done steps
+    bit        decode_valid, perform_valid, wait_valid, done_valid;
     bit        decode_we, perform_we;
     bit [13:0] decode_addr, perform_addr;
     bit        perform_allowed;
@@ -326,6 +357,7 @@ module activity_monitor #(
     bit base_actual_d1, window_actual_d1, sum_actual_d1;
     int peaks_seen = 0, candidates_seen = 0, takes_seen = 0;
     int restarts_phase0 = 0, restarts_reset = 0, restarts_reset_other = 0;
+    int reset_window_cycles = 0, power_zero_cycles = 0, excess_reads_checked = 0;
 
     // =========================================================================
     // Core clock
@@ -336,7 +368,7 @@ module activity_monitor #(
         int        q, q1;
         bit        any_keyed, any_keyed_d1, busy, wanted;
         bit [1:0]  nco_last_read;
-        bit [62:0] expect_gate;
+        bit [75:0] expect_gate;
         bit [7:0]  expect_men, expect_wen, table_men;
         int        expect_addr [MACROS];
         int        check_addr;
@@ -346,6 +378,8 @@ module activity_monitor #(
         bit [32:0] excess;
         bit [31:0] shifted;
         bit        take_now;
+        bit        lane_present;
+        bit        writeback_next;
 
         // ---------------------------------------------------------------------
         // Reset and frame count (specification, Section 2.1)
@@ -381,6 +415,7 @@ module activity_monitor #(
         phase3 = !R1 && t >= 7 && q == 2;
 
         expect_gate = '0;
+        lane_present = 1'b0;
         expect_men  = '0;
         nco_last_read = '0;
         expect_wen  = '0;
@@ -436,20 +471,22 @@ module activity_monitor #(
                 expect_gate[G_TAP_STAGE] |= stage[c][3];
                 expect_gate[G_TAPS]      |= stage[c][4];
                 expect_gate[G_SYMBOLS]   |= slot_edge[c] && (stage[c][4] || stage[c][5]);
-                expect_gate[G_PRODUCTS]  |= slot_edge[c] && (stage[c][5] || stage[c][6] || stage[c][7]);
+                expect_gate[G_SHAPE_PARTIAL] |= slot_edge[c] && (stage[c][5] || stage[c][6]);
+                expect_gate[G_SHAPE_PRODUCT] |= slot_edge[c] && (stage[c][6] || stage[c][7]);
                 expect_gate[G_SUMS]      |= slot_edge[c] && (stage[c][7] || stage[c][8] || stage[c][9]);
                 expect_gate[G_SHAPE_OUT] |= stage[c][9] || stage[c][10];
                 expect_gate[G_GMSK_SUM]  |= !slot_edge[c] && stage[c][5];
                 expect_gate[G_GMSK_IDX]  |= !slot_edge[c] && stage[c][6];
                 expect_gate[G_GMSK_QUAD] |= !slot_edge[c] && stage[c][8];
                 expect_gate[G_GAIN_OPND] |= stage[c][9];
-                expect_gate[G_GAIN_MULT] |= stage[c][10] || stage[c][11] || stage[c][12];
+                expect_gate[G_GAIN_PARTIAL] |= stage[c][10] || stage[c][11];
+                expect_gate[G_GAIN_PRODUCT] |= stage[c][11] || stage[c][12];
                 expect_gate[G_GAIN_OUT]  |= stage[c][12] || stage[c][13];
 
-                expect_gate[G_MIXER + 4 * (c % 2) + 0] |= lane[c][0] || lane[c][1] || lane[c][2];
-                expect_gate[G_MIXER + 4 * (c % 2) + 1] |= lane[c][3];
-                expect_gate[G_MIXER + 4 * (c % 2) + 2] |= lane[c][4] || lane[c][5];
-                expect_gate[G_MIXER + 4 * (c % 2) + 3] |= lane[c][6] || lane[c][7];
+                expect_gate[G_MIXER + MIXER_GATES * (c % 2) + 0] |= lane[c][0] || lane[c][1] || lane[c][2];
+                for (int i = 1; i < MIXER_GATES; i++)
+                    expect_gate[G_MIXER + MIXER_GATES * (c % 2) + i] |= lane[c][2 + i];
+                lane_present |= lane[c][8];
 
                 // Shaper and NCO reads
                 expect_men[M_PULSE] |= stage[c][1] || stage[c][2];
@@ -463,8 +500,10 @@ module activity_monitor #(
             // Sum, delay line, search, window and output gates
             // -----------------------------------------------------------------
 
+            // The total restarts in q = 3 and adds a lane only in the cycle
+            // in which the lane presents a carrier.
             sum_state = R1 ? 1'b1 : (q1 == 2 ? any_keyed_d1 : sum_d1);
-            expect_gate[G_SUM]       = sum_state;
+            expect_gate[G_SUM]       = R1 || (sum_state && (q == 3 || lane_present));
             expect_gate[G_COMPOSITE] = R1 || (sum_d1 && q1 == 1);
 
             base_state = R0 || (phase3_d1 ? wanted_d1 : base_d1);
@@ -472,6 +511,22 @@ module activity_monitor #(
 
             search_state = R0 || (phase3_d1 ? (wanted_d1 && (clip_d1 || inflight_d1)) : search_state);
             expect_gate[G_SEARCH] = search_state;
+
+            // Search stages, frame phase j in cycle 4k + 39 + j for k >= -8
+            // while the search gate is open; the power gate also in reset
+            expect_gate[G_OPERAND] = !R0 && !R1 && t >= 7 && q == 3 && search_state;
+            expect_gate[G_PARTIAL] = !R0 && !R1 && t >= 8 && q == 0 && search_state;
+            expect_gate[G_SQUARE]  = !R0 && !R1 && t >= 9 && q == 1 && search_state;
+            expect_gate[G_POWER]   = R0 || (!R1 && t >= 10 && q == 2 && search_state);
+
+            // Delay-line write data: x(m) in 4m + 39 and y(m) in 4m + 2W + 62
+            // for a touched sample, while the base gate is open
+            writeback_next = 1'b0;
+            if (!R1 && t >= 10 && q == 2) begin
+                m = (t - X_ENTERS - WRITEBACK_AT + 1 - 2 * W) / 4;
+                writeback_next = touched[ring(m)] > 0 && touched_length[ring(m)] == W;
+            end
+            expect_gate[G_WRITE] = !R0 && !R1 && base_state && ((t >= 7 && q == 3) || writeback_next);
 
             window_state = R0 || inflight_d1 || window_runon_d1 > 0;
             expect_gate[G_WINDOW] = window_state;
@@ -690,6 +745,8 @@ module activity_monitor #(
                 report("register access started in reset");
             expect_gate[G_TABLE]   = decode_valid;
             expect_gate[G_CONFIG]  = R0 || (perform_valid && perform_we && perform_addr[13:5] == 0);
+            expect_gate[G_READ_DATA] = done_valid || core_ack;
+            expect_gate[G_COUNT]   = R0 || (perform_valid && perform_we && perform_addr == 14'h0008) || slot_d1;
             if (perform_valid && perform_allowed) begin
                 case (perform_addr[10:8])
                     3'd0, 3'd1: table_men[M_PULSE] = 1'b1;
@@ -770,6 +827,30 @@ module activity_monitor #(
             if (scan_en !== 1'b0)
                 report("scan_en not low");
 
+            // After a core reset the power group reads zero until its first
+            // load, and the excess-gain table is read only for a sample
+            // squared, with the one before it, since the search clock last
+            // started (R47)
+            if (!R0 && power_pending) begin
+                power_zero_cycles++;
+                if (search_power !== '0 || search_previous !== '0 || search_excess !== '0)
+                    report($sformatf("power %h, previous %h, excess %h after a core reset, before their first load",
+                                     search_power, search_previous, search_excess));
+            end
+            if (!R0 && men[M_EXCESS] && !table_men[M_EXCESS]) begin
+                excess_reads_checked++;
+                if (R1 || q != 0)
+                    report("excess-gain read outside cycle 4n + 44");
+                else if (first_squared == NONE || (t - 44) / 4 < first_squared + 1)
+                    report($sformatf("excess-gain read for sample %0d, which the search has not squared with the sample before it since its clock last started (first squared %0d)",
+                                     (t - 44) / 4, first_squared == NONE ? -1 : first_squared));
+            end
+
+            // Every gate is compared in every cycle; these are the reset
+            // cycles and cycles 0 to 12 after each core reset (R48)
+            if (R0 || R1 || t <= 12)
+                reset_window_cycles++;
+
             checked++;
             for (int g = 0; g < GATES; g++) begin
                 if (gate[g] !== expect_gate[g]) begin
@@ -814,7 +895,8 @@ module activity_monitor #(
                 idle_clip_cycles += clip_enable;
                 idle_accesses += $countones(men & ~table_men);
                 for (int g = 0; g < GATES; g++)
-                    if (g != G_CAPTURE && g != G_TABLE && g != G_CONFIG && !(g >= G_READ && table_men_d1[g - G_READ]))
+                    if (g != G_CAPTURE && g != G_TABLE && g != G_CONFIG && g != G_READ_DATA && g != G_COUNT
+                        && !(g >= G_READ && table_men_d1[g - G_READ]))
                         idle_gate_cycles += gate[g];
             end else if (busy) begin
                 busy_cycles++;
@@ -896,7 +978,19 @@ module activity_monitor #(
             sweep_take = 1'b1;
         end
 
+        // Power group and squared samples
+        if (R0)
+            power_pending = 1'b1;
+        else if (expect_gate[G_POWER])
+            power_pending = 1'b0;
+        if (R0 || !search_state)
+            first_squared = NONE;
+        else if (expect_gate[G_OPERAND] && (first_squared == NONE || !search_d1))
+            first_squared = (t - X_ENTERS) / 4;
+
         // Register access steps
+        done_valid      = wait_valid && !R0;
+        wait_valid      = perform_valid && !R0;
         perform_valid   = decode_valid && !R0;
         perform_we      = decode_we;
         perform_addr    = decode_addr;
@@ -952,10 +1046,13 @@ module activity_monitor #(
             end
             decode_valid  = 1'b0;
             perform_valid = 1'b0;
+            wait_valid    = 1'b0;
+            done_valid    = 1'b0;
         end
 
         // Copies
         sum_d1       = sum_state;
+        slot_d1      = expect_gate[G_SLOT];
         base_d2      = base_d1;
         base_d1      = base_state;
         phase3_d2       = phase3_d1;
@@ -1053,6 +1150,8 @@ module activity_monitor #(
             report("no cycle checked");
         if (reg_captures == 0)
             report("no register access seen");
+        if (reset_window_cycles == 0 || power_zero_cycles == 0)
+            report("no core reset checked");
         $display("ACTIVITY FIGURE cycles_checked %0d", checked);
         $display("ACTIVITY FIGURE reset_cycles %0d accesses %0d gates_open %0d to %0d", reset_cycles,
                  reset_accesses, reset_gates_max < 0 ? 0 : reset_gates_min, reset_gates_max);
@@ -1081,6 +1180,8 @@ module activity_monitor #(
                  window_runon_max < 0 ? 0 : window_runon_min, window_runon_max,
                  sum_runon_max < 0 ? 0 : sum_runon_min, sum_runon_max);
         $display("ACTIVITY FIGURE memory_tests %0d", bist_tests);
+        $display("ACTIVITY FIGURE reset_window_cycles %0d power_zero_cycles %0d excess_reads_checked %0d",
+                 reset_window_cycles, power_zero_cycles, excess_reads_checked);
         open_gates = "";
         for (int g = 0; g < GATES; g++)
             if (gate_errors[g] > 0)

@@ -1014,8 +1014,36 @@ of the 16 in a first routed trial, and all 16 with them held (``make
 r2-finish``). The
 OR gate that the release 1.1 ECO added on ``ID`` bit 8 (R37) was a cell of the
 routed database only and is not in release 2.0, whose netlist also holds none
-of the other cells of that ECO. The changes for power that release 2.0 will
-carry are given in Section 13 and are not yet in this RTL.
+of the other cells of that ECO.
+
+The RTL of release 2.0 carries the changes for power of Section 13, with the
+reset of the power group and the chain of search enables that the review of
+the plan asked for (R47, R48). The results of the first synthesis and
+placement of that RTL (commit 8c48264, ``make r2-synth``, ``make r2-place``
+and ``make r2-check-floorplan``, six threads) are given below beside those of
+the RTL before the change (commit 1c1bfe5, built the same way).
+
+================================== ============== ==============
+Figure                             Before Section After Section
+                                   13             13
+================================== ============== ==============
+cells after synthesis              42,315         41,907
+registers                          5,184          5,190
+clock gates                        65             78
+flops behind a gate                4,945 (95.4%)  4,995 (96.2%)
+worst setup slack, placed, slow    0.28 ns        0.45 ns
+================================== ============== ==============
+
+Before the change the worst placed path ran from the EDGE products of the
+shaper to their pair sums, and after it from ``u_nco_ram_a`` to its read-data
+register. The flops behind a gate were counted on the synthesized netlist by
+the gate that drives each flop's clock. Every new gate enable meets setup at
+the slow corner with at least 1.5 ns to spare at its register's input, the
+least being the carrier sum's (1.56 ns) and the delay line's write (1.95 ns),
+both reached from the core reset, and the search's operand enable has
+2.37 ns. The floorplan check passed (53.39% at the floorplan), and the
+equivalence checker proved the placed netlist equal to the RTL (``make
+r2-equivalence``).
 
 12. Spare cells
 ===============

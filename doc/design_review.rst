@@ -658,7 +658,8 @@ the activity monitor named below run in every bench run.
      - Activity monitor in every run: each of the 13 new and changed gates
        against its row of 6.1 in every cycle, reset cycles and cycles 0 to 12
        after each core reset included, at idle (``idle``) and in mid-traffic
-       (``reset_core``).
+       (``reset_core``). The four-state runs of the bench (``make
+       bench-poppy``) pass on the changed RTL.
    * - R49
      - Specification 13.6 called the register-port change the only one that
        saves at idle, while the mixer change saves 0.03 mW there (13.2 and

@@ -2,8 +2,12 @@
 # ==============================================================================
 # spare_inventory.py  Spare cells of a routed DEF, their state and reach
 # ==============================================================================
-"""usage: spare_inventory.py ROUTED.def INVENTORY.tsv --plan ECO_FILE --reach UM
-                          [--clusters CLUSTERS.tsv] [--straps UM [--apart BIT,...]] [--lef LEF ...]"""
+"""usage: spare_inventory.py ROUTED.def INVENTORY.tsv --plan PLAN --reach UM
+                          [--clusters CLUSTERS.tsv] [--straps UM [--apart BIT,...]] [--lef LEF ...]
+
+PLAN is the ECO file of release 1.2, whose straps feed revision multiplexers,
+or the spare plan of the flow, whose straps are found in the DEF by name and
+feed the read logic directly."""
 
 import argparse
 import os
@@ -19,6 +23,8 @@ CLOCK_GATE = re.compile(r"^sg13g2_slgcp_")
 CLOCK_BUFFER = re.compile(r"^sg13g2_(buf|clkbuf|inv|clkinv)_")
 FLOP = re.compile(r"^sg13g2_s?dfr")
 TIE_CELL = re.compile(r"^sg13g2_tie(lo|hi)$")
+STRAP = re.compile(r"^u_regport\.u_control\.u_revision\.u_(high|low)_(\d+)$")
+MIRRORED = ("S", "FN")
 FANOUT_LIMIT = 8
 
 failures = []
@@ -313,7 +319,11 @@ def main():
     tie_cluster = {net: cluster for group in (tie_low, tie_high) for cluster, names in group.items()
                    for net in names}
 
-    # State of every spare: tied, or used by a change of metal
+    # State of every spare: tied, or used by a change of metal. An unused
+    # spare has every input on its own cluster's tie-low nets, a spare flop's
+    # reset input on the tie-high net allowed, and every output open. A used
+    # spare may hold any input on its own cluster's tie-low or tie-high net,
+    # as a NAND2 used as an inverter does with B on the tie-high.
     used = []
     for name in sorted(spares):
         spare = spares[name]
@@ -322,6 +332,7 @@ def main():
             spare["state"] = "tie"
             continue
         off_tie = []
+        held_high = []
         misplaced = []
         for pin, info in sorted(pins[master].items()):
             if info["direction"] != "INPUT":
@@ -333,7 +344,7 @@ def main():
                 continue
             elif net in tie_high[cluster]:
                 if not (FLOP.match(master) and pin == "RESET_B"):
-                    misplaced.append(f"{pin} on the tie-high net")
+                    held_high.append(pin)
             elif net in tie_cluster:
                 misplaced.append(f"{pin} on a tie net of cluster {tie_cluster[net]}")
             else:
@@ -343,16 +354,16 @@ def main():
             net = pins_of[name].get(pin)
             if info["direction"] == "OUTPUT" and net is not None and len(nets[net]) > 1:
                 driven.append(f"{pin}={net}")
-        spare["connections"] = off_tie + driven
         if not off_tie and not driven:
             spare["state"] = "tied"
-            for text in misplaced:
+            for text in [f"{pin} on the tie-high net" for pin in held_high] + misplaced:
                 problem(f"unused spare {name}: {text}, not on its own cluster's tie-low net")
             continue
 
+        spare["connections"] = off_tie + [f"{pin}=tie-high" for pin in held_high] + driven
         spare["state"] = "used"
         used.append(name)
-        print(f"used spare {name} ({master}): {', '.join(off_tie + driven)}")
+        print(f"used spare {name} ({master}): {', '.join(spare['connections'])}")
         if not driven and master != "sg13g2_tiehi":
             problem(f"used spare {name} drives nothing: {', '.join(off_tie)}")
         if FLOP.match(master):
@@ -463,45 +474,73 @@ def main():
                   f"farthest nearest sink from a cluster centre: {farthest[(clock, kind)]:.1f} um")
 
     # Revision straps: each pair's separation, each strap's distance to the
-    # multiplexer input that takes its bit, and the new wire that a change of
-    # the bit needs at least (to the other strap or to that input)
+    # input that takes its bit, and the new wire that a change of the bit
+    # needs at least (to the other strap or to that input). The input is the
+    # revision multiplexer's where the plan names one (release 1.2), and
+    # otherwise the nearest load of the bit's net.
     if args.straps is not None:
         apart = {int(bit) for bit in args.apart.split(",") if bit}
         if not straps:
-            fail(f"{args.plan}: no revision straps")
-        print(f"{'ID bit':<7} {'pair um':>8} {'high um':>8} {'low um':>8} {'in use':>7} {'change um':>10}  routed um")
+            for name in components:
+                match = STRAP.match(name)
+                if match:
+                    straps.setdefault(int(match.group(2)), {})[match.group(1)] = name
+        if not straps:
+            fail(f"no revision straps in {args.plan} or the DEF")
+        outputs = {"high": "L_HI", "low": "L_LO"}
+        print(f"{'ID bit':<7} {'pair um':>8} {'high um':>8} {'low um':>8} {'in use':>7} {'change um':>10}  "
+              f"{'input':<28} routed um")
         for index in sorted(straps):
             pair = straps[index]
             bit = 8 + index
             if set(pair) != {"high", "low"}:
-                fail(f"{args.plan}: ID bit {bit} lacks a strap of its pair")
+                fail(f"ID bit {bit} lacks a strap of its pair")
             missing = [pair[level] for level in ("high", "low") if pair[level] not in components]
-            in_use = [level for level in ("high", "low") if pair[level] in multiplexers]
             if missing:
                 problem(f"revision strap {missing[0]} is not in the DEF")
                 continue
-            if len(in_use) != 1:
-                fail(f"{args.plan}: ID bit {bit} takes {len(in_use)} straps")
-            level = in_use[0]
-            multiplexer, input_pin = multiplexers[pair[level]]
-            if multiplexer not in components:
-                problem(f"revision multiplexer {multiplexer} is not in the DEF")
-                continue
-            place = {"high": pin_centre(components, sizes, pins, pair["high"], "L_HI"),
-                     "low": pin_centre(components, sizes, pins, pair["low"], "L_LO")}
-            target = pin_centre(components, sizes, pins, multiplexer, input_pin)
-            output = "L_HI" if level == "high" else "L_LO"
-            routed = [net for net, connections in nets.items()
-                      if (pair[level], output) in connections and (multiplexer, input_pin) in connections]
-            if not routed:
-                problem(f"ID bit {bit}: {pair[level]} does not drive {multiplexer}/{input_pin}")
-                continue
-            lengths = wire_length(wiring[routed[0]], scale)
+            net_of = {}
+            for net, connections in nets.items():
+                for level in ("high", "low"):
+                    if (pair[level], outputs[level]) in connections and len(connections) > 1:
+                        net_of[level] = net
+            if multiplexers:
+                in_use = [level for level in ("high", "low") if pair[level] in multiplexers]
+                if len(in_use) != 1:
+                    fail(f"{args.plan}: ID bit {bit} takes {len(in_use)} straps")
+                level = in_use[0]
+                load = multiplexers[pair[level]]
+                if load[0] not in components:
+                    problem(f"revision multiplexer {load[0]} is not in the DEF")
+                    continue
+                if load not in nets.get(net_of.get(level), []):
+                    problem(f"ID bit {bit}: {pair[level]} does not drive {load[0]}/{load[1]}")
+                    continue
+            else:
+                if len(net_of) != 1:
+                    problem(f"ID bit {bit}: {len(net_of)} straps of the pair drive a net, one expected")
+                    continue
+                level = next(iter(net_of))
+                source = pin_centre(components, sizes, pins, pair[level], outputs[level])
+                loads = [(instance, pin) for instance, pin in nets[net_of[level]]
+                         if instance != pair[level] and instance in components]
+                if not loads:
+                    problem(f"ID bit {bit}: the net of {pair[level]} reaches no cell")
+                    continue
+                load = min(loads, key=lambda c: distance(source, pin_centre(components, sizes, pins, *c)))
+            mirrored = [f"{pair[side]} ({components[pair[side]][3]})" for side in ("high", "low")
+                        if components[pair[side]][3] in MIRRORED]
+            if mirrored:
+                problem(f"ID bit {bit}: {', '.join(mirrored)} mirrored about its vertical axis, "
+                        f"which the limit of a pair does not cover")
+            place = {side: pin_centre(components, sizes, pins, pair[side], outputs[side]) for side in ("high", "low")}
+            target = pin_centre(components, sizes, pins, *load)
+            lengths = wire_length(wiring[net_of[level]], scale)
             separation = distance(place["high"], place["low"])
             other = "low" if level == "high" else "high"
             change = min(separation, distance(place[other], target))
             print(f"{bit:<7} {separation:>8.1f} {distance(place['high'], target):>8.1f} "
-                  f"{distance(place['low'], target):>8.1f} {level:>7} {change:>10.1f}  "
+                  f"{distance(place['low'], target):>8.1f} {level:>7} {change:>10.1f}  {load[0] + '/' + load[1]:<28} "
                   f"{', '.join(f'{layer} {length:.1f}' for layer, length in sorted(lengths.items()))}")
             if separation <= args.straps and bit in apart:
                 problem(f"ID bit {bit}: the pair is side by side ({separation:.1f} um), "

@@ -823,6 +823,14 @@ fix, and leaves the tie cell with its other loads. The new wires use Metal2 to
 Metal5. A spare's output that drives a net across more than a cluster's reach
 goes through the cluster's ``sg13g2_buf_8``.
 
+An input that the fix holds at a constant stays on its own cluster's tie-low
+net for 0, or moves to the net of the cluster's tie-high cell
+(``spare_cNN_tiehi_a``) for 1, as B of a NAND2 used as an inverter does. These
+are the only tie nets that a used spare may reach. The inventory fails a used
+spare with an input open or on another cluster's tie net, and an unused spare
+with any input but a flop's reset on the tie-high net (specification
+Section 12).
+
 10.3 Connecting a spare flop
 ----------------------------
 

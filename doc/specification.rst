@@ -1048,23 +1048,28 @@ r2-equivalence``).
 12. Spare cells
 ===============
 
-Release 1.2 adds spare cells and revision straps to the routed release 1.1, so
-that a fault found after the base layers are committed can be mended by a
-change of metal alone. Every spare input is tied low through the kit's tie
-cells and every spare output is left open. The spare flops stay off the scan
-chains and off the clock tree. Section 10 of the integration notes says how a
-change connects them.
+Spare cells and revision straps let a fault found after the base layers are
+committed be mended by a change of metal alone. Release 1.2 added them to the
+routed release 1.1 by an ECO. From release 2.0 the layout flow places them
+with the rest of the logic (Sections 12.2 and 12.3). Every spare input is tied
+low through the kit's tie cells and every spare output is left open. The spare
+flops stay off the scan chains and off the clock tree. Section 10 of the
+integration notes says how a change connects them.
 
 A spare is known by its connections, not by its name. It is unused while every
-input is on a tie net of its own cluster and every output is open. The inputs
-are then on the cluster's tie-low nets, except that the reset input of a spare
-flop may instead be on the cluster's tie-high cell. A spare with an input on
-any other net, or with a connected output, is used. A used spare must drive a
-net, and a used spare flop must have its clock input off the tie nets and its
-reset input off the tie-low nets. The inventory lists every used spare and
-fails on a spare that breaks these rules. The same rule marks an unused
-spare flop for the clock checks, where a flop whose clock input is on a tie
-cell's net is unclocked and every other flop is a design flop.
+output is open and every input is on its own cluster's tie-low nets, except
+that the reset input of a spare flop may instead be on the cluster's tie-high
+cell. An unused spare with any other input on the tie-high net fails the
+inventory. A spare with an input off its cluster's tie nets, or with a
+connected output, is used. A used spare may hold any input on its own
+cluster's tie-low net or on its tie-high net, which makes a NAND2 with B on the
+tie-high an inverter and an AOI21 with A2 on the tie-high a NOR2. An input of a
+used spare that is open or on another cluster's tie net fails. A used spare
+must drive a net, and a used spare flop must have its clock input off the tie
+nets and its reset input off the tie-low nets. The inventory lists every used
+spare and fails on a spare that breaks these rules. The same rule marks an
+unused spare flop for the clock checks, where a flop whose clock input is on a
+tie cell's net is unclocked and every other flop is a design flop.
 
 12.1 Mix
 --------
@@ -1133,11 +1138,39 @@ site, and the inventory of the routed layout fails when a logic cell lies
 beyond 150 um of every complete cluster. Run r12 gave a worst reach of
 145.9 um and a largest cluster radius of 54.7 um.
 
+Release 2.0 keeps the mix and the lattice, and the flow inserts the clusters
+(``flow/spares.tcl``, plan ``flow/spares.plan``) after global placement, scan
+stitching and the repair of the placed design, just before detailed
+placement. Every cell of a cluster is set on its site and the detailed
+placement moves it to the nearest free place, together with the logic around
+it. The spare cells and their tie nets are marked dont-touch, so no later
+repair resizes, buffers or removes them, and the spare flops, whose clock
+inputs are on tie nets and which come after the scan stitching, stay off the
+clock tree and the scan chains. The clock tree does not exist yet when the
+clusters are set, so the flow cannot see which channels it will use. Every
+channel between neighbouring macros of one row therefore gets a site at its
+mouth, three in the south row and two in the north row. This gives 63
+clusters with 1,008 spares and 252 tie-low cells.
+
+A trial layout of release 2.0 (the release 1.2 RTL with revision 3,
+synthesized, and laid out with these hooks in a copy of the flow settings
+through detailed routing and the final stage) gave the figures below, from
+``scripts/spare_inventory.py`` on its routed DEF.
+
+=============================== ==============================
+Figure                          Trial layout of release 2.0
+=============================== ==============================
+spares                          1,008, 2.11% of 47,713 logic cells
+clusters, all complete          63
+largest cluster radius          28.8 um
+worst reach                     141.8 um (limit 150 um)
+=============================== ==============================
+
 12.3 Revision straps
 --------------------
 
-``ID`` bits 15:8 hold the revision, 0 in release 1.0, 1 in release 1.1 and 2
-in release 1.2. Each bit comes from a tie cell of the wrapper
+``ID`` bits 15:8 hold the revision, 0 in release 1.0, 1 in release 1.1, 2 in
+release 1.2 and 3 in release 2.0. Each bit comes from a tie cell of the wrapper
 ``revision_straps`` (instance ``u_regport.u_control.u_revision``), which holds a
 tie-high cell ``u_high_N`` and a tie-low cell ``u_low_N`` for ``ID`` bit 8 + N.
 The bit's net runs from one cell of the pair to input ``A1`` of its
@@ -1187,9 +1220,37 @@ ID bit Pair    High to    Low to     In use  Routed wire of the bit's net
 Only the pair of bit 8 stands side by side. The pairs of bits 9 to 15 are 7.3
 to 17.1 um apart and are recorded as such (``STRAPS_APART`` in
 ``mk/eco2.mk``). The inventory fails on any other pair beyond the limit and on
-a recorded pair that is side by side. The next release that may change base
-layers places each pair side by side, next to its multiplexer, and empties the
-record. No cell moves before then.
+a recorded pair that is side by side. No cell of release 1.2 moves.
+
+Release 2.0 has no revision multiplexer. The bit's net runs from the strap in
+use straight into the read logic of ``ID``, and synthesis keeps the wrapper
+whole, so that the open cell of each pair stays in the netlist. The flow holds
+both cells through the floorplan's removal of dead logic
+(``flow/straps_keep.tcl``). After the repair of the placed design it sets each
+pair abutting in one row of orientation N, the row nearest to the loads of its
+bit, with the strap in use on the side of the loads, and fixes both cells
+(``flow/straps.tcl``). No later step moves or mirrors a fixed cell, so both
+cells stand in R0 and the derivation above holds as it stands. A strap
+mirrored about its vertical axis (S or FN) has its pin 0.52 um from the west
+edge, which the derivation does not cover, and the inventory fails on it. The
+inventory measures each strap to the nearest load of the bit's net in place of
+the multiplexer input, and holds every bit to the limit, with no pair recorded
+as apart (``make r2-spares``). The trial layout of Section 12.2 gave the pairs
+below.
+
+====== ======= ========== ========== ======= ==================
+ID bit Pair    High to    Low to     In use  Routed wire of the
+       (um)    load (um)  load (um)          bit's net (um)
+====== ======= ========== ========== ======= ==================
+8      3.7     9.5        7.5        high    Metal2 0.8, Metal3 8.6
+9      3.5     3.8        7.3        high    Metal2 3.8
+10     3.7     4.6        2.6        low     Metal2 2.8
+11     3.7     6.1        2.8        low     Metal2 2.3
+12     3.7     5.1        5.2        low     Metal2 5.0
+13     3.7     4.6        2.6        low     Metal2 2.8
+14     3.5     5.8        2.8        low     Metal2 2.8
+15     3.5     5.8        2.8        low     Metal2 2.8
+====== ======= ========== ========== ======= ==================
 
 13. Power
 =========

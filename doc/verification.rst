@@ -499,6 +499,29 @@ eco2-handoff-bad`` (``make signoff``), since it needs the hand-off netlist and
 parasitics. The hand-off SDC check allows a register to be unclocked only
 where its clock pin is on a tie cell's net.
 
+The rule of specification Section 12 for a used spare on its tie-high net has
+two cases, each made from a copy of a routed DEF by
+``scripts/spare_tiehi_case.py`` with the arguments in the case's
+``edit.args``. The strap check of release 2.0 has one more, a sed edit.
+``make eco2-spares-tiehi`` runs the first two on release 1.2, and ``make
+r2-spares-bad`` runs all three on release 2.0. Each was seen as stated below on
+the routed 1.2 DEF and on the trial layout of release 2.0 (specification
+Section 12.2).
+
+========================== ================================== ========================================
+Case                       Input                              Result seen
+========================== ================================== ========================================
+``spare_tiehi_used``       ``spare_c05_nand2_1_a`` used as an the inventory passes and lists the NAND2
+                           inverter of ``bist_start``, B on   and the tie-high cell as used. The
+                           the cluster's tie-high cell        inventory before R41's fix failed on it
+``spare_tiehi_unused_bad`` B of the unused                    fails: B on the tie-high net, not on its
+                           ``spare_c05_nand2_1_a`` on the     own cluster's tie-low net
+                           cluster's tie-high cell
+``strap_apart_2v0_bad``    ``u_high_0`` moved to the core's   fails: ID bit 8, the pair is 1,539.7 um
+                           south-west corner                  apart on the trial layout, side by side
+                                                              is at most 6.2 um
+========================== ================================== ========================================
+
 The current density check has two broken inputs of its own, each a small
 sign-off folder with a DEF and current files (``make bad-current-density``, in
 CI and ``make signoff``). ``tests/cases/current_density_bad`` holds a rail

@@ -1152,9 +1152,9 @@ channel between neighbouring macros of one row therefore gets a site at its
 mouth, three in the south row and two in the north row. This gives 63
 clusters with 1,008 spares and 252 tie-low cells.
 
-A trial layout of release 2.0 (the release 1.2 RTL with revision 3,
-synthesized, and laid out with these hooks in a copy of the flow settings
-through detailed routing and the final stage) gave the figures below, from
+A trial layout of release 2.0 (the release 1.2 RTL with revision 3 and its
+straps held in synthesis, laid out with these hooks in a copy of the flow
+settings through detailed routing and the final stage) gave the figures below, from
 ``scripts/spare_inventory.py`` on its routed DEF.
 
 =============================== ==============================
@@ -1223,8 +1223,9 @@ to 17.1 um apart and are recorded as such (``STRAPS_APART`` in
 a recorded pair that is side by side. No cell of release 1.2 moves.
 
 Release 2.0 has no revision multiplexer. The bit's net runs from the strap in
-use straight into the read logic of ``ID``, and synthesis keeps the wrapper
-whole, so that the open cell of each pair stays in the netlist. The flow holds
+use straight into the read logic of ``ID``. Both cells of each pair carry the
+``keep`` attribute in the RTL, because synthesis would drop the open one, which
+drives nothing. The flow holds
 both cells through the floorplan's removal of dead logic
 (``flow/straps_keep.tcl``). After the repair of the placed design it sets each
 pair abutting in one row of orientation N, the row nearest to the loads of its

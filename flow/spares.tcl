@@ -11,13 +11,19 @@ set core  [$block getCoreArea]
 # ------------------------------------------------------------------------------
 
 set plan_file [file join [file dirname [info script]] spares.plan]
+set handle    [open $plan_file]
+set plan      [read $handle]
+close $handle
+
 set spare_types {}
-foreach line [split [string trim [read [open $plan_file]]] \n] {
-    set words [regexp -all -inline {\S+} $line]
+foreach line [split $plan \n] {
+    set words [regexp -all -inline {\S+} [regsub {#.*} $line {}]]
     switch -- [lindex $words 0] {
+        ""            { }
         spare         { lappend spare_types [lindex $words 1] [lindex $words 2] }
         spare_tie     { lassign [lrange $words 1 2] tie_type tie_fanout }
         spare_lattice { lassign [lrange $words 1 2] rows columns }
+        default       { error "spares: unread line in $plan_file: $line" }
     }
 }
 if {![llength $spare_types] || ![info exists tie_type] || ![info exists rows]} {

@@ -27,9 +27,7 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || ![regexp {^sg13g2_s?dfr} [$master getName]]} continue
     set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
-
-    # A spare flop, its clock pin on a tie cell, has an infinite arrival.
-    if {$arrival eq "" || abs($arrival) > 1e10} continue
+    if {$arrival eq "" || $arrival > 1e10} continue
     set sum [expr {$sum + $arrival}]
     incr count
 }

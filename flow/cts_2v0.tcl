@@ -44,6 +44,8 @@ foreach inst [$block getInsts] {
 
 source [file join [file dirname [info script]] cts_sram_tap.tcl]
 
+# Held again only once every flop is wired, since a held net refuses new pins
+set held {}
 foreach flop $spare_flops {
     lassign $flop name master location orient status pins
     set inst [odb::dbInst_create $block $master $name]
@@ -52,9 +54,12 @@ foreach flop $spare_flops {
     $inst setPlacementStatus $status
     foreach {pin net} $pins {
         [$inst findITerm $pin] connect $net
-        $net setDoNotTouch 1
+        lappend held $net
     }
-    $inst setDoNotTouch 1
+    lappend held $inst
+}
+foreach object $held {
+    $object setDoNotTouch 1
 }
 puts "cts_2v0: [llength $spare_flops] spare flops held apart from the SRAM taps"
 

@@ -3,10 +3,7 @@
 # ==============================================================================
 
 # The flow of release 2.0 places the spares and the straps (flow/spares.tcl,
-# flow/straps.tcl), and these targets judge its routed DEF.
-R2_SPARE_LAYOUT   ?= $(BUILD)/r2/layout
-R2_SPARE_DEF      ?= $(R2_SPARE_LAYOUT)/6_final.def
-
+# flow/straps.tcl), and these targets judge its routed DEF in R2_LAYOUT.
 # Every pair stands side by side, so no pair is listed apart.
 R2_SPARE_INVENTORY = python3 scripts/spare_inventory.py --plan flow/spares.plan --reach 150 \
                      --straps $(STRAP_SIDE_BY_SIDE)
@@ -17,12 +14,12 @@ R2_SPARE_INVENTORY = python3 scripts/spare_inventory.py --plan flow/spares.plan 
 # Inventory
 # ------------------------------------------------------------------------------
 
-r2-spares: $(R2_SPARE_LAYOUT)/spares.tsv
+r2-spares: $(R2_LAYOUT)/spares.tsv
 
-$(R2_SPARE_LAYOUT)/spares.tsv: $(R2_SPARE_DEF) scripts/spare_inventory.py flow/spares.plan
-	$(R2_SPARE_INVENTORY) $< $@.part --clusters $(R2_SPARE_LAYOUT)/spare_clusters.tsv > $(R2_SPARE_LAYOUT)/spares.txt || \
-	    { cat $(R2_SPARE_LAYOUT)/spares.txt; echo "FAIL  the spare inventory of release 2.0"; exit 1; }
-	cat $(R2_SPARE_LAYOUT)/spares.txt
+$(R2_LAYOUT)/spares.tsv: $(R2_LAYOUT)/6_final.def scripts/spare_inventory.py flow/spares.plan
+	$(R2_SPARE_INVENTORY) $< $@.part --clusters $(R2_LAYOUT)/spare_clusters.tsv > $(R2_LAYOUT)/spares.txt || \
+	    { cat $(R2_LAYOUT)/spares.txt; echo "FAIL  the spare inventory of release 2.0"; exit 1; }
+	cat $(R2_LAYOUT)/spares.txt
 	mv $@.part $@
 
 # ------------------------------------------------------------------------------
@@ -56,8 +53,8 @@ define spare_tiehi_cases
 endef
 
 r2-spares-bad: r2-spares
-	$(call spare_tiehi_cases,$(R2_SPARE_DEF),$(BAD_WORK)/spare_tiehi_2v0,$(R2_SPARE_INVENTORY))
-	@$(BAD_RUN) --control strap_apart_2v0_bad $(R2_SPARE_DEF) -- \
+	$(call spare_tiehi_cases,$(R2_LAYOUT)/6_final.def,$(BAD_WORK)/spare_tiehi_2v0,$(R2_SPARE_INVENTORY))
+	@$(BAD_RUN) --control strap_apart_2v0_bad $(R2_LAYOUT)/6_final.def -- \
 	    $(R2_SPARE_INVENTORY) @COPY@ $(BAD_WORK)/strap_apart_2v0_bad/spares.tsv
 	@rm -f $(BAD_WORK)/strap_apart_2v0_bad/6_final.def
 

@@ -22,8 +22,17 @@ export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/revision_keep.tcl
 # Placement hooks
 # ------------------------------------------------------------------------------
 
-# The spare cells and the revision straps of release 2.0 are placed by
-# flow/spares.tcl and flow/straps.tcl, which the global and detailed placement
-# hooks set here will call. Without them the hooks of config.mk apply: the scan
-# chains are stitched after global placement and the placement is reported
-# after detailed placement.
+# The scan chains are stitched after global placement and the placement is
+# reported after detailed placement, as in config.mk. In between, the revision
+# strap pairs are fixed after repair and the spare clusters are set for the
+# detailed placement to legalize.
+export POST_RESIZE_TCL      = $(FLOW_DIR)/straps.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The steps of cts.tcl, with the unclocked spare flops kept out of the SRAM
+# clock taps' mean arrival
+export POST_CTS_TCL         = $(FLOW_DIR)/cts_2v0.tcl

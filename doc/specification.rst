@@ -1146,25 +1146,27 @@ placement moves it to the nearest free place, together with the logic around
 it. The spare cells and their tie nets are marked dont-touch, so no later
 repair resizes, buffers or removes them, and the spare flops, whose clock
 inputs are on tie nets and which come after the scan stitching, stay off the
-clock tree and the scan chains. The clock tree does not exist yet when the
+clock tree and the scan chains. The SRAM clock taps of the clock tree stage aim
+at the mean clock arrival of every flop, in which a spare flop would count with
+an infinite arrival, so the clock tree hook of release 2.0
+(``flow/cts_2v0.tcl``) takes the spare flops out while the taps are chosen and
+puts them back unchanged. The clock tree does not exist yet when the
 clusters are set, so the flow cannot see which channels it will use. Every
 channel between neighbouring macros of one row therefore gets a site at its
 mouth, three in the south row and two in the north row. This gives 63
 clusters with 1,008 spares and 252 tie-low cells.
 
-A trial layout of release 2.0 (the release 1.2 RTL with revision 3 and its
-straps held in synthesis, laid out with these hooks in a copy of the flow
-settings through detailed routing and the final stage) gave the figures below, from
-``scripts/spare_inventory.py`` on its routed DEF.
+The layout of release 2.0 built by ``make r2-finish`` at commit 78e3787 gave
+the figures below, from ``make r2-spares`` on its routed DEF.
 
-=============================== ==============================
-Figure                          Trial layout of release 2.0
-=============================== ==============================
-spares                          1,008, 2.11% of 47,713 logic cells
+=============================== ==================================
+Figure                          Release 2.0, commit 78e3787
+=============================== ==================================
+spares                          1,008, 2.13% of 47,251 logic cells
 clusters, all complete          63
-largest cluster radius          28.8 um
-worst reach                     141.8 um (limit 150 um)
-=============================== ==============================
+largest cluster radius          31.1 um
+worst reach                     141.3 um (limit 150 um)
+=============================== ==================================
 
 12.3 Revision straps
 --------------------
@@ -1223,34 +1225,31 @@ to 17.1 um apart and are recorded as such (``STRAPS_APART`` in
 a recorded pair that is side by side. No cell of release 1.2 moves.
 
 Release 2.0 has no revision multiplexer. The bit's net runs from the strap in
-use straight into the read logic of ``ID``. Both cells of each pair carry the
-``keep`` attribute in the RTL, because synthesis would drop the open one, which
-drives nothing. The flow holds
-both cells through the floorplan's removal of dead logic
-(``flow/straps_keep.tcl``). After the repair of the placed design it sets each
-pair abutting in one row of orientation N, the row nearest to the loads of its
-bit, with the strap in use on the side of the loads, and fixes both cells
-(``flow/straps.tcl``). No later step moves or mirrors a fixed cell, so both
-cells stand in R0 and the derivation above holds as it stands. A strap
-mirrored about its vertical axis (S or FN) has its pin 0.52 um from the west
-edge, which the derivation does not cover, and the inventory fails on it. The
-inventory measures each strap to the nearest load of the bit's net in place of
-the multiplexer input, and holds every bit to the limit, with no pair recorded
-as apart (``make r2-spares``). The trial layout of Section 12.2 gave the pairs
-below.
+use straight into the read logic of ``ID``, and both cells of each pair are
+kept from synthesis on (Section 11). After the repair of the placed design the
+flow sets each pair abutting in one row of orientation N, the row nearest to
+the loads of its bit, with the strap in use on the side of the loads, and
+fixes both cells (``flow/straps.tcl``). No later step moves or mirrors a fixed
+cell, so both cells stand in R0 and the derivation above holds as it stands. A
+strap mirrored about its vertical axis (S or FN) has its pin 0.52 um from the
+west edge, which the derivation does not cover, and the inventory fails on it.
+The inventory measures each strap to the nearest load of the bit's net in
+place of the multiplexer input, and holds every bit to the limit, with no pair
+recorded as apart (``make r2-spares``). The build of Section 12.2 gave the
+pairs below.
 
 ====== ======= ========== ========== ======= ==================
 ID bit Pair    High to    Low to     In use  Routed wire of the
        (um)    load (um)  load (um)          bit's net (um)
 ====== ======= ========== ========== ======= ==================
-8      3.7     9.5        7.5        high    Metal2 0.8, Metal3 8.6
-9      3.5     3.8        7.3        high    Metal2 3.8
-10     3.7     4.6        2.6        low     Metal2 2.8
-11     3.7     6.1        2.8        low     Metal2 2.3
-12     3.7     5.1        5.2        low     Metal2 5.0
-13     3.7     4.6        2.6        low     Metal2 2.8
-14     3.5     5.8        2.8        low     Metal2 2.8
-15     3.5     5.8        2.8        low     Metal2 2.8
+8      3.5     4.7        6.5        high    Metal2 0.8, Metal3 3.8
+9      3.5     4.2        4.2        high    Metal2 4.2
+10     3.7     5.1        5.2        low     Metal2 5.0
+11     3.5     6.8        6.6        low     Metal2 6.5
+12     3.5     10.4       6.9        low     Metal2 8.4
+13     3.7     6.5        2.8        low     Metal2 2.8
+14     3.5     8.0        4.5        low     Metal2 4.2
+15     3.7     5.1        5.2        low     Metal2 5.0
 ====== ======= ========== ========== ======= ==================
 
 13. Power

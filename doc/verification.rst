@@ -505,8 +505,7 @@ two cases, each made from a copy of a routed DEF by
 ``edit.args``. The strap check of release 2.0 has one more, a sed edit.
 ``make eco2-spares-tiehi`` runs the first two on release 1.2, and ``make
 r2-spares-bad`` runs all three on release 2.0. Each was seen as stated below on
-the routed 1.2 DEF and on the trial layout of release 2.0 (specification
-Section 12.2).
+the routed 1.2 DEF and on the layout of release 2.0 at commit 78e3787.
 
 ========================== ================================== ========================================
 Case                       Input                              Result seen
@@ -517,9 +516,8 @@ Case                       Input                              Result seen
 ``spare_tiehi_unused_bad`` B of the unused                    fails: B on the tie-high net, not on its
                            ``spare_c05_nand2_1_a`` on the     own cluster's tie-low net
                            cluster's tie-high cell
-``strap_apart_2v0_bad``    ``u_high_0`` moved to the core's   fails: ID bit 8, the pair is 1,539.7 um
-                           south-west corner                  apart on the trial layout, side by side
-                                                              is at most 6.2 um
+``strap_apart_2v0_bad``    ``u_high_0`` moved to the core's   fails: ID bit 8, the pair is 1,648.5 um
+                           south-west corner                  apart, side by side is at most 6.2 um
 ========================== ================================== ========================================
 
 The current density check has two broken inputs of its own, each a small

@@ -25,6 +25,11 @@ make r2-start || exit 1
 # checks of release 1.2 against the rebuilt 1.1
 make eco-bad-cases || status=1
 make eco2-bad-cases || status=1
+make eco2-spares-tiehi || status=1
+
+# The spare inventory of release 2.0, which builds its layout, and its broken
+# inputs
+make r2-spares-bad || status=1
 signoff run signoff/pollack_cfr_1v2.toml --only frozen,equiv --out "${BUILD:-build}/so_frozen_1v2" || status=1
 
 # ------------------------------------------------------------------------------

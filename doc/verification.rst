@@ -504,8 +504,9 @@ two cases, each made from a copy of a routed DEF by
 ``scripts/spare_tiehi_case.py`` with the arguments in the case's
 ``edit.args``. The strap check of release 2.0 has one more, a sed edit.
 ``make eco2-spares-tiehi`` runs the first two on release 1.2, and ``make
-r2-spares-bad`` runs all three on release 2.0. Each was seen as stated below on
-the routed 1.2 DEF and on the layout of release 2.0 at commit 78e3787.
+r2-spares-bad`` runs all three on release 2.0, both in ``make signoff``. Each
+was seen as stated below on the routed 1.2 DEF and on the layout of release
+2.0 at commit 78e3787.
 
 ========================== ================================== ========================================
 Case                       Input                              Result seen

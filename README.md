@@ -257,6 +257,7 @@ simulator and the equivalence checker through `tools/tools.mk`.
 | `make bench-random` | every testbench run from random register values, and the memory-enable assertion on a broken wrapper copy |
 | `make r2-synth`, `make r2-place`, `make r2-finish` | synthesis, placement, routing and GDS of release 2.0 into `build/r2/` (`make r2-floorplan`, `r2-cts` and `r2-route` stop earlier) |
 | `make r2-check-floorplan`, `make r2-bad-cases-flow`, `make r2-equivalence`, `make r2-equivalence-routed` | floorplan and scan check, the stage hooks on their broken inputs, and equivalence of the placed or routed netlist of release 2.0 with its RTL |
+| `make r2-spares`, `make r2-spares-bad` | spare inventory, cluster table and revision strap pairs of the routed release 2.0 into `build/r2/layout/`, and the inventory on its broken inputs |
 | `make synth`, `make place`, `make finish` | synthesis, placement, routing and GDS of release 1.0 |
 | `make eco-start`, `make eco-layout` | release 1.0 rebuilt and checked against the released DEF, then the ECO of release 1.1 on it into `build/eco/` |
 | `make eco-views`, `make eco-equivalence`, `make eco-gatelevel`, `make eco-bad-cases` | views, equivalence, gate-level scripts and broken inputs of release 1.1 (sign-off configuration `signoff/pollack_cfr_1v1.toml`) |
@@ -264,6 +265,7 @@ simulator and the equivalence checker through `tools/tools.mk`.
 | `make eco2-views`, `make eco2-equivalence`, `make eco2-gatelevel`, `make eco2-bad-cases`, `make eco2-picture` | views with the spare tables, equivalence, gate-level scripts, broken inputs and pictures of release 1.2 |
 | `make current-density` | grid currents of the sign-off run (or `DENSITY_SIGNOFF=FOLDER`) against the kit's limits |
 | `make eco2-spare-list` | rewrites the frozen exception, `signoff/spare_flops_1v2.toml`, from the spare inventory |
+| `make eco2-spares-tiehi` | the spare inventory of release 1.2 on a copy with a NAND2 spare used as an inverter on its cluster's tie-high, which passes, and on one with an unused spare's input there, which fails |
 | `make bench-frozen`, `make bench-1v1`, `make bench-1v2` | the bench on the release 1.0 RTL, where only the R20 and R21 checks must fail, and on the release 1.1 and 1.2 RTL |
 | `make views` | hand-off views of release 1.0 into `build/views/` |
 | `make check-floorplan`, `make equivalence`, `make equivalence-routed` | the same for release 1.0 |

@@ -91,15 +91,17 @@ proc covered {x y} {
 }
 
 # Row and column numbers of the same parity, west to east and south to north.
-# Row -1 lies below the band and keeps only the sites of the south-west pin gap.
+# The rows below and above the band keep only the sites in the gaps of the
+# macro rows: the south-west pin gap and the north gap between the
+# phase-to-I/Q and excess-gain tables, whose logic reaches the core's top edge.
 set sites {}
 for {set column 0} {$column < $columns} {incr column} {
-    for {set row -1} {$row < $rows} {incr row} {
+    for {set row -1} {$row <= $rows} {incr row} {
         if {($row + $column) % 2} {
             continue
         }
         set x [expr {round([$core xMin] + $column * $step_x)}]
-        set y [expr {max([$core yMin], round($band_bottom + $row * $step_y))}]
+        set y [expr {min([$core yMax], max([$core yMin], round($band_bottom + $row * $step_y)))}]
         if {![covered $x $y]} {
             lappend sites [list $x $y]
         }

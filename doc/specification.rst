@@ -1153,19 +1153,23 @@ an infinite arrival, so the clock tree hook of release 2.0
 puts them back unchanged. The clock tree does not exist yet when the
 clusters are set, so the flow cannot see which channels it will use. Every
 channel between neighbouring macros of one row therefore gets a site at its
-mouth, three in the south row and two in the north row. This gives 63
-clusters with 1,008 spares and 252 tie-low cells.
+mouth, three in the south row and two in the north row. The north gap between
+the phase-to-I/Q and excess-gain tables holds logic up to the core's top edge,
+138 um above the band, so a row of the lattice above the band keeps the one
+site that falls in that gap, as the row below it keeps those of the pin gap.
+This gives 64 clusters with 1,024 spares and 256 tie-low cells.
 
-The layout of release 2.0 built by ``make r2-finish`` at commit 78e3787 gave
-the figures below, from ``make r2-spares`` on its routed DEF.
+The layout of release 2.0 built by ``make r2-finish`` at commit f19f271 gave
+the figures below, from ``make r2-spares`` on its routed DEF. Without the
+north gap's site the worst cell of the same RTL lay 149.8 um away.
 
 =============================== ==================================
-Figure                          Release 2.0, commit 78e3787
+Figure                          Release 2.0, commit f19f271
 =============================== ==================================
-spares                          1,008, 2.13% of 47,251 logic cells
-clusters, all complete          63
-largest cluster radius          31.1 um
-worst reach                     141.3 um (limit 150 um)
+spares                          1,024, 2.17% of 47,118 logic cells
+clusters, all complete          64
+largest cluster radius          35.6 um
+worst reach                     142.5 um (limit 150 um)
 =============================== ==================================
 
 12.3 Revision straps
@@ -1242,14 +1246,14 @@ pairs below.
 ID bit Pair    High to    Low to     In use  Routed wire of the
        (um)    load (um)  load (um)          bit's net (um)
 ====== ======= ========== ========== ======= ==================
-8      3.5     4.7        6.5        high    Metal2 0.8, Metal3 3.8
-9      3.5     4.2        4.2        high    Metal2 4.2
-10     3.7     5.1        5.2        low     Metal2 5.0
-11     3.5     6.8        6.6        low     Metal2 6.5
-12     3.5     10.4       6.9        low     Metal2 8.4
-13     3.7     6.5        2.8        low     Metal2 2.8
-14     3.5     8.0        4.5        low     Metal2 4.2
-15     3.7     5.1        5.2        low     Metal2 5.0
+8      3.5     6.4        3.7        high    Metal2 0.7, Metal3 5.8
+9      3.5     3.5        6.8        high    Metal2 3.4
+10     3.7     10.0       13.7       low     Metal2 8.4, Metal3 5.3
+11     3.5     3.6        1.8        low     Metal2 1.8
+12     3.5     5.8        6.0        low     Metal2 2.4, Metal3 3.4
+13     3.5     9.9        9.8        low     Metal2 5.0, Metal3 4.8
+14     3.5     5.1        5.0        low     Metal2 5.0
+15     3.7     12.2       10.2       low     Metal2 0.9, Metal3 9.3
 ====== ======= ========== ========== ======= ==================
 
 13. Power

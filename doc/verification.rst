@@ -506,7 +506,7 @@ two cases, each made from a copy of a routed DEF by
 ``make eco2-spares-tiehi`` runs the first two on release 1.2, and ``make
 r2-spares-bad`` runs all three on release 2.0, both in ``make signoff``. Each
 was seen as stated below on the routed 1.2 DEF and on the layout of release
-2.0 at commit 78e3787.
+2.0 at commit f19f271.
 
 ========================== ================================== ========================================
 Case                       Input                              Result seen
@@ -517,7 +517,7 @@ Case                       Input                              Result seen
 ``spare_tiehi_unused_bad`` B of the unused                    fails: B on the tie-high net, not on its
                            ``spare_c05_nand2_1_a`` on the     own cluster's tie-low net
                            cluster's tie-high cell
-``strap_apart_2v0_bad``    ``u_high_0`` moved to the core's   fails: ID bit 8, the pair is 1,648.5 um
+``strap_apart_2v0_bad``    ``u_high_0`` moved to the core's   fails: ID bit 8, the pair is 1,543.6 um
                            south-west corner                  apart, side by side is at most 6.2 um
 ========================== ================================== ========================================
 

@@ -36,3 +36,11 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
 # The steps of cts.tcl, with the unclocked spare flops kept out of the SRAM
 # clock taps' mean arrival
 export POST_CTS_TCL         = $(FLOW_DIR)/cts_2v0.tcl
+
+# Release 1.2's tree drew 2.10 mW before its gates at every load, 0.78 mW of
+# it in twenty x16 buffers (run r14). Buffers of x2 and x4 with an x8 root cut
+# the clock group by about 0.8 mW at every load in the estimate after the
+# tree, for about 0.3 ns more latency (specification Section 13).
+export CTS_ARGS             = -sink_clustering_enable -repair_clock_nets \
+                              -sink_clustering_size 8 \
+                              -buf_list {sg13g2_buf_2 sg13g2_buf_4} -root_buf sg13g2_buf_8

@@ -120,3 +120,18 @@ $(BUILD)/r2/start.ok: eco/release_1v2_layout.sha256 $(ECO2_LAYOUT)/6_final.def
 	    { echo "ECO ERROR: the rebuilt layout of release 1.2 is not the released one"; exit 1; }
 	@echo "release 1.2 rebuilt: routed DEF equals the release"
 	@mkdir -p $(@D) && touch $@
+
+# ------------------------------------------------------------------------------
+# Pictures of the routed release 2.0
+# ------------------------------------------------------------------------------
+
+# The routed picture of the README, and one with the spare clusters marked
+.PHONY: r2-picture
+
+r2-picture: $(R2_LAYOUT)/6_final.def $(R2_LAYOUT)/6_final.gds r2-spares
+	QT_QPA_PLATFORM=offscreen DEF=$(R2_LAYOUT)/6_final.def PICTURE=runs/pollack_cfr_routed.png RESOLUTION=2.0 \
+	    SRAM_MACROS="$(SRAM_MACROS)" openroad -no_init -exit flow/picture.tcl > $(R2_BUILD)/picture_routed.log 2>&1 || \
+	    { tail -20 $(R2_BUILD)/picture_routed.log; exit 1; }
+	$(PYTHON_EXE) scripts/spare_picture.py $(R2_LAYOUT)/6_final.gds $(R2_LAYOUT)/spares.tsv \
+	    runs/pollack_cfr_spares.png > $(R2_BUILD)/spare_picture.log 2>&1 || \
+	    { tail -20 $(R2_BUILD)/spare_picture.log; exit 1; }

@@ -505,17 +505,22 @@ def main():
                     if (pair[level], outputs[level]) in connections and len(connections) > 1:
                         net_of[level] = net
             if multiplexers:
-                in_use = [level for level in ("high", "low") if pair[level] in multiplexers]
-                if len(in_use) != 1:
-                    fail(f"{args.plan}: ID bit {bit} takes {len(in_use)} straps")
-                level = in_use[0]
-                load = multiplexers[pair[level]]
+                planned = [level for level in ("high", "low") if pair[level] in multiplexers]
+                if len(planned) != 1:
+                    fail(f"{args.plan}: ID bit {bit} takes {len(planned)} straps")
+                load = multiplexers[pair[planned[0]]]
                 if load[0] not in components:
                     problem(f"revision multiplexer {load[0]} is not in the DEF")
                     continue
-                if load not in nets.get(net_of.get(level), []):
-                    problem(f"ID bit {bit}: {pair[level]} does not drive {load[0]}/{load[1]}")
+
+                # The strap in use is the one wired to the multiplexer input in
+                # the DEF, since a metal-only change of revision moves it from
+                # the plan.
+                in_use = [level for level, net in net_of.items() if load in nets[net]]
+                if len(in_use) != 1:
+                    problem(f"ID bit {bit}: {len(in_use)} straps drive {load[0]}/{load[1]}")
                     continue
+                level = in_use[0]
             else:
                 if len(net_of) != 1:
                     problem(f"ID bit {bit}: {len(net_of)} straps of the pair drive a net, one expected")

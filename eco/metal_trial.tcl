@@ -201,6 +201,35 @@ proc leaf_of_cluster {table wanted} {
     return $best
 }
 
+proc leaf_sinks {leaf} {
+    set sinks {}
+    foreach iterm [net_loads $leaf] {
+        lappend sinks [[$iterm getInst] getName]
+    }
+    return $sinks
+}
+
+# Worst setup from and hold into registers, at both corners
+proc register_slack {names} {
+    set setup 1e9
+    set hold  1e9
+    foreach corner {slow fast} {
+        foreach path [find_timing_paths -from [get_cells $names] -path_delay max -corner $corner \
+                          -group_path_count 1 -sort_by_slack] {
+            set setup [expr {min($setup, [get_property $path slack])}]
+        }
+        foreach path [find_timing_paths -to [get_cells $names] -path_delay min -corner $corner \
+                          -group_path_count 1 -sort_by_slack] {
+            set hold [expr {min($hold, [get_property $path slack])}]
+        }
+    }
+    return [list $setup $hold]
+}
+
+proc slack_text {slacks} {
+    format "setup %.3f ns from them, hold %.3f ns into them" {*}$slacks
+}
+
 if {$mode eq "spare_clock"} {
     set wanted [expr {[info exists ::env(TRIAL_CLUSTER)] ? $::env(TRIAL_CLUSTER) : ""}]
     lassign [leaf_of_cluster $::env(TRIAL_CLUSTERS) $wanted] cluster leaf_name reach driver gate
@@ -210,6 +239,9 @@ if {$mode eq "spare_clock"} {
     if {$loads >= 8} {
         fail "leaf $leaf_name has no room: $loads loads"
     }
+    eco_extract $rules
+    set leaf_registers [leaf_sinks $leaf]
+    puts "leaf $leaf_name before the change, [llength $leaf_registers] sinks: [slack_text [register_slack $leaf_registers]]"
 
     # The first spare flop of the cluster whose clock is still tied
     set prefix spare_$cluster
@@ -305,29 +337,17 @@ if {$moved} {
 # Timing of the changed leaf
 # ------------------------------------------------------------------------------
 
-# Setup from and hold into every register of the leaf, the new flop among them
+# The registers that were on the leaf, and the new flop, each after extraction
 if {$mode eq "spare_clock"} {
     eco_extract $rules
-    set sinks {}
-    foreach iterm [net_loads $leaf] {
-        lappend sinks [[$iterm getInst] getName]
-    }
-    set setup 1e9
-    set hold  1e9
-    foreach corner {slow fast} {
-        foreach path [find_timing_paths -from [get_cells $sinks] -path_delay max -corner $corner \
-                          -group_path_count 1 -sort_by_slack] {
-            set setup [expr {min($setup, [get_property $path slack])}]
+    set leaf_slacks [register_slack $leaf_registers]
+    set flop_slacks [register_slack [list $flop_name]]
+    puts "leaf $leaf_name after the change, the same [llength $leaf_registers] sinks: [slack_text $leaf_slacks]"
+    puts "spare flop $flop_name after the change: [slack_text $flop_slacks]"
+    foreach slack [concat $leaf_slacks $flop_slacks] {
+        if {$slack < 0} {
+            fail "the changed leaf misses timing"
         }
-        foreach path [find_timing_paths -to [get_cells $sinks] -path_delay min -corner $corner \
-                          -group_path_count 1 -sort_by_slack] {
-            set hold [expr {min($hold, [get_property $path slack])}]
-        }
-    }
-    puts [format "leaf %s, %d sinks: setup %.3f ns from them, hold %.3f ns into them" \
-              $leaf_name [llength $sinks] $setup $hold]
-    if {$setup < 0 || $hold < 0} {
-        fail [format "the leaf misses timing: setup %.3f ns, hold %.3f ns" $setup $hold]
     }
 }
 

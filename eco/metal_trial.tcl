@@ -55,10 +55,29 @@ proc pin_of {inst pin} {
     return $iterm
 }
 
+# Routed wire of a net in um, kept for each changed net before its first edit
+proc wire_um {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0.0
+    }
+    return [expr {double([$wire getLength]) / [[ord::get_db_block] getDefUnits]}]
+}
+
+proc note_change {net} {
+    set name [$net getName]
+    if {![dict exists $::wire_before $name]} {
+        dict set ::wire_before $name [wire_um $net]
+    }
+}
+
 proc move_pin {iterm net} {
-    if {[$iterm getNet] ne "NULL"} {
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        note_change $old
         $iterm disconnect
     }
+    note_change $net
     $iterm connect $net
 }
 
@@ -86,7 +105,7 @@ puts "start cells: [array size start_place]"
 source $::env(ECO_ROUTE_TCL)
 eco_session_begin
 
-set changed_nets {}
+set wire_before [dict create]
 
 # ------------------------------------------------------------------------------
 # Revision by the straps
@@ -152,9 +171,9 @@ if {$mode eq "revision"} {
         if {[$new_pin getNet] ne "NULL"} {
             fail "$prefix.$new already drives [[$new_pin getNet] getName]"
         }
+        note_change $net
         $old_pin disconnect
         $new_pin connect $net
-        lappend changed_nets [$net getName]
         puts "ID bit [expr {8 + $index}]: [$net getName] moved from $old to $new"
     }
 }
@@ -261,14 +280,12 @@ if {$mode eq "spare_clock"} {
 
     # Clock on the leaf
     move_pin [pin_of $flop CLK] $leaf
-    lappend changed_nets $leaf_name
 
     # The flop holds its own output: D takes Q, which then drives a net with
     # a load, as a used spare must, and nothing else toggles.
     set hold_net [odb::dbNet_create $block ${flop_name}_q]
     move_pin [pin_of $flop Q] $hold_net
     move_pin [pin_of $flop D] $hold_net
-    lappend changed_nets [$hold_net getName]
 
     # Reset input on the cluster's tie-high cell, whose output is open so far
     set tie_high [find_inst ${prefix}_tiehi_a]
@@ -279,14 +296,13 @@ if {$mode eq "spare_clock"} {
         $high_pin connect $high_net
     }
     move_pin [pin_of $flop RESET_B] $high_net
-    lappend changed_nets [$high_net getName]
 
     puts "spare flop $flop_name: CLK on $leaf_name, D on its own Q ([$hold_net getName]),\
           RESET_B on [$high_net getName]"
     puts "clocked spare flop: $flop_name"
 }
 
-if {$changed_nets eq {}} {
+if {[dict size $wire_before] == 0} {
     fail "mode $mode changed no net"
 }
 
@@ -296,7 +312,10 @@ if {$changed_nets eq {}} {
 
 set result [eco_place_and_route]
 puts "placed and routed: $result"
-puts "nets with changed pins: [llength [lsort -unique $changed_nets]] ([join [lsort -unique $changed_nets] {, }])"
+puts "nets with changed pins: [dict size $wire_before]"
+dict for {name before} $wire_before {
+    puts [format "wire of %s: %.2f um before, %.2f um after" $name $before [wire_um [find_net $name]]]
+}
 
 # Revision read back from the routed straps
 if {$mode eq "revision"} {

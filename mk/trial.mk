@@ -58,7 +58,7 @@ $(TRIAL_BUILD)/%/$(TRIAL_RESULTS)/6_final.def: $(TRIAL_BUILD)/start.ok eco/metal
 	    ECO_ROUTE_TCL=$(ECO_ROUTE_TCL) OUT_ODB=$(@D)/6_final.odb OUT_DEF=$@ OUT_NETLIST=$(@D)/6_final.v \
 	    $(PNR_SCRIPT) eco/metal_trial.tcl > $(TRIAL_BUILD)/$*/apply.log 2>&1 || \
 	    { grep -h "TRIAL ERROR" $(TRIAL_BUILD)/$*/apply.log || tail -20 $(TRIAL_BUILD)/$*/apply.log; exit 1; }
-	grep -E "^(start revision|ID bit|cluster|spare flop|placed and routed|nets with|routed revision|cells added|leaf )" \
+	grep -E "^(start revision|ID bit|cluster|spare flop|placed and routed|nets with|wire of|routed revision|cells added|leaf )" \
 	    $(TRIAL_BUILD)/$*/apply.log
 
 # The GDS is merged by the flow's own step, as for a release.

@@ -187,3 +187,52 @@ Note that ``make`` holds the rebuilt 1.0 and 1.1 to their digests in
 against ``release_1v2_layout.sha256``. Continuous integration therefore
 shows the edit of ``eco_apply.tcl`` harmless, and the edit of
 ``eco2_apply.tcl`` rests on the release run of r13 and on the check above.
+
+6. Metal-only trial
+===================
+
+The metal-only procedure of integration notes Section 10 is tried on copies of
+the routed last release, and no release is made from them. ``make trial``
+starts from the rebuilt release, whose routed DEF must equal its released
+digest, and makes two copies under ``build/trial``. The files are listed
+below.
+
+======================= ======================================================
+File                    Content
+======================= ======================================================
+``metal_trial.tcl``     the change on a copy of the routed database: mode
+                        ``revision`` moves the straps of every ``ID`` bit
+                        that differs from ``TRIAL_REVISION``, mode
+                        ``spare_clock`` puts one spare flop on the ``clk``
+                        leaf that the cluster table names; only the nets
+                        whose pins change are routed again, and DEF, GDS and
+                        netlist are written
+``trial_config.py``     the sign-off configurations of each copy, written from
+                        the release's with the rebuilt release as frozen
+                        start, and the design description of the revision
+                        copy with ``+revision=N`` on every bench run
+``trial_verdicts.py``   the verdicts of the sign-off runs against the expected
+                        ones
+======================= ======================================================
+
+The copies and their checks are given below. Every sign-off run has an output
+folder of its own, ``build/trial/so_NAME``.
+
+============================== ================================================
+Copy and configuration         Check and expected verdict
+============================== ================================================
+``revision``                   frozen, the bench on the synthesized and routed
+                               netlists (gatesim), DRC and LVS, all pass
+``spare_clock``, no exception  frozen fails on ``clock_tree`` alone, naming the
+                               clocked flop
+``spare_clock_except``         frozen passes with exactly the spare flops that
+                               the inventory lists as used and clocked
+============================== ================================================
+
+The target passes only when every verdict is as expected, and ``make
+trial-bad`` then sees the script stop on a revision that the start already
+holds and the verdicts fail against wrong expectations. The RTL of the
+revision copy is the release RTL with the ``REVISION`` parameter of
+``revision_straps`` set anew, synthesized into ``build/trial/synth``. The
+``TRIAL_START_`` variables of ``mk/trial.mk`` point the trial at another
+release.

@@ -156,12 +156,28 @@ $(eval $(call trial_signoff,revision_decks,revision,drc$(comma)lvs))
 $(eval $(call trial_signoff,clock_frozen,spare_clock,frozen))
 $(eval $(call trial_signoff,clock_excepted,spare_clock_except,frozen))
 
+# The released configurations are only read by the trial, and their frozen
+# checks must still pass on the rebuilt releases.
+TRIAL_RELEASE_CONFIGS ?= $(CONFIG) signoff/pollack_cfr_1v1.toml
+
+define trial_release
+$(TRIAL_BUILD)/so_release_$(basename $(notdir $(1)))/report.json: $(1) $(TRIAL_BUILD)/start.ok
+	rm -rf $$(@D)
+	$(TRIAL_SIGNOFF) $(1) --only frozen --out $$(@D) > $$(@D).log 2>&1; echo "exit $$$$?" >> $$(@D).log
+	grep -E "^(PASS|FAIL|ERROR|SIGNOFF)|^ +fail " $$(@D).log | cut -c1-200
+endef
+
+$(foreach config,$(TRIAL_RELEASE_CONFIGS),$(eval $(call trial_release,$(config))))
+
+TRIAL_RELEASE_RUNS = $(foreach config,$(TRIAL_RELEASE_CONFIGS),$(TRIAL_BUILD)/so_release_$(basename $(notdir $(config))))
+
 TRIAL_REPORTS = $(foreach run,revision_frozen clock_frozen clock_excepted revision_bench revision_decks,\
-                  $(TRIAL_BUILD)/so_$(run)/report.json)
+                  $(TRIAL_BUILD)/so_$(run)/report.json) $(addsuffix /report.json,$(TRIAL_RELEASE_RUNS))
 
 # The revision copy passes the frozen check, the bench on its netlists, DRC
 # and LVS. The spare flop's copy fails the frozen check on that flop's clock
-# alone, and passes once exactly that flop is excepted.
+# alone, and passes once exactly that flop is excepted. The releases still
+# pass their own frozen checks.
 $(TRIAL_BUILD)/verdicts.txt: $(TRIAL_REPORTS) eco/trial_verdicts.py
 	flop=$$(sed -n 's/^clocked spare flop: //p' $(TRIAL_BUILD)/spare_clock/apply.log); \
 	python3 eco/trial_verdicts.py \
@@ -170,7 +186,8 @@ $(TRIAL_BUILD)/verdicts.txt: $(TRIAL_REPORTS) eco/trial_verdicts.py
 	    --expect "$(TRIAL_BUILD)/so_revision_decks drc pass" \
 	    --expect "$(TRIAL_BUILD)/so_revision_decks lvs pass" \
 	    --expect "$(TRIAL_BUILD)/so_clock_frozen frozen fail clock_tree $$flop" \
-	    --expect "$(TRIAL_BUILD)/so_clock_excepted frozen pass" > $@.part || { cat $@.part; exit 1; }
+	    --expect "$(TRIAL_BUILD)/so_clock_excepted frozen pass" \
+	    $(foreach run,$(TRIAL_RELEASE_RUNS),--expect "$(run) frozen pass") > $@.part || { cat $@.part; exit 1; }
 	cat $@.part
 	mv $@.part $@
 

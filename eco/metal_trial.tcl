@@ -111,30 +111,25 @@ set wire_before [dict create]
 # Revision by the straps
 # ------------------------------------------------------------------------------
 
-# ID bit 8 + N is the net on input A1 of eco_revision_N, driven by u_high_N or
-# u_low_N of the strap wrapper. A bit that changes takes the other cell of its
-# pair as driver and keeps its net, so only that net is routed again.
+# ID bit 8 + N comes from u_high_N or u_low_N of the strap wrapper, and the
+# cell that the bit does not use has its output open. A bit that changes takes
+# the other cell of its pair as driver and keeps its net, so only that net is
+# routed again.
 proc strap_state {} {
     set prefix u_regport.u_control.u_revision
     set state {}
     for {set index 0} {$index < 8} {incr index} {
-        set net [[pin_of [find_inst eco_revision_$index] A1] getNet]
-        if {$net eq "NULL"} {
-            fail "eco_revision_$index/A1 has no net"
-        }
-        set level {}
-        foreach iterm [$net getITerms] {
-            set name [[$iterm getInst] getName]
-            if {$name eq "$prefix.u_high_$index"} {
-                lappend level 1
-            } elseif {$name eq "$prefix.u_low_$index"} {
-                lappend level 0
+        set driven {}
+        foreach {level cell pin} [list 1 u_high_$index L_HI 0 u_low_$index L_LO] {
+            set net [[pin_of [find_inst $prefix.$cell] $pin] getNet]
+            if {$net ne "NULL" && [llength [net_loads $net]]} {
+                lappend driven [list $index $level $net]
             }
         }
-        if {[llength $level] != 1} {
-            fail "ID bit [expr {8 + $index}]: [llength $level] straps drive [$net getName]"
+        if {[llength $driven] != 1} {
+            fail "ID bit [expr {8 + $index}]: [llength $driven] straps of the pair drive a load"
         }
-        lappend state [list $index [lindex $level 0] $net]
+        lappend state [lindex $driven 0]
     }
     return $state
 }

@@ -3,27 +3,51 @@
 # ==============================================================================
 
 # The trial starts from the rebuilt last release, routed, and makes no release.
-# Point the TRIAL_START_ variables at another release to try it there.
-TRIAL_START_RESULTS ?= $(ECO2_RESULTS)
-TRIAL_START_LAYOUT  ?= $(ECO2_LAYOUT)
-TRIAL_START_DIGEST  ?= eco/release_1v2_layout.sha256
-TRIAL_START_RTL     ?= $(RELEASE_RTL)
-TRIAL_START_CONFIG  ?= $(CONFIG)
-TRIAL_START_DESIGN  ?= design.json
-TRIAL_PLAN          ?= eco/changes_1v2.eco
+# TRIAL_FROM picks release 1.2 under build/eco2 or 2.0 under build/r2, and the
+# TRIAL_START_ variables can point it at another copy.
+TRIAL_FROM ?= 1v2
+
+ifeq ($(TRIAL_FROM),1v2)
 
 # Release 1.2 reads revision 2. Its pair of ID bit 8 alone stands side by
-# side, so revision 3 is tried there; a release with revision 3 takes 4.
-TRIAL_REVISION      ?= 3
+# side, so revision 3 is tried there.
+TRIAL_START_RESULTS   ?= $(ECO2_RESULTS)
+TRIAL_START_LAYOUT    ?= $(ECO2_LAYOUT)
+TRIAL_START_DIGEST    ?= eco/release_1v2_layout.sha256
+TRIAL_START_RTL       ?= $(sort $(patsubst %,$(BUILD)/eco2/src/rtl/%,$(notdir $(FROZEN_RTL))) \
+                                $(BUILD)/eco2/src/rtl/revision_straps.v)
+TRIAL_START_CONFIG    ?= $(or $(ECO2_CONFIG),$(CONFIG))
+TRIAL_REVISION        ?= 3
+TRIAL_STRAPS          ?= --straps $(STRAP_SIDE_BY_SIDE) --apart $(STRAPS_APART)
+TRIAL_RELEASE_CONFIGS ?= $(TRIAL_START_CONFIG) signoff/pollack_cfr_1v1.toml
 
+else ifeq ($(TRIAL_FROM),2v0)
+
+# Release 2.0 reads revision 3, and revision 4 moves ID bits 8, 9 and 10.
+# Until it has a released digest its routed DEF is taken as built.
+TRIAL_START_RESULTS   ?= $(R2_RESULTS)
+TRIAL_START_LAYOUT    ?= $(R2_LAYOUT)
+TRIAL_START_DIGEST    ?= $(wildcard eco/release_2v0_layout.sha256)
+TRIAL_START_RTL       ?= $(RTL_2V0)
+TRIAL_START_CONFIG    ?= $(CONFIG)
+TRIAL_REVISION        ?= 4
+TRIAL_STRAPS          ?=
+TRIAL_RELEASE_CONFIGS ?= $(CONFIG) $(ECO2_CONFIG) signoff/pollack_cfr_1v1.toml
+
+else
+$(error TRIAL_FROM must be 1v2 or 2v0)
+endif
+
+TRIAL_PLAN            ?= eco/changes_1v2.eco
+
+# Every product of the trial follows the stamp of its start, so that a trial
+# from another release makes everything anew.
 TRIAL_BUILD         := $(BUILD)/trial
+TRIAL_START         := $(TRIAL_BUILD)/start_$(TRIAL_FROM).ok
 TRIAL_RESULTS        = orfs/results/ihp-sg13g2/$(DESIGN)/base
 TRIAL_COPIES        := revision spare_clock
 TRIAL_SIGNOFF        = signoff run -j $(THREADS)
 comma               := ,
-
-# Strap limits of the start release, from its own stage
-TRIAL_STRAPS        ?= --straps $(STRAP_SIDE_BY_SIDE) --apart $(STRAPS_APART)
 
 .PHONY: trial trial-copies trial-bad
 
@@ -37,11 +61,17 @@ trial-copies: $(foreach copy,$(TRIAL_COPIES),$(TRIAL_BUILD)/$(copy)/6_final.gds 
 # Start
 # ------------------------------------------------------------------------------
 
-# The routed DEF of the start must be the released one.
-$(TRIAL_BUILD)/start.ok: $(TRIAL_START_DIGEST) $(TRIAL_START_LAYOUT)/6_final.def
+# The routed DEF of the start must be the released one, where the release
+# has a digest.
+$(TRIAL_START): $(TRIAL_START_DIGEST) $(TRIAL_START_LAYOUT)/6_final.def
+ifneq ($(TRIAL_START_DIGEST),)
 	@test "$$(cut -d' ' -f1 $(TRIAL_START_DIGEST))" = "$$(sha256sum < $(TRIAL_START_LAYOUT)/6_final.def | cut -d' ' -f1)" || \
 	    { echo "TRIAL ERROR: $(TRIAL_START_LAYOUT)/6_final.def is not the release of $(TRIAL_START_DIGEST)"; exit 1; }
 	@echo "trial start: $(TRIAL_START_LAYOUT)/6_final.def equals the release"
+else
+	@echo "trial start: $(TRIAL_START_LAYOUT)/6_final.def taken as built, with no released digest" \
+	    "($$(sha256sum < $(TRIAL_START_LAYOUT)/6_final.def | cut -c1-8))"
+endif
 	@mkdir -p $(@D) && touch $@
 
 # ------------------------------------------------------------------------------
@@ -50,7 +80,7 @@ $(TRIAL_BUILD)/start.ok: $(TRIAL_START_DIGEST) $(TRIAL_START_LAYOUT)/6_final.def
 
 # revision moves the straps of the bits that differ from TRIAL_REVISION;
 # spare_clock puts a spare flop on the clk leaf that the cluster table names.
-$(TRIAL_BUILD)/%/$(TRIAL_RESULTS)/6_final.def: $(TRIAL_BUILD)/start.ok eco/metal_trial.tcl $(ECO_ROUTE_TCL)
+$(TRIAL_BUILD)/%/$(TRIAL_RESULTS)/6_final.def: $(TRIAL_START) eco/metal_trial.tcl $(ECO_ROUTE_TCL)
 	rm -rf $(TRIAL_BUILD)/$*
 	mkdir -p $(@D)
 	$(ECO_ENV) TRIAL_MODE=$* TRIAL_REVISION=$(TRIAL_REVISION) TRIAL_CLUSTERS=$(TRIAL_START_LAYOUT)/spare_clusters.tsv \
@@ -87,7 +117,7 @@ $(TRIAL_BUILD)/%/spares.tsv: $(TRIAL_BUILD)/%/6_final.gds scripts/spare_inventor
 # The release RTL with the wrapper's REVISION parameter set to the new value
 TRIAL_RTL := $(TRIAL_BUILD)/src/rtl
 
-$(TRIAL_BUILD)/src/rtl.ok: $(TRIAL_START_RTL)
+$(TRIAL_BUILD)/src/rtl.ok: $(TRIAL_START_RTL) $(TRIAL_START)
 	rm -rf $(TRIAL_BUILD)/src
 	mkdir -p $(TRIAL_RTL)
 	cp $(TRIAL_START_RTL) $(TRIAL_RTL)/
@@ -102,8 +132,8 @@ $(TRIAL_BUILD)/synth/$(DESIGN).v: $(TRIAL_BUILD)/src/rtl.ok
 	    SYNTH_RTL="$(abspath $(addprefix $(TRIAL_RTL)/,$(notdir $(TRIAL_START_RTL))))" synth
 endif
 
-$(TRIAL_BUILD)/design.json: $(TRIAL_BUILD)/src/rtl.ok $(TRIAL_START_DESIGN) eco/trial_config.py
-	python3 eco/trial_config.py --design-from $(TRIAL_START_DESIGN) --design-out $@ \
+$(TRIAL_BUILD)/design.json: $(TRIAL_BUILD)/src/rtl.ok $(TRIAL_START_CONFIG) eco/trial_config.py
+	python3 eco/trial_config.py --design-from $(TRIAL_START_CONFIG) --design-out $@ \
 	    --rtl-dir $(TRIAL_RTL) --plusarg +revision=$(TRIAL_REVISION)
 
 # ------------------------------------------------------------------------------
@@ -126,14 +156,13 @@ $(TRIAL_BUILD)/revision.toml: $(TRIAL_BUILD)/revision/6_final.gds $(TRIAL_BUILD)
 # Its synthesized netlist is not read by the frozen check.
 $(TRIAL_BUILD)/spare_clock.toml: $(TRIAL_BUILD)/spare_clock/6_final.gds eco/trial_config.py $(TRIAL_START_CONFIG)
 	$(call TRIAL_CONFIG,spare_clock) --name $(DESIGN)-trial-spare-clock --synth $(TRIAL_BUILD)/spare_clock/6_final.v \
-	    --design $(TRIAL_START_DESIGN) \
 	    --reason "trial of one spare flop put on a clk leaf on a copy of the routed release"
 
 # The same with the exception that the inventory gives: every used spare flop
 # with a net on its clock input, each with its leaf in the reason
 $(TRIAL_BUILD)/spare_clock_except.toml: $(TRIAL_BUILD)/spare_clock/spares.tsv eco/trial_config.py $(TRIAL_START_CONFIG)
 	$(call TRIAL_CONFIG,spare_clock) --name $(DESIGN)-trial-spare-clock-except \
-	    --synth $(TRIAL_BUILD)/spare_clock/6_final.v --design $(TRIAL_START_DESIGN) --except-from $< \
+	    --synth $(TRIAL_BUILD)/spare_clock/6_final.v --except-from $< \
 	    --reason "trial of one spare flop put on a clk leaf on a copy of the routed release"
 
 # ------------------------------------------------------------------------------
@@ -158,10 +187,8 @@ $(eval $(call trial_signoff,clock_excepted,spare_clock_except,frozen))
 
 # The released configurations are only read by the trial, and their frozen
 # checks must still pass on the rebuilt releases.
-TRIAL_RELEASE_CONFIGS ?= $(CONFIG) signoff/pollack_cfr_1v1.toml
-
 define trial_release
-$(TRIAL_BUILD)/so_release_$(basename $(notdir $(1)))/report.json: $(1) $(TRIAL_BUILD)/start.ok
+$(TRIAL_BUILD)/so_release_$(basename $(notdir $(1)))/report.json: $(1) $(TRIAL_START)
 	rm -rf $$(@D)
 	$(TRIAL_SIGNOFF) $(1) --only frozen --out $$(@D) > $$(@D).log 2>&1; echo "exit $$$$?" >> $$(@D).log
 	grep -E "^(PASS|FAIL|ERROR|SIGNOFF)|^ +fail " $$(@D).log | cut -c1-200

@@ -55,6 +55,25 @@ proc pin_of {inst pin} {
     return $iterm
 }
 
+# A release may hold its straps and spares with dont_touch, which also bars
+# an edit of their pins. The flag is lifted for the edit and set again before
+# the route.
+set held_objects {}
+
+proc unhold {object} {
+    if {$object ne "NULL" && [$object isDoNotTouch]} {
+        $object setDoNotTouch 0
+        lappend ::held_objects $object
+    }
+}
+
+proc hold_again {} {
+    foreach object $::held_objects {
+        $object setDoNotTouch 1
+    }
+    puts "dont_touch lifted for the edit and set again: [llength $::held_objects] cells and nets"
+}
+
 # Routed wire of a net in um, kept for each changed net before its first edit
 proc wire_um {net} {
     set wire [$net getWire]
@@ -73,6 +92,9 @@ proc note_change {net} {
 
 proc move_pin {iterm net} {
     set old [$iterm getNet]
+    unhold [$iterm getInst]
+    unhold $old
+    unhold $net
     if {$old ne "NULL"} {
         note_change $old
         $iterm disconnect
@@ -163,8 +185,18 @@ if {$mode eq "revision"} {
         set new [expr {$wanted ? "u_high_$index" : "u_low_$index"}]
         set old_pin [pin_of [find_inst $prefix.$old] [expr {$level ? "L_HI" : "L_LO"}]]
         set new_pin [pin_of [find_inst $prefix.$new] [expr {$wanted ? "L_HI" : "L_LO"}]]
-        if {[$new_pin getNet] ne "NULL"} {
-            fail "$prefix.$new already drives [[$new_pin getNet] getName]"
+        # Synthesis may leave the unused cell on a net of its own with no
+        # load, which the change removes.
+        foreach object [list [$old_pin getInst] [$new_pin getInst] $net [$new_pin getNet]] {
+            unhold $object
+        }
+        set open_net [$new_pin getNet]
+        if {$open_net ne "NULL"} {
+            if {[llength [$open_net getITerms]] > 1 || [llength [$open_net getBTerms]]} {
+                fail "$prefix.$new already drives [$open_net getName]"
+            }
+            $new_pin disconnect
+            odb::dbNet_destroy $open_net
         }
         note_change $net
         $old_pin disconnect
@@ -300,6 +332,7 @@ if {$mode eq "spare_clock"} {
 if {[dict size $wire_before] == 0} {
     fail "mode $mode changed no net"
 }
+hold_again
 
 # ------------------------------------------------------------------------------
 # Route the changed nets

@@ -234,5 +234,9 @@ trial-bad`` then sees the script stop on a revision that the start already
 holds and the verdicts fail against wrong expectations. The RTL of the
 revision copy is the release RTL with the ``REVISION`` parameter of
 ``revision_straps`` set anew, synthesized into ``build/trial/synth``. The
-``TRIAL_START_`` variables of ``mk/trial.mk`` point the trial at another
-release.
+frozen checks of the released configurations run as well and must pass.
+
+``TRIAL_FROM=1v2`` (the default) starts from release 1.2 and sets revision 3,
+and ``TRIAL_FROM=2v0`` starts from release 2.0 under ``build/r2`` and sets
+revision 4. The ``TRIAL_START_`` variables of ``mk/trial.mk`` point the trial
+at another copy of a release.

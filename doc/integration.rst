@@ -847,12 +847,42 @@ low and is in no scan chain. A change that uses one takes these steps:
    load on a leaf changes is judged again as Section 10.6 describes.
 2. The reset input is moved from the tie-low net to the cluster's tie-high
    cell (``spare_cNN_tiehi_a``), as every core flop holds its reset pin high
-   and takes its reset in the data path. A reset of the new register is made
-   from the cluster's gates on its data input, with the core reset
-   ``u_reset.core_rst_q`` or the register-port reset of its domain.
-3. The flop stays out of the scan chains, and the scan coverage of the new
+   and takes its reset in the data path. The output of that cell is open in
+   the release, so the change gives it a net of its own, and the inventory
+   then lists the tie-high cell as used together with the flop. A reset of
+   the new register is made from the cluster's gates on its data input, with
+   the core reset ``u_reset.core_rst_q`` or the register-port reset of its
+   domain.
+3. The data input and the output are wired to the nets of the fix. The output
+   must drive a net, as every used spare must (specification Section 12).
+4. The flop stays out of the scan chains, and the scan coverage of the new
    register is lost. A chain could take it only by a change of its shift path,
    which the chain tables and the scan shift run must then follow.
+
+These steps were tried once on a copy of the routed release 1.2 (run r15),
+with ``eco/metal_trial.tcl`` in its mode ``spare_clock``. It takes the cluster
+whose nearest ``clk`` leaf lies closest in the cluster table, and the first
+spare flop of that cluster whose clock input is still tied. No logic was built
+behind the flop, so its data input was held on its own output. The flop then
+drives a net as the inventory requires, keeps its power-up value, and toggles
+nothing but its clock pin. The connections are given in the following table.
+
+============ ================================ ======================================
+Pin          Net                              Driver
+============ ================================ ======================================
+``CLK``      ``clknet_leaf_0__00261_``        ``sg13g2_buf_8`` behind the NCO clock
+                                              gate of carrier 2, seven registers
+                                              before the change
+``D``, ``Q`` ``spare_c25_dfrbp_1_a_q``, new   ``spare_c25_dfrbp_1_a`` itself
+``RESET_B``  ``spare_c25_tiehi_a_net``, new   ``spare_c25_tiehi_a``
+============ ================================ ======================================
+
+The leaf's nearest sink lies 4.6 um from the centre of cluster ``c25``. The
+router routed only the six nets whose pins changed. The leaf grew from 84.22
+to 102.77 um, the data net took 13.70 um and the reset net 7.20 um, and the
+three tie-low nets that lost a load were shortened by 0.33 to 6.97 um. No cell was
+added, moved or removed, and the spare inventory of the copy passed with the
+flop and the tie-high cell listed as used and 119 spare flops tied.
 
 10.4 Setting the revision
 -------------------------
@@ -865,7 +895,10 @@ its pair and leaves the first cell's output open. The net keeps its name
 (``u_regport.u_control.u_revision.u_low_N_net`` or ``u_high_N_net``, after the
 cell that drove it in release 1.2). The RTL takes the same value in the
 ``REVISION`` parameter of the wrapper ``revision_straps``, and the bench, the
-four-state run and the interface document expect it.
+four-state run and the interface document expect it. Going from revision 3
+(``ID`` 0x50430304) to revision 4 (0x50430404), for example, moves bits 8 and
+9 from the tie-high to the tie-low cell and bit 10 from the tie-low to the
+tie-high cell.
 
 The change is short only where the pair stands side by side (specification
 Section 12.3). In release 1.2 that holds for bit 8 alone, whose cells abut in
@@ -874,58 +907,105 @@ one row (3.7 um between the outputs). The pairs of bits 9 to 15 stand 7.3 to
 new route to the multiplexer input, 21 to 81 um away. The straps stand 21 to
 81 um from their multiplexers, and the nets of bits 8, 9, 12 and 13 run on
 Metal4 as well. The net of bit 8 reaches its pair from Metal3, so even there
-the change touches Via1, Metal2 and Via2, not Metal1 and Metal2 alone.
+the change touches Via1, Metal2, Via2 and Metal3, not Metal1 and Metal2 alone.
 
-Revision 3 (``ID`` 0x50430304) changes bit 8 alone, from the tie-low to the
-tie-high cell. Bit 9 stays on ``u_high_1`` and bits 10 to 15 stay on their
-tie-low cells. From the routed DEF of release 1.2, the net
-``u_regport.u_control.u_revision.u_low_0_net`` leaves ``u_low_0`` (placed at
-672.00, 635.04 um, FS) through a Via1 at (673.44, 637.98), runs down Metal2 to
-(673.44, 633.36) and through a Via2 east along Metal3 to (685.92, 633.36),
-then on Metal4 and Metal2 to ``eco_revision_0/A1`` at (688.80, 572.46).
-``u_high_0`` abuts it on the east (673.92, 635.04, FS), with its output pin at
-about (675.36, 636.28), under that Metal3 wire. The change is listed below.
+``eco/metal_trial.tcl`` makes the change in its mode ``revision`` on a copy of
+the routed database. It reads the revision from the straps, moves the driving
+end of every bit that differs from the wanted one, lets the router route
+only those nets again, and reads the revision back from the routed straps.
+On a copy of release 1.2 (run r15) it set revision 3, which changes bit 8
+alone, from ``u_low_0`` (672.00, 635.04 um, FS) to ``u_high_0``, which abuts
+it on the east. Before the change the net
+``u_regport.u_control.u_revision.u_low_0_net`` left ``u_low_0`` through a Via1
+at (673.44, 637.98), ran down Metal2 to (673.44, 633.36) and through a Via2
+east along Metal3 to (685.92, 633.36), then on Metal4 and Metal2 to
+``eco_revision_0/A1`` at (688.80, 572.46). The router kept that wire and
+rewired only its end at the pair, as listed below.
 
-====== ====================================================================
-Action Wire
-====== ====================================================================
-cut    the Via1 at (673.44, 637.98) on the output of ``u_low_0``
-add    a Via1 on the output of ``u_high_0`` at (675.36, 636.28)
-add    Metal2 from (675.36, 636.28) down to (675.36, 633.36), 2.9 um, on a
-       track that no other net uses there
-add    a Via2 at (675.36, 633.36) onto the net's Metal3
-====== ====================================================================
+======= ===================================================================
+Action  Wire
+======= ===================================================================
+removed the Via1 at (673.44, 637.98) on the output of ``u_low_0``, the
+        Metal2 from there down to (673.44, 633.36), 4.62 um, and its Via2
+added   a Via1 on the output of ``u_high_0`` at (675.36, 636.30)
+added   Metal2 from (675.36, 636.30) down to (675.36, 633.36), 2.94 um
+added   a Via2 at (675.36, 633.36) onto the net's Metal3, which now starts
+        there, 1.92 um shorter
+======= ===================================================================
 
-The Metal2 from (673.44, 633.36) to (673.44, 637.98), its Via2 and the Metal3
-from 673.44 to 675.36 um then end open on the net. They can stay, which keeps
-Metal2 and Metal3 otherwise as they are, or be removed, which changes Metal3
-too. This was worked out from the DEF and has not been routed or checked by
-the router or the DRC deck.
+No open end is left on the net, and no other net was routed again. The bit's
+wire went from 80.88 to 77.28 um. By layer, Metal2 went from 24.4 to 22.7 um
+and Metal3 from 15.3 to 13.4 um, and Metal4 stayed at 41.2 um (spare
+inventory of the copy).
 
 10.5 What is run again
 ----------------------
 
-A metal-only change adds no cell and moves none, but it reroutes the nets it
-touches and often some of their neighbours. Release 1.2 changed four antenna
-figures of ``reg_addr[9]`` and ``iq_data[17]`` in that way (Section 1.5). A
-change is followed by the steps below.
+A metal-only change starts from the rebuilt last release. ``make`` rebuilds
+its routed database from the released scripts and holds the routed DEF to the
+released digest, and the change is made on a copy of that database. The
+change adds no cell and moves none, but it reroutes the nets it touches and
+sometimes some of their neighbours. Release 1.2 changed four antenna figures
+of ``reg_addr[9]`` and ``iq_data[17]`` in that way (Section 1.5).
+
+Each release and each change has its own sign-off configuration and its own
+frozen exception. A change never rewrites the configuration or the exception
+file of a release, which must still judge that release as it was built. The
+configuration of release 1.2, for example, includes
+``signoff/spare_flops_1v2.toml`` with the 120 spare flops that are tied in 1.2.
+The ``[frozen]`` table of a change is set as follows.
+
+========== =================================================================
+Key        Value
+========== =================================================================
+``start``  the routed DEF of the rebuilt last release
+``keep``   ``ports``, ``pins``, ``pin_order``, ``outline``, ``placement``,
+           ``clock_tree`` and ``base_layers``, which holds the change to metal
+``layers`` the layers that the change leaves alone, at least ``TopVia1``,
+           ``TopMetal1``, ``TopVia2`` and ``TopMetal2``
+``except`` exactly the spare flops that the inventory of the changed layout
+           lists as used and clocked, with a reason that names each one and
+           its leaf
+========== =================================================================
+
+A spare flop that is tied in the start is in the start's clock tree as it is
+in the change's, so it needs no exception. A flop that the change clocks adds
+a sink to a leaf, and the clock-tree comparison fails on it until it is
+excepted. Any other clock-tree change still fails. ``make trial`` writes such
+configurations for its copies from the release's configuration, under
+``build/trial``, and judges them. Run r15 gave the verdicts below on copies of
+release 1.2.
+
+======================= ============================= ==========================================
+Copy and configuration  Check                         Verdict
+======================= ============================= ==========================================
+revision 3              frozen                        PASS, 11 of 11 items, 0 cells moved,
+                                                      1 net rerouted
+revision 3              bench on the synthesized and  PASS, 22 of 22 items
+                        routed netlists
+                        (``+revision=3``)
+revision 3              DRC, main and extra rules,    PASS, 862 rules with no marker, and
+                        and LVS                       12 of 12 LVS items
+spare flop, no          frozen                        FAIL on ``clock_tree`` alone:
+exception                                             ``spare_c25_dfrbp_1_a`` moved from the
+                                                      tie net to ``clkbuf_leaf_0__00261_``
+spare flop, that flop   frozen                        PASS, 12 of 12 items
+excepted
+======================= ============================= ==========================================
+
+A change is followed by the steps below.
 
 * The ECO file and the RTL patch of the change, and its equivalence with the
   new RTL.
 * The spare inventory on the routed DEF, which lists every spare that the
   change used and fails where an unused spare is not tied in its own cluster
-  or a used one drives nothing. A used spare flop leaves the exception of the
-  ``[frozen]`` table: ``make eco2-spare-list`` (or the target of the next
-  release) writes the inventory's tied spare flops into
-  ``signoff/spare_flops_1v2.toml``, and the inventory's target fails until the
-  list in the configuration equals them.
-* Extraction and the sign-off at both corners in every mode, with the
-  ``[frozen]`` table keeping ``base_layers`` as well, which holds the change to
-  metal. The clock-tree comparison then counts a spare flop that the change
-  clocked.
-* The bench on the netlist, the scan shift run, the four-state run and the
-  clock report, which counts every flop whose clock pin is not on a tie net as
-  a design flop, a clocked spare among them.
+  or a used one drives nothing. The strap table reads each bit's driver from
+  the routed wiring, so it shows the new revision.
+* Extraction and the sign-off at both corners in every mode, with the change's
+  own configuration and its ``[frozen]`` table.
+* The bench on the netlist with the new revision, the scan shift run, the
+  four-state run and the clock report, which counts every flop whose clock pin
+  is not on a tie net as a design flop, a clocked spare among them.
 * DRC, LVS and antennas.
 * The LEF, rebuilt from the routed database and compared with the LEF of the
   last release by ``scripts/lef_compare.py``. Any difference, an antenna
@@ -960,8 +1040,7 @@ clock gate, 0.9 kOhm for a x2 buffer, 0.45 kOhm for x4 and 0.22 kOhm for x8.
 The shift, in ps, is about R x (0.145 L + 3.0) with R in kOhm and L the new
 wire in um, and the new wire adds about 2.5e-3 L (0.0725 L + 3.0) ps to the
 new flop alone (8.7 ps at 200 um). Keeping the shift under 30 ps gives the
-following longest wires. This is reasoned from the wire and cell figures, not
-measured on a routed change.
+following longest wires, reasoned from the wire and cell figures.
 
 ======================= ================ ================
 Leaf driver             Shift for 100 um Longest wire for
@@ -978,3 +1057,12 @@ At the slow corner the same load shifts the leaf about 2.4 times as much
 that the leaf's registers launch, against a worst setup slack of +0.449 ns in
 release 1.2. Of the nearest ``clk`` leaves in the cluster table, only that of
 cluster ``c04`` (233.5 um on a x2 buffer, about 33 ps) is beyond the rule.
+
+One routed change was measured. The trial of run r15 put a flop on a leaf with
+a x8 driver and 18.55 um of new wire, for which the rule gives a shift of
+0.22 x (0.145 x 18.55 + 3.0) = 1.3 ps. After the router's extraction at both
+corners, without the sign-off's derate, the worst hold slack into the leaf's
+seven registers went from 0.173 to 0.171 ns and the worst setup slack from them
+from 4.318 to 4.317 ns. The new flop's own path, from its output back to its
+data input, had a hold slack of 0.089 ns. These figures come from the trial
+script, and no sign-off timing run was made on the copy.

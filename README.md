@@ -202,15 +202,17 @@ Open:
 - Only the revision strap pair of `ID` bit 8 stands side by side. The pairs of
   bits 9 to 15 stand 7.3 to 17.1 um apart, and the next release that may
   change base layers places them side by side (`doc/specification.rst`,
-  Section 12.3). The wires of revision 3 in integration notes 10.4 were
-  worked out from the DEF and were not routed or checked.
+  Section 12.3). Revision 3 by the pair of bit 8 was routed on a copy of
+  release 1.2 and checked there (run r15, `make trial`), but no release
+  carries it.
 - The OR gate that release 1.1 added for `ID` bit 8 (`eco_id_revision`) is a
   dead path in release 1.2, whose faults scan cannot test (R37). Release 2.0
   has no such gate, since the ECO cells of release 1.1 are not in its
   synthesized netlist.
 - The longest new wire on a clock leaf for a spare flop (integration notes
-  10.6) is reasoned from wire and cell figures; no spare flop was connected
-  and timed.
+  10.6) is reasoned from wire and cell figures. One spare flop was connected
+  to a `clk` leaf on a copy of release 1.2 and timed by the trial script
+  (run r15), with no sign-off timing run on that copy.
 - Four mutants are caught only by the activity monitor or the wrapper
   assertion, which the sign-off's mutant check does not run, so it still
   counts them as survivors. The reset value of the apply sweep's slot counter
@@ -264,6 +266,7 @@ simulator and the equivalence checker through `tools/tools.mk`.
 | `make eco2-start`, `make eco2-layout` | release 1.1 rebuilt and checked against its released DEF, then the ECO of release 1.2 on it into `build/eco2/`, with the spare inventory |
 | `make eco2-views`, `make eco2-equivalence`, `make eco2-gatelevel`, `make eco2-bad-cases`, `make eco2-picture` | views with the spare tables, equivalence, gate-level scripts, broken inputs and pictures of release 1.2 |
 | `make current-density` | grid currents of the sign-off run (or `DENSITY_SIGNOFF=FOLDER`) against the kit's limits |
+| `make trial` | the metal-only procedure tried on copies of the rebuilt last release: a revision set by the straps and one spare flop clocked, each copy judged by sign-off configurations of its own (`eco/README.rst`, Section 6) |
 | `make eco2-spare-list` | rewrites the frozen exception, `signoff/spare_flops_1v2.toml`, from the spare inventory |
 | `make eco2-spares-tiehi` | the spare inventory of release 1.2 on a copy with a NAND2 spare used as an inverter on its cluster's tie-high, which passes, and on one with an unused spare's input there, which fails |
 | `make bench-frozen`, `make bench-1v1`, `make bench-1v2` | the bench on the release 1.0 RTL, where only the R20 and R21 checks must fail, and on the release 1.1 and 1.2 RTL |

@@ -27,6 +27,7 @@ r11_eco             e222185 release    +0.449    0        +0.060   0        0   
 r12_spares          fa73326 release    +0.449    0        +0.060   0        0     748,634
 r13_full_deck       d68b53a release    +0.449    0        +0.060   0        0     748,634
 r14_power           fa73326 power      -         -        -        -        -     -
+r15_metal_trial     5994b00 trial      -         -        -        0        0     748,634
 =================== ======= ========== ========= ======== ======== ======== ===== ==========
 
 The r01 figures are those of four carriers, from the synthesis report with
@@ -57,3 +58,10 @@ r14 breaks the power of release 1.2 down by unit, class of cell and clock
 gate at the typical corner, ranks the clock pulses that load no new value,
 and gives the power ratios over the gap-free part of the steady window. The
 layout is not changed.
+
+r15 tried the metal-only procedure on two copies of the rebuilt release 1.2
+and made no release: revision 3 set by the straps alone, and one spare flop
+put on a ``clk`` leaf, each judged by sign-off configurations of its own. Its
+DRC column is that of the revision copy, and its area is that of release 1.2,
+since no cell was added, moved or removed. No timing sign-off ran on the
+copies.

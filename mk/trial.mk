@@ -18,6 +18,7 @@ TRIAL_START_RTL       ?= $(sort $(patsubst %,$(BUILD)/eco2/src/rtl/%,$(notdir $(
                                 $(BUILD)/eco2/src/rtl/revision_straps.v)
 TRIAL_START_CONFIG    ?= $(or $(ECO2_CONFIG),$(CONFIG))
 TRIAL_REVISION        ?= 3
+TRIAL_PLAN            ?= eco/changes_1v2.eco
 TRIAL_STRAPS          ?= --straps $(STRAP_SIDE_BY_SIDE) --apart $(STRAPS_APART)
 TRIAL_RELEASE_CONFIGS ?= $(TRIAL_START_CONFIG) signoff/pollack_cfr_1v1.toml
 
@@ -31,7 +32,8 @@ TRIAL_START_DIGEST    ?= $(wildcard eco/release_2v0_layout.sha256)
 TRIAL_START_RTL       ?= $(RTL_2V0)
 TRIAL_START_CONFIG    ?= $(CONFIG)
 TRIAL_REVISION        ?= 4
-TRIAL_STRAPS          ?=
+TRIAL_PLAN            ?= flow/spares.plan
+TRIAL_STRAPS          ?= --straps $(STRAP_SIDE_BY_SIDE)
 TRIAL_RELEASE_CONFIGS ?= $(CONFIG) $(ECO2_CONFIG) signoff/pollack_cfr_1v1.toml
 
 else

@@ -67,7 +67,7 @@ leaf has the closest sink in the cluster table (4.6 um), and wired
     cells added, moved or removed: 0
 
 The routed wire of each net whose pins changed is given below. It was counted
-by the script of commit a3a4892, run again on the same start, which wrote the
+by the script of commit cabdf06, run again on the same start, which wrote the
 same DEFs as the judged copies.
 
 =============================================== =========== ==========
@@ -178,8 +178,8 @@ Metal2 riser of the net to the new strap (22.26 um instead of 20.37 um) and
 shortened its Metal3 from 15.84 to 6.24 um, so the bit's wire went from 37.47
 to 29.76 um.
 
-The judged copies were made with the script of commit 5994b00. The script of
-commit 6aa2422, which also handles the dont_touch straps and the load-free
+The judged copies were made with the script of commit bab8529. The script of
+commit 263ab09, which also handles the dont_touch straps and the load-free
 strap nets of release 2.0, writes byte-identical DEFs and netlists for both
 copies of release 1.2.
 
@@ -190,7 +190,7 @@ The routed release 2.0 appeared in the main checkout's build (``build/r2``,
 routed DEF 924fdedc) while this run was open. It has no spare cells yet, and
 its strap pairs stand 521 to 914 um apart, because the hook that places them
 was not yet in the flow. The revision copy alone was tried on it, by hand
-with the script of 6aa2422 and ``TRIAL_REVISION=4``, and judged with a
+with the script of 263ab09 and ``TRIAL_REVISION=4``, and judged with a
 configuration that ``eco/trial_config.py`` wrote from the 2.0 configuration::
 
     start revision: 3, target revision: 4

@@ -27,7 +27,7 @@ r11_eco             e222185 release    +0.449    0        +0.060   0        0   
 r12_spares          fa73326 release    +0.449    0        +0.060   0        0     748,634
 r13_full_deck       d68b53a release    +0.449    0        +0.060   0        0     748,634
 r14_power           fa73326 power      -         -        -        -        -     -
-r15_metal_trial     5994b00 trial      -         -        -        0        0     748,634
+r15_metal_trial     bab8529 trial      -         -        -        0        0     748,634
 =================== ======= ========== ========= ======== ======== ======== ===== ==========
 
 The r01 figures are those of four carriers, from the synthesis report with

@@ -40,7 +40,6 @@ else
 $(error TRIAL_FROM must be 1v2 or 2v0)
 endif
 
-TRIAL_PLAN            ?= eco/changes_1v2.eco
 
 # Every product of the trial follows the stamp of its start, so that a trial
 # from another release makes everything anew.

@@ -187,7 +187,7 @@ if {$mode eq "revision"} {
         set new_pin [pin_of [find_inst $prefix.$new] [expr {$wanted ? "L_HI" : "L_LO"}]]
         # Synthesis may leave the unused cell on a net of its own with no
         # load, which the change removes.
-        foreach object [list [$old_pin getInst] [$new_pin getInst] $net [$new_pin getNet]] {
+        foreach object [list [$old_pin getInst] [$new_pin getInst] $net] {
             unhold $object
         }
         set open_net [$new_pin getNet]
@@ -195,6 +195,7 @@ if {$mode eq "revision"} {
             if {[llength [$open_net getITerms]] > 1 || [llength [$open_net getBTerms]]} {
                 fail "$prefix.$new already drives [$open_net getName]"
             }
+            $open_net setDoNotTouch 0
             $new_pin disconnect
             odb::dbNet_destroy $open_net
         }

@@ -317,6 +317,7 @@ if {$mode eq "spare_clock"} {
 
     # Reset input on the cluster's tie-high cell, whose output is open so far
     set tie_high [find_inst ${prefix}_tiehi_a]
+    unhold $tie_high
     set high_pin [pin_of $tie_high L_HI]
     set high_net [$high_pin getNet]
     if {$high_net eq "NULL"} {

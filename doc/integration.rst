@@ -938,6 +938,13 @@ wire went from 80.88 to 77.28 um. By layer, Metal2 went from 24.4 to 22.7 um
 and Metal3 from 15.3 to 13.4 um, and Metal4 stayed at 41.2 um (spare
 inventory of the copy).
 
+The routed release 2.0 places every pair side by side, 3.5 to 3.7 um apart.
+On a copy of it as built on 2026-12-21 (run r15), revision 4 moved bits 8, 9
+and 10. Their wires went from 6.50 to 3.33 um, from 3.36 to 6.96 um and from
+14.00 to 10.08 um, on Metal2 and Metal3 alone. The straps of 2.0 are held with
+dont_touch, and the unused cell of a pair sits on a net with no load, so the
+script lifts the flag for the edit and removes that net.
+
 10.5 What is run again
 ----------------------
 

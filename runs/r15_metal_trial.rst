@@ -1,14 +1,15 @@
 .. ============================================================================
-.. r15_metal_trial.rst  Metal-only procedure tried on copies of release 1.2
+.. r15_metal_trial.rst  Metal-only procedure tried on release copies
 .. ============================================================================
 
 r15 Metal-only trial
 ====================
 
-The metal-only procedure of integration notes Section 10 was tried once, on
-copies of the routed release 1.2, as design review R39 asks. One copy sets
-revision 3 by the revision straps alone, and the other puts one spare flop on
-a ``clk`` leaf. No release was made. The run started from the release 1.2
+The metal-only procedure of integration notes Section 10 was tried on copies
+of the routed release 1.2, as design review R39 asks, and then on copies of
+release 2.0 as built. One copy sets the next revision by the revision straps
+alone, and the other puts one spare flop on a ``clk`` leaf. No release was
+made. The run on release 1.2 started from the release 1.2
 rebuilt on the main checkout at commit 93f2edb (routed DEF c38f5292, equal to
 ``eco/release_1v2_layout.sha256``) and copied into the build folder of the
 trial. The copies and their sign-off runs were made by ``make trial-copies``
@@ -186,42 +187,77 @@ copies of release 1.2.
 Release 2.0 as built
 --------------------
 
-The routed release 2.0 appeared in the main checkout's build (``build/r2``,
-routed DEF 924fdedc) while this run was open. It has no spare cells yet, and
-its strap pairs stand 521 to 914 um apart, because the hook that places them
-was not yet in the flow. The revision copy alone was tried on it, by hand
-with the script of 263ab09 and ``TRIAL_REVISION=4``, and judged with a
-configuration that ``eco/trial_config.py`` wrote from the 2.0 configuration::
+The routed release 2.0 appeared in the main checkout's build (``build/r2``)
+while this run was open, first without spare cells and with its strap pairs
+521 to 914 um apart (routed DEF 924fdedc), then with its 64 spare clusters and
+every strap pair side by side (routed DEF 038aef8d), after the spare and strap
+hooks reached main (merge 9a41e31). No digest of a released 2.0 exists, so the start was taken as
+built.
 
+On the first layout the revision copy alone was tried, by hand with
+``TRIAL_REVISION=4``. It set revision 4 and passed its frozen check (11 of 11
+items) and the bench on both netlists with ``+revision=4`` (22 of 22 items,
+455 s on one core), but the nets of bits 8, 9 and 10 grew from about 2 um to
+521, 625 and 910 um, which is no metal-only change that chip integration
+could take. The script needed two corrections there, both committed: the
+straps of 2.0 are held with dont_touch, and the unused strap of a pair sits on
+a net with no load.
+
+On the second layout the targets of ``make trial TRIAL_FROM=2v0`` but DRC and
+LVS made both copies and their runs (see below)::
+
+    trial start: build/start_2v0b/6_final.def taken as built, with no released digest (038aef8d)
     start revision: 3, target revision: 4
-    ID bit 8: _01347_ moved from u_high_0 to u_low_0
-    ID bit 9: _01373_ moved from u_high_1 to u_low_1
-    ID bit 10: _01620_ moved from u_low_2 to u_high_2
-    dont_touch lifted for the edit and set again: 6 cells and nets
-    wire of _01347_: 2.76 um before, 520.72 um after
-    wire of _01373_: 2.28 um before, 625.26 um after
-    wire of _01620_: 1.80 um before, 909.52 um after
+    ID bit 8: _01358_ moved from u_high_0 to u_low_0
+    ID bit 9: _01378_ moved from u_high_1 to u_low_1
+    ID bit 10: _01463_ moved from u_low_2 to u_high_2
     routed revision: 4
     cells added, moved or removed: 0
 
-    PASS  frozen       11 of 11 items passed, 74 s
+    cluster spare_c58: leaf clknet_leaf_26__00311_, driver sg13g2_buf_2, gate u_cfr.u_scaler.u_cg_scale.u_cell, 4 loads, nearest sink 7.0 um
+    cells added, moved or removed: 0
 
-The bench on a synthesis of the 2.0 RTL with ``REVISION`` 4 and on the
-routed netlist of the copy, with ``+revision=4`` on every run, on one core::
+The revision change on release 2.0 is given below, per bit, from the script
+and from the spare inventory of the start and of the copy.
 
-    PASS  gatesim      22 of 22 items passed, 455 s
+====== ========= ============= ============= ==============================
+ID bit Pair (um) Wire before   Wire after    By layer, after (before)
+                 (um)          (um)
+====== ========= ============= ============= ==============================
+8      3.5       6.50          3.33          Metal2 1.3 (0.7), Metal3 1.9
+                                             (5.8)
+9      3.5       3.36          6.96          Metal2 7.0 (3.4)
+10     3.7       14.00         10.08         Metal2 7.2 (8.4), Metal3 2.9
+                                             (5.3)
+====== ========= ============= ============= ==============================
 
-The frozen figures were cells_added 0, cells_removed 3, cells_moved 0 and
-nets_rerouted 3. The procedure works on 2.0, but each changed bit took a new
-wire of 0.5 to 0.9 mm across the die, which is no metal-only fix that chip
-integration can accept. The trial has to be repeated once 2.0 places its
-spare clusters and each strap pair side by side.
+The spare copy put ``spare_c58_dfrbp_1_a`` on a leaf with a x2 driver. The
+leaf grew from 49.44 to 65.00 um, hold into its four registers went from 0.190
+to 0.182 ns and setup from them from 2.207 to 2.184 ns, and the flop's own
+path had a hold slack of 0.094 ns. Integration notes 10.6 estimate 0.9 x (0.145
+x 15.56 + 3.0) = 4.7 ps for this leaf, against 8 ps of hold and 23 ps of
+setup slack lost. The
+inventory of each copy passed, with 127 tied spare flops on the spare copy.
+The verdicts were::
+
+    PASS  frozen       11 of 11 items passed, 78 s        (revision 4)
+    FAIL  frozen       10 of 11 items passed, 75 s        (spare flop, no exception)
+            fail clock_tree: 1 changes: spare_c58_dfrbp_1_a (was on spare_c58_tie_a.L_LO, is on clkbuf_leaf_26__00311_.X)
+    PASS  frozen       12 of 12 items passed, 84 s        (spare flop, except = ["spare_c58_dfrbp_1_a"])
+    PASS  gatesim      22 of 22 items passed, 184 s       (revision 4, +revision=4)
+    TRIAL PASS: all 4 verdicts as expected                (eco/trial_verdicts.py on these four)
+
+The frozen figures were cells_moved 0 on both copies, with nets_rerouted 4
+on the revision copy and 7 on the spare copy, one neighbour more than the
+changed nets in each.
 
 Not run
 -------
 
 No sign-off timing, antenna, power or equivalence run was made on any copy,
-and no LEF was rebuilt. The spare copy had no DRC or LVS run, and its flop has
-no logic behind it. On release 1.2 only bit 8 was moved, since its pairs of
-bits 9 to 15 are apart. On release 2.0 no spare flop could be tried, and its
-revision copy had no DRC or LVS run.
+and no LEF was rebuilt. The spare copies had no DRC or LVS run, and their
+flops have no logic behind them. On release 1.2 only bit 8 was moved, since
+its pairs of bits 9 to 15 are apart. DRC and LVS of the revision copy of
+release 2.0 were not run, because the DRC deck with its extra rules takes
+about an hour, so ``make trial`` was not run to its end on 2.0. The released
+configurations were not judged on the 2.0 build.

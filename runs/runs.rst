@@ -63,5 +63,6 @@ r15 tried the metal-only procedure on two copies of the rebuilt release 1.2
 and made no release: revision 3 set by the straps alone, and one spare flop
 put on a ``clk`` leaf, each judged by sign-off configurations of its own. Its
 DRC column is that of the revision copy, and its area is that of release 1.2,
-since no cell was added, moved or removed. No timing sign-off ran on the
+since no cell was added, moved or removed. The same was then tried on
+release 2.0 as built, without DRC and LVS. No timing sign-off ran on the
 copies.

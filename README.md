@@ -203,16 +203,18 @@ Open:
   bits 9 to 15 stand 7.3 to 17.1 um apart, and the next release that may
   change base layers places them side by side (`doc/specification.rst`,
   Section 12.3). Revision 3 by the pair of bit 8 was routed on a copy of
-  release 1.2 and checked there (run r15, `make trial`), but no release
-  carries it.
+  release 1.2 and checked there, and revision 4 on a copy of release 2.0 as
+  built (run r15, `make trial`), but no release carries either. DRC and LVS
+  of the 2.0 copy were not run.
 - The OR gate that release 1.1 added for `ID` bit 8 (`eco_id_revision`) is a
   dead path in release 1.2, whose faults scan cannot test (R37). Release 2.0
   has no such gate, since the ECO cells of release 1.1 are not in its
   synthesized netlist.
 - The longest new wire on a clock leaf for a spare flop (integration notes
   10.6) is reasoned from wire and cell figures. One spare flop was connected
-  to a `clk` leaf on a copy of release 1.2 and timed by the trial script
-  (run r15), with no sign-off timing run on that copy.
+  to a `clk` leaf on a copy of release 1.2, and one on a copy of 2.0, and
+  timed by the trial script (run r15), with no sign-off timing run on the
+  copies.
 - Four mutants are caught only by the activity monitor or the wrapper
   assertion, which the sign-off's mutant check does not run, so it still
   counts them as survivors. The reset value of the apply sweep's slot counter

@@ -28,6 +28,7 @@ r12_spares          fa73326 release    +0.449    0        +0.060   0        0   
 r13_full_deck       d68b53a release    +0.449    0        +0.060   0        0     748,634
 r14_power           fa73326 power      -         -        -        -        -     -
 r15_metal_trial     bab8529 trial      -         -        -        0        0     748,634
+r16_power_layout    47038b9 routed     +0.529    0        +0.056   -        -     -
 =================== ======= ========== ========= ======== ======== ======== ===== ==========
 
 The r01 figures are those of four carriers, from the synthesis report with
@@ -66,3 +67,8 @@ DRC column is that of the revision copy, and its area is that of release 1.2,
 since no cell was added, moved or removed. The same was then tried on
 release 2.0 as built, without DRC and LVS. No timing sign-off ran on the
 copies.
+
+r16 is the first routed layout of release 2.0, with the power changes of the
+RTL and a clock tree of x2 and x4 buffers chosen from estimates after the
+tree. Its slack comes from the sign-off's timing checks alone, and its power
+from the power ratios and breakdown at the typical corner.

@@ -37,6 +37,12 @@ signoff run signoff/pollack_cfr_1v2.toml --only frozen,equiv --out "${BUILD:-bui
 make r2-finish r2-spares r2-picture || exit 1
 make r2-spares-bad || status=1
 
+# The metal-only path tried on copies of the routed release 2.0. Its DRC with
+# the kit's extra rules takes about an hour, so it runs beside the rest.
+trial_log="${BUILD:-build}/trial.log"
+make trial TRIAL_FROM=2v0 > "$trial_log" 2>&1 &
+trial=$!
+
 # The feed points of the committed configuration must be this layout's
 if ! python3 scripts/power_sources.py build/r2/layout/6_final.def | diff -q - signoff/power_sources.toml; then
     echo "FAIL  feed points in signoff/power_sources.toml differ from the routed layout"
@@ -85,10 +91,11 @@ for target in r2-equivalence-routed r2-gatelevel r2-handoff-bad activity activit
     make "$target" || status=1
 done
 
-# The metal-only path tried on copies of the routed release 2.0
-make trial || status=1
-
-# The full deck's verdict
+# The verdicts of the trial and of the full deck
+if ! wait "$trial"; then
+    status=1
+fi
+cat "$trial_log"
 if ! wait "$full_deck"; then
     status=1
 fi

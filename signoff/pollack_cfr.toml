@@ -115,12 +115,14 @@ reason = "read data held stable while the synchronized acknowledge is high"
 # Power workload
 # ------------------------------------------------------------------------------
 
-# Full load is the steady state of the workload run, in which every keyed
-# carrier is at the output, as the testbench prints it. Power and drop are
-# then averaged over neither the setup writes nor the fill and drain of the
-# pipeline.
+# Full load is the steady state of the workload run as the testbench prints
+# it, from the first output sample of the carrier that starts last to the last
+# sample of the carrier that stops first. Power and drop are then averaged over
+# neither the setup writes nor the fill and drain of the pipeline. The window
+# holds one gap between bursts, carrier 3 silent from sample 5,437 to 5,566,
+# 130 of its 8,439 samples (1.5%); it is kept so that releases compare.
 [power]
-workload = "test=workload"
+workload = "test=workload,revision=3"
 corner   = "$power_corner"
 from_ns  = "steady_start_ns"
 to_ns    = "steady_end_ns"

@@ -1682,6 +1682,14 @@ estimate falls and the placed timing of Section 9 still holds.
   timing is met, cells on paths with slack are sized down for power. Judged
   at placement, and again after the clock tree.
 
+Run r16 judged the steps after the clock tree. A tree of x2 and x4 buffers
+with an x8 root drew about 0.8 mW less at every load than the released
+choice of cells, for about 0.4 ns more latency and 70 ps more spread, and it
+is the tree of release 2.0. A tree of x2 buffers alone saved 0.6 mW more but
+spread its arrivals over 0.6 to 0.7 ns, and sink clusters of at most 60 um
+drew 0.6 mW more. Sizing for power after the tree resized about 1,000 cells
+and saved under 0.1 mW, so it was not taken.
+
 13.11 Changes not taken
 -----------------------
 
@@ -1705,3 +1713,29 @@ The following register groups keep their clocks, for the reasons given.
   They stay on the free-running clock because they produce the enables, the
   status events come from four units, and every input port is registered at
   the pin.
+
+13.12 Measured result
+---------------------
+
+The routed release 2.0 of commit 47038b9 was measured by the power ratios at
+every corner and by the power breakdown of run r14 at the typical corner (run
+r16). The clock tree of Section 13.10 is built of x2 and x4 buffers with an
+x8 root. The figures are standard-cell power.
+
+============================= =========== =========== ===========
+Figure                        Release 1.2 Release 2.0 Target,
+                                                      at most
+============================= =========== =========== ===========
+full load (mW)                37.77       32.88       33.99
+idle (mW)                     4.64        3.71        4.64
+two GMSK carriers (mW)        17.89       15.21       17.89
+idle against full load        12.28%      11.27%      15%
+two GMSK against full load    47.37%      46.26%      50%
+============================= =========== =========== ===========
+
+At the slow corner the ratios are 11.17% and 46.39%, and at the fast corner
+11.18% and 46.20%. Full load fell by 4.89 mW. The units that the changes touch
+saved 3.20 mW against the 4.11 mW expected for their flops and logic, and the
+clock tree, whose cells changed with Section 13.10, saved 1.80 mW. The ratios
+fell rather than rose, because the smaller tree buffers save about 0.8 mW at
+every load.

@@ -131,12 +131,19 @@ Two-GMSK ratio      47.37%    46.26%   at most 50%
 SRAMs, est. (mW)    10.17     10.17    at most 10.17
 =================== ========= ======== =========================
 
+At the other corners (``make power-ratios`` with ``CORNER`` set to the slow
+and fast corners, on the same layout)::
+
+    POWER RATIOS PASS: slow_1p08V_125C idle 11.17%, two_gmsk 46.39%; fast_1p32V_m40C idle 11.18%, two_gmsk 46.20% of full load (482 s)
+
+with full load 27.15 mW at the slow corner and 40.67 mW at the fast corner.
+
 Over the gap-free parts of the windows (design review R40) release 2.0 draws
 33.25 mW at full load and 15.25 mW with two GMSK carriers (45.87%).
 
 Not run here
 ------------
 
-The whole sign-off, the other corners, the views and the metal-only trial
-of release 2.0 belong to the release run. The estimates were taken at the
-typical corner only.
+The whole sign-off, the views and the metal-only trial of release 2.0 belong
+to the release run. The estimates after the tree were taken at the typical
+corner only.

@@ -262,6 +262,7 @@ simulator and the equivalence checker through `tools/tools.mk`.
 | `make r2-synth`, `make r2-place`, `make r2-finish` | synthesis, placement, routing and GDS of release 2.0 into `build/r2/` (`make r2-floorplan`, `r2-cts` and `r2-route` stop earlier) |
 | `make r2-check-floorplan`, `make r2-bad-cases-flow`, `make r2-equivalence`, `make r2-equivalence-routed` | floorplan and scan check, the stage hooks on their broken inputs, and equivalence of the placed or routed netlist of release 2.0 with its RTL |
 | `make r2-spares`, `make r2-spares-bad` | spare inventory, cluster table and revision strap pairs of the routed release 2.0 into `build/r2/layout/`, and the inventory on its broken inputs |
+| `make r2-lef`, `make r2-views`, `make r2-gatelevel`, `make r2-handoff-bad` | abstract of release 2.0 held to that of the rebuilt release 1.2, hand-off views of 2.0 into `build/r2/views/` read back and compared with those of 1.2, gate-level scripts and the hand-off SDC check on their broken inputs; `R2_SIGNOFF` names the sign-off run whose timing the views must match |
 | `make synth`, `make place`, `make finish` | synthesis, placement, routing and GDS of release 1.0 |
 | `make eco-start`, `make eco-layout` | release 1.0 rebuilt and checked against the released DEF, then the ECO of release 1.1 on it into `build/eco/` |
 | `make eco-views`, `make eco-equivalence`, `make eco-gatelevel`, `make eco-bad-cases` | views, equivalence, gate-level scripts and broken inputs of release 1.1 (sign-off configuration `signoff/pollack_cfr_1v1.toml`) |

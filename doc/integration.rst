@@ -12,7 +12,8 @@ Pollack-CFR integration notes
 ``make views`` builds every view that chip integration takes into
 ``build/views/`` from the routed layout, and reads each one back before it
 goes. The views of release 1.1 come from ``make eco-views`` in
-``build/eco/views/`` (Section 1.4). The views are listed below.
+``build/eco/views/`` (Section 1.4), and those of release 2.0 from ``make
+r2-views`` in ``build/r2/views/`` (Section 1.6). The views are listed below.
 
 =================================== =============================================
 File                                Contents
@@ -259,6 +260,129 @@ every mode and corner, and the largest difference over the 22,651 endpoint
 slacks is 0.05 ps. The 120 spare flops are the only unclocked registers. The
 check allows a register to be unclocked only where its clock pin is on a tie
 cell's net, whatever its name.
+
+1.6 Views of release 2.0
+------------------------
+
+Release 2.0 is a new base-layer release built from the RTL in ``rtl/``, with
+the power changes of specification Section 13, the spares and revision straps
+that the flow places (specification Section 12), and a clock tree of x2 and
+x4 buffers under an x8 root. Its ``[frozen]`` table starts from the rebuilt
+release 1.2 and keeps the ports, pins, pin order and outline, so the chip's
+floorplan and wiring to the block stay as they are. ``make r2-views`` builds
+the views into ``build/r2/views/``, reads each back as in Section 1.2, holds
+the constraints to the sign-off run in ``R2_SIGNOFF`` (by default
+``build/signoff/pollack_cfr``), puts the two spare tables of Section 10.1
+beside them and compares the models and constraints with those of release
+1.2. ``make r2-lef`` compares the abstract with that of the rebuilt release
+1.2 (``scripts/lef_compare.py``).
+
+The figures in this section come from ``make r2-lef``, ``make r2-views`` and
+``make r2-gatelevel`` as of commit 0bd97c9, on a layout of release 2.0 built
+from the RTL, constraints and flow settings of commit 344aeea (unchanged
+since commit 47038b9). The sign-off run that the constraints were held to was ``signoff run
+signoff/pollack_cfr.toml --only slack,lvs`` on the same layout. The hand-off
+SDC check reads the slack and endpoint tables of that run and the digests of
+the DEF, GDS and constraints that it judged. Of the sign-off checks only
+``drc`` and ``lvs`` read the GDS, so the run took ``lvs``, the shorter of the
+two. Both checks passed (worst setup slack 0.529 ns, worst hold slack
+0.056 ns).
+
+The abstract comparison names each difference by its kind. It fails on a
+difference in the outline or the pins, and on an obstruction over ground that
+was free, because the chip's top level may have wires there. It lists antenna
+figures and obstructions that give ground back, since they follow the wiring
+inside the block. The kinds and what release 2.0 shows against release 1.2
+are given below.
+
+=========================== ============ ==================================================
+Kind                        Rule         Release 2.0 against release 1.2
+=========================== ============ ==================================================
+header and outline          fails        none, 1942.92 x 971.46 um
+pins and their order        fails        none, the same 158 pins in the same order
+pin properties              fails        none
+pin shapes                  fails        none, 213 shapes on Metal2, Metal3 and TopMetal1
+obstructions                fails on new none, the whole die on Metal1 to TopMetal1
+                            ground
+antenna areas of wiring     listed       847 figures on 144 of the 156 signal pins
+antenna ratios              listed       306 figures
+antenna gate areas          listed       84 figures on 42 pins, each the same area
+                                         under the layer that the pin's wiring now
+                                         reaches, but for ``scan_in[3]`` (0.2132 um2
+                                         on Metal2 to 0.1807 um2 on Metal3)
+antenna diffusion areas     listed       93 figures on 48 pins, the same areas under
+                                         the new layer, but for ``bist_start``,
+                                         ``reg_wdata[5]`` and ``reg_wdata[7]``, which
+                                         lose the 2.0154 um2 of the three antenna diodes
+                                         of release 1.2, ``bist_done`` (0.7068 to
+                                         0.7086 um2) and ``iq_valid`` (0.7086 to
+                                         0.6324 um2)
+=========================== ============ ==================================================
+
+Every pin's wiring inside the block is new, so chip integration must run its
+antenna check again with the new LEF. The largest partial metal area is now
+83.1 um2 (``sym_frame`` on Metal5, against 174.4 um2 of ``bist_done`` in
+release 1.2), and the largest cumulative area ratio is 197.9 (``reg_addr[9]``
+on Metal4, against 729.4 of ``bist_start``).
+
+The models keep the same 300 arcs and 156 pins, and every arc changed by more
+than 1 ps. The clock reaches the block's registers later in release 2.0,
+whose tree is built of smaller buffers to save power. The reference register of the hand-off constraints
+(Section 1.1) is clocked 0.380 ns later at the slow corner, and the latest
+clock-to-output at ``iq_data`` rises by about the same. The ``reg_rdata``
+outputs, on the ``reg_clk`` tree, move by a median of 0.036 ns. The
+clock arrivals and the latest clock-to-output of each corner are given below,
+from the hand-off SDC files and the Liberty read-back (Section 1.2).
+
+======== ============== ============== ============== ============== ============== ==============
+Corner   ``clk`` late   ``clk`` late   ``reg_clk``    ``reg_clk``    Clock-to-      Clock-to-
+         arrival, 1.2   arrival, 2.0   late arrival,  late arrival,  output,        output,
+         (ns)           (ns)           1.2 (ns)       2.0 (ns)       1.2 (ns)       2.0 (ns)
+======== ============== ============== ============== ============== ============== ==============
+slow     1.6641         2.0438         0.7453         0.8820         3.117          3.892
+typical  1.0418         1.2506         0.4642         0.5495         1.912          2.342
+fast     0.6900         0.7964         0.3050         0.3611         1.235          1.465
+======== ============== ============== ============== ============== ============== ==============
+
+The latest output of release 2.0 is ``scan_out[4]``, whose clock-to-output
+rose by 0.889 ns at the slow corner, and that of release 1.2 was
+``bist_fail``. Among the functional outputs, the latest ``iq_data`` went from
+2.111 to 2.456 ns at the slow corner (median change +0.387 ns), ``sym_frame``
+from 2.352 to 2.530 ns and the later of ``bist_done`` and ``bist_fail`` from
+3.117 to 3.352 ns. The latest ``reg_rdata`` went from 1.693 to 1.584 ns. At
+the first point of each table, the setup constraints of the inputs fell by a
+median 0.10 ns and their hold constraints rose by a median 0.11 ns at the slow
+corner, the most on ``sym_data[2]`` (+0.35 ns hold).
+
+The largest change in any table is +1.789 ns, on the arc from ``clk`` to
+``bist_done`` at the slow corner, at the table's slowest clock edge (2.47 ns)
+and largest load (0.3 pF). The output buffer of ``bist_done`` is now
+``sg13g2_buf_1`` in place of ``sg13g2_buf_2``, and its ``max_capacitance``
+fell by 0.3 pF, so a top that loads it heavily sees the change. The pin
+capacitance of ``bist_done`` and ``bist_start`` fell by 198 fF and 88 fF,
+because their wires inside the block are much shorter (the Metal5 antenna
+area of ``bist_start`` fell from 129.8 to 34.6 um2). Release 1.2 marked
+``scan_out[7]`` as the same signal as ``reg_rdata[31]``, and release 2.0 does
+not, because chain 7 now ends at ``u_regport.u_front.hold_wdata_q[7]``
+instead of the ``reg_rdata[31]`` register.
+
+The sign-off timing holds the port budgets of the specification from the mean
+clock arrival, so the block meets them at every corner. The arrival itself
+moved, and the insertion delays of Section 3 are those of release 1.0. The
+clock report of release 2.0 (``make r2-gatelevel``) gives the ``clk`` port
+registers 1.746 to 2.029 ns (mean 1.923 ns) at the slow corner and 0.729 to
+0.840 ns (mean 0.804 ns) at the fast one, and the ``reg_clk`` port registers
+a mean of 0.857 and 0.364 ns. A chip top that places its registers against
+the arrival of an earlier release must take the new one from these models.
+
+The SDC files keep the same commands. Only the port delays that carry the
+reference register's arrival changed, by at most 0.380 ns (slow), 0.209 ns
+(typical) and 0.106 ns (fast), and their comments name other reference
+registers. The hand-off SDC files were compared with the sign-off run as in
+Section 1.3. Setup and hold agree within 0.05 ps at every mode and corner, and
+the largest difference over the 22,701 endpoint slacks is 0.05 ps. The 128
+spare flops are the only unclocked registers, each with its clock pin on a
+tie cell's net.
 
 2. Supplies
 ===========

@@ -521,6 +521,21 @@ Case                       Input                              Result seen
                            south-west corner                  apart, side by side is at most 6.2 um
 ========================== ================================== ========================================
 
+The hand-off checks of release 2.0 have two broken inputs, each an edit of a
+copy of a view of release 2.0. ``tests/cases/lef_compare_bad`` makes the
+abstract one row taller, renames ``sym_valid``, swaps ``bist_done`` and
+``bist_fail``, moves the pin shape of ``iq_valid``, makes ``reg_ack`` an
+inout, obstructs a corner of TopMetal2, pulls the Metal1 obstruction back from
+the north edge and changes an antenna figure of ``reg_req``. The LEF
+comparison must fail on the outline, the pin set, the pin order, the pin shape,
+the pin property and the new obstruction, and list the antenna figure and the
+freed Metal1 ground (``make r2-lef``). ``tests/cases/handoff_unclocked_2v0_bad``
+moves the clock pin of ``spare_c01_dfrbp_1_a`` to ``rst_n`` in a copy of the
+hand-off netlist, and the hand-off SDC check must fail on that flop and count
+the other 127 spare flops as tied (``make r2-handoff-bad``). Both were seen as
+stated on the build of integration notes Section 1.6, where
+``bad-power-ratios-corner`` gives idle 18.90% of full load at the slow corner.
+
 The current density check has two broken inputs of its own, each a small
 sign-off folder with a DEF and current files (``make bad-current-density``, in
 CI and ``make signoff``). ``tests/cases/current_density_bad`` holds a rail

@@ -368,7 +368,7 @@ instead of the ``reg_rdata[31]`` register.
 
 The sign-off timing holds the port budgets of the specification from the mean
 clock arrival, so the block meets them at every corner. The arrival itself
-moved, and the insertion delays of Section 3 are those of release 1.0. The
+moved, and Section 3 gives it beside that of release 1.0. The
 clock report of release 2.0 (``make r2-gatelevel``) gives the ``clk`` port
 registers 1.746 to 2.029 ns (mean 1.923 ns) at the slow corner and 0.729 to
 0.840 ns (mean 0.804 ns) at the fast one, and the ``reg_clk`` port registers
@@ -411,15 +411,21 @@ its grid may drop about 1.9% at the crossings under full load.
 ====================
 
 ``clk`` enters on the south edge between the two NCO macros and ``reg_clk`` in
-the south-edge pin gap. Both are asynchronous to each other. Their mean
-insertion delays to the registers, from the sign-off run r10, are given below.
+the south-edge pin gap. Both are asynchronous to each other. The mean
+insertion delays to the port registers of release 2.0, from its clock report
+(``make r2-gatelevel``, Section 1.6), are given below beside the mean
+insertion delays to all registers of release 1.0 (sign-off run r10), which
+releases 1.1 and 1.2 kept. The tree of release 2.0 is built of smaller
+buffers to save power (specification Section 13.10), and its clock arrives
+about 0.3 ns later at the slow corner.
 
-========== =========== =========== ===========
-Clock      Slow (ns)   Typical     Fast
-========== =========== =========== ===========
-clk        1.58        0.99        0.66
-reg_clk    0.71        0.44        0.29
-========== =========== =========== ===========
+========== ============ ============ ============ ============
+Clock      Release 2.0, Release 2.0, Release 1.0, Release 1.0,
+           slow (ns)    fast (ns)    slow (ns)    fast (ns)
+========== ============ ============ ============ ============
+clk        1.923        0.804        1.58         0.66
+reg_clk    0.857        0.364        0.71         0.29
+========== ============ ============ ============ ============
 
 Port budgets count from the mean clock arrival at the registers, so the top
 must place its launching and capturing registers against that arrival. Both

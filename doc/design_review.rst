@@ -493,8 +493,8 @@ r13, the README and integration notes Sections 1, 6 and 10. No flow, bench or
 sign-off run was made in that reading. It found no functional fault, three
 serious faults in the metal-only procedure and in the full-load figures, R39
 to R41, and five minor ones, R42 to R46. The fixes of R39, R41, R44 and R45,
-and the gap-free figures of R40, are planned for release 2.0 and are not yet
-made. Their tests below are the ones that the review named.
+and the gap-free figures of R40, were made with release 2.0, and their tests
+are those that the review named.
 
 .. list-table::
    :header-rows: 1
@@ -514,15 +514,20 @@ made. Their tests below are the ones that the review named.
        breaks the configuration of release 1.2 itself, which then names 119
        flops against 120 tied ones.
      - serious
-     - Planned for release 2.0. Each release has its own sign-off
-       configuration and exception file. A change starts from the rebuilt
-       last release, keeps ``base_layers`` and excepts exactly the spare flops
-       that the inventory lists as used and clocked, each with its reason.
+     - Each release has its own sign-off configuration and exception file
+       (``signoff/pollack_cfr_1v2.toml`` with ``spare_flops_1v2.toml`` for
+       release 1.2, ``signoff/pollack_cfr.toml`` for 2.0), and a trial writes
+       configurations of its own. A change starts from the rebuilt last
+       release, keeps ``base_layers`` and excepts exactly the spare flops that
+       the inventory lists as used and clocked, each with its reason.
        Integration notes 10.5 name the start.
-     - Planned: the metal-only procedure tried once on a copy of the newest
-       release, with a revision change by the straps and one spare flop
-       clocked. The frozen check passes with that one name excepted and fails
-       without it, and the released configurations still pass.
+     - ``make trial`` (``eco/metal_trial.tcl``, run r15) on copies of the
+       routed release 1.2 and of release 2.0: revision 4 by the straps alone
+       on 2.0 passes the frozen check with ``base_layers`` kept and the bench
+       on its netlist with ``+revision=4``; the copy with one spare flop on a
+       ``clk`` leaf fails the frozen check on that flop's clock alone and
+       passes with exactly that flop excepted; the released configurations
+       still pass. DRC and LVS of the revision copy: see run r15.
    * - R40
      - The steady-state window runs from each carrier's first burst to its
        last, so the gap between two bursts counts as full load: carrier 3 of
@@ -535,23 +540,25 @@ made. Their tests below are the ones that the review named.
      - The testbench's window is kept, so that figures before and after a
        change compare. Integration notes Section 6 and the verification notes
        now state the gap of each run, its share of the window (1.5% in both)
-       and the gap-free parts. Planned for release 2.0: the ``[power]``
-       comment, and the power figures over the gap-free parts, given once.
-     - Planned: the power ratios over the gap-free parts (``workload`` 19 to
-       5,436, ``two_gmsk`` 9 to 4,502) at the typical corner, recorded beside
-       those of the window.
+       and the gap-free parts. The ``[power]`` comment of the release 2.0
+       configuration states the gap; that of release 1.2 stays as released.
+     - The power ratios over the gap-free parts (``workload`` 19 to 5,436,
+       ``two_gmsk`` 9 to 4,502) at the typical corner: release 1.2 38.14 mW
+       and 47.03% (run r14), release 2.0 33.25 mW and 45.87% (run r16),
+       beside those of the window.
    * - R41
      - The spare inventory fails a used spare with an input on its cluster's
        tie-high net. A NAND2 spare used as an inverter or an AOI21 used as a
        NOR2, which specification 12 allows, stops ``make eco2-spares`` with a
        message that the integration notes do not explain.
      - serious
-     - Planned for release 2.0. The tie-high rule applies to unused spares
-       only, and specification 12 and integration notes 10.2 state which
-       inputs a used spare may tie.
-     - Planned: the inventory on a copy with a NAND2 spare used as an
-       inverter, which passes, and on a copy with an unused spare's input on
-       the tie-high net, which still fails.
+     - The tie-high rule applies to unused spares only, and specification 12
+       and integration notes 10.2 state which inputs a used spare may tie.
+     - The inventory on a copy with a NAND2 spare used as an inverter
+       (``spare_tiehi_used``), which passes and lists it as used, and on a
+       copy with an unused spare's input on the tie-high net
+       (``spare_tiehi_unused_bad``), which fails (``make r2-spares-bad`` and
+       ``make eco2-spares-tiehi``).
    * - R42
      - Run record r13 said that keeping Via4 and the layers above proves the
        grid untouched, but the grid's Metal1 rails and Via1 to Via3 stacks lie
@@ -573,18 +580,22 @@ made. Their tests below are the ones that the review named.
      - The strap check cannot fail for ``ID`` bits 9 to 15, because they are
        recorded as apart and their 7.3 to 17.1 um has no bound.
      - minor
-     - Planned for release 2.0, which may change base layers. Every pair is
-       placed side by side and the list of pairs apart is emptied, so every
-       bit is held to the limit.
-     - Planned: the inventory on release 2.0.
+     - The flow of release 2.0 places every pair side by side, and its
+       inventory has no list of pairs apart, so every bit is held to the
+       limit.
+     - The inventory of release 2.0 (``make r2-spares``): every pair 3.5 to
+       3.7 um apart against 6.2 um; a copy with one strap moved away
+       (``strap_apart_2v0_bad``) fails.
    * - R45
      - The 6.2 um strap limit assumes unmirrored tie cells. Both cells are
        symmetric, so a mirrored diagonal pair in adjacent rows may stand
        6.94 um apart and fail as not side by side.
      - minor
-     - Planned for release 2.0. The derivation of specification 12.3 takes in
-       the mirrored orientations, or the flow fixes the straps' orientation.
-     - Planned: the inventory on release 2.0.
+     - The flow of release 2.0 fixes every strap in orientation N
+       (``flow/straps.tcl``), and the inventory fails a strap mirrored about
+       its vertical axis.
+     - The inventory of release 2.0 (``make r2-spares``): all sixteen straps
+       in N.
    * - R46
      - The ECO scripts of releases 1.1 and 1.2 were edited after release for
        R38, although a frozen release's scripts stay as released.
@@ -699,5 +710,5 @@ the activity monitor named below run in every bench run.
        states that those of the slow and fast corners are estimated by
        scaling the savings to each corner's full load of release 1.2 (r13):
        idle 13.4%, 13.5% and 13.4%, two GMSK 47.6%, 47.5% and 47.4%.
-     - Planned: the power ratios at the slow and fast corners on the routed
-       release 2.0.
+     - The power ratios at the slow and fast corners on the routed release
+       2.0 (run r16): idle 11.17% and 11.18%, two GMSK 46.39% and 46.20%.

@@ -1290,61 +1290,61 @@ a multiplier path.
 
 Run r14 split the power of the routed release 1.2 at the typical corner by
 class, by unit, by clock gate and by register group, with the activity of the
-same three bench runs. The split takes its activity from a simulation of its
-own and gives 17.70 mW with two GMSK carriers, 0.19 mW under the ratio run.
-The savings below come from the split and the totals from the ratio run. The
-classes are given below in mW.
+same three bench runs. Its simulations start from the same state as those of
+the ratio runs, so its totals are those of the ratio runs. The classes are
+given below in mW.
 
 =============================== ========= ===== ========
 Class                           Full load Idle  Two GMSK
 =============================== ========= ===== ========
-flop clock pins                 14.46     1.42  6.51
-logic                           9.71      0.56  3.97
-flop data                       6.07      0.41  2.88
+flop clock pins                 11.77     1.42  5.37
+logic                           9.71      0.57  4.11
+flop data                       8.77      0.42  4.07
 clock buffers after a gate      5.09      0.00  1.99
 clock buffers before the gates  2.10      2.10  2.10
 clock gates                     0.31      0.14  0.24
 scan path                       0.02      0.00  0.01
-total                           37.76     4.63  17.70
+total                           37.77     4.65  17.89
 =============================== ========= ===== ========
 
-Each class is rounded on its own, so the totals differ from those of the
-ratio run (37.77 and 4.64 mW) in the last digit.
+Each class is rounded on its own, so the idle total differs from that of the
+ratio run (4.64 mW) in the last digit.
 
-A flop that is clocked in every cycle draws about 6.1 uW at its clock pin
-(``u_regport.u_access.read_data_q`` draws 0.195 mW for 32 bits that never
+A flop that is clocked in every cycle draws about 6.3 uW at its clock pin
+(``u_regport.u_access.read_data_q`` draws 0.200 mW for 32 bits that never
 change). The gated tree adds 2.0 to 4.5 uW per flop for a gate that is open
 in every cycle, in proportion to the share of cycles it is open. Of the flop
-clock pins, 5.88 mW at full load, 1.31 mW at idle and 2.94 mW with two GMSK
+clock pins, 4.96 mW at full load, 1.33 mW at idle and 2.53 mW with two GMSK
 carriers go to edges at which the register takes no new value. The units
 that draw most are listed below in mW, without the clock tree (7.50, 2.24 and
-4.33 mW). The last two columns give the clock-pin power of edges without a
-new value.
+4.33 mW). The flop clock-pin and flop data columns are parts of the full-load
+figure.
 
-======================= ====== ========= ===== ======== ========== ==========
-Unit                    Flops  Full load Idle  Two GMSK Unused,    Unused,
-                                                        full load  two GMSK
-======================= ====== ========= ===== ======== ========== ==========
-pulse shaper            876    5.42      0.24  0.88     0.89       0.13
-mixer lane A            483    5.41      0.10  3.00     0.65       0.65
-mixer lane B            483    5.41      0.12  2.92     0.65       0.67
-carrier CICs, all four  1,212  4.98      0.24  2.57     0.24       0.23
-peak search             262    2.06      0.13  0.20     1.21       0.00
-carrier gain            103    1.05      0.11  0.59     0.11       0.08
-carrier sum             75     0.71      0.07  0.54     0.14       0.20
-window sweep            54     0.57      0.05  0.05     0.21       0.00
-delay-line control      59     0.55      0.14  0.52     0.26       0.28
-window products         212    0.54      0.01  0.01     0.27       0.00
-register port           462    0.53      0.45  0.49     0.44       0.44
-excess gain             62     0.48      0.11  0.05     0.32       0.00
-======================= ====== ========= ===== ======== ========== ==========
+======================= ====== ========== ========= ========= ===== ========
+Unit                    Flops  Flop clock Flop data Full load Idle  Two GMSK
+                               pins
+======================= ====== ========== ========= ========= ===== ========
+pulse shaper            876    2.04       1.63      5.42      0.24  1.06
+mixer lane A            483    1.68       1.48      5.41      0.10  3.00
+mixer lane B            483    1.68       1.47      5.41      0.12  2.92
+carrier CICs, all four  1,212  1.67       2.20      4.98      0.24  2.57
+peak search             262    1.32       0.29      2.06      0.14  0.21
+carrier gain            103    0.32       0.30      1.05      0.11  0.59
+SRAM wrappers           248    0.44       0.41      1.01      0.05  0.64
+carrier sum             75     0.25       0.18      0.71      0.07  0.54
+window sweep            54     0.28       0.09      0.57      0.05  0.05
+delay-line control      59     0.30       0.12      0.55      0.14  0.52
+window products         212    0.33       0.08      0.54      0.01  0.01
+register port           462    0.45       0.04      0.53      0.45  0.49
+excess gain             62     0.32       0.04      0.48      0.11  0.05
+======================= ====== ========== ========= ========= ===== ========
 
 Three causes carry most of the unused edges. The search clock runs in every
 cycle at full load, yet the squared envelope loads once a composite frame. The
 mixer multipliers are clocked in 75% of cycles at full load and 50% with two
 GMSK carriers, but each stage takes a new value in only one cycle of each
-carrier step (49.8% and 24.9%). The register port keeps 48 flops on the
-free-running clock that took no new value in any run.
+carrier step (49.6 to 49.8% and 23.8 to 24.9%). The register port keeps 48
+flops on the free-running clock that took no new value in any run.
 
 13.2 Changes of the RTL
 -----------------------
@@ -1383,6 +1383,34 @@ No.  Change                       Flops Gates Full load Idle  Two GMSK
 7    shaper EDGE product stages   405   +1    0.64      -0.01 -0.01
 all  sum of the changes           1,709 +13   5.08      0.24  2.37
 ==== ============================ ===== ===== ========= ===== ========
+
+These estimates, and their parts in Sections 13.3 to 13.7, were derived from
+an earlier version of the split in run r14 whose flop clock-pin and data
+parts were divided differently, and they are kept as planned. Where a change
+moves the whole of a gate or a register group in the tables of r14 as
+committed, that split gives the figures below in mW, beside the sums of the
+same rounded parts of the plan. A gate's figure holds the idle part of its
+flops' clock pins and of its tree, and a group's figure its clock pins alone.
+
+==== ========================================= ========= ========= ======== ========
+No.  Parts                                     Full load Full load Two GMSK Two GMSK
+                                               planned   r14       planned  r14
+==== ========================================= ========= ========= ======== ========
+1    clock pins of the operands, the partial   1.42      1.20      0        0
+     products, the products, the power group
+     and ``difference``
+2    ``u_cg_multiply`` and ``u_cg_result`` of  1.61      1.40      1.62     1.42
+     both lanes
+3    clock pins of ``read_data_q`` and         0.29      0.30      0.29     0.30
+     ``unclipped_q``
+4    ``u_sum.u_cg_sum``                        0.16      0.14      0.23     0.20
+5    clock pins of ``wdata_q``                 0.14      0.10      0.15     0.11
+6    ``u_gain.u_cg_multiply``                  0.12      0.11      0.07     0.06
+all  sum of the rows                           3.74      3.25      2.36     2.10
+==== ========================================= ========= ========= ======== ========
+
+Change 7 leaves its registers clocked in more cycles than they load, so no
+figure of r14 gives its part.
 
 13.3 Peak search
 ----------------
@@ -1512,7 +1540,7 @@ with it.
 The read data of the core's access engine (``u_regport.u_access.read_data_q``,
 32 flops) and the counter ``UNCLIPPED_PEAKS``
 (``u_regport.u_control.unclipped_q``, 16 flops) run on the free-running clock
-and took no new value in any r14 run, which cost 0.195 and 0.098 mW in every
+and took no new value in any r14 run, which cost 0.200 and 0.100 mW in every
 run. Each gets a gate.
 
 * ``u_regport.u_access.u_cg_read_data`` is open in ``a + 4`` of every access,
@@ -1678,7 +1706,7 @@ estimate falls and the placed timing of Section 9 still holds.
   clock buffers drive at most four loads (r14). The step lets the tree
   builder fill its clusters up to the fanout limit of 8. Judged after the
   clock tree.
-* Logic draws 9.71 mW and flop data 6.07 mW at full load. Once the placed
+* Logic draws 9.71 mW and flop data 8.77 mW at full load. Once the placed
   timing is met, cells on paths with slack are sized down for power. Judged
   at placement, and again after the clock tree.
 
@@ -1696,10 +1724,10 @@ and saved under 0.1 mW, so it was not taken.
 The following register groups keep their clocks, for the reasons given.
 
 * The window products and the scaler (``u_cfr.u_cg_window``, 213 flops, and
-  ``u_cfr.u_scaler.u_cg_scale``, 162 flops) waste 0.27 and 0.12 mW of clock
-  pins at full load only. The feedback and apply reads interleave in every
-  phase of the frame, and a gate for each stage would sit inside the fixed
-  clip-weight loop.
+  ``u_cfr.u_scaler.u_cg_scale``, 162 flops) waste 0.36 and 0.14 mW of clock
+  pins and tree at full load only. The feedback and apply reads interleave in
+  every phase of the frame, and a gate for each stage would sit inside the
+  fixed clip-weight loop.
 * The window addresses ``fb_addr_q`` and ``apply_addr_q`` of the sweep (16
   flops, 0.09 mW) load in the cycle before each read, in any phase. A gate
   enable from a register would need the read decision a cycle earlier, inside

@@ -1763,7 +1763,9 @@ two GMSK against full load    47.37%      46.26%      50%
 
 At the slow corner the ratios are 11.17% and 46.39%, and at the fast corner
 11.18% and 46.20%. Full load fell by 4.89 mW. The units that the changes touch
-saved 3.20 mW against the 4.11 mW expected for their flops and logic, and the
-clock tree, whose cells changed with Section 13.10, saved 1.80 mW. The ratios
+saved 3.20 mW in their flops and logic, against 5.08 mW expected for them
+together with their part of the gated tree. The clock tree, which holds that
+part and whose cells changed with Section 13.10, saved 1.80 mW against the
+0.8 mW expected of the tree step alone (run r16). The ratios
 fell rather than rose, because the smaller tree buffers save about 0.8 mW at
 every load.

@@ -2,7 +2,10 @@
 # ==============================================================================
 # figures_table.py  Sign-off figures of two runs side by side
 # ==============================================================================
-"""Usage: figures_table.py OLD/report.json NEW/report.json OLD_NAME NEW_NAME"""
+"""Usage: figures_table.py OLD NEW OLD_NAME NEW_NAME
+
+OLD and NEW are a sign-off run's report.json, or a table that this script
+wrote, whose column OLD_NAME (or NEW_NAME) is then read back."""
 
 import json
 import sys
@@ -34,12 +37,45 @@ def change_text(old, new):
     return f"{new - old:+.4g} ({100.0 * (new - old) / abs(old):+.2f}%)"
 
 
+def table_figures(path, column):
+    lines = open(path).read().splitlines()
+    rules = [number for number, line in enumerate(lines) if line.startswith("=")]
+    if len(rules) != 3:
+        raise ValueError(f"{path}: not a figures table")
+    header = lines[rules[0] + 1].split()
+    if column not in header[1:3]:
+        raise ValueError(f"{path}: no column {column}")
+    index = header.index(column)
+    figures = {}
+    for line in lines[rules[1] + 1:rules[2]]:
+        fields = line.split()
+        if len(fields) < 3:
+            raise ValueError(f"{path}: unparsed line: {line}")
+        text = fields[index].replace(",", "")
+        if text == "-":
+            figures[fields[0]] = None
+        elif text in ("true", "false"):
+            figures[fields[0]] = text == "true"
+        else:
+            try:
+                figures[fields[0]] = int(text) if text.lstrip("-").isdigit() else float(text)
+            except ValueError:
+                figures[fields[0]] = text
+    return figures
+
+
+def read_figures(path, column):
+    if path.endswith(".rst"):
+        return table_figures(path, column)
+    return json.load(open(path))["figures"]
+
+
 def main():
     if len(sys.argv) != 5:
         sys.exit(__doc__)
     try:
-        old = json.load(open(sys.argv[1]))["figures"]
-        new = json.load(open(sys.argv[2]))["figures"]
+        old = read_figures(sys.argv[1], sys.argv[3])
+        new = read_figures(sys.argv[2], sys.argv[4])
     except (OSError, ValueError, KeyError) as error:
         print(f"FIGURES FAIL: {error}")
         sys.exit(1)

@@ -122,6 +122,18 @@ $(BUILD)/r2/start.ok: eco/release_1v2_layout.sha256 $(ECO2_LAYOUT)/6_final.def
 	@mkdir -p $(@D) && touch $@
 
 # ------------------------------------------------------------------------------
+# Release 2.0, held to its release
+# ------------------------------------------------------------------------------
+
+# A rebuild of release 2.0 must give the released DEF.
+.PHONY: r2-release-check
+
+r2-release-check: $(R2_LAYOUT)/6_final.def
+	@sha256sum --quiet --check eco/release_2v0_layout.sha256 || \
+	    { echo "FAIL  the rebuilt layout of release 2.0 is not the released one"; exit 1; }
+	@echo "release 2.0 rebuilt: routed DEF equals the release"
+
+# ------------------------------------------------------------------------------
 # Pictures of the routed release 2.0
 # ------------------------------------------------------------------------------
 

@@ -35,6 +35,7 @@ signoff run signoff/pollack_cfr_1v2.toml --only frozen,equiv --out "${BUILD:-bui
 # Synthesis to GDS with the spares and straps placed by the flow, the spare
 # inventory and its broken inputs, and the pictures of the README
 make r2-finish r2-spares r2-picture || exit 1
+make r2-release-check || status=1
 make r2-spares-bad || status=1
 
 # The metal-only path tried on copies of the routed release 2.0. Its DRC with

@@ -401,11 +401,12 @@ IR drop of the block is judged at exactly these crossings.
 The 128 VDD and 104 VSS crossings are listed in ``signoff/power_sources.toml``,
 which ``scripts/power_sources.py`` writes from the routed DEF. Sign-off places
 ideal supplies at these points and holds the static drop inside the block to
-the 2% per rail of the specification. At full load the block drops at most
-0.101% of its supply, on VSS at the slow corner (Section 6.2, run r13). The
-chip's own drop up to the crossings adds to the block's, so the chip must
-share its limit between the two levels. If it keeps 2% per rail for the sum,
-its grid may drop about 1.9% at the crossings under full load.
+the 2% per rail of the specification. At full load release 2.0 drops at most
+0.078% of its supply, on VDD at the slow corner (Section 6.2, run r17), where
+release 1.2 dropped 0.101% on VSS (run r13). The chip's own drop up to the
+crossings adds to the block's, so the chip must share its limit between the
+two levels. If it keeps 2% per rail for the sum, its grid may drop about 1.9%
+at the crossings under full load with either release.
 
 3. Clocks and resets
 ====================
@@ -543,19 +544,27 @@ workload  19 to 8,457   229,147 to 465,202   carrier 3, 5,437 to 5,566    1.5%  
 two_gmsk  9 to 8,457    174,601 to 410,937   carrier 1, 4,503 to 4,632    1.5%    9 to 4,502
 ========= ============= ==================== ============================ ======= ==============
 
-The windows are 8,439 and 8,449 samples long (33,756 and 33,796 cycles). The
-testbench's window is kept, so that figures before and after a change compare
-on the same span, and every other figure of this section includes the gap.
-Over the gap-free parts at the typical corner (run r14, 229,147 to 380,699 ns
-and 174,601 to 300,307 ns), full load is 38.14 mW of standard cells against
+The windows are 8,439 and 8,449 samples long (33,756 and 33,796 cycles), and
+release 2.0 has the same windows as release 1.2. The testbench's window is
+kept, so that figures before and after a change compare on the same span, and
+every other figure of this section includes the gap. Over the gap-free parts
+at the typical corner (run r14, 229,147 to 380,699 ns and 174,601 to
+300,307 ns), full load of release 1.2 is 38.14 mW of standard cells against
 37.77 mW over the window. Idle is 12.16% of it against 12.28%, and the two-GMSK
-run draws 17.94 mW, 47.03% against 47.37%.
+run draws 17.94 mW, 47.03% against 47.37%. Over the same parts release 2.0
+draws 33.25 mW at full load and 15.25 mW with two GMSK carriers, 45.87%
+(run r16).
 
-All figures of this section come from the routed layout of release 1.2 (run
-r13). The corners are those of the kit, slow (1.08 V, 125 C), typical (1.20 V,
-25 C) and fast (1.32 V, -40 C). The SRAM power rests on the macros' Liberty
-views alone, so it is an estimate at every corner and is given apart. Supply
-currents are the power divided by the supply voltage of the corner.
+The figures that chip integration uses are those of release 2.0, from the
+routed layout of its release run r17 (Section 1.6). The figures of release
+1.2 (run r13) are given beside them for comparison. At full load the standard
+cells of release 2.0 draw 12.9% less than those of release 1.2 at the typical
+corner, 12.4% less at the slow corner and 12.8% less at the fast one. The
+corners are those of the kit, slow (1.08 V, 125 C), typical (1.20 V, 25 C)
+and fast (1.32 V, -40 C). The SRAM power rests on the macros' Liberty views
+alone, so it is an estimate at every corner and is given apart. It is the
+same in both releases to within 0.01 mW. Supply currents are the power
+divided by the supply voltage of the corner.
 
 6.1 Power ratios
 ----------------
@@ -564,35 +573,36 @@ Power is given for three testbench runs of the routed netlist: ``workload``,
 ``idle`` (tables loaded, clipping enabled, no symbols) and ``two_gmsk``
 (carriers 0 and 1 GMSK, clipping disabled). ``make power-ratios`` takes each at
 the three corners, with the nominal routed parasitics, the 6.993 ns clock and
-the activity of a two-state run from a random start (seed 1). The workload and
+the activity of a two-state run from a random start (seed 1). ``make
+r2-gatelevel`` runs it on the routed netlist of release 2.0. The workload and
 ``two_gmsk`` are judged over their windows of Section 6, gaps included, and the
-idle window is as long as the workload's. Each ratio is
-standard-cell power against full load at the same corner. The results are
-given below.
+idle window is as long as the workload's. Each ratio is standard-cell power
+against full load at the same corner. The results of release 2.0 are given
+below, with the standard-cell power and ratio of release 1.2 beside them.
 
-======= ========= ========== ======== ======== ========== =========
-Corner  Run       Std cells  Current  Ratio    SRAMs,     SRAMs,
-                  (mW)       (mA)              est. (mW)  est. (mA)
-======= ========= ========== ======== ======== ========== =========
-slow    workload  31.01      28.71    100%     8.60       7.97
-slow    idle      3.78       3.50     12.20%   0.37       0.34
-slow    two_gmsk  14.73      13.64    47.51%   5.24       4.85
-typical workload  37.77      31.48    100%     10.17      8.47
-typical idle      4.64       3.86     12.28%   0.35       0.29
-typical two_gmsk  17.89      14.91    47.37%   6.16       5.13
-fast    workload  46.63      35.33    100%     13.34      10.10
-fast    idle      5.71       4.32     12.24%   0.47       0.35
-fast    two_gmsk  22.07      16.72    47.33%   8.10       6.14
-======= ========= ========== ======== ======== ========== =========
+======= ========= ========== ======== ======== ========== ========= ========== ========
+Corner  Run       Std cells  Current  Ratio    SRAMs,     SRAMs,    1.2, std   1.2,
+                  (mW)       (mA)              est. (mW)  est. (mA) cells (mW) ratio
+======= ========= ========== ======== ======== ========== ========= ========== ========
+slow    workload  27.15      25.14    100%     8.60       7.97      31.01      100%
+slow    idle      3.03       2.81     11.17%   0.37       0.34      3.78       12.20%
+slow    two_gmsk  12.60      11.66    46.39%   5.24       4.85      14.73      47.51%
+typical workload  32.88      27.40    100%     10.17      8.47      37.77      100%
+typical idle      3.71       3.09     11.27%   0.35       0.29      4.64       12.28%
+typical two_gmsk  15.21      12.68    46.26%   6.16       5.13      17.89      47.37%
+fast    workload  40.67      30.81    100%     13.34      10.10     46.63      100%
+fast    idle      4.55       3.44     11.18%   0.47       0.35      5.71       12.24%
+fast    two_gmsk  18.79      14.23    46.20%   8.10       6.14      22.07      47.33%
+======= ========= ========== ======== ======== ========== ========= ========== ========
 
 The ratios are signed off at the typical corner, the sign-off's power corner,
 against the specification's 15% at idle and 50% with two GMSK carriers. Both
-are met at every corner, and they differ by less than 0.2 points between
-corners, because dynamic power dominates at each and scales alike in all three
-runs. Leakage of the standard cells is 0.042 mW at the slow corner and at most
-0.021 mW at the others. The parasitics are the nominal extraction at every
-corner, so the corner figures differ from sign-off's (Section 6.2), which
-extracts each corner itself.
+are met at every corner in both releases, and they differ by less than 0.2
+points between corners, because dynamic power dominates at each and scales
+alike in all three runs. Leakage of the standard cells is 0.042 mW at the slow
+corner and at most 0.021 mW at the others. The parasitics are the nominal
+extraction at every corner, so the corner figures differ from sign-off's
+(Section 6.2), which extracts each corner itself.
 
 6.2 Full-load power and IR drop
 -------------------------------
@@ -600,38 +610,42 @@ extracts each corner itself.
 Sign-off takes its power and static IR drop over the steady state of the
 ``workload`` run, which the ``[power]`` table of the sign-off configuration
 names by the two figures that the run prints. Its corner is the variable
-``power_corner``, typical by default. Run r13 ran the power and IR checks at
-each corner of the kit (``signoff run --only power,ir -D power_corner=CORNER``
-with output in ``build/so_power_CORNER``), each with the corner's Liberty and
-parasitics. The results are given below.
+``power_corner``, typical by default. Runs r17 and r13 ran the power and IR
+checks at each corner of the kit (``signoff run --only power,ir -D
+power_corner=CORNER`` with output in ``build/so_power_CORNER``), each with the
+corner's Liberty and parasitics. The results of release 2.0 are given below,
+with those of release 1.2 beside them.
 
-============================== ========== ========== ==========
-Figure                         Slow       Typical    Fast
-============================== ========== ========== ==========
-Power, SRAMs included (mW)     39.17      46.98      58.33
-Internal (mW)                  30.16      36.01      45.09
-Switching (mW)                 8.97       10.96      13.22
-Leakage (mW)                   0.047      0.010      0.023
-Clock (mW)                     5.78       7.21       8.88
-SRAMs, est. (mW)               8.64       10.21      13.39
-Standard cells (mW)            30.53      36.77      44.94
-Supply current (mA)            36.27      39.15      44.19
-Standard cells (mA)            28.27      30.64      34.04
-SRAMs, est. (mA)               8.00       8.51       10.14
-Worst drop on VDD              0.082%     0.080%     0.080%
-Worst drop on VSS              0.101%     0.097%     0.095%
-Worst drop (mV)                1.09       1.16       1.25
-============================== ========== ========== ==========
+============================== ======== ======== ======== ======== ======== ========
+Figure                         2.0,     2.0,     2.0,     1.2,     1.2,     1.2,
+                               slow     typical  fast     slow     typical  fast
+============================== ======== ======== ======== ======== ======== ========
+Power, SRAMs included (mW)     35.45    42.20    52.45    39.17    46.98    58.33
+Internal (mW)                  27.02    31.99    40.16    30.16    36.01    45.09
+Switching (mW)                 8.38     10.20    12.26    8.97     10.96    13.22
+Leakage (mW)                   0.047    0.010    0.023    0.047    0.010    0.023
+Clock (mW)                     4.40     5.45     6.66     5.78     7.21     8.88
+SRAMs, est. (mW)               8.64     10.21    13.38    8.64     10.21    13.39
+Standard cells (mW)            26.81    32.00    39.06    30.53    36.77    44.94
+Supply current (mA)            32.82    35.17    39.73    36.27    39.15    44.19
+Standard cells (mA)            24.82    26.66    29.59    28.27    30.64    34.04
+SRAMs, est. (mA)               8.00     8.51     10.14    8.00     8.51     10.14
+Worst drop on VDD              0.078%   0.074%   0.073%   0.082%   0.080%   0.080%
+Worst drop on VSS              0.064%   0.061%   0.059%   0.101%   0.097%   0.095%
+Worst drop (mV)                0.84     0.89     0.96     1.09     1.16     1.25
+============================== ======== ======== ======== ======== ======== ========
 
-The internal, switching and leakage parts include the SRAMs. The worst VSS
-drop lies at every corner at the root buffer of the ``clk`` tree near the
-south edge (826.5, 56.4 um), whose current is the same during setup and
-traffic, and the worst VDD drop at a clock buffer near (1,440, 453 um). The
-drop in millivolts is largest at the fast corner, where the current is, and as
-a share of the supply largest at the slow corner. Every drop is within 2% of
-the supply by a factor of about 20. The release run r12 gave 45.70 mW and
-0.096% at the typical corner over the whole traffic window, fill and drain
-included.
+The internal, switching and leakage parts include the SRAMs. In release 2.0
+the worst VDD drop lies at every corner at a leaf clock buffer near (1,097,
+226 um), and the worst VSS drop at a logic cell near (1,022, 540 um), so the
+worst drop of the block is now on VDD. In release 1.2 the worst VSS drop lay at
+the root buffer of the ``clk`` tree near the south edge (826.5, 56.4 um),
+whose current is the same during setup and traffic, and the worst VDD drop at
+a clock buffer near (1,440, 453 um). The drop in millivolts is largest at the
+fast corner, where the current is, and as a share of the supply largest at the
+slow corner. Every drop of release 2.0 is within 2% of the supply by a factor
+of 25 or more. The release run r12 of release 1.2 gave 45.70 mW and 0.096% at
+the typical corner over the whole traffic window, fill and drain included.
 
 6.3 Current density in the grid
 -------------------------------
@@ -651,28 +665,35 @@ Metal3 carry only the pads of the stacked vias from the Metal1 rails to
 Metal5, so they have no segment of their own, and the current of those stacks
 is judged on each of Via1 to Via4.
 
-The worst figure of each layer at full load, from the three runs of Section
-6.2, is given below as a share of the layer's limit. Items counts the segments
-or vias judged, which are the same at every corner.
+The worst figure of each layer at full load, from the runs of Section 6.2, is
+given below as a share of the layer's limit, for release 2.0 and beside it
+for release 1.2. Items counts the segments or vias of release 2.0 that were
+judged, which are the same at every corner. Release 1.2 had 402,860 segments
+on the Metal1 grid and 58,580 on Metal1 pins, and the same counts as release
+2.0 on the other layers.
 
-========= ====== ======= ======== ======== ======== ======= ============
-Layer     Shapes Items   Slow     Typical  Fast     Limit   Unit
-========= ====== ======= ======== ======== ======== ======= ============
-Metal1    grid   402,860 10.43%   11.38%   12.44%   1       mA/um
-Metal1    pins   58,580  19.94%   21.97%   24.23%   1       mA/um
-Via1      grid   5,113   2.18%    2.36%    2.60%    0.4     mA/cut
-Via2      grid   5,113   2.18%    2.36%    2.60%    0.4     mA/cut
-Via3      grid   5,113   2.18%    2.36%    2.60%    0.4     mA/cut
-Metal4    pins   4,112   13.54%   14.38%   17.15%   2       mA/um
-Via4      grid   9,337   2.18%    2.36%    2.60%    0.4     mA/cut
-Metal5    grid   4,669   1.07%    1.16%    1.36%    2       mA/um
-TopVia1   grid   5,777   2.55%    2.77%    3.26%    1.4     mA/cut
-TopMetal1 grid   6,079   1.43%    1.55%    1.79%    15      mA/um
-========= ====== ======= ======== ======== ======== ======= ============
+========= ====== ======= ======== ======== ======== ======== ======== ======== ===== ======
+Layer     Shapes Items   2.0,     2.0,     2.0,     1.2,     1.2,     1.2,     Limit Unit
+                         slow     typical  fast     slow     typical  fast
+========= ====== ======= ======== ======== ======== ======== ======== ======== ===== ======
+Metal1    grid   401,397 7.61%    8.30%    9.23%    10.43%   11.38%   12.44%   1     mA/um
+Metal1    pins   56,992  19.38%   20.23%   20.78%   19.94%   21.97%   24.23%   1     mA/um
+Via1      grid   5,113   1.57%    1.66%    1.77%    2.18%    2.36%    2.60%    0.4   mA/cut
+Via2      grid   5,113   1.57%    1.66%    1.77%    2.18%    2.36%    2.60%    0.4   mA/cut
+Via3      grid   5,113   1.57%    1.66%    1.77%    2.18%    2.36%    2.60%    0.4   mA/cut
+Metal4    pins   4,112   13.58%   14.44%   17.21%   13.54%   14.38%   17.15%   2     mA/um
+Via4      grid   9,337   1.57%    1.66%    1.77%    2.18%    2.36%    2.60%    0.4   mA/cut
+Metal5    grid   4,669   1.06%    1.15%    1.35%    1.07%    1.16%    1.36%    2     mA/um
+TopVia1   grid   5,777   2.54%    2.76%    3.24%    2.55%    2.77%    3.26%    1.4   mA/cut
+TopMetal1 grid   6,079   1.36%    1.47%    1.70%    1.43%    1.55%    1.79%    15    mA/um
+========= ====== ======= ======== ======== ======== ======== ======== ======== ===== ======
 
-The worst of all, 24.23% of the limit at the fast corner, lies on a Metal1
-supply pin of a leaf clock buffer (1141.7, 665.6 um). The LEF gives one limit
-a layer, which is applied at every corner without a temperature derating.
+The worst of each corner lies on Metal1 pins in both releases. The worst of
+all in release 2.0, 20.78% of the limit at the fast corner, lies on a Metal1
+VDD pin at (1024.59, 544.58 um), a few microns from the logic cell of the worst
+VSS drop. In release 1.2 it was 24.23%, on a Metal1 supply pin of a leaf clock
+buffer (1141.7, 665.6 um). The LEF gives one limit a layer, which is applied
+at every corner without a temperature derating.
 
 7. Memory test
 ==============

@@ -30,7 +30,7 @@ def figure_text(value):
 def change_text(old, new):
     if not isinstance(old, (int, float)) or not isinstance(new, (int, float)):
         return ""
-    if old == new:
+    if old == new or figure_text(old) == figure_text(new):
         return "="
     if old == 0:
         return f"{new - old:+.4g}"

@@ -631,6 +631,22 @@ with ``apply_sweep_slot_reset`` in all 44 runs on the release 1.2 copy
 without a test, and ``nco_a_read_address_bit0`` changed the ports in 18 of 22
 runs there.
 
+On release 2.0 the sign-off's record run (clean checkout of commit 4c9e10e)
+and its release run r17 passed the bench, whose fifteen items include the
+eleven runs with ``+revision=3``. Coverage gave 99.79% of lines (938 of 940)
+and 98.85% of branches (430 of 435), and the mutant check caught 28 of 30 and
+17 of 20 in control logic, with one control mutant set aside by the
+sign-off's rule. The five survivors are those of release 1.2, drawn again at
+the lines of the 2.0 RTL (``window_products.v`` 161, ``delay_line_control.v``
+175, ``sram_256x32.v`` 35, ``window_sweep.v`` 58 and ``peak_search.v`` 135).
+The two uncovered lines are the abort branch of the memory test. The five
+uncovered branches are that abort and four saturations that no bench run
+reaches: the positive limit of the carrier gain and of both mixer lanes, and
+the negation of -32768 in the pulse shaper. In the same
+build ``make activity`` passed all eleven runs and ``make activity-mutants``
+failed the monitor on all nine copies of the release 2.0 RTL, the two of R47
+(``power_no_reset`` and ``power_gate_closed_in_reset``) among them.
+
 The activity monitor is an own check and runs outside the sign-off, whose
 mutant check runs the bench alone and reads the RTL without assertions. The
 sign-off therefore still counts the four mutants that only the monitor or the

@@ -527,7 +527,9 @@ are those that the review named.
        on its netlist with ``+revision=4``; the copy with one spare flop on a
        ``clk`` leaf fails the frozen check on that flop's clock alone and
        passes with exactly that flop excepted; the released configurations
-       still pass. DRC and LVS of the revision copy: see run r15.
+       still pass. The revision copy of release 2.0 passed DRC with the
+       kit's main and extra rules (862 rules, no marker) and LVS (12 of 12
+       items) in the release run r17.
    * - R40
      - The steady-state window runs from each carrier's first burst to its
        last, so the gap between two bursts counts as full load: carrier 3 of
@@ -669,8 +671,8 @@ the activity monitor named below run in every bench run.
      - Activity monitor in every run: each of the 13 new and changed gates
        against its row of 6.1 in every cycle, reset cycles and cycles 0 to 12
        after each core reset included, at idle (``idle``) and in mid-traffic
-       (``reset_core``). The four-state runs of the bench (``make
-       bench-poppy``) pass on the changed RTL.
+       (``reset_core``). The four-state runs of the bench (the simulator's
+       target in ``tools/sim.mk``) pass on the changed RTL.
    * - R49
      - Specification 13.6 called the register-port change the only one that
        saves at idle, while the mixer change saves 0.03 mW there (13.2 and

@@ -49,16 +49,18 @@ The GDS holds no metal or active fill. Its rows are closed with the kit's
 filler cells, without decap cells, and the block's empty areas and the macro
 tops are left open, so that the chip's fill covers the whole die in one pass
 and is judged across the block's edges. The kit's whole DRC deck, main and
-extra rules, found no marker in the GDS of release 1.2 (862 rules, run r13),
-so no marker of a kit cell or macro is left for chip integration. The SRAM
-macros are black boxes to it. The deck leaves out the density rules. The
-kit's density deck was run on the GDS of release 1.2, outside the sign-off,
-to give the figures that the chip's fill must raise (run r13, repeated with
-the same figures on 2026-12-21). It fails, as an unfilled layout must, on the
-minimum density of Activ (31.8% against 35%), Metal1 to Metal5 (28.3%, 13.0%,
-15.4%, 14.6% and 10.0% against 35%), TopMetal1 (5.7% against 25%) and the
-empty TopMetal2, and on the window density of Metal2 to Metal5 (eight
-markers each). No layer is above its maximum.
+extra rules, found no marker in the GDS of release 2.0 (862 rules, run r17),
+as in that of release 1.2 (run r13), so no marker of a kit cell or macro is
+left for chip integration. The SRAM macros are black boxes to it. The deck
+leaves out the density rules. The kit's density deck was run on the GDS of
+the release run of 2.0, outside the sign-off (``run_drc.py --density_only``,
+700 s), to give the figures that the chip's fill must raise. It fails, as an
+unfilled layout must, on the minimum density of Activ (31.7% against 35%),
+Metal1 to Metal5 (28.3%, 13.0%, 15.4%, 14.7% and 10.0% against 35%),
+TopMetal1 (5.7% against 25%) and the empty TopMetal2, and on the window
+density of Metal2 to Metal5 (eight markers each, 40 markers in all). No layer
+is above its maximum. The figures of release 1.2 (run r13) differ from these
+by 0.13 points at most (Metal4, 14.57%).
 
 1.1 Constraints
 ---------------
@@ -1132,7 +1134,9 @@ a sink to a leaf, and the clock-tree comparison fails on it until it is
 excepted. Any other clock-tree change still fails. ``make trial`` writes such
 configurations for its copies from the release's configuration, under
 ``build/trial``, and judges them. Run r15 gave the verdicts below on copies of
-release 1.2.
+release 1.2, and the release run r17 the same verdicts on copies of release
+2.0, with revision 4 set by bits 8, 9 and 10 and ``spare_c58_dfrbp_1_a``
+clocked.
 
 ======================= ============================= ==========================================
 Copy and configuration  Check                         Verdict

@@ -251,13 +251,22 @@ The frozen figures were cells_moved 0 on both copies, with nets_rerouted 4
 on the revision copy and 7 on the spare copy, one neighbour more than the
 changed nets in each.
 
+Release 2.0 in its release run
+------------------------------
+
+``make signoff`` now runs ``make trial TRIAL_FROM=2v0`` to its end beside the
+sign-off. In the release run r17 the start was held to the digest of release
+2.0, and the copies and their figures equalled those above. The revision copy
+passed DRC with the kit's main and extra rules (862 rules, no marker,
+6,534 s) and LVS (12 of 12 items, 232,460 instances, 49,412 nets and 158
+ports), and all nine verdicts were as expected, those of the released
+configurations of 2.0, 1.2 and 1.1 among them (``TRIAL PASS``). Run record
+r17 gives the lines.
+
 Not run
 -------
 
 No sign-off timing, antenna, power or equivalence run was made on any copy,
 and no LEF was rebuilt. The spare copies had no DRC or LVS run, and their
 flops have no logic behind them. On release 1.2 only bit 8 was moved, since
-its pairs of bits 9 to 15 are apart. DRC and LVS of the revision copy of
-release 2.0 were not run, because the DRC deck with its extra rules takes
-about an hour, so ``make trial`` was not run to its end on 2.0. The released
-configurations were not judged on the 2.0 build.
+its pairs of bits 9 to 15 are apart.

@@ -29,6 +29,7 @@ r13_full_deck       d68b53a release    +0.449    0        +0.060   0        0   
 r14_power           fa73326 power      -         -        -        -        -     -
 r15_metal_trial     bab8529 trial      -         -        -        0        0     748,634
 r16_power_layout    47038b9 routed     +0.529    0        +0.056   -        -     -
+r17_release         e000d9f release    +0.529    0        +0.056   0        0     746,729
 =================== ======= ========== ========= ======== ======== ======== ===== ==========
 
 The r01 figures are those of four carriers, from the synthesis report with
@@ -72,3 +73,9 @@ r16 is the first routed layout of release 2.0, with the power changes of the
 RTL and a clock tree of x2 and x4 buffers chosen from estimates after the
 tree. Its slack comes from the sign-off's timing checks alone, and its power
 from the power ratios and breakdown at the typical corner.
+
+r17 is release 2.0, built from its RTL to GDS on a clean checkout with the
+spares and straps placed by the flow, with the slack and power of r16, and
+signed off with the release bars and a frozen table on the rebuilt
+release 1.2. Its DRC column counts both the main rules of the release run and
+the kit's whole deck. Its area includes the spares.

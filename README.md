@@ -196,8 +196,9 @@ Open:
   cycles instead of a proof. The project's own equivalence run
   (`make r2-equivalence-routed`) proves the whole routed netlist equal to the
   RTL with `scan_en` held low.
-- The metal-only procedure was tried once on copies of release 2.0 (run
-  r15, `make trial TRIAL_FROM=2v0`), and no release carries revision 4. The
+- The metal-only procedure was tried once on copies of release 2.0 (runs
+  r15 and r17, `make trial TRIAL_FROM=2v0`), and no release carries revision
+  4. The
   copies had no timing, antenna, power or equivalence sign-off, and the copy
   with a clocked spare flop had no DRC or LVS run.
 - The reach of the spares has 6.3 um of margin at its worst cell. From a
@@ -215,9 +216,10 @@ Open:
   which the sign-off does not run. The reset value of the apply sweep's slot
   counter changes no output port in any run (`doc/verification.rst`,
   Section 3).
-- R47 asked for a bench case of a core reset in mid-search. The testbench is
-  locked, so the activity monitor checks the reset of the search registers in
-  every run instead, and two patched copies of the RTL fail it.
+- The failing case of R47, a core reset in mid-search, has no bench case of
+  its own, because the testbench is locked. The activity monitor checks the
+  reset of the search registers in every run instead, and two patched copies
+  of the RTL fail it.
 - The workarounds of R20 and R21 for release 1.0 blocks were simulated with
   a window length of 16 only; those of R22 and R23 were not simulated.
 - The interface gives the edge at which a register access reaches the core

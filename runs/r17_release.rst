@@ -247,4 +247,7 @@ Not run or open
   because the record run ran the same deck on the same layout.
 - Continuous integration passed on e000d9f in a clean checkout with an empty
   HOME (15 checks, none failed) in 23 minutes beside this run, over the 20
-  minutes aimed at; on 4c9e10e, beside the rehearsal, it took 17.
+  minutes aimed at; on 4c9e10e, beside the rehearsal, it took 17, and on
+  49bcb47, with the records of this run and the machine otherwise idle, 22
+  (``THREADS=8``). The RTL-patch checks (9.4 minutes) and the bench
+  (2.8 minutes) take most of it.

@@ -232,6 +232,8 @@ Open:
   cell and macro pins is judged at the layer's minimum width, an upper bound,
   and the kit's one limit a layer is applied at every corner. The power
   ratios use the nominal parasitics at every corner.
+- Continuous integration takes 17 to 23 minutes (run r17), over the 20
+  minutes aimed at, most of it in the checks of the patched RTL and the bench.
 - There is one level, so no flat timing across a hierarchy is run. The timing
   models leave out the crossing bounds and the 5% derate, which the top
   applies; the hand-off SDC files hold both (`doc/integration.rst`).

@@ -69,17 +69,17 @@
     ],
     "seconds": null,
     "plusargs": [
-      "+test=workload +revision=3",
-      "+test=idle +revision=3",
-      "+test=two_gmsk +revision=3",
-      "+test=latency +revision=3",
-      "+test=peaks +revision=3",
-      "+test=clip_off +revision=3",
-      "+test=tables +revision=3",
-      "+test=bist +revision=3",
-      "+test=reset_core +revision=3",
-      "+test=reset_regport +revision=3",
-      "+test=symbols +revision=3"
+      "+test=workload +revision=4",
+      "+test=idle +revision=4",
+      "+test=two_gmsk +revision=4",
+      "+test=latency +revision=4",
+      "+test=peaks +revision=4",
+      "+test=clip_off +revision=4",
+      "+test=tables +revision=4",
+      "+test=bist +revision=4",
+      "+test=reset_core +revision=4",
+      "+test=reset_regport +revision=4",
+      "+test=symbols +revision=4"
     ]
   },
   "spec": "doc/specification.rst",

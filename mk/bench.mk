@@ -8,9 +8,9 @@ BENCH_TESTS  := workload idle two_gmsk latency peaks clip_off tables bist reset_
 BENCH_PERIOD := 6.993
 BENCH_JOBS   ?= 4
 
-# Plusargs of every run: the ID revision of release 2.0, or that of an
+# Plusargs of every run: the ID revision of release 2.1, or that of an
 # earlier release with its RTL
-BENCH_ARGS   ?= +revision=3
+BENCH_ARGS   ?= +revision=4
 
 # ------------------------------------------------------------------------------
 # Sources and kit models

@@ -56,7 +56,7 @@ module control_registers #(
     wire [7:0] revision;
 
     revision_straps #(
-        .REVISION (8'd3)
+        .REVISION (8'd4)
     ) u_revision (
         .revision (revision)
     );

@@ -269,7 +269,6 @@ module crest_reducer (
         .slot_start        (slot_start),
         .window_length     (window_length),
         .window_base       (window_base),
-        .clip_enable       (clip_enable),
         .window_fb_en      (window_fb_en),
         .window_fb_addr    (window_fb_addr),
         .window_apply_en   (window_apply_en),

@@ -10,8 +10,10 @@ module memory_bist (
 
     input  wire        bist_start,
     input  wire [7:0]  carrier_keyed,
+    input  wire        symbol_pending,
     input  wire        clip_enable,
     input  wire        window_in_flight,
+    input  wire        peak,
 
     input  wire [63:0] pulse_rdata,
     input  wire [31:0] phase_rdata,
@@ -36,8 +38,8 @@ module memory_bist (
 );
 
     localparam STATE_IDLE    = 3'd0;
-    localparam STATE_CHECK   = 3'd1;
-    localparam STATE_RECHECK = 3'd2;
+    localparam STATE_HOLD_1  = 3'd1;
+    localparam STATE_HOLD_2  = 3'd2;
     localparam STATE_ENABLE  = 3'd3;
     localparam STATE_RUN     = 3'd4;
     localparam STATE_DRAIN   = 3'd5;
@@ -85,14 +87,12 @@ module memory_bist (
     reg       ren_q;
     reg       data_q;
 
-    wire traffic = (|carrier_keyed) | clip_enable | window_in_flight;
-
-    // The conditions are checked again in the two cycles after the start is
-    // taken, because a symbol accepted just before bist_busy rose shows in
-    // carrier_keyed up to two cycles later.
-    wire checking = (state_q == STATE_CHECK) | (state_q == STATE_RECHECK);
-    wire accept   = start_q & (state_q == STATE_IDLE) & ~traffic;
-    wire abort    = checking & traffic;
+    // The start is judged in one cycle alone, so that a refused start never
+    // raises bist_busy. A symbol accepted in that cycle or the one before is
+    // not yet in carrier_keyed, and a slot taken after a peak decision not
+    // yet in window_in_flight, so both are counted here.
+    wire traffic = (|carrier_keyed) | symbol_pending | clip_enable | window_in_flight | peak;
+    wire accept  = start_q & (state_q == STATE_IDLE) & ~traffic;
 
     // March C-: up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)
     wire       single_op       = (element_q == 3'd0) | (element_q == LAST_ELEMENT);
@@ -118,22 +118,14 @@ module memory_bist (
         case (state_q)
             STATE_IDLE: begin
                 if (accept) begin
-                    state_next = STATE_CHECK;
+                    state_next = STATE_HOLD_1;
                 end
             end
-            STATE_CHECK: begin
-                if (abort) begin
-                    state_next = STATE_IDLE;
-                end else begin
-                    state_next = STATE_RECHECK;
-                end
+            STATE_HOLD_1: begin
+                state_next = STATE_HOLD_2;
             end
-            STATE_RECHECK: begin
-                if (abort) begin
-                    state_next = STATE_IDLE;
-                end else begin
-                    state_next = STATE_ENABLE;
-                end
+            STATE_HOLD_2: begin
+                state_next = STATE_ENABLE;
             end
             STATE_ENABLE: begin
                 state_next = STATE_RUN;
@@ -265,7 +257,7 @@ module memory_bist (
             fail_ram_q <= 8'd0;
             fail_q     <= 1'b0;
             done_q     <= 1'b0;
-        end else if (state_q == STATE_RECHECK && !abort) begin
+        end else if (state_q == STATE_HOLD_2) begin
             fail_ram_q <= 8'd0;
             fail_q     <= 1'b0;
             done_q     <= 1'b0;
@@ -290,7 +282,7 @@ module memory_bist (
         if (core_rst) begin
             refused_q <= 1'b0;
         end else begin
-            refused_q <= (start_q & ((state_q != STATE_IDLE) | traffic)) | abort;
+            refused_q <= start_q & ((state_q != STATE_IDLE) | traffic);
         end
     end
 

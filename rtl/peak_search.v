@@ -99,9 +99,11 @@ module peak_search (
         end
     end
 
+    // CLIP_ENABLE is judged once for each sample, at its peak decision, so
+    // the candidate and the excess-gain read run whenever the search does.
     wire rising         = (power >= previous_power);
     wire above          = !excess_power[32] && (excess_power[31:0] != 32'd0);
-    wire candidate_next = above && rising && primed[1] && clip_enable;
+    wire candidate_next = above && rising && primed[1];
 
     reg candidate;
     reg peak_q;

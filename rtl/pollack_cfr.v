@@ -51,6 +51,7 @@ module pollack_cfr #(
     wire [24*8-1:0] carrier_freq;
 
     wire [7:0]      carrier_keyed;
+    wire            symbol_pending;
     wire            symbol_dropped_event;
     wire            overrun_event;
     wire            window_in_flight;
@@ -155,6 +156,7 @@ module pollack_cfr #(
         .symbol_mod           (symbol_mod),
         .symbol_bits          (symbol_bits),
         .carrier_keyed        (carrier_keyed),
+        .symbol_pending       (symbol_pending),
         .symbol_dropped_event (symbol_dropped_event),
         .overrun_event        (overrun_event)
     );
@@ -467,8 +469,10 @@ module pollack_cfr #(
         .scan_en            (scan_en),
         .bist_start         (bist_start),
         .carrier_keyed      (carrier_keyed),
+        .symbol_pending     (symbol_pending),
         .clip_enable        (clip_enable),
         .window_in_flight   (window_in_flight),
+        .peak               (peak),
         .pulse_rdata        (pulse_rdata),
         .phase_rdata        (phase_rdata),
         .nco_a_rdata        (nco_a_rdata),

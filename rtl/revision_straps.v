@@ -3,7 +3,7 @@
 // ============================================================================
 
 module revision_straps #(
-    parameter [7:0] REVISION = 8'd3
+    parameter [7:0] REVISION = 8'd4
 ) (
     output wire [7:0] revision
 );

@@ -18,6 +18,7 @@ module symbol_input #(
     output reg         symbol_mod,
     output reg  [2:0]  symbol_bits,
     output wire [7:0]  carrier_keyed,
+    output wire        symbol_pending,
     output reg         symbol_dropped_event,
     output reg         overrun_event
 );
@@ -153,5 +154,9 @@ module symbol_input #(
     endgenerate
 
     assign carrier_keyed = keyed_flat;
+
+    // Symbols accepted in this cycle or the one before, which carrier_keyed
+    // shows only from the next cycle on
+    assign symbol_pending = accepted | symbol_accept;
 
 endmodule

@@ -14,7 +14,6 @@ module window_sweep (
     input  wire [39:0] slot_start,
     input  wire [6:0]  window_length,
     input  wire [7:0]  window_base,
-    input  wire        clip_enable,
     output wire        window_fb_en,
     output wire [7:0]  window_fb_addr,
     output wire        window_apply_en,
@@ -89,7 +88,7 @@ module window_sweep (
     wire [7:0] feedback_tap   = sweep_sample - feedback_start;
     wire [7:0] apply_tap      = apply_sample - apply_start;
 
-    wire feedback_read = clip_enable && feedback_held && (feedback_tap < {1'b0, window_length});
+    wire feedback_read = feedback_held && (feedback_tap < {1'b0, window_length});
     wire apply_read    = apply_held && (apply_tap < {1'b0, window_length});
 
     reg       fb_en_q;

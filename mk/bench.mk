@@ -19,7 +19,7 @@ BENCH_ARGS   ?= +revision=4
 SRAM_MODELS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELL_MODELS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
-BENCH_RTL    ?= $(RTL_2V0)
+BENCH_RTL    ?= $(RTL_2V1)
 BENCH_MODELS := $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
                 $(SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
                 $(SRAM_MODELS)/RM_IHPSG13_1P_256x16_c2_bm_bist.v \

@@ -15,9 +15,9 @@ GATE_CHAINS  ?= $(GATE_RESULTS)/scan_chains.tsv
 GATE_WORK    ?= $(GATE_ROOT)/build/gatelevel
 
 # Revision that ID reads on the checked netlist: 0 for release 1.0 under
-# build/, 1 for release 1.1 under build/eco/, 3 for release 2.0 under build/r2/
-# and 2 for release 1.2
-GATE_REVISION ?= $(if $(filter $(GATE_ROOT)/build/r2/%,$(GATE_RESULTS)),3,$(if $(filter $(GATE_ROOT)/build/eco/%,$(GATE_RESULTS)),1,$(if $(filter $(GATE_ROOT)/build/orfs/%,$(GATE_RESULTS)),0,2)))
+# build/, 1 for release 1.1 under build/eco/, 4 for release 2.1 under build/r2/
+# and 2 for release 1.2. Release 2.0 under build/r20/ passes 3.
+GATE_REVISION ?= $(if $(filter $(GATE_ROOT)/build/r2/%,$(GATE_RESULTS)),4,$(if $(filter $(GATE_ROOT)/build/eco/%,$(GATE_RESULTS)),1,$(if $(filter $(GATE_ROOT)/build/orfs/%,$(GATE_RESULTS)),0,2)))
 
 GATE_SRAMS   := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
 GATE_MODELS  := $(foreach macro,$(GATE_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(macro).v) \

@@ -5,7 +5,7 @@
 # The monitor is bound into the RTL and reads wrapper and clock-gate nets by
 # name, so it runs on RTL only.
 ACTIVITY_DIR     ?= build/activity
-ACTIVITY_RTL     ?= $(RTL_2V0)
+ACTIVITY_RTL     ?= $(RTL_2V1)
 ACTIVITY_TESTS   ?= $(BENCH_TESTS)
 ACTIVITY_SOURCES  = tb/pollack_cfr_tb.sv tb/activity_monitor.sv tb/activity_bind.sv \
                     $(ACTIVITY_RTL) $(BENCH_MODELS)

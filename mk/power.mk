@@ -3,7 +3,7 @@
 # ==============================================================================
 
 # Same netlist, models and simulator as the power ratios (gatelevel.mk), so
-# GATE_RESULTS selects the release, for example the routed release 2.0.
+# GATE_RESULTS selects the release, for example the routed release 2.1.
 BREAKDOWN_CORNER ?= typ_1p20V_25C
 BREAKDOWN_WORK   ?= $(GATE_WORK)/breakdown
 

@@ -1,13 +1,14 @@
 # ==============================================================================
-# release2.mk  Release 2.0 from RTL to GDS
+# release2.mk  Release 2.1 from RTL to GDS
 # ==============================================================================
 
-# Release 2.0 is a new base-layer release of the RTL in rtl/. It is built by
-# the flow under build/r2/ with the folder layout of build/, so that every
-# check of a placed or routed block can read it.
+# Release 2.1 is a base-layer release of the RTL in rtl/, with the layout
+# settings of release 2.0. It is built by the flow under build/r2/ with the
+# folder layout of build/, so that every check of a placed or routed block can
+# read it. Release 2.0 is rebuilt by the same rules (release2v0.mk).
 
 R2_BUILD      := $(abspath $(BUILD))/r2
-R2_RTL        := $(abspath $(RTL_2V0))
+R2_RTL        := $(abspath $(RTL_2V1))
 R2_CONFIG     := $(CURDIR)/flow/config_2v0.mk
 R2_NETLIST    := $(R2_BUILD)/synth/pollack_cfr.v
 R2_RESULTS    := $(R2_BUILD)/orfs/results/ihp-sg13g2/pollack_cfr/base
@@ -18,11 +19,11 @@ R2_FLOORPLAN  := $(foreach stage,$(FLOORPLAN_STAGES),$(R2_RESULTS)/$(stage).odb)
 R2_PLACE      := $(foreach stage,$(PLACE_STAGES),$(R2_RESULTS)/$(stage).odb)
 R2_STAGES     := $(R2_FLOORPLAN) $(R2_PLACE) $(foreach stage,4_cts 5_route 6_final,$(R2_RESULTS)/$(stage).odb)
 
-# The flow of release 2.0 reads its own configuration.
+# The flow of release 2.1 reads the configuration of release 2.0.
 R2_ORFS        = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  DESIGN_CONFIG=$(R2_CONFIG) WORK_HOME=$(R2_BUILD)/orfs BUILD_DIR=$(R2_BUILD)
 
-# A make of the flow's own targets on the tree of release 2.0. Its results
+# A make of the flow's own targets on the tree of release 2.1. Its results
 # are made by the rules below, so that make must take them as they are.
 R2_MAKE        = $(MAKE) --no-print-directory BUILD_DIR=$(R2_BUILD) SYNTH_RTL="$(R2_RTL)"
 R2_DONE        = -o $(R2_NETLIST) $(foreach file,$(R2_STAGES),-o $(file)) \
@@ -38,7 +39,7 @@ r2-cts: $(R2_LAYOUT)/4_cts.def
 r2-route: $(R2_LAYOUT)/5_route.def
 r2-finish: $(R2_LAYOUT)/6_final.def $(R2_LAYOUT)/6_final.gds
 
-# The sub-make on the tree of release 2.0 has the flow's rules for these
+# The sub-make on the tree of release 2.1 has the flow's rules for these
 # files, and must not see a second set.
 ifneq ($(abspath $(BUILD_DIR)),$(R2_BUILD))
 
@@ -87,7 +88,7 @@ $(R2_LAYOUT)/%.def: $(R2_RESULTS)/%.odb
 endif
 
 # ------------------------------------------------------------------------------
-# Checks of the placed and routed release 2.0
+# Checks of the placed and routed release 2.1
 # ------------------------------------------------------------------------------
 
 # The floorplan and scan check reads the routing layers from config.mk, which
@@ -95,7 +96,7 @@ endif
 r2-check-floorplan: $(R2_LAYOUT)/2_1_floorplan.def $(R2_LAYOUT)/3_place.def
 	$(R2_MAKE) $(R2_DONE) check-floorplan
 
-# The stage hooks on their broken inputs, on the netlist and floorplan of 2.0
+# The stage hooks on their broken inputs, on the netlist and floorplan of 2.1
 r2-bad-cases-flow: $(R2_RESULTS)/2_floorplan.odb
 	$(R2_MAKE) $(R2_DONE) bad-cases-flow
 
@@ -109,8 +110,8 @@ r2-equivalence-routed: $(R2_RESULTS)/6_final.odb $(R2_NETLIST)
 # Release 1.2, rebuilt
 # ------------------------------------------------------------------------------
 
-# The frozen check of release 2.0 starts from the rebuilt release 1.2, whose
-# routed DEF must be the released one.
+# The hand-off views of release 2.1 are compared with those of the rebuilt
+# release 1.2, whose routed DEF must be the released one.
 .PHONY: r2-start
 
 r2-start: $(BUILD)/r2/start.ok
@@ -122,19 +123,19 @@ $(BUILD)/r2/start.ok: eco/release_1v2_layout.sha256 $(ECO2_LAYOUT)/6_final.def
 	@mkdir -p $(@D) && touch $@
 
 # ------------------------------------------------------------------------------
-# Release 2.0, held to its release
+# Release 2.1, held to its release
 # ------------------------------------------------------------------------------
 
-# A rebuild of release 2.0 must give the released DEF.
+# A rebuild of release 2.1 must give the released DEF.
 .PHONY: r2-release-check
 
 r2-release-check: $(R2_LAYOUT)/6_final.def
-	@sha256sum --quiet --check eco/release_2v0_layout.sha256 || \
-	    { echo "FAIL  the rebuilt layout of release 2.0 is not the released one"; exit 1; }
-	@echo "release 2.0 rebuilt: routed DEF equals the release"
+	@sha256sum --quiet --check eco/release_2v1_layout.sha256 || \
+	    { echo "FAIL  the rebuilt layout of release 2.1 is not the released one"; exit 1; }
+	@echo "release 2.1 rebuilt: routed DEF equals the release"
 
 # ------------------------------------------------------------------------------
-# Pictures of the routed release 2.0
+# Pictures of the routed release 2.1
 # ------------------------------------------------------------------------------
 
 # The routed picture of the README, and one with the spare clusters marked

@@ -1,5 +1,5 @@
 # ==============================================================================
-# release2_power.mk  Power of a placed stage of release 2.0, before routing
+# release2_power.mk  Power of a placed stage of release 2.1, before routing
 # ==============================================================================
 
 # A layout idea is judged at placement or after the clock tree: the stage's

@@ -1,5 +1,5 @@
 # ==============================================================================
-# release2_views.mk  Hand-off views and gate-level checks of release 2.0
+# release2_views.mk  Hand-off views and gate-level checks of release 2.1
 # ==============================================================================
 
 # Reads the R2_ settings of release2.mk and the ECO2_ settings of eco2.mk.
@@ -7,10 +7,10 @@
 R2_VIEWS       := $(R2_BUILD)/views
 R2_SIGNOFF     ?= $(abspath $(BUILD))/signoff/pollack_cfr
 
-# The flow's targets on the tree of release 2.0 read its finished results
+# The flow's targets on the tree of release 2.1 read its finished results
 R2_VIEWS_DONE   = $(R2_DONE) -o $(R2_RESULTS)/6_final.gds -o $(R2_LAYOUT)/6_final.gds
 
-R2_CHECK_VARS   = GATE_RESULTS=$(R2_RESULTS) GATE_WORK=$(R2_BUILD)/gatelevel GATE_REVISION=3 \
+R2_CHECK_VARS   = GATE_RESULTS=$(R2_RESULTS) GATE_WORK=$(R2_BUILD)/gatelevel GATE_REVISION=4 \
                   REPORT_RESULTS=$(R2_RESULTS) REPORT_LAYOUT=$(R2_LAYOUT) REPORT_DIR=$(R2_BUILD)/reports
 
 .PHONY: r2-views r2-lef r2-views-compare r2-gatelevel r2-handoff-bad
@@ -38,7 +38,7 @@ r2-lef: $(R2_VIEWS)/layout.stamp $(BUILD)/r2/start.ok
 	python3 scripts/lef_compare.py $(ECO2_BUILD)/views/pollack_cfr.lef $(R2_VIEWS)/pollack_cfr.lef \
 	    > $(R2_VIEWS)/lef_compare_1v2.txt || \
 	    { grep -v "^antenna" $(R2_VIEWS)/lef_compare_1v2.txt; \
-	      echo "FAIL  the abstract of release 2.0 differs from that of release 1.2"; exit 1; }
+	      echo "FAIL  the abstract of release 2.1 differs from that of release 1.2"; exit 1; }
 	grep -v "^antenna" $(R2_VIEWS)/lef_compare_1v2.txt
 	@$(BAD_RUN) --control lef_compare_bad $(R2_VIEWS)/pollack_cfr.lef -- \
 	    python3 scripts/lef_compare.py $(ECO2_BUILD)/views/pollack_cfr.lef @COPY@
@@ -48,14 +48,14 @@ r2-lef: $(R2_VIEWS)/layout.stamp $(BUILD)/r2/start.ok
 # ------------------------------------------------------------------------------
 
 # Every view read back as in make views, the constraints held to the sign-off
-# run of release 2.0 in R2_SIGNOFF, with the spare tables of the routed layout
+# run of release 2.1 in R2_SIGNOFF, with the spare tables of the routed layout
 r2-views: r2-lef r2-spares
 	$(R2_MAKE) $(R2_VIEWS_DONE) views VIEWS_SIGNOFF=$(R2_SIGNOFF)
 	cp $(R2_LAYOUT)/spares.tsv $(R2_VIEWS)/pollack_cfr_spares.tsv
 	cp $(R2_LAYOUT)/spare_clusters.tsv $(R2_VIEWS)/pollack_cfr_spare_clusters.tsv
 	$(MAKE) --no-print-directory r2-views-compare
 
-# Models and constraints of release 2.0 against those of release 1.2
+# Models and constraints of release 2.1 against those of release 1.2
 r2-views-compare: $(R2_VIEWS)/layout.stamp $(BUILD)/r2/start.ok
 	$(ECO2_MAKE) $(ECO2_DONE) $(subst $(VIEWS_DIR)/,$(ECO2_BUILD)/views/,$(VIEWS_LIBERTY) $(VIEWS_SDCS))
 	$(R2_MAKE) $(R2_VIEWS_DONE) $(subst $(VIEWS_DIR)/,$(R2_VIEWS)/,$(VIEWS_LIBERTY) $(VIEWS_SDCS))
@@ -68,7 +68,7 @@ r2-views-compare: $(R2_VIEWS)/layout.stamp $(BUILD)/r2/start.ok
 # ------------------------------------------------------------------------------
 
 # Scan shift, four states with ID revision 3, power ratios at every corner,
-# the clock report and the broken inputs, on the routed netlist of 2.0
+# the clock report and the broken inputs, on the routed netlist of 2.1
 r2-gatelevel: r2-finish
 	$(MAKE) --no-print-directory $(R2_CHECK_VARS) scan-sim four-state power-ratios clock-report bad-cases-routed
 
@@ -76,7 +76,7 @@ r2-gatelevel: r2-finish
 # Hand-off constraints on an unclocked flop
 # ------------------------------------------------------------------------------
 
-# A copy of the netlist of release 2.0 with one spare flop clocked by the core
+# A copy of the netlist of release 2.1 with one spare flop clocked by the core
 # reset input: the hand-off SDC check must fail on that flop and pass on the
 # netlist itself.
 R2_UNCLOCKED_CASE = tests/cases/handoff_unclocked_2v0_bad

@@ -1,8 +1,8 @@
 # ==============================================================================
-# spares2.mk  Spare inventory and revision straps of release 2.0
+# spares2.mk  Spare inventory and revision straps of release 2.1
 # ==============================================================================
 
-# The flow of release 2.0 places the spares and the straps (flow/spares.tcl,
+# The flow of release 2.1 places the spares and the straps (flow/spares.tcl,
 # flow/straps.tcl), and these targets judge its routed DEF in R2_LAYOUT.
 # Every pair stands side by side, so no pair is listed apart.
 R2_SPARE_INVENTORY = python3 scripts/spare_inventory.py --plan flow/spares.plan --reach 150 \
@@ -18,7 +18,7 @@ r2-spares: $(R2_LAYOUT)/spares.tsv
 
 $(R2_LAYOUT)/spares.tsv: $(R2_LAYOUT)/6_final.def scripts/spare_inventory.py flow/spares.plan
 	$(R2_SPARE_INVENTORY) $< $@.part --clusters $(R2_LAYOUT)/spare_clusters.tsv > $(R2_LAYOUT)/spares.txt || \
-	    { cat $(R2_LAYOUT)/spares.txt; echo "FAIL  the spare inventory of release 2.0"; exit 1; }
+	    { cat $(R2_LAYOUT)/spares.txt; echo "FAIL  the spare inventory of release 2.1"; exit 1; }
 	cat $(R2_LAYOUT)/spares.txt
 	mv $@.part $@
 

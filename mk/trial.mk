@@ -2,9 +2,9 @@
 # trial.mk  Metal-only change tried on copies of the routed release
 # ==============================================================================
 
-# The trial starts from the rebuilt last release, routed, and makes no release.
-# TRIAL_FROM picks release 1.2 under build/eco2 or 2.0 under build/r2, and the
-# TRIAL_START_ variables can point it at another copy.
+# The trial starts from a rebuilt release, routed, and makes no release.
+# TRIAL_FROM picks release 1.2 under build/eco2, 2.0 under build/r20/r2 or 2.1
+# under build/r2, and the TRIAL_START_ variables can point it at another copy.
 TRIAL_FROM ?= 1v2
 
 ifeq ($(TRIAL_FROM),1v2)
@@ -25,19 +25,32 @@ TRIAL_RELEASE_CONFIGS ?= $(TRIAL_START_CONFIG) signoff/pollack_cfr_1v1.toml
 else ifeq ($(TRIAL_FROM),2v0)
 
 # Release 2.0 reads revision 3, and revision 4 moves ID bits 8, 9 and 10.
-# Until it has a released digest its routed DEF is taken as built.
-TRIAL_START_RESULTS   ?= $(R2_RESULTS)
-TRIAL_START_LAYOUT    ?= $(R2_LAYOUT)
-TRIAL_START_DIGEST    ?= $(wildcard eco/release_2v0_layout.sha256)
-TRIAL_START_RTL       ?= $(RTL_2V0)
-TRIAL_START_CONFIG    ?= $(CONFIG)
+TRIAL_START_RESULTS   ?= $(R20_RESULTS)
+TRIAL_START_LAYOUT    ?= $(R20_LAYOUT)
+TRIAL_START_DIGEST    ?= eco/release_2v0_layout.sha256
+TRIAL_START_RTL       ?= $(R20_RTL)
+TRIAL_START_CONFIG    ?= signoff/pollack_cfr_2v0.toml
 TRIAL_REVISION        ?= 4
 TRIAL_PLAN            ?= flow/spares.plan
 TRIAL_STRAPS          ?= --straps $(STRAP_SIDE_BY_SIDE)
-TRIAL_RELEASE_CONFIGS ?= $(CONFIG) $(ECO2_CONFIG) signoff/pollack_cfr_1v1.toml
+TRIAL_RELEASE_CONFIGS ?= signoff/pollack_cfr_2v0.toml $(ECO2_CONFIG) signoff/pollack_cfr_1v1.toml
+
+else ifeq ($(TRIAL_FROM),2v1)
+
+# Release 2.1 reads revision 4, and revision 5 moves ID bit 8. Until it has a
+# released digest its routed DEF is taken as built.
+TRIAL_START_RESULTS   ?= $(R2_RESULTS)
+TRIAL_START_LAYOUT    ?= $(R2_LAYOUT)
+TRIAL_START_DIGEST    ?= $(wildcard eco/release_2v1_layout.sha256)
+TRIAL_START_RTL       ?= $(RTL_2V1)
+TRIAL_START_CONFIG    ?= $(CONFIG)
+TRIAL_REVISION        ?= 5
+TRIAL_PLAN            ?= flow/spares.plan
+TRIAL_STRAPS          ?= --straps $(STRAP_SIDE_BY_SIDE)
+TRIAL_RELEASE_CONFIGS ?= $(CONFIG) signoff/pollack_cfr_2v0.toml $(ECO2_CONFIG) signoff/pollack_cfr_1v1.toml
 
 else
-$(error TRIAL_FROM must be 1v2 or 2v0)
+$(error TRIAL_FROM must be 1v2, 2v0 or 2v1)
 endif
 
 

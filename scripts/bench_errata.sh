@@ -24,7 +24,7 @@ fail() {
 
 # ------------------------------------------------------------------------------
 # Builds on the release 1.0 RTL, on the copies of releases 1.1 and 1.2 and on
-# the RTL of release 2.0
+# the RTL of releases 2.0 and 2.1
 # ------------------------------------------------------------------------------
 
 rm -rf "$WORK"
@@ -36,8 +36,10 @@ make -s bench-build BENCH_DIR="$WORK/1v1" BENCH_JOBS="$JOBS" BENCH_RTL="$(echo b
     || fail "the bench does not build on release 1.1"
 make -s bench-build BENCH_DIR="$WORK/1v2" BENCH_JOBS="$JOBS" BENCH_RTL="$(echo build/eco2/src/rtl/*.v)" \
     || fail "the bench does not build on release 1.2"
-make -s bench-build BENCH_DIR="$WORK/2v0" BENCH_JOBS="$JOBS" BENCH_RTL="$(echo rtl/*.v)" \
+make -s bench-build BENCH_DIR="$WORK/2v0" BENCH_JOBS="$JOBS" BENCH_RTL="$(echo releases/2v0/rtl/*.v)" \
     || fail "the bench does not build on release 2.0"
+make -s bench-build BENCH_DIR="$WORK/2v1" BENCH_JOBS="$JOBS" BENCH_RTL="$(echo rtl/*.v)" \
+    || fail "the bench does not build on release 2.1"
 
 # ------------------------------------------------------------------------------
 # Runs
@@ -86,9 +88,11 @@ for test in $TESTS; do
     run 1v2 2 "$test" 0 ""
     run 2v0 3 "$test" 1 ""
     run 2v0 3 "$test" 0 ""
+    run 2v1 4 "$test" 1 ""
+    run 2v1 4 "$test" 0 ""
 done
 
 if [ $status -ne 0 ]; then
     fail "a workaround failed, or a sequence without it did not fail on release 1.0 alone"
 fi
-echo "BENCH ERRATA PASS: every workaround passes on releases 1.0, 1.1, 1.2 and 2.0, and without it fails on 1.0 ($((SECONDS - start)) s)"
+echo "BENCH ERRATA PASS: every workaround passes on releases 1.0, 1.1, 1.2, 2.0 and 2.1, and without it fails on 1.0 ($((SECONDS - start)) s)"

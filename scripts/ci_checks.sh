@@ -39,7 +39,7 @@ check_verdict() {
 }
 
 # ------------------------------------------------------------------------------
-# Model, testbench, coverage and mutants of release 2.0
+# Model, testbench, coverage and mutants of release 2.1
 # ------------------------------------------------------------------------------
 
 check model       make -s model-test
@@ -52,7 +52,7 @@ check frozen_release make -s bench-frozen
 check errata      make -s bench-errata
 
 # ------------------------------------------------------------------------------
-# Synthesis, floorplan and placement of release 2.0 with scan stitched
+# Synthesis, floorplan and placement of release 2.1 with scan stitched
 # ------------------------------------------------------------------------------
 
 check place       make -s r2-place

@@ -9,7 +9,7 @@ cd "$(dirname "$0")/.."
 status=0
 
 # ------------------------------------------------------------------------------
-# Releases 1.0, 1.1 and 1.2
+# Releases 1.0, 1.1, 1.2 and 2.0
 # ------------------------------------------------------------------------------
 
 # Release 1.0 rebuilt from its frozen RTL and scripts, the ECO of release 1.1
@@ -21,6 +21,10 @@ make eco2-start || exit 1
 make eco2-layout || exit 1
 make r2-start || exit 1
 
+# Release 2.0 rebuilt from its frozen RTL, held to its released DEF. Release
+# 2.1 keeps its outline and pins.
+make r20-release-check || exit 1
+
 # The ECO stages on their broken inputs, and the frozen and equivalence
 # checks of release 1.2 against the rebuilt 1.1
 make eco-bad-cases || status=1
@@ -29,7 +33,7 @@ make eco2-spares-tiehi || status=1
 signoff run signoff/pollack_cfr_1v2.toml --only frozen,equiv --out "${BUILD:-build}/so_frozen_1v2" || status=1
 
 # ------------------------------------------------------------------------------
-# Release 2.0 from its RTL
+# Release 2.1 from its RTL
 # ------------------------------------------------------------------------------
 
 # Synthesis to GDS with the spares and straps placed by the flow, the spare
@@ -38,10 +42,10 @@ make r2-finish r2-spares r2-picture || exit 1
 make r2-release-check || status=1
 make r2-spares-bad || status=1
 
-# The metal-only path tried on copies of the routed release 2.0. Its DRC with
+# The metal-only path tried on copies of the routed release 2.1. Its DRC with
 # the kit's extra rules takes about an hour, so it runs beside the rest.
 trial_log="${BUILD:-build}/trial.log"
-make trial TRIAL_FROM=2v0 > "$trial_log" 2>&1 &
+make trial TRIAL_FROM=2v1 > "$trial_log" 2>&1 &
 trial=$!
 
 # The feed points of the committed configuration must be this layout's
@@ -51,7 +55,7 @@ if ! python3 scripts/power_sources.py build/r2/layout/6_final.def | diff -q - si
 fi
 
 # ------------------------------------------------------------------------------
-# Sign-off of release 2.0
+# Sign-off of release 2.1
 # ------------------------------------------------------------------------------
 
 # The sign-off command, then the project's own scripts, and each own check

@@ -9,8 +9,8 @@ design  = "design.json"
 # Layout results
 # ------------------------------------------------------------------------------
 
-# Release 2.0 is built from the RTL in rtl/ under build/r2; releases 1.1 and
-# 1.2 keep their own configurations. -D layout=FOLDER judges a copy of the
+# Release 2.1 is built from the RTL in rtl/ under build/r2; releases 1.1, 1.2
+# and 2.0 keep their own configurations. -D layout=FOLDER judges a copy of the
 # results elsewhere, and -D power_corner=CORNER takes power and IR drop at
 # another corner of the kit.
 [vars]
@@ -24,23 +24,24 @@ def   = "$layout/6_final.def"
 gds   = "$layout/6_final.gds"
 
 # ------------------------------------------------------------------------------
-# Frozen release 1.2
+# Frozen release 2.0
 # ------------------------------------------------------------------------------
 
-# The rebuilt release 1.2, which make checks against the released DEF. Chip
-# integration holds its outline and pins, which release 2.0 keeps.
+# The rebuilt release 2.0, which make checks against the released DEF. Chip
+# integration holds its outline and pins, those of release 1.2, which release
+# 2.1 keeps.
 # Left out of keep:
-#   netlist      synthesized afresh from the RTL of release 2.0
-#   logic        the RTL takes in the ECO logic of releases 1.1 and 1.2 and
-#                changes for power, and synthesis builds it anew
+#   netlist      synthesized afresh from the RTL of release 2.1
+#   logic        the peak search, window sweep, memory test and symbol input
+#                change, and synthesis builds the logic anew
 #   placement    every cell is placed anew
 #   clock_tree   the tree is built anew on the new placement
 #   base_layers  the cells and their sites change with the placement
 # layers is not set, because every layer is routed anew.
 [frozen]
-start  = "build/eco2/layout/6_final.def"
+start  = "build/r20/r2/layout/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "release 2.0 is a new base-layer release built from RTL; it keeps the outline, ports and pins of release 1.2, whose hand-off views chip integration holds"
+reason = "release 2.1 is a base-layer release built from RTL; it keeps the outline, ports and pins of releases 2.0 and 1.2, whose hand-off views chip integration holds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -122,7 +123,7 @@ reason = "read data held stable while the synchronized acknowledge is high"
 # holds one gap between bursts, carrier 3 silent from sample 5,437 to 5,566,
 # 130 of its 8,439 samples (1.5%); it is kept so that releases compare.
 [power]
-workload = "test=workload,revision=3"
+workload = "test=workload,revision=4"
 corner   = "$power_corner"
 from_ns  = "steady_start_ns"
 to_ns    = "steady_end_ns"

@@ -79,7 +79,8 @@
       "+test=bist +revision=4",
       "+test=reset_core +revision=4",
       "+test=reset_regport +revision=4",
-      "+test=symbols +revision=4"
+      "+test=symbols +revision=4",
+      "+test=races +revision=4"
     ]
   },
   "spec": "doc/specification.rst",

@@ -47,6 +47,15 @@ reset_regport  ``reg_rst_n`` into writes, read in the first cycle after it, R4, 
 symbols        slot, overrun and burst rules, keyed timing, frame strobe,   R2, R16,
                late symbols of a new burst dropped until the key drops,     R22
                NCO table accesses at the key drop
+races          two cases, each ending with its own ``CASE`` verdict line.
+               ``clip_resume``: clipping switched off and on twice with
+               windows held, each switch-on in cycle 4n + 41 during the
+               feedback reads of a peak at n, bit-exact, UNCLIPPED_PEAKS.
+               ``bist_race``: ``bist_start`` first high in cycle b, a
+               carrier 1 symbol at b, b + 1 or b + 2 and an access aimed
+               at b + 3 or b + 4. The start is refused with the access
+               performed and the next symbol accepted, or runs with the
+               symbol dropped
 ============== ============================================================ ==========
 
 The ``workload`` and ``two_gmsk`` runs also print the steady state of their

@@ -4,13 +4,17 @@
 
 BENCH_DIR    := build/bench
 BENCH_TOP    := pollack_cfr_tb
-BENCH_TESTS  := workload idle two_gmsk latency peaks clip_off tables bist reset_core reset_regport symbols
+BENCH_TESTS  := workload idle two_gmsk latency peaks clip_off tables bist reset_core reset_regport symbols races
 BENCH_PERIOD := 6.993
 BENCH_JOBS   ?= 4
 
 # Plusargs of every run: the ID revision of release 2.1, or that of an
 # earlier release with its RTL
 BENCH_ARGS   ?= +revision=4
+
+# Releases 1.0 to 2.0 share the faults that races holds, so the targets that
+# run the bench on their RTL leave it out.
+BENCH_TESTS_EARLIER := $(filter-out races,$(BENCH_TESTS))
 
 # ------------------------------------------------------------------------------
 # Sources and kit models
@@ -82,10 +86,12 @@ bench: $(BENCH_BINARY)
 
 # Every run on the copy of each release, which reads its own revision in ID
 bench-1v1: $(RTL_1V1)
-	@$(MAKE) --no-print-directory bench BENCH_DIR=build/bench_1v1 BENCH_RTL="$(RTL_1V1)" BENCH_ARGS=+revision=1
+	@$(MAKE) --no-print-directory bench BENCH_DIR=build/bench_1v1 BENCH_RTL="$(RTL_1V1)" BENCH_ARGS=+revision=1 \
+	    BENCH_TESTS="$(BENCH_TESTS_EARLIER)"
 
 bench-1v2: $(RTL_1V2)
-	@$(MAKE) --no-print-directory bench BENCH_DIR=build/bench_1v2 BENCH_RTL="$(RTL_1V2)" BENCH_ARGS=+revision=2
+	@$(MAKE) --no-print-directory bench BENCH_DIR=build/bench_1v2 BENCH_RTL="$(RTL_1V2)" BENCH_ARGS=+revision=2 \
+	    BENCH_TESTS="$(BENCH_TESTS_EARLIER)"
 
 # ------------------------------------------------------------------------------
 # Runs from random register state
@@ -107,7 +113,7 @@ bench-random:
 # Passes only when the checks of the faults fixed in release 1.1 fail on the
 # frozen RTL, each in its own run, and every other check passes there
 bench-frozen:
-	BENCH_TESTS="$(BENCH_TESTS)" BENCH_PERIOD=$(BENCH_PERIOD) THREADS=$(BENCH_JOBS) bash scripts/bench_frozen.sh
+	BENCH_TESTS="$(BENCH_TESTS_EARLIER)" BENCH_PERIOD=$(BENCH_PERIOD) THREADS=$(BENCH_JOBS) bash scripts/bench_frozen.sh
 
 # ------------------------------------------------------------------------------
 # Release 1.0 workarounds

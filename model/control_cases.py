@@ -4,8 +4,10 @@
 
 import copy
 
+import cfr
 import chain
 import pollack_cfr_model as model
+from arith import Memory
 from case import Case
 
 # A CONTROL write reaches the peak search within about a sample of its aim, and
@@ -265,5 +267,101 @@ def case_clip_restart(make_cases):
     if held:
         raise AssertionError("clip_restart: window %d in flight at the first switch-off" % held[0].n)
     case.freeze = freeze
+    case.control_lines = ["%06X%04X" % (k, value) for k, value in case.registers.clip_schedule]
+    return case
+
+
+# ------------------------------------------------------------------------------
+# Clipping switched on inside the feedback reads of a peak
+# ------------------------------------------------------------------------------
+
+# A switch aimed at sample k takes effect in cycle 4k + 45, so a switch-on
+# aimed at n - 1 takes effect in cycle 4n + 41, during the feedback reads of a
+# peak at n (4n + 39 to 4n + 42), which read the three newest held windows
+# first. The switch-off comes RESUME_GAP samples earlier, two more than the
+# bench needs to aim one access after another. W = 64 keeps the windows taken
+# before the switch-off held over n, so the search never stops between the
+# switches and every sample is judged with the value of its own decision cycle
+# 4m + 47, which is the rule of the model's clip_schedule.
+RESUME_WINDOW = 64
+RESUME_GAP = 16
+RESUME_SPACING = 200
+RESUME_SHIFTS = (-1, 1)
+
+# Per trial: held windows that cover the peak, and the least sum of the three
+# newest of them at the peak
+RESUME_TRIALS = ((2, 64), (3, 256))
+
+
+def switched_weights(case, power, schedule):
+    registers = copy.deepcopy(case.registers)
+    registers.clip_schedule = schedule
+    base = registers.window_base
+    taps = [case.images[4][(base + t) & 255] for t in range(registers.window_length)]
+    excess = Memory(case.images[3], 16)
+    windows, peaks, unclipped = cfr.clip_weights(power, registers, excess, taps)
+    return [(window.n, window.weight) for window in windows], peaks, unclipped, taps
+
+
+def resume_trial(case, power, threshold, first, covering, least):
+    for n in range(first, len(power) - RESUME_SPACING):
+        if not is_peak(power, threshold, n):
+            continue
+        schedule = case.registers.clip_schedule + [(n - 1 - RESUME_GAP, 0), (n - 1, 1)]
+        windows, peaks, unclipped, taps = switched_weights(case, power, schedule)
+        peak = next((peak for peak in peaks if peak.n == n), None)
+        if peak is None or peak.outcome == "unclipped":
+            continue
+        weights = dict(windows)
+        held = [cfr.Window(j, weights[j], None) for j in sorted(peak.held)]
+        if sum(1 for window in held if cfr.contribution(window, taps, n) > 0) < covering:
+            continue
+        if sum(cfr.contribution(window, taps, n) for window in held[-3:]) < least:
+            continue
+
+        # the same weights with every switch a sample earlier or later
+        moved = [switched_weights(case, power, [(k + shift, value) for k, value in schedule])
+                 for shift in RESUME_SHIFTS]
+        if all(other[0] == windows and other[2] == unclipped for other in moved):
+            return n, schedule
+    return None, None
+
+
+def case_clip_resume(make_cases):
+    case = Case("clip_resume", "")
+    base_traffic(case, 40, 15, make_cases)
+    case.registers.window_length = RESUME_WINDOW
+    case.whole_tables = ("excess",)
+    power, threshold = set_threshold(case, 0.04, make_cases)
+
+    case.registers.clip_schedule = []
+    case.trials = []
+    first = 2 * RESUME_SPACING
+    for covering, least in RESUME_TRIALS:
+        n, schedule = resume_trial(case, power, threshold, first, covering, least)
+        if n is None:
+            raise AssertionError("clip_resume: no peak with %d held windows after sample %d" % (covering, first))
+        case.registers.clip_schedule = schedule
+        case.trials.append(n)
+        first = n + RESUME_SPACING
+    case.run()
+
+    # every trial peak judged with windows held since before the switch-off
+    taps = cfr.window_taps(case.tables.window, RESUME_WINDOW, case.registers.window_base)
+    trials = []
+    for n in case.trials:
+        peak = next(peak for peak in case.result.peaks if peak.n == n)
+        if not peak.held or peak.feedback == 0 or max(peak.held) >= n - 1 - RESUME_GAP:
+            raise AssertionError("clip_resume: peak %d judged without a window held over the switches" % n)
+        covering = [window.n for window in case.result.windows
+                    if window.n in peak.held and cfr.contribution(window, taps, n) > 0]
+        names = [str(j) for j in covering]
+        trials.append("peak %d, covered by the windows of %s (S = %d, a = %d)"
+                      % (n, ", ".join(names[:-1]) + " and " + names[-1], peak.feedback, peak.weight))
+    case.description = ("Four carriers as in workload, W = 64, the threshold at the top 4%%, clipping on. "
+                        "Clipping is switched off and on again twice while windows are held, the "
+                        "switch-on %d samples after the switch-off. Each switch-on takes effect in "
+                        "cycle 4n + 41, during the feedback reads of a peak at n: %s. Each weight "
+                        "counts every held window." % (RESUME_GAP, ", and ".join(trials)))
     case.control_lines = ["%06X%04X" % (k, value) for k, value in case.registers.clip_schedule]
     return case

@@ -269,6 +269,10 @@ def case_clip_restart():
     return control_cases.case_clip_restart(sys.modules[__name__])
 
 
+def case_clip_resume():
+    return control_cases.case_clip_resume(sys.modules[__name__])
+
+
 def case_errata_drain():
     return errata_cases.case_errata_drain(sys.modules[__name__])
 
@@ -281,7 +285,7 @@ CASES = (case_workload, case_idle, case_two_gmsk, case_latency, case_latency_w64
          peaks_case.case_peaks, peaks_case.case_peaks_w64, peaks_case.case_peaks_w20,
          case_clip_off, case_reload, case_window_drain, case_window_drain_w64, case_window_drain_w2,
          case_clip_restart,
-         case_errata_drain, case_errata_restart)
+         case_errata_drain, case_errata_restart, case_clip_resume)
 
 
 # ------------------------------------------------------------------------------

@@ -142,6 +142,9 @@ module activity_monitor #(
     localparam int DELAY_RUNON_FRAMES  = 63;
     localparam int WINDOW_RUNON_CYCLES = 15;
 
+    // Memory test busy from b + 3 to b + 2,567
+    localparam int TEST_BUSY_CYCLES    = 2565;
+
     string macro_name [MACROS] = '{"u_pulse_ram", "u_phase_ram", "u_nco_ram_a", "u_nco_ram_b",
                                    "u_delay_ram", "u_excess_ram", "u_window_fb_ram", "u_window_apply_ram"};
     string gate_name [GATES];
@@ -264,6 +267,8 @@ module activity_monitor #(
     bit [6:0]  length_d1;
     bit [7:0]  base_reg_d1;
     bit        busy_d1;
+    bit        test_start_d1, test_traffic_d1, test_busy_d1;
+    int        test_rise = -1;
 
     // Expected gate states of the previous cycles
     bit sum_state, sum_d1;
@@ -378,6 +383,8 @@ module activity_monitor #(
         bit [32:0] excess;
         bit [31:0] shifted;
         bit        take_now;
+        bit        test_start;
+        bit        test_traffic;
         bit        lane_present;
         bit        writeback_next;
 
@@ -415,6 +422,8 @@ module activity_monitor #(
         phase3 = !R1 && t >= 7 && q == 2;
 
         expect_gate = '0;
+        test_start  = 1'b0;
+        test_traffic = 1'b0;
         lane_present = 1'b0;
         expect_men  = '0;
         nco_last_read = '0;
@@ -538,7 +547,8 @@ module activity_monitor #(
             // -----------------------------------------------------------------
 
             // x(n) in cycle 4n + 39, P(n) judged in 4n + 43, excess read in
-            // 4n + 44, peak decided in 4n + 47, slot clock in 4n + 48.
+            // 4n + 44, peak decided in 4n + 47, slot clock in 4n + 48. Only
+            // the decision reads CLIP_ENABLE.
             if (!R1 && t >= 7) begin
                 if ((t - X_ENTERS) % 4 == 0) begin
                     n = (t - X_ENTERS) / 4;
@@ -557,7 +567,7 @@ module activity_monitor #(
                     if (n - 1 >= -8 && captured[ring(n)] && captured[ring(n - 1)] && search_state
                         && search_since <= 4 * n + X_ENTERS - 4) begin
                         excess = {1'b0, power[ring(n)]} - {1'b0, cfr_threshold};
-                        candidate[ring(n)] = clip_enable && !excess[32] && excess[31:0] != 0
+                        candidate[ring(n)] = !excess[32] && excess[31:0] != 0
                                              && power[ring(n)] >= power[ring(n - 1)];
                         if (candidate[ring(n)]) begin
                             shifted = excess[31:0] >> cfr_shift;
@@ -637,7 +647,8 @@ module activity_monitor #(
 
             // -----------------------------------------------------------------
             // Window reads: sweep of sample k in the access cycles 4k + 39 to
-            // 4k + 42, feedback for k and apply for k - W/2 - 3
+            // 4k + 42, feedback for k and apply for k - W/2 - 3, both whether
+            // clipping is enabled or not
             // -----------------------------------------------------------------
 
             if (!R1 && t >= 8) begin
@@ -658,8 +669,7 @@ module activity_monitor #(
                         slot_number = (sweep_base + 1 + p) % 5;
                         s = k - int'(length_d1) / 2 - 3;
                     end
-                    if (slot_used[slot_number] && t - 1 >= slot_from[slot_number] && t - 1 <= slot_to[slot_number]
-                        && (side == 1 || clip_d1)) begin
+                    if (slot_used[slot_number] && t - 1 >= slot_from[slot_number] && t - 1 <= slot_to[slot_number]) begin
                         tap = (s - slot_peak[slot_number] + int'(length_d1) / 2) & 255;
                         if (tap < int'(length_d1)) begin
                             expect_men[side == 0 ? M_FEEDBACK : M_APPLY] = 1'b1;
@@ -783,7 +793,28 @@ module activity_monitor #(
             // Memory test gate and pins (interface, Section 8)
             // -----------------------------------------------------------------
 
-            expect_gate[G_TEST] = R0 || bist_busy || (bist_start_d2 && !(R2 || bist_start_d3) && !R1);
+            test_start = bist_start_d2 && !(R2 || bist_start_d3) && !R1;
+            expect_gate[G_TEST] = R0 || bist_busy || test_start;
+
+            // The start is judged in cycle b + 2 alone. A keyed carrier, a
+            // symbol accepted in b + 1 or b + 2, CLIP_ENABLE, the window flag,
+            // a slot taken at the end of b + 2 or a running test refuses it. A
+            // symbol accepted in b + 2 shows in symbol_accept of b + 3, so the
+            // check runs a cycle late. Only an accepted start raises the busy
+            // flag, in b + 3, and it stays high to b + 2,567.
+            test_traffic = any_keyed || symbol_accept || clip_enable || window_in_flight || expect_gate[G_SLOT]
+                           || bist_busy;
+            if (!R1) begin
+                if (bist_busy && !test_busy_d1 && !(test_start_d1 && !test_traffic_d1 && !symbol_accept))
+                    report("memory test busy without a start accepted in the cycle before");
+                if (!bist_busy && test_start_d1 && !test_traffic_d1 && !symbol_accept)
+                    report("memory test start accepted, busy low in the next cycle");
+                if (bist_busy && !test_busy_d1)
+                    test_rise = cycle;
+                if (!bist_busy && test_busy_d1 && test_rise >= 0 && cycle - test_rise != TEST_BUSY_CYCLES)
+                    report($sformatf("memory test busy for %0d cycles, specified %0d", cycle - test_rise,
+                                     TEST_BUSY_CYCLES));
+            end
 
             for (int j = 0; j < MACROS; j++) begin
                 expect_gate[G_READ + j] = (men_d1[j] && !wen_d1[j]) || (bist_en_d1[j] && bist_men_d1[j] && bist_ren_d1[j]);
@@ -1086,6 +1117,11 @@ module activity_monitor #(
         length_d1    = window_length;
         base_reg_d1  = window_base;
         busy_d1      = busy;
+        test_start_d1   = test_start;
+        test_traffic_d1 = test_traffic;
+        test_busy_d1    = bist_busy;
+        if (R0)
+            test_rise = -1;
         base_actual_d1   = gate[G_BASE];
         window_actual_d1 = gate[G_WINDOW];
         sum_actual_d1    = gate[G_SUM];

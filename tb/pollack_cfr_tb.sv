@@ -210,14 +210,17 @@ module pollack_cfr_tb;
     class BenchLog;
         int    errors = 0;
         int    by_check[string];
+        string first_of_check[string];
         string first[$];
 
         function void add(input string tag, input string line);
             errors++;
-            if (by_check.exists(tag))
+            if (by_check.exists(tag)) begin
                 by_check[tag]++;
-            else
+            end else begin
                 by_check[tag] = 1;
+                first_of_check[tag] = line;
+            end
             if (first.size() < 6)
                 first.push_back(line);
             if (errors <= 25)
@@ -899,9 +902,9 @@ module pollack_cfr_tb;
         end
     endtask
 
-    // A CONTROL write for sample k takes effect from cycle 4k + 45: the
-    // candidate test of x(k) in 4k + 43 sees the old value, the search gate
-    // decision in 4k + 46 and the peak decision of x(k) the new one.
+    // A CONTROL write for sample k takes effect from cycle 4k + 45, so the
+    // search gate decision in 4k + 46 and the peak decision of x(k) in
+    // 4k + 47 see the new value, and the peak decision of x(k - 1) the old one.
     localparam int CONTROL_START = 42;
 
     task automatic control_at(input int sample, input logic [31:0] value);
@@ -2686,6 +2689,178 @@ module pollack_cfr_tb;
     endtask
 
     // =========================================================================
+    // Races with CLIP_ENABLE and the memory-test start
+    // =========================================================================
+
+    // Each case runs under a check of its own name.
+    function automatic void case_verdict(input string name, input int errors_before);
+        if (bench_log.errors == errors_before)
+            $display("CASE %s PASS", name);
+        else
+            $display("CASE %s FAIL, %0d errors, the first: %s", name, bench_log.errors - errors_before,
+                     bench_log.first_of_check.exists(name) ? bench_log.first_of_check[name] : "under another check");
+    endfunction
+
+    // Clipping switched off and on again twice while windows are held. Each
+    // switch-on is aimed at sample n - 1 of a peak at n, so it takes effect in
+    // cycle 4n + 41, during the feedback reads of the peak, and the weight
+    // must still count every held window.
+    task automatic clip_resume();
+        load_case("clip_resume");
+        load_schedule("clip_resume", 1'b0);
+        play_setup(1'b0);
+        wait_idle();
+
+        compare_composite = 1'b0;
+        start_traffic(1'b1);
+        for (int i = 0; i < control_count; i++) begin
+            control_at(int'(control_words[i][39:16]), control_words[i][15:0]);
+            $display("clip_resume: CONTROL = %0d from cycle T0+%0d, which is 4n + %0d for sample n = %0d",
+                     control_words[i][15:0], aimed_start + 3 - traffic_start,
+                     aimed_start + 3 - traffic_start - 4 * (int'(control_words[i][39:16]) + 1),
+                     int'(control_words[i][39:16]) + 1);
+        end
+        wait_traffic();
+        check_final("clip_resume after the traffic");
+        $display("clip_resume: %0d samples compared, %0d mismatches%s",
+                 DELAY_LINE_SAMPLES + sample_count + TAIL_SAMPLES, mismatches,
+                 mismatches > 0 ? $sformatf(", the first at sample %0d", first_mismatch) : "");
+    endtask
+
+    // Memory-test start with b the first cycle of bist_start high, held for
+    // hold cycles, and a carrier 1 symbol in cycle b + lead. The start is
+    // judged in b + 2 alone. A symbol at b or b + 1 refuses it, and then the
+    // access of the trial, which meets cycle b + meet, must see no test: a
+    // table access is performed, STATE bit 9 reads 0, and a carrier 2 symbol
+    // four cycles after the first starts its burst. A symbol at b + 2 is
+    // dropped by the test, which a CONTROL = 1 write taking effect in b + meet
+    // must not stop.
+    localparam int RACE_TABLE_WRITE = 0;
+    localparam int RACE_TABLE_READ  = 1;
+    localparam int RACE_STATE       = 2;
+    localparam int RACE_CONTROL     = 3;
+
+    // Cycle of each kind of access, after its cycle a, in which it meets the start
+    localparam int RACE_MEETS [4] = '{2, 2, 4, 3};
+
+    task automatic race_trial(input int hold, input int lead, input int kind, input int meet);
+        logic [13:0] row;
+        logic [31:0] kept;
+        logic [31:0] data;
+        logic [31:0] result;
+        logic [31:0] status;
+        logic [31:0] state;
+        bit          refused;
+        bit          write;
+        logic [13:0] address;
+        int          slot;
+        int          start;
+        string       access;
+        string       what;
+
+        case (kind)
+            RACE_TABLE_WRITE: access = "table write";
+            RACE_TABLE_READ:  access = "table read";
+            RACE_STATE:       access = "STATE read";
+            default:          access = "CONTROL = 1";
+        endcase
+        what    = $sformatf("bist_race, bist_start high in b to b + %0d, symbol at b + %0d, %s meeting b + %0d",
+                            hold - 1, lead, access, meet);
+        refused = lead < 2;
+        if (!table_sample(3, row, kept))
+            fail("bist_race: the setup writes no non-zero excess-gain row");
+        write   = kind == RACE_TABLE_WRITE || kind == RACE_CONTROL;
+        address = kind == RACE_STATE ? ADDR_STATE : kind == RACE_CONTROL ? ADDR_CONTROL : row;
+        data    = kind == RACE_CONTROL ? 32'h1 : kind == RACE_TABLE_WRITE ? ~kept & 32'hFFFF : 32'h0;
+
+        wait_idle();
+        status_clear();
+        do @(negedge clk); while (sym_frame !== 1'b1);
+        slot  = cycle + 2 * FRAME_LENGTH + 4;
+        start = slot - lead;
+        memory_test_arm = !refused;
+        fork
+            aimed_access(start + meet - RACE_MEETS[kind], write, address, data, result);
+            begin
+                while (cycle < start) @(negedge clk);
+                bist_start = 1'b1;
+                memory_zero_open();
+                repeat (hold) @(negedge clk);
+                bist_start = 1'b0;
+            end
+            begin
+                drive_at(slot, 16'h0011);
+                if (refused)
+                    drive_at(slot + 4, 16'h0012);
+            end
+        join
+        repeat (20) @(negedge clk);
+        reg_read(ADDR_STATUS, status);
+        reg_read(ADDR_STATE, state);
+        $display("%s: STATUS %h, STATE %h, access returned %h", what, status & 32'hF, state & 32'h3FF, result);
+
+        if (refused) begin
+            if ((status & 32'hF) !== BIST_REFUSED)
+                fail($sformatf("%s: STATUS %h, BIST_REFUSED alone expected", what, status & 32'hF));
+            if ((state & 32'h3FF) !== 32'h6)
+                fail($sformatf("%s: STATE %h, carriers 1 and 2 keyed and no test expected", what, state & 32'h3FF));
+            if (kind == RACE_STATE && result[9] !== 1'b0)
+                fail($sformatf("%s: STATE read %h with bit 9 set", what, result));
+            if (kind == RACE_TABLE_READ && (result & 32'hFFFF) !== (kept & 32'hFFFF))
+                fail($sformatf("%s: read %h, expected %h", what, result, kept));
+            if (kind == RACE_TABLE_WRITE) begin
+                reg_expect(row, data, 32'hFFFF, {what, ", row read back"});
+                reg_write(row, kept);
+            end
+            if (bist_done !== 1'b0 || bist_fail !== 1'b0)
+                fail($sformatf("%s: bist_done or bist_fail changed by a refused start", what));
+        end else begin
+            if ((status & 32'hF) !== SYMBOL_DROPPED)
+                fail($sformatf("%s: STATUS %h, SYMBOL_DROPPED alone expected", what, status & 32'hF));
+            if ((state & 32'h3FF) !== STATE_BIST)
+                fail($sformatf("%s: STATE %h, the test running and no carrier keyed expected", what,
+                               state & 32'h3FF));
+            reg_expect(ADDR_CONTROL, 32'h1, 32'h1, {what, ", CONTROL"});
+            if (bist_done !== 1'b0)
+                fail($sformatf("%s: bist_done not cleared by an accepted start", what));
+            bist_expect_done(start, what);
+            reg_expect(ADDR_STATE, 32'h0, 32'h3FF, {what, ", STATE after the test"});
+            status_expect(SYMBOL_DROPPED, {what, ", after the test"});
+            reg_write(ADDR_CONTROL, 32'h0);
+        end
+    endtask
+
+    task automatic bist_race();
+        reg_write(ADDR_CONTROL, 32'h0);
+
+        // Refused by a symbol at b or b + 1
+        race_trial(1, 1, RACE_TABLE_WRITE, 3);
+        race_trial(2, 1, RACE_TABLE_READ, 4);
+        race_trial(3, 0, RACE_STATE, 3);
+        race_trial(1, 1, RACE_STATE, 4);
+
+        // Run, with the symbol at b + 2 dropped
+        race_trial(1, 2, RACE_CONTROL, 3);
+        race_trial(3, 2, RACE_CONTROL, 4);
+    endtask
+
+    task automatic test_races();
+        int errors_before;
+
+        check_tag = "clip_resume";
+        errors_before = bench_log.errors;
+        clip_resume();
+        case_verdict("clip_resume", errors_before);
+
+        wait_idle();
+        check_tag = "bist_race";
+        errors_before = bench_log.errors;
+        bist_race();
+        case_verdict("bist_race", errors_before);
+        check_tag = "other";
+    endtask
+
+    // =========================================================================
     // Main
     // =========================================================================
 
@@ -2704,8 +2879,8 @@ module pollack_cfr_tb;
             "latency":   watchdog_cycles = 500000;
             "tables":    watchdog_cycles = 550000;
             "bist":      watchdog_cycles = 400000;
-            "peaks", "clip_off", "reset_core", "reset_regport", "symbols", "errata_drain", "errata_restart":
-                         watchdog_cycles = 300000;
+            "peaks", "clip_off", "reset_core", "reset_regport", "symbols", "errata_drain", "errata_restart",
+            "races":     watchdog_cycles = 300000;
             default: begin
                 fail({"unknown test ", test_name});
                 finish_run();
@@ -2819,6 +2994,14 @@ module pollack_cfr_tb;
         wait (test_ready);
         if (test_name == "symbols") begin
             test_symbols();
+            finish_run();
+        end
+    end
+
+    initial begin : run_races
+        wait (test_ready);
+        if (test_name == "races") begin
+            test_races();
             finish_run();
         end
     end

@@ -153,10 +153,15 @@ argument.
        has been low for four ``reg_clk`` cycles, longer than the core needs to
        see the withdrawn request and drop its acknowledge. The core completes
        no access whose request fell while it ran (interface 4 and 9.2). The
-       design already did this, so nothing changed.
+       design already did this, so nothing changed. A one-edge reset is
+       outside the limit of interface 9.2, which holds ``reg_rst_n`` low for
+       at least three cycles, because ``reg_ack`` can still rise in cycle
+       ``r + 2`` with the acknowledge of the interrupted read, and a request
+       raised in ``r + 1`` would take it. The four-cycle wait covers the core
+       side.
      - ``reset_regport``: one-edge ``reg_rst_n`` at every offset of a read,
-       then a read or a write in the first cycle after it, each with its own
-       data. A copy whose front end does not wait fails it.
+       then a read or a write raised as soon as ``reg_ack`` is seen low, each
+       with its own data. A copy whose front end does not wait fails it.
    * - R13
      - A core reset or a memory test leaves old samples, or test patterns, in
        the delay line, and with b = 1 they leave at full amplitude for 36

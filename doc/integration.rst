@@ -729,36 +729,27 @@ it trusts ``bist_done``.
 ============
 
 ``scan_en`` high selects scan shift on every flop and opens every clock gate.
-The chains run from ``scan_in[i]`` to ``scan_out[i]`` without inversion. The
-chains of the routed netlist are given below, as the scan shift simulation of
-run r10 found them.
-
-=========== ========= ===============
-Chains      Clock     Flops per chain
-=========== ========= ===============
-0, 1, 3, 5  clk       728
-2, 4, 6     clk       727
-7           reg_clk   91
-=========== ========= ===============
+The chains run from ``scan_in[i]`` to ``scan_out[i]`` without inversion. Their
+lengths, as the scan shift simulation measured them on the routed layout, are
+given in the specification (Section 10).
 
 Shift runs at 25 MHz on both clocks, with the 18 ns port budgets of the shift
-mode, so the longest chain loads in 728 cycles (29.1 us). The simulation
-drove both clocks with common edges and held ``rst_n`` and ``reg_rst_n`` high.
-Only the shift was simulated. No capture pattern and no fault coverage have
-been produced.
+mode, so a chain loads in as many 40 ns cycles as it holds flops. The scan
+shift simulation drives both clocks with common edges and holds ``rst_n`` and
+``reg_rst_n`` high. Only the shift is simulated. No capture pattern and no
+fault coverage have been produced.
 
-9. Errata of release 1.0
-========================
+9. Errata of releases 1.0 and 2.0
+=================================
 
-A block of release 1.0 reads 0x50430004 from ``ID``, with bits 15:8 zero
-(interface specification, Section 5). Release 1.1 reads 0x50430104 and
-release 1.2 reads 0x50430204. Four faults of release 1.0 are known. Two of
-them are corrected in the RTL of release 1.1, which release 1.2 keeps, and
+Software tells a block's release by ``ID`` bits 15:8 (interface
+specification, Section 5). Four faults of release 1.0 are known. Two of them
+are corrected in the RTL of release 1.1, which the later releases keep, and
 the other two are left as they are and stated in the specifications. They are
 listed below.
 
 ==== ================================================ ============== ===============================
-ID   Fault                                            1.1 and 1.2    Workaround on release 1.0
+ID   Fault                                            1.1 and later  Workaround on release 1.0
 ==== ================================================ ============== ===============================
 R20  window length written just after the last        corrected      disable clipping as for R21,
      window moves the last write-backs                               read ``STATE`` bit 8 as 0
@@ -772,15 +763,31 @@ R23  outputs follow the reset pipeline, not the       same, cycles   ignore outp
      reset pin                                        stated         for four cycles
 ==== ================================================ ============== ===============================
 
-The workarounds below were derived from the RTL of release 1.0 and its
-schedule. Those of R20 and R21 were then played on the RTL of both releases
-(``make bench-errata``, verification notes Section 1.2). On release 1.0 the
-output stayed bit-exact with them and went wrong without them. They hold on
-release 1.1 too, so software may keep them. The R20 runs showed that reading
-``STATE`` alone, as first written here, protects the length write but can
-leave a false peak for the next ``CONTROL`` = 1, so the R20 workaround now
-takes the first steps of the R21 workaround as well. The workarounds of R22
-and R23 were not simulated.
+The workarounds of release 1.0 were derived from its RTL and schedule. Those
+of R20 and R21 were then played on the RTL of releases 1.0 and 1.1 (``make
+bench-errata``, verification notes Section 1.2). On release 1.0 the output
+stayed bit-exact with them and went wrong without them. They hold on release
+1.1 too, so software may keep them. The R20 runs showed that reading
+``STATE`` alone protects the length write but can leave a false peak for the
+next ``CONTROL`` = 1, so the R20 workaround takes the first steps of the R21
+workaround as well. The workarounds of R22 and R23 were not simulated.
+
+Two faults of release 2.0, which releases 1.0 to 1.2 share, are corrected in
+the RTL of release 2.1. They are listed below. Their workarounds were derived
+from the RTL of release 2.0, serve on releases 1.0 to 1.2 as well, and were
+not simulated.
+
+================================================ ============== ===============================
+Fault                                            2.1            Workaround on release 2.0
+================================================ ============== ===============================
+a weight is formed without the windows held for  corrected      after ``CONTROL`` = 0, read
+it when ``CLIP_ENABLE`` rises inside the                        ``STATE`` until bit 8 reads 0
+feedback reads of its peak (Section 9.5)                        before ``CONTROL`` = 1
+a memory-test start refused after it was taken   corrected      write ``CONTROL`` only before
+drops symbols and refuses table accesses                        ``bist_start`` rises, with its
+(Section 9.6)                                                   ``reg_ack`` seen, or after step
+                                                                5 of Section 7
+================================================ ============== ===============================
 
 9.1 Window length after the last window (R20)
 ---------------------------------------------
@@ -919,6 +926,44 @@ in its slot in the first two cycles of a core reset is accepted and then
 cleared. Logic at the top that watches these outputs ignores them for those
 cycles after it asserts a reset, and the formatter counts every symbol from
 the first reset cycle on as lost and realigns on ``sym_frame`` (Section 4).
+
+9.5 Weight without its held windows (release 2.0)
+-------------------------------------------------
+
+In release 2.0 the feedback-window reads of sample ``n``, in cycles ``4n + 39``
+to ``4n + 42`` (specification, Section 4.8), are made only while
+``CLIP_ENABLE`` is high, and the candidate test in cycle ``4n + 43`` and the
+peak decision in cycle ``4n + 47`` each read ``CLIP_ENABLE`` again. When a
+``CONTROL`` = 1 write takes effect inside the reads of a peak while slots are
+still held from before ``CONTROL`` = 0, the reads skipped before it are missing
+from ``S(n)``. The weight is then too large, every sample of its window is
+scaled by it, and later weights and refusals follow from it.
+
+The fault needs a slot held when ``CLIP_ENABLE`` rises. While clipping is
+disabled no slot is taken, so once ``STATE`` bit 8 reads 0 after ``CONTROL`` = 0
+no slot is held until the next ``CONTROL`` = 1. The read starts at least 20
+cycles after the cycle ``a + 4`` of the ``CONTROL`` write (interface
+specification, Section 4), so it also sees the slot of a peak decided just
+before the write took effect. Steps 2, 3 and 6 of Section 9.2 do this.
+
+9.6 Memory-test start refused after it was taken (release 2.0)
+--------------------------------------------------------------
+
+In release 2.0 the memory test takes its start in cycle ``a_b + 2``, with
+``a_b`` the first cycle of ``bist_start`` high at the pin, and judges the
+keyed carriers, ``CLIP_ENABLE`` and the window flag again in ``a_b + 3`` and
+``a_b + 4`` with its busy flag already high. A start refused there sets
+``BIST_REFUSED`` as it should, but its busy flag drops a symbol at the pins in
+``a_b + 2`` or ``a_b + 3``, refuses a table access whose cycle ``a + 2`` falls
+in ``a_b + 3`` or ``a_b + 4`` and shows as ``STATE`` bit 9 in those cycles. A
+dropped symbol is lost, and its burst never starts.
+
+The late refusal needs a ``CONTROL`` write whose cycle ``a + 3`` falls in
+``a_b + 2`` to ``a_b + 4``, or a symbol accepted from the pins in ``a_b`` or
+``a_b + 1``. The order of Section 7 presents no symbol and writes ``CONTROL``
+= 0 before the test. Software that keeps every other ``CONTROL`` write before
+the rise of ``bist_start``, with its ``reg_ack`` seen, or after step 5, and
+makes no table access in between, avoids the fault.
 
 10. Metal-only changes
 ======================

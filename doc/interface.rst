@@ -135,7 +135,7 @@ has a read side effect.
 ======= ================= ====== ============ =============================================
 Address Name              Access Reset        Contents
 ======= ================= ====== ============ =============================================
-0x0000  ID                RO     0x50430204   fields below
+0x0000  ID                RO     0x50430404   fields below
 0x0001  CONTROL           RW     0            bit 0 CLIP_ENABLE
 0x0002  STATUS            RW1C   0            sticky events, see below
 0x0003  STATE             RO     0            bits [7:0] carrier keyed, bit 8 window in flight
@@ -150,20 +150,20 @@ Address Name              Access Reset        Contents
 ======= ================= ====== ============ =============================================
 
 The ``ID`` register identifies the block and its release. Its fields are
-listed below, with the value of the build with ``CARRIERS = 4``.
+listed below, with the value of the build with ``CARRIERS = 4``, which reads
+0x50430404 (0x50430408 with ``CARRIERS = 8``).
 
 ===== ========= ======= ===================================================
 Bits  Field     Value   Meaning
 ===== ========= ======= ===================================================
 31:16 DEVICE    0x5043  Pollack-CFR
-15:8  REVISION  2       release, set in metal: 0 for release 1.0, 1 for
-                        release 1.1, 2 for release 1.2
+15:8  REVISION  4       release, set in metal (table below)
 7:4   -         0
 3:0   CARRIERS  4       number of carriers present, 4 to 8
 ===== ========= ======= ===================================================
 
-Software tells the releases apart by bits 15:8 alone. The reads of the three
-releases are listed below.
+Software tells the releases apart by bits 15:8 alone. The reads of every
+release with ``CARRIERS = 4`` are listed below.
 
 ======= ========== ==========================================================
 Release ID         Revision field
@@ -171,29 +171,50 @@ Release ID         Revision field
 1.0     0x50430004 constant in the logic
 1.1     0x50430104 constant in the logic
 1.2     0x50430204 tie cells, one tie-high and one tie-low for each bit
+2.0     0x50430304 tie cells
+2.1     0x50430404 tie cells
 ======= ========== ==========================================================
 
 From release 1.2 each bit of the field is connected to one of its two tie
 cells, so a later revision is made by a change of metal alone and leaves the
-logic as it is. Releases 1.1 and 1.2 behave alike apart from this field. The
-faults of release 1.0 and their workarounds are listed in the integration
-notes (Section 9).
+logic as it is. Releases 1.1, 1.2 and 2.0 behave alike apart from this field.
+Release 2.1 differs from release 2.0 in two rules: ``CLIP_ENABLE`` is judged
+once for each sample, in its peak decision (Section 7), and a memory-test
+start is judged in one cycle, so that a refused start changes nothing but
+``BIST_REFUSED`` (Section 8). The faults of releases 1.0 and 2.0 and their
+workarounds are listed in the integration notes (Section 9).
 
-The ``STATUS`` bits are listed below. Writing 1 to a sticky bit clears it.
+The ``STATUS`` bits are listed below. Writing 1 to a sticky bit clears it. A
+sticky bit is set from the cycle given in the table, counted from the cycle
+``t`` in which the symbol is at the pins, the first cycle ``a`` of the refused
+access (Section 4) or the first cycle ``a_b`` in which ``bist_start`` is high
+at the pin.
 
-===== ================= ====== ===============================================
-Bit   Name              Kind   Set by
-===== ================= ====== ===============================================
-0     SYMBOL_DROPPED    sticky symbol off its slot, absent carrier, or during memory test
-1     OVERRUN           sticky second symbol within 528 cycles, or a new burst
-                               while the carrier is still keyed
-2     ACCESS_REFUSED    sticky table, window length or window base access refused
-3     BIST_REFUSED      sticky bist_start while refused (Section 8)
-4     BIST_DONE         RO     copy of bist_done
-5     BIST_FAIL         RO     copy of bist_fail
-15:8  BIST_FAIL_RAM     RO     one fail bit per macro, in the order of Section 6
-                               of the specification (bit 8 u_pulse_ram)
-===== ================= ====== ===============================================
+===== ================= ====== ============ ===========================================
+Bit   Name              Kind   Set from     Set by
+===== ================= ====== ============ ===========================================
+0     SYMBOL_DROPPED    sticky ``t + 3``    symbol off its slot, for an absent carrier,
+                                            or during the memory test (Section 8)
+1     OVERRUN           sticky ``t + 3``    second symbol within 528 cycles, or a new
+                                            burst while the carrier is still keyed
+2     ACCESS_REFUSED    sticky ``a + 3``    table, window length or window base access
+                                            refused (Section 6)
+3     BIST_REFUSED      sticky ``a_b + 4``  start of the memory test refused (Section 8)
+4     BIST_DONE         RO     -            copy of ``bist_done``
+5     BIST_FAIL         RO     -            copy of ``bist_fail``
+15:8  BIST_FAIL_RAM     RO     -            one fail bit per macro, in the order of
+                                            Section 6 of the specification (bit 8
+                                            ``u_pulse_ram``)
+===== ================= ====== ============ ===========================================
+
+A write of 1 whose cycle ``a + 2`` is the cycle before a bit is set leaves the
+bit set. For example, ``SYMBOL_DROPPED`` is set from cycle ``t + 3`` for a
+symbol at the pins in cycle ``t``, so a clearing write whose cycle ``a + 2`` is
+``t + 2`` leaves it set. ``BIST_DONE`` and ``BIST_FAIL`` change in the same
+cycle as their pins. A peak ``n`` that is refused for want of a slot (Section
+4.7 of the specification) is counted in ``UNCLIPPED_PEAKS`` from cycle
+``4n + 50`` on the count of Section 2.1 of the specification, so a write of
+``UNCLIPPED_PEAKS`` whose cycle ``a + 2`` is ``4n + 49`` leaves the count at 1.
 
 6. Tables
 =========
@@ -215,11 +236,13 @@ Address       Table                        Data                             Allo
 and writes. A write of ``WINDOW_LENGTH`` whose whole 32-bit value is odd or
 outside 2 to 64 is refused too. A write of ``WINDOW_LENGTH`` with carriers
 keyed is performed when the guard allows it, and leaves the output unchanged
-(Section 4.9 of the specification). Every table access is also refused while the
-memory test runs, from two cycles before the macros' BIST enable rises to the
-cycle after it falls. The readers' guard is judged in cycle ``a + 1`` of the
-access (Section 4), and the memory-test condition in cycle ``a + 2``, in which
-the access reaches the table. A refused access is acknowledged, changes
+(Section 4.9 of the specification). For an accepted memory test, every table
+access whose cycle ``a + 2`` falls in ``a_b + 3`` to ``a_b + 2,567`` is refused,
+where ``a_b`` is the first cycle of ``bist_start`` high at the pin (Section 8).
+``WINDOW_LENGTH`` and ``WINDOW_BASE`` are registers, so the memory test does
+not refuse them. The readers' guard is judged in cycle ``a + 1`` of the access
+(Section 4), and the memory-test condition in cycle ``a + 2``, in which the
+access reaches the table. A refused access is acknowledged, changes
 nothing, reads as zero and sets ``ACCESS_REFUSED``. A write returns zero on
 ``reg_rdata``.
 
@@ -252,7 +275,8 @@ whose cycle ``a + 4`` falls in ``F + 6`` or earlier returns bit 8 high. Release
 ===============================
 
 The outcome where two requests meet on one register, table or resource is
-given below.
+given below. Here ``a_b`` is the first cycle in which ``bist_start`` is high at
+the pin (Section 8).
 
 ============================================== ===========================================================
 Case                                           Outcome
@@ -269,39 +293,100 @@ symbol and register write in the same cycle    independent; the symbol is handle
 gain or frequency write while carrier keyed    takes effect from the next sample the carrier computes
                                                after the core performs the write; software avoids it
                                                where exact samples matter
-CLIP_ENABLE write during traffic               takes effect within three samples; windows in flight
-                                               finish
+CLIP_ENABLE write during traffic               each sample is judged with the value of its peak decision,
+                                               from the sample given below; windows in flight finish
+CFR_THRESHOLD or CFR_SHIFT write while         takes effect from the sample given below. The compare and
+clipping runs                                  the excess-gain index of one sample use the same threshold
 WINDOW_LENGTH write while carriers are keyed,  performed; the output is unchanged, because the delay
 clipping is disabled and no window is in       line keeps every sample in one word
 flight
-write of 1 to a STATUS bit in the cycle it     the bit stays set (the new event wins)
-is set again
-write to UNCLIPPED_PEAKS in the cycle a peak   the count becomes 1 (the new event wins)
-is counted
-bist_start while a carrier is keyed, clipping  refused, BIST_REFUSED set, bist_done and bist_fail
-is enabled, a window is in flight or the test  unchanged, traffic unchanged
-runs
-symbol during the memory test                  dropped, SYMBOL_DROPPED set
-symbol in its slot and bist_start, with the    the symbol is accepted and the test refused with
-symbol at most one cycle after the first cycle BIST_REFUSED; a symbol two or more cycles later is dropped
-of bist_start high                             with SYMBOL_DROPPED and the test runs
+write of 1 to a STATUS bit with its cycle      the bit stays set (the new event wins)
+``a + 2`` one cycle before the bit is set
+again (Section 5)
+write to UNCLIPPED_PEAKS with its cycle        the count becomes 1 (the new event wins)
+``a + 2`` in ``4n + 49`` of a refused peak
+``n`` (Section 5)
+bist_start while, in cycle ``a_b + 2``, a      refused, BIST_REFUSED set from ``a_b + 4``, nothing else
+carrier is keyed, clipping is enabled, a       changes (Section 8)
+window is in flight or the test runs
+symbol in its slot and bist_start, with no     a symbol at the pins in ``a_b + 1`` or earlier is accepted
+other traffic                                  and the test refused with BIST_REFUSED. A symbol in
+                                               ``a_b + 2`` or later is dropped with SYMBOL_DROPPED and the
+                                               test runs
+CONTROL write and bist_start, with no other    a write that sets CLIP_ENABLE with its cycle ``a + 3`` in
+traffic                                        ``a_b + 2`` or earlier refuses the test. A write with its
+                                               cycle ``a + 3`` in ``a_b + 3`` or later does not stop it
+table access during the memory test            refused with its cycle ``a + 2`` in ``a_b + 3`` to
+                                               ``a_b + 2,567`` of an accepted test (Section 6)
+symbol during the memory test                  dropped, SYMBOL_DROPPED set, for a symbol at the pins in
+                                               ``a_b + 2`` to ``a_b + 2,566`` of an accepted test
 ============================================== ===========================================================
+
+A register write reaches the core in its cycle ``c = a + 3`` (Section 4).
+``CLIP_ENABLE`` is judged once for each sample ``n``, in its peak decision in
+cycle ``4n + 47`` on the count of Section 2.1 of the specification. The
+feedback-window reads of a sample follow the held slots alone, and its
+candidate test (cycle ``4n + 43``) and excess-gain read (cycle ``4n + 44``) run
+whenever the search clock runs, whatever ``CLIP_ENABLE`` is. During traffic
+the search clock runs while clipping is enabled or a window slot is held. Its
+gate takes both from frame phase 3, the cycles ``4m + 42``, and changes in the
+next cycle (Section 4.7 of the specification). ``CFR_THRESHOLD`` enters the
+registered ``P(n) - T`` in cycle ``4n + 42``, and both the compare ``P(n) > T``
+and the excess-gain index of sample ``n`` are taken from that register.
+``CFR_SHIFT`` enters the index in cycle ``4n + 43``. The first sample that a
+write affects is given below.
+
+=============================== ==============================================================
+Write, state of the search      First sample affected
+=============================== ==============================================================
+``CLIP_ENABLE`` = 0             the first ``n`` with ``4n + 47 >= c`` has its weight forced to
+                                zero. Windows in flight finish
+``CLIP_ENABLE`` = 1, search     the first ``n`` with ``4n + 47 >= c`` is the first sample
+clock running in cycle ``c``    judged
+(a slot is held)
+``CLIP_ENABLE`` = 1, search     the search clock restarts in cycle ``4m + 43`` for the first
+clock stopped in cycle ``c``    ``m`` with ``4m + 42 >= c``. Samples ``m`` and ``m + 1`` are
+(no slot held)                  not judged, because the search has not squared both
+                                ``x(n - 1)`` and ``x(n)`` for them, and ``m + 2`` is the
+                                first sample judged
+``CFR_THRESHOLD``               the first ``n`` with ``4n + 42 >= c``
+``CFR_SHIFT``                   the first ``n`` with ``4n + 43 >= c``
+=============================== ==============================================================
 
 8. Memory test
 ==============
 
 A rising edge of ``bist_start`` starts a March C- test of all eight macros
-through their BIST ports, if no carrier is keyed, clipping is disabled, no
-window is in flight and no test runs. It then clears ``bist_done``,
-``bist_fail`` and ``BIST_FAIL_RAM``. The frame counters keep running. Both the
-functional and the BIST memory enables are low in the cycle before and the
-cycle after each change of a macro's BIST enable. At the end ``bist_done`` rises
-and stays high until the next accepted start, and ``bist_fail`` is high if any
-read miscompared. The test leaves every macro all zero. With cycle ``a`` the
-first cycle in which ``bist_start`` is high at the pin, the macros' BIST enable
-is high from cycle ``a + 5`` to ``a + 2,566`` and ``bist_done`` is high at the
-pin from cycle ``a + 2,568``. ``bist_start`` held high through a core reset is
-not taken as a rising edge.
+through their BIST ports. Let ``a_b`` be the first cycle in which ``bist_start``
+is high at the pin. The start is judged once, in cycle ``a_b + 2``, and it is
+accepted if in that cycle:
+
+* no carrier is keyed, and no symbol at the pins in cycle ``a_b`` or
+  ``a_b + 1`` has been accepted (such a symbol does not yet count as keyed),
+* clipping is disabled,
+* no window is in flight, and the decision of cycle ``a_b + 1`` found no peak
+  (Section 4.8 of the specification),
+* no test runs.
+
+The conditions are not judged again, so a ``CONTROL`` write that takes effect
+in cycle ``a_b + 3`` or later does not stop an accepted test. A refused start
+changes nothing but ``BIST_REFUSED``, which is set from cycle ``a_b + 4``.
+
+An accepted test clears ``bist_done``, ``bist_fail`` and ``BIST_FAIL_RAM``, so
+``bist_done`` and ``bist_fail`` are low at the pins from cycle ``a_b + 5``. The
+test runs, and ``STATE`` bit 9 is high, from cycle ``a_b + 3`` to
+``a_b + 2,567``. It drops every symbol at the pins in cycles ``a_b + 2`` to
+``a_b + 2,566`` and sets ``SYMBOL_DROPPED`` for it, and it refuses every table
+access whose cycle ``a + 2`` falls in ``a_b + 3`` to ``a_b + 2,567`` (Section 6).
+The frame counters keep running. The macros' BIST enable is high from cycle
+``a_b + 5`` to ``a_b + 2,566``, and both the functional and the BIST memory
+enables are low in the cycle before and the cycle after each change of it.
+``bist_done`` is high at the pin from cycle ``a_b + 2,568`` and stays high
+until the next accepted start, and ``bist_fail`` is high if any read
+miscompared. The test leaves every macro all zero.
+
+A ``bist_start`` that is high at the pin in cycle ``s + 2`` of a core reset
+(Section 9.1) is not taken as a rising edge, whenever it rose.
 
 8.1 Test sequence
 -----------------
@@ -313,22 +398,22 @@ same write in the same cycle. In an element with two operations, each word is
 read in one cycle and written in the next before the element moves to the next
 word. A write is presented at the macro pins in the cycle given and stored at
 the clock edge that ends it. The table gives, for each element, the cycle of the
-write of word ``w`` (0 to 255) counted from cycle ``a``, and the cycles of its
+write of word ``w`` (0 to 255) counted from cycle ``a_b``, and the cycles of its
 first and last write.
 
-======= ========= ========== ======= =================== ==================== ====================
-Element Direction Operations Written Write of word w     First write          Last write
-======= ========= ========== ======= =================== ==================== ====================
-0       up        w0         zeros   ``a + 6 + w``       a + 6 (word 0)       a + 261 (word 255)
-1       up        r0, w1     ones    ``a + 263 + 2w``    a + 263 (word 0)     a + 773 (word 255)
-2       up        r1, w0     zeros   ``a + 775 + 2w``    a + 775 (word 0)     a + 1,285 (word 255)
-3       down      r0, w1     ones    ``a + 1,797 - 2w``  a + 1,287 (word 255) a + 1,797 (word 0)
-4       down      r1, w0     zeros   ``a + 2,309 - 2w``  a + 1,799 (word 255) a + 2,309 (word 0)
-5       up        r0         -       -                   -                    -
-======= ========= ========== ======= =================== ==================== ====================
+======= ========= ========== ======= ===================== ====================== ======================
+Element Direction Operations Written Write of word w       First write            Last write
+======= ========= ========== ======= ===================== ====================== ======================
+0       up        w0         zeros   ``a_b + 6 + w``       a_b + 6 (word 0)       a_b + 261 (word 255)
+1       up        r0, w1     ones    ``a_b + 263 + 2w``    a_b + 263 (word 0)     a_b + 773 (word 255)
+2       up        r1, w0     zeros   ``a_b + 775 + 2w``    a_b + 775 (word 0)     a_b + 1,285 (word 255)
+3       down      r0, w1     ones    ``a_b + 1,797 - 2w``  a_b + 1,287 (word 255) a_b + 1,797 (word 0)
+4       down      r1, w0     zeros   ``a_b + 2,309 - 2w``  a_b + 1,799 (word 255) a_b + 2,309 (word 0)
+5       up        r0         -       -                     -                      -
+======= ========= ========== ======= ===================== ====================== ======================
 
-Element 5 only reads, word ``w`` in cycle ``a + 2,310 + w``, so the last write
-of the test is that of word 0 in element 4.
+Element 5 only reads, word ``w`` in cycle ``a_b + 2,310 + w``, so the last
+write of the test is that of word 0 in element 4.
 
 8.2 Core reset during the test
 ------------------------------
@@ -338,13 +423,13 @@ A core reset stops the test. Let cycle ``r`` be the first cycle in which
 ``r`` is the first to sample it low (the convention of Section 2.1 of the
 specification). Every write of the test in cycle ``r + 2`` or earlier is
 performed, and none after it. The length of the reset does not matter. A reset
-first low in cycle ``a`` to ``a + 3`` leaves the tables as they were, and one
-first low in cycle ``a + 2,307`` or later finds every write done.
+first low in cycle ``a_b`` to ``a_b + 3`` leaves the tables as they were, and
+one first low in cycle ``a_b + 2,307`` or later finds every write done.
 
 Every word then keeps the value of its last write. Word ``w`` holds the data of
 the last element whose write of ``w`` falls in cycle ``r + 2`` or earlier, and
 its content from before the test if no element wrote it. For example, a reset
-first low in cycle ``a + 601`` leaves words 0 to 170 all ones (element 1) and
+first low in cycle ``a_b + 601`` leaves words 0 to 170 all ones (element 1) and
 words 171 to 255 all zeros (element 0). Software reloads the tables after such
 a reset.
 
@@ -403,8 +488,10 @@ s + 4 (cycle 0) on    normal slot rules (Section 2)
 
 While the core is in reset no new register access starts. A request that is
 waiting is performed after the core leaves reset, in cycle 0 at the earliest.
-A request that a core reset interrupts before its acknowledge is performed
-again after the reset, which does no harm because no register has a read side
+An access whose cycle ``a + 4`` falls in ``r + 3`` or earlier completes and is
+acknowledged, and a register that it wrote returns to its reset value. An
+access whose cycle ``a + 4`` falls in ``r + 4`` or later is performed again
+after the reset, which does no harm because no register has a read side
 effect. The core's acknowledge and read data follow the handshake alone, so a
 read acknowledged just before a core reset still returns its own data. After
 the reset, all registers hold their reset values and software reprograms
@@ -414,20 +501,28 @@ them. The tables keep their contents.
 -----------------------------
 
 Let cycle ``r`` be the first ``reg_clk`` cycle in which ``reg_rst_n`` is low at
-the pin and ``s`` the first in which it is high again. The front end is held in
-reset from ``r + 2`` to ``s + 1``. ``reg_ack`` may still be high up to cycle
-``r + 2`` and is low from ``r + 3``. ``reg_rdata`` is not cleared and keeps its
-last value. After the reset, the front end takes a new request only
-once the synchronized core acknowledge has been low for four ``reg_clk``
-cycles, in cycle ``s + 6`` at the earliest, so an acknowledge still on its way
-from an interrupted access is never taken as the answer to a new request. The
-same wait applies before every request. An interrupted write is performed once
-or not at all. The core and its outputs are not affected.
+the pin and ``s`` the first in which it is high again. ``reg_rst_n`` is held low
+for at least three ``reg_clk`` cycles. The front end is held in reset from
+``r + 2`` to ``s + 1``. ``reg_ack`` may still be high up to cycle ``r + 2`` and
+is low from ``r + 3``. ``reg_rdata`` is not cleared. It can take the data of the
+interrupted access (zero for a write) in cycle ``r + 3``, and keeps its value
+from then on until the next acknowledge. A request that the reset cut is
+followed by a new one in cycle ``r + 3`` or later, because ``reg_ack`` can
+still rise up to cycle ``r + 2`` with the acknowledge of the interrupted
+access.
+
+After the reset, the front end takes a new request only once the synchronized
+core acknowledge has been low for four ``reg_clk`` cycles, in cycle ``s + 6`` at
+the earliest, so that a late acknowledge of the interrupted access from the
+core side is never taken as the answer to a new request. The same wait applies
+before every request. An interrupted write is performed once or not at all.
+The core and its outputs are not affected.
 
 9.3 First access after a reset
 ------------------------------
 
-A request raised in the first ``reg_clk`` cycle after ``reg_rst_n`` rises is
-taken once the condition above holds and completes normally. A request raised
-in the first cycle after the core leaves reset completes normally. A symbol
-presented in its slot in the first frame after reset is accepted.
+After a register-port reset of three cycles or more, a request raised in cycle
+``s`` or later is taken once the condition of Section 9.2 holds and completes
+normally. A request raised in the first cycle after the core leaves reset
+completes normally. A symbol presented in its slot in the first frame after
+reset is accepted.

@@ -264,16 +264,25 @@ acts.
 --------------------------
 
 The squared envelope ``P(n) = x_I^2 + x_Q^2`` is a 32-bit unsigned value.
-Sample ``n`` is a peak when clipping is enabled and
+Sample ``n`` is a peak when
 
 ::
 
     P(n) > T,   P(n) >= P(n-1),   P(n) > P(n+1)
 
-with ``P(-1) = 0``. ``T`` is the 32-bit register ``CFR_THRESHOLD`` and ``s`` the
+with ``P(-1) = 0``, and clipping is enabled in its peak decision (cycle 4 of
+Section 4.8). ``T`` is the 32-bit register ``CFR_THRESHOLD`` and ``s`` the
 5-bit register ``CFR_SHIFT``. The excess gain ``e(n)`` is the 16-bit unsigned
 entry of the excess-gain table at ``min(255, (P(n) - T) >> s)``, with 15
 fraction bits (the intended content is ``1 - sqrt(T/P)``).
+
+``CLIP_ENABLE`` is judged once for each sample, in its peak decision. The
+feedback-window reads follow the held slots alone, and the candidate test
+(``P(n) > T`` and ``P(n) >= P(n-1)``) and the excess-gain read, in cycles 0
+and 1 of Section 4.8, run whenever the search clock runs, whatever
+``CLIP_ENABLE`` is. A weight is therefore formed from every window held for
+it. The first sample that a write of ``CONTROL``, ``CFR_THRESHOLD`` or
+``CFR_SHIFT`` affects is given in Section 7 of the interface specification.
 
 The search runs on a gated clock (Section 6.1), which stops when clipping is
 disabled and no slot is held, and at idle. While it is stopped the search
@@ -336,11 +345,13 @@ Cycle      Step
            newest held slots, then the slot that a weight settled into in
            cycle 6 of peak n - 2, or else the fourth newest
 -2 to 1    window values registered at the macro, products started
+0          candidate test, P(n) > T and P(n) >= P(n-1)
 0 to 3     products complete and are summed into S(n), registered in cycle 4
 1          excess-gain read, e(n) registered in cycle 3
 4          P(n+1) enters, peak decision
 5          r = e(n) - S(n) registered
-6          a(n) = max(0, r) registered, slot taken
+6          a(n) = max(0, r) registered. The slot is held, and ``STATE``
+           bit 8 is high, from this cycle (4n + 49)
 ========== ======================================================
 
 The weight settles 6 cycles after its peak enters the search, within the 8
@@ -505,13 +516,13 @@ access in the core.
      - the accesses of Section 4.9 in every frame in which the line runs, and after a reset reads of word 26 in cycles 0 to 7, before the first write (of ``x(-8)``, in cycle 8)
    * - ``u_excess_ram``
      - read
-     - ``4n + 44`` for every sample ``n`` with ``P(n) > T``, ``P(n) >= P(n-1)`` and clipping enabled, judged only when the search has squared ``x(n-1)`` and ``x(n)`` since its clock last started (Section 4.7)
+     - ``4n + 44`` for every sample ``n`` with ``P(n) > T`` and ``P(n) >= P(n-1)``, whether clipping is enabled or not, judged only when the search has squared ``x(n-1)`` and ``x(n)`` since its clock last started (Section 4.7)
    * - ``u_window_fb_ram``
      - read
-     - ``4k + 39`` to ``4k + 42`` for sample ``k``, one cycle for each held slot in the order of Section 4.8 whose window covers ``k``, while clipping is enabled
+     - ``4k + 39`` to ``4k + 42`` for sample ``k``, one cycle for each held slot in the order of Section 4.8 whose window covers ``k``, whether clipping is enabled or not
    * - ``u_window_apply_ram``
      - read
-     - the same cycles for sample ``k - W/2 - 3``, whether clipping is enabled or not
+     - the same cycles for sample ``k - W/2 - 3``
    * - every macro but ``u_delay_ram``
      - write, read
      - ``a + 2`` of a register-port access to its table that the guard of Section 6 of the interface specification allows, both copies for the NCO and window tables
@@ -905,11 +916,26 @@ the uncertainty, must come within 5% of the period before routing. Run r02 gave
 ========
 
 Scan is full, with eight chains stitched by location after global placement.
-Chains 0 to 6 hold the 5,093 ``clk`` flops (728 or 727 each) and chain 7
-the 91 ``reg_clk`` flops. No chain ends on the first stage of a synchronizer.
-``scan_en`` drives every scan-enable pin and every clock gate's test enable
-through a buffer tree of fanout 8 at most. The memory test is described in
-Section 8 of the interface specification.
+Chains 0 to 6 hold the ``clk`` flops and chain 7 the ``reg_clk`` flops. No
+chain ends on the first stage of a synchronizer. ``scan_en`` drives every
+scan-enable pin and every clock gate's test enable through a buffer tree of
+fanout 8 at most. The chains of the routed release 2.1 are given below, as the
+scan shift simulation of run r18 measured them.
+
+===== ======= =====
+Chain Clock   Flops
+===== ======= =====
+0     clk     729
+1     clk     728
+2     clk     729
+3     clk     728
+4     clk     729
+5     clk     728
+6     clk     728
+7     reg_clk 91
+===== ======= =====
+
+The memory test is described in Section 8 of the interface specification.
 
 11. RTL freeze
 ==============
@@ -1000,13 +1026,14 @@ cells of Section 12 and keeps the placement, ports, pins, outline and clock
 tree of release 1.1.
 
 Release 2.0 is a new base-layer release, built by the flow from RTL to GDS.
-Its RTL in ``rtl/`` is that of release 1.0 with both patches taken in, so it
-holds the changes of releases 1.1 and 1.2 as RTL, and ``REVISION`` is 3, so
-``ID`` reads 0x50430304. The RTL of release 1.0 moved unchanged to
-``releases/1v0/rtl/``, from which make still builds releases 1.0 to 1.2. Each
-tie cell of ``revision_straps`` carries the ``keep`` attribute, because
-synthesis otherwise removes the cell of each pair whose output drives
-nothing, and the pair would then be lost for a later change in metal. The
+Its RTL, kept in ``releases/2v0/rtl/`` (commit e000d9f), is that of release
+1.0 with both patches taken in, so it holds the changes of releases 1.1 and
+1.2 as RTL, and ``REVISION`` is 3, so ``ID`` reads 0x50430304. The RTL of
+release 1.0 moved unchanged to ``releases/1v0/rtl/``, from which make still
+builds releases 1.0 to 1.2. Each tie cell of ``revision_straps`` carries the
+``keep`` attribute, because synthesis otherwise removes the cell of each pair
+whose output drives nothing, and the pair would then be lost for a later
+change in metal. The
 synthesized netlist of release 2.0 holds all sixteen (``make r2-synth``). The
 layout flow holds them from the floorplan on, because its removal of cells
 that drive nothing and its repair of tie cells after global placement left 3
@@ -1044,6 +1071,17 @@ both reached from the core reset, and the search's operand enable has
 2.37 ns. The floorplan check passed (53.39% at the floorplan), and the
 equivalence checker proved the placed netlist equal to the RTL (``make
 r2-equivalence``).
+
+Release 2.1, the RTL in ``rtl/``, is release 2.0 with two changes of the RTL,
+and its layout is a new base-layer layout with the outline, pins and pin order
+of release 2.0. ``CLIP_ENABLE`` is judged once for each sample, in its peak
+decision, so the feedback-window reads follow the held slots alone and the
+candidate test and the excess-gain read run whenever the search clock runs
+(Section 4.7). The start of the memory test is judged in one cycle, and the
+test raises its busy flag, which drops symbols, refuses table accesses and
+shows as ``STATE`` bit 9, only for a start that it accepts (interface
+specification, Section 8). ``REVISION`` is 4, so ``ID`` reads 0x50430404
+(0x50430408 with ``CARRIERS = 8``).
 
 12. Spare cells
 ===============
@@ -1176,10 +1214,10 @@ worst reach                     142.5 um (limit 150 um)
 --------------------
 
 ``ID`` bits 15:8 hold the revision, 0 in release 1.0, 1 in release 1.1, 2 in
-release 1.2 and 3 in release 2.0. Each bit comes from a tie cell of the wrapper
-``revision_straps`` (instance ``u_regport.u_control.u_revision``), which holds a
-tie-high cell ``u_high_N`` and a tie-low cell ``u_low_N`` for ``ID`` bit 8 + N.
-The bit's net runs from one cell of the pair to input ``A1`` of its
+release 1.2, 3 in release 2.0 and 4 in release 2.1. Each bit comes from a
+tie cell of the wrapper ``revision_straps`` (instance
+``u_regport.u_control.u_revision``), which holds a tie-high cell ``u_high_N``
+and a tie-low cell ``u_low_N`` for ``ID`` bit 8 + N. The bit's net runs from one cell of the pair to input ``A1`` of its
 multiplexer ``eco_revision_N``, and the other cell has its output open. A
 change of revision moves the net's end from one cell of the pair to the other,
 and the RTL follows with the wrapper's ``REVISION`` parameter.
@@ -1634,8 +1672,8 @@ multiplexers of the search registers can go. The new gates add 13 gate cells
 (65 to 78). The new enable registers add 10 flops (four in the search, two in
 the register port, and one more each in the sum, the delay line, the gain and
 the shaper), and the mixers lose 4 (Section 13.4). Release 2.0 therefore has
-5,190 design flops, of which 5,099 run on ``clk``, and chains 0 to 6 hold 728
-or 729 each. The gated share rises to 96.2% (Section 6.1).
+5,190 design flops, of which 5,099 run on ``clk``. The gated share rises to
+96.2% (Section 6.1).
 
 13.9 Expected result
 --------------------

@@ -43,7 +43,8 @@ reset_core     core reset in traffic, reads against it at every offset,     R2, 
                symbols at the first cycles of a reset                       R23
 reset_regport  ``reg_rst_n`` into writes, read in the first cycle after it, R4, R12
                one-edge ``reg_rst_n`` into reads at every offset followed
-               at once by a read or a write with its own data
+               by a read or a write with its own data, raised once
+               ``reg_ack`` is seen low
 symbols        slot, overrun and burst rules, keyed timing, frame strobe,   R2, R16,
                late symbols of a new burst dropped until the key drops,     R22
                NCO table accesses at the key drop
@@ -689,7 +690,11 @@ instead of four passed it at every offset and at eight clock phases. The
 withdrawn request reaches the core through the reset stage and the request
 register, and the core drops a late acknowledge of the old request within a
 cycle, so one cycle of waiting is already enough with this core. The four
-cycles are margin.
+cycles are margin, and they cover the core side. A one-edge reset is outside
+the limit of interface Section 9.2, which holds ``reg_rst_n`` low for at least
+three cycles, because ``reg_ack`` can still rise in cycle ``r + 2`` with the
+acknowledge of the interrupted access. The bench raises its next request only
+once it sees ``reg_ack`` low, so it never raises one into that acknowledge.
 
 4. Known limits of the bench
 ============================

@@ -113,13 +113,15 @@ boundary: an NCO table access whose guard cycle ``a + 1`` is the last
 keyed cycle is refused, and one a cycle later is performed.
 
 The CONTROL writes in traffic are aimed at cycle ``a = 4k + 42`` for a switch at
-sample ``k``, so that the candidate test of ``x(k)`` sees the old value and the
-search gate and the peak decision of ``x(k)`` the new one. The model takes the
-switches as a list of samples (``control.hex``) and judges a peak only once the
-search has run for ``x(n - 1)`` and ``x(n)``. The generator places every
-switch where moving it by two samples earlier or three later gives the same
-output, which it checks by running the model with the switches moved. The R21
-switch-off therefore lies inside a rise above T that covers those samples.
+sample ``k``, so that the write takes effect in cycle ``4k + 45`` and the peak
+decision of ``x(k)``, in cycle ``4k + 47``, is the first to see the new value.
+The model takes the switches as a list of samples (``control.hex``) and judges
+a peak only once the search has run for ``x(n - 1)`` and ``x(n)``. The generator
+places every switch where moving it by two samples earlier or three later
+gives the same output, which it checks by running the model with the switches
+moved. The R21 switch-off therefore lies inside a rise above T that covers
+those samples, and ``clip_resume`` keeps the search running through its
+switches with held windows.
 
 ================ ==================================================================
 Case             What it does
@@ -156,8 +158,8 @@ clip_restart     Carriers 0 and 1 EDGE at 1.0 and 1.2 MHz, so the envelope rises
 ================ ==================================================================
 
 The R20 and R21 cases fail on the release 1.0 RTL, which ``make
-bench-frozen`` shows. It builds the bench on ``releases/1v0/rtl/``, runs every run with
-``+revision=0``, and passes only when ``tables`` fails with errors of the R20
+bench-frozen`` shows. It builds the bench on ``releases/1v0/rtl/``, runs every run
+but ``races`` with ``+revision=0``, and passes only when ``tables`` fails with errors of the R20
 check alone, ``clip_off`` with errors of the R21 check alone, and every other
 run passes. Within those runs, ``window_drain``, ``window_drain_w64`` and
 ``clip_restart`` must each differ from the model and ``window_drain_w2`` must
@@ -704,3 +706,14 @@ would change only at -16384, through mixer saturation. The clip_off case is
 built to reach it in 4,209 components. The keyed interval is checked through
 the register port, so its end is located only to within one access of about
 30 cycles.
+
+The model judges the first peak after a switch-on that restarts a stopped
+search two samples earlier than the RTL. After a switch aimed at sample ``k``
+the model can judge ``x(k + 1)``, while the RTL squares ``x(k + 2)`` first and
+can judge ``x(k + 3)`` first (interface specification, Section 7). No case
+depends on the difference, because the generator holds every switch-on where
+moving it two samples earlier or three later leaves the output unchanged.
+
+The ``races`` run is left out of the bench on releases 1.0 to 1.2
+(``make bench-frozen``, ``bench-1v1``, ``bench-1v2``), because they share both
+faults of release 2.0 that it holds (integration notes, Section 9).

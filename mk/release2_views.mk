@@ -67,7 +67,7 @@ r2-views-compare: $(R2_VIEWS)/layout.stamp $(BUILD)/r2/start.ok
 # Gate-level runs
 # ------------------------------------------------------------------------------
 
-# Scan shift, four states with ID revision 3, power ratios at every corner,
+# Scan shift, four states with ID revision 4, power ratios at every corner,
 # the clock report and the broken inputs, on the routed netlist of 2.1
 r2-gatelevel: r2-finish
 	$(MAKE) --no-print-directory $(R2_CHECK_VARS) scan-sim four-state power-ratios clock-report bad-cases-routed

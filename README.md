@@ -281,7 +281,7 @@ The figures that a release run compares come from a sign-off run of their own
 | `make trial` | the metal-only procedure tried on copies of the rebuilt last release (`TRIAL_FROM=1v2` or `2v0`): a revision set by the straps and one spare flop clocked, each copy judged by sign-off configurations of its own (`eco/README.rst`, Section 6) |
 | `make eco2-spare-list` | rewrites the frozen exception of release 1.2, `signoff/spare_flops_1v2.toml`, from the spare inventory |
 | `make eco2-spares-tiehi` | the spare inventory on a copy with a NAND2 spare used as an inverter on its cluster's tie-high, which passes, and on one with an unused spare's input there, which fails |
-| `make bench-frozen`, `make bench-1v1`, `make bench-1v2` | the bench on the release 1.0 RTL, where only the R20 and R21 checks must fail, and on the release 1.1 and 1.2 RTL |
+| `make bench-frozen`, `make bench-1v1`, `make bench-1v2` | the bench without `races` on the release 1.0 RTL, where only the R20 and R21 checks must fail, and on the release 1.1 and 1.2 RTL |
 | `make views` | hand-off views of release 1.0 into `build/views/` |
 | `make check-floorplan`, `make equivalence`, `make equivalence-routed` | the same for release 1.0 |
 | `make scan-sim`, `make four-state`, `make power-ratios` | gate-level scripts on the routed netlist; the power ratios at every corner, signed off at the typical one |

@@ -7,20 +7,20 @@ pollack_cfr,bench_steady_end_ns,465202
 pollack_cfr,bench_steady_start_ns,229147
 pollack_cfr,bench_traffic_end_ns,473986
 pollack_cfr,bench_traffic_start_ns,227238
-pollack_cfr,cell_area_um2,746729
+pollack_cfr,cell_area_um2,746038
 pollack_cfr,core_area_um2,1.8212e+06
 pollack_cfr,die_area_um2,1.88747e+06
 pollack_cfr,excepted_endpoints,324
 pollack_cfr,exceptions,6
-pollack_cfr,hold_slack_ns,0.055687
+pollack_cfr,hold_slack_ns,0.078244
 pollack_cfr,latency_change_cycles,0
 pollack_cfr,max_delays_ns,6.993
 pollack_cfr,period_ns,6.993
-pollack_cfr,power_mw,42.2045
-pollack_cfr,setup_slack_ns,0.529471
-pollack_cfr,synth_cells,41899
+pollack_cfr,power_mw,42.2496
+pollack_cfr,setup_slack_ns,0.255106
+pollack_cfr,synth_cells,41934
 pollack_cfr,timed_endpoints,22782
-pollack_cfr,wire_length_um,2.03919e+06
+pollack_cfr,wire_length_um,2.00531e+06
 pollack_cfr-1v1,bench_cycles,67855
 pollack_cfr-1v1,bench_cycles_per_sample,4
 pollack_cfr-1v1,bench_latency_cycles,1527

@@ -12,8 +12,10 @@ Pollack-CFR integration notes
 ``make views`` builds every view that chip integration takes into
 ``build/views/`` from the routed layout, and reads each one back before it
 goes. The views of release 1.1 come from ``make eco-views`` in
-``build/eco/views/`` (Section 1.4), and those of release 2.0 from ``make
-r2-views`` in ``build/r2/views/`` (Section 1.6). The views are listed below.
+``build/eco/views/`` (Section 1.4), and those of release 2.1, the release
+that chip integration takes, from ``make r2-views`` in ``build/r2/views/``
+(Section 1.7). Section 1.6 keeps the views of release 2.0. The views are
+listed below.
 
 =================================== =============================================
 File                                Contents
@@ -49,18 +51,20 @@ The GDS holds no metal or active fill. Its rows are closed with the kit's
 filler cells, without decap cells, and the block's empty areas and the macro
 tops are left open, so that the chip's fill covers the whole die in one pass
 and is judged across the block's edges. The kit's whole DRC deck, main and
-extra rules, found no marker in the GDS of release 2.0 (862 rules, run r17),
-as in that of release 1.2 (run r13), so no marker of a kit cell or macro is
-left for chip integration. The SRAM macros are black boxes to it. The deck
-leaves out the density rules. The kit's density deck was run on the GDS of
-the release run of 2.0, outside the sign-off (``run_drc.py --density_only``,
-700 s), to give the figures that the chip's fill must raise. It fails, as an
-unfilled layout must, on the minimum density of Activ (31.7% against 35%),
-Metal1 to Metal5 (28.3%, 13.0%, 15.4%, 14.7% and 10.0% against 35%),
-TopMetal1 (5.7% against 25%) and the empty TopMetal2, and on the window
-density of Metal2 to Metal5 (eight markers each, 40 markers in all). No layer
-is above its maximum. The figures of release 1.2 (run r13) differ from these
-by 0.13 points at most (Metal4, 14.57%).
+extra rules, found no marker in the GDS of release 2.1 (862 rules, run r18),
+as in those of releases 2.0 (run r17) and 1.2 (run r13), so no marker of a
+kit cell or macro is left for chip integration. The SRAM macros are black
+boxes to it. The deck leaves out the density rules. The kit's density deck
+was run on the GDS of release 2.1 outside the sign-off (``run_drc.py
+--density_only --mp=2 --density_thr=2``, 368 s), to give the figures that the
+chip's fill must raise. That GDS equals the one of run r18 in every record
+but the dates. It fails, as an unfilled layout must, on the minimum density of
+Activ (31.72% against 35%), Metal1 to Metal5 (28.24%, 12.95%, 15.28%, 14.49%
+and 10.01% against 35%), TopMetal1 (5.73% against 25%) and the empty
+TopMetal2, and on the window density of Metal2 to Metal5 (eight markers each,
+40 markers in all). GatPoly is at 18.07% against its minimum of 15%, and no
+layer is above its maximum. The figures of release 2.0 (run r17) differ from
+these by 0.21 points at most (Metal4, 14.70%).
 
 1.1 Constraints
 ---------------
@@ -91,20 +95,21 @@ mean. The hand-off files count from the edge at the clock port instead, so
 each port delay holds that register's clock arrival, the late one in a
 ``-max`` delay and the early one in a ``-min`` delay, which is how the timer
 takes a reference register. The arrival depends on the corner, so the files
-are written per corner as well as per mode. The arrivals of the current
-layout are given below, and are the same in both modes.
+are written per corner as well as per mode. The arrivals of release 2.1,
+from the hand-off SDC files of run r18, are given below. They are the same
+in both modes.
 
-======== ======= ========================================================= ======= =======
-Corner   Clock   Reference register clock pin                              Early   Late
-                                                                           (ns)    (ns)
-======== ======= ========================================================= ======= =======
-slow     clk     ``u_carrier[3].u_channel.integral1_back[12]$_SDFF_PP0_``  1.5127  1.6719
-slow     reg_clk ``u_regport.u_front.hold_wdata_q[8]$_DFF_P_``             0.6738  0.7447
-typical  clk     ``u_cfr.u_search.u_square_q.product[28]$_DFF_P_``         0.9483  1.0481
-typical  reg_clk ``u_regport.u_front.hold_addr_q[4]$_DFF_P_``              0.4200  0.4642
-fast     clk     ``u_regport.u_access.addr_q[0]$_DFF_P_``                  0.6285  0.6947
-fast     reg_clk ``u_regport.u_front.hold_addr_q[6]$_DFF_P_``              0.2761  0.3051
-======== ======= ========================================================= ======= =======
+======== ======= ============================================================= ======= =======
+Corner   Clock   Reference register clock pin                                  Early   Late
+                                                                               (ns)    (ns)
+======== ======= ============================================================= ======= =======
+slow     clk     ``u_mixer_a.u_multiplier_ic.partial_low[15]$_DFF_P_``         1.8514  2.0463
+slow     reg_clk ``u_regport.u_front.reg_rdata_q[20]$_DFF_P_``                 0.6534  0.7222
+typical  clk     ``u_mixer_a.u_multiplier_is.partial_high[3]$_DFF_P_``         1.1303  1.2493
+typical  reg_clk ``u_regport.u_front.reg_rdata_q[20]$_DFF_P_``                 0.4062  0.4490
+fast     clk     ``u_shaper.taps[46]$_DFF_P_``                                 0.7198  0.7955
+fast     reg_clk ``u_regport.u_front.reg_rdata_q[12]$_DFF_P_``                 0.2685  0.2967
+======== ======= ============================================================= ======= =======
 
 Sign-off also times recovery, removal and clock-gating checks, which are
 session settings and not part of an SDC. A timing session that reads these
@@ -123,8 +128,8 @@ exactly the expected items.
 View           Read back by       Checked                                        Broken input
 ============== ================== ============================================== ======================
 GDS            KLayout            one top cell, size 1942.92 x 971.46 um from    views_gds_bad,
-                                  the origin, every placed cell (89) with        views_lef_bad
-                                  shapes
+                                  the origin, every placed cell (88 in release   views_lef_bad
+                                  2.1) with shapes
 GDS            SDC check          the file that the sign-off run judged          none
 LEF            openroad, against  size, 156 signal pins, VDD and VSS on          none
                the routed DEF     TopMetal1, obstructions Metal1 to TopMetal1
@@ -148,8 +153,9 @@ and corner                        no unconstrained endpoint, worst setup and
 
 The ports without arcs are ``sym_data[15:7]``, which drive nothing because the
 specification reserves them, and they are also the nine drivers without
-parasitics. The latest clock-to-output of the models of release 1.0 is
-3.117 ns slow, 1.912 ns typical and 1.235 ns fast.
+parasitics. The latest clock-to-output of the models of release 2.1 is
+3.644 ns slow, 2.191 ns typical and 1.370 ns fast (run r18), against 3.117,
+1.912 and 1.235 ns in release 1.0.
 
 The SDC check compares with the sign-off output in
 ``build/signoff/pollack_cfr``, and ``VIEWS_SIGNOFF`` names another. It fails
@@ -266,24 +272,26 @@ cell's net, whatever its name.
 1.6 Views of release 2.0
 ------------------------
 
-Release 2.0 is a new base-layer release built from the RTL in ``rtl/``, with
-the power changes of specification Section 13, the spares and revision straps
-that the flow places (specification Section 12), and a clock tree of x2 and
-x4 buffers under an x8 root. Its ``[frozen]`` table starts from the rebuilt
-release 1.2 and keeps the ports, pins, pin order and outline, so the chip's
-floorplan and wiring to the block stay as they are. ``make r2-views`` builds
-the views into ``build/r2/views/``, reads each back as in Section 1.2, holds
-the constraints to the sign-off run in ``R2_SIGNOFF`` (by default
+Release 2.0 is a new base-layer release built by the flow from its RTL,
+which ``releases/2v0/rtl/`` keeps, with the power changes of specification
+Section 13, the spares and revision straps that the flow places
+(specification Section 12), and a clock tree of x2 and x4 buffers under an x8
+root. Its ``[frozen]`` table starts from the rebuilt release 1.2 and keeps
+the ports, pins, pin order and outline, so the chip's floorplan and wiring to
+the block stay as they are. ``make r2-views`` builds the views of the layout
+in ``build/r2/`` into ``build/r2/views/``, reads each back as in Section 1.2,
+holds the constraints to the sign-off run in ``R2_SIGNOFF`` (by default
 ``build/signoff/pollack_cfr``), puts the two spare tables of Section 10.1
 beside them and compares the models and constraints with those of release
 1.2. ``make r2-lef`` compares the abstract with that of the rebuilt release
 1.2 (``scripts/lef_compare.py``).
 
 The figures in this section come from ``make r2-lef``, ``make r2-views`` and
-``make r2-gatelevel`` as of commit 0bd97c9, on a layout of release 2.0 built
-from the RTL, constraints and flow settings of commit 344aeea (unchanged
-since commit 47038b9). The sign-off run that the constraints were held to was ``signoff run
-signoff/pollack_cfr.toml --only slack,lvs`` on the same layout. The hand-off
+``make r2-gatelevel`` as of commit 0bd97c9, whose ``rtl/`` holds the RTL of
+release 2.0, on a layout built from the RTL, constraints and flow settings of
+commit 344aeea (unchanged since commit 47038b9). The sign-off run that the
+constraints were held to was ``signoff run signoff/pollack_cfr.toml --only
+slack,lvs`` on the same layout. The hand-off
 SDC check reads the slack and endpoint tables of that run and the digests of
 the DEF, GDS and constraints that it judged. Of the sign-off checks only
 ``drc`` and ``lvs`` read the GDS, so the run took ``lvs``, the shorter of the
@@ -370,12 +378,13 @@ instead of the ``reg_rdata[31]`` register.
 
 The sign-off timing holds the port budgets of the specification from the mean
 clock arrival, so the block meets them at every corner. The arrival itself
-moved, and Section 3 gives it beside that of release 1.0. The
-clock report of release 2.0 (``make r2-gatelevel``) gives the ``clk`` port
-registers 1.746 to 2.029 ns (mean 1.923 ns) at the slow corner and 0.729 to
-0.840 ns (mean 0.804 ns) at the fast one, and the ``reg_clk`` port registers
-a mean of 0.857 and 0.364 ns. A chip top that places its registers against
-the arrival of an earlier release must take the new one from these models.
+moved, and Section 3 gives that of release 2.1 beside those of releases 2.0
+and 1.0. The clock report of release 2.0 (``make r2-gatelevel``) gives the
+``clk`` port registers 1.746 to 2.029 ns (mean 1.923 ns) at the slow corner
+and 0.729 to 0.840 ns (mean 0.804 ns) at the fast one, and the ``reg_clk``
+port registers a mean of 0.857 and 0.364 ns. A chip top that places its
+registers against the arrival of an earlier release must take the new one
+from these models.
 
 The SDC files keep the same commands. Only the port delays that carry the
 reference register's arrival changed, by at most 0.380 ns (slow), 0.209 ns
@@ -385,6 +394,98 @@ Section 1.3. Setup and hold agree within 0.05 ps at every mode and corner, and
 the largest difference over the 22,701 endpoint slacks is 0.05 ps. The 128
 spare flops are the only unclocked registers, each with its clock pin on a
 tie cell's net.
+
+1.7 Views of release 2.1
+------------------------
+
+Release 2.1 is release 2.0 with two faults of its RTL mended (specification
+Section 11). Its layout is new in every base layer, built by the flow of
+release 2.0 from the RTL in ``rtl/``, with the outline, ports, pins and pin
+order of releases 2.0 and 1.2, and ``ID`` reads 0x50430404 (revision 4).
+``make r2-views`` and ``make r2-lef`` build and check its views as Section 1.6
+describes, and compare them with those of the rebuilt release 1.2, the
+abstract in
+``build/r2/views/lef_compare_1v2.txt`` and the models and constraints in
+``build/r2/views/compare_1v2.txt``. The figures of this section come from the
+release run r18 (``make signoff THREADS=8 SIGNOFF_ARGS=--release`` on a clean
+checkout of commit c190635), whose views were held to the sign-off of the
+same run (SIGNOFF PASS, 31 checks). That sign-off gave a worst setup slack of
+0.255 ns and a worst hold slack of 0.078 ns, against 0.529 and 0.056 ns in
+release 2.0.
+
+The abstract keeps the outline, the 156 signal pins, their order and their
+shapes, and no obstruction covers ground that was free. Only antenna figures
+differ from release 1.2, 1,267 of them (102 diffusion areas, 75 gate areas,
+285 ratios and 805 wiring areas), against 1,330 in release 2.0. The wiring
+inside the block is new again, so chip integration must run its antenna check
+again with the abstract of release 2.1. The changes that matter most are
+listed below.
+
+========================= =========================== ===========================
+Figure                    Release 2.1                 Release 2.0
+========================= =========================== ===========================
+largest partial metal     90.6 um2, ``scan_in[6]`` on 83.1 um2, ``sym_frame`` on
+area                      Metal4                      Metal5
+largest cumulative area   430.8, ``sym_valid`` on     197.9, ``reg_addr[9]`` on
+ratio                     Metal5                      Metal4
+antenna diodes at pins    ``sym_valid``, 2.0154 um2   none
+                          of diffusion on Metal5
+gate areas that differ    ``scan_in[3]``,             ``scan_in[3]``, 0.2132 to
+from release 1.2, beyond  ``scan_in[4]``, 0.2132 to   0.1807 um2
+a change of layer         0.1807 um2, and
+                          ``scan_en``, 1.4508 to
+                          1.9344 um2
+========================= =========================== ===========================
+
+The inputs ``bist_start``, ``reg_wdata[5]`` and ``reg_wdata[7]`` lack the
+antenna diodes of release 1.2 in both releases. The routed netlist of release
+2.1 holds two antenna diodes, one on ``sym_valid`` and one on a net inside the
+block.
+
+The models keep the 300 arcs and 156 pins of release 1.2, and every arc
+differs from release 1.2 by more than 1 ps, as in release 2.0. The largest
+change is +1.846 ns on the arc from ``clk`` to ``bist_done`` at the slow
+corner, at the table's slowest clock edge (2.49 ns) and largest load
+(0.3 pF). As in release 2.0 (+1.789 ns there), ``bist_done`` is driven by
+``sg13g2_buf_1`` and its ``max_capacitance`` is 0.3 pF lower than in release
+1.2, so a top that loads it heavily sees the change. Against release 1.2 the
+models mark ``scan_out[6]`` as the same signal as ``iq_data[8]`` and
+``scan_out[7]`` as that of ``reg_rdata[27]`` in place of ``reg_rdata[31]``.
+The clock arrivals of the hand-off constraints (Section 1.1) and the latest
+clock-to-output of the read-back (Section 1.2) are given below for each corner
+beside those of release 2.0.
+
+======== ============== ============== ============== ============== ============== ==============
+Corner   ``clk`` late   ``clk`` late   ``reg_clk``    ``reg_clk``    Clock-to-      Clock-to-
+         arrival, 2.0   arrival, 2.1   late arrival,  late arrival,  output,        output,
+         (ns)           (ns)           2.0 (ns)       2.1 (ns)       2.0 (ns)       2.1 (ns)
+======== ============== ============== ============== ============== ============== ==============
+slow     2.0438         2.0463         0.8820         0.7222         3.892          3.644
+typical  1.2506         1.2493         0.5495         0.4490         2.342          2.191
+fast     0.7964         0.7955         0.3611         0.2967         1.465          1.370
+======== ============== ============== ============== ============== ============== ==============
+
+The ``clk`` arrival stays within 3 ps of that of release 2.0, and ``reg_clk``
+arrives up to 0.160 ns earlier. The latest output is ``scan_out[4]`` at every
+corner, as in release 2.0. Among the functional outputs at the slow corner,
+the latest ``iq_data`` is ``iq_data[8]`` at 2.889 ns (2.456 ns in release
+2.0), ``sym_frame`` is at 2.730 ns (2.530 ns), the later of ``bist_done`` and
+``bist_fail`` is ``bist_fail`` at 3.604 ns (3.352 ns) and the latest
+``reg_rdata`` is at 1.599 ns (1.584 ns). The clock report (``make
+r2-gatelevel``) gives the ``clk`` port registers 1.837 to 2.033 ns (mean
+1.920 ns) at the slow corner and 0.760 to 0.846 ns (mean 0.797 ns) at the
+fast one, and the ``reg_clk`` port registers a mean of 0.707 and 0.299 ns.
+A top built on the views of release 2.0 must take these figures from the
+models of release 2.1.
+
+The SDC files keep the commands of release 1.2. Against it, the port delays
+that carry the reference register's arrival differ by at most 0.382 ns
+(slow), 0.208 ns (typical) and 0.106 ns (fast), and their comments name the
+reference registers of Section 1.1. The hand-off SDC files were compared with
+the sign-off of run r18 as in Section 1.3. Setup and hold agree within
+0.03 ps at every mode and corner, and the largest difference over the 22,701
+endpoint slacks is 0.05 ps. The 128 spare flops are the only unclocked
+registers, each with its clock pin on a tie cell's net.
 
 2. Supplies
 ===========
@@ -403,32 +504,34 @@ IR drop of the block is judged at exactly these crossings.
 The 128 VDD and 104 VSS crossings are listed in ``signoff/power_sources.toml``,
 which ``scripts/power_sources.py`` writes from the routed DEF. Sign-off places
 ideal supplies at these points and holds the static drop inside the block to
-the 2% per rail of the specification. At full load release 2.0 drops at most
-0.078% of its supply, on VDD at the slow corner (Section 6.2, run r17), where
-release 1.2 dropped 0.101% on VSS (run r13). The chip's own drop up to the
+the 2% per rail of the specification. At full load release 2.1 drops at most
+0.067% of its supply, on VSS at the slow corner (Section 6.2, run r18), where
+release 2.0 dropped 0.078% on VDD (run r17). The chip's own drop up to the
 crossings adds to the block's, so the chip must share its limit between the
 two levels. If it keeps 2% per rail for the sum, its grid may drop about 1.9%
-at the crossings under full load with either release.
+at the crossings under full load.
 
 3. Clocks and resets
 ====================
 
 ``clk`` enters on the south edge between the two NCO macros and ``reg_clk`` in
 the south-edge pin gap. Both are asynchronous to each other. The mean
-insertion delays to the port registers of release 2.0, from its clock report
-(``make r2-gatelevel``, Section 1.6), are given below beside the mean
-insertion delays to all registers of release 1.0 (sign-off run r10), which
-releases 1.1 and 1.2 kept. The tree of release 2.0 is built of smaller
-buffers to save power (specification Section 13.10), and its clock arrives
-about 0.3 ns later at the slow corner.
+insertion delays to the port registers of release 2.1, from its clock report
+(``make r2-gatelevel``, run r18), are given below beside those of release 2.0
+(run r17) and the mean insertion delays to all registers of release 1.0
+(sign-off run r10), which releases 1.1 and 1.2 kept. The trees of releases
+2.0 and 2.1 are built of smaller buffers to save power (specification Section
+13.10), and their ``clk`` arrives about 0.3 ns later at the slow corner than
+that of release 1.0. The ``reg_clk`` of release 2.1 arrives 0.150 ns earlier
+than that of release 2.0 at the slow corner, as early as that of release 1.0.
 
-========== ============ ============ ============ ============
-Clock      Release 2.0, Release 2.0, Release 1.0, Release 1.0,
-           slow (ns)    fast (ns)    slow (ns)    fast (ns)
-========== ============ ============ ============ ============
-clk        1.923        0.804        1.58         0.66
-reg_clk    0.857        0.364        0.71         0.29
-========== ============ ============ ============ ============
+========== ============ ============ ============ ============ ============ ============
+Clock      Release 2.1, Release 2.1, Release 2.0, Release 2.0, Release 1.0, Release 1.0,
+           slow (ns)    fast (ns)    slow (ns)    fast (ns)    slow (ns)    fast (ns)
+========== ============ ============ ============ ============ ============ ============
+clk        1.920        0.797        1.923        0.804        1.58         0.66
+reg_clk    0.707        0.299        0.857        0.364        0.71         0.29
+========== ============ ============ ============ ============ ============ ============
 
 Port budgets count from the mean clock arrival at the registers, so the top
 must place its launching and capturing registers against that arrival. Both
@@ -515,9 +618,10 @@ last accepted symbol, after which a symbol starts a new burst at its own phase.
 
 The pulse centre of every symbol leaves on ``iq_data`` 1,527 cycles
 (10.68 us) after the symbol's arrival, for every carrier, modulation and
-window length. Run r10 measured 1,527 cycles with a spread of 0 in the
-testbench (``runs/signoff.csv``). The output timing after a reset or a memory
-test is given in the interface specification (Section 3).
+window length. The testbench measured 1,527 cycles with a spread of 0 in the
+sign-off of release 2.1 (run r18), as in that of release 1.0 (run r10). The
+output timing after a reset or a memory test is given in the interface
+specification (Section 3).
 
 6. Power
 ========
@@ -547,9 +651,10 @@ two_gmsk  9 to 8,457    174,601 to 410,937   carrier 1, 4,503 to 4,632    1.5%  
 ========= ============= ==================== ============================ ======= ==============
 
 The windows are 8,439 and 8,449 samples long (33,756 and 33,796 cycles), and
-release 2.0 has the same windows as release 1.2. The testbench's window is
-kept, so that figures before and after a change compare on the same span, and
-every other figure of this section includes the gap. Over the gap-free parts
+releases 2.0 and 2.1 have the same windows as release 1.2 (runs r17 and r18).
+The testbench's window is kept, so that figures before and after a change
+compare on the same span, and every other figure of this section includes the
+gap. Over the gap-free parts
 at the typical corner (run r14, 229,147 to 380,699 ns and 174,601 to
 300,307 ns), full load of release 1.2 is 38.14 mW of standard cells against
 37.77 mW over the window. Idle is 12.16% of it against 12.28%, and the two-GMSK
@@ -557,16 +662,16 @@ run draws 17.94 mW, 47.03% against 47.37%. Over the same parts release 2.0
 draws 33.25 mW at full load and 15.25 mW with two GMSK carriers, 45.87%
 (run r16).
 
-The figures that chip integration uses are those of release 2.0, from the
-routed layout of its release run r17 (Section 1.6). The figures of release
-1.2 (run r13) are given beside them for comparison. At full load the standard
-cells of release 2.0 draw 12.9% less than those of release 1.2 at the typical
-corner, 12.4% less at the slow corner and 12.8% less at the fast one. The
-corners are those of the kit, slow (1.08 V, 125 C), typical (1.20 V, 25 C)
-and fast (1.32 V, -40 C). The SRAM power rests on the macros' Liberty views
-alone, so it is an estimate at every corner and is given apart. It is the
-same in both releases to within 0.01 mW. Supply currents are the power
-divided by the supply voltage of the corner.
+The figures that chip integration uses are those of release 2.1, from the
+routed layout of its release run r18 (Section 1.7). The figures of release
+2.0 (run r17) are given beside them for comparison. At full load the standard
+cells of release 2.1 draw within 0.2% of those of release 2.0 at every
+corner, and 12.9% less than those of release 1.2 at the typical corner
+(37.77 mW, run r13). The corners are those of the kit, slow (1.08 V, 125 C),
+typical (1.20 V, 25 C) and fast (1.32 V, -40 C). The SRAM power rests on the
+macros' Liberty views alone, so it is an estimate at every corner and is
+given apart. It is the same in both releases to within 0.01 mW. Supply
+currents are the power divided by the supply voltage of the corner.
 
 6.1 Power ratios
 ----------------
@@ -576,25 +681,26 @@ Power is given for three testbench runs of the routed netlist: ``workload``,
 (carriers 0 and 1 GMSK, clipping disabled). ``make power-ratios`` takes each at
 the three corners, with the nominal routed parasitics, the 6.993 ns clock and
 the activity of a two-state run from a random start (seed 1). ``make
-r2-gatelevel`` runs it on the routed netlist of release 2.0. The workload and
+r2-gatelevel`` runs it on the routed netlist of release 2.1. The workload and
 ``two_gmsk`` are judged over their windows of Section 6, gaps included, and the
 idle window is as long as the workload's. Each ratio is standard-cell power
-against full load at the same corner. The results of release 2.0 are given
-below, with the standard-cell power and ratio of release 1.2 beside them.
+against full load at the same corner. The results of release 2.1 (run r18)
+are given below, with the standard-cell power and ratio of release 2.0 (run
+r17) beside them.
 
 ======= ========= ========== ======== ======== ========== ========= ========== ========
-Corner  Run       Std cells  Current  Ratio    SRAMs,     SRAMs,    1.2, std   1.2,
+Corner  Run       Std cells  Current  Ratio    SRAMs,     SRAMs,    2.0, std   2.0,
                   (mW)       (mA)              est. (mW)  est. (mA) cells (mW) ratio
 ======= ========= ========== ======== ======== ========== ========= ========== ========
-slow    workload  27.15      25.14    100%     8.60       7.97      31.01      100%
-slow    idle      3.03       2.81     11.17%   0.37       0.34      3.78       12.20%
-slow    two_gmsk  12.60      11.66    46.39%   5.24       4.85      14.73      47.51%
-typical workload  32.88      27.40    100%     10.17      8.47      37.77      100%
-typical idle      3.71       3.09     11.27%   0.35       0.29      4.64       12.28%
-typical two_gmsk  15.21      12.68    46.26%   6.16       5.13      17.89      47.37%
-fast    workload  40.67      30.81    100%     13.34      10.10     46.63      100%
-fast    idle      4.55       3.44     11.18%   0.47       0.35      5.71       12.24%
-fast    two_gmsk  18.79      14.23    46.20%   8.10       6.14      22.07      47.33%
+slow    workload  27.17      25.16    100%     8.60       7.97      27.15      100%
+slow    idle      2.97       2.75     10.95%   0.37       0.34      3.03       11.17%
+slow    two_gmsk  12.60      11.67    46.39%   5.23       4.85      12.60      46.39%
+typical workload  32.92      27.43    100%     10.17      8.47      32.88      100%
+typical idle      3.63       3.03     11.03%   0.35       0.29      3.71       11.27%
+typical two_gmsk  15.23      12.69    46.26%   6.16       5.13      15.21      46.26%
+fast    workload  40.72      30.85    100%     13.34      10.10     40.67      100%
+fast    idle      4.46       3.38     10.95%   0.47       0.35      4.55       11.18%
+fast    two_gmsk  18.81      14.25    46.21%   8.10       6.14      18.79      46.20%
 ======= ========= ========== ======== ======== ========== ========= ========== ========
 
 The ratios are signed off at the typical corner, the sign-off's power corner,
@@ -612,42 +718,41 @@ extraction at every corner, so the corner figures differ from sign-off's
 Sign-off takes its power and static IR drop over the steady state of the
 ``workload`` run, which the ``[power]`` table of the sign-off configuration
 names by the two figures that the run prints. Its corner is the variable
-``power_corner``, typical by default. Runs r17 and r13 ran the power and IR
+``power_corner``, typical by default. Runs r18 and r17 ran the power and IR
 checks at each corner of the kit (``signoff run --only power,ir -D
 power_corner=CORNER`` with output in ``build/so_power_CORNER``), each with the
-corner's Liberty and parasitics. The results of release 2.0 are given below,
-with those of release 1.2 beside them.
+corner's Liberty and parasitics. The results of release 2.1 are given below,
+with those of release 2.0 beside them.
 
 ============================== ======== ======== ======== ======== ======== ========
-Figure                         2.0,     2.0,     2.0,     1.2,     1.2,     1.2,
+Figure                         2.1,     2.1,     2.1,     2.0,     2.0,     2.0,
                                slow     typical  fast     slow     typical  fast
 ============================== ======== ======== ======== ======== ======== ========
-Power, SRAMs included (mW)     35.45    42.20    52.45    39.17    46.98    58.33
-Internal (mW)                  27.02    31.99    40.16    30.16    36.01    45.09
-Switching (mW)                 8.38     10.20    12.26    8.97     10.96    13.22
+Power, SRAMs included (mW)     35.47    42.25    52.52    35.45    42.20    52.45
+Internal (mW)                  27.12    32.12    40.32    27.02    31.99    40.16
+Switching (mW)                 8.30     10.12    12.17    8.38     10.20    12.26
 Leakage (mW)                   0.047    0.010    0.023    0.047    0.010    0.023
-Clock (mW)                     4.40     5.45     6.66     5.78     7.21     8.88
-SRAMs, est. (mW)               8.64     10.21    13.38    8.64     10.21    13.39
-Standard cells (mW)            26.81    32.00    39.06    30.53    36.77    44.94
-Supply current (mA)            32.82    35.17    39.73    36.27    39.15    44.19
-Standard cells (mA)            24.82    26.66    29.59    28.27    30.64    34.04
+Clock (mW)                     4.43     5.50     6.74     4.40     5.45     6.66
+SRAMs, est. (mW)               8.64     10.21    13.39    8.64     10.21    13.38
+Standard cells (mW)            26.82    32.04    39.13    26.81    32.00    39.06
+Supply current (mA)            32.84    35.21    39.78    32.82    35.17    39.73
+Standard cells (mA)            24.84    26.70    29.64    24.82    26.66    29.59
 SRAMs, est. (mA)               8.00     8.51     10.14    8.00     8.51     10.14
-Worst drop on VDD              0.078%   0.074%   0.073%   0.082%   0.080%   0.080%
-Worst drop on VSS              0.064%   0.061%   0.059%   0.101%   0.097%   0.095%
-Worst drop (mV)                0.84     0.89     0.96     1.09     1.16     1.25
+Worst drop on VDD              0.055%   0.054%   0.054%   0.078%   0.074%   0.073%
+Worst drop on VSS              0.067%   0.066%   0.067%   0.064%   0.061%   0.059%
+Worst drop (mV)                0.72     0.79     0.88     0.84     0.89     0.96
 ============================== ======== ======== ======== ======== ======== ========
 
-The internal, switching and leakage parts include the SRAMs. In release 2.0
-the worst VDD drop lies at every corner at a leaf clock buffer near (1,097,
-226 um), and the worst VSS drop at a logic cell near (1,022, 540 um), so the
-worst drop of the block is now on VDD. In release 1.2 the worst VSS drop lay at
-the root buffer of the ``clk`` tree near the south edge (826.5, 56.4 um),
-whose current is the same during setup and traffic, and the worst VDD drop at
-a clock buffer near (1,440, 453 um). The drop in millivolts is largest at the
-fast corner, where the current is, and as a share of the supply largest at the
-slow corner. Every drop of release 2.0 is within 2% of the supply by a factor
-of 25 or more. The release run r12 of release 1.2 gave 45.70 mW and 0.096% at
-the typical corner over the whole traffic window, fill and drain included.
+The internal, switching and leakage parts include the SRAMs. In release 2.1
+the worst VSS drop lies near (1,278, 525 um), at a register of mixer lane A at
+the slow and fast corners and at a leaf clock buffer 7 um from it at the
+typical corner, and the worst VDD drop at a buffer and an inverter near (884,
+454 um). The worst drop of the block is therefore on VSS. In release 2.0 the
+worst VDD drop lay at every corner at a leaf clock buffer near (1,097,
+226 um), and the worst VSS drop at a logic cell near (1,022, 540 um). The drop
+in millivolts is largest at the fast corner, where the current is, and as a
+share of the supply largest at the slow corner. Every drop of release 2.1 is
+within 2% of the supply by a factor of 29 or more.
 
 6.3 Current density in the grid
 -------------------------------
@@ -668,34 +773,33 @@ Metal5, so they have no segment of their own, and the current of those stacks
 is judged on each of Via1 to Via4.
 
 The worst figure of each layer at full load, from the runs of Section 6.2, is
-given below as a share of the layer's limit, for release 2.0 and beside it
-for release 1.2. Items counts the segments or vias of release 2.0 that were
-judged, which are the same at every corner. Release 1.2 had 402,860 segments
-on the Metal1 grid and 58,580 on Metal1 pins, and the same counts as release
-2.0 on the other layers.
+given below as a share of the layer's limit, for release 2.1 and beside it
+for release 2.0. Items counts the segments or vias of release 2.1 that were
+judged, which are the same at every corner. Release 2.0 had 401,397 segments
+on the Metal1 grid and 56,992 on Metal1 pins, and the same counts as release
+2.1 on the other layers.
 
 ========= ====== ======= ======== ======== ======== ======== ======== ======== ===== ======
-Layer     Shapes Items   2.0,     2.0,     2.0,     1.2,     1.2,     1.2,     Limit Unit
+Layer     Shapes Items   2.1,     2.1,     2.1,     2.0,     2.0,     2.0,     Limit Unit
                          slow     typical  fast     slow     typical  fast
 ========= ====== ======= ======== ======== ======== ======== ======== ======== ===== ======
-Metal1    grid   401,397 7.61%    8.30%    9.23%    10.43%   11.38%   12.44%   1     mA/um
-Metal1    pins   56,992  19.38%   20.23%   20.78%   19.94%   21.97%   24.23%   1     mA/um
-Via1      grid   5,113   1.57%    1.66%    1.77%    2.18%    2.36%    2.60%    0.4   mA/cut
-Via2      grid   5,113   1.57%    1.66%    1.77%    2.18%    2.36%    2.60%    0.4   mA/cut
-Via3      grid   5,113   1.57%    1.66%    1.77%    2.18%    2.36%    2.60%    0.4   mA/cut
-Metal4    pins   4,112   13.58%   14.44%   17.21%   13.54%   14.38%   17.15%   2     mA/um
-Via4      grid   9,337   1.57%    1.66%    1.77%    2.18%    2.36%    2.60%    0.4   mA/cut
-Metal5    grid   4,669   1.06%    1.15%    1.35%    1.07%    1.16%    1.36%    2     mA/um
-TopVia1   grid   5,777   2.54%    2.76%    3.24%    2.55%    2.77%    3.26%    1.4   mA/cut
-TopMetal1 grid   6,079   1.36%    1.47%    1.70%    1.43%    1.55%    1.79%    15    mA/um
+Metal1    grid   401,776 9.43%    10.07%   10.94%   7.61%    8.30%    9.23%    1     mA/um
+Metal1    pins   57,484  18.08%   18.97%   20.70%   19.38%   20.23%   20.78%   1     mA/um
+Via1      grid   5,113   1.52%    1.60%    1.73%    1.57%    1.66%    1.77%    0.4   mA/cut
+Via2      grid   5,113   1.52%    1.60%    1.73%    1.57%    1.66%    1.77%    0.4   mA/cut
+Via3      grid   5,113   1.52%    1.60%    1.73%    1.57%    1.66%    1.77%    0.4   mA/cut
+Metal4    pins   4,112   13.59%   14.44%   17.21%   13.58%   14.44%   17.21%   2     mA/um
+Via4      grid   9,337   1.52%    1.60%    1.73%    1.57%    1.66%    1.77%    0.4   mA/cut
+Metal5    grid   4,669   1.06%    1.15%    1.35%    1.06%    1.15%    1.35%    2     mA/um
+TopVia1   grid   5,777   2.54%    2.76%    3.24%    2.54%    2.76%    3.24%    1.4   mA/cut
+TopMetal1 grid   6,079   1.36%    1.47%    1.71%    1.36%    1.47%    1.70%    15    mA/um
 ========= ====== ======= ======== ======== ======== ======== ======== ======== ===== ======
 
 The worst of each corner lies on Metal1 pins in both releases. The worst of
-all in release 2.0, 20.78% of the limit at the fast corner, lies on a Metal1
-VDD pin at (1024.59, 544.58 um), a few microns from the logic cell of the worst
-VSS drop. In release 1.2 it was 24.23%, on a Metal1 supply pin of a leaf clock
-buffer (1141.7, 665.6 um). The LEF gives one limit a layer, which is applied
-at every corner without a temperature derating.
+all in release 2.1, 20.70% of the limit at the fast corner, lies on the
+Metal1 VSS pin of an x4 buffer at (1598.50, 691.59 um). In release 2.0 it was
+20.78%, on a Metal1 VDD pin at (1024.59, 544.58 um). The LEF gives one limit a
+layer, which is applied at every corner without a temperature derating.
 
 7. Memory test
 ==============
@@ -968,9 +1072,10 @@ makes no table access in between, avoids the fault.
 10. Metal-only changes
 ======================
 
-Release 1.2 holds spare cells and revision straps so that a fault found after
-the base layers are committed can be mended in metal. Section 12 of the
-specification gives the mix and the placement rule.
+Release 2.1 holds spare cells and revision straps, as releases 1.2 and 2.0
+do, so that a fault found after the base layers are committed can be mended
+in metal. Section 12 of the specification gives the mix and the placement
+rule.
 
 10.1 Where the spares are
 -------------------------
@@ -980,11 +1085,13 @@ Two tables go with the hand-off views, both written from the routed DEF by
 and tie cell with its type, centre, cluster and state. A spare is ``tied``
 while every input is on its own cluster's tie nets and every output is open,
 and ``used`` otherwise, with the nets of its connections. Specification
-Section 12 gives the rule. The 60 clusters stand on a lattice about 128 um by
-114 um over the band between the macro rows, two in the south-west pin gap and
-two at the mouths of the channels between the south macros (picture
-``runs/pollack_cfr_spares.png``, run r12). Every logic cell lies within 150 um
-of a cluster that holds every spare type.
+Section 12 gives the rule. The 64 clusters of release 2.1 stand on a lattice
+about 128 um by 114 um over the band between the macro rows, with two in the
+south-west pin gap, one at the mouth of each of the five channels between
+neighbouring macros and one in the north gap between the phase-to-I/Q and
+excess-gain tables (``make r2-picture`` marks them in
+``runs/pollack_cfr_spares.png``). Every logic cell lies within 150 um of a
+cluster that holds every spare type, the farthest 141.8 um away (run r18).
 
 ``pollack_cfr_spare_clusters.tsv`` gives each cluster's centre and radius and
 three leaves of the clock tree with room for one more load (fewer than eight):
@@ -993,23 +1100,23 @@ clock gate drives, and the nearest leaf of ``reg_clk``. Each row names the
 leaf's driver, its clock gate (``none`` for a free-running leaf) and its
 loads, and the distance from the cluster's centre to the leaf's nearest sink.
 The tree is traced from the clock ports, so a leaf is never taken for the
-wrong clock. The figures of release 1.2 (run r13) are given below.
+wrong clock. The figures of release 2.1 (run r18) are given below.
 
 ============================ ====== ============ ============ ===================
 Leaf                         Leaves Nearest,     Nearest,     Clusters whose
                              with   median (um)  farthest     nearest leaf is
                              room                (um)         gated
 ============================ ====== ============ ============ ===================
-``clk``, any                 444    28.4         233.5        54 of 60
-``clk``, free-running        9      197.2        967.8        none
-``reg_clk``                  5      826.2        2,054.2      48 of 60
+``clk``, any                 782    19.8         222.4        61 of 64
+``clk``, free-running        57     122.0        526.3        none
+``reg_clk``                  20     846.5        1,924.5      62 of 64
 ============================ ====== ============ ============ ===================
 
 A flop for the core clock therefore finds a leaf within a few tens of microns
-at most clusters, mostly behind a clock gate, but a flop that must run on the
-free-running core clock or on ``reg_clk`` is only cheap near the few leaves
-that carry them. ``reg_clk`` leaves with room lie beside the register port's
-front end, 15.8 um from the nearest cluster.
+at most clusters, mostly behind a clock gate. A free-running leaf of the core
+clock lies within about 120 um of half the clusters, and a flop on
+``reg_clk`` is only cheap near the register port's front end, where the
+``reg_clk`` leaves with room lie 22.3 um from the nearest cluster.
 
 10.2 Connecting a spare gate
 ----------------------------
@@ -1057,13 +1164,15 @@ low and is in no scan chain. A change that uses one takes these steps:
    register is lost. A chain could take it only by a change of its shift path,
    which the chain tables and the scan shift run must then follow.
 
-These steps were tried once on a copy of the routed release 1.2 (run r15),
-with ``eco/metal_trial.tcl`` in its mode ``spare_clock``. It takes the cluster
+Run r15 tried these steps on a copy of the routed release 1.2, and runs r17
+and r18 on copies of releases 2.0 and 2.1 (Section 10.5), each with
+``eco/metal_trial.tcl`` in its mode ``spare_clock``. It takes the cluster
 whose nearest ``clk`` leaf lies closest in the cluster table, and the first
 spare flop of that cluster whose clock input is still tied. No logic was built
 behind the flop, so its data input was held on its own output. The flop then
 drives a net as the inventory requires, keeps its power-up value, and toggles
-nothing but its clock pin. The connections are given in the following table.
+nothing but its clock pin. The connections of run r15 are given in the
+following table.
 
 ============ ================================ ======================================
 Pin          Net                              Driver
@@ -1085,18 +1194,23 @@ flop and the tie-high cell listed as used and 119 spare flops tied.
 10.4 Setting the revision
 -------------------------
 
-``ID`` bit 8 + N is the net of the multiplexer input ``eco_revision_N/A1``. It
-comes from ``u_regport.u_control.u_revision.u_high_N`` or ``u_low_N``, and the
-cell that the bit does not use has its output open, with no net. A new
-revision moves the driving end of each bit that changes to the other cell of
-its pair and leaves the first cell's output open. The net keeps its name
+In release 2.1, as in release 2.0, ``ID`` bit 8 + N is a net that runs from
+``u_regport.u_control.u_revision.u_high_N`` or ``u_low_N`` straight into the
+read logic of ``ID`` (specification Section 12.3). The cell that the bit does
+not use drives a net with no load. A new revision moves the driving end of
+each bit that changes to the other cell of its pair. The RTL takes the same
+value in the ``REVISION`` parameter of the wrapper ``revision_straps``, and the
+bench, the four-state run and the interface document expect it. Going from
+revision 4 (``ID`` 0x50430404) to revision 5 (0x50430504) moves bit 8 alone
+from the tie-low to the tie-high cell. Going from revision 3 (0x50430304) to
+revision 4 moves bits 8 and 9 from the tie-high to the tie-low cell and bit 10
+from the tie-low to the tie-high cell.
+
+In release 1.2 the bit's net is the multiplexer input ``eco_revision_N/A1``,
+and the cell that the bit does not use has its output open, with no net. A
+change there leaves the first cell's output open, and the net keeps its name
 (``u_regport.u_control.u_revision.u_low_N_net`` or ``u_high_N_net``, after the
-cell that drove it in release 1.2). The RTL takes the same value in the
-``REVISION`` parameter of the wrapper ``revision_straps``, and the bench, the
-four-state run and the interface document expect it. Going from revision 3
-(``ID`` 0x50430304) to revision 4 (0x50430404), for example, moves bits 8 and
-9 from the tie-high to the tie-low cell and bit 10 from the tie-low to the
-tie-high cell.
+cell that drove it in release 1.2).
 
 The change is short only where the pair stands side by side (specification
 Section 12.3). In release 1.2 that holds for bit 8 alone, whose cells abut in
@@ -1141,16 +1255,20 @@ On a copy of it as built on 2026-12-21 (run r15), revision 4 moved bits 8, 9
 and 10. Their wires went from 6.50 to 3.33 um, from 3.36 to 6.96 um and from
 14.00 to 10.08 um, on Metal2 and Metal3 alone. The straps of 2.0 are held with
 dont_touch, and the unused cell of a pair sits on a net with no load, so the
-script lifts the flag for the edit and removes that net.
+script lifts the flag for the edit and removes that net. Release 2.1 also
+places every pair side by side, 3.5 to 3.7 um apart (run r18). On a copy of
+it in the same run, revision 5 moved bit 8 alone, whose wire went from 5.07 to
+5.30 um on Metal2, and the router changed the pins of no other net.
 
 10.5 What is run again
 ----------------------
 
-A metal-only change starts from the rebuilt last release. ``make`` rebuilds
-its routed database from the released scripts and holds the routed DEF to the
-released digest, and the change is made on a copy of that database. The
-change adds no cell and moves none, but it reroutes the nets it touches and
-sometimes some of their neighbours. Release 1.2 changed four antenna figures
+A metal-only change starts from the rebuilt last release, which is release
+2.1. ``make`` rebuilds its routed database from the released RTL and scripts
+and holds the routed DEF to the released digest
+(``eco/release_2v1_layout.sha256``, bcc8a0a2), and the change is made on a
+copy of that database. The change adds no cell and moves none, but it
+reroutes the nets it touches and sometimes some of their neighbours. Release 1.2 changed four antenna figures
 of ``reg_addr[9]`` and ``iq_data[17]`` in that way (Section 1.5).
 
 Each release and each change has its own sign-off configuration and its own
@@ -1178,10 +1296,10 @@ in the change's, so it needs no exception. A flop that the change clocks adds
 a sink to a leaf, and the clock-tree comparison fails on it until it is
 excepted. Any other clock-tree change still fails. ``make trial`` writes such
 configurations for its copies from the release's configuration, under
-``build/trial``, and judges them. Run r15 gave the verdicts below on copies of
-release 1.2, and the release run r17 the same verdicts on copies of release
-2.0, with revision 4 set by bits 8, 9 and 10 and ``spare_c58_dfrbp_1_a``
-clocked.
+``build/trial``, and judges them (``TRIAL_FROM=2v1`` for release 2.1). Run
+r15 gave the verdicts below on copies of release 1.2, and the release run r17
+the same verdicts on copies of release 2.0, with revision 4 set by bits 8, 9
+and 10 and ``spare_c58_dfrbp_1_a`` clocked.
 
 ======================= ============================= ==========================================
 Copy and configuration  Check                         Verdict
@@ -1199,6 +1317,18 @@ exception                                             ``spare_c25_dfrbp_1_a`` mo
 spare flop, that flop   frozen                        PASS, 12 of 12 items
 excepted
 ======================= ============================= ==========================================
+
+The release run r18 judged copies of release 2.1 in the same way, with
+revision 5 set by bit 8 alone and ``spare_c11_dfrbp_1_a`` put on the ``clk``
+leaf ``clknet_leaf_5__00243_``, an x2 buffer behind the read gate of
+``u_pulse_ram`` with four loads, whose nearest sink lies 5.5 um from the
+cluster. The revision copy passed its frozen check (11 of 11 items, 0 cells
+moved, 1 net rerouted), the bench on its netlists (24 of 24 items) and LVS
+(12 of 12 items). The spare-flop copy failed its frozen check on
+``clock_tree`` alone without the exception and passed it with the flop
+excepted (12 of 12 items). The DRC of the revision copy did not complete in
+that run, and the trial's checks of the released configurations did not run,
+so the copies of release 2.1 have no DRC verdict.
 
 A change is followed by the steps below.
 
@@ -1238,12 +1368,14 @@ modes, with the 5% derate of the sign-off:
 * the skew of the leaf, and the slew at its sinks against the sign-off's
   limits
 
-Release 1.2 has a worst hold slack of +0.060 ns at the fast corner (run r12), so
-a shift of a leaf's clock below that cannot turn any existing hold path
-negative, and a shift of half of it (30 ps) leaves room for the new flop's own
-path and for the estimate's error. The drive resistance, the slope of the
-kit's delay tables at the fast corner, is about 1.8 kOhm for a x1 buffer or a
-clock gate, 0.9 kOhm for a x2 buffer, 0.45 kOhm for x4 and 0.22 kOhm for x8.
+Release 2.1 has a worst hold slack of +0.078 ns at the fast corner (run r18),
+so a shift of a leaf's clock below that cannot turn any existing hold path
+negative, and a shift of 30 ps, less than half of it, leaves room for the new
+flop's own path and for the estimate's error. The 30 ps are half the worst
+hold slack of release 1.2, +0.060 ns (run r12). The drive resistance, the
+slope of the kit's delay tables at the fast corner, is about 1.8 kOhm for a x1
+buffer or a clock gate, 0.9 kOhm for a x2 buffer, 0.45 kOhm for x4 and
+0.22 kOhm for x8.
 The shift, in ps, is about R x (0.145 L + 3.0) with R in kOhm and L the new
 wire in um, and the new wire adds about 2.5e-3 L (0.0725 L + 3.0) ps to the
 new flop alone (8.7 ps at 200 um). Keeping the shift under 30 ps gives the
@@ -1261,15 +1393,25 @@ x8 buffer               4                920
 
 At the slow corner the same load shifts the leaf about 2.4 times as much
 (70 ps for 200 um on a x2 buffer). That comes off the setup slack of the paths
-that the leaf's registers launch, against a worst setup slack of +0.449 ns in
-release 1.2. Of the nearest ``clk`` leaves in the cluster table, only that of
-cluster ``c04`` (233.5 um on a x2 buffer, about 33 ps) is beyond the rule.
+that the leaf's registers launch, against a worst setup slack of +0.255 ns in
+release 2.1 (run r18). Every nearest ``clk`` leaf in the cluster table of
+release 2.1 is within the rule. The farthest is that of cluster ``c04``
+(222.4 um on an x4 buffer, about 16 ps). In release 1.2 only that of ``c04``
+(233.5 um on an x2 buffer, about 33 ps) lies beyond it (run r13).
 
-One routed change was measured. The trial of run r15 put a flop on a leaf with
+Two routed changes were measured. The trial of run r15 put a flop on a leaf with
 a x8 driver and 18.55 um of new wire, for which the rule gives a shift of
 0.22 x (0.145 x 18.55 + 3.0) = 1.3 ps. After the router's extraction at both
 corners, without the sign-off's derate, the worst hold slack into the leaf's
 seven registers went from 0.173 to 0.171 ns and the worst setup slack from them
 from 4.318 to 4.317 ns. The new flop's own path, from its output back to its
-data input, had a hold slack of 0.089 ns. These figures come from the trial
-script, and no sign-off timing run was made on the copy.
+data input, had a hold slack of 0.089 ns. The trial of run r18 on release 2.1
+put a flop on a leaf with an x2 driver, whose wire grew by 7.98 um, for which
+the rule gives 0.9 x (0.145 x 7.98 + 3.0) = 3.7 ps at the fast corner and
+about 9 ps at the slow one. The worst hold slack into the leaf's four
+registers went from 0.127 to 0.122 ns and the worst setup slack from them from
+3.013 to 2.996 ns, and the new flop's own path had a hold slack of 0.094 ns.
+The setup change, 17 ps, is larger than the rule's estimate for the slow
+corner. These figures come from the trial script, with the router's
+extraction at both corners and without the sign-off's derate, and no sign-off
+timing run was made on either copy.

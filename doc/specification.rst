@@ -553,8 +553,8 @@ The clock gates are listed below, with ``b`` the first cycle in which
 every cycle of a core reset, *late* open from its second cycle to the first
 cycle after it, *no* closed from its third cycle on, and *handshake* open in
 reset exactly as outside it, because the gate follows the register-port
-handshake alone. Release 2.0 has 78 gates, 13 more than release 1.2
-(Section 13).
+handshake alone. Release 2.1 has 78 gates in its routed netlist (run r18),
+as release 2.0 has, 13 more than release 1.2 (Section 13).
 
 .. list-table::
    :header-rows: 1
@@ -787,8 +787,9 @@ search and the write gate of the delay line are closed in every cycle of a
 core reset. The read-data gate of the register port is open as well
 while the core's acknowledge is high.
 
-In release 2.0, 4,995 of the 5,190 design flops (96.2%) are behind clock
-gates, against 4,945 of 5,184 (95.4%) in release 1.2 (run r13).
+In release 2.1, 4,995 of the 5,190 design flops (96.2%) are behind clock
+gates (clock report of run r18), as in release 2.0 (run r17), against 4,945
+of 5,184 (95.4%) in release 1.2 (run r13).
 
 While the memory test runs, the macros are accessed through their test ports
 alone. ``A_BIST_EN`` is high from ``b + 5`` to ``b + 2,566`` and ``A_BIST_MEN`` in
@@ -1197,18 +1198,20 @@ the phase-to-I/Q and excess-gain tables holds logic up to the core's top edge,
 site that falls in that gap, as the row below it keeps those of the pin gap.
 This gives 64 clusters with 1,024 spares and 256 tie-low cells.
 
-The layout of release 2.0 built by ``make r2-finish`` at commit f19f271 gave
-the figures below, from ``make r2-spares`` on its routed DEF. Without the
-north gap's site the worst cell of the same RTL lay 149.8 um away.
+Release 2.1 keeps the mix, the lattice and the flow steps of release 2.0.
+The spare inventory (``make r2-spares``) on the routed DEF of release 2.1,
+from its release run r18, gave the figures below, beside those of a layout of
+release 2.0 built by ``make r2-finish`` at commit f19f271. Without the north
+gap's site the worst cell of the release 2.0 RTL lay 149.8 um away.
 
-=============================== ==================================
-Figure                          Release 2.0, commit f19f271
-=============================== ==================================
-spares                          1,024, 2.17% of 47,118 logic cells
-clusters, all complete          64
-largest cluster radius          35.6 um
-worst reach                     142.5 um (limit 150 um)
-=============================== ==================================
+=============================== ================================== ==================================
+Figure                          Release 2.1, run r18               Release 2.0, commit f19f271
+=============================== ================================== ==================================
+spares                          1,024, 2.16% of 47,458 logic cells 1,024, 2.17% of 47,118 logic cells
+clusters, all complete          64                                 64
+largest cluster radius          30.6 um                            35.6 um
+worst reach                     141.8 um (limit 150 um)            142.5 um (limit 150 um)
+=============================== ================================== ==================================
 
 12.3 Revision straps
 --------------------
@@ -1277,21 +1280,23 @@ strap mirrored about its vertical axis (S or FN) has its pin 0.52 um from the
 west edge, which the derivation does not cover, and the inventory fails on it.
 The inventory measures each strap to the nearest load of the bit's net in
 place of the multiplexer input, and holds every bit to the limit, with no pair
-recorded as apart (``make r2-spares``). The build of Section 12.2 gave the
-pairs below.
+recorded as apart (``make r2-spares``). Release 2.1 places its straps by the
+same step. Its routed layout (run r18) gave the pairs below, with revision 4
+in use. The pairs of the release 2.0 build of Section 12.2 also stood 3.5 to
+3.7 um apart, with routes of 1.8 to 13.7 um on Metal2 and Metal3.
 
 ====== ======= ========== ========== ======= ==================
 ID bit Pair    High to    Low to     In use  Routed wire of the
        (um)    load (um)  load (um)          bit's net (um)
 ====== ======= ========== ========== ======= ==================
-8      3.5     6.4        3.7        high    Metal2 0.7, Metal3 5.8
-9      3.5     3.5        6.8        high    Metal2 3.4
-10     3.7     10.0       13.7       low     Metal2 8.4, Metal3 5.3
-11     3.5     3.6        1.8        low     Metal2 1.8
-12     3.5     5.8        6.0        low     Metal2 2.4, Metal3 3.4
-13     3.5     9.9        9.8        low     Metal2 5.0, Metal3 4.8
-14     3.5     5.1        5.0        low     Metal2 5.0
-15     3.7     12.2       10.2       low     Metal2 0.9, Metal3 9.3
+8      3.5     5.4        5.2        low     Metal2 5.1
+9      3.7     4.6        2.6        low     Metal2 2.8
+10     3.5     4.6        4.8        high    Metal2 4.7
+11     3.7     5.6        3.2        low     Metal2 2.8
+12     3.5     6.2        2.8        low     Metal2 2.3
+13     3.7     5.6        5.3        low     Metal2 5.5
+14     3.5     6.2        2.8        low     Metal2 2.3
+15     3.7     6.1        2.8        low     Metal2 2.3
 ====== ======= ========== ========== ======= ==================
 
 13. Power

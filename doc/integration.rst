@@ -408,7 +408,7 @@ abstract in
 ``build/r2/views/lef_compare_1v2.txt`` and the models and constraints in
 ``build/r2/views/compare_1v2.txt``. The figures of this section come from the
 release run r18 (``make signoff THREADS=8 SIGNOFF_ARGS=--release`` on a clean
-checkout of commit c190635), whose views were held to the sign-off of the
+checkout of commit eb8db6f), whose views were held to the sign-off of the
 same run (SIGNOFF PASS, 31 checks). That sign-off gave a worst setup slack of
 0.255 ns and a worst hold slack of 0.078 ns, against 0.529 and 0.056 ns in
 release 2.0.
@@ -1326,9 +1326,10 @@ cluster. The revision copy passed its frozen check (11 of 11 items, 0 cells
 moved, 1 net rerouted), the bench on its netlists (24 of 24 items) and LVS
 (12 of 12 items). The spare-flop copy failed its frozen check on
 ``clock_tree`` alone without the exception and passed it with the flop
-excepted (12 of 12 items). The DRC of the revision copy did not complete in
-that run, and the trial's checks of the released configurations did not run,
-so the copies of release 2.1 have no DRC verdict.
+excepted (12 of 12 items). The DRC of the revision copy, main and extra
+rules, found no marker (862 rules), and the frozen checks of the released
+configurations of releases 2.1, 2.0, 1.2 and 1.1 passed, so all ten verdicts
+were as expected (``TRIAL PASS``).
 
 A change is followed by the steps below.
 

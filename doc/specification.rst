@@ -1124,7 +1124,8 @@ choice of two sources needs a multiplexer, and a net that the change stretches
 across a cluster's reach needs a strong buffer. A fix that delays or holds a
 bit needs a flop with reset, whose reset input is held high like that of every
 core flop, which takes its reset in the data path. Each cluster holds the cells
-of the following table.
+of the following table, whose last counts are those of the 60 clusters of
+release 1.2.
 
 =============== ================== ========== ======= ============
 Function        Cell               In each    In all  Inputs each
@@ -1145,9 +1146,10 @@ tie low         ``sg13g2_tielo``   4          240     0
 =============== ================== ========== ======= ============
 
 A cluster holds 16 spares with 32 inputs. The kit's cells allow a fanout of
-eight, so the inputs share four tie-low cells. The 60 clusters hold 960 spares,
-2.0% of the 47,642 logic cells of release 1.1 (fillers aside, the layout has no
-tap cells), and 240 tie-low cells. A spare flop has its clock, data and reset
+eight, so the inputs share four tie-low cells. In release 1.2 the 60 clusters
+hold 960 spares, 2.0% of the 47,642 logic cells of release 1.1 (fillers aside,
+the layout has no tap cells), and 240 tie-low cells. Releases 2.0 and 2.1 place
+64 clusters with 1,024 spares and 256 tie-low cells (Section 12.2). A spare flop has its clock, data and reset
 inputs low, so it stays in reset and its output is 0 from the first cycle in a
 four-state simulation.
 

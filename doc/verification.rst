@@ -659,6 +659,20 @@ build ``make activity`` passed all eleven runs and ``make activity-mutants``
 failed the monitor on all nine copies of the release 2.0 RTL, the two of R47
 (``power_no_reset`` and ``power_gate_closed_in_reset``) among them.
 
+On release 2.1 the sign-off's record run (clean checkout of commit 36bd2fd)
+and its release run r18 passed the bench, whose sixteen items include the
+twelve runs with ``+revision=4``. Coverage gave 100% of lines and 99.07% of
+branches, the abort branch of the memory test being gone, and the four
+uncovered branches are the saturations named above. The mutant check caught
+28 of 30 and 17 of 20 in control logic, and the five survivors are those of
+release 2.0 at lines 161 of ``window_products.v``, 175 of
+``delay_line_control.v``, 35 of ``sram_256x32.v``, 57 of ``window_sweep.v`` and
+137 of ``peak_search.v``. In the same build ``make activity`` passed all
+twelve runs and ``make activity-mutants`` failed the monitor on all nine
+patched copies. The monitor's rules for the feedback and excess-gain reads
+and for the memory test's busy flag fail on the RTL of release 2.0, in
+``clip_off``, ``tables``, ``races`` and ``bist``.
+
 The activity monitor is an own check and runs outside the sign-off, whose
 mutant check runs the bench alone and reads the RTL without assertions. The
 sign-off therefore still counts the four mutants that only the monitor or the

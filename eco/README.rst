@@ -237,6 +237,7 @@ revision copy is the release RTL with the ``REVISION`` parameter of
 frozen checks of the released configurations run as well and must pass.
 
 ``TRIAL_FROM=1v2`` (the default) starts from release 1.2 and sets revision 3,
-and ``TRIAL_FROM=2v0`` starts from release 2.0 under ``build/r2`` and sets
-revision 4. The ``TRIAL_START_`` variables of ``mk/trial.mk`` point the trial
+``TRIAL_FROM=2v0`` starts from the rebuilt release 2.0 under ``build/r20/r2``
+and sets revision 4, and ``TRIAL_FROM=2v1`` starts from release 2.1 under
+``build/r2`` and sets revision 5. ``make signoff`` runs the last. The ``TRIAL_START_`` variables of ``mk/trial.mk`` point the trial
 at another copy of a release.

@@ -30,6 +30,7 @@ r14_power           fa73326 power      -         -        -        -        -   
 r15_metal_trial     bab8529 trial      -         -        -        0        0     748,634
 r16_power_layout    47038b9 routed     +0.529    0        +0.056   -        -     -
 r17_release         e000d9f release    +0.529    0        +0.056   0        0     746,729
+r18_release         c190635 release    +0.255    0        +0.078   0        0     746,038
 =================== ======= ========== ========= ======== ======== ======== ===== ==========
 
 The r01 figures are those of four carriers, from the synthesis report with
@@ -79,3 +80,10 @@ spares and straps placed by the flow, with the slack and power of r16, and
 signed off with the release bars and a frozen table on the rebuilt
 release 1.2. Its DRC column counts both the main rules of the release run and
 the kit's whole deck. Its area includes the spares.
+
+r18 is release 2.1, release 2.0 with two faults of its RTL mended, built
+anew from its RTL to GDS on a clean checkout by the flow of release 2.0, and
+signed off with the release bars and a frozen table on the rebuilt release
+2.0. Its slack comes from the sign-off, its DRC column counts both the main
+rules of the release run and the kit's whole deck, and its area includes the
+spares.

@@ -36,8 +36,8 @@ whole DRC deck, power, IR drop and current density at the three corners, the
 hand-off views, the metal-only trial and every own script passed on the same
 build, and continuous integration passed on the same commit. The figures
 that the release bars compare were recorded before, in commit c190635. The
-figures below come from that run unless the row names another. Later commits
-change only documents, run records and the layout pictures.
+figures below come from the release run unless the row names another. Later
+commits change only documents, run records and the layout pictures.
 
 Release 2.0 is commit e000d9f, release 1.2 commit fa73326, release 1.1 commit
 e222185 and release 1.0 commit 8ebe332. Their RTL, scripts and sign-off
